@@ -44,7 +44,15 @@ module bte_proc #(
     output wire [15:0]  chain_delay,
     output wire [3:0]   chain_mask,
     output wire         frame_strobe,
+    output wire         frame_missed,
     output wire [5:0]   sweep_beam,
+
+    // per-chain preamble detection of the last frame, with frame_strobe
+    output wire [3:0]   sync_detected,
+    output wire [1:0]   sync_lead,
+    output wire [3:0]   sync_timing,
+    output wire [79:0]  sync_peak,
+    output wire [31:0]  sync_offset,
 
     // aligned samples, also logged by the testbench
     output wire         x_valid,
@@ -153,6 +161,13 @@ module bte_proc #(
         .snr_read_valid(snr_read_valid),
         .snr_read_data(snr_read_data)
     );
+
+    assign frame_missed = 1'b0;
+    assign sync_detected = 4'd0;
+    assign sync_lead = 2'd0;
+    assign sync_timing = 4'd0;
+    assign sync_peak = 80'd0;
+    assign sync_offset = 32'd0;
 
 endmodule
 `default_nettype wire

@@ -404,6 +404,16 @@ module bte_top #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [47:0]  x_re, x_im;
 
+    // per-chain preamble detection, for the host
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         frame_missed;
+    wire [3:0]   sync_detected;
+    wire [1:0]   sync_lead;
+    wire [3:0]   sync_timing;
+    wire [79:0]  sync_peak;
+    wire [31:0]  sync_offset;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     bte_proc #(
         .NUSED(NUSED),
         .FRAME_LEN(FRAME_LEN),
@@ -438,7 +448,13 @@ module bte_top #(
         .chain_delay(chain_delay),
         .chain_mask(chain_mask),
         .frame_strobe(frame_strobe),
+        .frame_missed(frame_missed),
         .sweep_beam(sweep_beam),
+        .sync_detected(sync_detected),
+        .sync_lead(sync_lead),
+        .sync_timing(sync_timing),
+        .sync_peak(sync_peak),
+        .sync_offset(sync_offset),
         .x_valid(x_valid),
         .x_index(x_index),
         .x_re(x_re),
