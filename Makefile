@@ -25,14 +25,14 @@ export TMPDIR := /tmp
 all: test
 
 # tests (the command CI runs)
-# Failing tests are listed misses and the run still completes; a run that
-# could not test (interrupted, internal or usage error, no tests collected,
-# no readable results) fails.
+# A failing or skipped test fails the run unless tests/known_failures.txt lists
+# it with its reason, and a listed test that passes fails it too, so the list is
+# corrected in the same commit. A run that could not test fails as well.
 test:
 	mkdir -p $(BUILD)
 	rm -f $(BUILD)/test-results.xml
 	$(PYTHON) -m pytest -n $(JOBS) -q -p no:cacheprovider --junitxml=$(BUILD)/test-results.xml tests; \
-	status=$$?; $(PYTHON) scripts/test_summary.py $(BUILD)/test-results.xml || exit 1; \
+	status=$$?; $(PYTHON) scripts/test_summary.py $(BUILD)/test-results.xml --known tests/known_failures.txt || exit 1; \
 	[ $$status -le 1 ]
 
 # top-level testbench, short frames, both variants
