@@ -236,3 +236,84 @@ yet.
        peak test rejects every pilot symbol, so ``drop_pulse`` and
        ``conv_access`` exceed one frame (DR-16, DR-04). A full-size run is
        not yet built.
+   * - DR-19
+     - The change to a correlator on every chain leaves the pilot-symbol
+       acceptance test open. A stream that returns at ``b0 + 200`` misses the
+       preamble's own-peak span, and if no pilot symbol is accepted the delay
+       applies at ``b0 + 10,560``: 507 + 10,360 = 10,867 cycles against the
+       frame of 10,000 (3,747 against 2,880 in the short configuration).
+     - high
+     - The pilot acceptance test is chosen from the measurement's statistics
+       at 32 and 192 used subcarriers on the model channels, and the
+       specification states the return indices and SNR over which the rejoin
+       fits in one frame.
+     - not yet built
+   * - DR-20
+     - A chain's own-peak fraction, a parabolic fit on ``mag(c)``, gives a
+       wrong whole-sample skew on a two-ray channel (rays at 0 and 2.0
+       samples of nearly equal power give ``l* = 2``, a ray at 1.25 gives
+       ``l* = 1``), and a one-sample error costs 1.34 dB of gain.
+     - high
+     - A result is used only if neither chain has a magnitude above half its
+       peak two or more lags from it, and the difference lies within 4/16 of
+       a whole sample. A running chain moves by one sample at most, and only
+       when two confirmed preambles in a row agree.
+     - not yet built
+   * - DR-21
+     - The pilot reference taken from the last preamble is lost before the
+       pilot symbol, so the measurement is made against a silent chain and no
+       symbol of the frame can be accepted.
+     - high
+     - The reference of a pilot-symbol measurement is the lowest chain
+       detected on the last preamble that is unmasked over the whole symbol
+       body, otherwise the lowest chain unmasked over the body.
+     - not yet built
+   * - DR-22
+     - A chain masked inside the locked window changes the sum ``M`` between
+       its samples, so the window maximum falls on a sample where no chain
+       hits and a frame that the remaining chain would confirm is missed. A
+       chain joining during a search makes the prefix rule move a true peak.
+     - medium
+     - The window's ``M`` is formed over the chains unmasked at the window's
+       last sample, and the prefix rule compares over the chains unmasked at
+       both samples.
+     - not yet built
+   * - DR-23
+     - At the edge of the lag span the fraction leaves its range (``q = 19``
+       at +4.60 samples, an 8-bit offset wrapping at +4.66) and the
+       denominator turns negative.
+     - medium
+     - The fraction is fitted only for ``|l_k| <= 3``, is zero at the edge and
+       is saturated to -8 to 8.
+     - not yet built
+   * - DR-24
+     - The difference of two offsets needs 9 bits and a whole-sample lag of up
+       to 9. An 8-bit difference of 66 - (-66) wraps and moves the delay by +8
+       instead of -8.
+     - medium
+     - The difference is 9 bits and the lag is clamped, as in DR-20.
+     - not yet built
+   * - DR-25
+     - The rejoin figures to the chain's unmask and to its rows in ``H`` were
+       not stated. A stream that returns at ``b0 + 1,153`` has its delay after
+       9,914 cycles but its rows in ``H`` only after about 21,100.
+     - low
+     - The specification states the three figures and reads the requirement's
+       realignment as the corrected delay.
+     - not yet built
+   * - DR-26
+     - A chain that goes silent at ``b0 + 200`` still passes the hit test at
+       ``p0 + 192`` and is reported as detected, so it can become the
+       reference.
+     - low
+     - Detection also needs the chain to be neither lost nor masked by the
+       host from the start of its own correlation span until the result.
+     - not yet built
+   * - DR-27
+     - No resource figure was given for the four correlators. One correlator
+       with its power sum and hit test is about 3,050 LUT4 positions, so four
+       with the timing come to about 15,000 against the estimate of 10,000.
+     - low
+     - The specification reports the unit against the estimate. The design
+       is neither padded nor cut.
+     - not yet built
