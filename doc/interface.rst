@@ -130,10 +130,17 @@ Address             Name                Access  Reset         Fields
 0x0054              CAPTURE_WORDS       R       0x00000000    [23:0] words written by the last capture
 0x0058              CAPTURE_ADDRESS     RW      0x00000000    [22:0] word address to read back
 0x005C              CAPTURE_DATA        R       0x00000000    [31:0] word read back
+0x0060              SYNC_DETECT         R       0x00000000    [3:0] DETECTED, [5:4] LEAD, [11:8] TIMING
+0x0064 + 4k         SYNC_CHAIN          R       0x00000000    [19:0] PEAK, [31:24] OFFSET of chain ``k`` (0 to 3)
 0x0080 + 0x20k+4l   LANE_DELAY          RW      0x00000000    [6:0] delay of lane ``l`` (0 to 4) of converter ``k`` (0 to 3)
-0x0100              STROBE_LEAD         RW      0x00000020    [6:0] strobe lead ``L`` in ``proc`` cycles, 0 to 100
+0x0100              STROBE_LEAD         RW      0x00000020    [6:0] strobe lead ``L`` in ``proc`` cycles, 0 to 100, a larger value is stored as 100
 0x0104              CODEBOOK_LOAD       W       0x00000000    [0] write one to request a codebook load
 0x0108              SWEEP_STATUS        R       0x00000000    [0] LOADED, [1] LOAD_BUSY, [2] TIMED
+0x0110              CONV_SPI_COMMAND    W       0x00000000    [7:0] DATA, [22:8] ADDRESS, [23] READ, [25:24] CONVERTER, a write starts a transfer
+0x0114              CONV_SPI_STATUS     R       0x00000000    [7:0] READ_DATA, [8] BUSY, [9] READ_VALID, [10] REJECTED
+0x0118              IRQ_STATUS          R       0x00000000    [18:0] sticky interrupt sources, see Interrupt
+0x011C              IRQ_ENABLE          RW      0x00000000    [18:0] a one enables that source onto irq_n
+0x0120              IRQ_CLEAR           W       0x00000000    [18:0] write one to clear the IRQ_STATUS bit in the same position
 0x4000 to 0x7FFC    CODEBOOK            W                     [5:0] phase code, [13:8] gain code of one entry
 ==================  ==================  ======  ============  ============================================================
 
@@ -185,15 +192,63 @@ reset (a lane clock that stops, or a converter software reset). A lost chain
 also shows in ACTIVE_MASK for as long as it is lost. The bring-up of a chain
 after a reset sets no sticky bit.
 
-LOCK, ACTIVE_MASK, FRAME_COUNT, CFO, DESKEW, BUSY, TRIGGERS_IGNORED and the
-proc events are copied together in one ``proc`` cycle and carried into
-``reg`` as one snapshot. PREC_CYCLES travels the same way from ``prec``, and
-LINK_FRAMES, MEMORY_READY and CAPTURE_WORDS from ``mem``. A
-new snapshot is taken as soon as the previous one has been acknowledged, so a
-value in a register is at most 0.2 us older than its source. No event is lost
-between snapshots, because the source keeps every event until it has been
-copied. While a domain is in reset its registers keep their last values, and
-the host can still read them.
+LOCK, ACTIVE_MASK, FRAME_COUNT, CFO, DESKEW, BUSY, TRIGGERS_IGNORED, the
+preamble status and the proc events are copied together in one ``proc``
+cycle and carried into ``reg`` as one snapshot. PREC_CYCLES and the weight
+FIFO event travel the same way from ``prec``, and LINK_FRAMES, MEMORY_READY,
+CAPTURE_WORDS and the link event from ``mem``. A new snapshot is taken as
+soon as the previous one has been acknowledged, so a value in a register is
+at most 0.2 us older than its source. No event is lost between snapshots,
+because the source keeps every event until it has been copied. While a
+domain is in reset its registers keep their last values, and the host can
+still read them.
+
+A reset at either end of a snapshot crossing drops the snapshot on its way,
+with its events, and each end sees the other end's reset through a reset
+synchronizer and starts the handshake again from zero. An event therefore
+reaches ``reg`` at most once. Events that arrive while ``reg`` is in reset
+are kept and delivered after it. Without the synchronizers a source reset
+would return the toggle to zero, the far end would take that as a new copy
+and deliver its events a second time, and the two ends could fall out of
+step and take copies while they change. The configuration snapshots from
+``reg`` into ``proc``, ``prec`` and ``mem`` use the same crossing.
+
+Preamble status
+---------------
+
+Each of the four chains has its own preamble correlator. For every frame,
+``proc`` records which chains found the preamble, which chains formed the
+frame timing and how strong and where each chain's own peak was. These
+values change with the frame strobe, in confirmed and flywheel frames alike,
+and reach the host in the ``proc`` snapshot together with FRAME_COUNT.
+
+===========  ===============  ========================================================================
+Field        Register, bits   Meaning
+===========  ===============  ========================================================================
+DETECTED     SYNC_DETECT      bit ``k``: the correlator of chain ``k`` found the last frame's preamble,
+             [3:0]            passing its hit test at its own peak on the third and fourth repeat
+LEAD         SYNC_DETECT      the chain whose frequency estimate served the last frame
+             [5:4]
+TIMING       SYNC_DETECT      bit ``k``: chain ``k`` was unmasked at the preamble peak, so its
+             [11:8]           correlator formed part of the frame timing
+PEAK         SYNC_CHAIN k     20-bit correlator magnitude of chain ``k`` at its own peak
+             [19:0]
+OFFSET       SYNC_CHAIN k     position of that peak against the frame timing, two's complement in
+             [31:24]          units of 1/16 sample, -72 to +72
+===========  ===============  ========================================================================
+
+The peak of a chain is searched within four samples of the frame timing on
+the third preamble repeat and refined by a parabola through its two
+neighbours, so OFFSET is ``16 l + q`` with the whole-sample lag ``l`` (-4 to
+4) and the fraction ``q`` (-8 to 8). A chain that is masked or lost delivers
+zeros, so it reads DETECTED and PEAK at zero and its OFFSET means nothing.
+As an example, SYNC_CHAIN2 reading 0xEC00_5A3C means that chain 2 peaked
+1.25 samples before the frame timing with a magnitude of 23,100.
+
+All five registers and FRAME_COUNT come from the same snapshots. A host that
+reads FRAME_COUNT, then the preamble registers, then FRAME_COUNT again, and
+gets the same count twice, has read the status of one frame, because a frame
+lasts 100 us and the reads take a few microseconds.
 
 SNR table reads
 ---------------
@@ -219,6 +274,70 @@ site that has never been the pilot site of a sweep reads zero. As an example,
 writing 0x0000_4A5F asks for the noise entry of beam 37 on chain 2 as last
 measured in a frame whose pilot site was 4, such as frame 5 with SITE_OFFSET
 at 7. The point-to-point image has one table set and ignores the site field.
+
+Interrupt
+=========
+
+The engine has one interrupt pin, irq_n, active low. Every source below sets
+its own sticky bit in IRQ_STATUS, whether it is enabled or not, and irq_n is
+low while any bit is one in both IRQ_STATUS and IRQ_ENABLE. The host reads
+IRQ_STATUS to find the cause, deals with it, and writes ones to IRQ_CLEAR. A
+source that fires several times before the clear leaves one bit, so IRQ_STATUS
+says that something happened and never how often. irq_n is an LVCMOS18
+output driven both high and low from a register on ``reg``.
+
+======  ==================  ======  ===================================================================
+Bit     Name                Domain  Set by
+======  ==================  ======  ===================================================================
+[3:0]   LANE_LOST           proc    bit ``k``: chain ``k`` became lost after it had delivered samples since the last ``proc`` reset
+[7:4]   LANE_ERROR          proc    bit ``k``: every event that sets LANE_ERROR ``k`` in STATUS, a lost chain included
+[11:8]  FIFO_ERROR          proc    bit ``k``: every event that sets FIFO_ERROR ``k`` in STATUS
+[12]    FRAME_MISSED        proc    a frame strobe for a frame whose preamble was not confirmed (a flywheel frame)
+[13]    LOCK_LOST           proc    the preamble timing lost lock (``locked`` fell)
+[14]    CAPTURE_DONE        proc    an SDRAM capture ended (capture_busy fell)
+[15]    CAPTURE_OVERFLOW    proc    a capture ended early on a nearly full capture FIFO, as OVERFLOW in CAPTURE_STATUS
+[16]    WEIGHT_STALL        prec    the precoder offered a record while the weight FIFO was full, so the precoder waited
+[17]    LINK_ERROR          mem     every event that sets LINK_ERROR in STATUS
+[18]    CONV_SPI_DONE       reg     a converter SPI transfer ended
+======  ==================  ======  ===================================================================
+
+Bits [31:19] read as zero. IRQ_STATUS and STATUS are separate, so clearing a
+bit in one leaves the other alone.
+
+The weight FIFO cannot overflow. Its write side stops the precoder while it
+is full, and no record is lost, so WEIGHT_STALL reports that the link paced
+the engine rather than an error. It can be set in normal operation, and also
+while a ``mem`` reset holds the write side of the FIFO with a record waiting.
+
+CAPTURE_DONE is set by every end of a capture, whether it wrote all its
+words, stopped on an overflow or was cut short by a ``mem`` reset. A capture
+of length 0 sets it too, although BUSY may never be seen at one.
+
+Timing
+------
+
+An event in ``reg`` (CONV_SPI_DONE) sets its bit at the next ``reg`` edge,
+and irq_n falls one edge later. An event in ``proc``, ``prec`` or ``mem``
+travels in that domain's status snapshot, and irq_n falls within 0.2 us of
+the event. A write to IRQ_CLEAR clears
+its bits at the first ``reg`` edge after the write is committed, and irq_n
+rises one edge after that unless another enabled bit is still set. An event
+that arrives in the same cycle as the clear of its bit wins, and the bit
+stays set. A write to IRQ_ENABLE acts on irq_n two ``reg`` edges after it is
+committed, so enabling a bit that is already set drives irq_n low at once.
+
+A ``reg`` reset clears IRQ_STATUS and IRQ_ENABLE and drives irq_n high as
+soon as it is asserted. A reset of ``proc``, ``prec`` or ``mem`` sets no bit
+by itself. In particular the edges behind LANE_LOST, LOCK_LOST and
+CAPTURE_DONE are taken from registers that are reset with ``proc``, so the
+reset of a locked receiver or of a running capture is not reported as a
+lost lock or a finished capture. An event still on its way when its domain
+is reset is dropped, as described under Status.
+
+As an example, to be told when a capture has ended, the host writes
+0x0000_4000 to IRQ_CLEAR and then to IRQ_ENABLE and starts the capture. When
+irq_n falls it reads IRQ_STATUS, finds bit 14 set, reads CAPTURE_WORDS and
+writes 0x0000_4000 to IRQ_CLEAR, which releases irq_n.
 
 Weight link
 ===========
@@ -484,9 +603,11 @@ leaves ``L`` cycles ahead of the prefix in sample indices and lands inside it
 on the air. The reset value of 32 places it 85 ns after the start of the
 320 ns cyclic prefix for an assumed receive latency of 40 samples, and leaves
 25 ns and 35 ns of margin on either side in the worst case. The derivation is
-in the Beam-training engine specification, Strobe window. STROBE_LEAD must
-not exceed 100. Larger values bring the decision of symbol 2 within 18 cycles
-of the frame strobe, where a change of ``b0`` can move it into the past.
+in the Beam-training engine specification, Strobe window. STROBE_LEAD never
+exceeds 100, and a write of 101 to 127 stores 100. Larger values would bring
+the decision of symbol 2 within 18 cycles of the frame strobe, where a change
+of ``b0`` can move it into the past. Bits [31:7] of a write are ignored, as
+in every register, so a write of 0x80 stores 0.
 
 Without lock
 ------------
@@ -564,6 +685,138 @@ Where requests meet
      - Each slot uses the value at its decision, and each written sweep beam still equals the front's tag.
    * - ``proc`` reset during a word or a load
      - As under Resets. The first strobe after the reset carries SERVE_BEAM.
+
+Converter control SPI
+=====================
+
+The four converters share one SPI bus for their control registers, with one
+chip select for each converter. The engine is the only master. It runs the
+bus from the ``reg`` clock alone, so a converter can be configured while its
+lane clock is stopped, for example while its output mode is changed, and no
+``proc`` or converter reset touches a transfer. The pins are LVCMOS25 in bank
+3, beside the converters' own lanes, and all four converters drive the one
+MISO line, each only while its own CS_N is low.
+
+=================  =========  ========================================================
+Pin                Direction  Use
+=================  =========  ========================================================
+conv_spi_sclk      out        SPI clock, 12.5 MHz, low when idle
+conv_spi_mosi      out        data to the converters, low when idle
+conv_spi_miso      in         data from the selected converter
+conv_spi_cs_n[k]   out        chip select of converter ``k`` (A to D), active low
+=================  =========  ========================================================
+
+Frames
+------
+
+Every transfer is one 24-bit frame in SPI mode 0, most significant bit
+first: ``{R/W, address[14:0], data[7:0]}``, with R/W at one for a read. This
+is the usual control word of a 12-bit converter's serial port. We assume
+that the converter takes MOSI on the rising SCLK edge, changes MISO after
+the falling edge, takes a frame only when it has seen all 24 rising edges
+before CS_N rises, and ignores a frame cut short. In a write, the last eight
+bits carry the value. In a read, the converter drives its register value on
+MISO during the last eight bits, most significant bit first, while the
+engine sends the DATA field of the command on MOSI, which the converter
+ignores. DATA should therefore be zero in a read command.
+
+The frame is bits [23:0] of CONV_SPI_COMMAND as written, and CONVERTER
+selects the one chip select that goes low. As an example, writing
+0x0200_1405 sends the frame 0x001405 to converter C, which writes 0x05 to its
+register 0x0014. Writing 0x0080_0100 reads register 0x0001 of converter A
+with the frame 0x800100. Once BUSY is zero, CONV_SPI_STATUS reads
+0x0000_02vv, where ``vv`` is the register value.
+
+Frame timing
+------------
+
+Times are in ``reg`` cycles of 20 ns, counted from the edge at which CS_N
+falls, which is the first ``reg`` edge after the write to CONV_SPI_COMMAND
+is committed. Bit ``j`` of the frame is bit ``23 - j`` of the command, so
+bit 0 is R/W and bits 16 to 23 are the data.
+
+==========================================  ====================  ===========
+Event                                       Cycle                 Time
+==========================================  ====================  ===========
+CS_N of the selected converter falls        0                     0 ns
+bit ``j`` on MOSI                           ``4j`` to ``4j + 3``  80 ns each
+SCLK high                                   ``4j + 2``, ``4j + 3``
+MISO taken for bit ``j`` (16 to 23)         edge ``4j + 3``       60 ns after SCLK fell
+SCLK falls for the last time                96                    1,920 ns
+CS_N rises                                  98                    1,960 ns
+BUSY falls, READ_DATA and DONE are set      100                   2,000 ns
+next CS_N fall                              101 at the earliest   2,020 ns
+==========================================  ====================  ===========
+
+For example, bit 0 (R/W) is on MOSI in cycles 0 to 3 with SCLK high in
+cycles 2 and 3, and the first data bit of a read is on MISO after SCLK falls
+at edge 64 and is taken at edge 67.
+
+=====================================================  =================  ================
+Parameter                                              Engine             Converter (assumed)
+=====================================================  =================  ================
+SCLK period                                            80 ns              40 ns minimum
+MOSI setup and hold around the rising SCLK edge        40 ns, 40 ns       5 ns, 5 ns
+CS_N fall to first rising SCLK edge                    40 ns              5 ns minimum
+last falling SCLK edge to CS_N rise                    40 ns              5 ns minimum
+CS_N high between frames                               60 ns minimum      40 ns minimum
+SCLK falling edge to MISO valid                                           20 ns maximum
+=====================================================  =================  ================
+
+SCLK, MOSI and CS_N leave from fabric registers on the same ``reg`` edges,
+so their skew is a few nanoseconds at most, well inside the 35 ns of slack
+on setup and hold.
+
+MISO passes a two-flop synchronizer, and the engine uses the value that the
+first flop took at edge ``4j + 3``. That edge comes 60 ns after the edge that
+made SCLK fall and 20 ns before the edge that makes it fall again. The
+budget below uses assumed figures for the pads, the board and the converter.
+
+=======================================================  ========
+Item                                                     Delay
+=======================================================  ========
+SCLK register to pin, LVCMOS25 (assumed)                 7.0 ns
+Board, SCLK out and MISO back (assumed)                  2.0 ns
+Converter, SCLK falling edge to MISO valid (assumed)     20.0 ns
+MISO pin to the first synchronizer flop (assumed)        3.0 ns
+Total                                                    32.0 ns
+Margin against 60 ns                                     28.0 ns
+=======================================================  ========
+
+MISO must then hold until the flop has taken it. The converter changes MISO
+only after the next falling SCLK edge, which leaves the engine 20 ns after
+the sampling edge, so the hold margin is at least 20 ns.
+
+Registers
+---------
+
+The host writes CONV_SPI_COMMAND, reads CONV_SPI_STATUS until BUSY is zero
+and, after a read, takes READ_DATA. Instead of polling it can enable
+CONV_SPI_DONE in IRQ_ENABLE and wait for irq_n. A frame lasts 2 us, so at
+12.5 MHz BUSY is usually clear by the second status read after the command.
+
+===========  ========  =======  ============================================================
+Field        Bits      Kind     Meaning
+===========  ========  =======  ============================================================
+READ_DATA    [7:0]     level    value read by the last read that ended
+BUSY         [8]       level    a frame is in progress
+READ_VALID   [9]       level    the last transfer that ended was a read, and READ_DATA holds its value
+REJECTED     [10]      level    a command was written while BUSY was one and was ignored
+===========  ========  =======  ============================================================
+
+BUSY rises at the edge at which CS_N falls and falls at cycle 100. A write
+to CONV_SPI_COMMAND while BUSY is one is ignored and sets REJECTED, and the
+frame in progress carries on unchanged. The next command that is taken
+clears REJECTED and READ_VALID. A write leaves READ_DATA alone, and a read
+replaces it at cycle 100. CONV_SPI_COMMAND reads as zero, and
+CONV_SPI_STATUS ignores writes. Bits [31:26] of a command are ignored.
+
+A ``reg`` reset in the middle of a frame raises every CS_N and drives SCLK
+and MOSI low as soon as it is asserted. The converter sees a frame cut short
+and ignores it, unless the reset comes after its 24th rising SCLK edge
+(cycle 94 or later), in which case a write may already have taken effect.
+CONV_SPI_STATUS returns to zero and CONV_SPI_DONE is not set. A command
+written in the first cycle after the reset starts a new frame normally.
 
 SDRAM capture
 =============
@@ -862,7 +1115,7 @@ correct.
      - Outcome
    * - STATUS_CLEAR written in the cycle a new event of that bit arrives
      - The bit stays set, because the event wins over the clear.
-   * - Read of STATUS, FRAME_COUNT, CFO or DESKEW while a frame changes
+   * - Read of STATUS, FRAME_COUNT, CFO, DESKEW, SYNC_DETECT or SYNC_CHAIN while a frame changes
      - Each read returns one whole snapshot, from before or after the change (order free). Two reads may come from different frames.
    * - Read of LINK_FRAMES as a frame closes
      - The old or the new count (order free).
@@ -878,6 +1131,20 @@ correct.
      - The request is sent again once ``proc`` is out of reset, and READY stays zero until it is answered. Host accesses never wait.
    * - Host access while ``proc``, ``prec`` or ``mem`` is in reset
      - The access completes at once, and status registers keep their last values.
+   * - ``proc``, ``prec`` or ``mem`` reset while a status snapshot is on its way
+     - The snapshot and its events are dropped. The registers keep their last values until the first snapshot after the reset, and no event is delivered twice. The unit testbench of the crossing resets both ends independently at every pairing of clocks the engine uses, and each end alone between ``proc`` and ``reg``, with reset widths from under 1 ns to 550 ns.
+   * - ``reg`` reset while a status snapshot is on its way
+     - The snapshot is dropped. Events that reach the crossing while ``reg`` is in reset are kept and set their bits after it. None is delivered twice.
+   * - ``reg``, ``proc``, ``prec`` or ``mem`` reset while a configuration snapshot is on its way
+     - The snapshot is dropped and the far end keeps its last configuration. After a ``reg`` reset the register reset values arrive within 0.2 us of its end, and after a reset of the far end the current values do.
+   * - IRQ_CLEAR written in the cycle a new event of that bit arrives
+     - The bit stays set, because the event wins over the clear, and irq_n stays low if the bit is enabled.
+   * - STROBE_LEAD written with 101 to 127
+     - The register stores 100, and reads back 100.
+   * - CONV_SPI_COMMAND written while BUSY is one
+     - The write is ignored and REJECTED is set. The frame in progress is not affected.
+   * - ``reg`` reset during a converter SPI frame
+     - Every CS_N rises at once and the frame is cut short. CONV_SPI_STATUS returns to zero and CONV_SPI_DONE is not set.
    * - ``reg`` reset during a QSPI transaction
      - The transaction is lost, IO is released, and every register returns to its reset value. This also releases any SOFT_RESET bit.
    * - ``prec`` reset during a weight frame
@@ -887,12 +1154,4 @@ correct.
    * - LINK_ENABLE written low during a weight frame
      - The current unit completes and the frame is dropped.
    * - Weight FIFO full
-     - The engine waits, and nothing is lost.
-
-Pins held idle
-==============
-
-The converter control SPI (conv_spi_sclk and conv_spi_mosi low, conv_spi_cs_n
-high) and the interrupt pin irq_n (high) are held at these levels, because
-the converter control and the interrupt sources are not built yet.
-conv_spi_miso is not read.
+     - The engine waits, nothing is lost, and WEIGHT_STALL is set in IRQ_STATUS.

@@ -16,9 +16,7 @@ module bte_top #(
     input  wire [15:0] conv_lane,
     output wire        conv_spi_sclk,
     output wire        conv_spi_mosi,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        conv_spi_miso,
-    /* verilator lint_on UNUSEDSIGNAL */
     output wire [3:0]  conv_spi_cs_n,
     output wire        link_clk,
     output wire [3:0]  link_d,
@@ -163,6 +161,23 @@ module bte_top #(
     wire         codebook_busy;
     wire         sweep_timed;
 
+    wire         conv_spi_start;
+    wire [25:0]  conv_spi_command;
+    wire         conv_spi_busy;
+    wire         conv_spi_done;
+    wire [7:0]   conv_spi_read_data;
+    wire         conv_spi_read_valid;
+    wire         conv_spi_rejected;
+    wire         weight_stall;
+
+    // per-chain preamble detection, for the host
+    wire         frame_missed;
+    wire [3:0]   sync_detected;
+    wire [1:0]   sync_lead;
+    wire [3:0]   sync_timing;
+    wire [79:0]  sync_peak;
+    wire [31:0]  sync_offset;
+
     assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bzzzz;
 
     bte_host #(
@@ -198,6 +213,14 @@ module bte_top #(
         .codebook_write_address(codebook_write_address),
         .codebook_write_data(codebook_write_data),
         .codebook_load_toggle(codebook_load_toggle),
+        .conv_spi_start(conv_spi_start),
+        .conv_spi_command(conv_spi_command),
+        .conv_spi_busy(conv_spi_busy),
+        .conv_spi_done(conv_spi_done),
+        .conv_spi_read_data(conv_spi_read_data),
+        .conv_spi_read_valid(conv_spi_read_valid),
+        .conv_spi_rejected(conv_spi_rejected),
+        .irq_n(irq_n),
         .proc_clk(proc_clk),
         .proc_rst(proc_rst),
         .proc_lock(locked),
@@ -213,9 +236,17 @@ module bte_top #(
         .proc_codebook_loaded(codebook_loaded),
         .proc_codebook_busy(codebook_busy),
         .proc_timed(sweep_timed),
+        .proc_lane_lost(lane_lost_event),
+        .proc_frame_missed(frame_missed),
+        .proc_sync_detected(sync_detected),
+        .proc_sync_lead(sync_lead),
+        .proc_sync_timing(sync_timing),
+        .proc_sync_peak(sync_peak),
+        .proc_sync_offset(sync_offset),
         .prec_clk(prec_clk),
         .prec_rst(prec_rst),
         .prec_cycles(prec_cycles),
+        .prec_weight_stall(weight_stall),
         .mem_clk(mem_clk),
         .mem_rst(mem_rst),
         .mem_link_frames(link_frames),
@@ -403,16 +434,6 @@ module bte_top #(
     wire [31:0]  x_index;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [47:0]  x_re, x_im;
-
-    // per-chain preamble detection, for the host
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire         frame_missed;
-    wire [3:0]   sync_detected;
-    wire [1:0]   sync_lead;
-    wire [3:0]   sync_timing;
-    wire [79:0]  sync_peak;
-    wire [31:0]  sync_offset;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     bte_proc #(
         .NUSED(NUSED),
@@ -651,13 +672,28 @@ module bte_top #(
         .bf_miso(bf_miso)
     );
 
-    // converter control SPI held idle
-    assign conv_spi_sclk = 1'b0;
-    assign conv_spi_mosi = 1'b0;
-    assign conv_spi_cs_n = 4'b1111;
+    // converter control SPI, on reg alone
+    bte_conv_spi u_host_conv_spi (
+        .clk(reg_clk),
+        .rst(reg_rst),
+        .start(conv_spi_start),
+        .command(conv_spi_command),
+        .busy(conv_spi_busy),
+        .done(conv_spi_done),
+        .read_data(conv_spi_read_data),
+        .read_valid(conv_spi_read_valid),
+        .rejected(conv_spi_rejected),
+        .sclk(conv_spi_sclk),
+        .mosi(conv_spi_mosi),
+        .cs_n(conv_spi_cs_n),
+        .miso(conv_spi_miso)
+    );
+
+    // The weight FIFO stops the precoder when it is full, and the host sees
+    // each such cycle as an event.
+    assign weight_stall = weight_valid && !weight_ready;
 
     // status pins
-    assign irq_n = 1'b1;
     assign status_led = {&pll_locked, locked, |chain_lost, prec_busy};
 
 endmodule

@@ -1,9 +1,10 @@
 // Host port and register file on reg. The QSPI slave reads and writes 32-bit
 // registers here, and every output is a static level or a toggle, except the
-// codebook write port, which writes the sweep unit's RAM on reg. Status from
-// proc, prec and mem arrives as snapshots through toggle bridges, and SNR
-// table entries and captured SDRAM words are fetched by a request toggle with
-// a ready flag, so no host access ever waits on another clock.
+// codebook write port and the converter SPI command, which stay on reg.
+// Status and events from proc, prec and mem arrive as snapshots through
+// toggle bridges, and SNR table entries and captured SDRAM words are fetched
+// by a request toggle with a ready flag, so no host access ever waits on
+// another clock.
 `default_nettype none
 module bte_host #(
     parameter VARIANT = 0,
@@ -45,6 +46,18 @@ module bte_host #(
     output reg  [11:0]  codebook_write_data,
     output reg          codebook_load_toggle,
 
+    // converter control SPI master
+    output wire         conv_spi_start,
+    output wire [25:0]  conv_spi_command,
+    input  wire         conv_spi_busy,
+    input  wire         conv_spi_done,
+    input  wire [7:0]   conv_spi_read_data,
+    input  wire         conv_spi_read_valid,
+    input  wire         conv_spi_rejected,
+
+    // interrupt pin
+    output reg          irq_n,
+
     // status from proc
     input  wire         proc_clk,
     input  wire         proc_rst,
@@ -61,11 +74,19 @@ module bte_host #(
     input  wire         proc_codebook_loaded,
     input  wire         proc_codebook_busy,
     input  wire         proc_timed,
+    input  wire [3:0]   proc_lane_lost,
+    input  wire         proc_frame_missed,
+    input  wire [3:0]   proc_sync_detected,
+    input  wire [1:0]   proc_sync_lead,
+    input  wire [3:0]   proc_sync_timing,
+    input  wire [79:0]  proc_sync_peak,
+    input  wire [31:0]  proc_sync_offset,
 
     // status from prec
     input  wire         prec_clk,
     input  wire         prec_rst,
     input  wire [15:0]  prec_cycles,
+    input  wire         prec_weight_stall,
 
     // status from mem
     input  wire         mem_clk,
@@ -119,9 +140,21 @@ module bte_host #(
     localparam [15:0] A_CAPTURE_WORDS   = 16'h0054;
     localparam [15:0] A_CAPTURE_ADDRESS = 16'h0058;
     localparam [15:0] A_CAPTURE_DATA    = 16'h005C;
+    localparam [15:0] A_SYNC_DETECT     = 16'h0060;
+    localparam [15:0] A_SYNC_CHAIN0     = 16'h0064;
+    localparam [15:0] A_SYNC_CHAIN1     = 16'h0068;
+    localparam [15:0] A_SYNC_CHAIN2     = 16'h006C;
+    localparam [15:0] A_SYNC_CHAIN3     = 16'h0070;
     localparam [15:0] A_STROBE_LEAD     = 16'h0100;
     localparam [15:0] A_CODEBOOK_LOAD   = 16'h0104;
     localparam [15:0] A_SWEEP_STATUS    = 16'h0108;
+    localparam [15:0] A_CONV_SPI_COMMAND = 16'h0110;
+    localparam [15:0] A_CONV_SPI_STATUS  = 16'h0114;
+    localparam [15:0] A_IRQ_STATUS      = 16'h0118;
+    localparam [15:0] A_IRQ_ENABLE      = 16'h011C;
+    localparam [15:0] A_IRQ_CLEAR       = 16'h0120;
+
+    localparam [6:0] STROBE_LEAD_MAX = 7'd100;
 
     // QSPI slave
     wire [13:0] address;
@@ -161,24 +194,39 @@ module bte_host #(
         end
     endgenerate
 
-    // status bridges
-    wire [80:0] proc_status;
-    wire [8:0]  proc_events;
-    wire [15:0] prec_status;
-    // The prec bridge carries no events, so its one event bit is tied low and never read.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        prec_events;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [56:0] mem_status;
-    wire        mem_events;
-    wire [2:0]  pll_locked;
+    // lock and capture ends on proc
+    // Both edge registers are reset with proc, so a proc reset of a locked
+    // front or a running capture is not reported as an event.
+    reg  lock_before, capture_before;
+    wire lock_lost = lock_before && !proc_lock;
+    wire capture_done = capture_before && !proc_capture_busy;
 
-    bte_host_bridge #(.LEVELS(81), .EVENTS(9)) proc_bridge (
+    always @(posedge proc_clk or posedge proc_rst)
+        if (proc_rst) begin
+            lock_before <= 1'b0;
+            capture_before <= 1'b0;
+        end else begin
+            lock_before <= proc_lock;
+            capture_before <= proc_capture_busy;
+        end
+
+    // status bridges
+    wire [202:0] proc_status;
+    wire [15:0]  proc_events;
+    wire [15:0]  prec_status;
+    wire         prec_events;
+    wire [56:0]  mem_status;
+    wire         mem_events;
+    wire [2:0]   pll_locked;
+
+    bte_host_bridge #(.LEVELS(203), .EVENTS(16)) proc_bridge (
         .source_clk(proc_clk),
         .source_rst(proc_rst),
-        .levels({proc_timed, proc_codebook_busy, proc_codebook_loaded, proc_capture_busy, proc_triggers_ignored,
+        .levels({proc_sync_offset, proc_sync_peak, proc_sync_timing, proc_sync_lead, proc_sync_detected,
+                 proc_timed, proc_codebook_busy, proc_codebook_loaded, proc_capture_busy, proc_triggers_ignored,
                  proc_lock, proc_chain_mask, proc_frame_count, proc_fcw, proc_deskew}),
-        .events({proc_capture_overflow, proc_fifo_error, proc_lane_error}),
+        .events({capture_done, lock_lost, proc_frame_missed, proc_lane_lost,
+                 proc_capture_overflow, proc_fifo_error, proc_lane_error}),
         .clk(clk),
         .rst(rst),
         .level_out(proc_status),
@@ -189,7 +237,7 @@ module bte_host #(
         .source_clk(prec_clk),
         .source_rst(prec_rst),
         .levels(prec_cycles),
-        .events(1'b0),
+        .events(prec_weight_stall),
         .clk(clk),
         .rst(rst),
         .level_out(prec_status),
@@ -214,6 +262,11 @@ module bte_host #(
         end
     endgenerate
 
+    wire [31:0] sync_offset = proc_status[202:171];
+    wire [79:0] sync_peak = proc_status[170:91];
+    wire [3:0]  sync_timing = proc_status[90:87];
+    wire [1:0]  sync_lead = proc_status[86:85];
+    wire [3:0]  sync_detected = proc_status[84:81];
     wire [2:0]  sweep_status = proc_status[80:78];
     wire        capture_busy = proc_status[77];
     wire [15:0] triggers_ignored = proc_status[76:61];
@@ -248,6 +301,31 @@ module bte_host #(
 
     wire [31:0] status = {9'd0, pll_locked, 3'd0, link_error, fifo_error, lane_error,
                           active_mask, 3'd0, lock};
+
+    // interrupt sources in IRQ_STATUS order
+    reg  [18:0] irq_status, irq_enable;
+    wire        irq_clear = write_strobe && word_address == A_IRQ_CLEAR;
+    wire [18:0] irq_events = {conv_spi_done, mem_events, prec_events, proc_events[8], proc_events[15:13],
+                              proc_events[7:0], proc_events[12:9]};
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            irq_status <= 19'd0;
+            irq_enable <= 19'd0;
+            irq_n <= 1'b1;
+        end else begin
+            irq_status <= (irq_status & ~(irq_clear ? write_data[18:0] : 19'd0)) | irq_events;
+            if (write_strobe && word_address == A_IRQ_ENABLE)
+                irq_enable <= write_data[18:0];
+            irq_n <= ~|(irq_status & irq_enable);
+        end
+
+    // converter control SPI
+    assign conv_spi_start = write_strobe && word_address == A_CONV_SPI_COMMAND;
+    assign conv_spi_command = write_data[25:0];
+
+    wire [31:0] conv_spi_status = {21'd0, conv_spi_rejected, conv_spi_read_valid, conv_spi_busy,
+                                   conv_spi_read_data};
 
     // SNR read, one request in flight at a time
     reg         snr_wanted, snr_waiting, snr_ready;
@@ -400,7 +478,8 @@ module bte_host #(
                     A_CAPTURE_CHAIN: capture_chain <= write_data[1:0];
                     A_CAPTURE_LENGTH: capture_length <= write_data[23:0];
                     A_CAPTURE_CONTROL: capture_trigger <= capture_trigger ^ write_data[0];
-                    A_STROBE_LEAD: strobe_lead <= write_data[6:0];
+                    A_STROBE_LEAD: strobe_lead <= write_data[6:0] > STROBE_LEAD_MAX ? STROBE_LEAD_MAX
+                                                                                : write_data[6:0];
                     A_CODEBOOK_LOAD: codebook_load_toggle <= codebook_load_toggle ^ write_data[0];
                     default:
                         for (i = 0; i < 20; i = i + 1)
@@ -442,6 +521,14 @@ module bte_host #(
             A_CAPTURE_DATA: read_data = capture_word;
             A_STROBE_LEAD: read_data[6:0] = strobe_lead;
             A_SWEEP_STATUS: read_data[2:0] = sweep_status;
+            A_SYNC_DETECT: read_data[11:0] = {sync_timing, 2'b00, sync_lead, sync_detected};
+            A_SYNC_CHAIN0: read_data = {sync_offset[7:0], 4'd0, sync_peak[19:0]};
+            A_SYNC_CHAIN1: read_data = {sync_offset[15:8], 4'd0, sync_peak[39:20]};
+            A_SYNC_CHAIN2: read_data = {sync_offset[23:16], 4'd0, sync_peak[59:40]};
+            A_SYNC_CHAIN3: read_data = {sync_offset[31:24], 4'd0, sync_peak[79:60]};
+            A_CONV_SPI_STATUS: read_data = conv_spi_status;
+            A_IRQ_STATUS: read_data[18:0] = irq_status;
+            A_IRQ_ENABLE: read_data[18:0] = irq_enable;
             default:
                 for (j = 0; j < 20; j = j + 1)
                     if (lane_hit && lane_slot == j[4:0])

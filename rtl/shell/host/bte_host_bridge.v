@@ -1,7 +1,10 @@
-// Status snapshot from one clock domain into reg. The source holds a copy of
-// its levels, with every event seen since the last copy, and flips a toggle.
-// reg takes the copy when the toggle arrives and echoes it back, and the
-// source then takes the next copy. Neither side waits on the other's reset.
+// Status snapshot from one clock domain into another. The source holds a copy
+// of its levels, with every event seen since the last copy, and flips a
+// toggle. The destination takes the copy when the toggle arrives and echoes
+// it back, and the source then takes the next copy. Each side sees the other
+// side's reset through a reset synchronizer and restarts the handshake from
+// zero, so a reset on either side never lets a copy be taken twice or while
+// it changes.
 `default_nettype none
 module bte_host_bridge #(
     parameter LEVELS = 8,
@@ -26,13 +29,21 @@ module bte_host_bridge #(
     reg [EVENTS-1:0] held_events;
     reg              acknowledge;
     wire             acknowledge_seen;
+    wire             destination_down;
 
-    bte_sync_bit acknowledge_sync (.clk(source_clk), .rst(source_rst), .d(acknowledge), .q(acknowledge_seen));
+    // The acknowledge synchronizer leaves reset at one, so after a source
+    // reset we wait until the destination has been seen to clear its echo.
+    bte_sync_bit #(.RESET_VALUE(1'b1)) acknowledge_sync (
+        .clk(source_clk), .rst(source_rst), .d(acknowledge), .q(acknowledge_seen));
+    bte_reset_sync destination_down_sync (.clk(source_clk), .rst_in(rst), .rst_out(destination_down));
 
     always @(posedge source_clk or posedge source_rst)
         if (source_rst) begin
             request <= 1'b0;
             pending <= {EVENTS{1'b0}};
+        end else if (destination_down) begin
+            request <= 1'b0;
+            pending <= pending | events;
         end else if (acknowledge_seen == request) begin
             held_levels <= levels;
             held_events <= pending | events;
@@ -42,19 +53,30 @@ module bte_host_bridge #(
             pending <= pending | events;
         end
 
-    // reg side
+    // destination side
     wire request_seen;
+    wire source_down;
+    reg  armed;
 
     bte_sync_bit request_sync (.clk(clk), .rst(rst), .d(request), .q(request_seen));
+    bte_reset_sync source_down_sync (.clk(clk), .rst_in(source_rst), .rst_out(source_down));
 
+    // After either reset we take nothing until the toggle has been seen low,
+    // because a toggle still high from before the reset carries an old copy.
     always @(posedge clk or posedge rst)
         if (rst) begin
             acknowledge <= 1'b0;
+            armed <= 1'b0;
             level_out <= LEVEL_RESET;
             event_out <= {EVENTS{1'b0}};
         end else begin
             event_out <= {EVENTS{1'b0}};
-            if (request_seen != acknowledge) begin
+            if (source_down) begin
+                acknowledge <= 1'b0;
+                armed <= 1'b0;
+            end else if (!armed) begin
+                armed <= !request_seen;
+            end else if (request_seen != acknowledge) begin
                 level_out <= held_levels;
                 event_out <= held_events;
                 acknowledge <= request_seen;
