@@ -35,6 +35,31 @@ HUB_FRAMES = (
     (0x0046, 0, 2, 0xFF, "site+edges"),
 )
 
+# Hub frames in which sites step on older Gram matrices while a chain is masked.
+# Frame 0x0085 is no active site's pilot frame. In 0x0087 chain 1 has one LSB
+# in the last word of the 192-subcarrier frame and chain 3 one in the last word
+# of the 208-subcarrier frame, so chain 3 counts as masked at 192 only.
+HUB_MASK_FRAMES = (
+    (0x0080, 0, 0, 0x0F, "site"),
+    (0x0081, 1, 1, 0x0F, "site+edges"),
+    (0x0082, 0, 2, 0x0F, "site"),
+    (0x0083, 1, 3, 0x0F, "site"),
+    (0x0084, 0, 4, 0x0F, "site"),
+    (0x0085, 1, 5, 0x0F, "site+mask2"),
+    (0x0086, 0, 0, 0x0F, "site+mask0+mask2"),
+    (0x0087, 1, 1, 0x0F, "site+tail1:191+tail3:207"),
+    (0x0088, 0, 2, 0x0F, "zero"),
+    (0x0089, 1, 3, 0xFF, "site+mask1"),
+    (0x008A, 0, 4, 0xFF, "site+mask3"),
+)
+
+# (label, variant, frame plan, channel drop, edge seed)
+CASES = (
+    ("p2p", 0, POINT_TO_POINT_FRAMES, 11, 2027),
+    ("hub", 1, HUB_FRAMES, 12, 2028),
+    ("hub_mask", 1, HUB_MASK_FRAMES, 13, 2029),
+)
+
 
 def edge_subcarriers(real, imag, rng):
     """Overwrite a few subcarriers with corner cases of the arithmetic."""
@@ -68,25 +93,34 @@ def edge_subcarriers(real, imag, rng):
     imag[:, :, 8] = rng.integers(-6, 7, size=(CHAINS, PORTS))
 
 
-def build_channels(plan, variant):
-    rng = np.random.default_rng(2027 + variant)
+def build_channels(plan, variant, drop, edge_seed):
+    rng = np.random.default_rng(edge_seed)
     if variant == 0:
-        link = channels.point_to_point(11, SLOTS)
+        link = channels.point_to_point(drop, SLOTS)
     else:
-        sites = channels.hub_sites(12, SLOTS)
+        sites = channels.hub_sites(drop, SLOTS)
     frames = []
-    for index, (_, _, site, _, rule) in enumerate(plan):
+    for _, _, site, _, rule in plan:
         source = link if variant == 0 else sites[site]
         real, imag = source.estimate()
-        if rule == "zero":
-            real[:] = 0
-            imag[:] = 0
-        if rule.endswith("+edges"):
-            edge_subcarriers(real, imag, rng)
-        if "+mask" in rule:
-            chain = int(rule[-1])
-            real[chain] = 0
-            imag[chain] = 0
+        for token in rule.split("+"):
+            if token == "zero":
+                real[:] = 0
+                imag[:] = 0
+            elif token == "edges":
+                edge_subcarriers(real, imag, rng)
+            elif token.startswith("mask"):
+                chain = int(token[4:])
+                real[chain] = 0
+                imag[chain] = 0
+            elif token.startswith("tail"):
+                # one LSB on port 3 of a single subcarrier
+                chain, subcarrier = (int(part) for part in token[4:].split(":"))
+                real[chain] = 0
+                imag[chain] = 0
+                real[chain, 3, subcarrier] = 1
+            elif token not in ("site", "link"):
+                raise ValueError("unknown channel rule " + token)
         frames.append((real, imag))
         if variant == 0:
             link.advance()
@@ -114,8 +148,8 @@ def write_lines(path, lines):
 def generate(output):
     os.makedirs(output, exist_ok=True)
     written = []
-    for variant, plan, label in ((0, POINT_TO_POINT_FRAMES, "p2p"), (1, HUB_FRAMES, "hub")):
-        frames = build_channels(plan, variant)
+    for label, variant, plan, drop, edge_seed in CASES:
+        frames = build_channels(plan, variant, drop, edge_seed)
 
         # One channel file serves both used-subcarrier counts
         words = []

@@ -15,9 +15,10 @@ sys.path.insert(0, MODEL)
 from bte_model import fixed  # noqa: E402
 from bte_model.precoder import (END_MARKER, START_MARKER, Precoder, deflate, gram,  # noqa: E402
                                 pack_marker, pack_record, rsqrt, rsqrt_table, seed,
-                                split_channel, step, unpack_entry, weights)
+                                split_channel, step, unpack_entry, weights, zero_chains)
 
 import gain_report  # noqa: E402
+import gen_precoder_cases  # noqa: E402
 
 
 def random_channels(rng, count, scale=3000):
@@ -176,6 +177,73 @@ def test_masked_chain_has_zero_weight():
         assert not flag and values[4] == 0 and values[5] == 0
 
 
+def test_zero_chain_rule():
+    rng = np.random.default_rng(13)
+    real, imag = random_channels(rng, 24)
+    real[1] = 0
+    imag[1] = 0
+    real[3] = 0
+    imag[3] = 0
+    imag[3, 2, 17] = -1
+    assert zero_chains(*split_channel((real, imag))) == 0b0010
+
+    # Words beyond NUSED do not count
+    real[0] = 0
+    imag[0] = 0
+    real[0, 3, 20] = 1
+    assert zero_chains(*split_channel((real, imag))) == 0b0010
+    assert zero_chains(*(part[:16] for part in split_channel((real, imag)))) == 0b1011
+
+    # Point-to-point needs no mask, its R already has the zero row
+    r_re, r_im = gram(*split_channel((real, imag)))
+    v_re, v_im = seed(1)
+    plain = step(r_re, r_im, v_re, v_im, 1)
+    masked = step(r_re, r_im, v_re, v_im, 1, 0b0010)
+    assert all(np.array_equal(a, b) for a, b in zip(plain, masked))
+
+
+def test_hub_masked_chain_renormalized():
+    """A chain masked outside a site's pilot frame: zero weight at the site's next step."""
+    _, variant, plan, drop, edge_seed = next(case for case in gen_precoder_cases.CASES if case[0] == "hub_mask")
+    frames = gen_precoder_cases.build_channels(plan, variant, drop, edge_seed)
+    engine = Precoder(1, 192)
+    for index, ((_, _, pilot, active, rule), channel) in enumerate(zip(plan, frames)):
+        stored = [engine.grams[site][0].copy() for site in range(8)]
+        vectors = [tuple(part.copy() for part in engine.vectors[site]) for site in range(8)]
+        mask = {5: 0b0100, 6: 0b0101, 7: 0b1000, 8: 0b1111, 9: 0b0010, 10: 0b1000}.get(index, 0)
+        assert zero_chains(*(part[:192] for part in split_channel(channel))) == mask, rule
+        result = engine.frame_vectors(channel, pilot, active)
+        if index == 8:
+            assert all(np.all(seeded) for _, _, seeded in result.values())
+        if index not in (5, 6):
+            continue
+
+        # Frame 5 is no active site's pilot frame, frame 6 is site 0's
+        for site, (v_re, v_im, seeded) in result.items():
+            chains = [chain for chain in range(4) if mask >> chain & 1]
+            running = [chain for chain in range(4) if not mask >> chain & 1]
+            stepped = ~seeded
+            assert np.count_nonzero(stepped) > 150, site
+            assert not np.any(v_re[stepped][:, chains]) and not np.any(v_im[stepped][:, chains])
+            w_re, w_im = weights(v_re, v_im)
+            assert not np.any(w_re[stepped][:, chains]) and not np.any(w_im[stepped][:, chains])
+            norm = np.sqrt(np.sum(v_re[stepped][:, running].astype(float) ** 2
+                                  + v_im[stepped][:, running].astype(float) ** 2, axis=-1))
+            assert np.max(np.abs(norm / (1 << 14) - 1.0)) < 4e-4, site
+            if site == pilot:
+                continue
+
+            # The site's own R still carries the chain, so without the mask it keeps weight
+            assert np.count_nonzero(np.all(np.any(stored[site][:, chains, :] != 0, axis=-1), axis=-1)) > 150
+            r_re, r_im = engine.grams[site]
+            old_re, old_im, _ = step(r_re, r_im, *vectors[site], site)
+            assert np.count_nonzero(np.any((old_re[:, chains] != 0) | (old_im[:, chains] != 0), axis=-1)) > 150
+
+        # Site 1 had a channel on chain 2 alone at subcarrier 6 and seeds there
+        if index == 5:
+            assert result[1][2][6]
+
+
 # Deflation
 
 def test_deflation_orthogonality():
@@ -253,7 +321,7 @@ def test_cases_match_generator(tmp_path):
     assert result.returncode == 0, result.stderr
     committed = os.path.join(ROOT, "tests", "cases", "precoder")
     names = sorted(name for name in os.listdir(tmp_path) if name.endswith(".hex"))
-    assert len(names) == 10
+    assert len(names) == 15
     for name in names:
         assert filecmp.cmp(os.path.join(committed, name), os.path.join(tmp_path, name), shallow=False), name
 

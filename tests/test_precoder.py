@@ -10,20 +10,20 @@ import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "precoder")
-BUILD = os.path.join(ROOT, "build", "prec-model", "sim")
+BUILD = os.path.join(ROOT, "build", "precoder", "sim")
 CYCLE_LIMIT = 7650
-FRAMES = {0: 5, 1: 7}
+FRAMES = {"p2p": 5, "hub": 7, "hub_mask": 11}
 LABELS = {0: "p2p", 1: "hub"}
 
 
-def compile_testbench(variant, nused, stall):
+def compile_testbench(variant, nused, stall, tag=""):
     if shutil.which("iverilog") is None or shutil.which("vvp") is None:
         pytest.fail("Icarus Verilog is not installed")
     sources = sorted(glob.glob(os.path.join(ROOT, "rtl", "precoder", "*.v")))
     if not sources:
         pytest.fail("no RTL in rtl/precoder")
     os.makedirs(BUILD, exist_ok=True)
-    image = os.path.join(BUILD, "tb_precoder_v%d_n%d_s%d.vvp" % (variant, nused, stall))
+    image = os.path.join(BUILD, "tb_precoder%s_v%d_n%d_s%d.vvp" % (tag, variant, nused, stall))
     command = ["iverilog", "-g2005", "-o", image,
                "-P", "tb_precoder.VARIANT=%d" % variant, "-P", "tb_precoder.NUSED=%d" % nused,
                "-y", os.path.join(ROOT, "rtl", "common"), "-I", os.path.join(ROOT, "rtl", "precoder"),
@@ -33,13 +33,13 @@ def compile_testbench(variant, nused, stall):
     return image
 
 
-def run_testbench(image, variant, nused, stall):
-    label = LABELS[variant]
+def run_testbench(image, variant, nused, stall, label=None):
+    label = label or LABELS[variant]
     arguments = ["vvp", "-n", image,
                  "+h=" + os.path.join(CASES, "%s_h.hex" % label),
                  "+frames_file=" + os.path.join(CASES, "%s_%d_frames.hex" % (label, nused)),
                  "+records=" + os.path.join(CASES, "%s_%d_records.hex" % (label, nused)),
-                 "+frames=%d" % FRAMES[variant], "+stall=%d" % stall, "+seed=%d" % (17 + nused + variant)]
+                 "+frames=%d" % FRAMES[label], "+stall=%d" % stall, "+seed=%d" % (17 + nused + variant)]
     result = subprocess.run(arguments, capture_output=True, text=True, timeout=170)
     verdicts = [line for line in result.stdout.splitlines() if re.match(r"^(PASS|FAIL) ", line)]
     assert len(verdicts) == 1, "no verdict line\n" + result.stdout[-4000:] + result.stderr[-2000:]
@@ -58,3 +58,13 @@ def test_precoder_weights(variant, nused, stall):
     assert verdict.startswith("PASS"), log[-4000:]
     if not stall:
         assert 0 < cycles <= CYCLE_LIMIT, "frame took %d cycles, limit %d" % (cycles, CYCLE_LIMIT)
+
+
+@pytest.mark.parametrize("nused", [192, 208])
+def test_precoder_masked_chain(nused):
+    """Hub sites on older Gram matrices while chains are masked, up to all eight sites."""
+    image = compile_testbench(1, nused, 0, "_mask")
+    verdict, cycles, log = run_testbench(image, 1, nused, 0, "hub_mask")
+    print(verdict)
+    assert verdict.startswith("PASS"), log[-4000:]
+    assert 0 < cycles <= CYCLE_LIMIT, "frame took %d cycles, limit %d" % (cycles, CYCLE_LIMIT)

@@ -114,10 +114,21 @@ def seed(stream):
     return real, imag
 
 
+# Masked chains
+
+def zero_chains(h_re, h_im):
+    """Chains whose H is zero on every port and subcarrier given, as a bit mask."""
+    zero = np.all((np.asarray(h_re) == 0) & (np.asarray(h_im) == 0), axis=(0, 2))
+    return sum(1 << chain for chain in range(CHAINS) if zero[chain])
+
+
 # Power step
 
-def step(r_re, r_im, v_re, v_im, stream):
-    """One power step. Returns (v_re, v_im, seeded) with seeded per subcarrier."""
+def step(r_re, r_im, v_re, v_im, stream, mask=0):
+    """One power step. Returns (v_re, v_im, seeded) with seeded per subcarrier.
+
+    Entries of w on the chains set in mask are zeroed before the normalization.
+    """
     r_re = np.asarray(r_re, dtype=np.int64)
     r_im = np.asarray(r_im, dtype=np.int64)
     v_re = np.asarray(v_re, dtype=np.int64)
@@ -125,6 +136,9 @@ def step(r_re, r_im, v_re, v_im, stream):
 
     w_re = np.einsum("...ij,...j->...i", r_re, v_re) - np.einsum("...ij,...j->...i", r_im, v_im)
     w_im = np.einsum("...ij,...j->...i", r_re, v_im) + np.einsum("...ij,...j->...i", r_im, v_re)
+    running = np.array([not mask >> chain & 1 for chain in range(CHAINS)])
+    w_re = np.where(running, w_re, 0)
+    w_im = np.where(running, w_im, 0)
 
     magnitude = np.bitwise_or.reduce(np.concatenate([np.abs(w_re), np.abs(w_im)], axis=-1), axis=-1)
     length = bitlen(magnitude)
@@ -264,13 +278,16 @@ class Precoder:
 
         self.grams[pilot_site] = gram(h_re, h_im)
 
+        # A site's stored R can predate a chain's mask, so every step drops the
+        # chains whose H is all zero in this frame.
+        mask = zero_chains(h_re, h_im)
         result = {}
         for site in range(SITES):
             if not active_sites >> site & 1:
                 continue
             r_re, r_im = self.grams[site]
             v_re, v_im = self.vectors[site]
-            v_re, v_im, seeded = step(r_re, r_im, v_re, v_im, site)
+            v_re, v_im, seeded = step(r_re, r_im, v_re, v_im, site, mask)
             self.vectors[site] = (v_re, v_im)
             result[site] = (v_re, v_im, seeded)
         return result

@@ -1,10 +1,10 @@
 // Power step pipeline of the precoder engine. A step is issued every fourth
 // cycle and flows as four elements or rows, one per cycle, through an optional
-// deflation against stream 0, w = R v, the block shift, the norm, the
-// reciprocal square root and the scaling to a vector of norm 2^14. Every
-// per-step value (g, the shift, n, Y1) is formed from the four rows of one
-// step and applied to the same rows a fixed number of cycles later, so each
-// loop closes across steps and never inside one cycle.
+// deflation against stream 0, w = R v with the rows of masked chains zero,
+// the block shift, the norm, the reciprocal square root and the scaling to a
+// vector of norm 2^14. Every per-step value (g, the shift, n, Y1) is formed
+// from the four rows of one step and applied to the same rows a fixed number
+// of cycles later, so each loop closes across steps and never inside one cycle.
 `default_nettype none
 module bte_prec_step #(
     parameter VARIANT = 0,
@@ -21,6 +21,7 @@ module bte_prec_step #(
     input  wire         issue_zero_gram,
     input  wire [1:0]   issue_seed_index,
     input  wire [ADDRESS_WIDTH-1:0] issue_gram_address,
+    input  wire [3:0]   chain_mask,
 
     input  wire [127:0] vector_read_data,
 
@@ -244,8 +245,9 @@ module bte_prec_step #(
     reg  [127:0] vector_full;
     reg  [287:0] gram_held;
     wire         zero_gram;
+    reg          zero_row;
 
-    bte_prec_delay #(.WIDTH(1), .DEPTH(4)) row_tag_delay (
+    bte_prec_delay #(.WIDTH(1), .DEPTH(3)) row_tag_delay (
         .clk(clk), .rst(rst), .d(tag_b[2]), .q(zero_gram));
 
     always @(posedge clk) begin
@@ -253,11 +255,13 @@ module bte_prec_step #(
         if (at(phase, STAGE_B + 3))
             vector_full <= {element_b, vector_collect};
         gram_held <= gram_read_data;
+        zero_row <= zero_gram || chain_mask[row_at(phase, STAGE_B + 3)];
     end
 
     // The store output is registered once more, because the block RAM
     // clock-to-output and its depth cascade leave no room for the row select.
-    wire [287:0] gram = zero_gram ? 288'd0 : gram_held;
+    // A zero word for the row of a masked chain gives w = 0 on that chain.
+    wire [287:0] gram = zero_row ? 288'd0 : gram_held;
     wire [1:0]   row = row_at(phase, STAGE_B + 4);
 
     function [17:0] entry;
@@ -358,7 +362,9 @@ module bte_prec_step #(
 
     reg  [37:0] magnitude;
     reg  [37:0] magnitude_or;
-    reg  [5:0]  length;
+    reg         above_seed;
+    reg  [5:0]  nibble_any;
+    reg  [11:0] nibble_top;
     reg  [4:0]  shift;
     reg         seed;
 
@@ -367,16 +373,31 @@ module bte_prec_step #(
         absolute = value[37] ? -value : value;
     endfunction
 
-    function [5:0] bit_length;
-        input [37:0] value;
+    // top bit of a nibble from its upper three bits, 0 when they are clear
+    function [1:0] top_bit;
+        input [3:1] value;
+        top_bit = value[3] ? 2'd3 : value[2] ? 2'd2 : value[1] ? 2'd1 : 2'd0;
+    endfunction
+
+    function [4:0] nibble_length;
+        input [5:0]  any;
+        input [11:0] top;
+        reg   [4:0]  position;
         integer n;
         begin
-            bit_length = 6'd0;
-            for (n = 0; n < 38; n = n + 1)
-                if (value[n])
-                    bit_length = n[5:0] + 6'd1;
+            position = 5'd0;
+            for (n = 0; n < 6; n = n + 1)
+                if (any[n])
+                    position = {n[2:0], top[2*n +: 2]};
+            nibble_length = |any ? position + 5'd1 : 5'd0;
         end
     endfunction
+
+    // The shift is bitlen(m >> 16), split over two cycles because one 38-bit
+    // priority encoder is a 14-LUT chain. The first cycle finds the top bit
+    // of each nibble, the second the top nibble.
+    wire [23:0] upper = {2'b00, magnitude_or[37:16]};
+    integer g;
 
     always @(posedge clk) begin
         magnitude <= absolute(w_re) | absolute(w_im);
@@ -384,11 +405,16 @@ module bte_prec_step #(
             magnitude_or <= magnitude;
         else
             magnitude_or <= magnitude_or | magnitude;
-        if (at(phase, STAGE_C + 5))
-            length <= bit_length(magnitude_or);
+        if (at(phase, STAGE_C + 5)) begin
+            above_seed <= |magnitude_or[37:15];
+            for (g = 0; g < 6; g = g + 1) begin
+                nibble_any[g] <= |upper[4*g +: 4];
+                nibble_top[2*g +: 2] <= top_bit(upper[4*g+1 +: 3]);
+            end
+        end
         if (at(phase, STAGE_C + 6)) begin
-            seed <= length < 6'd16;
-            shift <= length < 6'd16 ? 5'd0 : length[4:0] - 5'd16;
+            seed <= !above_seed;
+            shift <= nibble_length(nibble_any, nibble_top);
         end
     end
 

@@ -3,7 +3,8 @@
 // (hub), while the step pipeline takes one power step on one subcarrier every
 // fourth cycle. Point-to-point makes two passes for each stream and the hub
 // one pass for each active site with the pilot site last, and a step that
-// needs this frame's R waits until the Gram unit has written it.
+// needs this frame's R waits until the Gram unit has written it. The hub
+// first finds the chains whose H is all zero and drops them from every step.
 `default_nettype none
 module bte_precoder #(
     parameter VARIANT = 0,
@@ -150,6 +151,8 @@ module bte_precoder #(
     // Gram unit and the multiplier pair it lends to the deflation
     wire        gram_busy;
     wire [8:0]  gram_written;
+    wire        mask_ready;
+    wire [3:0]  zero_chains;
     wire        gram_feed;
     wire [71:0] gram_op0_a, gram_op0_b, gram_op1_a, gram_op1_b;
     wire        gram_op0_subtract_q, gram_op1_subtract_q;
@@ -163,10 +166,11 @@ module bte_precoder #(
     wire [7:0]  gram_write_subcarrier;
     wire [287:0] gram_write_data;
 
-    bte_prec_gram #(.NUSED(NUSED)) gram_unit (
+    bte_prec_gram #(.NUSED(NUSED), .SCAN(HUB ? 1 : 0)) gram_unit (
         .clk(clk), .rst(rst),
         .start(state == START), .half(current_half),
         .busy(gram_busy), .written(gram_written),
+        .mask_ready(mask_ready), .zero_chains(zero_chains),
         .h_read_enable(h_read_enable), .h_read_address(h_read_address), .h_read_data(h_read_data),
         .feed(gram_feed),
         .op0_a(gram_op0_a), .op0_b(gram_op0_b), .op0_subtract_q(gram_op0_subtract_q),
@@ -260,13 +264,15 @@ module bte_precoder #(
 
     // Both conditions are registered a cycle early. The counts they use only
     // move the safe way in that cycle, so a stale value can only delay an issue.
+    // The chain mask of the last frame is still marked ready in START.
     always @(posedge clk or posedge rst)
         if (rst) begin
             gram_ahead <= 1'b0;
             room <= 1'b0;
         end else begin
             gram_ahead <= state != START && gram_written > {1'b0, subcarrier};
-            room <= in_flight < IN_FLIGHT_LIMIT && {1'b0, out_level} + {2'b00, in_flight} < 8'd60;
+            room <= state == RUN && mask_ready && in_flight < IN_FLIGHT_LIMIT &&
+                    {1'b0, out_level} + {2'b00, in_flight} < 8'd60;
         end
 
     always @(posedge clk or posedge rst)
@@ -348,7 +354,7 @@ module bte_precoder #(
         .clk(clk), .rst(rst), .phase(phase),
         .issue(issue), .issue_deflate(issue_deflate), .issue_zero_vector(issue_zero_vector),
         .issue_zero_gram(issue_zero_gram), .issue_seed_index(index[1:0]),
-        .issue_gram_address(issue_gram_address),
+        .issue_gram_address(issue_gram_address), .chain_mask(zero_chains),
         .vector_read_data(vector_read_data[127:0]),
         .gram_read_enable(gram_read_enable), .gram_read_address(gram_read_address),
         .gram_read_data(gram_read_data),

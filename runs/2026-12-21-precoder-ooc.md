@@ -70,3 +70,53 @@ r4 adds a second seed for the point-to-point engine. r5 rebuilds both variants a
 ## Not checked
 
 Hold time was not examined, and only the default seed and seed 2 were run. The runs are out of context, so the figures say nothing about placement inside the processing region of the full image, where the hub's 50 EBRs must sit near the step pipeline.
+
+## Masked chains in the hub, r6 and r7
+
+Source: the working tree on top of commit 30efa30, with the masked-chain rule of the hub (Precoder engine, Masked chains). The flow is the one above at `NUSED = 208`, now with seeds 1 and 2 of both variants side by side, one process and one thread each (`--seed 1|2 --threads 1`).
+
+The rule adds a scan of the frame's `H` to the Gram unit and a per-row zero of the Gram word in the step pipeline. r6 is that change alone. Every variant passes on both seeds, but the critical path of all four runs is still the 38-bit bit-length encoder of the block shift, a chain of 14 LUT4 that yosys builds from the priority loop, and hub seed 1 keeps only 0.1 ns of slack at 120 MHz. The new logic is on none of the four paths.
+
+```
+Info:   clk-to-q  0.40  0.40 Source step_unit.magnitude_or_TRELLIS_FF_Q_31.Q
+Info: 2.56 ns logic, 5.69 ns routing
+Info: Max frequency for clock 'clk': 121.34 MHz (PASS at 120.00 MHz)
+```
+
+Fix for r7: the encoder is spread over the two cycles that the pipeline already gave it. The first cycle registers the top bit of each nibble of `m >> 16` and whether the nibble is nonzero, and the second picks the top nibble. The shift and seed decision are unchanged bit for bit (every testbench case passes, and the two forms agree on 200,084 values including every power of two and every `2^k - 1`). The critical path moves to the vector store read into the step pipeline, which starts with 4.26 ns of block RAM clock-to-output.
+
+```
+Info:   clk-to-q  4.26  4.26 Source vector_store.memory.0.1.DOB1
+Info: 4.62 ns logic, 2.37 ns routing
+Info: Max frequency for clock 'clk': 142.92 MHz (PASS at 120.00 MHz)
+```
+
+| Run | Variant | Seed | Fmax (MHz) | LUT4 (COMB) | FF | EBR | MULT18X18D | Result |
+|---|---|---|---|---|---|---|---|---|
+| r5 | point-to-point | default | 135.87 | 6,385 | 10,505 | 15 | 27 | pass |
+| r5 | hub | default | 134.14 | 5,785 | 9,419 | 50 | 27 | pass |
+| r6 | point-to-point | 1 | 131.73 | 6,445 | 10,512 | 15 | 27 | pass |
+| r6 | point-to-point | 2 | 136.69 | 6,445 | 10,512 | 15 | 27 | pass |
+| r6 | hub | 1 | 121.34 | 5,845 | 9,427 | 50 | 27 | pass |
+| r6 | hub | 2 | 137.32 | 5,845 | 9,427 | 50 | 27 | pass |
+| r7 | point-to-point | 1 | 149.77 | 6,407 | 10,494 | 15 | 27 | pass |
+| r7 | point-to-point | 2 | 153.92 | 6,407 | 10,494 | 15 | 27 | pass |
+| r7 | hub | 1 | 142.92 | 5,830 | 9,409 | 50 | 27 | pass |
+| r7 | hub | 2 | 143.76 | 5,830 | 9,409 | 50 | 27 | pass |
+
+The final source is the one of r7. Frame cycles from the unit testbench (`out_ready` held high) are below. A frame with every chain running costs the hub 8 cycles for the scan, and a frame with a chain in the mask reads all 832 words of `H` first. Point-to-point has no scan and keeps its figures.
+
+| Variant, 208 used subcarriers | Before | After | Limit |
+|---|---|---|---|
+| Point-to-point | 5,918 | 5,918 | 7,650 |
+| Hub, eight sites, every chain running | 6,718 | 6,726 | 7,650 |
+| Hub, eight sites, a chain masked | 6,718 | 7,554 | 7,650 |
+
+The model's gain loss was run with `python3 model/gain_report.py --frames 24` and at full length (200 frames) before and after the rule. Every figure is unchanged except the run with every chain masked in one frame, where every hub site now sends its seed in that frame and starts again from it.
+
+| 200 frames, every chain masked in frame 100 | Run mean before | Run mean after | Frame 100 after |
+|---|---|---|---|
+| Hub, 192 | 0.149 | 0.181 | 6.288 |
+| Hub, 208 | 0.148 | 0.179 | 6.326 |
+
+Not checked: hold time, seeds other than 1 and 2, and placement inside the processing region of the full images.
