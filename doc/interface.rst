@@ -1057,7 +1057,7 @@ A reset of one domain alone does the following.
    * - Reset
      - Outcome
    * - ``mem``
-     - The pins are parked within one cycle, on a falling edge: CKE low, CS_N high, DQM high and DQ released, while sd_clk keeps running. The capture front sees the reset through a synchronizer and abandons the capture, so capture_busy falls and the FIFO is emptied. memory_ready and words_captured return to zero. The content of the part is not guaranteed after a ``mem`` reset. The first initialization after configuration waits 204.8 us. Later ones skip the wait, because the reset may have left a row open, so memory_ready rises about 82 cycles after the release. An open read request survives the reset and is served once memory_ready is high.
+     - The pins are parked on a falling edge of ``mem`` at most 12 ns after the reset is asserted: CKE low, CS_N high, DQM high and DQ released, while sd_clk keeps running. The output cells take their values on the rising edge, so a reset asserted while ``mem`` is high reaches the pins on the second falling edge. The capture front sees the reset through a synchronizer and abandons the capture, so capture_busy falls and the FIFO is emptied. memory_ready and words_captured return to zero. The content of the part is not guaranteed after a ``mem`` reset. The first initialization after configuration waits 204.8 us. Later ones skip the wait, because the reset may have left a row open, so memory_ready rises about 82 cycles after the release. An open read request survives the reset and is served once memory_ready is high.
    * - ``proc``
      - The capture is abandoned, the FIFO is emptied on both sides and triggers_ignored is cleared. The controller stops writing within three ``mem`` cycles and closes the open row. words_captured keeps the count of words written, and those words are correct.
    * - ``reg``

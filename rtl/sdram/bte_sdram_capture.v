@@ -29,7 +29,7 @@ module bte_sdram_capture #(
     output reg  [32:0]  fifo_data,
     input  wire         fifo_full,
 
-    output wire         busy,
+    output reg          busy,
     output reg          taking,
     output reg  [15:0]  triggers_ignored,
     output reg          overflow
@@ -59,6 +59,17 @@ module bte_sdram_capture #(
 
     wire ready;
     bte_sync_bit ready_sync (.clk(clk), .rst(fifo_rst), .d(memory_ready), .q(ready));
+
+    // A trigger is judged two edges after it is first seen. After a proc
+    // reset our FIFO reset ends at edge 3 and ready rises at edge 5, so one
+    // more register here makes every trigger seen at edges 1 to 4 ignored.
+    reg armed;
+
+    always @(posedge clk or posedge fifo_rst)
+        if (fifo_rst)
+            armed <= 1'b0;
+        else
+            armed <= ready;
 
     wire pin_edge = pin_sync[1] && !pin_seen;
     wire register_edge = (trigger_sync[1] != trigger_seen) && !reg_down;
@@ -99,9 +110,7 @@ module bte_sdram_capture #(
     reg  [23:0] words_left;
 
     wire trigger = pin_edge || register_edge;
-    wire accept = trigger && state == IDLE && ready && !fifo_full && length_loaded;
-
-    assign busy = (state != IDLE);
+    wire accept = trigger && state == IDLE && armed && !fifo_full && length_loaded;
 
     // packing: word 0 = {S1[7:0], S0}, word 1 = {S2[15:0], S1[23:8]}, word 2 = {S3, S2[23:16]}
     reg  [31:0] word;
@@ -149,11 +158,13 @@ module bte_sdram_capture #(
             triggers_ignored <= triggers_ignored + 16'd1;
 
     // A reset of mem abandons the capture with the rest of this side.
-    // taking follows state == TAKE from its own register, because it feeds
-    // a synchronizer on mem and must not come from logic.
+    // taking and busy follow state == TAKE and state != IDLE from their own
+    // registers. taking feeds a synchronizer on mem, and busy holds the chain
+    // choice in the top level, which is placed away from this unit.
     always @(posedge clk or posedge fifo_rst)
         if (fifo_rst) begin
             state <= IDLE;
+            busy <= 1'b0;
             taking <= 1'b0;
             phase <= 2'd0;
             words_left <= 24'd0;
@@ -165,6 +176,7 @@ module bte_sdram_capture #(
                 IDLE:
                     if (accept) begin
                         state <= (length == 24'd0) ? CLOSE : TAKE;
+                        busy <= 1'b1;
                         taking <= length != 24'd0;
                         words_left <= length;
                         phase <= 2'd0;
@@ -191,8 +203,10 @@ module bte_sdram_capture #(
                         state <= WAIT_DONE;
 
                 default:
-                    if (done_edge)
+                    if (done_edge) begin
                         state <= IDLE;
+                        busy <= 1'b0;
+                    end
             endcase
         end
 

@@ -165,12 +165,14 @@ module bte_sdram_ctrl #(
 
     wire [12:0] row_address = {{(13 - ROW_BITS){1'b0}}, word_row};
 
-    // refresh timer, restarted by every refresh command
+    // The refresh timer restarts on every refresh command and is not held
+    // until ready, because the first interval after initialization counts
+    // from the last initialization refresh, some 12 cycles before ready.
     always @(posedge clk or posedge rst)
         if (rst) begin
             refresh_timer <= 11'd0;
             refresh_due <= 1'b0;
-        end else if (command == CMD_REFRESH || !ready) begin
+        end else if (command == CMD_REFRESH) begin
             refresh_timer <= REFRESH_RELOAD;
             refresh_due <= 1'b0;
         end else if (refresh_timer != 11'd0)

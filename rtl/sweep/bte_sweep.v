@@ -203,16 +203,20 @@ module bte_sweep #(
 
     wire sweep_slot = !next_frame && symbol >= 6'd5;
 
+    // Codebook load
+    reg  load_active, load_gain, load_last, load_again, load_dirty;
+    wire load_end = load_last && spi_done;
+
+    assign codebook_busy = load_active;
+
+    // The end of a load marks the beams stale in the same edge as it clears
+    // held_known. Otherwise a queued load would send its first word before
+    // the serving write, one word time late.
     always @(posedge clk or posedge rst)
         if (rst)
             serve_stale <= 1'b1;
         else
-            serve_stale <= !held_known || held_beam != serve_beam;
-
-    // Codebook load
-    reg  load_active, load_gain, load_last, load_again, load_dirty;
-
-    assign codebook_busy = load_active;
+            serve_stale <= !held_known || held_beam != serve_beam || load_end;
 
     // spi_busy rises one cycle after word_start, so both count as busy
     wire spi_free = !spi_busy && !word_start;
@@ -317,7 +321,7 @@ module bte_sweep #(
                     load_dirty <= 1'b1;
             end
 
-            if (load_last && spi_done) begin
+            if (load_end) begin
                 load_last <= 1'b0;
                 load_again <= 1'b0;
                 load_dirty <= written;

@@ -504,6 +504,7 @@ module tb_sdram_spec;
         if (mem_rst && mem_reset_time > 0.0 && sd_cke === 1'b0 && sd_cs_n === 1'b1 && sd_dqm === 4'hF && parked_after < 0.0) begin
             parked_after = $realtime - mem_reset_time;
             $display("%0.1f ns pins parked %0.1f ns after the mem reset, mem_clk %b", $realtime, parked_after, mem_clk);
+            check(mem_clk === 1'b0, "pins parked on a rising edge of mem after a mem reset");
         end
 
     // read_response moves only to answer a request
@@ -898,8 +899,8 @@ module tb_sdram_spec;
                     parked_after = -1.0;
                     cap_write_deadline = $realtime + MEM_PERIOD;
                     mem_rst = 1'b1;
-                    #(MEM_PERIOD + 0.01);
-                    check_parked("one mem cycle after the reset");
+                    #(1.5 * MEM_PERIOD + 0.01);
+                    check_parked("12 ns after the reset");
                     pin_trigger(PLAN_IGNORE, 0);
                     mem_cycles(50);
                     check(capture_busy === 1'b0, "capture_busy still high in a mem reset");
@@ -930,8 +931,8 @@ module tb_sdram_spec;
             mem_reset_time = $realtime;
             parked_after = -1.0;
             mem_rst = 1'b1;
-            #(MEM_PERIOD + 0.01);
-            check_parked("one mem cycle after the reset");
+            #(1.5 * MEM_PERIOD + 0.01);
+            check_parked("12 ns after the reset");
             mem_cycles(40);
             read_address = 123;
             #1.0;
