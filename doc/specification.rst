@@ -168,6 +168,24 @@ register, and ``reg`` has none, so the host can always reach the other
 domains. The link domain shares the ``mem`` bit, because the link is only
 ever restarted together with its framer.
 
+The link synchronizer is not set from the reset logic directly but from
+``link_hold``, a ``mem`` register that the ``mem`` reset input sets
+asynchronously and that clears on the first ``mem`` edge after it. Its
+crossing into ``link`` is then a register path of the related 4 ns stage, and
+``link_hold`` is placed beside the synchronizer. A ``link`` reset still
+asserts at once and is released about one ``mem`` cycle after the ``mem``
+reset.
+
+The inputs of the other domain synchronizers cannot take a register. The
+board reset and a lost PLL lock must assert a domain reset while its clock
+may be stopped, so each input is the OR of the pin, the lock and the software
+bit, and the crossing check bounds it by one period of its own domain (8 ns
+for ``mem``, 20 ns for ``reg``). The OR inside ``bte_reset_pair`` stays
+unregistered for the same reason. It must assert both sides while either
+clock is stopped. The link pair therefore sits with its synchronizers and
+the link synchronizer in one region beside the output cells (see Pins and
+floorplan), which keeps its paths inside the 4 ns bound.
+
 ==========  ================================  ===============================================================
 Domain      Held in reset by                  A reset of this domain alone
 ==========  ================================  ===============================================================
@@ -224,6 +242,7 @@ proc        I/O     ECLKSYNCB STOP, CLKDIVF RST                            async
 reg         conv_k  LANE_DELAY levels                                      two flops and agreement of two samples               6.67 ns, synchronizer
 reg         proc    SOFT_RESET[7:4]                                        two flops                                            10 ns, synchronizer
 pins, PLLs  all     ``rst_n``, PLL lock, SOFT_RESET[2:0]                   domain reset synchronizers                           one period of the domain
+mem         link    ``link_hold`` into the ``link`` reset synchronizer     ``bte_reset_sync``, set from a ``mem`` register      4 ns, synchronizer
 reg         proc    CHAIN_MASK, SYNC_MIN, SWEEP_ENABLE, SITE_OFFSET,       ``bte_host_bridge``, toggle and held data            10 ns, held data
                     SERVE_BEAM, CAPTURE_CHAIN, STROBE_LEAD
 reg         prec    ENGINE_ENABLE, SITE_ACTIVE                             ``bte_host_bridge``                                  11.11 ns, held data
@@ -236,8 +255,13 @@ mem         reg     LINK_FRAMES, LINK_ERROR, MEMORY_READY, CAPTURE_WORDS   ``bte
 reg         proc    SNR request and address                                toggle and held data                                 10 ns, held data
 proc        reg     SNR response and entry                                 toggle and held data                                 20 ns, held data
 proc        reg     ``proc`` reset, for the SNR handshake                  reset synchronizer                                   10 ns, synchronizer
+prec, mem   reg     ``prec`` and ``mem`` resets into their status bridges  reset synchronizers                                  11.11 ns, 8 ns, synchronizer
+reg         proc,   ``reg`` reset into the bridges, capture and sweep      reset synchronizers                                  faster period, synchronizer
+            prec,
+            mem
 async       reg     PLL lock status                                        two flops                                            none, no timing arc
 pins        reg     QSPI SCK, CS_N, IO                                     two flops, oversampled                               20 ns, SCK at most 12.5 MHz
+pins        reg     converter SPI MISO                                     two flops                                            20 ns, synchronizer
 proc        prec    channel buffer                                         dual-clock EBR, one half written, other read         handed over by the descriptor
 proc        prec    frame descriptor                                       toggle and held data, last-seen loaded in reset      11.11 ns, held data
 proc, prec  both    channel buffer reset pair                              ``bte_reset_pair``                                   10 ns, synchronizer
@@ -258,8 +282,7 @@ reg         proc    codebook write toggle, load request toggle             two f
 ==========  ======  =====================================================  ===================================================  ==============================
 
 The toggles and acknowledges of every bridge and handshake are synchronizer
-inputs with the bound of the faster clock. The SDRAM and sweep rows are not
-yet in the list of the crossing check (see Not yet built or not yet met).
+inputs with the bound of the faster clock.
 
 Crossing timing
 ---------------
@@ -314,41 +337,46 @@ on ``conv_k`` and read through its address on ``proc``. In each case both
 sides are timed in their own domain, and the pointer or toggle that hands the
 data over is bounded by the check.
 
-The check was run on one routed image of each variant (seed 1, without the
-floorplan, before the SDRAM capture was connected). The p2p image has 545
-crossing endpoints in 87 crossings and the hub image 559, the extra ones
-being the site fields that synthesis removes from the p2p image. Every one
-is inside its bound.
+The check has been run on both images, seeds 1 and 2, with the floorplan
+(run record "Images after the capture, FFT, link and reset fixes"). The p2p
+image has 951 crossing endpoints in 113 crossings and the hub image 968, the
+extra ones being the site fields that synthesis removes from the p2p image.
+Every one is inside its bound. The table groups the p2p image of seed 1.
 
-===========================================  =======  ==============  =====  ==========
-Crossing (p2p image, seed 1)                 Kind     Bound (ns)      Paths  Worst (ns)
-===========================================  =======  ==============  =====  ==========
-sample FIFO pointers, each chain             gray     6.67            10     1.22
-weight FIFO pointers                         gray     8.00            20     1.21
-converter status into proc, each chain       sync     6.67            6      1.20
-resets between proc and conv_k, each chain   sync     6.67            11     4.15
-ECLKSYNCB STOP and CLKDIVF RST, each chain   sync     10.00           2      4.76
-lane delay levels, each chain                sync     6.67            35     1.46
-converter soft reset bits                    sync     10.00           4      1.34
-QSPI pins                                    sync     20.00           6      1.53
-domain resets                                sync     4.00 to 20.00   10     3.94
-channel buffer and weight FIFO reset pairs   sync     8.00 to 10.00   8      4.89
-link reset pair and phase toggle reset       sync     4.00            6      3.63
-bridge toggles and acknowledges              sync     8.00 to 11.11   12     1.16
-SNR toggles and ``proc`` reset into ``reg``  sync     10.00           4      1.30
-configuration, status and SNR data           held     8.00 to 20.00   173    2.46
-frame descriptor and its toggle              held     10.00 to 11.11  18     1.80
-link word and phase                          related  4.00            17     3.07
-status pins and QSPI outputs                 pad      none            11     5.83
-===========================================  =======  ==============  =====  ==========
+===================================================  ============  ==============  =====  ==========
+Crossing (p2p image, seed 1)                         Kind          Bound (ns)      Paths  Worst (ns)
+===================================================  ============  ==============  =====  ==========
+sample FIFO pointers, each chain                     gray          6.67            40     1.99
+weight and capture FIFO pointers                     gray          8.00            40     1.57
+converter status into proc, each chain               sync          6.67            24     1.43
+resets between proc and conv_k, each chain           sync          6.67            44     6.03
+ECLKSYNCB STOP and CLKDIVF RST, each chain           sync          10.00           8      2.02
+lane delay levels, each chain                        sync          6.67            140    4.86
+converter soft reset bits                            sync          10.00           4      2.49
+QSPI and converter SPI pins                          sync          20.00           7      3.71
+domain resets                                        sync          8.00 to 20.00   8      6.57
+link reset from ``link_hold``                        sync          4.00            2      0.88
+link reset pair and phase toggle reset               sync          4.00            6      2.34
+channel buffer, weight and capture FIFO reset pairs  sync          8.00 to 10.00   10     4.86
+resets into the bridges and the SNR handshake        sync          8.00 to 11.11   12     4.36
+bridge toggles and acknowledges                      sync          8.00 to 11.11   13     3.79
+SNR, capture and sweep toggles                       sync          8.00 to 10.00   11     5.95
+configuration, status, SNR and capture data          held          8.00 to 20.00   485    7.72
+frame descriptor and its toggle                      held, sync    10.00 to 11.11  18     1.37
+link word and phase                                  related       4.00            17     2.33
+pins driven from a register                          pad           none            62     7.72
+===================================================  ============  ==============  =====  ==========
 
-The tightest margin in the p2p image is the ``link`` reset into the phase
-toggle's synchronizer, 3.63 ns against 4 ns, and in the hub image the
-``link`` domain reset, 3.67 ns. Both images miss ``proc`` by about 10 MHz
-without the floorplan, so the figures must be taken again on the committed
-flow. Hold on the crossings is not checked, and nextpnr models no insertion
-delay or skew between two PLL outputs, so the 4 ns of the related stage has
-no skew term and the link budget must carry it.
+The tightest margins are the sample FIFO reset pairs of chains 0 and 1, up to
+6.26 ns against 6.67 ns in the four images. Their OR of the ``proc`` and
+capture resets sits between the converter regions at the left edge and the
+recovery controller in the core. Next come the ``mem`` reset input (up to
+6.57 ns against 8 ns), which reaches both the ``mem`` synchronizer and
+``link_hold`` at the right edge, and the capture length (up to 8.26 ns
+against 10 ns), which crosses from the host port to the capture's ``proc``
+side in the SDRAM region. Hold on the crossings is not checked, and nextpnr
+models no insertion delay or skew between two PLL outputs, so the 4 ns of the
+related stage has no skew term and the link budget must carry it.
 
 Word formats
 ============
@@ -527,7 +555,8 @@ sequence starts again. A stopped clock is flagged within 68 cycles by the
 heartbeat alone, and sooner by the FIFO check while the chain is read.
 
 After the bring-up the chain still has to be deskewed before it is unmasked.
-The whole rejoin, up to 9,915 cycles, is added up under Deskew.
+The whole rejoin, up to 9,914 cycles to the corrected delay, is added up
+under Deskew.
 
 =================================  =====  =======================================================
 ``bte_conv_recovery`` port         Dir    Meaning
@@ -554,8 +583,7 @@ Sample index and chain mask
 Once every running chain's sample FIFO holds eight samples, ``proc`` takes one
 sample from each FIFO every cycle, and the sample index ``n`` counts these
 from 0 at the release of the ``proc`` reset. A masked chain (lane lost, or
-masked by the host) delivers zeros. The reference chain is the
-lowest-numbered unmasked chain.
+masked by the host) delivers zeros.
 
 ``bte_deskew`` starts the stream once every unmasked FIFO holds eight
 samples, or at once if every chain is masked at the reset release, and the
@@ -563,8 +591,9 @@ stream never pauses after that. A masked chain's FIFO is read only while it
 holds more than eight samples, so it never overflows and still fills to the
 eight samples that the recovery waits for before it clears ``chain_lost``.
 When a chain is unmasked it delivers zeros until its FIFO holds eight samples
-and then joins the stream on its own, at once if its FIFO was held at eight
-while it was masked. A running chain whose FIFO runs empty stops and refills
+and then joins the stream on its own, one sample later if its FIFO was held
+at eight while it was masked, because the read restarts a cycle after the
+mask clears. A running chain whose FIFO runs empty stops and refills
 in the same way. This keeps the FIFO latency of a rejoining chain close to
 the one it had at start-up. A masked chain shows zero on
 ``x_k[n]``, and ``chain_mask`` shows the mask that applied to sample ``n``.
@@ -576,62 +605,85 @@ Deskew
 ------
 
 Each chain passes through a delay line of ``d_k`` samples, 0 to 15, and
-every delay is 8 after reset. On every preamble
-the skew of each other unmasked chain is measured against the reference on
-the delayed raw samples ``x_k``, over the preamble body ``n = b0 .. b0+255``,
-for lags ``l`` from -4 to 4::
+every delay is 8 after reset. The common delay of 8 leaves room on both
+sides, so a chain that comes back a sample later than before changes only its
+own delay. We line the chains up from their own preamble peaks (Preamble
+correlator and symbol timing), which ``bte_sync`` hands over at ``b0 + 280``
+of every frame.
 
-    X_k(l) = sum_n x_k[n + l] * conj(sgn(x_ref[n]))
+The deskew reference ``R`` is the lowest chain in ``U(b0)`` whose peak is
+detected and sharp. Without one, nothing is measured in that frame. For every
+other detected chain ``k``::
 
-where ``sgn(z) = sign(Re z) + j sign(Im z)`` and ``sign(0) = +1``. The
-magnitude is ``mag(z) = max(|Re z|, |Im z|) + (min(|Re z|, |Im z|) >> 1)``.
-The best lag ``l*`` is the one with the largest magnitude (the lowest lag on a
-tie). It is accepted only if its magnitude is at least twice that of every
-other lag. An accepted nonzero ``l*`` changes only that chain's delay,
-``d_k <- clamp(d_k - l*, 0, 15)``, so the reference itself never moves. The
-new delay takes effect from sample ``b0 + 288 NSYM``, the first spare sample
-of the frame, where no symbol is being measured. A rejected measurement
-leaves the delay as it was.
+    e  = o_k - o_R                       (9 bits, -144 to 144)
+    l* = floor((e + 8) / 16)             (-9 to 9, a half sample rounds up)
 
-Two further rules hold. Only a confirmed preamble is measured, so a flywheel
-frame keeps the delays. A best lag with zero magnitude is never accepted,
-because a silent unmasked chain would otherwise pass the test with all nine
-sums at zero and move by four samples every frame.
+The result is used only if ``k``'s peak is sharp too and ``|e - 16 l*| <=
+4``, so two peaks that are nearly half a sample apart, or a peak spread over
+two rays, never move a delay. The reference never moves.
 
-The skew is measured between chains rather than from each chain's own
-correlator peak, because two chains can round an arrival half a sample late
-in different directions. A one-sample error would put a phase ramp of
-2 pi/256 per subcarrier on one row of ``H``. The common delay of 8 leaves
-room on both sides, so a chain that comes back a sample later than before
-changes only its own delay.
+A running chain (in ``U(b0)``) moves only on a confirmed frame, and only
+when the confirmed frame before it gave the same nonzero ``l*``. It then
+moves by that lag, clamped to four samples, so the new delay is
+``clamp(d_k - clamp(l*, -4, 4), 0, 15)``, and it takes effect from sample
+``b0 + 288 NSYM``, the first spare sample of the frame, where no symbol is
+being measured. A frame that is not confirmed, that has no ``R``, or in which
+the chain's result is not used, breaks the run. So a chain that slips by one
+sample is put right by the second preamble that sees the slip, and a skew of
+up to four samples at start-up is removed at the spare samples of the second
+confirmed frame. For example, with ``l* = 2`` on frames 0 and 1 the delay
+moves by two at the spare samples of frame 1, and the measurement of frame 2
+gives 0. Requiring two frames that agree keeps a chain whose lag flips
+between two values on a multipath channel from moving every frame. A silent chain is never detected, so it
+never moves.
 
-A chain that rejoins after a lane loss stays masked until it has been
-deskewed. Its stream is running again from the first sample index at which
-its lost flag is clear, and from then on its samples pass through its delay
-line and appear on the aligned-sample tap like those of any chain, while its
-mask bit stays set. It writes zero channel rows and is never the reference.
-It is measured on the first of symbols 0 to 4 (all on the serving beam, in
-confirmed and flywheel frames alike) whose body starts at or after that index, with the same lags and the same
-acceptance test over that symbol's body (``n = b0 + 288 k .. b0 + 288 k +
-255``) and against the reference of sample ``b0 + 288 k``. The chain must
-stay clear of loss from ``b0 + 288 k`` to ``b0 + 288 k + 259``, the end of
-the lag span, or that symbol does not count. An accepted lag, zero included,
-sets ``d_k <- clamp(d_k - l*, 0, 15)`` from sample ``b0 + 288 k + 560``,
-which is the sample after the lag span plus 300 samples of processing, and
-the chain's mask bit clears at the next preamble body start ``b0 +
-FRAME_LEN``. A rejected measurement is repeated on the next of those
-symbols, and after symbol 4 on symbol 0 of the next frame. A chain that is
-lost again before it is unmasked starts over. If a preamble result of the
-same chain is still waiting for ``b0 + 288 NSYM``, the rejoin result
-replaces it, because it was measured before the loss.
+A chain that rejoins after a lane loss is held, that is, it stays masked
+until it has been measured. Its stream is running again from the first sample
+index at which its lost flag is clear, and from then on its samples pass
+through its delay line and appear on the aligned-sample tap like those of
+any chain, while its mask bit stays set. It writes zero channel rows, is not
+in ``U`` and is never a reference. It is measured on the first of symbols 0
+to 4 (all on the serving beam, in confirmed and flywheel frames alike) that
+it has been held for since the symbol's body start, up to the sample at
+which the result is taken (``b0 + 280`` for the preamble, ``b0 + 288 k +
+556`` for pilot symbol ``k``). On the preamble it takes its own-peak ``l*``
+clamped to -4 to 4, zero included, under the same two conditions as above.
+On a pilot symbol it is measured as below. An accepted result sets ``d_k <-
+clamp(d_k - l*, 0, 15)`` from sample ``b0 + 288 k + 560`` (``b0 + 560`` for
+the preamble), and the chain's mask bit clears at the next preamble body
+start ``b0 + FRAME_LEN``. A rejected or missing result is tried again on the
+next of those symbols, and after symbol 4 on the next frame's preamble. A
+chain that is lost again before it is unmasked starts over. If a preamble
+result of the same chain is still waiting for ``b0 + 288 NSYM``, the rejoin
+result replaces it, because it was measured before the loss.
 
-In the worst case the stream comes back just after symbol 4 has started, so
-the chain waits for the next preamble: at most 507 cycles of capture
-bring-up, 9,104 cycles to that preamble's end and 304 cycles until the new
-delay applies, 9,915 in all against the frame of 10,000. For example, in
-the short configuration a chain whose stream runs again at ``b0 + 1153``
-is measured on the next preamble at ``b0 + 2880``, takes its delay at
-``b0 + 3440`` and is unmasked at ``b0 + 5760``.
+Pilot symbols 1 to 4 are measured for a held chain only. They matter for a
+stream that comes back after the preamble has started, which would otherwise
+wait a whole frame. The chain is correlated against a reference ``P`` on the
+delayed raw samples ``x_k`` over the symbol body ``n = B .. B + 255`` (``B =
+b0 + 288 k``), for lags ``l`` from -4 to 4::
+
+    X_k(l) = sum_n x_k[n + l] * conj(sgn(x_P[n]))
+    W_k    = sum_n (|Re x_k[n]| + |Im x_k[n]|)
+
+where ``sgn(z) = sign(Re z) + j sign(Im z)`` and ``sign(0) = +1``. ``P`` is
+the lowest chain that is unmasked at every sample of the body and was
+detected on the frame's preamble, or else the lowest chain unmasked over the
+whole body. The best lag ``l*`` has the largest ``m0 = mag(X_k(l*))``, the
+lowest lag on a tie, and ``mm`` and ``mp`` are the magnitudes at ``l* - 1``
+and ``l* + 1``. With ``b = 2 (2 m0 - mm - mp)``, ``l*`` is accepted if all of
+these hold:
+
+* ``l*`` lies in -3 to 3,
+* ``2 m0 >= W_k``, so the chain follows the reference's signs closely,
+* ``b >= m0``, so the peak stands out from its neighbours,
+* ``16 |mp - mm| < 6 b``, a parabolic fraction below 6/16 of a sample.
+
+A silent chain gives ``b = 0`` and fails the last test. The test and its
+constants come from a study of the measurement on the model channels. At 32
+used subcarriers the pilot correlation is about eight samples wide and the
+test rejects every pilot symbol, so in the short configuration only the
+preamble measures a returning chain.
 
 A returning chain is held for this measurement only while the front is
 locked and at least one other chain is unmasked, since otherwise nothing can
@@ -639,32 +691,69 @@ be measured against it. Both conditions are taken as the sample enters the
 delay line, where ``locked`` applies from sample ``b0 + 290`` of the frame
 that raises it. A chain that returns outside them, for example during the
 bring-up after a ``proc`` reset, is unmasked as soon as its lost flag clears
-and is lined up by the next preamble measurement. A chain already held is
-released at once in the same way when either condition ends.
+and is lined up by the running deskew. A chain already held is released at
+once in the same way when either condition ends. The model applies exactly
+this rule.
 
 The host mask (CHAIN_MASK, ``host_mask``) is applied and removed at once and
 has no rejoin measurement. While a chain is masked by the host, its FIFO is
 read only above eight samples and the chain delivers zeros. When the host
 clears the mask, the chain joins the stream as soon as its FIFO holds eight
-samples, keeps the delay it had and is corrected by the next preamble
-measurement. A host mask set on a held chain ends the hold.
+samples, keeps the delay it had and is corrected by the running deskew. A
+host mask set on a held chain ends the hold.
 
-``bte_deskew`` keeps a 512-deep copy of ``x``, the chain mask and the held
-chains in three EBRs. Each measurement is one pass of 268 reads from
-``b0 + 288 k - 4``, in which three banks of nine complex accumulators build
-``X_k(-4)`` to ``X_k(4)`` for the three chains after the reference at once,
-with additions only. The reference and the unmasked chains come from the
-mask stored with the first body sample. The lags finish one per cycle over
-the last nine reads, so the magnitudes are scanned as the pass ends, keeping
-the best lag and the largest of the others. A pass on symbol 0 starts when
-the frame decision arrives at ``b0 + 268`` and its result is ready at ``b0
-+ 552``. A pass on symbols 1 to 4 is made only while a chain is held. It
-starts three samples into the body, or when the pass before it ends, and is
-ready at most 548 samples after its body starts. Every pass reads less than
-300 samples behind the write side, so the copy is never frozen. The rejoin
-results of symbol 4 must apply before the preamble result at ``b0 + 288
-NSYM``, so ``NSYM`` must be at least 6. One measurement moves a delay by at
-most four samples.
+The rejoin figures count from the lane clock's return, with the longest
+bring-up of 507 cycles (Lane loss and rejoin). The worst case is a stream
+that runs again just after symbol 4's body has started, at ``b0 + 1,153``.
+It waits for the next preamble and takes its delay at ``b0 + FRAME_LEN +
+560``.
+
+=============================  ==================  =====================
+Worst case from the lane       ``FRAME_LEN``       short configuration
+clock's return                 10,000 (cycles)     2,880 (cycles)
+=============================  ==================  =====================
+delay corrected                9,914               2,794
+chain unmasked                 19,354              5,114
+chain's rows back in ``H``     about 21,098        about 6,858
+=============================  ==================  =====================
+
+We read the requirement's realignment as the corrected delay. The rows come
+back in ``H`` once symbol 4 of the frame that starts at the unmask has been
+written, about ``b0 + 1,744`` of that frame. The 9,914 cycles hold when the chain's
+first measurement after its return is accepted. A stream that runs again
+between ``b0 + 1`` and ``b0 + 1,066`` needs an accepted pilot symbol, and
+one that runs again later needs a usable own peak on the next preamble. A
+chain whose own peak is not usable is measured on the next frame's pilot
+symbol 1 instead, which takes up to 10,202 cycles for a stream that runs
+again between ``b0 + 1,153`` and ``b0 + 1,354``.
+
+We showed the rejoin on the model channels (line of sight on two
+polarizations at K = 10 dB, scatter on taps 0 to 7, every chain on its
+serving beam) at 192 used subcarriers, from 15 dB of serving-beam SNR up.
+In the study of 100 streams per SNR, every accepted pilot measurement at 15
+dB and above gave the lag of the same stream without noise, and 96.7% of
+the pilot measurements were accepted. 78% of the chain pairs gave a usable
+own-peak result, the rest failing the sharpness or 4/16 test. Against the
+converter skew, about 2.5% of accepted pilot lags and 1.5% of usable
+own-peak lags are a whole sample off at every SNR. In those streams one chain's line
+of sight nearly cancels between the polarizations, so its strongest path is
+a sample late. The running deskew then holds the chain one sample off
+(Not yet built or not yet met).
+
+``bte_deskew`` keeps a 512-deep copy of ``x`` and the chain mask in three
+EBRs. A pilot pass is one run of 268 reads from ``B - 4``, in which three
+banks of nine complex accumulators build ``X_k(-4)`` to ``X_k(4)`` for the
+three chains after ``P`` at once, with additions only, and each bank sums
+``W_k``. The pass starts at ``B + 260``, once the body has been stored and
+the chains unmasked over it are known, and its lags finish one per cycle
+over the last nine reads. The magnitudes are then scanned and kept, the test
+takes three more cycles, and the result is ready about ``B + 543``. It is
+taken at ``B + 556`` and applies at ``B + 560``. Every pass reads about 264
+samples behind the write side, so the copy is never frozen. A pass is made
+only while a chain is held. The own-peak results need no pass, and the
+mask of ``b0`` is read back from the copy when the frame decision arrives
+at ``b0 + 268``. The rejoin results of symbol 4 must apply before the
+preamble result at ``b0 + 288 NSYM``, so ``NSYM`` must be at least 6.
 
 Front end
 ---------
@@ -696,19 +785,37 @@ that sample. The accumulators and the phase advance on valid samples only.
 Preamble correlator and symbol timing
 -------------------------------------
 
-The correlator runs on the front-end output of the reference chain::
+Every chain ``k`` has its own correlator on its front-end output ``y_k``.
+The four run in lockstep on the same sample index::
 
-    c[n] = sum_{m=0}^{63} (a[m] - j b[m]) y_ref[n - 63 + m]
-    S[n] = sum_{m=0}^{63} (|Re y_ref[n-63+m]| + |Im y_ref[n-63+m]|)
-    hit[n] = (4 mag(c[n]) >= 3 S[n]) and (S[n] >= SYNC_MIN)
+    c_k[n]   = sum_{m=0}^{63} (a[m] - j b[m]) y_k[n - 63 + m]
+    S_k[n]   = sum_{m=0}^{63} (|Re y_k[n-63+m]| + |Im y_k[n-63+m]|)
+    mag_k[n] = mag(c_k[n])                                  (20 bits)
+    hit_k[n] = (4 mag_k[n] >= 3 S_k[n]) and (S_k[n] >= SYNC_MIN)
+
+The frame timing is taken from the chains in ``U(n)``, the set of chains
+with a zero in the chain mask of sample ``n``. A chain held for its rejoin
+is masked, so it is not in ``U``::
+
+    M[n]   = sum over k in U(n) of mag_k[n]                 (22 bits)
+    hit[n] = OR over k in U(n) of hit_k[n]
+
+A chain that is masked or lost in the middle of a preamble drops out of
+``M`` and ``hit`` from its next sample on. The frame is kept if the other
+chains still confirm it, and is otherwise a missed frame like any other.
+Where the timing compares ``M`` across samples, it sums over one set of
+chains, so that a chain joining or leaving cannot move the maximum. A
+window's ``M`` is summed over the chains of ``U`` at the window's last sample,
+and the prefix rule compares over the chains in both ``U(p)`` and
+``U(p + 64)``.
 
 ``SYNC_MIN`` is a register (4,096 after reset). A preamble is confirmed at
 ``p`` when ``hit`` holds at ``p``, ``p+64``, ``p+128`` and ``p+192``. Sample
 indices before 63 have no correlator output.
 
 * Search. At the first ``n`` with ``hit[n]``, the peak ``p`` is the index of
-  the largest ``mag(c)`` among ``n`` to ``n+3`` (the first on a tie). If
-  ``4 mag(c[p]) < 3 mag(c[p+64])``, the peak is taken to be the cyclic
+  the largest ``M`` among ``n`` to ``n+3`` over ``U(n+3)`` (the first on a
+  tie). If ``4 M[p] < 3 M[p+64]``, the peak is taken to be the cyclic
   prefix's half-height peak at ``b0 - 1`` and ``p`` moves to ``p + 64``. If
   the preamble is confirmed at ``p``, the engine locks with ``p0 = p``.
   Otherwise the search resumes at ``p + 193``.
@@ -719,24 +826,74 @@ indices before 63 have no correlator output.
   ``b0 + 63``, ``b0 + 127`` and ``b0 + 191`` would confirm a lock 64 samples
   early. The moved peak is still decided by ``b0 + 255``.
 * Locked. The next peak is expected at ``p0' = p0 + FRAME_LEN``. The index
-  of the largest ``mag(c)`` over ``p0' - 3 .. p0' + 3`` (the first on a tie)
+  of the largest ``M`` over ``p0' - 3 .. p0' + 3``, summed over
+  ``U(p0' + 3)`` (the first on a tie),
   becomes the new ``p0`` if the preamble is confirmed there. Otherwise
   ``p0 = p0'`` and a miss is counted. Four misses in a row return to search,
   and a confirmed preamble clears the count.
 
 The body of symbol ``k`` of the frame starts at ``b0 + 288 k`` with
 ``b0 = p0 - 63``. The frame counter starts at 0 on the first lock and
-increments on every later frame, confirmed or not.
+increments on every later frame, confirmed or not. Before the chains have
+been deskewed, the first lock falls on the peak of the sum, which can be a
+sample or two away from the lowest chain's own peak.
 
-Frequency estimate. With ``c'_r = c[p0 + 64 r] >> 4`` for ``r`` = 0 to 3 (the
-values at the confirmed or flywheel peaks)::
+Frequency estimate. The lead chain ``L`` of a frame is the chain in
+``U(p0)`` with the largest ``mag_k[p0]``, the lowest on a tie. With
+``c'_r = c_L[p0 + 64 r] >> 4`` for ``r`` = 0 to 3::
 
     z = sum_{r=1}^{3} c'_r conj(c'_{r-1})
 
 The angle of ``z`` is taken by the CORDIC below, giving ``theta`` in units of
 2 pi / 65536, and the frequency word becomes ``fcw + 2 theta`` from sample
-``b0 + 304`` on (16 samples into the body of symbol 1). A frame with a
-missed preamble leaves ``fcw`` alone.
+``b0 + 320`` on (32 samples into the body of symbol 1). A frame with a
+missed preamble leaves ``fcw`` alone, and so does a confirmed frame whose
+lead chain is not in ``U`` at every one of ``p0``, ``p0 + 64``, ``p0 + 128``
+and ``p0 + 192``. With ``U(p0)`` empty there is no lead chain and LEAD reads 0.
+
+Own peak. Every frame, confirmed or flywheel, measures the peak of each of
+the four chains on the third repeat of the preamble, whatever its mask. The
+final ``p0`` is known there in every case, also after the prefix rule moved
+it::
+
+    l_k = argmax over l = -4..4 of mag_k[p0 + 128 + l]     (lowest l on a tie)
+    m0  = mag_k[p0 + 128 + l_k]
+    mm  = mag_k[p0 + 128 + l_k - 1],  mp = mag_k[p0 + 128 + l_k + 1]
+    b   = 2 (2 m0 - mm - mp)                                (signed, 23 bits)
+    q_k = 16 (mp - mm) / b, truncated toward zero and saturated to -8..8,
+          or 0 if b <= 0 or |l_k| = 4
+    o_k = 16 l_k + q_k                                      (OFFSET_k, 8 bits)
+    DETECTED_k = hit_k[p0 + 128 + l_k] and hit_k[p0 + 192 + l_k]
+                 and chain k neither lost nor host-masked at any sample
+                 from p0 + 65 + l_k through b0 + 280
+    SHARP_k = no l in -4..4 with |l - l_k| >= 2 has 2 mag_k[p0 + 128 + l] > m0
+    PEAK_k = m0
+
+The fraction is not fitted at the edge of the span, where one neighbour lies
+outside it. Inside it, ``m0`` is the largest of the three, so ``|mp - mm| <=
+b / 2`` and ``q_k`` lies in -8 to 8 before the saturation. ``o_k`` spans -72
+to 72 in 1/16 sample. A lost or host-masked chain delivers zeros and is
+never detected, and the span rule also keeps a chain that goes silent after
+its peak from being detected. A peak that is not sharp is spread over two
+rays, and its fraction can put the chain a whole sample off, so the deskew
+does not use it. For example, magnitudes of 300, 1,000 and 700 around
+``l_k = 1`` give ``b = 2,000``, ``q_k = 3`` and ``o_k = 19``.
+
+The last input of the own peak is ``hit_k`` at ``b0 + 259``. ``bte_sync``
+hands ``own_detected``, ``own_sharp`` and ``own_offset`` to ``bte_deskew``
+with the one-cycle strobe ``own_valid`` in the cycle in which ``x_index = b0
++ 280``, for every frame decision. The host sees the results per frame, changing with
+``frame_strobe``:
+
+==============  ======  ====================================================
+Status          Bits    Meaning
+==============  ======  ====================================================
+DETECTED        4       ``DETECTED_k`` at bit ``k``
+LEAD            2       lead chain ``L``
+TIMING          4       ``U(p0)``, a one for each chain in the timing
+PEAK_k          20      ``PEAK_k`` of each chain
+OFFSET_k        8       ``o_k`` of each chain
+==============  ======  ====================================================
 
 CORDIC (vectoring). ``x = Re z >> 12``, ``y = Im z >> 12``, ``t = 0``. If
 ``x < 0``, then ``x, y = -x, -y`` and ``t = 32768``. Then for ``i`` = 0 to
@@ -745,10 +902,7 @@ else ``x, y, t = x - (y >> i), y + (x >> i), t - A[i]``, with
 ``A[i] = round(65536 atan(2^-i) / (2 pi))``. ``theta`` is ``t`` wrapped to
 16-bit two's complement.
 
-The reference chain is chosen sample by sample, so the correlator input at
-index ``i`` is ``y_ref(i)[i]`` with ``ref(i)`` the lowest chain unmasked in
-the mask of sample ``i`` (chain 0 when all are masked). The following points
-complete the timing rules:
+The following points complete the timing rules:
 
 * The prefix rule is applied at most once per candidate and never while
   locked. After the move, the checks start again from the new ``p``.
@@ -762,16 +916,22 @@ complete the timing rules:
   2 pi/65536 over 64 samples, ``fcw`` counts 2 pi/2^24 per sample), so the
   loop halves the residual offset every frame.
 
-``bte_sync`` builds the correlator in transposed form. Each of its 64 stages
-adds ``+-(Re y + Im y)`` or ``+-(Re y - Im y)`` to the previous one, so it
-takes 128 adders of 20 bits and no multiplier. ``S`` is a running sum over a
-64-deep LUT RAM, and ``c``, ``mag`` and ``hit`` for sample ``n`` reach the
-timing machine seven cycles after ``y[n]``. One multiplier forms each
-product of ``z`` as its peak arrives, and the CORDIC runs one iteration a
-cycle. The update falls inside the
-first pilot window, which bends the first frame after lock a little, and a
-common phase step between symbols cancels in the Gram matrix. Moving it to
-``b0 + 592`` would only change the ``CFO_OFFSET`` constant of ``bte_sync``.
+``bte_sync`` builds each correlator in transposed form. Each of its 64 stages
+adds ``+-(Re y + Im y)`` or ``+-(Re y - Im y)`` to the previous one, and stage
+``j`` needs only 14 + floor(log2(j + 1)) bits, so a chain takes 126 adders of
+15 to 20 bits and no multiplier. ``S`` is a running sum over a 64-deep LUT
+RAM, and ``mag_k``, ``hit_k``, ``hit`` and the lead of sample ``n`` reach the
+timing machine seven cycles after ``y[n]``. The window sums trail it by
+three cycles, so a window's peak is known five samples after the window's
+last sample, long before the first check. In a locked frame each chain's own peak
+is followed for both candidates, the window maximum and the flywheel peak,
+and the frame decision picks one. One multiplier forms each product of ``z``
+as its peak arrives. The CORDIC takes two cycles an iteration, one for the
+barrel shift and one for the adders, because a whole iteration in one cycle
+missed 133 MHz. The update falls inside the first pilot window, which bends
+the first frame after lock a little, and a common phase step between symbols
+cancels in the Gram matrix. Moving it to ``b0 + 592`` would only change
+``CFO_OFFSET`` in ``bte_sync`` and ``FCW_OFFSET`` in the model.
 
 Symbol windows
 --------------
@@ -813,11 +973,11 @@ Event                                      Sample
 =========================================  =========
 last sample of the preamble body           b0 + 255
 frame decision leaves ``bte_sync``         b0 + 268
+own peaks reach ``bte_deskew``             b0 + 280
 frame strobe, counter and lock flag        b0 + 288
-new frequency word loaded                  b0 + 291
-new frequency word applied                 b0 + 304
+new frequency word loaded                  b0 + 305
+new frequency word applied                 b0 + 320
 first sample of window 1 on ``out_*``      b0 + 308
-deskew measurement done (three chains)     b0 + 552
 new delays applied                         b0 + 9792
 =========================================  =========
 
@@ -849,8 +1009,19 @@ chain_mask          out   mask of the sample on ``x_*``
 x_valid, x_index    out   aligned sample ``n`` entering the front end
 x_re, x_im          out   ``x_k[n]`` at ``[12k +: 12]``
 frame_strobe        out   one cycle per frame
+frame_missed        out   with ``frame_strobe``, the frame's preamble was not confirmed
 sweep_beam          out   beam the next sweep window will carry
+sync_detected       out   DETECTED of chain ``k`` at bit ``k``
+sync_lead           out   lead chain ``L`` of the frame
+sync_timing         out   ``U(p0)``, a one for every chain in the timing
+sync_peak           out   PEAK of chain ``k`` at ``[20k +: 20]``
+sync_offset         out   ``o_k`` at ``[8k +: 8]``, in 1/16 sample
 ==================  ====  =========================================================
+
+The five ``sync_*`` outputs are zero after reset. They take the own-peak
+results of a frame in the cycle of its ``frame_strobe`` and hold them until
+the next strobe, in confirmed and flywheel frames alike. ``frame_missed`` is
+high for that one cycle in a flywheel frame, the fourth miss included.
 
 FFT
 ---
@@ -1009,10 +1180,11 @@ is ``H^T`` and the weights are the dominant eigenvectors of::
     R = conj(H H^H),   R[i][j] = sum_p conj(H[i][p]) H[j][p]
 
 A masked chain has a zero row of ``H``, so its row and column of ``R`` and
-its weight are zero. In the hub this holds for the pilot site of the frame.
-Every other site steps on the ``R_s`` of its own last pilot frame, so a chain
-masked since then keeps its weight in that site's records until the site's
-next pilot frame.
+its weight are zero. In the hub only the pilot site's ``R`` comes from this
+frame. Every other site steps on the ``R_s`` of its own last pilot frame,
+which still has a row for a chain masked since then, so the hub engine finds
+the masked chains in the frame's ``H`` and drops them from every site's step
+(Masked chains).
 
 Gram matrix
 -----------
@@ -1034,6 +1206,7 @@ Power step
 ``step(R, v, s)`` for stream or site ``s``:
 
 1. ``w[i] = sum_j R[i][j] v[j]`` exactly, with ``R[j][i] = conj(R[i][j])``.
+   In the hub ``w[i] = 0`` for every chain ``i`` in the frame's mask ``M``.
 2. ``m = OR over i of |Re w[i]| and |Im w[i]|``, ``L = bitlen(m)``.
 3. If ``L < 16`` the result is the seed ``V_s`` and the step ends. This
    catches a zero vector (cold start), a zero ``R`` (every chain masked) and
@@ -1105,6 +1278,46 @@ Cycle budget. The frame budget is 9,000 ``prec`` cycles, and each schedule
 must finish within 85% of it (7,650 cycles) at 208 used subcarriers, stalls
 on a full weight FIFO excepted.
 
+Masked chains
+-------------
+
+The hub takes as masked every chain whose ``H`` is zero on all four ports
+and all ``NUSED`` used subcarriers of the frame. This mask ``M`` holds for the
+whole frame, and every site's step zeroes ``w`` on the chains in ``M`` before
+the block shift (Power step), so each site's weights are normalized over the
+chains still running. No new signal is needed, because a chain masked at the
+start of symbol 1 writes zeros for the whole frame (Channel estimate) and is
+always in ``M``.
+
+For example, chain 2 is masked from frame 13 on, and site 5 is the pilot
+site of frame 13. The other sites hold ``R_s`` from frames 6 to 12, taken
+while chain 2 ran. In frame 13 every site's record has zero weight on chain
+2 and weights of unit norm over chains 0, 1 and 3. Without the mask, sites
+0 to 4, 6 and 7 would keep weight on chain 2 until their next pilot frame.
+
+A running chain can be in ``M`` only if its FFT output on every used bin of
+all four pilot symbols is exactly zero, 8 ``NUSED`` integers (1,536 at 192).
+The FFT is the DFT divided by 8, so half an LSB of converter noise already
+gives each output component about one LSB of noise, and a live chain never
+shows that many zeros. A chain whose samples are exact zeros, such as a lane
+that stops just before it is flagged, does reach ``M``. That is harmless,
+because such a chain carries no channel and the pilot site's own ``R``
+already gives it zero weight.
+
+The mask follows these further rules:
+
+* A step whose ``w`` is below the seed threshold once ``M`` is applied returns
+  the seed, which has weight on every chain. This happens where a site's
+  ``R_s`` has no power outside ``M`` on a subcarrier, and at every site when
+  every chain is masked. Those sites lose their warm start and step from the
+  seed in the next frame.
+* A chain that comes back gets weight at a site's next step if the site's
+  ``R_s`` was taken while the chain ran, and only at the site's next pilot
+  frame if ``R_s`` was taken while it was masked.
+* Point-to-point needs no mask. Its ``R`` comes from this frame, so a chain
+  in ``M`` has a zero row of ``R`` and already gets ``w[i] = 0``. Its records
+  and cycle counts are the same as without the rule.
+
 Passes
 ------
 
@@ -1133,7 +1346,8 @@ Pass 0 runs alongside the Gram unit and issues subcarrier ``s`` only once
 site, in the order ``g + 1, g + 2, ..., g + 8`` (mod 8) for pilot site ``g``,
 so the pilot site comes last and the Gram unit fills its ``R`` while the
 other sites step on their stored matrices. A site that is not active is
-skipped in one cycle.
+skipped in one cycle. No hub step issues before the mask ``M`` of the frame
+is known (Gram unit).
 
 A pass issues a step only in phase 0 of a free-running modulo-4 counter, and
 only while fewer than 24 steps are in flight and the output FIFO has room for
@@ -1163,6 +1377,15 @@ four diagonals (which has the same bit length as their maximum), and four
 barrel shifters shift the bank into the 288-bit store word, seven cycles
 after the last product.
 
+In the hub the Gram unit first scans the frame's ``H`` for ``M``. It reads one
+word a cycle, port after port and each port in subcarrier order, and ORs the
+32 bits of each chain into a flag two cycles after the read. The scan stops
+after the last word or as soon as every chain has shown a nonzero word, and
+the Gram reads start in the next cycle. A frame with every chain running
+spends 8 cycles on the scan, while one with a chain in ``M`` reads all
+``4 NUSED`` words (832 at 208). The mask is ready three cycles after the last
+scan read and holds until the next frame starts.
+
 Step pipeline
 -------------
 
@@ -1189,6 +1412,11 @@ Rows of ``v'`` after the seed multiplexer    67                52
 Vector complete                              71                56
 Vector written and record queued             72                57
 ===========================================  ================  =========
+
+In the hub the registered Gram word is replaced by zero in the cycle of a
+masked chain's row, by the same gate that serves a site whose ``R`` is not
+yet valid. Every product of that row and so ``w[i]`` are zero, and the block
+shift, the norm and the seed decision see only the running chains.
 
 The three Newton products of a step (``Y0 Y0``, ``(x >> 16) a`` and
 ``Y0 delta``) share one multiplier in three phases, 5 cycles apart. To keep
@@ -1338,10 +1566,10 @@ included. ``model/gain_report.py`` produces the report.
 =====================  ========  ========  ===========  ========  ========  ========
 Configuration          Run mean  Frame 0   Frames 0-9   Steady    Rayleigh  Shortest
 =====================  ========  ========  ===========  ========  ========  ========
-Point-to-point, 192    0.001     0.013     0.002        0.001     0.004     1
+Point-to-point, 192    0.001     0.013     0.002        0.001     0.005     1
 Point-to-point, 208    0.001     0.012     0.002        0.001     0.004     1
-Hub, 192               0.119     6.221     2.347        0.002     0.101     119
-Hub, 208               0.119     6.220     2.350        0.002     0.101     119
+Hub, 192               0.121     6.221     2.350        0.004     0.136     120
+Hub, 208               0.121     6.220     2.353        0.004     0.140     120
 =====================  ========  ========  ===========  ========  ========  ========
 
 Losses are in dB. Steady is the mean over frames 10 to 199, Rayleigh the run
@@ -1350,15 +1578,20 @@ frames from reset beyond which the running mean stays within 0.2 dB. The
 point-to-point engine has settled after its first frame. The hub needs eight
 frames before every site has had its pilots, and until then a site sends its
 seed and loses about 6 dB. The requirement of a mean within 0.2 dB therefore
-holds for the hub only over runs of at least 119 frames (12 ms) from reset.
+holds for the hub only over runs of at least 120 frames (12 ms) from reset.
 Over the first 100 frames alone its mean is 0.24 dB.
 
 With every chain masked in frame 100 the run means are 0.017 dB
-(point-to-point) and 0.147 dB (hub at 192). A hub site that becomes active in
-frame 100 and has its pilots in frame 103 loses about 8 dB in frames 100 to
-102, 0.6 dB in frame 103 and less than 0.01 dB from frame 105 on, for a run
-mean of 0.111 dB. A channel with one remote port whose column is ``[1, j, -1,
--j]`` gives stream 0 weights aligned with ``conj([1, j, -1, -j])`` to 0.99999.
+(point-to-point) and 0.181 dB (hub at 192, 0.179 at 208). In frame 100 every
+hub site sends its seed (Masked chains) and the hub loses 6.3 dB. Over the
+next ten frames it loses 0.58 dB on average, mostly because the pilot site of
+frame 100 keeps a zero ``R_s`` until its next pilot frame, while the other
+sites start again from their seeds. A hub site that becomes active in frame
+100 and has its pilots in frame 103 loses about 8 dB in frames 100 to 102,
+0.5 to 0.6 dB in frame 103 and 0.02 dB or less from frame 105 on, for a run
+mean of 0.114 dB. A channel with one remote port whose column is ``[1, j,
+-1, -j]`` gives stream 0 weights aligned with ``conj([1, j, -1, -j])`` to
+0.99999.
 
 Weight path
 ===========
@@ -1473,6 +1706,12 @@ each word fed most significant bit first.
 
 A record is seven words (56 ns). After a reset of either side the link sends
 idle until the next frame header.
+
+The record count of the frame end word has 11 bits and would wrap above
+2,047 records. A frame carries at most one record per stream or site and used
+subcarrier, which is 8 x 208 = 1,664 in the hub at 208 used subcarriers, and
+the count never wraps. The link testbench checks this bound for every
+configuration it runs. More sites or subcarriers would need a wider count.
 
 ``bte_link_tx`` takes an entry from the FIFO only at a unit boundary, that is
 when the previous header pair, record or frame end pair has been sent, so a
@@ -1800,12 +2039,25 @@ Shell   21,424  21,424  32   24
 ======  ======  ======  ===  ======
 
 A cell goes to the region of its top-level unit, the first part of its
-hierarchical name that starts with ``u_``. ``u_conv``, ``u_clocks``,
-``u_link``, ``u_host``, ``u_sdram``, ``u_sweep`` and ``u_wfifo`` go to the
-shell, and ``u_proc`` and ``u_prec`` to the core. A logic LUT takes the region
+hierarchical name that starts with ``u_``. ``u_conv``, ``u_link``,
+``u_host``, ``u_sdram``, ``u_sweep`` and ``u_wfifo`` go to the shell,
+``u_proc``, ``u_prec`` and ``u_conv_recovery`` to the core, and ``u_clocks``
+apart from its link cells stays free. A logic LUT takes the region
 of the cells it drives when they all agree and is left free otherwise, a
 carry chain goes to one region as a whole or stays free, and PLLs, edge
 clocks, global buffers and I/O cells are never constrained.
+
+Each shell rectangle sits beside its own pins and holds the registers of its
+main clock. The far side of a crossing, such as the ``proc`` side of a sample
+FIFO, is left free so that it sits with the logic of its own domain. Two
+regions hold the registers of every clock. The ``sdram`` region keeps the
+``proc`` side of the capture with its FIFO and controller, because the
+capture control loops through both sides and the chain choice in the top
+level. Left free, it was spread across the die and limited ``proc`` to
+62 MHz in the hub image. The ``link_phy`` region holds the two-to-one stage
+of the link, the link reset pair and the link synchronizer with
+``link_hold`` (the cells under ``u_clocks.link_``), so every path of the
+4 ns crossings between ``mem`` and ``link`` stays inside one small rectangle.
 
 Budgets
 =======
@@ -1820,20 +2072,24 @@ A frame lasts 9,000 ``prec`` cycles (100 us at 90 MHz), and a schedule may use
 7,650 of them (Frame schedule). The Gram unit takes 16 cycles per subcarrier
 and a step pass 4, so point-to-point needs the Gram pass (with pass 0 running
 alongside it), three further passes and the pipeline tail, ``28 NUSED + 94``
-cycles. The hub with all eight sites active needs eight passes of 4 cycles and
-its tail, ``32 NUSED + 62``. The figures below are measured in simulation from
-``frame_go`` to the accepted end marker with ``out_ready`` held high.
+cycles. The hub with all eight sites active needs the scan for masked chains,
+eight passes of 4 cycles and its tail, ``32 NUSED + 70`` when every chain
+runs. A chain in ``M`` makes the scan read all ``4 NUSED`` words, for
+``36 NUSED + 66``, which is the hub's longest frame. The figures below are
+measured in simulation from ``frame_go`` to the accepted end marker with
+``out_ready`` held high.
 
-=================  ============  ============  ===============  ==================
-Variant            192 used      208 used      Share of 9,000   Margin to 7,650
-=================  ============  ============  ===============  ==================
-Point-to-point     5,470         5,918         66% at 208       1,732 at 208
-Hub                6,206         6,718         75% at 208       932 at 208
-=================  ============  ============  ===============  ==================
+=========================  ============  ============  ===============  ==================
+Variant                    192 used      208 used      Share of 9,000   Margin to 7,650
+=========================  ============  ============  ===============  ==================
+Point-to-point             5,470         5,918         66% at 208       1,732 at 208
+Hub, every chain running   6,214         6,726         75% at 208       924 at 208
+Hub, a chain in ``M``      6,978         7,554         84% at 208       96 at 208
+=========================  ============  ============  ===============  ==================
 
-With fewer active sites the hub is shorter, but never shorter than the Gram
-unit (``16 NUSED``) and a tail of about 20 cycles, or about 80 when the pilot
-site is active.
+With fewer active sites the hub is shorter, but never shorter than the scan
+and the Gram unit (``16 NUSED``, or ``20 NUSED`` with a chain in ``M``) and a
+tail of about 20 cycles, or about 80 when the pilot site is active.
 
 Link words
 ----------
@@ -1962,11 +2218,15 @@ exists yet.
 Lane-loss rejoin
 ----------------
 
-A chain is back within one frame of its lane clock's return. The bring-up
-takes at most 507 ``proc`` cycles (Lane loss and rejoin), and the whole
-rejoin with the wait for a serving-beam symbol and its measurement at most
-9,915 cycles of the 10,000 (Deskew). In the short configuration the same sum
-is 507 + 1,984 + 304 = 2,795 cycles against 2,880.
+A chain's delay is corrected within one frame of its lane clock's return,
+9,914 cycles of the 10,000 in the worst case (507 of bring-up, then the wait
+for the next preamble and 560 samples to apply its result), when the chain's
+first measurement after its return is accepted (Deskew). The same sum is
+2,794 cycles against 2,880 in the short configuration. The chain is unmasked
+after at most 19,354 cycles and its rows are back in ``H`` after about
+21,098. A chain whose own peak is not usable takes up to 10,202 cycles, and
+a chain whose only pilot symbol is rejected waits for the next preamble.
+Both are listed under Not yet built or not yet met.
 
 Resources
 ---------
@@ -1975,14 +2235,15 @@ The first table gives each unit's cells after yosys ``synth_ecp5
 -nowidelut`` of that unit alone, at ``NUSED`` = 192 except the precoder and
 the framer, which are at 208. A LUT4 position counts a LUT4 as one, a CCU2C
 carry cell as two and a 16x4 LUT RAM as four. nextpnr packs a unit into 5% to
-15% more logic cells than this (9,862 for the receive front, 6,385 for the
+16% more logic cells than this (29,247 for the receive front, 6,385 for the
 point-to-point precoder).
 
 =====================================================  ===============  =====  ======  =====================
 Unit (modules)                                         LUT4 positions   EBR    MULT18  Estimate (LUT, EBR, MULT)
 =====================================================  ===============  =====  ======  =====================
 Capture, recovery, clocks (4 conv_chain, 1 recovery)   2,109            0      0       3,600, 4, 0
-Front end, correlator, timing (proc_front)             8,740            5      17      17,200, 12, 32
+Deskew, front end, windows (proc_front without sync)   8,112            5      16      7,200, 0, 16
+Four correlators and timing (sync)                     17,225           0      1       10,000, 12, 16
 FFT (4 fft256)                                         9,552            12     48      12,800, 16, 48
 Channel estimate, SNR tables, channel buffer, p2p      2,404            19     8       4,800, 32, 16
 Precoder engine, point-to-point                        6,071            15     27      6,000, 30, 16
@@ -2012,9 +2273,13 @@ The percentages are of the device's 83,640 LUT4. The point-to-point image
 uses 26% of the 208 EBRs and the hub 57%, and both use 64% of the 156
 multipliers. These are synthesis figures, and the placed and routed figures
 are kept in the run records. The design is neither padded nor cut to meet
-the estimates. The front end and correlator use 17 multipliers against 32,
-because the correlator needs adders only and a single multiplier forms the
-frequency estimate. The channel estimate uses 8 against 16, two squares per
+the estimates. The four correlators and the timing take 17,225 LUT4
+positions against the estimate of 10,000. The 504 stage adders of the
+transposed correlators alone take 9,504 of them (4,752 CCU2C at 15 to 20
+bits), and the magnitudes, hit tests, window sums and own-peak units come on
+top. They use one multiplier against 16 and no EBR against 12, because the
+correlators need adders only and a single multiplier forms the frequency
+estimate. The channel estimate uses 8 against 16, two squares per
 chain for its power sums. The precoder uses 27 multipliers in each variant,
 against estimates of 16 and 24, for the reason given under Multipliers.
 
@@ -2035,7 +2300,7 @@ Test                        Unit                                        Checks
 ``test_fft256.py``          ``bte_fft256``                              every output, position and tag in order
 ``test_dsp_mapping.py``     ``bte_fft256`` on MULT18X18D                the FFT testbench with a behavioural model of the DSP cell
 ``test_chan_est.py``        ``bte_chan_est``                            every ``H`` word and address, descriptors, SNR reads during the next frame's sweep
-``test_precoder.py``        ``bte_precoder``                            every record and marker, both variants at 192 and 208, with and without stalls, 7,650-cycle limit
+``test_precoder.py``        ``bte_precoder``                            every record and marker, both variants at 192 and 208, with and without stalls, hub sites on older ``R`` with masked chains, 7,650-cycle limit
 ``test_shell_units.py``     channel buffer, weight link, recovery,      resets of either side, link budget and frame rules, bring-up sequence, QSPI timing and registers
                             host port
 ``test_link_rtl.py``        weight FIFO, link, host port                link frames, QSPI accesses, resets
@@ -2054,34 +2319,37 @@ Bit-exact model
 
 The receive chain of the model follows this specification in every rule
 that the RTL implements. The prefix rule of the preamble search is always
-on, only confirmed preambles are measured for the deskew, a best lag of zero
-magnitude is never accepted, a new lock takes over the windows at the first
+on, only confirmed preambles move a running chain, a silent chain is never
+detected, a new lock takes over the windows at the first
 idle sample from ``t - 8``, and the ping-pong half flips only after a frame
 whose symbol 4 window was written. A pending delay change carries only the
 chains it moves, so a rejoin result and a preamble result never overwrite
 each other.
 
-The model also measures the rejoin of a returning chain. ``run_log`` takes
-the ``chain_lost`` bits of every sample, and each measurement gives an entry
-of ``ProcChain.rejoins``. The model does not decide the mask in a log replay,
-so the top-level checker compares ``apply`` and ``unmask`` with the logged
-delays and mask.
+The model also holds and measures a returning chain. Given the
+``chain_lost`` bits of every sample, ``run_raw`` and ``run_log`` take their
+mask argument as the host mask and add the lost and held chains themselves,
+by the rule under Deskew, and each measurement gives an entry of
+``ProcChain.rejoins``. Without them, the mask argument is the logged chain
+mask as it is, and no chain is held or measured for a rejoin.
 
-==================  ================================================================
-Field               Meaning
-==================  ================================================================
-``chain``           returning chain
-``running``         first sample index with its lost flag clear
-``body``            first sample of the measured symbol body
-``symbol``          measured symbol, 0 to 4
-``frame_count``     frame of that symbol
-``reference``       lowest chain unmasked at ``body``, the returning chain excluded
-``lag``, ``mags``   best lag (``None`` if rejected) and the nine magnitudes
-``accepted``        the measurement passed the test
-``delay``           new delay of the chain (the old one if rejected)
-``apply``           first sample with the new delay, ``body + 560``
-``unmask``          expected clear of the mask bit, ``b0 + FRAME_LEN`` of that frame
-==================  ================================================================
+======================  ================================================================
+Field                   Meaning
+======================  ================================================================
+``chain``               returning chain
+``running``             first sample index with its lost flag clear
+``body``                first sample of the measured symbol body
+``symbol``              measured symbol, 0 to 4
+``frame_count``         frame of that symbol
+``ready``               sample at which the result is taken
+``reference``           ``R`` on the preamble, ``P`` on a pilot symbol, ``None`` if there was none
+``lag``                 lag used (``None`` if rejected or not usable)
+``mags``, ``power``     on a pilot symbol, the nine magnitudes and ``W_k``
+``accepted``            the measurement passed the test
+``delay``               new delay of the chain (the old one if rejected)
+``apply``               first sample with the new delay, ``body + 560``
+``unmask``              expected clear of the mask bit, ``b0 + FRAME_LEN`` of that frame
+======================  ================================================================
 
 Two vector cases are built to catch a wrong reading of these rules. Front
 case ``c`` starts with noise at the 30 dB level, so the prefix half peak at
@@ -2090,7 +2358,9 @@ without the prefix rule. Its chain 3 is silent but not masked and must keep a
 delay of 8, and its second frame has no preamble and runs on the flywheel.
 Channel case ``b`` drops the windows of symbols 4 to 8 of its second frame,
 as a takeover would, so that frame hands nothing over and the third frame
-writes the same half again.
+writes the same half again. Front case ``d`` puts chain 2 on noise alone, a
+beam that misses the remote, and case ``e`` has the host mask chain 0, the
+lowest chain, over two preambles, so ``U`` and ``R`` change with it.
 
 Shell unit testbenches
 ----------------------
@@ -2286,16 +2556,27 @@ The following items are known. Each says what the RTL does today.
 * The converter control SPI is held idle and the interrupt pin is held
   high. The whole-image synthesis figures above are from images without the
   sweep sequencer.
-* Rejoin on pilot symbols in the short configuration. With ``NUSED`` = 32
-  a pilot symbol fills an eighth of the band, so its nine lag sums are
-  nearly flat and the factor-of-two test rejects every measurement on
-  symbols 1 to 4. A chain whose stream comes back after ``b0`` of a frame
-  therefore waits for the next preamble and is unmasked up to two frames
-  after its return. The top-level runs ``drop_pulse`` (5,173 samples against
-  2,577) and ``conv_access`` (5,333 against 2,737) exceed the one-frame bound
-  on this. For a flat channel at 192 used subcarriers the sum one sample off
-  the peak is about 0.3 of the peak, so the test should pass at full size,
-  but no full-size run has shown it.
+* Rejoin in the short configuration. With ``NUSED`` = 32 a pilot symbol
+  fills an eighth of the band, so its lag sums are nearly flat and the pilot
+  test rejects every measurement on symbols 1 to 4. A chain whose stream
+  comes back after ``b0`` of a frame therefore waits for the next preamble,
+  up to 3,946 cycles against the frame of 2,880. The top-level runs
+  ``drop_pulse`` and ``conv_access`` exceed the one-frame bound on this.
+* Rejoin at full size, in two cases. A chain whose own peak is not usable
+  (22% of the chain pairs on the model channels) is measured on a pilot
+  symbol of the next frame when its stream comes back in the 202 samples
+  after symbol 4's body start, up to 10,202 cycles. A chain whose
+  remaining pilot symbols are all rejected (about 3% of pilot measurements
+  each) waits for the next preamble. With only symbol 4 left, for a stream
+  back between ``b0 + 865`` and ``b0 + 1,066``, that also takes up to 10,202
+  cycles, and more if earlier symbols were rejected too.
+* A chain can be held one sample off its converter skew. On the model
+  channels, about 2.5% of accepted pilot lags and 1.5% of usable own-peak
+  lags are a whole sample off at every SNR, where one chain's line of sight
+  nearly cancels between the two polarizations and a scatter tap a sample
+  later is as strong. The model's rejoin run on four channels realigns 203
+  of 204 returns. The other, measured on symbol 4 (remote port 3), is a
+  sample off, because chain 0's path from that port is a sample late.
 * The top-level checker expects zero weight on a masked chain in the
   records of every hub site, which is stricter than this specification, so
   the hub runs ``reset_conv`` and ``drop_reference`` fail although every

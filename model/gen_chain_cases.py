@@ -106,6 +106,14 @@ FRONT_CASES = {
         setup=dict(frames=2, lead=600, cfo=1e-4, skew=(0, 2, 1, 0), silent_preambles=(1,), dc=(6 - 3j, 0, -9, 0),
                    channel_seed=3, seed=23),
         quiet_gap=True, silent=8, lost=0, host=0, starts=(1, 0, 3, 2), sweep=1, sync_min=4096),
+    # chain 2 on a beam that misses the remote: noise only
+    "d": dict(
+        setup=dict(frames=4, lead=500, cfo=2e-4, skew=(1, 0, 2, 1), dc=(4, -3j, 5 + 5j, 0), channel_seed=7, seed=24),
+        noise=4, lost=0, host=0, starts=(2, 1, 0, 3), sweep=1, sync_min=4096),
+    # the host masks chain 0 over the second preamble and clears it two frames on
+    "e": dict(
+        setup=dict(frames=6, lead=700, cfo=-1e-4, skew=(0, 1, 0, 2), dc=(0, 3j, -4, 2), channel_seed=9, seed=25),
+        host_changes=((3200, 1), (8800, 0)), lost=0, host=0, starts=(0, 2, 1, 3), sweep=1, sync_min=4096),
 }
 
 
@@ -120,16 +128,30 @@ def quiet_lead(setup, conv_re, conv_im, seed):
         conv_im[k, :end] = np.rint(rng.normal(dc.imag, sigma, end))
 
 
+def host_mask(case, count):
+    """Host mask of every sample index, the case's own changes included."""
+    mask = np.full(count, case["lost"] | case["host"], dtype=np.int64)
+    for index, value in case.get("host_changes", ()):
+        mask[index:] = case["lost"] | value
+    return mask
+
+
 def front_model(case):
     setup = transmitter.LinkSetup(config=SHORT, tail=100, **case["setup"])
     conv_re, conv_im, _ = transmitter.generate(setup)
     if case.get("quiet_gap"):
         quiet_lead(setup, conv_re, conv_im, setup.seed + 1)
+    rng = np.random.default_rng(setup.seed + 2)
+    sigma = setup.tx_rms * 10.0 ** (-setup.snr_db / 20.0)
     for k in range(4):
         if case.get("silent", 0) >> k & 1:
             conv_re[k] = 0
             conv_im[k] = 0
-    mask = case["lost"] | case["host"]
+        if case.get("noise", 0) >> k & 1:
+            dc = complex(setup.dc[k])
+            conv_re[k] = np.rint(rng.normal(dc.real, sigma, conv_re.shape[1]))
+            conv_im[k] = np.rint(rng.normal(dc.imag, sigma, conv_im.shape[1]))
+    mask = host_mask(case, conv_re.shape[1])
     options = dict(sync_min=case["sync_min"], sweep_enable=bool(case["sweep"]))
     model = chain.ProcChain(SHORT, **options).run_raw(conv_re, conv_im, conv_re.shape[1], mask)
 
@@ -137,13 +159,16 @@ def front_model(case):
     count = min(conv_re.shape[1], model.frames[-1]["b0"] + SHORT.frame_len - 10)
     conv_re = conv_re[:, :count]
     conv_im = conv_im[:, :count]
-    model = chain.ProcChain(SHORT, **options).run_raw(conv_re, conv_im, count, mask)
+    model = chain.ProcChain(SHORT, **options).run_raw(conv_re, conv_im, count, host_mask(case, count))
 
-    ref = chain.reference_chain(mask)
-    expected_b0 = setup.lead + 32 + 8 + setup.skew[ref]
+    # The first lock falls on the peak of the sum over the unmasked chains, which lies
+    # within their skews.
+    quiet = case.get("silent", 0) | case.get("noise", 0) | case["lost"] | case["host"]
+    skews = [setup.skew[k] for k in range(4) if not quiet >> k & 1]
+    earliest = setup.lead + 32 + 8 + min(skews)
     first = model.frames[0]
-    if not 0 <= first["b0"] - expected_b0 <= math.ceil(setup.arrival):
-        raise RuntimeError("case locks at %d, not %d" % (first["b0"], expected_b0))
+    if not 0 <= first["b0"] - earliest <= max(skews) - min(skews) + math.ceil(setup.arrival):
+        raise RuntimeError("case locks at %d, not from %d" % (first["b0"], earliest))
 
     # After the quiet gap the half peak must be a full candidate that the prefix rule moves,
     # one that four hits would otherwise confirm 64 samples early.
@@ -152,10 +177,10 @@ def front_model(case):
         if not first["prefix_moved"] or not all(model.hit[early + 64 * r] for r in range(4)):
             raise RuntimeError("the quiet gap does not exercise the prefix rule")
 
-    # A silent chain must reach the measurement with all nine sums at zero.
+    # A silent chain must reach the deskew undetected with a zero peak.
     for k in range(4):
-        if case.get("silent", 0) >> k & 1 and first["deskew"].get(k, (0, [1]))[1] != [0] * 9:
-            raise RuntimeError("silent chain %d is not measured at zero" % k)
+        if case.get("silent", 0) >> k & 1 and (first["own"]["detected"] >> k & 1 or first["own"]["peak"][k]):
+            raise RuntimeError("silent chain %d is detected" % k)
     return conv_re, conv_im, model
 
 
@@ -197,14 +222,27 @@ def front_case(out, name, case):
         if not delays or delays[-1] != word:
             delays.append(word)
 
+    # own-peak results and host status of every frame decision
+    sync = []
+    for frame in model.frames:
+        own = frame["own"]
+        if own is None:
+            break
+        sync.append(pack([(not frame["confirmed"], 1), (own["detected"], 4), (own["sharp"], 4),
+                          (frame["lead"] or 0, 2), (frame["timing"], 4),
+                          (pack_chains(own["peak"], 20), 80), (pack_chains(own["offset"], 8), 32)]))
+
+    changes = [value for change in case.get("host_changes", ()) for value in change]
     params = [count, len(lines), len(fcws), len(delays), len(model.frames), case["lost"], case["host"],
               case["sweep"], case["sync_min"], model.frames[0]["p0"] + 192] + list(case["starts"]) + [mask]
+    params += [len(sync)] + changes
     prefix = os.path.join(out, "front_" + name)
     write_hex(prefix + "_conv.hex", conv, 24)
     write_hex(prefix + "_x.hex", aligned, 24)
     write_hex(prefix + "_win.hex", lines, 36)
     write_hex(prefix + "_fcw.hex", [field(v, 24) for v in fcws] or [0], 6)
     write_hex(prefix + "_delay.hex", delays, 4)
+    write_hex(prefix + "_sync.hex", sync, 32)
     write_hex(prefix + "_param.hex", params, 8)
     return model
 
@@ -360,7 +398,8 @@ def top_stimulus(out):
                                   dc=(12, -7j, 0, 4 + 4j), channel_seed=11, seed=31, tail=300)
     conv_re, conv_im, _ = transmitter.generate(setup)
     model = chain.ProcChain(SHORT).run_raw(conv_re, conv_im, conv_re.shape[1])
-    if model.frames[0]["b0"] != setup.lead + 32 + 8 + setup.skew[0]:
+    earliest = setup.lead + 32 + 8 + min(setup.skew)
+    if not 0 <= model.frames[0]["b0"] - earliest <= max(setup.skew) - min(setup.skew):
         raise RuntimeError("top-level stimulus locks at the wrong sample")
     for k in range(4):
         write_hex(os.path.join(out, "top_conv%d.hex" % k),
@@ -377,6 +416,8 @@ def main():
     model_a = front_case(args.out, "a", FRONT_CASES["a"])
     front_case(args.out, "b", FRONT_CASES["b"])
     front_case(args.out, "c", FRONT_CASES["c"])
+    front_case(args.out, "d", FRONT_CASES["d"])
+    front_case(args.out, "e", FRONT_CASES["e"])
     chan_case(args.out, "a", model_a, site_offset=0, masks={})
     masks = {(2, s): 4 for s in range(1, SHORT.nsym)}
     masks[(3, 1)] = 2

@@ -87,12 +87,18 @@ def short_run(**options):
 
 @pytest.mark.parametrize("seed", range(1, 9))
 def test_sync_locks_at_b0(seed):
-    setup, model = short_run(frames=3, lead=700, cfo=1e-4, skew=(1, 0, 2, 0), channel_seed=seed, seed=seed)
+    setup, model = short_run(frames=4, lead=700, cfo=1e-4, skew=(1, 0, 2, 0), channel_seed=seed, seed=seed)
     first = setup.lead + 32 + INITIAL_DELAY + setup.skew[0]
     b0 = [f["b0"] for f in model.frames]
     assert all(f["confirmed"] for f in model.frames)
-    assert [f["frame_count"] for f in model.frames] == [0, 1, 2]
-    assert b0 == [first + k * SHORT.frame_len for k in range(3)]
+    assert [f["frame_count"] for f in model.frames] == [0, 1, 2, 3]
+
+    # The frames lock on the peak of the sum over the skewed chains. The deskew
+    # moves a chain only after two preambles agree, so from the third frame on the
+    # chains are lined up on R and the frames keep their spacing.
+    for k in range(3):
+        assert min(setup.skew) - setup.skew[0] <= b0[k] - first - k * SHORT.frame_len <= max(setup.skew) - setup.skew[0]
+    assert b0[3] - b0[2] == SHORT.frame_len
 
 
 @pytest.mark.parametrize("quiet", [False, True])
@@ -147,32 +153,36 @@ def test_cfo_converges():
 
 
 def test_deskew_lines_up_chains():
+    # A chain moves by the lag that two preambles in a row agree on, so every chain
+    # is lined up by the second frame's result, in that frame's spare samples.
     skew = (1, 3, 0, 4)
-    _, model = short_run(frames=2, cfo=2e-4, skew=skew, channel_seed=11, seed=8)
+    _, model = short_run(frames=7, cfo=2e-4, skew=skew, channel_seed=11, seed=8)
     want = tuple(INITIAL_DELAY - (skew[k] - skew[0]) for k in range(4))
     assert model.delay_log[-1][1] == want
-    assert model.delay_log[-1][0] == model.frames[0]["b0"] + 288 * SHORT.nsym
+    assert model.delay_log[-1][0] == model.frames[1]["b0"] + 288 * SHORT.nsym
+    assert len(model.delay_log) == 2
 
 
 @pytest.mark.parametrize("skew", [(0, 0, 0, 0), (2, 0, 1, 3)])
 def test_deskew_half_sample_arrival(skew):
-    _, model = short_run(frames=3, cfo=1e-4, skew=skew, arrival=0.5, channel_seed=11, seed=13)
+    _, model = short_run(frames=6, cfo=1e-4, skew=skew, arrival=0.5, channel_seed=11, seed=13)
     want = tuple(INITIAL_DELAY - (skew[k] - skew[0]) for k in range(4))
     assert [d for _, d in model.delay_log][-1] == want
-    assert all(f["delays"] == want for f in model.frames)
+    assert model.frames[-1]["delays"] == model.frames[-2]["delays"] == want
 
 
 def test_silent_chain_keeps_its_delay():
-    setup = transmitter.LinkSetup(config=SHORT, frames=3, cfo=1e-4, skew=(0, 1, 2, 0), silent_preambles=(1,),
+    setup = transmitter.LinkSetup(config=SHORT, frames=7, cfo=1e-4, skew=(0, 1, 2, 0), silent_preambles=(1,),
                                   channel_seed=11, seed=14)
     conv_re, conv_im, _ = transmitter.generate(setup)
     conv_re[3] = 0
     conv_im[3] = 0
     model = chain.ProcChain(SHORT).run_raw(conv_re, conv_im, conv_re.shape[1])
     confirmed = [f for f in model.frames if f["confirmed"]]
-    assert len(confirmed) == 2
+    assert len(confirmed) == 6
     for frame in confirmed:
-        assert frame["deskew"][3] == (None, [0] * 9)
+        assert 3 not in frame["deskew"] and not frame["own"]["detected"] >> 3 & 1
+        assert frame["own"]["peak"][3] == 0
     assert all(delays[3] == INITIAL_DELAY for _, delays in model.delay_log)
     assert model.delay_log[-1][1] == (8, 7, 6, 8)
 
@@ -196,7 +206,11 @@ def test_flywheel_frame_is_not_measured():
     assert [f["confirmed"] for f in frames] == [True, False, True]
     assert frames[1]["deskew"] == {}
     assert frames[1]["delays"] == frames[0]["delays"]
-    assert [n for n, _ in replay.delay_log] == [0, frames[0]["b0"] + 288 * SHORT.nsym]
+
+    # Chain 1 reads one sample late on frames 0 and 2, but the flywheel frame
+    # between them breaks the run of agreeing preambles.
+    assert frames[0]["deskew"][1] == frames[2]["deskew"][1] == 1
+    assert [n for n, _ in replay.delay_log] == [0]
 
 
 def takeover_stream():
@@ -263,21 +277,25 @@ def test_rejoin_is_measured_on_the_next_serving_symbol():
     b2 = model.frames[2]["b0"]
     back = b1 + 2 * 288 + 10
     _, x_re, x_im, lost = rejoin_log(b1 - 2000, back)
-    mask = lost.copy()
-    mask[back:b2 + SHORT.frame_len] = 4
 
-    # With 32 used subcarriers the pilots are too narrow for the factor-of-two test, so
-    # symbols 3 and 4 are rejected and the next preamble decides.
-    replay = chain.run_log(x_re, x_im, mask, config=SHORT, lost=lost)
+    # At 32 used subcarriers the pilot correlation is too broad to pass the acceptance
+    # test, so symbols 3 and 4 are rejected and the chain's own peak on the next preamble decides.
+    replay = chain.run_log(x_re, x_im, 0, config=SHORT, lost=lost)
     records = replay.rejoins
     assert [(r["chain"], r["running"], r["body"], r["accepted"]) for r in records] == \
         [(2, back, b1 + 3 * 288, False), (2, back, b1 + 4 * 288, False), (2, back, b2, True)]
     accepted = records[-1]
     assert accepted["symbol"] == 0 and accepted["reference"] == 0
+    # A held chain takes the whole lag at once. The running deskew has lined chain 2
+    # up by then, so the lag is the one sample it came back late.
     assert accepted["lag"] == 1 and accepted["delay"] == accepted["delay_before"] - 1
     assert accepted["unmask"] == b2 + SHORT.frame_len
     assert accepted["apply"] == b2 + 560
     assert (accepted["apply"], accepted["delay"]) in [(n, delays[2]) for n, delays in replay.delay_log]
+
+    # held from the first running sample up to the unmask index
+    held = (replay.mask >> 2 & 1) & (1 - (lost >> 2 & 1))
+    assert np.nonzero(held)[0].tolist() == list(range(back, min(replay.count, b2 + SHORT.frame_len)))
 
 
 @pytest.mark.parametrize("first_offset", [-300, 10])
@@ -292,9 +310,7 @@ def test_rejoin_starts_over_when_lost_again(first_offset):
     lost[again:second_back] = 4
     x_re[2, again:second_back] = 0
     x_im[2, again:second_back] = 0
-    mask = lost.copy()
-    mask[first_back:second_back] = 4
-    replay = chain.run_log(x_re, x_im, mask, config=SHORT, lost=lost)
+    replay = chain.run_log(x_re, x_im, 0, config=SHORT, lost=lost)
 
     # Lost again after an accepted measurement or while waiting for symbol 1, the chain
     # is measured afresh from its second return.

@@ -1,35 +1,36 @@
 """Whole proc receive chain: deskew, front end, timing, FFT windows, H and SNR."""
 
+import heapq
+
 import numpy as np
 
 from . import chanest
-from .deskew import INITIAL_DELAY, measure_lag, update_delay
+from .deskew import INITIAL_DELAY, measure_lag, preamble_lag, update_delay
 from .fft import fft256, positions_to_bins
 from .frontend import DcRemoval, Nco, derotate, wrap_fcw
 from .sequences import BEAMS, FIRST_SWEEP_SYMBOL, PILOT_SYMBOLS, SYMBOL_LEN, SHORT
-from .sync import Timing, cfo_theta, correlate, hits, mag
+from .sync import (OWN_READY, Timing, cfo_theta, combine, correlate, hits, lead_chain, mag, own_peak,
+                   timing_chains)
 
 CHUNK = 32
 WINDOW_EARLY = 4
-FCW_OFFSET = 304
-DESKEW_READY = 259
+FCW_OFFSET = 320
 TAKEOVER_LEAD = 8
-REJOIN_SYMBOLS = 5
+LOCK_APPLY = 290
+PILOT_READY = 556
+HELD_LAG = 4
+AGREE_TOLERANCE = 4
 REJOIN_APPLY = 560
-
-
-def reference_chain(mask, exclude=None):
-    for k in range(4):
-        if k != exclude and not mask >> k & 1:
-            return k
-    return 0
+REJOIN_SYMBOLS = 5
 
 
 class ProcChain:
     """Sample-exact model of the proc region up to the channel buffer.
 
     Feed it either the raw FIFO streams (run_raw), in which case it also
-    applies the chain delays, or a log of aligned samples (run_log).
+    applies the chain delays, or a log of aligned samples (run_log). Given the
+    lost flags of every sample, it also holds each returning chain masked until
+    its rejoin measurement, as bte_deskew does.
     """
 
     def __init__(self, config=SHORT, sync_min=4096, sweep_enable=True, site_offset=0, rejoin_apply=REJOIN_APPLY):
@@ -41,16 +42,19 @@ class ProcChain:
 
     def _setup(self, count, mask, lost=None):
         self.count = count
-        self.mask = np.broadcast_to(np.asarray(mask, dtype=np.int64), (count,)).copy()
+        self.track_holds = lost is not None
         lost = 0 if lost is None else lost
         self.lost = np.broadcast_to(np.asarray(lost, dtype=np.int64), (count,)).copy()
+        self.base = np.broadcast_to(np.asarray(mask, dtype=np.int64), (count,)) | self.lost
+        self.mask = self.base.copy()
         self.x_re = np.zeros((4, count), dtype=np.int64)
         self.x_im = np.zeros((4, count), dtype=np.int64)
         self.y_re = np.zeros((4, count), dtype=np.int64)
         self.y_im = np.zeros((4, count), dtype=np.int64)
-        self.c_re = np.zeros(count, dtype=np.int64)
-        self.c_im = np.zeros(count, dtype=np.int64)
-        self.s = np.zeros(count, dtype=np.int64)
+        self.chain_c_re = np.zeros((4, count), dtype=np.int64)
+        self.chain_c_im = np.zeros((4, count), dtype=np.int64)
+        self.chain_mag = np.zeros((4, count), dtype=np.int64)
+        self.chain_hit = np.zeros((4, count), dtype=bool)
         self.mags = np.zeros(count, dtype=np.int64)
         self.hit = np.zeros(count, dtype=bool)
         self.delays = [INITIAL_DELAY] * 4
@@ -59,19 +63,29 @@ class ProcChain:
         self.fcw_log = [(0, 0)]
         self.pending_fcw = {}
         self.pending_delay = {}
-        self.pending_deskew = []
+        self.pending_preamble = []
         self.frames = []
         self.beam = 0
-        self.timing = Timing(self.config.frame_len, self.mags, self.hit)
+        self.timing = Timing(self.config.frame_len, self.chain_mag, self.hit, self.mask)
         self.dc = [DcRemoval() for _ in range(4)]
         self.nco = Nco()
-        self.rejoins = []
-        self._rejoin_spans = self._lost_spans()
-        self._rejoin_waiting = []
 
-    def run_raw(self, raw_re, raw_im, count, mask=0):
-        """raw_*: (4, L) FIFO samples per chain. Masked chains read as zero."""
-        self._setup(count, mask)
+        # rejoin state
+        self.locked_changes = [(0, False)]
+        self.held = [None] * 4
+        self.unmask_index = None
+        self.last_lag = [None] * 4
+        self.spans = []
+        self.rejoins = []
+        self.events = []
+
+    def run_raw(self, raw_re, raw_im, count, mask=0, lost=None):
+        """raw_*: (4, L) FIFO samples per chain, mask the host mask (or the whole mask without lost).
+
+        lost holds the chain_lost bits as the sample of each index is taken. A lost
+        or host-masked chain reads as zero.
+        """
+        self._setup(count, mask, lost)
         self._raw = (np.asarray(raw_re, dtype=np.int64), np.asarray(raw_im, dtype=np.int64))
         self._run()
         return self._result()
@@ -79,8 +93,8 @@ class ProcChain:
     def run_log(self, x_re, x_im, mask=0, lost=None):
         """x_*: (4, N) aligned samples from sample index 0.
 
-        lost holds the chain_lost bits of every sample index. With it, each chain
-        that comes back from a lane loss gets its rejoin measurement.
+        Without lost, mask is the chain mask of every sample as logged. With lost,
+        mask is the host mask and the model adds the lost and held chains itself.
         """
         x_re = np.asarray(x_re, dtype=np.int64)
         self._setup(x_re.shape[1], mask, lost)
@@ -93,19 +107,65 @@ class ProcChain:
     # sample loop
 
     def _aligned(self, n):
+        # The first sample taken after a chain's mask clears is zero, because its
+        # FIFO read restarts a cycle later.
         raw_re, raw_im = self._raw
+        base = self.base
+        now = int(base[n])
+        length = raw_re.shape[1]
         for k in range(4):
             index = n - self.delays[k]
-            if index < 0 or index >= raw_re.shape[1] or self.mask[index] >> k & 1:
+            masked = index < 0 or index >= length or (now | int(base[index])) >> k & 1
+            if masked or (index > 0 and int(base[index - 1]) >> k & 1):
                 self.x_re[k, n] = 0
                 self.x_im[k, n] = 0
             else:
                 self.x_re[k, n] = raw_re[k, index]
                 self.x_im[k, n] = raw_im[k, index]
 
+    def _locked(self, n):
+        value = False
+        for index, locked in self.locked_changes:
+            if index <= n:
+                value = locked
+        return value
+
+    def _hold(self, n):
+        """Held chains of sample n, from the lost and host bits of n and the lost bits of n - 1."""
+        base = int(self.base[n])
+        before = int(self.lost[n - 1]) if n else int(self.lost[0])
+        open_chains = ~base & ~before & 0xF
+        for k in range(4):
+            if self.held[k] is not None:
+                open_chains &= ~(1 << k)
+        hold = self._locked(n) and open_chains != 0
+        held_bits = 0
+        for k in range(4):
+            span = self.held[k]
+            if base >> k & 1 or not hold:
+                if span is not None:
+                    span["end"] = n
+                self.held[k] = None
+            elif before >> k & 1:
+                span = {"chain": k, "start": n, "end": None, "next": n, "accepted": False}
+                self.spans.append(span)
+                self.held[k] = span
+            elif span is not None and span["accepted"] and n == self.unmask_index:
+                span["end"] = n
+                self.held[k] = None
+            if self.held[k] is not None:
+                held_bits |= 1 << k
+        self.mask[n] = base | held_bits
+
     def _run(self):
-        for start in range(0, self.count, CHUNK):
+        start = 0
+        while start < self.count:
+            # A chunk ends just after a result index, so a result never applies in the past.
+            while self.events and self.events[0] < start:
+                heapq.heappop(self.events)
             stop = min(self.count, start + CHUNK)
+            if self.events:
+                stop = min(stop, self.events[0] + 1)
             for n in range(start, stop):
                 changes = self.pending_delay.pop(n, None)
                 if changes:
@@ -116,6 +176,8 @@ class ProcChain:
                 if n in self.pending_fcw:
                     self.fcw = self.pending_fcw.pop(n)
                     self.fcw_log.append((n, self.fcw))
+                if self.track_holds:
+                    self._hold(n)
                 if self._raw is not None:
                     self._aligned(n)
                 cos_value, sin_value = self.nco.step(self.fcw)
@@ -125,27 +187,25 @@ class ProcChain:
 
             first = max(start, 63)
             if first < stop:
-                ref = np.array([reference_chain(m) for m in self.mask[first:stop]])
-                # The reference chain can change with the mask, so every candidate is correlated.
-                for k in set(ref.tolist()):
+                for k in range(4):
                     c_re, c_im, s = correlate(self.y_re[k], self.y_im[k], first, stop)
-                    pick = ref == k
-                    self.c_re[first:stop][pick] = c_re[pick]
-                    self.c_im[first:stop][pick] = c_im[pick]
-                    self.s[first:stop][pick] = s[pick]
-                self.mags[first:stop] = mag(self.c_re[first:stop], self.c_im[first:stop])
-                self.hit[first:stop] = hits(self.c_re[first:stop], self.c_im[first:stop],
-                                            self.s[first:stop], self.sync_min)
+                    self.chain_c_re[k, first:stop] = c_re
+                    self.chain_c_im[k, first:stop] = c_im
+                    self.chain_mag[k, first:stop] = mag(c_re, c_im)
+                    self.chain_hit[k, first:stop] = hits(c_re, c_im, s, self.sync_min)
+                self.mags[first:stop], self.hit[first:stop] = combine(
+                    self.chain_mag[:, first:stop], self.chain_hit[:, first:stop], self.mask[first:stop])
                 for n in range(first, stop):
                     frame = self.timing.feed(n)
                     if frame is not None:
                         self._new_frame(frame, n, stop)
 
-            for b0 in list(self.pending_deskew):
-                if b0 + DESKEW_READY < stop:
-                    self.pending_deskew.remove(b0)
-                    self._deskew(b0)
+            for frame in list(self.pending_preamble):
+                if frame["b0"] + OWN_READY < stop:
+                    self.pending_preamble.remove(frame)
+                    self._preamble(frame)
             self._rejoin(stop)
+            start = stop
 
     def _schedule_delay(self, when, changes):
         self.pending_delay.setdefault(when, {}).update(changes)
@@ -157,8 +217,22 @@ class ProcChain:
         frame["decision"] = decision
         frame["site"] = (frame["frame_count"] + self.site_offset) & 7
         frame["fcw_before"] = self.fcw
-        if frame["confirmed"]:
-            theta, z = cfo_theta(self.c_re, self.c_im, frame["p0"])
+        p0 = frame["p0"]
+        lead = lead_chain(self.chain_mag, self.mask, p0)
+        frame["lead"] = lead
+        frame["timing"] = timing_chains(self.mask[p0])
+        frame["own"] = None
+        frame["reference"] = None
+        frame["deskew"] = {}
+        frame["delays"] = tuple(self.delays)
+        self.locked_changes.append((b0 + LOCK_APPLY, frame["locked"]))
+        for symbol in range(REJOIN_SYMBOLS):
+            heapq.heappush(self.events, b0 + SYMBOL_LEN * symbol + (PILOT_READY if symbol else OWN_READY))
+
+        # The lead chain must stay unmasked on all four repeats to give a frequency estimate.
+        steady = lead is not None and all(timing_chains(self.mask[p0 + 64 * r]) >> lead & 1 for r in range(4))
+        if frame["confirmed"] and steady:
+            theta, z = cfo_theta(self.chain_c_re[lead], self.chain_c_im[lead], p0)
             frame["theta"] = theta
             frame["z"] = z
             new_fcw = wrap_fcw(self.fcw + 2 * theta)
@@ -170,13 +244,7 @@ class ProcChain:
             frame["theta"] = None
             frame["fcw"] = self.fcw
         frame["delays_before"] = tuple(self.delays)
-
-        # only a confirmed preamble is measured
-        if frame["confirmed"]:
-            self.pending_deskew.append(b0)
-        else:
-            frame["deskew"] = {}
-            frame["delays"] = tuple(self.delays)
+        self.pending_preamble.append(frame)
 
         # A frame decided while the previous one is still cutting windows takes over at
         # the first idle sample from decision - 8, and the rest of the old frame is dropped.
@@ -214,20 +282,50 @@ class ProcChain:
         frame["takeover"] = takeover
         self.frames.append(frame)
 
-    def _deskew(self, b0):
-        frame = next(f for f in self.frames if f["b0"] == b0)
-        mask = int(self.mask[b0])
-        ref = reference_chain(mask)
-        measures = {}
+    def _clear(self, k):
+        """Whether chain k is neither lost nor host-masked from first to last, both included."""
+        def clear(first, last):
+            return not np.any(self.base[max(first, 0):last + 1] >> k & 1)
+        return clear
+
+    def _preamble(self, frame):
+        """Own peaks of every chain and the deskew of the unmasked chains against R."""
+        b0 = frame["b0"]
+        results = [own_peak(self.chain_mag, self.chain_hit, frame["p0"], k, self._clear(k)) for k in range(4)]
+        detected = sum(int(r[0]) << k for k, r in enumerate(results))
+        sharp = sum(int(r[3]) << k for k, r in enumerate(results))
+        offsets = [r[1] for r in results]
+        frame["own"] = {"detected": detected, "sharp": sharp, "offset": offsets,
+                        "peak": [r[2] for r in results], "ready": b0 + OWN_READY}
+
+        # R is the lowest unmasked chain of b0 with a sharp, detected peak.
+        unmasked = timing_chains(self.mask[b0])
+        candidates = [k for k in range(4) if unmasked >> k & 1 and detected >> k & 1]
+        usable = [k for k in candidates if sharp >> k & 1]
+        reference = usable[0] if usable else None
+        frame["reference"] = reference
+        lags = {}
+        if reference is not None:
+            for k in range(4):
+                if k != reference and detected >> k & 1:
+                    lags[k] = self._own_lag(frame, k, reference)
+        frame["own"]["lags"] = lags
+
+        # A running chain moves only after two confirmed preambles in a row give
+        # the same nonzero lag, and then by that lag, clamped to four samples.
+        previous = self.last_lag
+        self.last_lag = [None] * 4
+        if reference is None or not frame["confirmed"]:
+            return
         changes = {}
-        for k in range(4):
-            if k == ref or mask >> k & 1:
+        for k in candidates:
+            if k == reference:
                 continue
-            lag, mags = measure_lag(self.x_re[k], self.x_im[k], self.x_re[ref], self.x_im[ref], b0)
-            measures[k] = (lag, mags)
-            if lag:
-                changes[k] = update_delay(self.delays[k], lag)
-        frame["deskew"] = measures
+            lag = lags[k]
+            frame["deskew"][k] = lag
+            self.last_lag[k] = lag
+            if lag and lag == previous[k]:
+                changes[k] = update_delay(self.delays[k], max(-4, min(4, lag)))
         new_delays = list(self.delays)
         for k, delay in changes.items():
             new_delays[k] = delay
@@ -236,21 +334,32 @@ class ProcChain:
         if changes:
             self._schedule_delay(b0 + SYMBOL_LEN * self.config.nsym, changes)
 
-    # rejoin after a lane loss
+    def _own_lag(self, frame, k, reference):
+        """Whole-sample lag of chain k against R from the own peaks, or None if not usable.
 
-    def _lost_spans(self):
-        """Every return from a loss: chain, running index and the index of the next loss."""
-        spans = []
-        for k in range(4):
-            bits = (self.lost >> k) & 1
-            cleared = np.nonzero((bits[1:] == 0) & (bits[:-1] == 1))[0] + 1
-            raised = np.nonzero((bits[1:] == 1) & (bits[:-1] == 0))[0] + 1
-            for running in cleared.tolist():
-                later = raised[raised > running]
-                spans.append({"chain": k, "running": running, "next": running,
-                              "lost_again": int(later[0]) if len(later) else None})
-        spans.sort(key=lambda span: span["running"])
-        return spans
+        Both peaks must be sharp and the difference within 4/16 of a whole sample.
+        """
+        own = frame["own"]
+        if not (own["sharp"] >> k & 1 and own["sharp"] >> reference & 1):
+            return None
+        error = own["offset"][k] - own["offset"][reference]
+        lag = preamble_lag(own["offset"][k], own["offset"][reference])
+        if abs(error - 16 * lag) > AGREE_TOLERANCE:
+            return None
+        return lag
+
+    def _pilot_reference(self, body, frame):
+        """Lowest chain detected on the frame's preamble and unmasked over the whole body, else lowest unmasked."""
+        unmasked = 0xF
+        for value in self.mask[body:body + 256].tolist():
+            unmasked &= ~value
+        for chains in (unmasked & frame["own"]["detected"], unmasked):
+            for k in range(4):
+                if chains >> k & 1:
+                    return k
+        return None
+
+    # rejoin after a lane loss
 
     def _bodies(self):
         """Body starts of symbols 0 to 4 of every frame, each with its symbol and frame."""
@@ -264,48 +373,61 @@ class ProcChain:
         return bodies
 
     def _rejoin(self, stop):
-        while self._rejoin_spans and self._rejoin_spans[0]["running"] < stop:
-            self._rejoin_waiting.append(self._rejoin_spans.pop(0))
-        if not self._rejoin_waiting:
+        waiting = [span for span in self.spans if not span["accepted"] and not span.get("done")]
+        if not waiting:
             return
         bodies = self._bodies()
-        for span in list(self._rejoin_waiting):
-            while True:
-                found = next((item for item in bodies if item[0] >= span["next"]), None)
-                if found is None:
+        for span in waiting:
+            for body, symbol, frame in bodies:
+                if body < span["next"]:
+                    continue
+                ready = body + (OWN_READY if symbol == 0 else PILOT_READY)
+                if span["end"] is not None and span["end"] <= ready:
+                    span["done"] = True
                     break
-                body, symbol, frame = found
-                end = body + DESKEW_READY
-                if span["lost_again"] is not None and span["lost_again"] <= end:
-                    self._rejoin_waiting.remove(span)
-                    break
-                if end >= stop:
-                    break
-                if self._rejoin_measure(span, body, symbol, frame, stop):
-                    self._rejoin_waiting.remove(span)
+                if ready >= stop or (symbol == 0 and frame["own"] is None):
                     break
                 span["next"] = body + 1
+                if self._rejoin_measure(span, body, symbol, frame, ready):
+                    break
 
-    def _rejoin_measure(self, span, body, symbol, frame, stop):
+    def _rejoin_measure(self, span, body, symbol, frame, ready):
         k = span["chain"]
-        mask = int(self.mask[body])
-        ref = reference_chain(mask, exclude=k)
-        record = {"chain": k, "running": span["running"], "frame_count": frame["frame_count"], "symbol": symbol,
-                  "body": body, "reference": ref, "delay_before": self.delays[k], "lag": None, "mags": None,
-                  "accepted": False, "delay": self.delays[k], "apply": None, "unmask": None}
+        record = {"chain": k, "running": span["start"], "frame_count": frame["frame_count"], "symbol": symbol,
+                  "body": body, "ready": ready, "reference": None, "delay_before": self.delays[k], "lag": None,
+                  "mags": None, "power": None, "accepted": False, "delay": self.delays[k], "apply": None,
+                  "unmask": None}
+        if symbol == 0:
+            reference = frame["reference"]
+            lag = frame["own"]["lags"].get(k)
+            if reference is None or lag is None:
+                self.rejoins.append(record)
+                return False
+            record["reference"] = reference
+            lag = max(-HELD_LAG, min(HELD_LAG, lag))
+        else:
+            reference = self._pilot_reference(body, frame)
+            if reference is None:
+                self.rejoins.append(record)
+                return False
+            record["reference"] = reference
+            lag, mags, power = measure_lag(self.x_re[k], self.x_im[k], self.x_re[reference], self.x_im[reference],
+                                           body)
+            record["mags"] = mags
+            record["power"] = power
         self.rejoins.append(record)
-        if ref == k or mask >> ref & 1:
-            return False
-        lag, mags = measure_lag(self.x_re[k], self.x_im[k], self.x_re[ref], self.x_im[ref], body)
         record["lag"] = lag
-        record["mags"] = mags
         if lag is None:
             return False
+
         record["accepted"] = True
         record["delay"] = update_delay(self.delays[k], lag)
         record["apply"] = body + self.rejoin_apply
         record["unmask"] = frame["b0"] + self.config.frame_len
-        assert record["apply"] >= stop, "rejoin delay scheduled in the past"
+        span["accepted"] = True
+        span["record"] = record
+        self.unmask_index = record["unmask"]
+        assert record["apply"] >= ready + 1, "rejoin delay scheduled in the past"
 
         # a preamble result still pending for this chain was measured before the loss
         for changes in self.pending_delay.values():

@@ -1,9 +1,8 @@
-// Starts the sample stream, runs every chain through its own delay line and
-// measures the skew between chains. Each measurement is one pass over a
-// 512-deep copy of the aligned samples, in which three accumulator banks
-// correlate the other chains against the reference at nine lags. A pass on a
-// confirmed preamble sets the delays at the frame's end, and a chain back from
-// a lane loss is held masked until a pass on one of symbols 0 to 4 accepts it.
+// Starts the sample stream and runs every chain through its own delay line.
+// On every preamble the chains are lined up from the own-peak offsets of
+// bte_sync against the lowest detected chain. A chain back from a lane loss
+// is held masked until it is measured, on the preamble from its own peak or
+// on a pilot symbol by a cross-correlation pass over a copy of the stream.
 `default_nettype none
 module bte_deskew #(
     parameter FRAME_LEN = 10000,
@@ -24,6 +23,11 @@ module bte_deskew #(
     input  wire        frame_confirmed,
     input  wire [15:0] frame_b0,
 
+    input  wire        own_valid,
+    input  wire [3:0]  own_detected,
+    input  wire [31:0] own_offset,
+    input  wire [3:0]  own_sharp,
+
     output reg         x_valid,
     output reg  [31:0] x_index,
     output reg  [47:0] x_re,
@@ -34,6 +38,7 @@ module bte_deskew #(
 
     localparam [15:0] PREAMBLE_APPLY = 288 * NSYM;
     localparam [15:0] REJOIN_APPLY = 16'd560;
+    localparam [15:0] PILOT_READY = 16'd556;
     localparam [15:0] NEXT_PREAMBLE = FRAME_LEN;
     localparam [15:0] SYMBOL = 16'd288;
 
@@ -105,7 +110,18 @@ module bte_deskew #(
         end
     endgenerate
 
-    assign start_now = !started && ((mask | level_ready) == 4'hF);
+    // The start waits one cycle after every chain is ready, so the four level
+    // tests and the wide fanout of the start are not in one path. Levels only
+    // grow before the start, so a chain seen ready stays ready.
+    reg all_ready;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            all_ready <= 1'b0;
+        else
+            all_ready <= (mask | level_ready) == 4'hF;
+
+    assign start_now = !started && all_ready && ((mask | level_ready) == 4'hF);
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -197,8 +213,7 @@ module bte_deskew #(
     wire        result_valid;
     wire [3:0]  result_preamble, result_rejoin;
     wire [15:0] result_delay;
-    wire [15:0] result_body;
-    wire [15:0] result_b0;
+    wire [15:0] result_preamble_index, result_rejoin_index;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_delay
@@ -222,6 +237,7 @@ module bte_deskew #(
                     end
                     if (result_valid && result_rejoin[k]) begin
                         rejoin_pending[k] <= 1'b1;
+                        preamble_pending[k] <= 1'b0;
                         rejoin_delay[4 * k +: 4] <= result_delay[4 * k +: 4];
                     end
                 end
@@ -231,16 +247,10 @@ module bte_deskew #(
     always @(posedge clk)
         if (result_valid) begin
             if (result_preamble != 4'h0)
-                preamble_index <= result_b0 + PREAMBLE_APPLY;
+                preamble_index <= result_preamble_index;
             if (result_rejoin != 4'h0)
-                rejoin_index <= result_body + REJOIN_APPLY;
+                rejoin_index <= result_rejoin_index;
         end
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            unmask_index <= 16'd0;
-        else if (result_valid && rejoin_accept != 4'h0)
-            unmask_index <= result_b0 + NEXT_PREAMBLE;
 
     // Delay lines
     // A delay of zero bypasses the line, because the LUT RAM returns the old
@@ -290,17 +300,43 @@ module bte_deskew #(
 
     assign x_delay = x_delay_reg;
 
+    // Hold start of every waiting chain
+    // A measurement counts for a chain that has waited from the first sample
+    // it reads up to the sample at which its result is taken.
+    reg  [3:0]  want_last;
+    reg  [15:0] want_start [0:3];
+    wire [3:0]  want_since_b0, want_since_body;
+    reg  [15:0] b0;
+    reg  [15:0] result_body;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_start
+            always @(posedge clk)
+                if (x_valid && x_want[k] && !want_last[k])
+                    want_start[k] <= x_index[15:0];
+
+            assign want_since_b0[k] = x_want[k] && (b0 - want_start[k]) < 16'h8000;
+            assign want_since_body[k] = x_want[k] && (result_body - want_start[k]) < 16'h8000;
+        end
+    endgenerate
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            want_last <= 4'h0;
+        else if (x_valid)
+            want_last <= x_want;
+
     // Sample store
     // Every pass trails the write side by less than 300 samples, so the
     // store is never frozen.
     reg  [8:0]   read_address;
-    wire [103:0] read_word;
+    wire [99:0]  read_word;
 
-    bte_ram_sdp #(.WIDTH(104), .DEPTH_LOG2(9)) u_store (
+    bte_ram_sdp #(.WIDTH(100), .DEPTH_LOG2(9)) u_store (
         .write_clk(clk),
         .write_enable(x_valid),
         .write_address(x_index[8:0]),
-        .write_data({x_want, x_mask, x_re, x_im}),
+        .write_data({x_mask, x_re, x_im}),
         .read_clk(clk),
         .read_enable(1'b1),
         .read_address(read_address),
@@ -309,12 +345,11 @@ module bte_deskew #(
 
     // The store is read through one more register, because the EBR output
     // without its own register is slow.
-    reg [103:0] word;
+    reg [99:0] word;
 
     always @(posedge clk)
         word <= read_word;
 
-    wire [3:0]  word_want = word[103:100];
     wire [3:0]  word_mask = word[99:96];
     wire [23:0] word_chain [0:3];
 
@@ -324,39 +359,129 @@ module bte_deskew #(
         end
     endgenerate
 
-    // lowest unmasked chain, chain 0 when all are masked
-    wire [1:0] ref_select = !word_mask[0] ? 2'd0 : !word_mask[1] ? 2'd1 :
-                            !word_mask[2] ? 2'd2 : !word_mask[3] ? 2'd3 : 2'd0;
+    // Preamble deskew from the own peaks
+    // R is the lowest chain unmasked at b0 with a sharp, detected peak. A
+    // chain's result is used if its peak is sharp too and its offset from R
+    // lies within 4/16 of a whole sample. A held chain takes the whole lag,
+    // clamped to 4, on any frame. An unmasked chain moves by one sample on a
+    // confirmed frame, and only when the frame before gave the same lag.
+    reg  [3:0]  b0_mask;
+    reg         confirmed;
+    reg  [3:0]  last_detected;
+
+    wire [3:0]  own_open = ~b0_mask & own_detected;
+    wire [3:0]  own_usable_ref = own_open & own_sharp;
+    wire [1:0]  own_ref = own_usable_ref[0] ? 2'd0 : own_usable_ref[1] ? 2'd1 :
+                          own_usable_ref[2] ? 2'd2 : 2'd3;
+
+    reg         own_stage1, own_stage2, own_stage3;
+    reg         own_ref_ok;
+    reg  [3:0]  own_unmasked, own_held, own_sharp_taken;
+    reg  [1:0]  own_ref_chain;
+    reg  [31:0] own_taken;
+    reg  [15:0] own_b0;
+    reg  signed [8:0] own_error [0:3];
+    reg  signed [5:0] own_sum [0:3];
+    reg  signed [4:0] own_lag [0:3];
+    reg  [3:0]  own_usable, own_agree;
+    reg  [3:0]  last_valid;
+    reg  signed [4:0] last_lag [0:3];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            own_stage1 <= 1'b0;
+            own_stage2 <= 1'b0;
+            own_stage3 <= 1'b0;
+            last_detected <= 4'h0;
+        end else begin
+            own_stage1 <= own_valid;
+            own_stage2 <= own_stage1;
+            own_stage3 <= own_stage2;
+            if (own_valid)
+                last_detected <= own_detected;
+        end
+
+    always @(posedge clk)
+        if (own_valid) begin
+            own_ref_chain <= own_ref;
+            own_ref_ok <= own_usable_ref != 4'h0;
+            own_taken <= own_offset;
+            own_sharp_taken <= own_sharp;
+            own_unmasked <= (confirmed ? own_open : 4'h0) & ~(4'd1 << own_ref);
+            own_held <= want_since_b0 & own_detected;
+            own_b0 <= b0;
+        end
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_own
+            wire signed [7:0] offset = own_taken[8 * k +: 8];
+            wire signed [7:0] reference = own_taken[8 * own_ref_chain +: 8];
+            wire signed [8:0] rounded = own_error[k] + 9'sd8;
+            wire signed [4:0] lag = rounded[8:4];
+            wire signed [4:0] clamped = (lag > 5'sd4) ? 5'sd4 : (lag < -5'sd4) ? -5'sd4 : lag;
+            wire signed [5:0] current = $signed({2'b00, delay[4 * k +: 4]});
+
+            always @(posedge clk) begin
+                own_error[k] <= {offset[7], offset} - {reference[7], reference};
+                own_lag[k] <= lag;
+                own_usable[k] <= own_sharp_taken[k] && rounded[3:0] >= 4'd4 && rounded[3:0] <= 4'd12;
+                own_agree[k] <= lag != 5'sd0 && last_valid[k] && last_lag[k] == lag;
+                own_sum[k] <= current - {clamped[4], clamped};
+            end
+
+            // the lags of this frame, for the agreement test on the next one
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    last_valid[k] <= 1'b0;
+                else if (own_stage3)
+                    last_valid[k] <= own_ref_ok && own_unmasked[k] && own_usable[k];
+
+            always @(posedge clk)
+                if (own_stage3)
+                    last_lag[k] <= own_lag[k];
+        end
+    endgenerate
 
     // Pass sequencer
-    localparam [2:0] P_IDLE = 3'd0, P_WAIT = 3'd1, P_MASK = 3'd2, P_PASS = 3'd3,
-                     P_SCAN = 3'd4, P_SORT = 3'd5, P_DONE = 3'd6;
+    // A pass over the body of a pilot symbol is made only while a chain is
+    // held. It starts at body + 260, once the whole body is stored and the
+    // chains unmasked over it are known, and its result is taken at body +
+    // PILOT_READY.
+    localparam [1:0] P_IDLE = 2'd0, P_B0 = 2'd1, P_WAIT = 2'd2, P_PASS = 2'd3;
+    localparam [15:0] PASS_START = 16'd260;
 
-    reg  [2:0]  p_state;
-    reg  [15:0] b0;
+    reg  [1:0]  p_state;
     reg  [15:0] body;
+    reg  [15:0] pass_body;
     reg  [2:0]  symbol;
-    reg         confirmed;
-    reg  [3:0]  body_mask;
     reg  [1:0]  ref_chain;
+    reg         ref_ok;
     reg  [8:0]  step;
-    reg  [3:0]  lost_seen;
 
     reg        fetch_valid, word_valid, hist_valid;
     reg  [8:0] fetch_step, word_step, hist_step;
-    wire       scan_active;
     reg        best_valid;
+    reg        acc_clear;
 
-    // The written check is registered, so P_WAIT acts from its second cycle
-    // on, when the check has seen the present body.
-    wire [15:0] written = x_index[15:0] - body;
+    // chains unmasked over the whole body, lowest detected one first
+    reg  [3:0]  body_clear;
+    wire [15:0] into_body = x_index[15:0] - body;
+
+    always @(posedge clk)
+        if (x_valid && into_body == 16'd0)
+            body_clear <= ~x_mask;
+        else if (x_valid && into_body <= 16'd255)
+            body_clear <= body_clear & ~x_mask;
+
+    wire [3:0]  ref_preferred = body_clear & last_detected;
+    wire [3:0]  ref_pool = (ref_preferred != 4'h0) ? ref_preferred : body_clear;
+    wire [1:0]  ref_pick = ref_pool[0] ? 2'd0 : ref_pool[1] ? 2'd1 : ref_pool[2] ? 2'd2 : {2{ref_pool[3]}};
+
+    // The start check is registered, so P_WAIT acts from its second cycle on.
     reg         reached, armed;
 
     always @(posedge clk)
-        reached <= !written[15] && written >= 16'd2;
-
-    wire        pipe_idle = !fetch_valid && !word_valid && !hist_valid;
-    wire        pass_wanted = (symbol == 3'd0 && confirmed) || waiting != 4'h0;
+        reached <= !into_body[15] && into_body >= PASS_START;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -364,10 +489,10 @@ module bte_deskew #(
             fetch_valid <= 1'b0;
             word_valid <= 1'b0;
             hist_valid <= 1'b0;
-            lost_seen <= 4'h0;
             symbol <= 3'd0;
             confirmed <= 1'b0;
             armed <= 1'b0;
+            acc_clear <= 1'b0;
         end else begin
             fetch_valid <= 1'b0;
             word_valid <= fetch_valid;
@@ -375,75 +500,63 @@ module bte_deskew #(
             fetch_step <= step;
             word_step <= fetch_step;
             hist_step <= word_step;
-            lost_seen <= lost_seen | lost_in;
+            acc_clear <= 1'b0;
 
             // a new frame cancels whatever is left of the last one
             if (frame_valid) begin
                 b0 <= frame_b0;
-                body <= frame_b0;
-                symbol <= 3'd0;
+                body <= frame_b0 + SYMBOL;
+                symbol <= 3'd1;
                 confirmed <= frame_confirmed;
                 armed <= 1'b0;
-                p_state <= P_WAIT;
+                read_address <= frame_b0[8:0];
+                step <= 9'd0;
+                p_state <= P_B0;
             end else
                 case (p_state)
                     P_IDLE: ;
 
-                    // Wait until sample body + 2 is stored and the pipeline
-                    // is empty. The reads then stay behind the writes.
+                    // the mask of b0 reaches the word register two cycles on
+                    P_B0: begin
+                        step <= step + 1'b1;
+                        if (step == 9'd2) begin
+                            b0_mask <= word_mask;
+                            p_state <= P_WAIT;
+                        end
+                    end
+
+                    // The next symbol's body is set up as soon as a pass
+                    // starts, so its unmasked chains are tracked from its
+                    // first sample.
                     P_WAIT:
                         if (!armed) begin
                             armed <= 1'b1;
-                        end else if (reached && pipe_idle && !scan_active) begin
+                        end else if (reached) begin
                             armed <= 1'b0;
-                            if (pass_wanted) begin
-                                read_address <= body[8:0];
-                                lost_seen <= 4'h0;
-                                p_state <= P_MASK;
+                            if (waiting != 4'h0) begin
+                                read_address <= body[8:0] - 9'd4;
+                                step <= 9'd0;
+                                pass_body <= body;
+                                ref_chain <= ref_pick;
+                                ref_ok <= body_clear != 4'h0;
+                                acc_clear <= 1'b1;
+                                p_state <= P_PASS;
                             end else if (symbol == 3'd4) begin
                                 p_state <= P_IDLE;
-                            end else begin
+                            end
+                            if (symbol != 3'd4) begin
                                 symbol <= symbol + 1'b1;
                                 body <= body + SYMBOL;
                             end
                         end
 
-                    // The mask of the body start is read just ahead of the
-                    // pass and reaches the word register in step 1, one
-                    // cycle before the first sample needs the reference.
-                    P_MASK: begin
-                        read_address <= body[8:0] - 9'd4;
-                        step <= 9'd0;
-                        p_state <= P_PASS;
-                    end
-
                     P_PASS: begin
                         fetch_valid <= 1'b1;
                         step <= step + 1'b1;
                         read_address <= read_address + 1'b1;
-                        if (step == 9'd1) begin
-                            body_mask <= word_mask;
-                            ref_chain <= ref_select;
-                        end
                         if (step == 9'd267)
-                            p_state <= P_SCAN;
+                            p_state <= (symbol == 3'd4 && body == pass_body) ? P_IDLE : P_WAIT;
                     end
-
-                    P_SCAN:
-                        if (best_valid)
-                            p_state <= P_SORT;
-
-                    P_SORT:
-                        p_state <= P_DONE;
-
-                    P_DONE:
-                        if (symbol == 3'd4) begin
-                            p_state <= P_IDLE;
-                        end else begin
-                            symbol <= symbol + 1'b1;
-                            body <= body + SYMBOL;
-                            p_state <= P_WAIT;
-                        end
 
                     default:
                         p_state <= P_IDLE;
@@ -458,7 +571,6 @@ module bte_deskew #(
     reg         acc_valid;
     reg  [8:0]  acc_step;
     reg  [17:0] acc_signs;
-    reg         acc_clear;
     reg  [8:0]  acc_in_body;
 
     always @(posedge clk) begin
@@ -469,13 +581,10 @@ module bte_deskew #(
     end
 
     always @(posedge clk or posedge rst)
-        if (rst) begin
+        if (rst)
             acc_valid <= 1'b0;
-            acc_clear <= 1'b0;
-        end else begin
+        else
             acc_valid <= hist_valid;
-            acc_clear <= p_state == P_MASK;
-        end
 
     generate
         for (k = 0; k < 9; k = k + 1) begin : g_body
@@ -530,9 +639,15 @@ module bte_deskew #(
         mag_lag <= order_lag;
     end
 
-    assign scan_active = pick_valid || picked_valid || summed_valid || abs_valid || order_valid ||
-                         mag_valid || best_valid || acc_valid ||
-                         p_state == P_SCAN || p_state == P_SORT || p_state == P_DONE;
+    // The test takes three cycles after the best lag is known.
+    reg  [2:0]  test_valid;
+    wire        pass_done = test_valid[2];
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            test_valid <= 3'd0;
+        else
+            test_valid <= {test_valid[1:0], best_valid};
 
     // Sign decode, shared by the banks
     // With reference signs (a, b), x conj(sgn) is (p, -q), (q, p), (-q, -p)
@@ -561,39 +676,41 @@ module bte_deskew #(
     // Accumulator banks
     wire [2:0]  bank_accept;
     wire [3:0]  bank_best_lag [0:2];
-    wire [2:0]  bank_stayed;
 
     generate
         for (b = 0; b < 3; b = b + 1) begin : g_bank
             localparam [1:0] OFFSET = b + 1;
             wire [1:0]  chain = ref_chain + OFFSET;
             reg  [119:0] chain_hist;
-            reg         want_all;
 
             always @(posedge clk)
                 if (word_valid)
                     chain_hist <= {chain_hist[95:0], word_chain[chain]};
 
-            // the chain must have waited through the whole measured span
-            always @(posedge clk)
-                if (p_state == P_MASK)
-                    want_all <= 1'b1;
-                else if (word_valid && word_step >= 9'd4 && word_step <= 9'd263 && !word_want[chain])
-                    want_all <= 1'b0;
-
-            assign bank_stayed[b] = want_all;
-
             wire signed [11:0] delayed_re = chain_hist[119:108];
             wire signed [11:0] delayed_im = chain_hist[107:96];
             wire signed [13:0] wide_re = {{2{delayed_re[11]}}, delayed_re};
             wire signed [13:0] wide_im = {{2{delayed_im[11]}}, delayed_im};
+            wire [11:0] abs_delayed_re = delayed_re[11] ? -delayed_re : delayed_re;
+            wire [11:0] abs_delayed_im = delayed_im[11] ? -delayed_im : delayed_im;
 
             reg  signed [13:0] sum_p, sum_q;
+            reg  [12:0] sum_abs;
 
             always @(posedge clk) begin
                 sum_p <= wide_re + wide_im;
                 sum_q <= wide_re - wide_im;
+                sum_abs <= {1'b0, abs_delayed_re} + {1'b0, abs_delayed_im};
             end
+
+            // The chain's own body sum of |Re| + |Im| takes the samples of lag 0.
+            reg  [20:0] power;
+
+            always @(posedge clk)
+                if (acc_clear)
+                    power <= 21'd0;
+                else if (acc_valid && acc_in_body[4])
+                    power <= power + {8'd0, sum_abs};
 
             wire signed [21:0] lag_re_all [0:8];
             wire signed [21:0] lag_im_all [0:8];
@@ -636,80 +753,145 @@ module bte_deskew #(
                 mag <= {1'b0, mag_major} + {2'b00, mag_half_minor};
             end
 
-            // Best lag, lowest on a tie, and the largest of the others. The
-            // best is accepted when it is nonzero and at least twice that.
-            reg  [22:0] best_mag, other_mag;
+            // every magnitude is kept for the test, the best one (lowest lag on a tie) tracked
+            reg  [22:0] mags [0:8];
+            reg  [22:0] best_mag;
             reg  [3:0]  best_lag;
 
             always @(posedge clk)
                 if (mag_valid) begin
+                    mags[mag_lag] <= mag;
                     if (mag_lag == 4'd0 || mag > best_mag) begin
                         best_mag <= mag;
                         best_lag <= mag_lag;
-                        if (mag_lag == 4'd0)
-                            other_mag <= 23'd0;
-                        else if (best_mag > other_mag)
-                            other_mag <= best_mag;
-                    end else if (mag > other_mag) begin
-                        other_mag <= mag;
                     end
                 end
 
-            assign bank_accept[b] = best_mag != 23'd0 && {other_mag, 1'b0} <= {1'b0, best_mag};
+            // Acceptance test. The best lag must be inside the span and hold
+            // half the body sum, and its neighbours must give a bend
+            // 2 (2 m0 - mm - mp) of at least m0 and a parabolic fraction
+            // below 6/16.
+            reg  [22:0] m0, mm, mp;
+            reg         inner;
+            reg  [24:0] bend;
+            reg  [26:0] spread;
+            reg         level_ok, bend_ok, spread_ok;
+
+            always @(posedge clk) begin
+                m0 <= best_mag;
+                mm <= mags[best_lag - 4'd1];
+                mp <= mags[best_lag + 4'd1];
+                inner <= best_lag != 4'd0 && best_lag != 4'd8;
+                bend <= {m0, 2'b00} - {1'b0, mm, 1'b0} - {1'b0, mp, 1'b0};
+                spread <= (mp > mm) ? {mp - mm, 4'd0} : {mm - mp, 4'd0};
+                level_ok <= {m0, 1'b0} >= {3'd0, power};
+                bend_ok <= bend >= {2'b00, m0};
+                spread_ok <= {1'b0, spread} < {bend, 3'b000} - {2'b00, bend, 1'b0};
+            end
+
+            assign bank_accept[b] = inner && level_ok && bend_ok && spread_ok;
             assign bank_best_lag[b] = best_lag;
         end
     endgenerate
 
-    // Results
-    // Each bank's chain gets d - l*, clamped to 0..15. The sum is registered
-    // per bank, then clamped and sorted by chain, to keep both steps short.
-    // The delays cannot change between a pass and its result, so the copy
-    // of the bank's delay may lag by a cycle.
-    reg  signed [5:0] bank_sum [0:2];
-    reg  [2:0]  bank_ok, bank_moved, bank_want;
-    reg  [15:0] sorted_delay;
-    reg  [3:0]  sorted_ok, sorted_moved, sorted_want;
+    // Pilot results
+    // The bank decisions are held until body + PILOT_READY, when the chains
+    // that have waited since the body start take them.
+    reg         result_pending;
+    reg  [15:0] result_ready;
+    wire        pilot_now = result_pending && x_valid && x_index[15:0] == result_ready;
 
-    generate
-        for (b = 0; b < 3; b = b + 1) begin : g_result
-            localparam [1:0] OFFSET = b + 1;
-            wire [1:0] chain = ref_chain + OFFSET;
-            reg  [3:0] bank_current;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            result_pending <= 1'b0;
+        else if (frame_valid)
+            result_pending <= 1'b0;
+        else if (pass_done)
+            result_pending <= 1'b1;
+        else if (pilot_now)
+            result_pending <= 1'b0;
 
-            always @(posedge clk) begin
-                bank_current <= delay[4 * chain +: 4];
-                if (best_valid) begin
-                    bank_sum[b] <= $signed({2'b00, bank_current}) + 6'sd4 - $signed({2'b00, bank_best_lag[b]});
-                    bank_ok[b] <= bank_accept[b];
-                    bank_moved[b] <= bank_best_lag[b] != 4'd4;
-                    bank_want[b] <= bank_stayed[b];
-                end
-            end
+    always @(posedge clk)
+        if (pass_done) begin
+            result_body <= pass_body;
+            result_ready <= pass_body + PILOT_READY;
         end
 
-        for (k = 0; k < 4; k = k + 1) begin : g_sort
+    wire [3:0]  pilot_ok;
+    wire signed [5:0] pilot_sum [0:3];
+    reg  [3:0]  pilot_bank_ok;
+    reg  [3:0]  pilot_lag [0:3];
+
+    // Each chain's bank is picked when the pass ends, so the reference choice
+    // is not in the path from the result index to the delay update.
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_pilot
             localparam [1:0] CHAIN = k;
             wire [1:0] bank = CHAIN - ref_chain - 2'd1;
-            wire signed [5:0] sum = bank_sum[bank[1] ? 2'd2 : {1'b0, bank[0]}];
-            wire [3:0] clamped = sum[5] ? 4'd0 : (sum > 6'sd15) ? 4'd15 : sum[3:0];
+            wire [1:0] pick = bank[1] ? 2'd2 : {1'b0, bank[0]};
 
             always @(posedge clk)
-                if (p_state == P_SORT) begin
-                    sorted_delay[4 * k +: 4] <= bank == 2'd3 ? delay[4 * k +: 4] : clamped;
-                    sorted_ok[k] <= bank != 2'd3 && bank_ok[bank];
-                    sorted_moved[k] <= bank != 2'd3 && bank_moved[bank];
-                    sorted_want[k] <= bank != 2'd3 && bank_want[bank];
+                if (pass_done) begin
+                    pilot_bank_ok[k] <= bank != 2'd3 && ref_ok && bank_accept[pick];
+                    pilot_lag[k] <= bank_best_lag[pick];
                 end
+
+            assign pilot_ok[k] = pilot_bank_ok[k] && want_since_body[k];
+            assign pilot_sum[k] = $signed({2'b00, delay[4 * k +: 4]}) + 6'sd4 - $signed({2'b00, pilot_lag[k]});
         end
     endgenerate
 
-    assign result_valid = p_state == P_DONE && !frame_valid;
-    assign result_preamble = (symbol == 3'd0 && confirmed) ? sorted_ok & sorted_moved & ~body_mask : 4'h0;
-    assign result_rejoin = sorted_ok & sorted_want;
-    assign rejoin_accept = result_valid ? result_rejoin & waiting & ~lost_seen : 4'h0;
-    assign result_delay = sorted_delay;
-    assign result_body = body;
-    assign result_b0 = b0;
+    // Results, clamped to 0..15. The own-peak results come three cycles after
+    // own_valid, the pilot results at their index.
+    wire [15:0] own_clamped, pilot_clamped;
+    wire [3:0]  own_moved;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_clamp
+            wire signed [5:0] own = own_sum[k];
+            wire signed [5:0] pilot = pilot_sum[k];
+            assign own_clamped[4 * k +: 4] = own[5] ? 4'd0 : (own > 6'sd15) ? 4'd15 : own[3:0];
+            assign pilot_clamped[4 * k +: 4] = pilot[5] ? 4'd0 : (pilot > 6'sd15) ? 4'd15 : pilot[3:0];
+            assign own_moved[k] = own_clamped[4 * k +: 4] != delay[4 * k +: 4];
+        end
+    endgenerate
+
+    wire [3:0] own_used = own_ref_ok ? own_usable : 4'h0;
+
+    // The results are registered once more before they reach the delay
+    // updates. A pilot result then lands at body + 557, still in time for
+    // the take of body + 560.
+    reg         commit_valid;
+    reg  [3:0]  commit_preamble, commit_rejoin;
+    reg  [15:0] commit_delay, commit_preamble_index, commit_rejoin_index;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            commit_valid <= 1'b0;
+        else
+            commit_valid <= own_stage3 || pilot_now;
+
+    always @(posedge clk) begin
+        commit_preamble <= own_stage3 ? own_unmasked & own_used & own_agree & own_moved : 4'h0;
+        commit_rejoin <= own_stage3 ? own_held & own_used : pilot_ok;
+        commit_delay <= own_stage3 ? own_clamped : pilot_clamped;
+        commit_preamble_index <= own_b0 + PREAMBLE_APPLY;
+        commit_rejoin_index <= own_stage3 ? own_b0 + REJOIN_APPLY : result_body + REJOIN_APPLY;
+    end
+
+    assign result_valid = commit_valid;
+    assign result_preamble = commit_preamble;
+    assign result_rejoin = commit_rejoin;
+    assign result_delay = commit_delay;
+    assign result_preamble_index = commit_preamble_index;
+    assign result_rejoin_index = commit_rejoin_index;
+    assign rejoin_accept = result_valid ? result_rejoin & waiting : 4'h0;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            unmask_index <= 16'd0;
+        else if (rejoin_accept != 4'h0)
+            unmask_index <= b0 + NEXT_PREAMBLE;
 
 endmodule
 `default_nettype wire

@@ -1,8 +1,8 @@
 // Receive front of the processing domain. It starts and deskews the sample
-// stream, removes DC, derotates, finds the preamble timing and frequency and
-// cuts the FFT windows. The frame counter, lock flag and strobe change when
-// the aligned stream reaches the body of symbol 1, a fixed point on the
-// sample index.
+// stream, removes DC, derotates, finds the preamble timing, frequency and
+// every chain's own peak, and cuts the FFT windows. The frame counter, lock
+// flag, strobe and per-chain status change when the aligned stream reaches
+// the body of symbol 1, a fixed point on the sample index.
 `default_nettype none
 module bte_proc_front #(
     parameter FRAME_LEN = 10000,
@@ -40,7 +40,14 @@ module bte_proc_front #(
     output wire [47:0] x_im,
 
     output reg         frame_strobe,
-    output wire [5:0]  sweep_beam
+    output reg         frame_missed,
+    output wire [5:0]  sweep_beam,
+
+    output reg  [3:0]  sync_detected,
+    output reg  [1:0]  sync_lead,
+    output reg  [3:0]  sync_timing,
+    output reg  [79:0] sync_peak,
+    output reg  [31:0] sync_offset
 );
 
     // The index match is registered, so it is made two samples early and the
@@ -50,6 +57,11 @@ module bte_proc_front #(
 
     wire        frame_valid, frame_confirmed, frame_lost;
     wire [15:0] frame_b0;
+    wire        own_valid;
+    wire [3:0]  own_detected, own_timing, own_sharp;
+    wire [1:0]  own_lead;
+    wire [31:0] own_offset;
+    wire [79:0] own_peak;
 
     // Deskew
     bte_deskew #(.FRAME_LEN(FRAME_LEN), .NSYM(NSYM)) u_deskew (
@@ -65,6 +77,10 @@ module bte_proc_front #(
         .frame_valid(frame_valid),
         .frame_confirmed(frame_confirmed),
         .frame_b0(frame_b0),
+        .own_valid(own_valid),
+        .own_detected(own_detected),
+        .own_offset(own_offset),
+        .own_sharp(own_sharp),
         .x_valid(x_valid),
         .x_index(x_index),
         .x_re(x_re),
@@ -101,7 +117,21 @@ module bte_proc_front #(
         .y_mask(y_mask)
     );
 
-    // Timing and frequency estimate
+    // Lost or host-masked flags on the deskew's raw stage
+    // These follow the deskew's two input registers, so the flags of sample
+    // n are here in the cycle before x_index = n.
+    reg  [3:0] gone_in, gone;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            gone_in <= 4'h0;
+            gone <= 4'h0;
+        end else begin
+            gone_in <= chain_lost | host_mask;
+            gone <= gone_in;
+        end
+
+    // Timing, frequency estimate and own peaks
     bte_sync #(.FRAME_LEN(FRAME_LEN)) u_sync (
         .clk(clk),
         .rst(rst),
@@ -118,7 +148,15 @@ module bte_proc_front #(
         .fcw(fcw),
         .fcw_load(fcw_load),
         .fcw_value(fcw_value),
-        .fcw_apply(fcw_apply)
+        .fcw_apply(fcw_apply),
+        .own_valid(own_valid),
+        .own_detected(own_detected),
+        .own_offset(own_offset),
+        .own_peak(own_peak),
+        .own_sharp(own_sharp),
+        .own_lead(own_lead),
+        .own_timing(own_timing),
+        .gone(gone)
     );
 
     // FFT windows
@@ -145,31 +183,67 @@ module bte_proc_front #(
     reg         strobe_pending;
     reg  [15:0] strobe_index;
     reg         strobe_lost;
+    reg         strobe_missed;
     reg         strobe_due;
     reg         first_frame;
+    reg  [3:0]  held_detected, held_timing;
+    reg  [1:0]  held_lead;
+    reg  [79:0] held_peak;
+    reg  [31:0] held_offset;
+
+    // own results of a frame arrive eight samples before its strobe
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            held_detected <= 4'd0;
+            held_lead <= 2'd0;
+            held_timing <= 4'd0;
+            held_peak <= 80'd0;
+            held_offset <= 32'd0;
+        end else if (own_valid) begin
+            held_detected <= own_detected;
+            held_lead <= own_lead;
+            held_timing <= own_timing;
+            held_peak <= own_peak;
+            held_offset <= own_offset;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             strobe_pending <= 1'b0;
             strobe_index <= 16'd0;
             strobe_lost <= 1'b0;
+            strobe_missed <= 1'b0;
             strobe_due <= 1'b0;
             first_frame <= 1'b1;
             frame_strobe <= 1'b0;
+            frame_missed <= 1'b0;
             frame_count <= 16'd0;
             locked <= 1'b0;
+            sync_detected <= 4'd0;
+            sync_lead <= 2'd0;
+            sync_timing <= 4'd0;
+            sync_peak <= 80'd0;
+            sync_offset <= 32'd0;
         end else begin
             frame_strobe <= 1'b0;
+            frame_missed <= 1'b0;
             strobe_due <= 1'b0;
             if (frame_valid) begin
                 strobe_pending <= 1'b1;
                 strobe_index <= frame_b0 + STROBE_OFFSET;
                 strobe_lost <= frame_lost;
+                strobe_missed <= !frame_confirmed;
             end else if (strobe_due) begin
                 strobe_pending <= 1'b0;
                 frame_strobe <= 1'b1;
+                frame_missed <= strobe_missed;
                 first_frame <= 1'b0;
                 locked <= !strobe_lost;
+                sync_detected <= held_detected;
+                sync_lead <= held_lead;
+                sync_timing <= held_timing;
+                sync_peak <= held_peak;
+                sync_offset <= held_offset;
                 if (!first_frame)
                     frame_count <= frame_count + 1'b1;
             end else begin

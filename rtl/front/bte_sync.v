@@ -1,9 +1,9 @@
-// Preamble correlator and symbol timing on the reference chain. A transposed
-// 64-tap +-1 correlator and a running power sum give a hit flag per sample,
-// and the timing machine searches for four hits 64 samples apart, then tracks
-// the peak frame by frame. Each frame decision carries b0, and a confirmed
-// frame also produces a new frequency word from the peak products and a
-// sequential CORDIC.
+// Preamble correlators and symbol timing. Every chain has its own transposed
+// 64-tap +-1 correlator and running power sum, and the timing machine tracks
+// the sum of the unmasked chains' magnitudes and the OR of their hits. The
+// lead chain's peaks give a new frequency word through one multiplier and a
+// sequential CORDIC, and each chain's own peak on the third repeat gives its
+// detection, peak and fractional offset, handed on once per frame.
 `default_nettype none
 module bte_sync #(
     parameter FRAME_LEN = 10000
@@ -26,11 +26,26 @@ module bte_sync #(
     input  wire [23:0] fcw,
     output reg         fcw_load,
     output reg  [23:0] fcw_value,
-    output reg  [15:0] fcw_apply
+    output reg  [15:0] fcw_apply,
+
+    output reg         own_valid,
+    output wire [3:0]  own_detected,
+    output wire [31:0] own_offset,
+    output wire [79:0] own_peak,
+    output wire [3:0]  own_sharp,
+    output reg  [1:0]  own_lead,
+    output reg  [3:0]  own_timing,
+
+    input  wire [3:0]  gone
 );
 
     localparam [15:0] FRAME_STEP = FRAME_LEN;
-    localparam [15:0] CFO_OFFSET = 16'd304;
+    localparam [15:0] CFO_OFFSET = 16'd320;
+
+    // Own peak schedule, in samples after p0 at the timing stage, which
+    // runs 12 samples behind x_index. The result leaves at b0 + 280.
+    localparam [7:0] OWN_HITS = 8'd197;
+    localparam [7:0] OWN_READY = 8'd204;
 
     wire [63:0]  a_negative, b_negative;
     wire [195:0] cordic_angle;
@@ -38,232 +53,437 @@ module bte_sync #(
     bte_preamble_pattern u_pattern (.a_negative(a_negative), .b_negative(b_negative));
     bte_cordic_angles u_angles (.angles(cordic_angle));
 
-    // Reference chain
-    wire [1:0] ref_chain = !y_mask[0] ? 2'd0 : !y_mask[1] ? 2'd1 :
-                           !y_mask[2] ? 2'd2 : !y_mask[3] ? 2'd3 : 2'd0;
-    wire [23:0] chain_sample [0:3];
-
-    genvar k;
-    generate
-        for (k = 0; k < 4; k = k + 1) begin : g_chain
-            assign chain_sample[k] = {y_re[12 * k +: 12], y_im[12 * k +: 12]};
-        end
-    endgenerate
-
-    reg               ref_valid;
-    reg        [15:0] ref_index;
-    reg signed [11:0] ref_re, ref_im;
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            ref_valid <= 1'b0;
-        else
-            ref_valid <= y_valid;
-
-    always @(posedge clk) begin
-        ref_index <= y_index;
-        ref_re <= chain_sample[ref_chain][23:12];
-        ref_im <= chain_sample[ref_chain][11:0];
-    end
-
-    // Tap inputs
-    // The four terms are registered, because each one fans out to about 32
-    // stages spread along the correlator.
-    wire signed [13:0] wide_re = {{2{ref_re[11]}}, ref_re};
-    wire signed [13:0] wide_im = {{2{ref_im[11]}}, ref_im};
-    wire [11:0] ref_abs_re = ref_re[11] ? -ref_re : ref_re;
-    wire [11:0] ref_abs_im = ref_im[11] ? -ref_im : ref_im;
-
-    reg               tap_valid;
-    reg        [15:0] tap_index;
-    reg signed [13:0] tap_p, tap_q, neg_p, neg_q;
-    reg        [12:0] tap_power;
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            tap_valid <= 1'b0;
-        else
-            tap_valid <= ref_valid;
-
-    always @(posedge clk) begin
-        tap_index <= ref_index;
-        tap_p <= wide_re + wide_im;
-        tap_q <= wide_re - wide_im;
-        neg_p <= -wide_re - wide_im;
-        neg_q <= wide_im - wide_re;
-        tap_power <= {1'b0, ref_abs_re} + {1'b0, ref_abs_im};
-    end
-
-
-    // Transposed correlator
-    // Stage j holds the partial sum that gains tap j from the newest sample,
-    // so stage 63 is c[n] one cycle after sample n. The stages have no enable,
-    // because the stream never pauses once it has started and c_ready masks
-    // the first 63 outputs.
-    reg signed [19:0] stage_re [0:63];
-    reg signed [19:0] stage_im [0:63];
-
-    genvar j;
-    generate
-        for (j = 0; j < 64; j = j + 1) begin : g_tap
-            wire same = a_negative[j] == b_negative[j];
-            wire signed [13:0] term_re = same ? (a_negative[j] ? neg_p : tap_p)
-                                              : (a_negative[j] ? neg_q : tap_q);
-            wire signed [13:0] term_im = same ? (a_negative[j] ? tap_q : neg_q)
-                                              : (a_negative[j] ? neg_p : tap_p);
-            if (j == 0) begin : g_first
-                always @(posedge clk) begin
-                    stage_re[0] <= {{6{term_re[13]}}, term_re};
-                    stage_im[0] <= {{6{term_im[13]}}, term_im};
-                end
-            end else begin : g_next
-                always @(posedge clk) begin
-                    stage_re[j] <= stage_re[j - 1] + {{6{term_re[13]}}, term_re};
-                    stage_im[j] <= stage_im[j - 1] + {{6{term_im[13]}}, term_im};
-                end
-            end
-        end
-    endgenerate
-
-    // Running power sum over the last 64 samples
-    // The value leaving the sum for sample n is read while n is still at the
-    // input, one cycle before the new value takes its place.
-    reg  [12:0] power_history [0:63];
+    // Shared pipeline control
+    reg         tap_valid, c_valid, c_ready, m1_valid, m2_valid, m3_valid, m4_valid, t_valid;
+    reg  [15:0] tap_index, c_index, m1_index, m2_index, m3_index, m4_index, t_index;
+    reg  [3:0]  tap_mask, c_mask, m1_mask, m2_mask, m3_mask, m4_mask;
+    reg         m1_ready, m2_ready;
     reg         history_full;
-    reg  [18:0] power_sum;
-    reg  [12:0] power_old;
-
-    always @(posedge clk)
-        power_old <= (history_full || (tap_valid && tap_index[5:0] == 6'd63)) ?
-                     power_history[ref_index[5:0]] : 13'd0;
-
-    always @(posedge clk)
-        if (tap_valid)
-            power_history[tap_index[5:0]] <= tap_power;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            history_full <= 1'b0;
-            power_sum <= 19'd0;
-        end else if (tap_valid) begin
-            if (tap_index[5:0] == 6'd63)
-                history_full <= 1'b1;
-            power_sum <= power_sum + {6'd0, tap_power} - {6'd0, power_old};
-        end
-
-    // Correlator output, magnitude and hit
-    reg               c_valid, c_ready;
-    reg        [15:0] c_index;
-    reg               m1_valid, m1_ready, m2_valid, m2_ready, m3_valid, m3_ready;
-    reg        [15:0] m1_index, m2_index, m3_index;
-    reg signed [15:0] m1_re, m1_im, m2_re, m2_im, m3_re, m3_im;
-    reg        [18:0] m1_abs_re, m1_abs_im, m2_max;
-    reg        [17:0] m2_half_min;
-    reg        [19:0] m1_power3, m2_power3, m3_power3;
-    reg               m1_power_ok, m2_power_ok, m3_power_ok;
-    reg        [19:0] m3_mag;
-
-    reg               t_valid, t_hit;
-    reg        [15:0] t_index;
-    reg        [19:0] t_mag;
-    reg               t_open, t_prefix;
-    reg signed [15:0] t_re, t_im;
-
-    wire signed [19:0] c_re = stage_re[63];
-    wire signed [19:0] c_im = stage_im[63];
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+            tap_valid <= 1'b0;
             c_valid <= 1'b0;
             c_ready <= 1'b0;
             m1_valid <= 1'b0;
             m2_valid <= 1'b0;
             m3_valid <= 1'b0;
+            m4_valid <= 1'b0;
             t_valid <= 1'b0;
+            history_full <= 1'b0;
         end else begin
+            tap_valid <= y_valid;
             c_valid <= tap_valid;
             c_ready <= tap_valid && (history_full || tap_index[5:0] == 6'd63);
             m1_valid <= c_valid;
             m2_valid <= m1_valid;
             m3_valid <= m2_valid;
-            t_valid <= m3_valid;
+            m4_valid <= m3_valid;
+            t_valid <= m4_valid;
+            if (tap_valid && tap_index[5:0] == 6'd63)
+                history_full <= 1'b1;
         end
 
     always @(posedge clk) begin
+        tap_index <= y_index;
+        tap_mask <= y_mask;
         c_index <= tap_index;
-
+        c_mask <= tap_mask;
         m1_index <= c_index;
+        m1_mask <= c_mask;
         m1_ready <= c_ready;
-        m1_re <= c_re[19:4];
-        m1_im <= c_im[19:4];
-        m1_abs_re <= c_re[19] ? -c_re[18:0] : c_re[18:0];
-        m1_abs_im <= c_im[19] ? -c_im[18:0] : c_im[18:0];
-        m1_power3 <= {1'b0, power_sum} + {power_sum, 1'b0};
-        m1_power_ok <= power_sum >= {1'b0, sync_min};
-
         m2_index <= m1_index;
+        m2_mask <= m1_mask;
         m2_ready <= m1_ready;
-        m2_re <= m1_re;
-        m2_im <= m1_im;
-        m2_max <= (m1_abs_re > m1_abs_im) ? m1_abs_re : m1_abs_im;
-        m2_half_min <= (m1_abs_re > m1_abs_im) ? m1_abs_im[18:1] : m1_abs_re[18:1];
-        m2_power3 <= m1_power3;
-        m2_power_ok <= m1_power_ok;
-
         m3_index <= m2_index;
-        m3_ready <= m2_ready;
-        m3_re <= m2_re;
-        m3_im <= m2_im;
-        m3_mag <= {1'b0, m2_max} + {2'b00, m2_half_min};
-        m3_power3 <= m2_power3;
-        m3_power_ok <= m2_power_ok;
-
-        t_index <= m3_index;
-        t_re <= m3_re;
-        t_im <= m3_im;
-        t_mag <= m3_mag;
-        t_hit <= m3_ready && m3_power_ok && ({m3_mag, 2'b00} >= {2'b00, m3_power3});
+        m3_mask <= m2_mask;
+        m4_index <= m3_index;
+        m4_mask <= m3_mask;
+        t_index <= m4_index;
     end
 
+    // Per-chain correlator, magnitude and hit
+    // mag_k and hit_k of a sample are in m3, c_k >> 4 follows it to t.
+    wire [79:0]  m3_mag;
+    wire [87:0]  m3_mag3;
+    wire [3:0]   m3_hit;
+    wire [20:0]  m3_key [0:3];
+    wire [127:0] m3_c;
+
+    genvar k, j;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_chain
+            // Tap inputs
+            // The four terms are registered, because each one fans out to
+            // about 32 stages spread along the correlator.
+            wire signed [11:0] in_re = y_re[12 * k +: 12];
+            wire signed [11:0] in_im = y_im[12 * k +: 12];
+            wire signed [13:0] wide_re = {{2{in_re[11]}}, in_re};
+            wire signed [13:0] wide_im = {{2{in_im[11]}}, in_im};
+            wire [11:0] abs_re = in_re[11] ? -in_re : in_re;
+            wire [11:0] abs_im = in_im[11] ? -in_im : in_im;
+
+            // {-q, -p, q, p} with p = re + im and q = re - im
+            reg        [55:0] terms;
+            reg        [12:0] tap_power;
+
+            always @(posedge clk) begin
+                terms <= {wide_im - wide_re, -wide_re - wide_im, wide_re - wide_im, wide_re + wide_im};
+                tap_power <= {1'b0, abs_re} + {1'b0, abs_im};
+            end
+
+            // Transposed correlator
+            // Stage j holds the partial sum that gains tap j from the newest
+            // sample, so stage 63 is c[n] one cycle after sample n. The stages
+            // have no enable, because the stream never pauses once it has
+            // started and c_ready masks the first 63 outputs. A term is at
+            // most 4,096 in size, so stage j needs 14 + floor(log2(j + 1))
+            // bits. The sum is sign-extended from there, and synthesis trims
+            // the adder and merges the copies of the sign bit.
+            reg signed [19:0] stage_re [0:63];
+            reg signed [19:0] stage_im [0:63];
+
+            for (j = 0; j < 64; j = j + 1) begin : g_tap
+                localparam integer SPARE = 6 - (j >= 1) - (j >= 3) - (j >= 7) - (j >= 15) - (j >= 31) - (j >= 63);
+
+                // (a - jb) y adds a p to the real part and -a q to the
+                // imaginary part when a = b, else a q and a p
+                wire [1:0]  pick_re = {a_negative[j], a_negative[j] != b_negative[j]};
+                wire [1:0]  pick_im = {a_negative[j] == b_negative[j] ? !a_negative[j] : a_negative[j],
+                                       a_negative[j] == b_negative[j]};
+                wire [13:0] term_re = terms[14 * pick_re +: 14];
+                wire [13:0] term_im = terms[14 * pick_im +: 14];
+                if (j == 0) begin : g_first
+                    always @(posedge clk) begin
+                        stage_re[0] <= {{6{term_re[13]}}, term_re};
+                        stage_im[0] <= {{6{term_im[13]}}, term_im};
+                    end
+                end else begin : g_next
+                    always @(posedge clk) begin
+                        stage_re[j] <= $signed(stage_re[j - 1] + {{6{term_re[13]}}, term_re}) <<< SPARE >>> SPARE;
+                        stage_im[j] <= $signed(stage_im[j - 1] + {{6{term_im[13]}}, term_im}) <<< SPARE >>> SPARE;
+                    end
+                end
+            end
+
+            // Running power sum over the last 64 samples
+            // The value leaving the sum for sample n is read while n is still
+            // at the input, one cycle before the new value takes its place.
+            reg  [12:0] power_history [0:63];
+            reg  [18:0] power_sum;
+            reg  [12:0] power_old;
+
+            always @(posedge clk)
+                power_old <= (history_full || (tap_valid && tap_index[5:0] == 6'd63)) ?
+                             power_history[y_index[5:0]] : 13'd0;
+
+            always @(posedge clk)
+                if (tap_valid)
+                    power_history[tap_index[5:0]] <= tap_power;
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    power_sum <= 19'd0;
+                else if (tap_valid)
+                    power_sum <= power_sum + {6'd0, tap_power} - {6'd0, power_old};
+
+            // Magnitude
+            // Both orderings of max + min/2 are formed in m2 and the hit test
+            // is made on both, so m3 only selects.
+            wire signed [19:0] c_re = stage_re[63];
+            wire signed [19:0] c_im = stage_im[63];
+
+            reg signed [15:0] m1_re, m1_im, m2_re, m2_im, m3_re, m3_im;
+            reg        [18:0] m1_abs_re, m1_abs_im;
+            reg        [19:0] m1_power3, m2_power3;
+            reg               m1_power_ok, m2_power_ok;
+            reg        [19:0] m2_by_re, m2_by_im;
+            reg               m2_re_larger;
+            reg        [19:0] mag;
+            reg        [21:0] mag3;
+            reg               hit;
+            wire       [19:0] mag_pick = m2_re_larger ? m2_by_re : m2_by_im;
+
+            always @(posedge clk) begin
+                m1_re <= c_re[19:4];
+                m1_im <= c_im[19:4];
+                m1_abs_re <= c_re[19] ? -c_re[18:0] : c_re[18:0];
+                m1_abs_im <= c_im[19] ? -c_im[18:0] : c_im[18:0];
+                m1_power3 <= {1'b0, power_sum} + {power_sum, 1'b0};
+                m1_power_ok <= power_sum >= {1'b0, sync_min};
+
+                m2_re <= m1_re;
+                m2_im <= m1_im;
+                m2_by_re <= {1'b0, m1_abs_re} + {2'b00, m1_abs_im[18:1]};
+                m2_by_im <= {1'b0, m1_abs_im} + {2'b00, m1_abs_re[18:1]};
+                m2_re_larger <= m1_abs_re > m1_abs_im;
+                m2_power3 <= m1_power3;
+                m2_power_ok <= m1_power_ok;
+
+                m3_re <= m2_re;
+                m3_im <= m2_im;
+                mag <= mag_pick;
+                mag3 <= {2'b00, mag_pick} + {1'b0, mag_pick, 1'b0};
+                hit <= m2_ready && m2_power_ok &&
+                       (m2_re_larger ? {m2_by_re, 2'b00} >= {2'b00, m2_power3}
+                                     : {m2_by_im, 2'b00} >= {2'b00, m2_power3});
+            end
+
+            assign m3_mag[20 * k +: 20] = mag;
+            assign m3_mag3[22 * k +: 22] = mag3;
+            assign m3_hit[k] = hit;
+            assign m3_key[k] = {!m3_mask[k], mag};
+            assign m3_c[32 * k +: 32] = {m3_re, m3_im};
+        end
+    endgenerate
+
+    // Lead chain and hit over U(n)
+    // A masked chain's key is below every unmasked one, so the lead is an
+    // unmasked chain whenever there is one.
+    reg  [79:0]  m4_mag;
+    reg  [3:0]   m4_hit;
+    reg  [127:0] m4_c;
+    reg  [20:0]  m4_key_low, m4_key_high;
+    reg          m4_lead_low, m4_lead_high;
+
+    wire lead_low = m3_key[1] > m3_key[0];
+    wire lead_high = m3_key[3] > m3_key[2];
+
+    always @(posedge clk) begin
+        m4_mag <= m3_mag;
+        m4_hit <= m3_hit;
+        m4_c <= m3_c;
+        m4_key_low <= lead_low ? m3_key[1] : m3_key[0];
+        m4_key_high <= lead_high ? m3_key[3] : m3_key[2];
+        m4_lead_low <= lead_low;
+        m4_lead_high <= lead_high;
+    end
+
+    wire       m4_lead_upper = m4_key_high > m4_key_low;
+    wire [1:0] m4_lead = m4_lead_upper ? {1'b1, m4_lead_high} : {1'b0, m4_lead_low};
+
+    // Prefix test terms
+    // The test 4 M(p) < 3 M(p + 64) runs over the chains unmasked at both
+    // samples. The peak side is summed from the stored peak mags as soon as
+    // a sample's mask is known, and the sample side beside the pipeline, so
+    // t_prefix needs one adder and a compare.
+    reg  [79:0] peak_chain_mag;
+    reg  [3:0]  peak_unmasked;
+    reg  [20:0] c_peak_low, c_peak_high;
+    reg  [21:0] m1_peak_sum, m2_peak_sum, m3_peak_sum, m4_peak_sum;
+    reg  [22:0] m4_triple_low, m4_triple_high;
+
+    wire [3:0] tap_common = ~tap_mask & peak_unmasked;
+    wire [3:0] m3_common = ~m3_mask & peak_unmasked;
+    wire [19:0] peak_part [0:3];
+    wire [22:0] triple_part [0:3];
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_prefix
+            assign peak_part[k] = tap_common[k] ? peak_chain_mag[20 * k +: 20] : 20'd0;
+            assign triple_part[k] = m3_common[k] ? {1'b0, m3_mag3[22 * k +: 22]} : 23'd0;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        c_peak_low <= {1'b0, peak_part[0]} + {1'b0, peak_part[1]};
+        c_peak_high <= {1'b0, peak_part[2]} + {1'b0, peak_part[3]};
+        m1_peak_sum <= {1'b0, c_peak_low} + {1'b0, c_peak_high};
+        m2_peak_sum <= m1_peak_sum;
+        m3_peak_sum <= m2_peak_sum;
+        m4_peak_sum <= m3_peak_sum;
+        m4_triple_low <= triple_part[0] + triple_part[1];
+        m4_triple_high <= triple_part[2] + triple_part[3];
+    end
+
+    // Timing stage
+    reg                t_hit;
+    reg         [1:0]  t_lead;
+    reg         [3:0]  t_unmasked;
+    reg         [79:0] t_chain_mag;
+    reg         [3:0]  t_chain_hit;
+    reg         [127:0] t_c;
+    reg                t_open, t_prefix, t_expected;
+
+    always @(posedge clk) begin
+        t_hit <= (m4_hit & ~m4_mask) != 4'h0;
+        t_lead <= m4_lead;
+        t_unmasked <= ~m4_mask;
+        t_chain_mag <= m4_mag;
+        t_chain_hit <= m4_hit;
+        t_c <= m4_c;
+    end
+
+    // c of the lead chain of the sample at t
+    wire signed [15:0] t_re = t_c[32 * t_lead + 16 +: 16];
+    wire signed [15:0] t_im = t_c[32 * t_lead +: 16];
+
     // Timing
-    localparam [1:0] T_IDLE = 2'd0, T_WINDOW = 2'd1, T_CONFIRM = 2'd2;
+    localparam [1:0] T_IDLE = 2'd0, T_WINDOW = 2'd1, T_SETTLE = 2'd2, T_CONFIRM = 2'd3;
 
     reg  [1:0]  t_state;
     reg         locked_mode;
     reg  [1:0]  misses;
     reg  [2:0]  window_left;
     reg  [15:0] expect_index, open_index;
-    reg  [15:0] best_index, peak;
-    reg  [19:0] best_mag, peak_mag;
-    reg         best_hit, checks_ok, peak_moved;
-    reg  [2:0]  best_age;
+    reg  [15:0] peak;
+    reg         checks_ok, peak_moved;
     reg  [7:0]  peak_age;
-    reg signed [15:0] best_re, best_im;
+    reg  [1:0]  peak_lead;
+    reg         lead_ok;
 
-    // peak_age is the distance from the peak to the sample now at the t stage
-    wire        better = t_mag > best_mag;
-    wire [15:0] pick_index = better ? t_index : best_index;
-    wire        pick_hit = better ? t_hit : best_hit;
-    wire signed [15:0] pick_re = better ? t_re : best_re;
-    wire signed [15:0] pick_im = better ? t_im : best_im;
-    wire [2:0]  pick_age = better ? 3'd0 : best_age + 1'b1;
-    wire        at_check = peak_age == 8'd64 || peak_age == 8'd128 || peak_age == 8'd192;
-    wire        at_decision = peak_age == 8'd192;
+    // The checks are decoded from peak_age a sample ahead, because they
+    // enable most of the timing registers.
+    reg         at_check, at_decision, prefix_due;
+    wire        confirm = checks_ok && t_hit;
+
+    // the lead chain's c at a check, for the next peak product
+    wire signed [15:0] lead_re = t_c[32 * peak_lead + 16 +: 16];
+    wire signed [15:0] lead_im = t_c[32 * peak_lead +: 16];
 
     // In search, a hit can come from the cyclic prefix matching the last 32
     // taps after a quiet spare period. Its peak is half a full one, so when
     // the next peak is clearly stronger we move p there, once.
-    wire        prefix_peak = !locked_mode && !peak_moved && peak_age == 8'd64 && t_prefix;
+    wire        prefix_peak = prefix_due && t_prefix;
 
-    // both compares are made a stage early, on the sample about to reach t
+    // these compares are made a stage early, on the sample about to reach t
     always @(posedge clk) begin
-        t_open <= m3_index == open_index;
-        t_prefix <= {2'b00, m3_mag} + {1'b0, m3_mag, 1'b0} > {peak_mag, 2'b00};
+        t_open <= m4_index == open_index;
+        t_expected <= m4_index == expect_index;
+        t_prefix <= {2'b00, m4_triple_low} + {2'b00, m4_triple_high} > {1'b0, m4_peak_sum, 2'b00};
+    end
+
+    // Window maximum
+    // M over a window is summed over the chains unmasked at its last
+    // sample, whose mask is still in the pipeline when the window opens. The
+    // sums trail t by three stages, so the peak is known five samples after
+    // the window closes.
+    wire       window_open = t_valid && t_state == T_IDLE && (locked_mode ? t_open : t_hit);
+    wire       window_member = window_open || (t_valid && t_state == T_WINDOW);
+    wire       window_close = t_valid && t_state == T_WINDOW && window_left == 3'd1;
+    reg  [3:0] window_set;
+
+    always @(posedge clk)
+        if (window_open)
+            window_set <= locked_mode ? ~tap_mask : ~m2_mask;
+
+    reg         w1_member, w1_first, w1_last, w2_member, w2_first, w2_last, w3_member, w3_first, w3_last;
+    reg  [20:0] w2_low, w2_high;
+    reg  [21:0] w3_sum;
+    reg  [15:0] w1_index, w2_index, w3_index;
+    reg  [1:0]  w1_lead, w2_lead, w3_lead;
+    reg  [3:0]  w1_unmasked, w2_unmasked, w3_unmasked;
+    reg         w1_hit, w2_hit, w3_hit;
+    reg  [31:0] w1_c, w2_c, w3_c;
+    reg  [79:0] w1_mag, w2_mag, w3_mag;
+
+    wire [20:0] window_part [0:3];
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_window
+            assign window_part[k] = window_set[k] ? {1'b0, w1_mag[20 * k +: 20]} : 21'd0;
+        end
+    endgenerate
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            w1_member <= 1'b0;
+            w2_member <= 1'b0;
+            w3_member <= 1'b0;
+        end else begin
+            w1_member <= window_member;
+            w2_member <= w1_member;
+            w3_member <= w2_member;
+        end
+
+    always @(posedge clk) begin
+        w1_first <= window_open;
+        w1_last <= window_close;
+        w1_index <= t_index;
+        w1_lead <= t_lead;
+        w1_unmasked <= t_unmasked;
+        w1_hit <= t_hit;
+        w1_c <= {t_re, t_im};
+        w1_mag <= t_chain_mag;
+
+        w2_first <= w1_first;
+        w2_last <= w1_last;
+        w2_low <= window_part[0] + window_part[1];
+        w2_high <= window_part[2] + window_part[3];
+        w2_index <= w1_index;
+        w2_lead <= w1_lead;
+        w2_unmasked <= w1_unmasked;
+        w2_hit <= w1_hit;
+        w2_c <= w1_c;
+        w2_mag <= w1_mag;
+
+        w3_first <= w2_first;
+        w3_last <= w2_last;
+        w3_sum <= {1'b0, w2_low} + {1'b0, w2_high};
+        w3_index <= w2_index;
+        w3_lead <= w2_lead;
+        w3_unmasked <= w2_unmasked;
+        w3_hit <= w2_hit;
+        w3_c <= w2_c;
+        w3_mag <= w2_mag;
+    end
+
+    // Only the sum and index follow the running maximum. The rest of the
+    // winning sample is taken a stage later under the registered decision,
+    // to keep the compare off the enables of about 140 registers.
+    reg  [21:0] best_sum;
+    reg  [15:0] best_index;
+    reg         take, take_last;
+    reg  [1:0]  take_lead, best_lead;
+    reg  [3:0]  take_unmasked, best_unmasked;
+    reg         take_hit, best_hit;
+    reg  [31:0] take_c, best_c;
+    reg  [79:0] take_mag, best_mag;
+    reg         window_done;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            take <= 1'b0;
+            take_last <= 1'b0;
+            window_done <= 1'b0;
+        end else begin
+            take <= w3_member && (w3_first || w3_sum > best_sum);
+            take_last <= w3_member && w3_last;
+            window_done <= take_last;
+        end
+
+    always @(posedge clk) begin
+        if (w3_member && (w3_first || w3_sum > best_sum)) begin
+            best_sum <= w3_sum;
+            best_index <= w3_index;
+        end
+
+        take_lead <= w3_lead;
+        take_unmasked <= w3_unmasked;
+        take_hit <= w3_hit;
+        take_c <= w3_c;
+        take_mag <= w3_mag;
+        if (take) begin
+            best_lead <= take_lead;
+            best_unmasked <= take_unmasked;
+            best_hit <= take_hit;
+            best_c <= take_c;
+            best_mag <= take_mag;
+        end
     end
 
     reg         product_start, product_first;
     reg signed [15:0] product_a_re, product_a_im;
     reg         cfo_wanted;
+
+    // own peak candidates, P the timing peak and E the flywheel peak
+    reg  [7:0]  age_p, age_e;
+    reg  [1:0]  expected_lead;
+    reg  [3:0]  expected_unmasked;
+    reg         own_start, own_use_p;
+
+    wire [7:0]  settle_age_p = t_index[7:0] - best_index[7:0] + 8'd1;
+    wire [7:0]  settle_age_e = t_index[7:0] - expect_index[7:0] + 8'd1;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -274,67 +494,96 @@ module bte_sync #(
             product_start <= 1'b0;
             product_first <= 1'b0;
             cfo_wanted <= 1'b0;
+            own_start <= 1'b0;
+            age_p <= 8'hFF;
+            age_e <= 8'hFF;
         end else begin
             frame_valid <= 1'b0;
             product_start <= 1'b0;
             product_first <= 1'b0;
+            own_start <= 1'b0;
 
-            if (t_valid)
-                case (t_state)
-                    T_IDLE:
-                        if (locked_mode ? t_open : t_hit) begin
-                            best_index <= t_index;
-                            best_mag <= t_mag;
-                            best_hit <= t_hit;
-                            best_re <= t_re;
-                            best_im <= t_im;
-                            best_age <= 3'd0;
-                            window_left <= locked_mode ? 3'd6 : 3'd3;
-                            t_state <= T_WINDOW;
-                        end
+            if (t_valid) begin
+                if (age_p != 8'hFF)
+                    age_p <= age_p + 1'b1;
+                if (age_e != 8'hFF)
+                    age_e <= age_e + 1'b1;
+            end
 
-                    T_WINDOW: begin
-                        best_index <= pick_index;
-                        best_mag <= better ? t_mag : best_mag;
-                        best_hit <= pick_hit;
-                        best_re <= pick_re;
-                        best_im <= pick_im;
-                        best_age <= pick_age;
-                        window_left <= window_left - 1'b1;
-                        if (window_left == 3'd1) begin
-                            peak <= pick_index;
-                            peak_age <= {5'd0, pick_age} + 8'd1;
-                            peak_mag <= better ? t_mag : best_mag;
-                            peak_moved <= 1'b0;
-                            checks_ok <= pick_hit;
-                            product_a_re <= pick_re;
-                            product_a_im <= pick_im;
-                            product_first <= 1'b1;
-                            cfo_wanted <= 1'b0;
-                            t_state <= T_CONFIRM;
-                        end
+            case (t_state)
+                T_IDLE:
+                    if (window_open) begin
+                        window_left <= locked_mode ? 3'd6 : 3'd3;
+                        t_state <= T_WINDOW;
                     end
 
-                    T_CONFIRM: begin
+                T_WINDOW:
+                    if (t_valid) begin
+                        window_left <= window_left - 1'b1;
+                        if (t_expected) begin
+                            expected_lead <= t_lead;
+                            expected_unmasked <= t_unmasked;
+                        end
+                        if (window_left == 3'd1)
+                            t_state <= T_SETTLE;
+                    end
+
+                // The window maximum arrives while the samples just after
+                // it pass t, long before the first check.
+                T_SETTLE:
+                    if (window_done) begin
+                        peak <= best_index;
+                        peak_age <= settle_age_p;
+                        at_check <= 1'b0;
+                        at_decision <= 1'b0;
+                        prefix_due <= 1'b0;
+                        peak_moved <= 1'b0;
+                        peak_lead <= best_lead;
+                        peak_unmasked <= best_unmasked;
+                        peak_chain_mag <= best_mag;
+                        lead_ok <= 1'b1;
+                        checks_ok <= best_hit;
+                        product_a_re <= best_c[31:16];
+                        product_a_im <= best_c[15:0];
+                        product_first <= 1'b1;
+                        cfo_wanted <= 1'b0;
+                        age_p <= settle_age_p;
+                        age_e <= settle_age_e;
+                        t_state <= T_CONFIRM;
+                    end
+
+                T_CONFIRM:
+                    if (t_valid) begin
                         peak_age <= peak_age + 1'b1;
+                        at_check <= peak_age == 8'd63 || peak_age == 8'd127 || peak_age == 8'd191;
+                        at_decision <= peak_age == 8'd191;
+                        prefix_due <= !locked_mode && !peak_moved && peak_age == 8'd63;
                         if (prefix_peak) begin
                             peak <= t_index;
                             peak_age <= 8'd1;
-                            peak_mag <= t_mag;
+                            at_check <= 1'b0;
+                            at_decision <= 1'b0;
+                            prefix_due <= 1'b0;
                             peak_moved <= 1'b1;
+                            peak_lead <= t_lead;
+                            peak_unmasked <= t_unmasked;
+                            peak_chain_mag <= t_chain_mag;
                             checks_ok <= t_hit;
                             product_a_re <= t_re;
                             product_a_im <= t_im;
                             product_first <= 1'b1;
+                            age_p <= 8'd1;
                         end else if (at_check) begin
-                            checks_ok <= checks_ok && t_hit;
-                            product_a_re <= t_re;
-                            product_a_im <= t_im;
+                            checks_ok <= confirm;
+                            lead_ok <= lead_ok && t_unmasked[peak_lead];
+                            product_a_re <= lead_re;
+                            product_a_im <= lead_im;
                             product_start <= 1'b1;
                         end
                         if (at_decision) begin
                             t_state <= T_IDLE;
-                            if (checks_ok && t_hit) begin
+                            own_use_p <= confirm;
+                            if (confirm) begin
                                 locked_mode <= 1'b1;
                                 misses <= 2'd0;
                                 expect_index <= peak + FRAME_STEP;
@@ -343,7 +592,8 @@ module bte_sync #(
                                 frame_b0 <= peak - 16'd63;
                                 frame_confirmed <= 1'b1;
                                 frame_lost <= 1'b0;
-                                cfo_wanted <= 1'b1;
+                                cfo_wanted <= lead_ok && t_unmasked[peak_lead];
+                                own_start <= 1'b1;
                             end else if (locked_mode) begin
                                 misses <= misses + 1'b1;
                                 expect_index <= expect_index + FRAME_STEP;
@@ -352,15 +602,174 @@ module bte_sync #(
                                 frame_b0 <= expect_index - 16'd63;
                                 frame_confirmed <= 1'b0;
                                 frame_lost <= misses == 2'd3;
+                                own_start <= 1'b1;
                                 if (misses == 2'd3)
                                     locked_mode <= 1'b0;
                             end
                         end
                     end
 
-                    default:
-                        t_state <= T_IDLE;
-                endcase
+                default:
+                    t_state <= T_IDLE;
+            endcase
+        end
+
+    // Own peaks
+    // Each chain follows its own peak over p0 + 124 .. p0 + 132 for both
+    // candidates. The frame decision picks one, and the fraction is divided
+    // out while the hits a repeat later arrive.
+    reg  [7:0]  own_age;
+    reg         own_busy;
+    reg  [5:0]  divide_step;
+    reg  [1:0]  result_lead;
+    reg  [3:0]  result_unmasked;
+    reg         own_hits_now, own_ready_now;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_own
+            wire [19:0] now_mag = t_chain_mag[20 * k +: 20];
+            wire [19:0] p_top, p_left, p_right, p_far, e_top, e_left, e_right, e_far;
+            wire [3:0]  p_lag, e_lag;
+            wire        p_hit, e_hit;
+
+            bte_sync_peak u_peak_p (
+                .clk(clk), .valid(t_valid), .age(age_p),
+                .now_mag(now_mag), .now_hit(t_chain_hit[k]),
+                .top(p_top), .left(p_left), .right(p_right), .far(p_far), .lag(p_lag), .top_hit(p_hit)
+            );
+
+            bte_sync_peak u_peak_e (
+                .clk(clk), .valid(t_valid), .age(age_e),
+                .now_mag(now_mag), .now_hit(t_chain_hit[k]),
+                .top(e_top), .left(e_left), .right(e_right), .far(e_far), .lag(e_lag), .top_hit(e_hit)
+            );
+
+            reg  [8:0]  hit_history;
+            reg  [19:0] top, left, right, far;
+            reg  [3:0]  lag;
+            reg         first_hit, second_hit;
+
+            always @(posedge clk)
+                if (t_valid)
+                    hit_history <= {hit_history[7:0], t_chain_hit[k]};
+
+            // Fraction
+            // q = trunc(16 (mp - mm) / b) with b = 2 (2 m0 - mm - mp) equals
+            // trunc(8 (mp - mm) / d) with d = b / 2. Once |mp - mm| < d is
+            // known, three steps of long division give it. A larger
+            // |mp - mm| saturates q at 8, and d <= 0 or a peak at the edge
+            // of the span gives 0.
+            reg  signed [20:0] slope;
+            reg         [20:0] sides;
+            reg  signed [21:0] curve;
+            reg         [20:0] remainder;
+            reg         [3:0]  quotient;
+            reg                negative, flat, steep, sharp;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [22:0] doubled = {1'b0, remainder, 1'b0} - {2'b00, curve[20:0]};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            always @(posedge clk) begin
+                if (own_start) begin
+                    top <= own_use_p ? p_top : e_top;
+                    left <= own_use_p ? p_left : e_left;
+                    right <= own_use_p ? p_right : e_right;
+                    far <= own_use_p ? p_far : e_far;
+                    lag <= own_use_p ? p_lag : e_lag;
+                    first_hit <= own_use_p ? p_hit : e_hit;
+                end
+                if (divide_step[0]) begin
+                    slope <= {1'b0, right} - {1'b0, left};
+                    sides <= {1'b0, left} + {1'b0, right};
+                    sharp <= {1'b0, far, 1'b0} <= {2'b00, top};
+                end
+                if (divide_step[1]) begin
+                    curve <= {1'b0, top, 1'b0} - {1'b0, sides};
+                    negative <= slope[20];
+                    remainder <= {1'b0, slope[20] ? -slope[19:0] : slope[19:0]};
+                end
+                if (divide_step[2]) begin
+                    flat <= curve[21] || curve == 22'd0 || lag == 4'd0 || lag == 4'd8;
+                    steep <= {1'b0, remainder} >= curve;
+                    quotient <= 4'd0;
+                end
+                if (divide_step[3] || divide_step[4] || divide_step[5]) begin
+                    quotient <= {quotient[2:0], !doubled[22]};
+                    remainder <= doubled[22] ? {remainder[19:0], 1'b0} : doubled[20:0];
+                end
+                if (own_hits_now)
+                    second_hit <= hit_history[8 - lag];
+            end
+
+            wire [3:0] size = flat ? 4'd0 : steep ? 4'd8 : quotient;
+            wire [7:0] fraction = negative ? -{4'd0, size} : {4'd0, size};
+            wire [7:0] offset = {lag - 4'd4, 4'd0} + fraction;
+
+            // Gone check
+            // The chain must not be lost or host-masked from b0 + 128 + l_k
+            // to b0 + 280, 157 - lag samples ending at the one now on the
+            // raw stage of the deskew.
+            reg  [7:0] clear_run;
+            wire [8:0] clear_now = gone[k] ? 9'd0 : {1'b0, clear_run} + 9'd1;
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    clear_run <= 8'd0;
+                else
+                    clear_run <= clear_now[8] ? 8'hFF : clear_now[7:0];
+
+            reg        detected_out, sharp_out;
+            reg  [7:0] offset_out;
+            reg [19:0] peak_out;
+
+            always @(posedge clk)
+                if (own_ready_now) begin
+                    detected_out <= first_hit && second_hit && clear_now >= 9'd157 - {5'd0, lag};
+                    sharp_out <= sharp;
+                    offset_out <= offset;
+                    peak_out <= top;
+                end
+
+            assign own_detected[k] = detected_out;
+            assign own_sharp[k] = sharp_out;
+            assign own_offset[8 * k +: 8] = offset_out;
+            assign own_peak[20 * k +: 20] = peak_out;
+        end
+    endgenerate
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            own_busy <= 1'b0;
+            own_valid <= 1'b0;
+            own_hits_now <= 1'b0;
+            own_ready_now <= 1'b0;
+            divide_step <= 6'd0;
+        end else begin
+            own_valid <= 1'b0;
+            own_hits_now <= 1'b0;
+            own_ready_now <= 1'b0;
+            divide_step <= {divide_step[4:0], own_start};
+
+            // the two strobes are decoded a sample ahead, because each one
+            // enables registers of all four chains
+            if (own_start) begin
+                own_busy <= 1'b1;
+                own_age <= (own_use_p ? age_p : age_e) + 8'd1;
+                own_hits_now <= (own_use_p ? age_p : age_e) == OWN_HITS - 8'd1;
+                result_lead <= own_use_p ? peak_lead : expected_lead;
+                result_unmasked <= own_use_p ? peak_unmasked : expected_unmasked;
+            end else if (own_busy && t_valid) begin
+                own_age <= own_age + 1'b1;
+                own_hits_now <= own_age == OWN_HITS - 8'd1;
+                own_ready_now <= own_age == OWN_READY - 8'd1;
+                if (own_ready_now) begin
+                    own_busy <= 1'b0;
+                    own_valid <= 1'b1;
+                    own_lead <= result_lead;
+                    own_timing <= result_unmasked;
+                end
+            end
         end
 
     // Peak products, one multiplier for the whole frame
@@ -434,8 +843,10 @@ module bte_sync #(
             endcase
     end
 
-    // CORDIC, one iteration a cycle
-    reg               cordic_busy, cordic_done;
+    // CORDIC, one iteration in two cycles
+    // The barrel shift and the adders take a cycle each, which loads the new
+    // frequency word at b0 + 305, in time for b0 + 320.
+    reg               cordic_busy, cordic_done, cordic_add;
     reg        [3:0]  cordic_step;
     reg signed [27:0] cordic_x, cordic_y;
     reg signed [17:0] cordic_t;
@@ -445,8 +856,7 @@ module bte_sync #(
     wire signed [27:0] start_y = {{4{z_im[35]}}, z_im[35:12]};
     reg        [13:0] shift_select;
     reg        [17:0] angle;
-    wire       [27:0] shifted_x = shift_right(cordic_x, shift_select);
-    wire       [27:0] shifted_y = shift_right(cordic_y, shift_select);
+    reg        [27:0] shifted_x, shifted_y;
     wire [13:0] angle_table [0:15];
 
     generate
@@ -476,13 +886,14 @@ module bte_sync #(
             cordic_done <= 1'b0;
             fcw_load <= 1'b0;
         end else begin
-            cordic_done <= cordic_busy && cordic_step == 4'd13;
+            cordic_done <= cordic_busy && cordic_add && cordic_step == 4'd13;
             fcw_load <= cordic_done;
             if (frame_valid && frame_confirmed)
                 cfo_b0 <= frame_b0;
 
             if (z_ready && cfo_wanted) begin
                 cordic_busy <= 1'b1;
+                cordic_add <= 1'b0;
                 cordic_step <= 4'd0;
                 shift_select <= 14'd1;
                 angle <= {4'd0, angle_table[0]};
@@ -495,7 +906,12 @@ module bte_sync #(
                     cordic_y <= start_y;
                     cordic_t <= 18'sd0;
                 end
+            end else if (cordic_busy && !cordic_add) begin
+                shifted_x <= shift_right(cordic_x, shift_select);
+                shifted_y <= shift_right(cordic_y, shift_select);
+                cordic_add <= 1'b1;
             end else if (cordic_busy) begin
+                cordic_add <= 1'b0;
                 cordic_x <= x_step[28:1];
                 cordic_y <= y_step[28:1];
                 cordic_t <= t_step[18:1];
@@ -507,8 +923,8 @@ module bte_sync #(
             end
         end
 
-    // The shift amount is kept one-hot and the angle is fetched a step ahead,
-    // which keeps the barrel shift to three LUT levels ahead of the adders.
+    // The shift amount is kept one-hot, which keeps the barrel shift to
+    // three LUT levels.
     function [27:0] shift_right(input signed [27:0] value, input [13:0] select);
         integer i;
         reg signed [27:0] shifted;
@@ -526,6 +942,86 @@ module bte_sync #(
             fcw_value <= fcw + {{7{theta[15]}}, theta, 1'b0};
             fcw_apply <= cfo_b0 + CFO_OFFSET;
         end
+
+endmodule
+
+
+// Largest mag of one chain over its own-peak span, the samples either side
+// of it and the largest sample at least two lags away, followed as the
+// samples pass the timing stage.
+module bte_sync_peak (
+    input  wire        clk,
+    input  wire        valid,
+    input  wire [7:0]  age,
+    input  wire [19:0] now_mag,
+    input  wire        now_hit,
+    output reg  [19:0] top,
+    output reg  [19:0] left,
+    output reg  [19:0] right,
+    output wire [19:0] far,
+    output reg  [3:0]  lag,
+    output reg         top_hit
+);
+
+    localparam [7:0] FIRST = 8'd124;
+    localparam [7:0] LAST = 8'd132;
+
+    // Input stage
+    // The span flags are decoded from the shared age counter into registers
+    // next to each unit, because the decode otherwise reaches the enables of
+    // all eight units across the die in one cycle.
+    reg         in_valid, in_span, in_start, in_close;
+    reg  [3:0]  position;
+    reg  [19:0] mag, last;
+    reg         hit;
+
+    always @(posedge clk) begin
+        in_valid <= valid;
+        in_span <= age >= FIRST && age <= LAST;
+        in_start <= age == FIRST;
+        in_close <= age == LAST + 8'd1;
+        position <= age[3:0] - 4'd12;
+        if (valid) begin
+            mag <= now_mag;
+            last <= mag;
+            hit <= now_hit;
+        end
+    end
+
+    wire       larger = in_start || mag > top;
+
+    // Running maxima over the positions before this one and the one before.
+    // A sample is two or more lags past the peak exactly when the sample
+    // before it did not become the peak.
+    reg  [19:0] seen_max, seen_before;
+    reg  [19:0] far_left, far_right;
+    reg         after;
+
+    always @(posedge clk)
+        if (in_valid) begin
+            if (in_span || in_close) begin
+                after <= 1'b0;
+                if (after)
+                    right <= mag;
+            end
+            if (in_span) begin
+                seen_max <= (in_start || mag > seen_max) ? mag : seen_max;
+                seen_before <= in_start ? 20'd0 : seen_max;
+                if (larger) begin
+                    top <= mag;
+                    left <= last;
+                    lag <= position;
+                    top_hit <= hit;
+                    after <= 1'b1;
+                    far_left <= in_start ? 20'd0 : seen_before;
+                    far_right <= 20'd0;
+                end else if (!after && mag > far_right) begin
+                    far_right <= mag;
+                end
+            end
+        end
+
+    assign far = far_left > far_right ? far_left : far_right;
 
 endmodule
 `default_nettype wire

@@ -98,7 +98,13 @@ module bte_proc #(
         .x_re(x_re),
         .x_im(x_im),
         .frame_strobe(frame_strobe),
-        .sweep_beam(sweep_beam)
+        .frame_missed(frame_missed),
+        .sweep_beam(sweep_beam),
+        .sync_detected(sync_detected),
+        .sync_lead(sync_lead),
+        .sync_timing(sync_timing),
+        .sync_peak(sync_peak),
+        .sync_offset(sync_offset)
     );
 
     // four FFTs in lockstep, so the control outputs of the first stand for all
@@ -161,13 +167,6 @@ module bte_proc #(
         .snr_read_valid(snr_read_valid),
         .snr_read_data(snr_read_data)
     );
-
-    assign frame_missed = 1'b0;
-    assign sync_detected = 4'd0;
-    assign sync_lead = 2'd0;
-    assign sync_timing = 4'd0;
-    assign sync_peak = 80'd0;
-    assign sync_offset = 32'd0;
 
 endmodule
 `default_nettype wire

@@ -20,9 +20,13 @@ module tb_proc_front;
     reg [143:0] windows [0:MAX_LINES-1];
     reg [23:0]  fcw_expected [0:63];
     reg [15:0]  delay_expected [0:63];
-    reg [31:0]  params [0:14];
+    reg [31:0]  params [0:19];
+    reg [126:0] sync_expected [0:63];
 
-    integer sample_count, line_count, fcw_count, delay_count, frame_total, first_decision;
+    integer sample_count, line_count, fcw_count, delay_count, frame_total, first_decision, sync_count;
+    integer mask_first = -1;
+    integer mask_second = -1;
+    reg [3:0]  mask_first_value, mask_second_value;
     reg [3:0]  chain_lost_value, host_mask_value, mask_expected;
     reg [17:0] sync_min_value;
     reg        sweep_value;
@@ -42,9 +46,15 @@ module tb_proc_front;
         for (k = 0; k < 4; k = k + 1) begin
             fifo_empty[k] = (write_count[k] == read_count[k]);
             fifo_level[5*k +: 5] = write_count[k] - read_count[k];
-            fifo_data[24*k +: 24] = (read_count[k] < sample_count) ? conv[read_count[k]][24*k +: 24] : 24'd0;
         end
     end
+
+    // The head is read when a read count moves. An implicit list would hold
+    // every word of conv, which makes Icarus elaborate for about a minute.
+    integer h;
+    always @(read_count[0] or read_count[1] or read_count[2] or read_count[3] or sample_count)
+        for (h = 0; h < 4; h = h + 1)
+            fifo_data[24*h +: 24] = (read_count[h] < sample_count) ? conv[read_count[h]][24*h +: 24] : 24'd0;
 
     always @(posedge clk)
         if (rst) begin
@@ -76,8 +86,12 @@ module tb_proc_front;
     wire        x_valid;
     wire [31:0] x_index;
     wire [47:0] x_re, x_im;
-    wire        frame_strobe;
+    wire        frame_strobe, frame_missed;
     wire [5:0]  sweep_beam;
+    wire [3:0]  sync_detected, sync_timing;
+    wire [1:0]  sync_lead;
+    wire [79:0] sync_peak;
+    wire [31:0] sync_offset;
 
     bte_proc_front #(.FRAME_LEN(FRAME_LEN), .NSYM(NSYM)) dut (
         .clk(clk), .rst(rst),
@@ -88,15 +102,17 @@ module tb_proc_front;
         .locked(locked), .frame_count(frame_count), .pilot_site_base(pilot_site_base),
         .fcw(fcw), .chain_delay(chain_delay), .chain_mask(chain_mask),
         .x_valid(x_valid), .x_index(x_index), .x_re(x_re), .x_im(x_im),
-        .frame_strobe(frame_strobe), .sweep_beam(sweep_beam));
+        .frame_strobe(frame_strobe), .frame_missed(frame_missed), .sweep_beam(sweep_beam),
+        .sync_detected(sync_detected), .sync_lead(sync_lead), .sync_timing(sync_timing),
+        .sync_peak(sync_peak), .sync_offset(sync_offset));
 
     initial begin
         if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases/chain";
         if (!$value$plusargs("case=%s", case_name)) case_name = "a";
         $sformat(path, "%0s/front_%0s_param.hex", case_dir, case_name);
         $readmemh(path, params);
-        if (^params[14] === 1'bx || params[0] > MAX_SAMPLES || params[1] > MAX_LINES
-                || params[2] > 64 || params[3] > 64) begin
+        if (^params[15] === 1'bx || params[0] > MAX_SAMPLES || params[1] > MAX_LINES
+                || params[2] > 64 || params[3] > 64 || params[15] > 64 || params[15] == 0) begin
             $display("FAIL: vectors missing or unreadable");
             $finish;
         end
@@ -123,6 +139,15 @@ module tb_proc_front;
         $sformat(path, "%0s/front_%0s_delay.hex", case_dir, case_name);
         $readmemh(path, delay_expected, 0, delay_count - 1);
         mask_expected = params[14];
+        sync_count = params[15];
+        if (^params[19] !== 1'bx) begin
+            mask_first = params[16];
+            mask_first_value = params[17];
+            mask_second = params[18];
+            mask_second_value = params[19];
+        end
+        $sformat(path, "%0s/front_%0s_sync.hex", case_dir, case_name);
+        $readmemh(path, sync_expected, 0, sync_count - 1);
         repeat (10) @(posedge clk);
         rst <= 1'b0;
     end
@@ -213,7 +238,7 @@ module tb_proc_front;
                     if (tag_errors <= 10) $display("tag %h at line %0d, want %h", out_tag, line, want[119:96]);
                 end
                 if (flags[0] && (locked !== flags[4] || frame_count !== want[143:128]
-                        || pilot_site_base !== want[130:128] || chain_mask !== mask_expected)) begin
+                        || pilot_site_base !== want[130:128] || (mask_first < 0 && chain_mask !== mask_expected))) begin
                     state_errors = state_errors + 1;
                     if (state_errors <= 10)
                         $display("line %0d: locked %b frame_count %0d site %0d mask %b, want %b %0d mask %b",
@@ -269,13 +294,105 @@ module tb_proc_front;
             end
         end
 
+    // Host mask schedule
+    // The deskew registers host_mask twice before the raw stage, so a change
+    // made at the edge after x_index = n - 4 first shows on sample n.
+    always @(posedge clk)
+        if (!rst && x_valid) begin
+            if (mask_first >= 0 && x_index == mask_first - 4)
+                host_mask_value <= mask_first_value;
+            if (mask_second >= 0 && x_index == mask_second - 4)
+                host_mask_value <= mask_second_value;
+        end
+
+    integer mask_errors = 0;
+
+    always @(posedge clk)
+        if (!rst && x_valid && mask_first >= 0 && x_index < sample_count
+                && (x_index == mask_first || x_index == mask_second)) begin
+            if (chain_mask !== (x_index == mask_first ? mask_first_value : mask_second_value)) begin
+                mask_errors = mask_errors + 1;
+                $display("chain_mask %b at sample %0d", chain_mask, x_index);
+            end
+        end
+
+    // Own-peak results and host status, one expected line per frame
+    integer own_seen = 0;
+    integer own_errors = 0;
+    integer status_seen = 0;
+    integer status_errors = 0;
+    reg [126:0] own_got, status_got, sync_want;
+
+    always @(posedge clk)
+        if (rst) begin
+            own_seen = 0;
+            status_seen = 0;
+        end else begin
+            if (dut.u_sync.own_valid === 1'b1 && x_index < sample_count) begin
+                sync_want = own_seen < sync_count ? sync_expected[own_seen] : 127'bx;
+                own_got = {sync_want[126], dut.u_sync.own_detected, dut.u_sync.own_sharp, dut.u_sync.own_lead,
+                           dut.u_sync.own_timing, dut.u_sync.own_peak, dut.u_sync.own_offset};
+                if (own_got !== sync_want || x_valid !== 1'b1 || x_index - 280 != dut.u_sync.frame_b0) begin
+                    own_errors = own_errors + 1;
+                    if (own_errors <= 10)
+                        $display("own results %0d at x_index %0d (b0 %0d): got %h, want %h", own_seen, x_index,
+                                 dut.u_sync.frame_b0, own_got, sync_want);
+                end
+                own_seen = own_seen + 1;
+            end
+            if (frame_strobe === 1'b1 && x_next < sample_count && status_seen < sync_count) begin
+                sync_want = sync_expected[status_seen];
+                status_got = {frame_missed, sync_detected, sync_want[121:118], sync_lead, sync_timing,
+                              sync_peak, sync_offset};
+                if (status_got !== sync_want) begin
+                    status_errors = status_errors + 1;
+                    if (status_errors <= 10)
+                        $display("status at strobe %0d: got %h, want %h", status_seen, status_got, sync_want);
+                end
+                status_seen = status_seen + 1;
+            end else if (frame_missed !== 1'b0 && frame_strobe !== 1'b1) begin
+                status_errors = status_errors + 1;
+                if (status_errors <= 10) $display("frame_missed %b without a strobe at cycle %0d", frame_missed, cycle);
+            end
+        end
+
+    // optional trace of the frame decisions and own-peak results, and a log
+    // of the aligned samples for a model run on them
+    reg trace = 1'b0;
+    integer x_log = 0;
+    reg [1023:0] x_log_path;
+    initial begin
+        trace = $test$plusargs("trace");
+        if ($value$plusargs("xlog=%s", x_log_path))
+            x_log = $fopen(x_log_path, "w");
+    end
+
+    always @(posedge clk)
+        if (x_log != 0 && !rst && x_valid && x_index < sample_count)
+            $fdisplay(x_log, "%h %h %h %h", x_index, x_re, x_im, chain_mask);
+
+    always @(posedge clk)
+        if (trace && !rst) begin
+            if (dut.u_sync.frame_valid)
+                $display("frame decision at x_index %0d: b0 %0d confirmed %b lost %b", x_index,
+                         dut.u_sync.frame_b0, dut.u_sync.frame_confirmed, dut.u_sync.frame_lost);
+            if (dut.u_sync.own_valid)
+                $display("own at x_index %0d: detected %b sharp %b lead %0d timing %b offset %h peak %h", x_index,
+                         dut.u_sync.own_detected, dut.u_sync.own_sharp, dut.u_sync.own_lead,
+                         dut.u_sync.own_timing, dut.u_sync.own_offset, dut.u_sync.own_peak);
+            if (dut.u_sync.fcw_load)
+                $display("fcw load at x_index %0d: %h from %0d", x_index, dut.u_sync.fcw_value,
+                         dut.u_sync.fcw_apply);
+        end
+
     // first cycle after reset
     integer reset_errors = 0;
     always @(negedge rst) begin
         @(posedge clk);
         #1;
         if (fcw !== 24'd0 || chain_delay !== 16'h8888 || locked !== 1'b0 || out_valid !== 1'b0
-                || x_valid === 1'bx || frame_strobe !== 1'b0) begin
+                || x_valid === 1'bx || frame_strobe !== 1'b0 || frame_missed !== 1'b0
+                || {sync_detected, sync_lead, sync_timing, sync_peak, sync_offset} !== 122'd0) begin
             reset_errors = reset_errors + 1;
             $display("after reset: fcw %h delay %h locked %b out_valid %b", fcw, chain_delay, locked, out_valid);
         end
@@ -291,7 +408,8 @@ module tb_proc_front;
         if (line_count >= 256 && windows[line_count - 1][122] && line == line_count - 256)
             required = line_count - 256;
         errors = x_errors + index_errors + early_lock + window_errors + tag_errors + timing_errors
-               + state_errors + fcw_errors + delay_errors + reset_errors
+               + state_errors + fcw_errors + delay_errors + reset_errors + mask_errors + own_errors + status_errors
+               + (own_seen != sync_count) + (status_seen != sync_count)
                + (x_next < sample_count) + (line < required)
                + (fcw_seen != fcw_count) + (delay_seen != delay_count) + (strobes != frame_total);
         $display("aligned samples %0d of %0d: %0d mismatches, %0d index errors",
@@ -302,6 +420,8 @@ module tb_proc_front;
                  fcw_seen, fcw_count, fcw_errors, delay_seen, delay_count, delay_errors);
         $display("frame strobes %0d of %0d, lock before its preamble %0d, reset errors %0d",
                  strobes, frame_total, early_lock, reset_errors);
+        $display("own results %0d of %0d (%0d wrong), status at strobes %0d of %0d (%0d wrong), mask errors %0d",
+                 own_seen, sync_count, own_errors, status_seen, sync_count, status_errors, mask_errors);
         if (errors == 0) $display("PASS");
         else $display("FAIL");
         $finish;

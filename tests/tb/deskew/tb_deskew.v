@@ -1,0 +1,105 @@
+// Unit testbench of bte_deskew: frame events from the model, aligned stream logged
+`timescale 1ns / 1ps
+`default_nettype none
+module tb_deskew;
+
+    parameter FRAME_LEN = 2880;
+    parameter NSYM = 9;
+    localparam MAX_SAMPLES = 65536;
+    localparam MAX_FRAMES = 64;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+    always #5 clk = ~clk;
+
+    reg [1023:0] case_dir;
+    reg [95:0]  raw [0:MAX_SAMPLES-1];
+    reg [7:0]   flags [0:MAX_SAMPLES-1];
+    reg [63:0]  frames [0:MAX_FRAMES-1];
+    reg [31:0]  params [0:1];
+    integer     sample_count, frame_count, out;
+
+    // Every FIFO always holds samples, and the sample taken for index n is raw[n].
+    // The lost and host flags of index n are driven a cycle ahead of its take, so
+    // they reach the input registers as n is read.
+    wire [3:0]  fifo_read;
+    wire [31:0] taking = dut.next_index;
+    wire [31:0] ahead = dut.started ? taking + 1 : 0;
+    wire [7:0]  flag_now = (ahead < sample_count) ? flags[ahead] : 8'd0;
+    wire [95:0] fifo_data = (taking < sample_count) ? raw[taking] : 96'd0;
+
+    // frame events at b0 + 268, b0 + 280 and the lock flag at b0 + 288
+    integer     position = 0;
+    wire [63:0] frame = frames[position];
+    wire [15:0] frame_b0 = frame[63:48];
+    wire        at_decision, at_own, at_lock;
+    reg         locked = 1'b0;
+
+    wire        x_valid;
+    wire [31:0] x_index;
+    wire [47:0] x_re, x_im;
+    wire [3:0]  x_mask;
+    wire [15:0] x_delay;
+
+    assign at_decision = x_valid && position < frame_count && x_index[15:0] == frame_b0 + 16'd268;
+    assign at_own = x_valid && position < frame_count && x_index[15:0] == frame_b0 + 16'd280;
+    assign at_lock = x_valid && position < frame_count && x_index[15:0] == frame_b0 + 16'd287;
+
+    always @(posedge clk)
+        if (at_lock) begin
+            locked <= frame[46];
+            position <= position + 1;
+        end
+
+    bte_deskew #(.FRAME_LEN(FRAME_LEN), .NSYM(NSYM)) dut (
+        .clk(clk),
+        .rst(rst),
+        .fifo_empty(4'h0),
+        .fifo_level({4{5'd12}}),
+        .fifo_data(fifo_data),
+        .fifo_read(fifo_read),
+        .lost(flag_now[3:0]),
+        .host_mask(flag_now[7:4]),
+        .locked(locked),
+        .frame_valid(at_decision),
+        .frame_confirmed(frame[47]),
+        .frame_b0(frame_b0),
+        .own_valid(at_own),
+        .own_detected(frame[43:40]),
+        .own_offset(frame[31:0]),
+        .own_sharp(frame[39:36]),
+        .x_valid(x_valid),
+        .x_index(x_index),
+        .x_re(x_re),
+        .x_im(x_im),
+        .x_mask(x_mask),
+        .x_delay(x_delay)
+    );
+
+    always @(posedge clk)
+        if (x_valid && x_index < sample_count)
+            $fwrite(out, "%0d %h %h %h %h\n", x_index, x_re, x_im, x_mask, x_delay);
+
+    initial begin
+        if (!$value$plusargs("case=%s", case_dir)) begin
+            $display("FAIL no case");
+            $finish;
+        end
+        $readmemh({case_dir, "/raw.hex"}, raw);
+        $readmemh({case_dir, "/flags.hex"}, flags);
+        $readmemh({case_dir, "/frames.hex"}, frames);
+        $readmemh({case_dir, "/param.hex"}, params);
+        sample_count = params[0];
+        frame_count = params[1];
+        out = $fopen({case_dir, "/x.log"}, "w");
+        repeat (4) @(posedge clk);
+        rst <= 1'b0;
+        wait (x_valid && x_index == sample_count - 1);
+        repeat (2) @(posedge clk);
+        $fclose(out);
+        $display("PASS");
+        $finish;
+    end
+
+endmodule
+`default_nettype wire

@@ -1,0 +1,169 @@
+"""bte_deskew against the model: holds, rejoin measurements and delays, sample by sample."""
+
+import os
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from bte_model import chain, transmitter  # noqa: E402
+from bte_model.sequences import Config  # noqa: E402
+
+BUILD = os.path.join(ROOT, "build", "front-model", "deskew")
+SOURCES = [os.path.join(ROOT, "tests", "tb", "deskew", "tb_deskew.v"),
+           os.path.join(ROOT, "rtl", "front", "bte_deskew.v"),
+           os.path.join(ROOT, "rtl", "common", "bte_ram_sdp.v")]
+
+# short frames with the full pilot width, so pilot symbols can be accepted
+CONFIG = Config(frame_len=2880, nsym=9, nused=192)
+START_EXTRA = (1, 0, 2, 1)
+
+
+def field(value, bits):
+    return int(value) & ((1 << bits) - 1)
+
+
+def streams(count, extra, seed, silent=()):
+    sine = transmitter.codebook_sines()[38]
+    setup = transmitter.LinkSetup(config=CONFIG, frames=count // CONFIG.frame_len + 2, lead=500, snr_db=30.0,
+                                  remote_sine=(sine,) * 4, channel_seed=seed, seed=seed + 40,
+                                  silent_preambles=silent)
+    air_re, air_im, _ = transmitter.generate(setup)
+    index = np.arange(count)
+    raw_re = np.zeros((4, count), dtype=np.int64)
+    raw_im = np.zeros((4, count), dtype=np.int64)
+    for k in range(4):
+        source = np.maximum(index - extra[k], 0)
+        raw_re[k] = air_re[k, source]
+        raw_im[k] = air_im[k, source]
+    return raw_re, raw_im
+
+
+def scenario(name, seed):
+    """Loss and host-mask schedule placed around the frames of a run without events."""
+    count = 9 * CONFIG.frame_len
+    silent = (6,) if name == "flywheel" else ()
+    extra = np.tile(np.array(START_EXTRA, dtype=np.int64)[:, None], (1, count))
+    raw_re, raw_im = streams(count, extra, seed, silent)
+    plain = chain.ProcChain(CONFIG).run_raw(raw_re, raw_im, count)
+    b0 = [f["b0"] for f in plain.frames]
+
+    lost = np.zeros(count, dtype=np.int64)
+    host = np.zeros(count, dtype=np.int64)
+    events = {
+        # chain 1 back before a preamble, chain 3 back inside symbol 1, chain 2 masked by the host
+        "rejoin": [("lost", 1, b0[3] + 900, b0[4] - 150, 1), ("lost", 3, b0[4] + 1500, b0[5] + 300, -1),
+                   ("host", 2, b0[6] + 1000, b0[6] + 1600, 0)],
+        # chain 2 slips a sample while running, chain 1 returns twice, once lost again while held
+        "slip": [("slip", 2, b0[2] + 1500, None, 1), ("lost", 1, b0[4] + 100, b0[4] + 700, 1),
+                 ("lost", 1, b0[4] + 1000, b0[5] + 1300, -1)],
+        # a missed preamble while chain 3 is held, then chain 0, the lowest chain, away and back
+        "flywheel": [("lost", 3, b0[5] + 2000, b0[6] - 20, 1), ("lost", 0, b0[7] + 500, b0[7] + 900, 1)],
+    }[name]
+    for kind, k, begin, end, step in events:
+        if kind == "lost":
+            lost[begin:end] |= 1 << k
+            extra[k, end:] += step
+        elif kind == "host":
+            host[begin:end] |= 1 << k
+        else:
+            extra[k, begin:] += step
+    raw_re, raw_im = streams(count, extra, seed, silent)
+    model = chain.ProcChain(CONFIG).run_raw(raw_re, raw_im, count, host, lost)
+    return model, raw_re, raw_im, lost, host
+
+
+def write_case(directory, model, raw_re, raw_im, lost, host):
+    os.makedirs(directory, exist_ok=True)
+    count = model.count
+    with open(os.path.join(directory, "raw.hex"), "w") as out:
+        for n in range(count):
+            word = 0
+            for k in (3, 2, 1, 0):
+                word = word << 24 | field(raw_re[k, n], 12) << 12 | field(raw_im[k, n], 12)
+            out.write("%024x\n" % word)
+    with open(os.path.join(directory, "flags.hex"), "w") as out:
+        for n in range(count):
+            out.write("%02x\n" % (field(host[n], 4) << 4 | field(lost[n], 4)))
+    frames = [f for f in model.frames if f["own"] is not None]
+    with open(os.path.join(directory, "frames.hex"), "w") as out:
+        for frame in frames:
+            own = frame["own"]
+            offsets = 0
+            for k in (3, 2, 1, 0):
+                offsets = offsets << 8 | field(own["offset"][k], 8)
+            word = (field(frame["b0"], 16) << 48 | int(frame["confirmed"]) << 47 | int(frame["locked"]) << 46
+                    | own["detected"] << 40 | own["sharp"] << 36 | offsets)
+            out.write("%016x\n" % word)
+    with open(os.path.join(directory, "param.hex"), "w") as out:
+        out.write("%08x\n%08x\n" % (count, len(frames)))
+
+
+def run_rtl(directory):
+    image = os.path.join(directory, "tb.vvp")
+    compiled = subprocess.run(["iverilog", "-g2005", "-o", image, "-s", "tb_deskew"] + SOURCES,
+                              capture_output=True, text=True, timeout=120)
+    assert compiled.returncode == 0, compiled.stdout + compiled.stderr
+    result = subprocess.run(["vvp", "-n", image, "+case=" + directory], capture_output=True, text=True,
+                            timeout=170)
+    assert result.returncode == 0 and "PASS" in result.stdout, result.stdout + result.stderr
+    rows = []
+    with open(os.path.join(directory, "x.log")) as log:
+        for line in log:
+            index, re, im, mask, delay = line.split()
+            rows.append((int(index), int(re, 16), int(im, 16), int(mask, 16), int(delay, 16)))
+    return rows
+
+
+def expected_rows(model):
+    delays = []
+    log = list(model.delay_log)
+    current = log[0][1]
+    position = 0
+    for n in range(model.count):
+        while position < len(log) and log[position][0] <= n:
+            current = log[position][1]
+            position += 1
+        delays.append(current)
+    rows = []
+    for n in range(model.count):
+        re = im = delay = 0
+        for k in (3, 2, 1, 0):
+            re = re << 12 | field(model.x_re[k, n], 12)
+            im = im << 12 | field(model.x_im[k, n], 12)
+            delay = delay << 4 | delays[n][k]
+        rows.append((n, re, im, int(model.mask[n]), delay))
+    return rows
+
+
+def compare(rows, model):
+    want = expected_rows(model)
+    assert [r[0] for r in rows] == list(range(model.count))
+    names = ("index", "x_re", "x_im", "mask", "delay")
+    wrong = [(n, names[i], "%x" % got[i], "%x" % ref[i]) for n, (got, ref) in enumerate(zip(rows, want))
+             for i in range(1, 5) if got[i] != ref[i]]
+    assert not wrong, wrong[:10]
+
+
+@pytest.mark.parametrize("name, seed", [("rejoin", 3), ("slip", 5), ("flywheel", 8)])
+def test_deskew_matches_model(name, seed):
+    model, raw_re, raw_im, lost, host = scenario(name, seed)
+    directory = os.path.join(BUILD, name)
+    write_case(directory, model, raw_re, raw_im, lost, host)
+    compare(run_rtl(directory), model)
+
+    # each scenario must reach the paths it is there for
+    accepted = [r["symbol"] for r in model.rejoins if r["accepted"]]
+    if name == "rejoin":
+        assert 0 in accepted and any(symbol > 0 for symbol in accepted)
+        assert np.any(host)
+    if name == "slip":
+        assert [span["accepted"] for span in model.spans] == [False, True]
+        assert any(delays[2] != model.delay_log[1][1][2] for _, delays in model.delay_log[2:])
+    if name == "flywheel":
+        assert not all(f["confirmed"] for f in model.frames)
+        assert all(span["accepted"] for span in model.spans) and len(model.spans) == 2
