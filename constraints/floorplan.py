@@ -26,13 +26,17 @@ SHELL_REGIONS = (
     ("sdram", (0, 46, 12, 95), ("u_sdram",)),
     ("conv_d", (114, 6, 126, 30), ("g_conv[3].u_conv",)),
     ("conv_c", (114, 31, 126, 45), ("g_conv[2].u_conv",)),
-    ("link", (114, 46, 126, 67), ("u_link_tx", "u_link_resets", "u_wfifo")),
-    ("link_phy", (114, 68, 126, 86), ("u_link_phy",)),
+    ("link", (114, 46, 126, 67), ("u_link_tx", "u_wfifo")),
+    ("link_phy", (114, 68, 126, 86), ("u_link_phy", "u_link_resets", "u_clocks.link_")),
 )
 
-# The two-to-one stage of the weight link is a crossing itself and must sit
-# beside its five output cells, so it is held whole.
-WHOLE_REGIONS = ("link_phy",)
+# These regions keep the registers of every clock. The two-to-one stage of
+# the weight link is a crossing itself and must sit beside its five output
+# cells, and the link reset synchronizers and pair go with it, because their
+# crossings have only the 4 ns between related mem and link edges. The SDRAM
+# unit's proc side stays beside its capture FIFO and controller, because its
+# control loops through both sides and the top level.
+WHOLE_REGIONS = ("sdram", "link_phy")
 
 # The top edge has no EBR, so the codebook RAM of the sweep goes to the left
 # block of row 22, the nearest one to bank 0.
@@ -82,7 +86,8 @@ UNIT_REGION.update({unit: "core" for unit in CORE_UNITS})
 
 
 # A unit is the path down to the first instance named u_*, and a top-level
-# name such as u_host_config_proc belongs to u_host.
+# name such as u_host_config_proc belongs to u_host. A longer prefix such as
+# u_clocks.link_ picks cells inside a unit.
 def region_of(name, kind):
     parts = name.replace("$flatten\\", "").lstrip("\\").split(".")
     for depth, part in enumerate(parts):
@@ -91,8 +96,9 @@ def region_of(name, kind):
             break
     else:
         return None
+    path = ".".join(parts)
     for prefix in sorted(UNIT_REGION, key=len, reverse=True):
-        if unit.startswith(prefix):
+        if unit.startswith(prefix) or path.startswith(prefix):
             region = UNIT_REGION[prefix]
             if kind == "DP16KD" and region in RAM_REGIONS:
                 return region + "_ram"

@@ -64,15 +64,17 @@ CROSSINGS = [
     ("lane delay levels {k}", "reg", "conv_{k}", "sync", r"lane_delay\[\d+\] -> g_conv\[{k}\]\.u_conv\.delay_meta\S*\.(M|DI)"),
     ("converter soft reset {k}", "reg", "proc", "sync", r"soft_reset_conv\[{k}\] -> u_conv_recovery\.chain\[{k}\]\.soft_sync_bit\.\S*\.(M|DI)"),
 
-    # domain resets from the pin, the PLL locks and SOFT_RESET
+    # domain resets from the pin, the PLL locks and SOFT_RESET, and the link
+    # reset from a mem register
     ("proc reset", "reg", "proc", "sync", r"u_clocks\.proc_reset\.rst_in -> \S*\.LSR"),
     ("prec reset", "reg", "prec", "sync", r"u_clocks\.prec_reset\.rst_in -> \S*\.LSR"),
-    ("mem reset", "reg", "mem", "sync", r"u_clocks\.link_reset\.rst_in -> \S*\.LSR"),
-    ("link reset", "reg", "link", "sync", r"u_clocks\.link_reset\.rst_in -> \S*\.LSR"),
+    ("mem reset", "reg", "mem", "sync", r"u_clocks\.mem_reset(_in|\.rst_in) -> \S*\.LSR"),
+    ("link reset", "mem", "link", "sync", r"u_clocks\.link_hold -> \S*\.LSR"),
     ("reg reset", "async", "reg", "sync", r"u_clocks\.reg_reset\.rst_in -> \S*\.LSR"),
 
     # host port
     ("QSPI pins", "async", "reg", "sync", r"qspi_(sck|cs_n|io\[\d\])\$TRELLIS_IO_IN -> u_host\.qspi\.\S*\.(M|DI)"),
+    ("converter SPI MISO pin", "async", "reg", "sync", r"conv_spi_miso\$TRELLIS_IO_IN -> u_host_conv_spi\.miso_sync\.\S*\.(M|DI)"),
     ("proc configuration toggle", "reg", "proc", "sync", r"u_host_config_proc\.request -> u_host_config_proc\.request_sync\.\S*\.(M|DI)"),
     ("proc configuration data", "reg", "proc", "held", r"u_host_config_proc\.held_levels\[\d+\] -> \S*\.(M|DI)"),
     ("proc configuration acknowledge", "proc", "reg", "sync", r"u_host_config_proc\.acknowledge -> u_host_config_proc\.acknowledge_sync\.\S*\.(M|DI)"),
@@ -82,20 +84,29 @@ CROSSINGS = [
     ("mem configuration toggle", "reg", "mem", "sync", r"u_host_config_mem\.request -> u_host_config_mem\.request_sync\.\S*\.(M|DI)"),
     ("mem configuration data", "reg", "mem", "held", r"u_host_config_mem\.held_levels(\[\d+\])? -> \S*\.(M|DI)"),
     ("mem configuration acknowledge", "mem", "reg", "sync", r"u_host_config_mem\.acknowledge -> u_host_config_mem\.acknowledge_sync\.\S*\.(M|DI)"),
-    ("proc status toggle", "proc", "reg", "sync", r"u_host\.proc_bridge\.request -> u_host\.proc_bridge\.request_sync\.\S*\.(M|DI)"),
+    # Synthesis may name a status toggle after the event register beside it.
+    ("proc status toggle", "proc", "reg", "sync", r"\S+ -> u_host\.proc_bridge\.request_sync\.\S*\.(M|DI)"),
     ("proc status data", "proc", "reg", "held", r"u_host\.proc_bridge\.held_(levels|events)\S* -> \S*\.(M|DI)"),
     ("proc status acknowledge", "reg", "proc", "sync", r"u_host\.proc_bridge\.acknowledge -> u_host\.proc_bridge\.acknowledge_sync\.\S*\.(M|DI)"),
-    ("prec status toggle", "prec", "reg", "sync", r"u_host\.prec_bridge\.request -> u_host\.prec_bridge\.request_sync\.\S*\.(M|DI)"),
+    ("prec status toggle", "prec", "reg", "sync", r"\S+ -> u_host\.prec_bridge\.request_sync\.\S*\.(M|DI)"),
     ("prec status data", "prec", "reg", "held", r"u_host\.prec_bridge\.held_(levels|events)\S* -> \S*\.(M|DI)"),
     ("prec status acknowledge", "reg", "prec", "sync", r"u_host\.prec_bridge\.acknowledge -> u_host\.prec_bridge\.acknowledge_sync\.\S*\.(M|DI)"),
-    ("mem status toggle", "mem", "reg", "sync", r"u_host\.mem_bridge\.request -> u_host\.mem_bridge\.request_sync\.\S*\.(M|DI)"),
+    ("mem status toggle", "mem", "reg", "sync", r"\S+ -> u_host\.mem_bridge\.request_sync\.\S*\.(M|DI)"),
     ("mem status data", "mem", "reg", "held", r"u_host\.mem_bridge\.held_(levels|events)\S* -> \S*\.(M|DI)"),
     ("mem status acknowledge", "reg", "mem", "sync", r"u_host\.mem_bridge\.acknowledge -> u_host\.mem_bridge\.acknowledge_sync\.\S*\.(M|DI)"),
     ("SNR request toggle", "reg", "proc", "sync", r"snr_request -> u_proc_snr\.u_request_sync\.\S*\.(M|DI)"),
     ("SNR request address", "reg", "proc", "held", r"snr_address\[\d+\] -> \S*\.(M|DI)"),
     ("SNR response toggle", "proc", "reg", "sync", r"snr_response -> u_host\.snr_sync\.\S*\.(M|DI)"),
     ("SNR response entry", "proc", "reg", "held", r"snr_data\[\d+\] -> \S*\.(M|DI)"),
-    ("proc reset into reg", "proc", "reg", "sync", r"proc_rst -> u_host\.proc_down_sync\.\S*\.LSR"),
+    # Every synchronizer of one reset in one domain is the same circuit, so
+    # synthesis keeps one of them, and its flops may take the name of any
+    # synchronizer next to them.
+    ("proc reset into reg", "proc", "reg", "sync", r"proc_rst -> u_host\.proc_(down|bridge\.\w+)_sync\.\S*\.LSR"),
+    ("prec reset into reg", "prec", "reg", "sync", r"prec_rst -> u_host\.prec_bridge\.\w+_sync\.\S*\.LSR"),
+    ("mem reset into reg", "mem", "reg", "sync", r"mem_rst -> u_host\.mem_bridge\.\w+_sync\.\S*\.LSR"),
+    ("reg reset into proc", "reg", "proc", "sync", r"reg_rst -> u_(host|sdram|sweep)\S*\.\S*_sync\.\S*\.LSR"),
+    ("reg reset into prec", "reg", "prec", "sync", r"reg_rst -> u_host\S*\.\S*_sync\.\S*\.LSR"),
+    ("reg reset into mem", "reg", "mem", "sync", r"reg_rst -> u_(host|sdram)\S*\.\S*_sync\.\S*\.LSR"),
 
     # channel buffer
     ("frame descriptor toggle", "proc", "prec", "sync", r"u_prec_hbuf\.handover_toggle -> u_prec_hbuf\.toggle_sync\.\S*\.(M|DI)"),
@@ -127,11 +138,9 @@ CROSSINGS = [
     ("capture trigger toggle", "reg", "proc", "sync", r"capture_trigger -> u_sdram\.capture\.trigger_sync\S*\.(M|DI)"),
     ("capture configuration toggle", "reg", "proc", "sync", r"config_toggle -> u_sdram\.capture\.config_sync\S*\.(M|DI)"),
     ("capture length", "reg", "proc", "held", r"(capture_length\[\d+\]|u_sdram\.capture\.length_TRELLIS_FF_Q_LSR) -> u_sdram\.capture\.length\S*\.(M|DI|LSR)"),
-    ("reg reset into the capture and sweep units", "reg", "proc", "sync", r"reg_rst -> u_(sdram\.capture|sweep)\.reg_down_sync\.\S*\.LSR"),
 
     # SDRAM read-back
     ("read-back request toggle", "reg", "mem", "sync", r"capture_read_request -> u_sdram\.ctrl\.request_sync\S*\.(M|DI)"),
-    ("reg reset into the SDRAM controller", "reg", "mem", "sync", r"reg_rst -> u_sdram\.ctrl\.reg_down_sync\.\S*\.LSR"),
     # Synthesis names the address register and the controller flops after
     # unrelated nets, so this row takes every other reg endpoint in u_sdram.
     ("read-back address", "reg", "mem", "held", r"\S+ -> u_sdram\.\S+\.(M|DI)"),
@@ -145,6 +154,7 @@ CROSSINGS = [
     # pads
     ("status pins", "any", "async", "pad", r"\S+ -> status_led\[\d\]\$tr_io\.I"),
     ("QSPI IO outputs", "reg", "async", "pad", r"\S+ -> qspi_io\[\d\]\$tr_io\.(I|T)"),
+    ("converter SPI and interrupt pins", "reg", "async", "pad", r"(irq_n|conv_spi_\w+(\[\d\])?)\$TRELLIS_IO_OUT -> \S+\$tr_io\.I"),
     ("beamformer SPI pins", "proc", "async", "pad", r"bf_\w+\[\d\]\$TRELLIS_IO_OUT -> bf_(sclk|mosi|cs_n|load)\[\d\]\$tr_io\.I"),
     ("SDRAM DQ output enable", "mem/neg", "async", "pad", r"sd_dq\[\d+\]\S* -> sd_dq\[\d+\]\$tr_io\.T"),
 ]

@@ -59,7 +59,7 @@ def test_excerpt_meets_every_bound():
     result = check(LOG, REPORT)
     assert result.returncode == 0, result.stdout + result.stderr
     rows = crossing_rows(result.stdout)
-    assert len(rows) == 108, result.stdout
+    assert len(rows) == 113, result.stdout
     bounded = [row for row in rows.values() if row[2] != "pad"]
     assert bounded and all(row[6] == "met" for row in bounded), result.stdout
     assert re.search(r"^link word and phase\s+mem\s+link\s+related\s+4\.00", result.stdout, re.M), result.stdout
@@ -126,6 +126,7 @@ SLOW_NEW_ROWS = [
     ("read-back request toggle", lambda net, _: net["net"] == "capture_read_request", 8.05, 8.0),
     ("read-back word", lambda net, _: net["net"].startswith("capture_read_data["), 20.4, 20.0),
     ("codebook load toggle", lambda _, endpoint: endpoint["cell"].startswith("u_sweep.load_sync.stages"), 10.1, 10.0),
+    ("link reset", lambda net, _: net["net"] == "u_clocks.link_hold", 4.05, 4.0),
 ]
 
 

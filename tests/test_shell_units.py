@@ -288,10 +288,12 @@ LINK_TB = [TB / "tb_link_budget.v"] + LINK + [PAIR] + COMMON
 
 @pytest.mark.parametrize("variant,nused,depth", [(1, 208, 9), (1, 208, 4), (0, 208, 9), (0, 192, 9)])
 def test_link_budget(tmp_path, variant, nused, depth):
+    # the frame-end word counts records in 11 bits
+    records = (8 if variant else 2) * nused
+    assert records <= 0x7FF, f"{records} records in a frame would wrap the 11-bit record count"
     simulate(tmp_path, "tb_link_budget", LINK_TB, ["scenario=0"],
              [f"VARIANT={variant}", f"NUSED={nused}", f"DEPTH_LOG2={depth}"], cwd=tmp_path)
     problems, complete = check_link(read_link_dump(tmp_path / "link_words.txt"), variant, nused)
-    records = (8 if variant else 2) * nused
     lengths = [f["length"] for f in complete]
     print("frame lengths", lengths, "records", [len(f["records"]) for f in complete])
     assert len(complete) >= 2, f"{len(complete)} complete frames"

@@ -27,9 +27,14 @@ module bte_fft256 #(
     localparam LATENCY = 8 * 1 + 3 * 5;
 
     // input register
+    // The four chains' FFTs see the same valid and start, so synthesis would
+    // merge their input registers into one that drives all four across the
+    // core. keep gives every FFT its own pair, and the control registers
+    // behind them then differ too.
     reg               sample_valid, sample_start;
     reg signed [11:0] sample_re, sample_im;
 
+    (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) begin
             sample_valid <= 1'b0;

@@ -177,16 +177,29 @@ module bte_clocks (
         .rst_out(prec_rst)
     );
 
+    wire mem_reset_in = board_reset | !lock_c | soft_reset_mem;
+
     bte_reset_sync mem_reset (
         .clk(mem_clk),
-        .rst_in(board_reset | !lock_c | soft_reset_mem),
+        .rst_in(mem_reset_in),
         .rst_out(mem_rst)
     );
 
     // link shares the mem bit, because the link is only ever restarted with its framer
+    // The link synchronizer is set from a mem register instead of the reset
+    // logic, so that its input is a short register path within the 4 ns
+    // between related mem and link edges. The register is placed with it.
+    reg link_hold;
+
+    always @(posedge mem_clk or posedge mem_reset_in)
+        if (mem_reset_in)
+            link_hold <= 1'b1;
+        else
+            link_hold <= 1'b0;
+
     bte_reset_sync link_reset (
         .clk(link_clk),
-        .rst_in(board_reset | !lock_c | soft_reset_mem),
+        .rst_in(link_hold),
         .rst_out(link_rst)
     );
 

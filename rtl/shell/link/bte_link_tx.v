@@ -41,38 +41,63 @@ module bte_link_tx #(
     bte_sync_bit enable_sync (.clk(clk), .rst(rst), .d(link_enable), .q(enabled));
 
     // framer state
+    // boundary is true while no queued word and no CRC word is pending. It is
+    // kept in its own register so that the take decision starts from one flop.
     reg        open;
     reg        between;
     reg        crc_next;
+    reg        boundary;
     reg [2:0]  queued;
     reg [95:0] queue;
     reg [15:0] crc;
     reg [10:0] records;
 
-    // entry register
+    // entry registers
     // The FIFO's EBR output is registered here before any decode, because its
     // clock-to-output delay left no room for the framer's decisions at 125 MHz.
+    // A second stage holds the entry with its marker decoded, so every
+    // decision below starts from registers.
     reg  [107:0] pending;
     reg          pending_valid;
+    reg  [107:0] current;
+    reg          current_valid, current_start, current_end;
     wire         take;
+    wire         advance = !current_valid || take;
 
-    assign entry_ready = !pending_valid || take;
+    assign entry_ready = !pending_valid || advance;
 
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
             pending_valid <= 1'b0;
-        else if (entry_ready)
-            pending_valid <= entry_valid;
+            current_valid <= 1'b0;
+        end else begin
+            if (entry_ready)
+                pending_valid <= entry_valid;
+            if (advance)
+                current_valid <= pending_valid;
+        end
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (entry_ready)
             pending <= entry;
+        if (advance) begin
+            current <= pending;
+            current_start <= pending[103:96] == 8'hFE;
+            current_end <= pending[103:96] == 8'hFF;
+        end
+    end
 
-    wire boundary = (queued == 0) && !crc_next;
-    wire [7:0] subcarrier = pending[103:96];
-    wire is_start = (subcarrier == 8'hFE);
-    wire is_end = (subcarrier == 8'hFF);
-    assign take = pending_valid && boundary && (enabled || !open);
+    wire [7:0] subcarrier = current[103:96];
+    assign take = current_valid && boundary && (enabled || !open);
+
+    // The queue is refilled at every boundary and shifted while words wait in
+    // it. Whatever it holds when nothing is taken is never sent, so it needs
+    // neither a reset nor a qualified load.
+    always @(posedge clk)
+        if (queued != 0)
+            queue <= {queue[79:0], queue[95:80]};
+        else
+            queue <= {current_start ? current[15:0] : current[95:80], current[79:0]};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -80,6 +105,7 @@ module bte_link_tx #(
             open <= 1'b0;
             between <= 1'b0;
             crc_next <= 1'b0;
+            boundary <= 1'b1;
             queued <= 3'd0;
             crc <= 16'hFFFF;
             records <= 11'd0;
@@ -92,37 +118,39 @@ module bte_link_tx #(
                 // CRC word closes the frame
                 word <= crc;
                 crc_next <= 1'b0;
+                boundary <= 1'b1;
                 open <= 1'b0;
                 between <= 1'b1;
                 frames_sent <= frames_sent + 1'b1;
             end else if (queued != 0) begin
                 word <= queue[95:80];
                 crc <= crc_step(crc, queue[95:80]);
-                queue <= {queue[79:0], 16'h0000};
                 queued <= queued - 1'b1;
+                boundary <= queued == 3'd1;
             end else if (open && !enabled) begin
                 // abandon the open frame at a record boundary
                 word <= IDLE;
                 open <= 1'b0;
                 between <= 1'b0;
-            end else if (take && is_start && enabled) begin
+            end else if (take && current_start && enabled) begin
                 word <= HEADER;
                 crc <= crc_step(16'hFFFF, HEADER);
-                queue <= {pending[15:0], 80'h0};
                 queued <= 3'd1;
+                boundary <= 1'b0;
                 records <= 11'd0;
                 open <= 1'b1;
                 between <= 1'b0;
                 order_error <= open;
-            end else if (take && open && is_end) begin
+            end else if (take && open && current_end) begin
                 word <= {3'b111, 2'b00, records};
                 crc <= crc_step(crc, {3'b111, 2'b00, records});
                 crc_next <= 1'b1;
+                boundary <= 1'b0;
             end else if (take && open) begin
-                word <= {3'b000, pending[106:104], 1'b0, pending[107], subcarrier};
-                crc <= crc_step(crc, {3'b000, pending[106:104], 1'b0, pending[107], subcarrier});
-                queue <= pending[95:0];
+                word <= {3'b000, current[106:104], 1'b0, current[107], subcarrier};
+                crc <= crc_step(crc, {3'b000, current[106:104], 1'b0, current[107], subcarrier});
                 queued <= 3'd6;
+                boundary <= 1'b0;
                 records <= records + 1'b1;
             end else begin
                 word <= IDLE;
