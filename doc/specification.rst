@@ -374,9 +374,12 @@ recovery controller in the core. Next come the ``mem`` reset input (up to
 6.57 ns against 8 ns), which reaches both the ``mem`` synchronizer and
 ``link_hold`` at the right edge, and the capture length (up to 8.26 ns
 against 10 ns), which crosses from the host port to the capture's ``proc``
-side in the SDRAM region. Hold on the crossings is not checked, and nextpnr
-models no insertion delay or skew between two PLL outputs, so the 4 ns of the
-related stage has no skew term and the link budget must carry it.
+side in the SDRAM region.
+
+Hold is not checked anywhere. nextpnr-ecp5 reports no hold violation even
+for a probe that misses hold by about 2 ns, and it models no insertion delay
+or skew between two PLL outputs, so the 4 ns of the related stage has no skew
+term and the link budget must carry it.
 
 Word formats
 ============
