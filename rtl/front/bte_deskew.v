@@ -110,9 +110,11 @@ module bte_deskew #(
         end
     endgenerate
 
-    // The start waits one cycle after every chain is ready, so the four level
-    // tests and the wide fanout of the start are not in one path. Levels only
-    // grow before the start, so a chain seen ready stays ready.
+    // The start is taken from a register one cycle after every chain is
+    // ready, so the level tests of chains at both die edges and the wide
+    // fanout of the start are not in one path. Levels only grow before the
+    // start. A chain unmasked in that one cycle can start short of eight
+    // samples, and then refills after its first underrun like any chain.
     reg all_ready;
 
     always @(posedge clk or posedge rst)
@@ -121,7 +123,7 @@ module bte_deskew #(
         else
             all_ready <= (mask | level_ready) == 4'hF;
 
-    assign start_now = !started && all_ready && ((mask | level_ready) == 4'hF);
+    assign start_now = !started && all_ready;
 
     always @(posedge clk or posedge rst)
         if (rst)
