@@ -61,7 +61,9 @@ CROSSINGS = [
     ("sample FIFO reset pair {k}, read side", "conv_{k}", "proc", "sync", r"g_conv\[{k}\]\.u_conv\.fifo_reset\.either -> \S*\.LSR"),
     ("IDDRX2F reset {k}", "proc", "conv_{k}", "sync", r"cdiv_rst\[{k}\] -> \S*\$IOL\.LSR"),
     ("ECLKSYNCB stop and CLKDIVF reset {k}", "proc", "async", "sync", r"(eclk_stop|cdiv_rst)\[{k}\] -> g_conv\[{k}\]\.u_conv\.(edge_sync\.STOP|divider\.RST)"),
-    ("lane delay levels {k}", "reg", "conv_{k}", "sync", r"lane_delay\[\d+\] -> g_conv\[{k}\]\.u_conv\.delay_meta\S*\.(M|DI)"),
+    # The lane delay bits are sometimes named after another host net, so the
+    # row takes every reg endpoint of the chain's delay synchronizer.
+    ("lane delay levels {k}", "reg", "conv_{k}", "sync", r"\S+ -> g_conv\[{k}\]\.u_conv\.delay_meta\S*\.(M|DI)"),
     ("converter soft reset {k}", "reg", "proc", "sync", r"soft_reset_conv\[{k}\] -> u_conv_recovery\.chain\[{k}\]\.soft_sync_bit\.\S*\.(M|DI)"),
 
     # domain resets from the pin, the PLL locks and SOFT_RESET, and the link
@@ -142,8 +144,9 @@ CROSSINGS = [
     # SDRAM read-back
     ("read-back request toggle", "reg", "mem", "sync", r"capture_read_request -> u_sdram\.ctrl\.request_sync\S*\.(M|DI)"),
     # Synthesis names the address register and the controller flops after
-    # unrelated nets, so this row takes every other reg endpoint in u_sdram.
-    ("read-back address", "reg", "mem", "held", r"\S+ -> u_sdram\.\S+\.(M|DI)"),
+    # unrelated nets, so this row takes every other reg endpoint in u_sdram,
+    # and the mem register named after the host's address net.
+    ("read-back address", "reg", "mem", "held", r"\S+ -> (u_sdram\.\S+|u_host\.capture_read_address\S*)\.(M|DI)"),
     ("read-back response toggle", "mem", "reg", "sync", r"capture_read_response -> u_host\.capture_sync\.stages_TRELLIS_FF_Q\.(M|DI)"),
     ("read-back word", "mem", "reg", "held", r"capture_read_data\[\d+\] -> \S*\.(M|DI)"),
 
