@@ -4,10 +4,11 @@ Design review
 Each row is a fault that was shown on a concrete case in the plan or in a
 later change to it, together with the fix and the check that covers it. A
 check is named by its pytest node id or run record, with its result on the
-source of 2026-12-21. The unit suites were run from 09:52 to 09:58 UTC and
-``tests/test_top.py`` from 10:04 to 10:08 UTC, with the rejoin deskew and the
-sweep sequencer in ``bte_top``. A check marked "not yet built" does not exist
-yet.
+source of 2026-12-21. Rows DR-01 to DR-18 give the results of the unit
+suites run from 09:52 to 09:58 UTC and of ``tests/test_top.py`` run from 10:04
+to 10:08 UTC. Rows DR-19 to DR-27 cover the change to a correlator on every
+chain and give the results of the unit and model suites run between 14:10 and
+15:25 UTC on that source. A check marked "not yet built" does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -195,9 +196,11 @@ yet.
      - ``tests/test_chan_est.py::test_chan_est`` passes, taking H from
        symbols 1 to 4 only and the SNR tables from sweep symbols only.
        ``tests/test_sweep.py::test_sweep_bench`` passes, with every beam
-       written matching the tag of its sweep symbol. A top-level check of
-       the beam of every symbol is not yet built, because the top-level
-       testbench does not watch the beamformer pins.
+       written matching the tag of its sweep symbol.
+       ``tests/test_top.py::test_sweep_and_snr_reads`` passes in both
+       variants (17:19 UTC run), decoding every beam-select word on the
+       four beamformer masters against the schedule, and
+       ``tests/test_sweep_spec.py`` passes its five scenarios.
    * - DR-16
      - A lane clock drops out for a few cycles. The chain slips a word and
        stays misaligned, and nothing flags it.
@@ -234,8 +237,8 @@ yet.
        and ``test_rejoin_starts_over_when_lost_again`` pass. The top-level
        drop runs rejoin on the serving beam, but at 32 used subcarriers the
        peak test rejects every pilot symbol, so ``drop_pulse`` and
-       ``conv_access`` exceed one frame (DR-16, DR-04). A full-size run is
-       not yet built.
+       ``conv_access`` exceed one frame (DR-16, DR-04). The peak test was
+       replaced later (DR-19, DR-20).
    * - DR-19
      - The change to a correlator on every chain leaves the pilot-symbol
        acceptance test open. A stream that returns at ``b0 + 200`` misses the
@@ -247,7 +250,13 @@ yet.
        at 32 and 192 used subcarriers on the model channels, and the
        specification states the return indices and SNR over which the rejoin
        fits in one frame.
-     - not yet built
+     - ``runs/2026-12-21-rejoin-study.md`` (the factor-of-two test rejects a
+       third of pilot tries at 192 used subcarriers at every SNR; at 32 no
+       test on the lag sums can pass). The new pilot test accepts 96.7% at
+       15 dB with none wrong. ``tests/test_model_rejoin.py::test_returns_realign_within_one_frame``
+       realigns 203 of 204 returns within one frame at 15 dB (case ``[3]``
+       fails, listed). In the short configuration only the preamble measures
+       a returning chain, so ``drop_pulse`` and ``conv_access`` stay listed.
    * - DR-20
      - A chain's own-peak fraction, a parabolic fit on ``mag(c)``, gives a
        wrong whole-sample skew on a two-ray channel (rays at 0 and 2.0
@@ -258,7 +267,12 @@ yet.
        peak two or more lags from it, and the difference lies within 4/16 of
        a whole sample. A running chain moves by one sample at most, and only
        when two confirmed preambles in a row agree.
-     - not yet built
+     - ``tests/test_deskew.py`` (3 cases, RTL against the model) and
+       ``tests/test_model_rejoin.py::test_wrong_delay_is_corrected`` and
+       ``test_noise_only_chain_never_moves`` pass.
+       ``tests/test_model_chain.py::test_deskew_half_sample_arrival[skew1]``
+       fails (listed): with a half-sample arrival the 4/16 rule keeps one
+       chain a sample off over six frames.
    * - DR-21
      - The pilot reference taken from the last preamble is lost before the
        pilot symbol, so the measurement is made against a silent chain and no
@@ -267,7 +281,8 @@ yet.
      - The reference of a pilot-symbol measurement is the lowest chain
        detected on the last preamble that is unmasked over the whole symbol
        body, otherwise the lowest chain unmasked over the body.
-     - not yet built
+     - ``tests/test_deskew.py::test_deskew_matches_model`` passes on its
+       rejoin cases, with the reference taken over the whole body.
    * - DR-22
      - A chain masked inside the locked window changes the sum ``M`` between
        its samples, so the window maximum falls on a sample where no chain
@@ -277,7 +292,9 @@ yet.
      - The window's ``M`` is formed over the chains unmasked at the window's
        last sample, and the prefix rule compares over the chains unmasked at
        both samples.
-     - not yet built
+     - ``tests/test_proc_front.py::test_proc_front`` passes cases a to d,
+       bit-exact on frame timing, lead, detection and offsets; case e
+       fails on a host-unmask slip (listed).
    * - DR-23
      - At the edge of the lag span the fraction leaves its range (``q = 19``
        at +4.60 samples, an 8-bit offset wrapping at +4.66) and the
@@ -285,14 +302,15 @@ yet.
      - medium
      - The fraction is fitted only for ``|l_k| <= 3``, is zero at the edge and
        is saturated to -8 to 8.
-     - not yet built
+     - ``tests/test_proc_front.py::test_proc_front`` cases a to d compare
+       every offset with the model.
    * - DR-24
      - The difference of two offsets needs 9 bits and a whole-sample lag of up
        to 9. An 8-bit difference of 66 - (-66) wraps and moves the delay by +8
        instead of -8.
      - medium
      - The difference is 9 bits and the lag is clamped, as in DR-20.
-     - not yet built
+     - Same as DR-23, and ``tests/test_deskew.py``.
    * - DR-25
      - The rejoin figures to the chain's unmask and to its rows in ``H`` were
        not stated. A stream that returns at ``b0 + 1,153`` has its delay after
@@ -300,7 +318,9 @@ yet.
      - low
      - The specification states the three figures and reads the requirement's
        realignment as the corrected delay.
-     - not yet built
+     - The figures are in the specification (Deskew, Lane-loss rejoin):
+       9,914 cycles to the corrected delay, 19,354 to the unmask and about
+       21,098 to the rows in ``H``.
    * - DR-26
      - A chain that goes silent at ``b0 + 200`` still passes the hit test at
        ``p0 + 192`` and is reported as detected, so it can become the
@@ -308,7 +328,8 @@ yet.
      - low
      - Detection also needs the chain to be neither lost nor masked by the
        host from the start of its own correlation span until the result.
-     - not yet built
+     - ``tests/test_proc_front.py::test_proc_front`` (detection compared
+       at every frame, including lost and masked spans).
    * - DR-27
      - No resource figure was given for the four correlators. One correlator
        with its power sum and hit test is about 3,050 LUT4 positions, so four
@@ -316,4 +337,6 @@ yet.
      - low
      - The specification reports the unit against the estimate. The design
        is neither padded nor cut.
-     - not yet built
+     - ``runs/2026-12-21-sync-ooc.md``: ``bte_sync`` is 17,225 LUT4
+       positions, 0 EBR and 1 MULT18, and the specification's resource
+       table reports it against the estimate.

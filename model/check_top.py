@@ -3,21 +3,59 @@
 
 import argparse
 import json
+import math
 import os
+import re
 import sys
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bte_model import chain, link  # noqa: E402
+from bte_model import chain, chanest, link  # noqa: E402
+from bte_model.fft import positions_to_bins  # noqa: E402
 from bte_model.precoder import Precoder  # noqa: E402
-from bte_model.sequences import SYMBOL_LEN, Config  # noqa: E402
+from bte_model.sequences import BEAMS, CP_LEN, FIRST_SWEEP_SYMBOL, SYMBOL_LEN, Config  # noqa: E402
 
 PILOT_END = 5 * SYMBOL_LEN          # descriptor leaves after symbol 4
 BRING_UP = 507                       # capture bring-up bound, proc cycles
 SPAN_NS = 10                         # one sample
 REGISTER_DEFAULTS = {0x0004: 0, 0x0018: 0x1000, 0x0020: 0x01, 0x0024: 0}
+
+# Beamformer slots (Beamformer interface, Sweep) and the strobe window
+# (Strobe window). The landing point is taken through the reference chain,
+# chain 0, whose converter is given the assumed pipeline of 16 samples, and
+# the pad and board add an assumed 5 ns.
+STROBE_LEAD = 32
+CONVERTER_PIPELINE_NS = 160.0
+PAD_AND_BOARD_NS = 5.0
+LANDING_NS = (0.0, 180.0)
+BEAM_SELECT = 0x01
+
+# An SNR entry is written once its window has left the FFT and the writer has
+# run, which is after the window's last sample and well before 800 samples.
+SNR_EARLIEST = 256
+SNR_LATEST = 800
+
+# The first sample taken after a register trigger, in samples after the
+# committing SCK edge: the reg synchronizer, the toggle, the proc
+# synchronizer and the three edges of the capture front, within 200 ns.
+REGISTER_TRIGGER_SPAN = (0, 20)
+
+# Converter control SPI frame (Converter control SPI, Frame timing), in ns
+# from the CS_N fall, and the bound from the committing SCK edge to that fall
+# through the reg synchronizer.
+CONV_FRAME = {"first_rise": 40.0, "last_fall": 1920.0, "select": 1960.0, "busy": 2000.0}
+CONV_SETUP_HOLD = 40.0
+CONV_START_NS = 100.0
+
+# A QSPI read takes its value on the first dummy clock, 880 ns before the
+# read ends and is logged.
+READ_LATCH_NS = 880
+
+# irq_n follows IRQ_ENABLE and IRQ_CLEAR within two reg edges of the write,
+# which is at most this long after the committing SCK edge.
+IRQ_LATENCY_NS = 120.0
 
 
 class Report:
@@ -185,13 +223,911 @@ class Registers:
         return spans
 
 
+# Register map, as the interface specification gives it
+
+INTERFACE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "interface.rst")
+FIELD = re.compile(r"\[(\d+)(?::(\d+))?\]")
+
+# Read-only values from other domains follow their source once it runs. The
+# register map names these two departures from the reset column.
+LIVE_AT_RESET = {
+    "DESKEW": (0x00000000, 0x00008888),    # reads 0x8888 once proc runs
+    "STATUS": (0x00700000,),               # PLL_LOCK follows the PLLs
+}
+
+# Candidate addresses outside the map, each kept only while the map leaves it free
+UNMAPPED = (0x0060, 0x0074, 0x007C, 0x0094, 0x0098, 0x009C, 0x00F4, 0x010C, 0x0124, 0x01FC, 0x0200,
+            0x1000, 0x3FFC, 0x8000, 0xC000, 0xFFFC)
+
+
+def table_rows(lines, first):
+    """Rows of the simple table whose top border is at or after line `first`, as column strings."""
+    top = next(i for i in range(first, len(lines)) if lines[i].startswith("=="))
+    border = lines[top]
+    spans = [(m.start(), m.end()) for m in re.finditer(r"=+", border)]
+    rows = []
+    i = top + 3
+    while i < len(lines) and lines[i].strip() != border.strip():
+        line = lines[i]
+        if line.strip():
+            cells = [line[start:spans[n + 1][0]].strip() if n + 1 < len(spans) else line[start:].strip()
+                     for n, (start, _) in enumerate(spans)]
+            rows.append(cells)
+        i += 1
+    if i >= len(lines):
+        raise ValueError("register map table has no bottom border")
+    return rows
+
+
+def field_mask(fields):
+    mask = 0
+    for match in FIELD.finditer(fields):
+        high = int(match.group(1))
+        low = int(match.group(2)) if match.group(2) is not None else high
+        mask |= ((1 << (high - low + 1)) - 1) << low
+    return mask
+
+
+def field_value(fields, variant, nused):
+    """A reset value given field by field, as for ID."""
+    value = 0
+    for item in fields.split(","):
+        match = FIELD.search(item)
+        if not match:
+            continue
+        low = int(match.group(2)) if match.group(2) is not None else int(match.group(1))
+        token = item.split()[-1]
+        if token.startswith("0x"):
+            number = int(token, 16)
+        elif token == "VARIANT":
+            number = variant
+        elif token == "NUSED/16":
+            number = nused // 16
+        else:
+            continue
+        value |= number << low
+    return value
+
+
+def register_map(variant, nused, path=INTERFACE):
+    """Every register of the map: name, access, reset value, field mask and its addresses."""
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    heading = next(i for i in range(1, len(lines))
+                   if lines[i - 1].strip() == "Register map" and lines[i].startswith("==="))
+    registers = []
+    for cells in table_rows(lines, heading + 1):
+        if len(cells) != 5:
+            raise ValueError("register map row %s does not parse" % cells)
+        where, name, access, reset, fields = cells
+        if access not in ("R", "W", "RW"):
+            raise ValueError("register %s has access %s, which the walk does not know" % (name, access))
+        single = re.fullmatch(r"0x([0-9A-Fa-f]{4})", where)
+        window = re.fullmatch(r"0x([0-9A-Fa-f]{4}) to 0x([0-9A-Fa-f]{4})", where)
+        array = re.fullmatch(r"0x([0-9A-Fa-f]{4}) \+ (0x[0-9A-Fa-f]+|\d+)k(?:\s*\+\s*(\d+)l)?", where)
+        if single:
+            addresses = [int(single.group(1), 16)]
+            covers = set(addresses)
+        elif window:
+            low, high = int(window.group(1), 16), int(window.group(2), 16)
+            covers = set(range(low, high + 4, 4))
+            addresses = [low, (low + high) // 2 & ~3, high]
+        elif array:
+            base, stride = int(array.group(1), 16), int(array.group(2), 0)
+            step = int(array.group(3)) if array.group(3) else 0
+            k_range = re.search(r"``k`` \((\d+) to (\d+)\)", fields)
+            l_range = re.search(r"``l`` \((\d+) to (\d+)\)", fields) if step else None
+            if not k_range or (step and not l_range):
+                raise ValueError("register %s gives no range for its index" % name)
+            l_values = range(int(l_range.group(1)), int(l_range.group(2)) + 1) if step else [0]
+            addresses = [base + stride * k + step * l
+                         for k in range(int(k_range.group(1)), int(k_range.group(2)) + 1) for l in l_values]
+            covers = set(addresses)
+        else:
+            raise ValueError("register %s has an address %r that does not parse" % (name, where))
+        if reset.startswith("0x"):
+            reset_value = int(reset, 16)
+        elif reset == "see fields":
+            reset_value = field_value(fields, variant, nused)
+        elif not reset and access == "W":
+            reset_value = 0
+        else:
+            raise ValueError("register %s has a reset value %r that does not parse" % (name, reset))
+        mask = field_mask(fields)
+        if access == "RW" and not mask:
+            raise ValueError("register %s is RW with no field bits" % name)
+        limit = re.search(r"0 to (\d+), a larger value is stored as (\d+)", fields)
+        registers.append({"name": name, "access": access, "reset": reset_value, "mask": mask,
+                          "addresses": addresses, "covers": covers,
+                          "limit": (int(limit.group(1)), int(limit.group(2))) if limit else None})
+    return registers
+
+
+def pattern(address):
+    return (0x9E3779B1 * (address + 7)) & 0xFFFFFFFF ^ 0x5AC3A53C
+
+
+def stored(register, value):
+    """What a RW register holds after a write of value."""
+    value &= register["mask"]
+    if register["limit"] and value > register["limit"][0]:
+        value = register["limit"][1]
+    return value
+
+
+def walk_steps(variant, nused, path=INTERFACE):
+    """The register walk: (op, address, value, expected, phase) per step.
+
+    Op 0 writes, 1 reads, 2 writes the complement of the last read and 3
+    names a phase. expected is a set of values, ("same", step) for a read
+    that must repeat an earlier one, or None.
+    """
+    registers = register_map(variant, nused, path)
+    by_name = {r["name"]: r for r in registers}
+    if "SOFT_RESET" not in by_name or "ID" not in by_name:
+        raise ValueError("the register map has no SOFT_RESET or ID")
+    hold = by_name["SOFT_RESET"]
+    mapped = set()
+    for register in registers:
+        mapped |= register["covers"]
+    free = [a for a in UNMAPPED if a not in mapped]
+    steps = []
+
+    def phase(name):
+        steps.append((3, 0, len([s for s in steps if s[0] == 3]), None, name))
+
+    def slots(kind):
+        return [(r, a) for r in registers if r["access"] == kind and r is not hold for a in r["addresses"]]
+
+    # SOFT_RESET and ID before anything else
+    phase("reset")
+    identity = by_name["ID"]
+    steps.append((1, hold["addresses"][0], 0, {hold["reset"]}, "reset SOFT_RESET"))
+    steps.append((1, identity["addresses"][0], 0, {identity["reset"]}, "reset ID"))
+    steps.append((1, identity["addresses"][0] | 3, 0, {identity["reset"]}, "ID with address bits 1:0 set"))
+
+    # Every other domain is held in reset from here on, before the first
+    # preamble arrives, so the read-only values keep what their domains last
+    # sent after the start-up, and writes must leave them alone.
+    phase("hold")
+    address = hold["addresses"][0]
+    steps.append((0, address, 0xFFFFFFFF, None, "hold"))
+    steps.append((1, address, 0, {stored(hold, 0xFFFFFFFF)}, "SOFT_RESET all ones"))
+    for register in registers:
+        if register["access"] != "R" and register is not hold:
+            for address in register["addresses"]:
+                steps.append((1, address, 0, {register["reset"]}, "reset " + register["name"]))
+    for register, address in slots("R"):
+        if register is identity:
+            continue
+        expected = LIVE_AT_RESET.get(register["name"], (register["reset"],))
+        steps.append((1, address, 0, set(expected), "reset " + register["name"]))
+        steps.append((2, address, 0, None, "complement " + register["name"]))
+        steps.append((1, address, 0, ("same", len(steps) - 2), "after write " + register["name"]))
+
+    # patterns, with writes to write-only and unmapped addresses in between
+    phase("patterns")
+    for register, address in slots("RW"):
+        steps.append((0, address, pattern(address), None, "first pattern " + register["name"]))
+    for register, address in slots("W"):
+        value = ~register["mask"] & 0xFFFFFFFF if register["mask"] else 0xFFFFFFFF
+        steps.append((0, address, value, None, "write " + register["name"]))
+        steps.append((1, address, 0, {0}, "read of write-only " + register["name"]))
+    for address in free:
+        steps.append((0, address, 0xFFFFFFFF, None, "unmapped write"))
+        steps.append((1, address, 0, {0}, "unmapped read %04x" % address))
+    for register, address in slots("RW"):
+        steps.append((1, address, 0, {stored(register, pattern(address))}, "first pattern " + register["name"]))
+    phase("second")
+    for register, address in slots("RW"):
+        steps.append((0, address, ~pattern(address) & 0xFFFFFFFF, None, "second pattern " + register["name"]))
+    for register, address in slots("RW"):
+        steps.append((1, address, 0, {stored(register, ~pattern(address))}, "second pattern " + register["name"]))
+
+    # reset values back, then the other domains out of reset
+    phase("restore")
+    for register, address in slots("RW"):
+        steps.append((0, address, register["reset"], None, "restore " + register["name"]))
+    address = hold["addresses"][0]
+    steps.append((0, address, hold["reset"], None, "release"))
+    steps.append((1, address, 0, {hold["reset"]}, "SOFT_RESET released"))
+    return steps, registers
+
+
+def write_walk(path, variant, nused):
+    steps, _ = walk_steps(variant, nused)
+    with open(path, "w") as handle:
+        for op, address, value, _, _ in steps:
+            handle.write("%x %04x %08x\n" % (op, address, value))
+    return len(steps)
+
+
+def check_walk(report, events, variant, nused, summary):
+    """Judge every read of the register walk."""
+    steps, registers = walk_steps(variant, nused)
+    reads = {int(f[1]): (int(f[2]), int(f[3], 16), int(f[4], 16)) for f in events if f[0] == "A"}
+    ends = [f for f in events if f[0] == "X" and f[3] == "walk_end"]
+    if not ends or int(ends[0][4]) != len(steps):
+        report.fail("the register walk did not run its %d steps" % len(steps))
+        return
+    judged = 0
+    for number, (op, address, _, expected, what) in enumerate(steps):
+        if op != 1:
+            continue
+        if number not in reads:
+            report.fail("walk step %d (%s) has no read" % (number, what))
+            continue
+        _, where, value = reads[number]
+        if where != address:
+            report.fail("walk step %d read %04x, not %04x" % (number, where, address))
+            continue
+        if isinstance(expected, tuple):
+            wanted = {reads.get(expected[1], (0, 0, None))[2]}
+        else:
+            wanted = expected
+        if wanted is not None:
+            judged += 1
+            if value not in wanted:
+                report.fail("register walk, %s at %04x: read %08x, expected %s" %
+                            (what, address, value, " or ".join("%08x" % v for v in sorted(wanted))))
+    summary["walk_reads"] = judged
+    summary["walk_registers"] = len(registers)
+    report.note("register walk: %d registers, %d reads judged" % (len(registers), judged))
+
+
+
+# Beamformers, SNR reads and the SDRAM capture
+
+def read_beamformer(path):
+    words, strobes, faults = [], [], []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "B" and len(fields) == 6:
+                words.append({"time": float(fields[1]), "x": int(fields[2]), "subarray": int(fields[3]),
+                              "bits": int(fields[4]), "word": int(fields[5], 16)})
+            elif fields[0] == "T" and len(fields) == 3:
+                strobes.append({"time": float(fields[1]), "x": int(fields[2])})
+            elif fields[0] == "t" and len(fields) == 3:
+                if strobes:
+                    strobes[-1]["width"] = round(float(fields[1]) - strobes[-1]["time"], 3)
+            elif fields[0] == "F":
+                faults.append(" ".join(fields[1:]))
+            else:
+                raise ValueError("beamformer.log line %d does not parse" % number)
+    return words, strobes, faults
+
+
+def serve_beams(value):
+    return tuple((value >> (8 * s)) & 0x3F for s in range(4))
+
+
+def converter_start(events, chain_number):
+    """Time at which a converter's stream sample i starts is start + 10 i (+ wander)."""
+    for fields in events:
+        if fields[0] == "O" and int(fields[1]) == chain_number:
+            return tuple(float(v) for v in fields[2:6])
+    raise ValueError("events.log gives no timing for converter %d" % chain_number)
+
+
+def check_beamformers(report, events, run, models, segments, commons, registers, params, config, summary):
+    """Every beam-select word and strobe of a sweep against the slot rule and the model's schedule."""
+    words, strobes, faults = read_beamformer(os.path.join(run, "beamformer.log"))
+    for fault in faults[:10]:
+        report.fail("beamformer pins: " + fault)
+    if len(segments) != 1:
+        report.fail("the sweep run must have one sample segment")
+        return
+    model, segment, common = models[0], segments[0], commons[0]
+    if common is None:
+        report.fail("no air offset for the sweep run")
+        return
+
+    # every word reaches all four ICs at once, whole
+    groups = {}
+    for word in words:
+        groups.setdefault(word["time"], []).append(word)
+    selects = []
+    for time in sorted(groups):
+        group = groups[time]
+        if sorted(w["subarray"] for w in group) != [0, 1, 2, 3]:
+            report.fail("word at %.1f ns reached subarrays %s only" % (time, [w["subarray"] for w in group]))
+            continue
+        if any(w["bits"] != 24 for w in group):
+            report.fail("word at %.1f ns has %s bits" % (time, [w["bits"] for w in group]))
+            continue
+        values = [next(w["word"] for w in group if w["subarray"] == s) for s in range(4)]
+        commands = {v >> 16 for v in values}
+        if commands != {BEAM_SELECT} or any((v >> 6) & 0x3FF for v in values):
+            report.fail("word at %.1f ns is not a beam select: %s" % (time, ["%06x" % v for v in values]))
+            continue
+        selects.append((time, tuple(v & 0x3F for v in values)))
+
+    # each strobe is 40 ns wide and carries the beams selected since the previous one
+    carried = []
+    position = 0
+    for strobe in strobes:
+        if strobe.get("width") != 40:
+            report.fail("strobe at %.1f ns is %s ns wide, 40 expected" % (strobe["time"], strobe.get("width")))
+        chosen = None
+        while position < len(selects) and selects[position][0] < strobe["time"]:
+            chosen = selects[position][1]
+            position += 1
+        if chosen is None:
+            report.fail("strobe at %.1f ns with no beam select before it" % strobe["time"])
+            continue
+        carried.append({"time": strobe["time"], "x": strobe["x"], "beams": chosen})
+
+    # expected slots of every frame from the model, and SERVE_BEAM and STROBE_LEAD of the run
+    serve = serve_beams(registers.value(0x001C, 10 ** 12))
+    lead = registers.value(0x0100, 10 ** 12) if any(c[1] == 0x0100 for c in registers.changes) else STROBE_LEAD
+    frames = [f for f in model.frames if f.get("windows") is not None]
+    if not frames:
+        report.fail("the sweep run has no frames")
+        return
+    last_x = segment["index"][-1]
+    slots = []
+    for position, frame in enumerate(frames):
+        b0 = frame["b0"]
+        tags = {w["symbol"]: w["beam"] for w in frame["windows"] if not w["flush"]}
+        for k in range(2, config.nsym):
+            slots.append({"frame": frame["frame_count"], "k": k, "cp": b0 + SYMBOL_LEN * k - CP_LEN,
+                          "sweep": k >= FIRST_SWEEP_SYMBOL, "beam": tags.get(k), "b0": b0})
+        following = frames[position + 1]["b0"] if position + 1 < len(frames) else None
+        for k in (0, 1):
+            # predicted from this frame, which is only right if the next frame agrees within a sample
+            cp = b0 + config.frame_len + SYMBOL_LEN * k - CP_LEN
+            if following is not None and abs(following - (b0 + config.frame_len)) > 3:
+                report.fail("frame %d: the next frame starts %d samples off the prediction" %
+                            (frame["frame_count"], following - b0 - config.frame_len))
+            slots.append({"frame": frame["frame_count"] + 1, "k": k, "cp": cp, "sweep": False, "beam": None,
+                          "b0": b0 + config.frame_len})
+    slots.sort(key=lambda slot: slot["cp"])
+    first_decision = frames[0]["b0"] + SYMBOL_LEN
+
+    # walk the strobes and the slots together
+    by_x = {}
+    for strobe in carried:
+        by_x.setdefault(strobe["x"], []).append(strobe)
+    # Before lock only SERVE_BEAM is strobed, the old or the new value of a
+    # write still on its way, and a new value reaches the array within 2.5 us.
+    array = None
+    for strobe in carried:
+        if strobe["x"] < first_decision:
+            allowed = {serve_beams(registers.value(0x001C, strobe["time"] - delay)) for delay in (0, 3000)}
+            if strobe["beams"] not in allowed:
+                report.fail("strobe at %.1f ns before lock carries %s, not SERVE_BEAM %s" %
+                            (strobe["time"], strobe["beams"], sorted(allowed)))
+            array = strobe["beams"]
+    timed_from = min([s["time"] for s in carried if s["x"] >= first_decision] + [float("inf")])
+    for fields in events:
+        if fields[0] == "W" and int(fields[2], 16) == 0x001C:
+            committed = int(fields[5])
+            wanted = serve_beams(int(fields[3], 16))
+            if committed + 2500 < timed_from and not any(
+                    committed < s["time"] <= committed + 2500 and s["beams"] == wanted for s in carried):
+                report.fail("SERVE_BEAM %s written at %d ns was not strobed within 2.5 us" % (wanted, committed))
+    used = set()
+    checked_beams = set()
+    landings = {"early": [], "later": []}
+    frame_of = frame_starts_index(params, common)
+    for slot in slots:
+        at = slot["cp"] - lead
+        if at + 8 > last_x:
+            break
+        expected = None
+        if slot["sweep"]:
+            if slot["beam"] is None:
+                report.fail("frame %d symbol %d has no window tag" % (slot["frame"], slot["k"]))
+                continue
+            expected = (slot["beam"],) * 4
+        elif array != serve:
+            expected = serve
+        found = [s for s in by_x.get(at, [])]
+        if expected is None:
+            if found:
+                report.fail("frame %d symbol %d: strobe at x %d with the array already on SERVE_BEAM" %
+                            (slot["frame"], slot["k"], at))
+            continue
+        if len(found) != 1:
+            report.fail("frame %d symbol %d: %d strobes at x %d (prefix at %d, lead %d), one expected" %
+                        (slot["frame"], slot["k"], len(found), at, slot["cp"], lead))
+            continue
+        strobe = found[0]
+        used.add(id(strobe))
+        if strobe["beams"] != expected:
+            report.fail("frame %d symbol %d: strobe carries beams %s, expected %s" %
+                        (slot["frame"], slot["k"], strobe["beams"], expected))
+        array = strobe["beams"]
+        if slot["sweep"]:
+            checked_beams.add(slot["beam"])
+
+        # landing on the air, through converter 0
+        start = frame_of(slot["b0"])
+        if start is None:
+            report.fail("frame %d has no remote frame in the stream" % slot["frame"])
+            continue
+        landing = landing_ns(strobe["time"], start + SYMBOL_LEN * slot["k"] + params["skew"][0] + params["arrival"],
+                             events)
+        landings["early" if slot["k"] < 2 else "later"].append(landing)
+        if not LANDING_NS[0] <= landing <= LANDING_NS[1]:
+            report.fail("frame %d symbol %d: strobe lands %.1f ns after the prefix starts, outside %s ns" %
+                        (slot["frame"], slot["k"], landing, LANDING_NS))
+    for strobe in carried:
+        if strobe["x"] >= first_decision and id(strobe) not in used:
+            report.fail("strobe at %.1f ns (x %d) belongs to no slot" % (strobe["time"], strobe["x"]))
+
+    summary["beams_checked"] = len(checked_beams)
+    summary["strobes"] = len(carried)
+    for kind, values in landings.items():
+        if values:
+            summary["landing_" + kind] = [min(values), max(values)]
+    report.note("beamformers: %d strobes, %d sweep beams checked, landing %s ns for symbols 0 and 1, %s ns "
+                "for the others" % (len(carried), len(checked_beams),
+                                    _span(landings["early"]), _span(landings["later"])))
+    if len(checked_beams) < BEAMS:
+        report.fail("the sweep covered %d of the %d beams" % (len(checked_beams), BEAMS))
+
+
+def _span(values):
+    return "%.1f to %.1f" % (min(values), max(values)) if values else "none"
+
+
+def frame_starts_index(params, common):
+    """Remote frame start (air index) of a model frame, found from its b0."""
+    starts = params["frame_starts"]
+
+    def find(b0):
+        air = b0 - CP_LEN + common
+        close = [s for s in starts if abs(s - air) <= 2]
+        return close[0] if close else None
+    return find
+
+
+def landing_ns(strobe_time, stream_index, events):
+    """Strobe at the antenna minus the arrival of stream position stream_index (in samples) at the antenna."""
+    start, offset, wander, period = converter_start(events, 0)
+    bit = 10.0 / 6.0
+    leaves = start + offset + 6 * stream_index * bit + wander * math.sin(2 * math.pi * 6 * stream_index * bit / period)
+    return strobe_time + PAD_AND_BOARD_NS - (leaves - CONVERTER_PIPELINE_NS)
+
+
+def snr_history(models, segments, registers, variant, config):
+    """Steps of every table entry per segment: {key: [(earliest, latest, value)]}."""
+    histories = []
+    offset = registers.value(0x0024, 10 ** 12) & 7
+    for model in models:
+        steps = {}
+        for frame in model.frames:
+            site = (frame["frame_count"] + offset) & 7 if variant == 1 else 0
+            for window in frame.get("windows", []):
+                if window["flush"] or window["symbol"] < FIRST_SWEEP_SYMBOL or window.get("y_re") is None:
+                    continue
+                entries = chanest.snr_entries(positions_to_bins(window["fft_re"]),
+                                              positions_to_bins(window["fft_im"]), config.nused)
+                for c in range(4):
+                    for block in list(range(config.blocks)) + [chanest.NOISE_BLOCK]:
+                        key = (site, chanest.snr_address(c, window["beam"], block))
+                        steps.setdefault(key, []).append((window["start"] + SNR_EARLIEST,
+                                                          window["start"] + SNR_LATEST, int(entries[c, block])))
+        histories.append(steps)
+    return histories
+
+
+def check_snr_reads(report, events, models, segments, registers, variant, config, segment_at, summary):
+    histories = snr_history(models, segments, registers, variant, config)
+    request = None
+    reads = nonzero = 0
+    for fields in events:
+        if fields[0] == "W" and int(fields[2], 16) == 0x003C:
+            request = {"address": int(fields[3], 16) & 0x7FFF, "from": int(fields[6]) if len(fields) > 6 else
+                       int(fields[4]), "time": int(fields[1]), "first": True}
+        elif fields[0] == "Q" and int(fields[2], 16) == 0x0040 and request is not None:
+            value = int(fields[3], 16)
+            first = request["first"]
+            request["first"] = False
+            if not value >> 31:
+                if first:
+                    report.fail("SNR read of %04x at %s ns: READY not set on the first read" %
+                                (request["address"], fields[1]))
+                continue
+            if value & 0x7FFC0000 & ~(1 << 31):
+                report.fail("SNR_DATA %08x has reserved bits set" % value)
+            segment = segment_at(request["time"])
+            address = request["address"]
+            site = address >> 12 if variant == 1 else 0
+            history = histories[segment].get((site, address & 0xFFF), [])
+            low, high = request["from"], int(fields[4])
+            certain = [v for _, latest, v in history if latest <= low]
+            candidates = {certain[-1] if certain else 0}
+            candidates |= {v for earliest, latest, v in history if earliest <= high and latest > low}
+            entry = value & 0x3FFFF
+            reads += 1
+            nonzero += entry != 0
+            if entry not in candidates:
+                report.fail("SNR entry site %d chain %d beam %d block %d read %d at x %d to %d, the model "
+                            "has %s" % (site, address >> 10 & 3, address >> 4 & 63, address & 15, entry, low,
+                                        high, sorted(candidates)))
+    summary["snr_reads"] = reads
+    summary["snr_nonzero"] = nonzero
+    report.note("SNR reads: %d judged, %d nonzero" % (reads, nonzero))
+    if nonzero < 32:
+        report.fail("only %d of %d SNR reads returned a measured entry" % (nonzero, reads))
+
+
+def read_memory(path):
+    dumps = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 5 or fields[0] != "M":
+                raise ValueError("sdram.log line %d does not parse" % number)
+            dumps.setdefault((int(fields[1]), fields[2]), {})[int(fields[3])] = int(fields[4], 16)
+    return dumps
+
+
+def pack_words(samples, count):
+    """Words of a capture from its 24-bit samples, little-endian stream."""
+    stream = 0
+    for k, sample in enumerate(samples):
+        stream |= (sample & 0xFFFFFF) << (24 * k)
+    return [(stream >> (32 * w)) & 0xFFFFFFFF for w in range(count)]
+
+
+def chain_samples(segment, chain_number, first, count):
+    out = []
+    for n in range(first, first + count):
+        if n >= len(segment["index"]):
+            return None
+        out.append((int(segment["re"][chain_number][n]) & 0xFFF) << 12 | (int(segment["im"][chain_number][n]) & 0xFFF))
+    return out
+
+
+def check_captures(report, events, run, segments, segment_at, summary):
+    dumps = read_memory(os.path.join(run, "sdram.log"))
+    triggers = [f for f in events if f[0] == "K"]
+    finished = {int(f[1]): f for f in events if f[0] == "J"}
+    word_reads = [f for f in events if f[0] == "Z"]
+    proc_resets = [int(f[1]) for f in events if f[0] == "R" and f[2] == "proc" and f[3] == "1"]
+    mem_resets = [int(f[1]) for f in events if f[0] == "R" and f[2] == "mem" and f[3] == "1"]
+    proc_releases = releases(events, "proc")
+    writes = [f for f in events if f[0] == "W"]
+    checked = 0
+    for fields in triggers:
+        number = int(fields[1])
+        if number == 0:
+            continue
+        kind, time, index, chain_number, length = fields[2], int(fields[3]), int(fields[4]), int(fields[5]), \
+            int(fields[6])
+        name = "capture %d (%s, chain %d, %d words)" % (number, kind, chain_number, length)
+        end = finished.get(number)
+        if end is None:
+            report.fail(name + " never finished")
+            continue
+        end_time, words, status = int(end[2]), int(end[3]), int(end[4], 16)
+        if status & 0x5:
+            report.fail("%s: CAPTURE_STATUS %08x at the end, BUSY or OVERFLOW set" % (name, status))
+        ignored = sum(1 for f in triggers if int(f[1]) == 0 and int(f[3]) <= end_time
+                      and int(f[3]) > max([0] + [t for t in proc_releases if t <= end_time]))
+        if status >> 16 != ignored:
+            report.fail("%s: TRIGGERS_IGNORED %d, %d triggers were ignored" % (name, status >> 16, ignored))
+        if length >= 1000 and not any(time < int(f[1]) < end_time and int(f[3], 16) & 1 for f in events
+                                      if f[0] == "Q" and int(f[2], 16) == 0x0050):
+            report.fail("%s: no CAPTURE_STATUS read during the capture showed BUSY" % name)
+        cut_by_mem = any(time < t < end_time for t in mem_resets)
+        cut_by_proc = any(time < t < end_time for t in proc_resets)
+        if cut_by_mem:
+            # abandoned, and the part's content is no longer promised
+            if words != 0:
+                report.fail("%s: CAPTURE_WORDS %d after the mem reset, zero expected" % (name, words))
+            checked += 1
+            continue
+        segment = segments[segment_at(time)]
+        if kind == "pin":
+            first = index + 2
+        else:
+            commit = [w for w in writes if int(w[2], 16) == 0x004C and int(w[1]) <= time]
+            if not commit:
+                report.fail(name + " has no CAPTURE_CONTROL write")
+                continue
+            since = int(commit[-1][6])
+            post = dumps.get((number, "post"), {})
+            first = None
+            for delay in range(REGISTER_TRIGGER_SPAN[0], REGISTER_TRIGGER_SPAN[1] + 1):
+                candidate = chain_samples(segment, chain_number, since + delay, 2)
+                if candidate and pack_words(candidate, 1)[0] == post.get(0):
+                    first = since + delay
+                    break
+            if first is None:
+                report.fail("%s: word 0 %s matches no sample of chain %d within %s samples of the commit" %
+                            (name, "%08x" % post[0] if 0 in post else "missing", chain_number,
+                             REGISTER_TRIGGER_SPAN))
+                continue
+            summary.setdefault("register_trigger_delay", []).append(first - since)
+        expected_count = words if cut_by_proc else length
+        if cut_by_proc and not 0 < words < length:
+            report.fail("%s: CAPTURE_WORDS %d after the proc reset, expected part of the capture" % (name, words))
+        if not cut_by_proc and words != length:
+            report.fail("%s: CAPTURE_WORDS %d" % (name, words))
+        samples = chain_samples(segment, chain_number, first, (4 * expected_count + 2) // 3)
+        if samples is None:
+            report.fail(name + ": the sample log ends before the capture")
+            continue
+        expected = pack_words(samples, expected_count)
+        pre, post = dumps.get((number, "pre"), {}), dumps.get((number, "post"), {})
+        if not post:
+            report.fail(name + " has no memory dump")
+            continue
+        wrong = [a for a in range(expected_count) if post.get(a) != expected[a]]
+        if wrong:
+            a = wrong[0]
+            report.fail("%s: %d words differ from chain %d from sample %d, first word %d holds %s, expected %08x" %
+                        (name, len(wrong), chain_number, first, a,
+                         "%08x" % post[a] if a in post else "nothing", expected[a]))
+        if pre:
+            touched = [a for a in sorted(post) if a >= expected_count and a in pre and post[a] != pre[a]]
+            if touched:
+                report.fail("%s: words from %d on changed after the capture's end (first %d)" %
+                            (name, expected_count, touched[0]))
+        for read in [r for r in word_reads if int(r[1]) == number]:
+            address, data, first_status, ready = int(read[2]), int(read[3], 16), int(read[4], 16), int(read[5])
+            if not first_status >> 3 & 1:
+                report.fail("%s: READ_READY not set on the first status read for word %d" % (name, address))
+            if not ready:
+                report.fail("%s: word %d never became ready" % (name, address))
+            if address in post and data != post[address]:
+                report.fail("%s: CAPTURE_DATA of word %d read %08x, the part holds %08x" %
+                            (name, address, data, post[address]))
+            if address < expected_count and data != expected[address]:
+                report.fail("%s: CAPTURE_DATA of word %d read %08x, expected %08x" %
+                            (name, address, data, expected[address]))
+        checked += 1
+    summary["captures_checked"] = checked
+    report.note("SDRAM captures: %d checked" % checked)
+
+
+# Converter control SPI and interrupt
+
+def read_conv_spi(path):
+    frames = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 12 or fields[0] != "N":
+                raise ValueError("conv_spi.log line %d does not parse" % number)
+            frames.append({"fell": float(fields[1]), "rose": float(fields[2]), "converter": int(fields[3]),
+                           "bits": int(fields[4]), "frame": int(fields[5], 16), "value": int(fields[6], 16),
+                           "first_rise": float(fields[7]), "last_fall": float(fields[8]),
+                           "setup": float(fields[9]), "hold": float(fields[10]), "faults": int(fields[11])})
+    return frames
+
+
+def check_conv_spi(report, events, run, summary):
+    frames = read_conv_spi(os.path.join(run, "conv_spi.log"))
+    for frame in frames:
+        name = "converter %d frame %06x at %.0f ns" % (frame["converter"], frame["frame"], frame["fell"])
+        if frame["bits"] != 24 or frame["faults"]:
+            report.fail("%s: %d bits, %d pin faults" % (name, frame["bits"], frame["faults"]))
+        timing = {"first_rise": frame["first_rise"], "last_fall": frame["last_fall"],
+                  "select": frame["rose"] - frame["fell"]}
+        for key, value in timing.items():
+            if abs(value - CONV_FRAME[key]) > 0.5:
+                report.fail("%s: %s at %.1f ns, %.1f expected" % (name, key, value, CONV_FRAME[key]))
+        if min(frame["setup"], frame["hold"]) < CONV_SETUP_HOLD - 0.5:
+            report.fail("%s: MOSI setup %.1f ns and hold %.1f ns, %.0f expected" %
+                        (name, frame["setup"], frame["hold"], CONV_SETUP_HOLD))
+
+    # each command is taken and sent once, or refused while a frame runs
+    commands = [f for f in events if f[0] == "W" and int(f[2], 16) == 0x0110]
+    reads = [f for f in events if f[0] == "Q" and int(f[2], 16) == 0x0114]
+    position = 0
+    taken = []
+    for command in commands:
+        value, commit = int(command[3], 16), int(command[5])
+        busy = taken and commit < taken[-1]["frame"]["fell"] + CONV_FRAME["busy"]
+        if busy:
+            taken[-1]["refused"] += 1
+            if position < len(frames) and frames[position]["fell"] < commit + CONV_START_NS + 40:
+                report.fail("a command refused at %d ns started a frame" % commit)
+            continue
+        if position >= len(frames):
+            report.fail("command %08x at %d ns sent no frame" % (value, commit))
+            continue
+        frame = frames[position]
+        position += 1
+        if not 0 < frame["fell"] - commit <= CONV_START_NS:
+            report.fail("command %08x: CS_N fell %.0f ns after the committing SCK edge" % (value, frame["fell"] - commit))
+        if frame["converter"] != value >> 24 & 3 or frame["frame"] != value & 0xFFFFFF:
+            report.fail("command %08x sent frame %06x to converter %d" % (value, frame["frame"], frame["converter"]))
+        taken.append({"command": value, "frame": frame, "refused": 0})
+    if position != len(frames):
+        report.fail("%d frames on the bus for %d commands taken" % (len(frames), position))
+
+    # the status after each frame, and reads that return what was written
+    written = {}
+    read_data = 0
+    for item in taken:
+        frame = item["frame"]
+        is_read = frame["frame"] >> 23 & 1
+        address = (frame["converter"], frame["frame"] >> 8 & 0x7FFF)
+        if is_read:
+            read_data = frame["value"]
+            if address in written and written[address] != frame["value"]:
+                report.fail("converter %d register %04x read %02x, %02x was written" %
+                            (address[0], address[1], frame["value"], written[address]))
+            if address in written:
+                summary["conv_spi_read_back"] = summary.get("conv_spi_read_back", 0) + 1
+        elif frame["bits"] == 24:
+            written[address] = frame["frame"] & 0xFF
+        after = [r for r in reads if int(r[1]) - READ_LATCH_NS > frame["fell"] + CONV_FRAME["busy"] + 20]
+        following = [t for t in taken if t["frame"]["fell"] > frame["fell"]]
+        if following:
+            after = [r for r in after if int(r[1]) < following[0]["frame"]["fell"]]
+        if not after:
+            continue
+        status = int(after[0][3], 16)
+        expected = read_data | is_read << 9 | (1 << 10 if item["refused"] else 0)
+        if status != expected:
+            report.fail("CONV_SPI_STATUS %08x after frame %06x, expected %08x" % (status, frame["frame"], expected))
+    summary["conv_spi_frames"] = len(frames)
+    stop = [int(f[1]) for f in events if f[0] == "X" and f[3] == "clock_stop"]
+    start = [int(f[1]) for f in events if f[0] == "X" and f[3] == "clock_start"]
+    if not stop or not start:
+        report.fail("the run has no stopped lane clock")
+    else:
+        stopped = [f for f in frames if stop[0] < f["fell"] < start[0] and f["converter"] == 1]
+        summary["conv_spi_frames_clock_stopped"] = len(stopped)
+        if len(stopped) < 2:
+            report.fail("only %d frames reached converter 1 while its lane clock was stopped" % len(stopped))
+    report.note("converter SPI: %d frames, %d commands refused" % (len(frames), sum(t["refused"] for t in taken)))
+
+
+def level_at(timeline, time):
+    value = 1
+    for when, level in timeline:
+        if when > time:
+            break
+        value = level
+    return value
+
+
+def levels_between(timeline, start, end):
+    """Every level irq_n has from start to end."""
+    out = {level_at(timeline, start)}
+    out |= {level for when, level in timeline if start < when <= end}
+    return out
+
+
+def check_interrupts(report, events, variant, summary):
+    timeline = sorted((int(f[1]), int(f[2])) for f in events if f[0] == "I")
+    enables = [(int(f[5]), int(f[3], 16)) for f in events if f[0] == "W" and int(f[2], 16) == 0x011C]
+    clears = [(int(f[5]), int(f[3], 16)) for f in events if f[0] == "W" and int(f[2], 16) == 0x0120]
+    statuses = [(int(f[1]), int(f[3], 16)) for f in events if f[0] == "Q" and int(f[2], 16) == 0x0118]
+    end = max(int(f[1]) for f in events if f[0] == "X")
+    repeating = {16} if variant == 1 else set()
+
+    # masked: irq_n high wherever IRQ_ENABLE is zero
+    spans = []
+    start, value = 0, 0
+    for when, written in enables:
+        if value == 0:
+            spans.append((start + IRQ_LATENCY_NS, when))
+        start, value = when, written
+    if value == 0:
+        spans.append((start + IRQ_LATENCY_NS, end))
+    for first, last in spans:
+        if 0 in levels_between(timeline, first, last):
+            report.fail("irq_n low between %d and %d ns with IRQ_ENABLE at zero" % (first, last))
+
+    checked = set()
+    for position, (when, written) in enumerate(enables):
+        if written == 0 or written & (written - 1):
+            continue
+        bit = written.bit_length() - 1
+        before = [v for t, v in statuses if t < when]
+        if not before or not before[-1] >> bit & 1:
+            report.fail("IRQ_STATUS bit %d not set before it was enabled at %d ns" % (bit, when))
+            continue
+        clear = next(((t, v) for t, v in clears if t > when and v >> bit & 1), None)
+        disable = enables[position + 1][0] if position + 1 < len(enables) else end
+        if clear is None or clear[0] > disable:
+            report.fail("IRQ_STATUS bit %d was not cleared while enabled" % bit)
+            continue
+        if levels_between(timeline, when + IRQ_LATENCY_NS, clear[0]) != {0}:
+            report.fail("irq_n not held low with IRQ_STATUS bit %d set and enabled (%d to %d ns)" %
+                        (bit, when, clear[0]))
+        after = levels_between(timeline, clear[0] + IRQ_LATENCY_NS, disable)
+        later = [v for t, v in statuses if clear[0] < t < disable]
+        if bit in repeating:
+            if 1 not in after | {level_at(timeline, clear[0] + IRQ_LATENCY_NS)}:
+                report.fail("irq_n did not rise after IRQ_CLEAR of bit %d" % bit)
+        else:
+            if after != {1}:
+                report.fail("irq_n not high after IRQ_CLEAR of bit %d at %d ns" % (bit, clear[0]))
+            if later and later[0] >> bit & 1:
+                report.fail("IRQ_STATUS bit %d still set after IRQ_CLEAR" % bit)
+        checked.add(bit)
+    summary["irq_sources_checked"] = len(checked)
+    missing = sorted(set(range(19)) - checked)
+    report.note("interrupt: %d of 19 sources raised, masked, enabled and cleared" % len(checked))
+    if missing:
+        report.fail("interrupt sources not exercised: %s" % missing)
+
+
+# Per-chain preamble status
+
+def check_preamble_status(report, events, models, segments, segment_at, params, commons, summary):
+    """SYNC_DETECT and SYNC_CHAIN against the model frame of the FRAME_COUNT read on both sides."""
+    reads = [(int(f[1]), int(f[2], 16), int(f[3], 16)) for f in events if f[0] == "Q"]
+    order = [0x0028, 0x0060, 0x0064, 0x0068, 0x006C, 0x0070, 0x0028]
+    judged = 0
+    missed_seen = False
+    missed = params.get("missed_beam")
+    for position in range(len(reads) - len(order) + 1):
+        group = reads[position:position + len(order)]
+        if [g[1] for g in group] != order:
+            continue
+        count = group[0][2] & 0xFFFF
+        if group[-1][2] & 0xFFFF != count:
+            continue
+        number = segment_at(group[0][0])
+        frame = next((f for f in models[number].frames if f["frame_count"] == count), None)
+        if frame is None or frame.get("own") is None:
+            report.fail("preamble status read for frame %d, which the model has no result for" % count)
+            continue
+        own = frame["own"]
+        mask = int(segments[number]["mask"][frame["p0"]])
+        lead = frame["lead"] if frame["lead"] is not None else 0
+        detect = group[1][2]
+        expected = own["detected"] | lead << 4 | frame["timing"] << 8
+        if detect != expected:
+            report.fail("frame %d: SYNC_DETECT %08x, the model has %08x" % (count, detect, expected))
+        for k in range(4):
+            value = group[2 + k][2]
+            peak = int(own["peak"][k]) & 0xFFFFF
+            offset = int(own["offset"][k]) & 0xFF
+            wanted = peak | offset << 24
+            care = 0xFFFFF if mask >> k & 1 else 0xFF0FFFFF
+            if (value ^ wanted) & care:
+                report.fail("frame %d: SYNC_CHAIN%d %08x, the model has %08x" % (count, k, value, wanted))
+        judged += 1
+        if missed and commons[number] is not None:
+            start = params["frame_starts"][missed["frame"]]
+            if abs(frame["b0"] - 32 + commons[number] - start) <= 2:
+                missed_seen = not detect >> missed["chain"] & 1
+    summary["preamble_reads"] = judged
+    report.note("preamble status: %d frames read" % judged)
+    if judged < 5:
+        report.fail("only %d frames of preamble status could be judged" % judged)
+    if missed and not missed_seen:
+        report.fail("no read shows chain %d undetected in the frame its beam missed" % missed["chain"])
+
+
 # Checks
 
-def check_alignment(report, segment, streams, params, settle):
-    """Every unmasked sample is its chain's stream at one offset common to all chains."""
+def check_alignment(report, segment, streams, params, aligned_from, delay_log):
+    """Every unmasked sample is its chain's stream sample, delayed as the model's deskew decides.
+
+    Within each run of unmasked samples of a chain, the stream offset plus the
+    model's delay of that chain stays constant, so the RTL applies exactly the
+    model's delay changes at their samples. From the first preamble on which
+    the deskew accepts a zero lag for every other chain, the offset minus the
+    chain's skew is the same for all four chains. With every chain masked the
+    stream restarts from the FIFO levels, which can move all four chains
+    together by a sample, so that common offset is taken afresh after each
+    span with all chains masked.
+    """
     skew = params["skew"]
     count = len(segment["index"])
-    common = None
+    changes = np.array([n for n, _ in delay_log], dtype=np.int64)
+    delays = np.array([d for _, d in delay_log], dtype=np.int64)
+    settled = aligned_from if aligned_from is not None else count
+    all_masked = np.nonzero(segment["mask"] == 0xF)[0]
+    epochs = np.searchsorted(all_masked[all_masked >= settled], np.arange(count), side="right")
+    airs = []
+    rough = [[] for _ in range(4)]
     for k in range(4):
         stream = streams[k]
         lookup = {}
@@ -202,8 +1138,13 @@ def check_alignment(report, segment, streams, params, settle):
         x_im = segment["im"][k]
         offset = None
         unmatched = []
+        air = {}
+        run_base = None
+        previous = None
         for n in range(count):
             if segment["mask"][n] >> k & 1 or (x_re[n] == 0 and x_im[n] == 0):
+                if segment["mask"][n] >> k & 1:
+                    run_base = None
                 continue
             if offset is not None and 0 <= n + offset < len(stream) and \
                     stream[n + offset, 0] == x_re[n] and stream[n + offset, 1] == x_im[n]:
@@ -215,18 +1156,65 @@ def check_alignment(report, segment, streams, params, settle):
                     unmatched.append(n)
                     continue
                 offset = found - n
-            if n >= settle:
-                air = offset - skew[k]
-                if common is None:
-                    common = air
-                elif air != common:
-                    report.fail("chain %d at sample %d sits at air offset %d, the other chains at %d"
-                                % (k, n, air, common))
-                    break
+            delay = int(delays[np.searchsorted(changes, n, side="right") - 1][k])
+            if run_base is None:
+                run_base = offset + delay
+            elif offset + delay != run_base and previous != n:
+                report.fail("chain %d at sample %d sits at stream offset %d with delay %d, the model's "
+                            "delays give %d" % (k, n, offset, delay, run_base - delay))
+                run_base = offset + delay
+            previous = n + 1
+            if n >= settled:
+                air[n] = offset - skew[k]
+            elif n % 97 == 0:
+                rough[k].append(offset - skew[k])
         if unmatched:
             report.fail("chain %d: %d samples match no stream position (first at %d)" %
                         (k, len(unmatched), unmatched[0]))
-    return common
+        airs.append(air)
+
+    common = {}
+    for k in range(4):
+        for n, air in sorted(airs[k].items()):
+            epoch = int(epochs[n])
+            if epoch not in common:
+                common[epoch] = air
+            elif air != common[epoch]:
+                report.fail("chain %d at sample %d sits at air offset %d, the other chains at %d"
+                            % (k, n, air, common[epoch]))
+                break
+    if common:
+        return common[min(common)]
+    # without a deskewed stretch, the most frequent air offset still places the frames
+    values = [air for k in range(4) for air in rough[k]]
+    return max(set(values), key=values.count) if values else None
+
+
+def lost_flags(events, number, proc_releases, mask):
+    """chain_lost of every aligned sample of a segment, from the logged changes.
+
+    A change logged at sample index n reaches the aligned samples a few
+    cycles later. That latency is measured on the segment's bring-up, where
+    the mask is the lost flags alone, and every chain is lost at the start.
+    """
+    start = proc_releases[number] if number < len(proc_releases) else 0
+    resets = [int(f[1]) for f in events if f[0] == "R" and f[2] == "proc" and f[3] == "1" and int(f[1]) > start]
+    end = resets[0] if resets else None
+    changes = [(int(f[2]), int(f[3], 16)) for f in events if f[0] == "L" and int(f[1]) > start and
+               (end is None or int(f[1]) < end)]
+    count = len(mask)
+    if not changes:
+        return np.zeros(count, dtype=np.int64)
+    index, value = changes[0]
+    seen = np.nonzero(mask[index:] == value)[0]
+    if not len(seen) or seen[0] > 16:
+        raise ValueError("segment %d: the first lost change at sample %d never shows in the mask" % (number, index))
+    latency = int(seen[0])
+    flags = np.full(count, 0xF, dtype=np.int64)
+    for index, value in changes:
+        if index + latency < count:
+            flags[index + latency:] = value
+    return flags
 
 
 def frames_of(model, last_index):
@@ -236,6 +1224,24 @@ def frames_of(model, last_index):
         if frame.get("complete") and frame["b0"] + PILOT_END + 600 < last_index:
             out.append(frame)
     return out
+
+
+def pilots_only(frame, nused):
+    """H of a frame whose pilot windows are in the log although a later window is cut by the log's end."""
+    if not frame.get("hands_over"):
+        return False
+    windows = {w["symbol"]: w for w in frame["windows"] if not w["flush"]}
+    if any(windows.get(k, {}).get("fft_re") is None for k in range(1, 5)):
+        return False
+    h_re = np.zeros((4, 4, nused), dtype=np.int64)
+    h_im = np.zeros((4, 4, nused), dtype=np.int64)
+    for port in range(4):
+        window = windows[port + 1]
+        values = chanest.channel_estimate(positions_to_bins(window["fft_re"]), positions_to_bins(window["fft_im"]),
+                                          nused, frame["held"]["mask"])
+        h_re[:, port, :], h_im[:, port, :] = values
+    frame["h_re"], frame["h_im"] = h_re, h_im
+    return True
 
 
 def record_map(records):
@@ -251,10 +1257,19 @@ def record_map(records):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("run", help="directory with events.log, samples.log and link.log")
-    parser.add_argument("--stream", required=True, help="directory with the converter streams")
+    parser.add_argument("run", nargs="?", help="directory with events.log, samples.log and link.log")
+    parser.add_argument("--stream", help="directory with the converter streams")
     parser.add_argument("--summary", help="write the figures of the run as JSON here")
+    parser.add_argument("--walk", nargs=3, metavar=("FILE", "VARIANT", "NUSED"),
+                        help="only write the register walk for the testbench")
     args = parser.parse_args()
+
+    if args.walk:
+        count = write_walk(args.walk[0], int(args.walk[1]), int(args.walk[2]))
+        print("WALK %d steps" % count)
+        return 0
+    if not args.run or not args.stream:
+        parser.error("a run directory and --stream are needed")
 
     report = Report()
     summary = {}
@@ -342,16 +1357,34 @@ def check(args, report, summary):
     def segment_at(time):
         return sum(1 for t in proc_releases if t <= time) - 1
 
+    # Without a host mask the model is given the lost flags and decides the
+    # holds of returning chains itself, which must give the logged mask.
+    host_masked = any(value for when, where, value in registers.changes if where == 0x0014)
     models = []
+    commons = []
     for number, segment in enumerate(segments):
-        model = chain.ProcChain(config, sync_min=sync_min, site_offset=0).run_log(
-            segment["re"], segment["im"], segment["mask"])
+        if host_masked:
+            model = chain.ProcChain(config, sync_min=sync_min, site_offset=0).run_log(
+                segment["re"], segment["im"], segment["mask"])
+        else:
+            lost = lost_flags(events, number, proc_releases, segment["mask"])
+            model = chain.ProcChain(config, sync_min=sync_min, site_offset=0).run_log(
+                segment["re"], segment["im"], 0, lost)
+            differ = np.nonzero(model.mask != segment["mask"])[0]
+            if len(differ):
+                n = int(differ[0])
+                report.fail("segment %d: the chain mask at sample %d is %x, the model's hold rule gives %x "
+                            "(%d samples differ)" % (number, n, segment["mask"][n], model.mask[n], len(differ)))
         models.append(model)
-        locked = [f for f in model.frames if f.get("complete")]
-        settle = locked[0]["b0"] + SYMBOL_LEN * nsym if locked else len(segment["index"])
-        common = check_alignment(report, segment, streams, params, settle)
-        report.note("segment %d: %d samples, %d model frames, air offset %s" %
-                    (number, len(segment["index"]), len(model.frames), common))
+        zero = [f for f in model.frames if len(f.get("deskew") or {}) == 3 and
+                all(lag == 0 for lag in f["deskew"].values())]
+        aligned_from = zero[0]["b0"] + SYMBOL_LEN if zero else None
+        common = check_alignment(report, segment, streams, params, aligned_from, model.delay_log)
+        commons.append(common)
+        report.note("segment %d: %d samples, %d model frames, air offset %s, %s" %
+                    (number, len(segment["index"]), len(model.frames), common,
+                     "every chain deskewed from sample %d" % aligned_from if zero else
+                     "no preamble with a zero lag on every chain"))
     summary["segments"] = len(segments)
 
     # Descriptors leaving proc against the model frames
@@ -368,9 +1401,15 @@ def check(args, report, summary):
         by_count = {}
         for d in mine:
             by_count.setdefault(d["frame"], []).append(d)
-        for frame in frames_of(model, last_index):
+        # A frame near the end of a segment counts when its descriptor made it out.
+        required = {id(frame) for frame in frames_of(model, last_index)}
+        for frame in model.frames:
+            if not frame.get("complete") and not pilots_only(frame, nused):
+                continue
             key = (number, frame["frame_count"])
             found = by_count.get(frame["frame_count"], [])
+            if id(frame) not in required and not found:
+                continue
             if len(found) != 1:
                 report.fail("segment %d frame %d: %d descriptors, one expected" %
                             (number, frame["frame_count"], len(found)))
@@ -608,8 +1647,8 @@ def check(args, report, summary):
         host = registers.value(0x0014, int(fields[1]))
         if np.any(window & ~host):
             report.fail("another chain was masked while chain %d was out" % k)
-    if last_segment is not None and "reset_conv" not in scenario and "drop" not in scenario \
-            and "conv_access" not in scenario:
+    if last_segment is not None and scenario not in ("reset_conv", "drop_stop", "drop_pulse", "drop_reference",
+                                                     "conv_access", "conv_spi", "interrupt", "preamble"):
         locked_from = models[-1].frames[0]["b0"] if models[-1].frames else 0
         if np.any(last_segment["mask"][locked_from:]):
             report.fail("a chain was masked in a run without lane events")
@@ -619,8 +1658,11 @@ def check(args, report, summary):
         counts = [f["frame_count"] for f in model.frames]
         if counts != list(range(len(counts))):
             report.fail("segment %d frame counters %s are not consecutive from 0" % (number, counts))
-        if not all(f["confirmed"] for f in model.frames[:-1]):
-            report.fail("segment %d missed a preamble" % number)
+        # a preamble may be missed only while every chain is masked
+        segment = segments[number]
+        for frame in model.frames[:-1]:
+            if not frame["confirmed"] and int(segment["mask"][min(frame["p0"], len(segment["mask"]) - 1)]) != 0xF:
+                report.fail("segment %d missed the preamble of frame %d" % (number, frame["frame_count"]))
 
     # Closing register reads
     reads = [f for f in events if f[0] == "Q"]
@@ -658,6 +1700,31 @@ def check(args, report, summary):
             report.fail("PREC_CYCLES read %d, the frame has %d prec cycles" % (value, budget))
     if fifo_log2 <= 4 and stall_cycles == 0:
         report.fail("the small weight FIFO never filled, so the stall was not exercised")
+
+    # SDRAM part and beamformer pins in every run
+    parts = [fields for fields in events if fields[0] == "Y"]
+    if not parts:
+        raise ValueError("events.log has no Y line")
+    violations, refreshes, bf_words, bf_strobes, bf_faults = (int(v) for v in parts[0][1:6])
+    summary.update(sdram_violations=violations, sdram_refreshes=refreshes, beamformer_words=bf_words)
+    if violations:
+        report.fail("the SDRAM model saw %d timing or protocol violations" % violations)
+    if bf_faults and scenario != "sweep":
+        report.fail("%d beamformer strobe faults (strobes apart or off the proc edge)" % bf_faults)
+
+    if scenario == "sweep":
+        check_beamformers(report, events, args.run, models, segments, commons, registers, params, config, summary)
+        check_snr_reads(report, events, models, segments, registers, variant, config, segment_at, summary)
+    elif scenario == "capture":
+        check_captures(report, events, args.run, segments, segment_at, summary)
+    elif scenario == "registers":
+        check_walk(report, events, variant, nused, summary)
+    elif scenario == "conv_spi":
+        check_conv_spi(report, events, args.run, summary)
+    elif scenario == "interrupt":
+        check_interrupts(report, events, variant, summary)
+    elif scenario == "preamble":
+        check_preamble_status(report, events, models, segments, segment_at, params, commons, summary)
 
 
 if __name__ == "__main__":

@@ -21,8 +21,9 @@ def sources():
     rtl = sorted(str(p) for p in (ROOT / "rtl").rglob("*.v"))
     models = sorted(str(p) for p in (ROOT / "tests/sim_models").glob("*.v"))
     bench = sorted(str(p) for p in TB.glob("*.v"))
-    includes = sorted({str(p.parent) for p in (ROOT / "rtl").rglob("*.vh")})
-    return models + rtl + bench, ["-I" + d for d in includes]
+    headers = sorted(str(p) for p in list((ROOT / "rtl").rglob("*.vh")) + list(TB.glob("*.vh")))
+    includes = sorted({str(Path(p).parent) for p in headers})
+    return models + rtl + bench, ["-I" + d for d in includes], headers
 
 
 def build(name):
@@ -32,7 +33,7 @@ def build(name):
     variant, fifo_log2 = BUILDS[name]
     directory = WORK / ("obj_" + name)
     WORK.mkdir(parents=True, exist_ok=True)
-    files, includes = sources()
+    files, includes, headers = sources()
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "--top-module", "tb_top", "-O2", "-j", "2",
                f"-GVARIANT={variant}", f"-GWFIFO_DEPTH_LOG2={fifo_log2}", "-Mdir", str(directory),
@@ -40,7 +41,7 @@ def build(name):
     with open(WORK / f"{name}.lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         stamp = directory / "build.stamp"
-        inputs = "\n".join(command) + "\n" + "\n".join(str(os.path.getmtime(f)) for f in files)
+        inputs = "\n".join(command) + "\n" + "\n".join(str(os.path.getmtime(f)) for f in files + headers)
         if stamp.exists() and stamp.read_text() == inputs and (directory / "Vtb_top").exists():
             return directory / "Vtb_top"
         try:
@@ -54,17 +55,18 @@ def build(name):
     return directory / "Vtb_top"
 
 
-def samples():
-    return json.loads((CASES / "stream.json").read_text())["samples"]
+def stream(cases):
+    return json.loads((cases / "stream.json").read_text())
 
 
-def simulate(name, scenario):
+def simulate(name, scenario, cases=CASES, extra=()):
     binary = build(name)
     out = WORK / "runs" / f"{name}_{scenario}"
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
-    command = [str(binary), f"+scenario={scenario}", f"+out={out}", f"+stim={CASES}", f"+samples={samples()}"]
+    command = [str(binary), f"+scenario={scenario}", f"+out={out}", f"+stim={cases}",
+               f"+samples={stream(cases)['samples']}", *extra]
     try:
         result = subprocess.run(command, cwd=out, capture_output=True, text=True, timeout=240)
     except subprocess.TimeoutExpired:
@@ -73,7 +75,7 @@ def simulate(name, scenario):
     done = re.search(r"^TB DONE errors (\d+)", result.stdout, re.M)
     assert done, "simulation ended without its summary line:\n" + (result.stdout + result.stderr)[-3000:]
 
-    check = subprocess.run(["python3", str(ROOT / "model/check_top.py"), str(out), "--stream", str(CASES),
+    check = subprocess.run(["python3", str(ROOT / "model/check_top.py"), str(out), "--stream", str(cases),
                             "--summary", str(out / "summary.json")],
                            cwd=ROOT, capture_output=True, text=True, timeout=240)
     (out / "check.log").write_text(check.stdout + check.stderr)
@@ -114,3 +116,58 @@ def test_lane_dropout(name, scenario):
 def test_converter_access_with_clock_stopped():
     summary = simulate("p2p", "conv_access")
     assert len(summary.get("rejoins", [])) == 1
+
+
+@pytest.mark.parametrize("name", ["p2p", "hub"])
+def test_proc_reset_during_channel_read(name):
+    summary = simulate(name, "reset_proc_read")
+    assert summary["frames_received"] >= 3
+
+
+# Runs on the longer stream, which has room for 16 locked frames
+
+LONG = CASES / "long"
+
+
+@pytest.mark.parametrize("name", ["p2p", "hub"])
+def test_sweep_and_snr_reads(name):
+    beams = stream(LONG)["serving_beams"]
+    serve = sum(beam << (8 * s) for s, beam in enumerate(beams))
+    summary = simulate(name, "sweep", LONG, [f"+serve={serve:08x}"])
+    assert summary["beams_checked"] == 64 and summary["snr_reads"] >= 100
+
+
+@pytest.mark.parametrize("name", ["p2p", "hub"])
+def test_sdram_capture(name):
+    summary = simulate(name, "capture", LONG)
+    assert summary["captures_checked"] == 6
+
+
+@pytest.mark.parametrize("name", ["p2p", "hub"])
+def test_register_walk_and_cut_transfers(name):
+    variant = BUILDS[name][0]
+    walk = WORK / f"walk_{name}.hex"
+    WORK.mkdir(parents=True, exist_ok=True)
+    made = subprocess.run(["python3", str(ROOT / "model/check_top.py"), "--walk", str(walk), str(variant), "32"],
+                          cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert made.returncode == 0, "the register walk could not be made from the interface specification:\n" + \
+        made.stdout + made.stderr
+    summary = simulate(name, "registers", LONG, [f"+walk={walk}"])
+    assert summary["walk_reads"] > 100
+
+
+def test_converter_spi():
+    summary = simulate("p2p", "conv_spi", LONG)
+    assert summary["conv_spi_frames"] >= 8 and summary["conv_spi_read_back"] >= 2
+
+
+@pytest.mark.parametrize("name", ["p2p", "hub"])
+def test_interrupt_sources(name):
+    summary = simulate(name, "interrupt", LONG)
+    assert summary["irq_sources_checked"] == 19
+
+
+@pytest.mark.parametrize("name", ["p2p", "hub"])
+def test_preamble_status_per_chain(name):
+    summary = simulate(name, "preamble", CASES / "miss")
+    assert summary["preamble_reads"] >= 5 and len(summary.get("rejoins", [])) == 1

@@ -16,7 +16,9 @@ module tb_top;
     localparam [15:0] A_SOFT_RESET = 16'h0008;
     localparam [15:0] A_STATUS = 16'h000C;
     localparam [15:0] A_STATUS_CLEAR = 16'h0010;
+    localparam [15:0] A_CHAIN_MASK = 16'h0014;
     localparam [15:0] A_SYNC_MIN = 16'h0018;
+    localparam [15:0] A_SERVE_BEAM = 16'h001C;
     localparam [15:0] A_SITE_ACTIVE = 16'h0020;
     localparam [15:0] A_SITE_OFFSET = 16'h0024;
     localparam [15:0] A_FRAME_COUNT = 16'h0028;
@@ -24,7 +26,18 @@ module tb_top;
     localparam [15:0] A_DESKEW = 16'h0030;
     localparam [15:0] A_PREC_CYCLES = 16'h0034;
     localparam [15:0] A_LINK_FRAMES = 16'h0038;
+    localparam [15:0] A_SNR_ADDRESS = 16'h003C;
+    localparam [15:0] A_SNR_DATA = 16'h0040;
+    localparam [15:0] A_CAPTURE_CHAIN = 16'h0044;
+    localparam [15:0] A_CAPTURE_LENGTH = 16'h0048;
+    localparam [15:0] A_CAPTURE_CONTROL = 16'h004C;
+    localparam [15:0] A_CAPTURE_STATUS = 16'h0050;
+    localparam [15:0] A_CAPTURE_WORDS = 16'h0054;
+    localparam [15:0] A_CAPTURE_ADDRESS = 16'h0058;
+    localparam [15:0] A_CAPTURE_DATA = 16'h005C;
     localparam [15:0] A_LANE_DELAY = 16'h0080;
+    localparam [15:0] A_STROBE_LEAD = 16'h0100;
+    localparam [15:0] A_SWEEP_STATUS = 16'h0108;
 
     localparam [31:0] ID = {16'hB7E1, 8'h01, VARIANT[0], 2'b00, 5'd2};
     localparam [7:0] HUB_SITES = 8'h83;
@@ -44,16 +57,25 @@ module tb_top;
     wire [3:0]  conv_fco;
     wire [15:0] conv_lane;
 
-    tb_top_converter #(.CHAIN(0), .OFFSET(0.00), .WANDER(0.20), .WANDER_PERIOD(11000.0)) conv_a (
+    localparam real CONV_START = 5.0;
+    localparam real OFFSET_A = 0.00, OFFSET_B = 0.37, OFFSET_C = 0.74, OFFSET_D = 1.21;
+    localparam real WANDER_A = 0.20, WANDER_B = 0.30, WANDER_C = 0.25, WANDER_D = 0.15;
+    localparam real PERIOD_A = 11000.0, PERIOD_B = 17000.0, PERIOD_C = 7000.0, PERIOD_D = 23000.0;
+
+    tb_top_converter #(.CHAIN(0), .START(CONV_START), .OFFSET(OFFSET_A), .WANDER(WANDER_A),
+                       .WANDER_PERIOD(PERIOD_A)) conv_a (
         .stop(conv_stop[0]), .skip_pulse(conv_skip[0]), .late(conv_late[0]),
         .dco(conv_dco[0]), .fco(conv_fco[0]), .lanes(conv_lane[3:0]));
-    tb_top_converter #(.CHAIN(1), .OFFSET(0.37), .WANDER(0.30), .WANDER_PERIOD(17000.0)) conv_b (
+    tb_top_converter #(.CHAIN(1), .START(CONV_START), .OFFSET(OFFSET_B), .WANDER(WANDER_B),
+                       .WANDER_PERIOD(PERIOD_B)) conv_b (
         .stop(conv_stop[1]), .skip_pulse(conv_skip[1]), .late(conv_late[1]),
         .dco(conv_dco[1]), .fco(conv_fco[1]), .lanes(conv_lane[7:4]));
-    tb_top_converter #(.CHAIN(2), .OFFSET(0.74), .WANDER(0.25), .WANDER_PERIOD(7000.0)) conv_c (
+    tb_top_converter #(.CHAIN(2), .START(CONV_START), .OFFSET(OFFSET_C), .WANDER(WANDER_C),
+                       .WANDER_PERIOD(PERIOD_C)) conv_c (
         .stop(conv_stop[2]), .skip_pulse(conv_skip[2]), .late(conv_late[2]),
         .dco(conv_dco[2]), .fco(conv_fco[2]), .lanes(conv_lane[11:8]));
-    tb_top_converter #(.CHAIN(3), .OFFSET(1.21), .WANDER(0.15), .WANDER_PERIOD(23000.0)) conv_d (
+    tb_top_converter #(.CHAIN(3), .START(CONV_START), .OFFSET(OFFSET_D), .WANDER(WANDER_D),
+                       .WANDER_PERIOD(PERIOD_D)) conv_d (
         .stop(conv_stop[3]), .skip_pulse(conv_skip[3]), .late(conv_late[3]),
         .dco(conv_dco[3]), .fco(conv_fco[3]), .lanes(conv_lane[15:12]));
 
@@ -66,13 +88,15 @@ module tb_top;
 
     assign qspi_io = master_oe ? master_io : 4'bzzzz;
 
+    reg        cap_trig = 1'b0;
+
     // design
     wire        link_clk;
     wire [3:0]  link_d;
     wire [3:0]  bf_sclk, bf_mosi, bf_cs_n, bf_load;
     wire        irq_n;
     wire [3:0]  status_led;
-    wire        conv_spi_sclk, conv_spi_mosi;
+    wire        conv_spi_sclk, conv_spi_mosi, conv_spi_miso;
     wire [3:0]  conv_spi_cs_n;
     wire        sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
     wire [1:0]  sd_ba;
@@ -93,7 +117,7 @@ module tb_top;
         .conv_lane(conv_lane),
         .conv_spi_sclk(conv_spi_sclk),
         .conv_spi_mosi(conv_spi_mosi),
-        .conv_spi_miso(1'b0),
+        .conv_spi_miso(conv_spi_miso),
         .conv_spi_cs_n(conv_spi_cs_n),
         .link_clk(link_clk),
         .link_d(link_d),
@@ -106,7 +130,7 @@ module tb_top;
         .qspi_cs_n(qspi_cs_n),
         .qspi_io(qspi_io),
         .irq_n(irq_n),
-        .cap_trig(1'b0),
+        .cap_trig(cap_trig),
         .rst_n(rst_n),
         .status_led(status_led),
         .sd_clk(sd_clk),
@@ -132,11 +156,87 @@ module tb_top;
         .realigns(link_realigns)
     );
 
+    // converter control ports
+    integer conv_frames;
+
+    tb_top_conv_spi converters (
+        .sclk(conv_spi_sclk),
+        .mosi(conv_spi_mosi),
+        .cs_n(conv_spi_cs_n),
+        .miso(conv_spi_miso),
+        .frames(conv_frames)
+    );
+
+    // beamformer ICs
+    integer bf_words, bf_strobes, bf_faults;
+
+    tb_top_beamformer beamformers (
+        .proc_clk(dut.proc_clk),
+        .x_index(dut.u_proc.x_index),
+        .sclk(bf_sclk),
+        .mosi(bf_mosi),
+        .cs_n(bf_cs_n),
+        .load(bf_load),
+        .words(bf_words),
+        .strobes(bf_strobes),
+        .faults(bf_faults)
+    );
+
+    // SDRAM on the board. The clock and every output reach the part 4.5 ns
+    // late and read data comes back 0.8 ns late, as in the unit testbench,
+    // because the read capture relies on the clock-to-pad delay.
+    localparam real SD_OUT_DELAY = 4.5;
+    localparam real SD_IN_DELAY = 0.8;
+
+    wire [23:0] sd_control = {sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm};
+    reg  [23:0] sd_control_late;
+    reg         sd_clk_late = 1'b0;
+    reg  [31:0] sd_dq_late;
+    reg         sd_dq_late_enable = 1'b0;
+    reg  [31:0] sd_dq_back;
+    reg         sd_dq_back_enable = 1'b0;
+    wire [31:0] part_dq;
+
+    // The output cells' model can show a zero-width step on a rising edge,
+    // which no pad would pass, so the board takes each output once the time
+    // step has settled.
+    reg [23:0] sd_control_settled;
+    reg [31:0] sd_dq_settled;
+    reg        sd_drive_settled;
+
+    always @(sd_control or dut.u_sdram.phy.pins[31:0] or dut.u_sdram.phy.drive) begin
+        #0.1;
+        sd_control_settled = sd_control;
+        sd_dq_settled = dut.u_sdram.phy.pins[31:0];
+        sd_drive_settled = dut.u_sdram.phy.drive;
+    end
+
+    // The simulator reads the right-hand side of a delayed assignment when
+    // the delay ends, so the clock, which changes within the delay, is
+    // delayed edge by edge with constants.
+    always @(posedge sd_clk) sd_clk_late <= #(SD_OUT_DELAY) 1'b1;
+    always @(negedge sd_clk) sd_clk_late <= #(SD_OUT_DELAY) 1'b0;
+    always @(sd_control_settled) sd_control_late <= #(SD_OUT_DELAY - 0.1) sd_control_settled;
+    always @(sd_dq_settled) sd_dq_late <= #(SD_OUT_DELAY - 0.1) sd_dq_settled;
+    always @(sd_drive_settled) sd_dq_late_enable <= #(SD_OUT_DELAY - 0.1) sd_drive_settled;
+    always @(sdram.dq_value) sd_dq_back <= #(SD_IN_DELAY) sdram.dq_value;
+    always @(sdram.dq_enable) sd_dq_back_enable <= #(SD_IN_DELAY) sdram.dq_enable;
+
+    assign part_dq = sd_dq_late_enable ? sd_dq_late : 32'bz;
+    assign sd_dq = sd_dq_back_enable ? sd_dq_back : 32'bz;
+
+    sdram_model #(.ROW_BITS(12)) sdram (
+        .clk(sd_clk_late), .cke(sd_control_late[23]), .cs_n(sd_control_late[22]),
+        .ras_n(sd_control_late[21]), .cas_n(sd_control_late[20]), .we_n(sd_control_late[19]),
+        .ba(sd_control_late[18:17]), .a(sd_control_late[16:4]), .dqm(sd_control_late[3:0]), .dq(part_dq)
+    );
+
     // logs
     reg [8*256-1:0] out_directory;
     reg [8*32-1:0]  scenario;
     integer samples_log;
     integer events;
+    integer memory_log;
     integer errors = 0;
 
     initial begin
@@ -146,7 +246,12 @@ module tb_top;
         end
         samples_log = $fopen($sformatf("%0s/samples.log", out_directory), "w");
         events = $fopen($sformatf("%0s/events.log", out_directory), "w");
+        memory_log = $fopen($sformatf("%0s/sdram.log", out_directory), "w");
         $fdisplay(events, "V %0d %0d %0d %0d %0d %0s", VARIANT, NUSED, FRAME_LEN, NSYM, WFIFO_DEPTH_LOG2, scenario);
+        $fdisplay(events, "O 0 %f %f %f %f", CONV_START, OFFSET_A, WANDER_A, PERIOD_A);
+        $fdisplay(events, "O 1 %f %f %f %f", CONV_START, OFFSET_B, WANDER_B, PERIOD_B);
+        $fdisplay(events, "O 2 %f %f %f %f", CONV_START, OFFSET_C, WANDER_C, PERIOD_C);
+        $fdisplay(events, "O 3 %f %f %f %f", CONV_START, OFFSET_D, WANDER_D, PERIOD_D);
     end
 
     reg [8*160-1:0] text;
@@ -199,6 +304,11 @@ module tb_top;
         if (dut.prec_frame_dropped)
             $fdisplay(events, "P %0d", $time);
     end
+
+    // interrupt pin
+    always @(irq_n)
+        if ($time > 0)
+            $fdisplay(events, "I %0d %0d", $time, irq_n);
 
     // lost chains, in sample index terms
     always @(dut.chain_lost)
@@ -312,10 +422,16 @@ module tb_top;
     // QSPI master, mode 0 at 12.5 MHz
     localparam real HALF = 40.0;
 
+    // time and sample index of the last rising SCK edge, where a write commits
+    realtime sck_rise_time = 0.0;
+    integer  sck_rise_index = 0;
+
     task qspi_nibble(input [3:0] nibble);
         begin
             master_io = nibble;
             #(HALF) qspi_sck = 1'b1;
+            sck_rise_time = $realtime;
+            sck_rise_index = dut.u_proc.x_index;
             #(HALF) qspi_sck = 1'b0;
         end
     endtask
@@ -348,7 +464,34 @@ module tb_top;
             for (n = 7; n >= 0; n = n - 1)
                 qspi_nibble(value[4*n +: 4]);
             qspi_end;
-            $fdisplay(events, "W %0d %04h %08h %0d", $time, address, value, dut.u_proc.x_index);
+            $fdisplay(events, "W %0d %04h %08h %0d %0d %0d", $time, address, value, dut.u_proc.x_index,
+                      $rtoi(sck_rise_time), sck_rise_index);
+        end
+    endtask
+
+    // a write or read whose CS_N rises after the given number of data nibbles
+    task qspi_cut_write(input [15:0] address, input [31:0] value, input integer nibbles);
+        integer n;
+        begin
+            qspi_command(8'h02, address);
+            for (n = 7; n > 7 - nibbles; n = n - 1)
+                qspi_nibble(value[4*n +: 4]);
+            qspi_end;
+            $fdisplay(events, "w %0d %04h %08h %0d", $time, address, value, nibbles);
+        end
+    endtask
+
+    task qspi_cut_read(input [15:0] address, input integer nibbles);
+        integer n;
+        begin
+            qspi_command(8'h0B, address);
+            master_oe = 1'b0;
+            repeat (2 + nibbles) begin
+                #(HALF) qspi_sck = 1'b1;
+                #(HALF) qspi_sck = 1'b0;
+            end
+            qspi_end;
+            $fdisplay(events, "q %0d %04h %0d", $time, address, nibbles);
         end
     endtask
 
@@ -470,9 +613,17 @@ module tb_top;
         end
     endtask
 
+    // scenario groups
+    `include "tb_top_sweep.vh"
+    `include "tb_top_capture.vh"
+    `include "tb_top_registers.vh"
+    `include "tb_top_control.vh"
+    `include "tb_top_preamble.vh"
+
     // scenario
     reg [31:0] value;
     reg [31:0] earlier;
+    reg [31:0] lock_mask;
     integer chain;
     integer end_frames;
 
@@ -481,20 +632,34 @@ module tb_top;
         #200 rst_n = 1'b1;
         #2000;
 
+        // The register walk goes first, once every chain has come up, with
+        // the other domains held in reset from before the first preamble.
+        if (scenario == "registers") begin
+            #10000;
+            register_walk;
+            #10000;
+        end
+
         // reset values
         expect_read(A_ID, ID, 32'hFFFFFFFF);
         expect_read(A_CONTROL, 32'h0, 32'hFFFFFFFF);
         expect_read(A_SOFT_RESET, 32'h0, 32'hFFFFFFFF);
         expect_read(A_SYNC_MIN, 32'h00001000, 32'hFFFFFFFF);
         expect_read(A_SITE_ACTIVE, 32'h00000001, 32'hFFFFFFFF);
-        // the bring-up at boot may leave LANE_ERROR set, which the host clears
+        // The bring-up at boot may leave LANE_ERROR set, which the host
+        // clears. After the register walk the engine may have locked already.
         qspi_read(A_STATUS, value);
         if (value[7:4] != 4'h0)
             fail("chains still masked 10 us after reset");
-        expect_read(A_STATUS, 32'h00700000, 32'hFFFFF0FF);
+        lock_mask = (scenario == "registers") ? 32'hFFFFFFFE : 32'hFFFFFFFF;
+        expect_read(A_STATUS, 32'h00700000, 32'hFFFFF0FF & lock_mask);
         qspi_write(A_STATUS_CLEAR, 32'h0001FF00);
-        expect_read(A_STATUS, 32'h00700000, 32'hFFFFFFFF);
+        expect_read(A_STATUS, 32'h00700000, lock_mask);
         expect_read(A_DESKEW, 32'h00008888, 32'hFFFFFFFF);
+        if (scenario == "sweep") begin
+            qspi_write(A_SERVE_BEAM, serve_word);
+            expect_read(A_SERVE_BEAM, serve_word, 32'hFFFFFFFF);
+        end
         configure;
         mark("configured");
 
@@ -650,6 +815,36 @@ module tb_top;
             clock_event(chain, "start");
             wait_frames(2);
             end_frames = 2;
+        end else if (scenario == "reset_proc_read") begin
+            // while the engine reads the frame's channel words
+            @(posedge dut.frame_go);
+            #3000;
+            mark("excuse_begin");
+            domain_reset(0, 1);
+            #1500;
+            domain_reset(0, 0);
+            wait_lock;
+            wait_frames(1);
+            mark("excuse_end");
+            end_frames = 3;
+        end else if (scenario == "sweep") begin
+            run_sweep;
+            end_frames = 1;
+        end else if (scenario == "capture") begin
+            run_capture;
+            end_frames = 2;
+        end else if (scenario == "registers") begin
+            run_cut_transfers;
+            end_frames = 1;
+        end else if (scenario == "conv_spi") begin
+            run_converter_spi;
+            end_frames = 1;
+        end else if (scenario == "preamble") begin
+            run_preamble_status;
+            end_frames = 1;
+        end else if (scenario == "interrupt") begin
+            run_interrupts;
+            end_frames = 1;
         end else begin
             fail("unknown scenario");
         end
@@ -669,10 +864,13 @@ module tb_top;
 
     task finish_run;
         begin
+            $fdisplay(events, "Y %0d %0d %0d %0d %0d", sdram.violations, sdram.refreshes, bf_words, bf_strobes,
+                      bf_faults);
             $fdisplay(events, "S %0d %0d %0d", stall_cycles, link_words, link_realigns);
             $display("TB DONE errors %0d stalls %0d words %0d realigns %0d", errors, stall_cycles, link_words,
                      link_realigns);
             $fclose(samples_log);
+            $fclose(memory_log);
             $fclose(events);
             $finish;
         end

@@ -3,6 +3,7 @@
 `default_nettype none
 module tb_top_converter #(
     parameter CHAIN = 0,
+    parameter real START = 5.0,
     parameter real OFFSET = 0.0,
     parameter real WANDER = 0.25,
     parameter real WANDER_PERIOD = 13000.0,
@@ -20,7 +21,6 @@ module tb_top_converter #(
     // leaves at START + k BIT. Only the phase wanders, and a stopped lane
     // clock does not hold up the samples.
     localparam real BIT = 10.0 / 6.0;
-    localparam real START = 5.0;
 
     reg [23:0] samples [0:MAX_SAMPLES-1];
     reg [8*256-1:0] directory;
