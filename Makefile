@@ -21,7 +21,7 @@ variant_hub := 1
 
 export TMPDIR := /tmp
 
-.PHONY: all test lint sim synth pack images release clean model-report
+.PHONY: all test lint sim synth pack images release clean model-report fullsize netlist-smoke
 all: test
 
 # tests (the command CI runs)
@@ -74,13 +74,48 @@ $(BUILD)/pnr/%-s$(SEED).bit: $(BUILD)/synth/%.json $(LPF) $(FLOOR) scripts/pnr_i
 	$(STAGE) --stamp $@.stamp --inputs $< $(LPF) $(FLOOR) scripts/pnr_image.sh --outputs $@ -- \
 	  scripts/pnr_image.sh $< $(BUILD)/pnr/$*-s$(SEED) $(SEED) $(PYTHON)
 
-# release: images on four seeds
-release:
+# release: images on four seeds, after the netlist smoke test
+release: netlist-smoke
 	for s in $(SEEDS); do $(MAKE) images SEED=$$s || exit 1; done
 
 model-report:
 	mkdir -p $(BUILD)/model
 	$(PYTHON) model/gain_report.py $(BUILD)/model/gain_report.txt
+
+# full-size runs of both images in Verilator, outside CI: 192 subcarriers,
+# 10,000-sample frames, a capture and a lane dropout, rates against the
+# specification, ending with FULLSIZE PASS or FAIL
+FULLSIZE := $(BUILD)/fullsize
+FULLSIZE_TIMEOUT ?= 5400
+FULLSIZE_BENCH := tests/tb/top/tb_top_converter.v tests/tb/top/tb_top_link_rx.v \
+                  tests/tb/top/tb_top_beamformer.v tests/fullsize/tb_fullsize.v
+
+fullsize:
+	mkdir -p $(FULLSIZE)
+	$(PYTHON) model/gen_fullsize_stream.py --out $(FULLSIZE)/stream
+	samples=$$($(PYTHON) -c "import json; print(json.load(open('$(FULLSIZE)/stream/stream.json'))['samples'])"); \
+	for image in p2p:0 hub:1; do \
+	  name=$${image%:*}; run=$(CURDIR)/$(FULLSIZE)/$$name; binary=$(CURDIR)/$(FULLSIZE)/obj_$$name/Vtb_fullsize; \
+	  rm -rf $$run; mkdir -p $$run; rm -f $$binary; start=$$(date +%s); \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j 4 \
+	    --top-module tb_fullsize -GVARIANT=$${image#*:} -Mdir $(FULLSIZE)/obj_$$name \
+	    $(addprefix -I,$(INCDIRS)) -Itests/tb/top $(SIMPRIMS) $(RTL) $(FULLSIZE_BENCH) > $$run/build.log 2>&1; \
+	  echo $$(( $$(date +%s) - start )) > $$run/build.seconds; start=$$(date +%s); \
+	  (cd $$run && timeout $(FULLSIZE_TIMEOUT) $$binary +out=. +stim=$(CURDIR)/$(FULLSIZE)/stream +samples=$$samples \
+	     > sim.log 2>&1; \
+	   echo $$? > sim.rc); \
+	  echo $$(( $$(date +%s) - start )) > $$run/sim.seconds; \
+	  timeout 1800 $(PYTHON) model/check_top.py $$run --stream $(FULLSIZE)/stream --summary $$run/summary.json \
+	    > $$run/check.log 2>&1; \
+	  echo "$$name: build $$(cat $$run/build.seconds) s, simulation $$(cat $$run/sim.seconds) s, exit $$(cat $$run/sim.rc)"; \
+	done
+	$(PYTHON) scripts/fullsize_report.py $(FULLSIZE)/p2p $(FULLSIZE)/hub --json $(FULLSIZE)/report.json \
+	  > $(FULLSIZE)/report.txt; status=$$?; cat $(FULLSIZE)/report.txt; exit $$status
+
+# clean scenario of the top-level testbench on the synthesized netlist of both
+# images, outside CI, ending with NETLIST SMOKE PASS or FAIL
+netlist-smoke:
+	scripts/netlist_smoke.sh $(BUILD)/netlist $(PYTHON)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tests
