@@ -2461,8 +2461,9 @@ are reset through SOFT_RESET bits 7:4. The point-to-point image has a
 Check                         Rule
 ============================  ===============================================================
 Alignment                     every unmasked logged sample is its chain's stream sample at an
-                              offset, and after the first delay update that offset minus the
-                              chain's skew is the same for all four chains
+                              offset that follows the model's own delay decisions, and from
+                              the first preamble on which every chain gives a zero lag that
+                              offset minus the chain's skew is the same for all four chains
 Descriptors                   every model frame has exactly one descriptor, and none other exists
 Frames taken                  every descriptor is taken by the engine unless a disruption or a
                               disabled engine excuses it, and no frame is taken twice
@@ -2556,9 +2557,19 @@ Not yet built or not yet met
 
 The following items are known. Each says what the RTL does today.
 
-* The converter control SPI is held idle and the interrupt pin is held
-  high. The whole-image synthesis figures above are from images without the
-  sweep sequencer.
+* Timing. Both images meet every clock at commit cdb9c61 on seed 2 only. On
+  seed 1 ``proc`` misses at 96.8 MHz (point-to-point, a compare in a chain's
+  own-peak unit) and 96.9 MHz (hub, the read loop between a sample FIFO at
+  the die edge and ``bte_deskew``). Hold is not checked, because
+  nextpnr-ecp5 reports none.
+* After the host unmasks a chain, ``bte_deskew`` restarts its reads a cycle
+  after the mask clears at any FIFO level, so the chain runs a sample late
+  until the next preamble measurement. The model slips only when the FIFO
+  was held at eight samples.
+* A ``proc`` reset while the precoder reads the channel buffer stops the
+  buffer's reads, and the precoder, which is not in reset, sends that frame
+  from the frozen read word with a good CRC. The records of that frame and
+  the warm starts after it are wrong.
 * Rejoin in the short configuration. With ``NUSED`` = 32 a pilot symbol
   fills an eighth of the band, so its lag sums are nearly flat and the pilot
   test rejects every measurement on symbols 1 to 4. A chain whose stream
@@ -2580,23 +2591,4 @@ The following items are known. Each says what the RTL does today.
   later is as strong. The model's rejoin run on four channels realigns 203
   of 204 returns. The other, measured on symbol 4 (remote port 3), is a
   sample off, because chain 0's path from that port is a sample late.
-* The top-level checker expects zero weight on a masked chain in the
-  records of every hub site, which is stricter than this specification, so
-  the hub runs ``reset_conv`` and ``drop_reference`` fail although every
-  record is bit-exact.
-* No image has met every clock. The routed images of the crossing study
-  (seed 1, without the floorplan) miss ``proc`` at 90.14 MHz (p2p) and
-  89.86 MHz (hub), ``link`` at 240.04 MHz (p2p) and ``conv_3`` at
-  132.22 MHz (hub). With the floorplan the static placer has not finished,
-  so neither image has been placed in the shared regions. Out of context the
-  precoder engine meets 120 MHz in both variants, the receive front reaches
-  140.3 MHz, the FFT 157 MHz with its products in the DSP blocks, the channel
-  estimate 116.3 MHz, the framer 214 MHz and the host port 134 MHz.
-* The crossing check has been run on one image of each variant, on seed 1,
-  without the floorplan and before the SDRAM capture and the sweep sequencer
-  were connected. On an image with them it fails with unlisted crossings
-  until their rows are added. Hold on the crossings is not checked.
 * The SDRAM read path misses setup by 0.5 ns under the assumed figures.
-* A reset of the source side of a status or configuration bridge lets the
-  receiving side take the last copy once more, so an event from before the
-  reset can be delivered twice.
