@@ -735,18 +735,18 @@ falls, which is the first ``reg`` edge after the write to CONV_SPI_COMMAND
 is committed. Bit ``j`` of the frame is bit ``23 - j`` of the command, so
 bit 0 is R/W and bits 16 to 23 are the data.
 
-==========================================  ====================  ===========
-Event                                       Cycle                 Time
-==========================================  ====================  ===========
-CS_N of the selected converter falls        0                     0 ns
-bit ``j`` on MOSI                           ``4j`` to ``4j + 3``  80 ns each
+==========================================  ========================  ===========
+Event                                       Cycle                     Time
+==========================================  ========================  ===========
+CS_N of the selected converter falls        0                         0 ns
+bit ``j`` on MOSI                           ``4j`` to ``4j + 3``      80 ns each
 SCLK high                                   ``4j + 2``, ``4j + 3``
-MISO taken for bit ``j`` (16 to 23)         edge ``4j + 3``       60 ns after SCLK fell
-SCLK falls for the last time                96                    1,920 ns
-CS_N rises                                  98                    1,960 ns
-BUSY falls, READ_DATA and DONE are set      100                   2,000 ns
-next CS_N fall                              101 at the earliest   2,020 ns
-==========================================  ====================  ===========
+MISO taken for bit ``j`` (16 to 23)         edge ``4j + 3``           60 ns after SCLK fell
+SCLK falls for the last time                96                        1,920 ns
+CS_N rises                                  98                        1,960 ns
+BUSY falls, READ_DATA and DONE are set      100                       2,000 ns
+next CS_N fall                              101 at the earliest       2,020 ns
+==========================================  ========================  ===========
 
 For example, bit 0 (R/W) is on MOSI in cycles 0 to 3 with SCLK high in
 cycles 2 and 3, and the first data bit of a read is on MISO after SCLK falls
