@@ -81,7 +81,7 @@ empty HOME for the tests (267 tests: 258 passed and 9 failed, every failure a li
 | Converter control SPI and the interrupt | built, with unit testbenches and top-level runs | `tests/test_host_units.py`, `tests/test_top.py` |
 | Top-level checks of the beamformer pins, SNR reads, SDRAM captures, every register and cut QSPI transfers | built, in both variants | `tests/test_top.py` |
 | Independent SDRAM and sweep testbenches, written from the documents | pass in every scenario | `tests/test_sdram_spec.py`, `tests/test_sweep_spec.py` |
-| Full-size runs at 192 subcarriers | `make fullsize` built; its recorded runs are from intermediate trees (weights bit for bit over 16 frames in both images, rates as stated, SDRAM read-back right after the bench fix); not yet run at the closing RTL | `runs/2026-12-21-fullsize.md` |
+| Full-size runs at 192 subcarriers | run at the closing RTL (365e36f): weights bit for bit over 16 frames in both images, every stated rate met, rejoin 897 cycles to the corrected delay; each run fails one checker rule because the bench writes no lane events | `runs/2026-12-21-fullsize.md` | `runs/2026-12-21-fullsize.md` |
 | Four-state run after reset, block RAM model of the netlist simulation | pass (in CI) | `tests/test_four_state.py`, `tests/test_netlist.py` |
 | Smoke test on the synthesized netlists | pass in both images on the RTL of cdb9c61 with the testbench of a767697: logs identical to the RTL's, checker passes | `make netlist-smoke` |
 | Planted faults caught by CI | met: 6 of 6 | `tests/test_planted.py` |
@@ -145,8 +145,10 @@ Every failing test is listed with its reason in `tests/known_failures.txt`.
   gave an identical hub netlist (`runs/2026-12-21-images-4.md`), but the Makefile does
   not use it yet. The smoke test on the synthesized netlists shows that the netlists
   behave as the RTL (sample, event, link, beamformer and SDRAM logs identical).
-- Release checks not yet run: 90% line coverage, seeds 3 and 4 of each image, and the
-  full-size runs at the closing RTL. The netlist smoke test does not fit in CI (32 minutes)
+- `make fullsize` ends in FULLSIZE FAIL: the bench stops a lane clock without writing the
+  lane events that the top-level checker now uses for rejoin holds, so one checker rule
+  fails in each image although every rate and weight passes.
+- Release checks not yet run: 90% line coverage and seeds 3 and 4 of each image. The netlist smoke test does not fit in CI (32 minutes)
   and runs in `make release`.
 - The capture, link and host-port testbenches under `tests/tb/capture`, `tests/link-rtl`
   and `tests/tb/shell` were written with their units; their independent checks are the

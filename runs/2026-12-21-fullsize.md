@@ -108,3 +108,25 @@ bench does, and a rerun of both images on the tree of that fix shows no violatio
 part's words read back (four words, e5fef018, 4000005f, 008fec01, fb701601). The hub's 6,976
 PREC_CYCLES from frame 8 is the masked-chain case: chain 2 stayed masked, and the precoder
 then scans the whole of H for the mask (specification, Precoder cycles).
+
+## At the closing RTL
+
+`make fullsize` on a clean clone of commit 365e36f (RTL of cdb9c61), both images, 1.1 and
+1.2 minutes of simulation after 43 s builds each (`/var/cache/caddisfly-bte/fs1`):
+
+| Figure | Specification | p2p | hub |
+|---|---|---|---|
+| Weight frames, bit for bit | 12 or more, no mismatch | 16, 0 mismatched | 16, 0 mismatched, 8 of 8 sites |
+| PREC_CYCLES | 5,470 p2p, 6,206 hub | 5,471 then 5,472 | 6,212 then 6,213 |
+| Link words per frame | 2,692 p2p, 10,756 hub | 2,692 | 10,756 |
+| SDRAM write rate, depth | 75 M words/s, 111.8 ms | 74.88 M, 112.0 ms | 74.88 M, 112.0 ms |
+| Sweep | 29 beams a frame, 220.7 us | 29, 220.5 us | 29, 220.5 us |
+| Clock back to corrected delay | 9,915 cycles | 897 | 897 |
+| Clock back to rows in H | 11,217 here | 11,217 | 11,217 |
+| Verdict | | FAIL (1) | FAIL (1) |
+
+Every rate passes. Each run fails one check of `model/check_top.py`, "a chain was masked
+in a run without lane events": the checker now gives the model the lost flags from the
+bench's lane events to decide rejoin holds, and the full-size bench stops chain 2's lane
+clock without writing those events. This is a mismatch between the bench and the checker,
+not seen in the RTL's outputs, and is not fixed.
