@@ -81,7 +81,7 @@ empty HOME for the tests (267 tests: 258 passed and 9 failed, every failure a li
 | Converter control SPI and the interrupt | built, with unit testbenches and top-level runs | `tests/test_host_units.py`, `tests/test_top.py` |
 | Top-level checks of the beamformer pins, SNR reads, SDRAM captures, every register and cut QSPI transfers | built, in both variants | `tests/test_top.py` |
 | Independent SDRAM and sweep testbenches, written from the documents | pass in every scenario | `tests/test_sdram_spec.py`, `tests/test_sweep_spec.py` |
-| Full-size runs at 192 subcarriers | run at the closing RTL (365e36f): weights bit for bit over 16 frames in both images, every stated rate met, rejoin 897 cycles to the corrected delay; each run fails one checker rule because the bench writes no lane events | `runs/2026-12-21-fullsize.md` | `runs/2026-12-21-fullsize.md` |
+| Full-size runs at 192 subcarriers | run at the closing RTL (365e36f): weights bit for bit over 16 frames in both images, every stated rate met, rejoin 897 cycles to the corrected delay; each run fails one checker rule because the bench writes no lane events | `runs/2026-12-21-fullsize.md` |
 | Four-state run after reset, block RAM model of the netlist simulation | pass (in CI) | `tests/test_four_state.py`, `tests/test_netlist.py` |
 | Smoke test on the synthesized netlists | pass in both images on the RTL of cdb9c61 with the testbench of a767697: logs identical to the RTL's, checker passes | `make netlist-smoke` |
 | Planted faults caught by CI | met: 6 of 6 | `tests/test_planted.py` |
