@@ -21,7 +21,7 @@ variant_hub := 1
 
 export TMPDIR := /tmp
 
-.PHONY: all test lint sim synth pack images release clean model-report fullsize netlist-smoke
+.PHONY: all test lint sim synth pack images images-all release clean model-report fullsize netlist-smoke
 all: test
 
 # tests (the command CI runs)
@@ -49,6 +49,10 @@ lint-%:
 	  scripts/lint_waivers.vlt $(SIMPRIMS) $(RTL)
 
 # synthesis and packing
+# The default abc9 script less its last step, &mfs, which aborts with an assertion on
+# a LUT that it reduces to a buffer of a LUT RAM output (record of the fourth images).
+ABC9_SCRIPT := "+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,{W},{D},{R},-v"
+
 synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)-$(NUSED).json)
 pack: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)-$(NUSED).packed)
 
@@ -58,6 +62,7 @@ $(BUILD)/synth/%-$(NUSED).json: $(RTL) $(INCLUDES)
 	  yosys -q -l $(BUILD)/synth/$*-$(NUSED).log -p \
 	  "'read_verilog -DSYNTHESIS $(addprefix -I,$(INCDIRS)) $(RTL); \
 	    chparam -set VARIANT $(variant_$*) -set NUSED $(NUSED) bte_top; \
+	    scratchpad -set abc9.script $(ABC9_SCRIPT); \
 	    synth_ecp5 -top bte_top -nowidelut -json $@; \
 	    tee -o $(BUILD)/synth/$*-$(NUSED).stat stat'"
 
@@ -66,17 +71,30 @@ $(BUILD)/synth/%-$(NUSED).packed: $(BUILD)/synth/%-$(NUSED).json $(LPF)
 	  --pack-only --log $(BUILD)/synth/$*-$(NUSED).pack.log
 	touch $@
 
-# full place and route, committed seed
+# full place and route, committed seed (images) or every seed (images-all, one
+# nextpnr process per image and seed, so run it with -j)
+PNR_INPUTS := $(LPF) $(FLOOR) scripts/pnr_image.sh
+
 images: $(foreach v,$(VARIANTS),$(BUILD)/pnr/$(v)-$(NUSED)-s$(SEED).bit)
+images-all: $(foreach s,$(SEEDS),$(foreach v,$(VARIANTS),$(BUILD)/pnr/$(v)-$(NUSED)-s$(s).bit))
 
-$(BUILD)/pnr/%-s$(SEED).bit: $(BUILD)/synth/%.json $(LPF) $(FLOOR) scripts/pnr_image.sh
+define pnr_rule
+$(BUILD)/pnr/%-s$(1).bit: $(BUILD)/synth/%.json $(PNR_INPUTS)
 	mkdir -p $(BUILD)/pnr
-	$(STAGE) --stamp $@.stamp --inputs $< $(LPF) $(FLOOR) scripts/pnr_image.sh --outputs $@ -- \
-	  scripts/pnr_image.sh $< $(BUILD)/pnr/$*-s$(SEED) $(SEED) $(PYTHON)
+	$(STAGE) --stamp $$@.stamp --inputs $$< $(PNR_INPUTS) --outputs $$@ -- \
+	  scripts/pnr_image.sh $$< $(BUILD)/pnr/$$*-s$(1) $(1) $(PYTHON)
+endef
+$(foreach s,$(sort $(SEEDS) $(SEED)),$(eval $(call pnr_rule,$(s))))
 
-# release: images on four seeds, after the netlist smoke test
-release: netlist-smoke
-	for s in $(SEEDS); do $(MAKE) images SEED=$$s || exit 1; done
+# release: every seed of both images, the full-size runs, line coverage and the
+# netlist smoke test side by side, then one summary; every part runs even when
+# another fails, and the summary fails if any did
+RELEASE_JOBS ?= 12
+
+release:
+	$(MAKE) -k -j$(RELEASE_JOBS) images-all fullsize netlist-smoke coverage; \
+	status=$$?; $(PYTHON) scripts/release_report.py $(BUILD) --seeds "$(SEEDS)" --committed $(SEED) || status=1; \
+	exit $$status
 
 model-report:
 	mkdir -p $(BUILD)/model

@@ -32,6 +32,7 @@ smoke() {
     "$python" scripts/stage.py --stamp "$run/netlist.stamp" --inputs $rtl $headers $bench $bench_headers \
         --outputs "$run/netlist.json" "$run/netlist.v" -- \
         yosys -q -l "$run/synth.log" -p "'read_verilog -DSYNTHESIS $includes $rtl; chparam $parameters bte_top; \
+            scratchpad -set abc9.script \"+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,{W},{D},{R},-v\"; \
             synth_ecp5 -top bte_top -nowidelut -run :coarse; proc -latches warn; flatten; setattr -set keep 1 $keep; \
             synth_ecp5 -top bte_top -nowidelut -json $run/netlist.json -run coarse:; tee -o $run/synth.stat stat; \
             rename bte_top bte_netlist; write_verilog -noattr $run/netlist.v'" > "$run/synth.out" 2>&1 || return 1

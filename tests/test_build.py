@@ -26,6 +26,10 @@ def test_synth_and_pack(variant):
         stat = f.read()
     cells = {name: int(count) for count, name in re.findall(r'^\s*(\d+)\s+(LUT4|TRELLIS_FF|DP16KD|MULT18X18D)\s*$', stat, re.M)}
     assert cells.get('LUT4', 0) > 0, 'no LUT4 count in the synthesis statistics'
+    with open(os.path.join(ROOT, f'build/synth/{variant}-192.log')) as f:
+        synth_log = f.read()
+    aborted = [line for line in synth_log.splitlines() if 'Assertion' in line or 'Abc_LitIsCompl' in line]
+    assert not aborted, 'assertion in the synthesis log: ' + aborted[0]
     with open(os.path.join(ROOT, f'build/synth/{variant}-192.pack.log')) as f:
         log = f.read()
     assert 'ERROR' not in log

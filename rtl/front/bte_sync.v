@@ -989,13 +989,7 @@ module bte_sync_peak (
     end
 
     wire       larger = in_start || mag > top;
-
-    // Running maxima over the positions before this one and the one before.
-    // A sample is two or more lags past the peak exactly when the sample
-    // before it did not become the peak.
-    reg  [19:0] seen_max, seen_before;
-    reg  [19:0] far_left, far_right;
-    reg         after;
+    reg        after;
 
     always @(posedge clk)
         if (in_valid) begin
@@ -1004,24 +998,48 @@ module bte_sync_peak (
                 if (after)
                     right <= mag;
             end
-            if (in_span) begin
-                seen_max <= (in_start || mag > seen_max) ? mag : seen_max;
-                seen_before <= in_start ? 20'd0 : seen_max;
-                if (larger) begin
-                    top <= mag;
-                    left <= last;
-                    lag <= position;
-                    top_hit <= hit;
-                    after <= 1'b1;
-                    far_left <= in_start ? 20'd0 : seen_before;
-                    far_right <= 20'd0;
-                end else if (!after && mag > far_right) begin
-                    far_right <= mag;
-                end
+            if (in_span && larger) begin
+                top <= mag;
+                left <= last;
+                lag <= position;
+                top_hit <= hit;
+                after <= 1'b1;
             end
         end
 
-    assign far = far_left > far_right ? far_left : far_right;
+    // Far sample
+    // The span is stored and scanned once it has closed, for the largest
+    // sample at least two lags from the peak. A running version of this
+    // test sat in the same cycle as the peak compare and was slow once
+    // placed. The scan ends about 10 samples after the span, long before
+    // the frame decision takes the result.
+    reg  [19:0] span [0:8];
+    reg         scanning, scan_valid, scan_ok;
+    reg  [3:0]  scan;
+    reg  [19:0] scan_value, far_max;
+
+    always @(posedge clk)
+        if (in_valid && in_span)
+            span[position] <= mag;
+
+    always @(posedge clk) begin
+        scan_valid <= scanning;
+        scan_value <= span[scan];
+        scan_ok <= scan + 4'd2 <= lag || scan >= lag + 4'd2;
+        if (in_valid && in_close) begin
+            scanning <= 1'b1;
+            scan <= 4'd0;
+            far_max <= 20'd0;
+        end else if (scanning) begin
+            scan <= scan + 4'd1;
+            if (scan == 4'd8)
+                scanning <= 1'b0;
+        end
+        if (scan_valid && scan_ok && scan_value > far_max)
+            far_max <= scan_value;
+    end
+
+    assign far = far_max;
 
 endmodule
 `default_nettype wire

@@ -26,6 +26,8 @@ The target is 133 MHz, a third above the 100 MHz of `proc`.
 | r5 | bte_sync | same | 138.08 | 142.86 | own-peak compare to `far_right` |
 | r6 | bte_proc_front | window mask applied a stage later | 114.16 | 132.63 | own-peak unit compare to its enables |
 | r7 | bte_proc_front | CORDIC in two cycles an iteration, far-sample test from the peak flag | 137.84 | 121.86 | seed 2 window compare to its enables |
+| r8 | bte_sync | far sample found by a scan of the stored span after it closes, deskew reads registered | 156.13 | 153.16 | metric key compare to the lead-chain select |
+| r8 | bte_proc_front | same | 136.97 | 145.26 | seed 1 `own_start` to the deskew pass clear, seed 2 far-sample scan compare |
 
 Cells after synthesis (a LUT4 position counts a LUT4 as one, a CCU2C as two and a DPR16X4 as four, as in the specification's resource table):
 
@@ -34,6 +36,8 @@ Cells after synthesis (a LUT4 position counts a LUT4 as one, a CCU2C as two and 
 | r1 | bte_sync | 4,081 | 6,689 | 64 | 15,695 | 17,715 | 0 | 1 |
 | r7 | bte_sync | 4,105 | 6,432 | 64 | 15,211 | 17,225 | 0 | 1 |
 | r7 | bte_proc_front | 8,165 | 8,288 | 149 | 21,259 | 25,337 | 5 | 17 |
+| r8 | bte_sync | 3,950 | 6,273 | 104 | 14,947 | 16,912 | 0 | 1 |
+| r8 | bte_proc_front | 8,116 | 8,138 | 189 | 21,013 | 25,148 | 5 | 17 |
 
 The estimate for the preamble correlator and symbol timing of four chains is 10,000 LUTs, 12 RAMs and 16 multipliers, so `bte_sync` uses 72% more LUT4 positions than estimated, no EBR and one multiplier. The 504 stage adders of the four transposed correlators take 4,752 CCU2C (9,504 positions) on their own. nextpnr packs the r7 front into 29,247 logic cells.
 
@@ -115,3 +119,40 @@ The target of 133 MHz is therefore met on one of the two seeds only. The compare
 ## Not checked
 
 Hold time was not examined, and only seeds 1 and 2 were run. The runs are out of context, so they say nothing about the placement of the four correlators inside the processing region of the images. Every run was checked against the model vectors only through the unit testbench (`tests/test_proc_front.py`), not through the top-level testbench.
+
+## r8
+
+Source: commit 59e477a with two changes in the working tree of 18:25, both made
+because seed 1 of the sixth images missed `proc`. Synthesis used the abc9 script
+without `&mfs`, as `make synth` does from now on.
+
+The far-sample test of each own-peak unit no longer runs beside the peak compare.
+The unit stores the nine span samples in a small LUT RAM and, once the span has
+closed, scans them for the largest one at least two lags from the peak. The scan
+ends about ten samples after the span, and the frame decision takes the result some
+fifty samples later. The sixth images' seed 1 failed inside this unit (p2p, 8.02 ns
+of routing into the `far_right` reset).
+
+The deskew's FIFO reads now leave from a register. The read decision for a chain is
+registered before it reaches the FIFO at the die edge, the data is taken a cycle
+later, and the level the decision uses has both reads still in flight taken off it.
+This splits the loop from the registered level through the decision to the FIFO's
+read pointer, on which the hub's seed 1 failed (8.2 ns of routing).
+
+```
+r8-bte_sync-s1.log:         Info: Max frequency for clock 'clk': 156.13 MHz (PASS at 133.00 MHz)
+r8-bte_sync-s2.log:         Info: Max frequency for clock 'clk': 153.16 MHz (PASS at 133.00 MHz)
+r8-bte_proc_front-s1.log:   Info: Max frequency for clock 'clk': 136.97 MHz (PASS at 133.00 MHz)
+r8-bte_proc_front-s2.log:   Info: Max frequency for clock 'clk': 145.26 MHz (PASS at 133.00 MHz)
+```
+
+| Top | Seed | r7 (MHz) | r8 (MHz) |
+|---|---|---|---|
+| bte_sync | 1 | not run | 156.13 |
+| bte_sync | 2 | not run | 153.16 |
+| bte_proc_front | 1 | 137.84 | 136.97 |
+| bte_proc_front | 2 | 121.86 | 145.26 |
+
+Both tops meet 133 MHz on both seeds. The receive front will change again with the
+rejoin work, so this is not the figure of the release commit.
+
