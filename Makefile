@@ -51,7 +51,7 @@ lint-%:
 # synthesis and packing
 # The default abc9 script less its last step, &mfs, which aborts with an assertion on
 # a LUT that it reduces to a buffer of a LUT RAM output (record of the fourth images).
-ABC9_SCRIPT := "+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,{W},{D},{R},-v"
+ABC9_SCRIPT := \"+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,{W},{D},{R},-v\"
 
 synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)-$(NUSED).json)
 pack: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)-$(NUSED).packed)
@@ -133,7 +133,9 @@ fullsize:
 # clean scenario of the top-level testbench on the synthesized netlist of both
 # images, outside CI, ending with NETLIST SMOKE PASS or FAIL
 netlist-smoke:
-	scripts/netlist_smoke.sh $(BUILD)/netlist $(PYTHON)
+	mkdir -p $(BUILD)/netlist
+	scripts/netlist_smoke.sh $(BUILD)/netlist $(PYTHON) > $(BUILD)/netlist/report.txt 2>&1; \
+	status=$$?; cat $(BUILD)/netlist/report.txt; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tests
