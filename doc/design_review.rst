@@ -8,7 +8,10 @@ source of 2026-12-21. Rows DR-01 to DR-18 give the results of the unit
 suites run from 09:52 to 09:58 UTC and of ``tests/test_top.py`` run from 10:04
 to 10:08 UTC. Rows DR-19 to DR-27 cover the change to a correlator on every
 chain and give the results of the unit and model suites run between 14:10 and
-15:25 UTC on that source. A check marked "not yet built" does not exist yet.
+15:25 UTC on that source. Rows DR-28 to DR-37 cover the change to a rejoin
+by the kept FIFO latency, with the unit and model suites run between 19:40
+and 20:10 UTC and the top-level runs of ``runs/2026-12-21-rejoin-kept-latency.md``.
+A check marked "not yet built" does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +343,116 @@ chain and give the results of the unit and model suites run between 14:10 and
      - ``runs/2026-12-21-sync-ooc.md``: ``bte_sync`` is 17,225 LUT4
        positions, 0 EBR and 1 MULT18, and the specification's resource
        table reports it against the estimate.
+   * - DR-28
+     - A chain returns with no kept latency (``proc`` was reset during the
+       loss, or the chain has not run since the reset), or was lost before
+       its start-up skew was fixed, so a restore keeps a wrong delay and the
+       running deskew needs two confirmed frames, or never moves it where its
+       own peak is unusable.
+     - high
+     - The pilot pass and the held measurement stay. A chain without a kept
+       latency, or with a restore that is not sure, is measured on the air
+       as before. A restored chain is trusted without a measurement only if
+       a confirmed frame measured it at lag 0 (or took it as ``R``) since its
+       last delay change other than a restore. Otherwise it is measured on
+       its first serving-beam symbol, and an accepted result replaces the
+       restored delay. A rejected one leaves it, so a chain whose own peak
+       is never usable is no longer held for ever.
+     - Pass: ``tests/test_deskew.py::test_deskew_matches_model[slip]`` (a
+       restored chain moved since its last confirmed frame, measured on the
+       air),
+       ``tests/test_model_chain.py::test_rejoin_is_measured_on_the_next_serving_symbol``
+       (no kept latency) and
+       ``tests/test_model_chain.py::test_restored_chain_is_taken_at_its_first_symbol``.
+       ``tests/test_top.py::test_domain_reset[p2p-reset_conv]``, where chain 3
+       is never confirmed, passes.
+   * - DR-29
+     - The phase moves across the proc edge of the first write of a pair
+       (``q = 0.15 ns`` before the loss, ``9.85 ns`` after) and neither window
+       shows a flicker. The lowest levels are compared and the delay is one
+       sample off. A lane delay change during the loss does the same.
+     - high
+     - The chain keeps which write was last seen at an edge, from repeats in
+       its two-level windows and from a level that moved between windows of
+       one run. When the spread changes, the levels of the other write are
+       compared. Without that evidence the restore is not trusted and the
+       chain is measured on the air. The lane delays and a wander below
+       1.67 ns during a loss are stated as assumptions.
+     - Pass: ``tests/test_model_rejoin.py::test_returns_realign_within_one_frame``
+       (chains placed on both edges, 0.25 ns wander, 204 of 204 restores
+       sure and right) and ``tests/test_deskew.py::test_deskew_matches_model[rejoin]``.
+   * - DR-30
+     - A second loss in the window after a restore spoils the next window,
+       so the kept latency is still the one before the first loss and the
+       correction is applied twice at the next return.
+     - high
+     - The kept signature is moved by the same latency change in the cycle
+       the restored delay is written.
+     - Pass: ``tests/test_deskew.py::test_deskew_matches_model[slip]`` (a
+       chain lost again 300 samples after its return).
+   * - DR-31
+     - A dropout of a whole number of samples (6 to 36 lane-clock toggles
+       swallowed) raises no lane error and no loss, and moves the chain's
+       latency for good.
+     - high
+     - Between the kept window and a later good window of the same spread,
+       a step of both levels is a latency change without a restart. The
+       delay is corrected by it at once, as after a restore. A host mask that
+       lets the FIFO fill by a sample is corrected the same way.
+     - Pass: ``tests/test_model_rejoin.py::test_dropout_is_corrected`` and
+       ``tests/test_deskew.py::test_deskew_matches_model[rejoin]`` (a host mask
+       that fills the FIFO by one).
+   * - DR-32
+     - A preamble move measured before the loss is still pending at the
+       restore and is dropped, so a chain that was a sample late stays so for
+       at least two more frames.
+     - medium
+     - The restore applies to the pending delay, ``clamp(d - l* - D, 0,
+       15)``, and takes its place.
+     - Pass: ``tests/test_model_rejoin.py::test_pending_move_survives_a_restore``.
+   * - DR-33
+     - The lane clock comes back with its rising edges on the other bit
+       parity (the converter models restart it on any bit), the capture takes
+       a different slip and the levels move by one although the latency does
+       not.
+     - medium
+     - The specification states as assumed that the lane clock keeps its
+       phase to the data across a loss, and the top-level converter model
+       does so.
+     - Pass: ``tests/test_top.py::test_lane_dropout`` (the three runs) and
+       ``tests/test_top.py::test_domain_reset[*-reset_conv]`` with the
+       converter model of this change.
+   * - DR-34
+     - The plan's 641 cycles to the restored delay leave out the cycles from
+       ``chain_lost`` to the first read.
+     - low
+     - The figure is taken from the model: 134 samples after the first
+       sample index with the lost flag clear, so at most 642 cycles after the
+       lane clock's return.
+     - Pass: ``tests/test_model_rejoin.py::test_returns_realign_within_one_frame``.
+   * - DR-35
+     - A restored chain stays masked until the preamble after its first
+       serving-beam symbol, up to 19,354 cycles, although its delay is right
+       after 642.
+     - low
+     - None. The unmask keeps the rule of the measured rejoin, so a frame
+       never gains a chain part way and the air fallback unmasks at the same
+       points. Unmasking at the first preamble after the restore (at most
+       10,644 cycles) is listed.
+     - Specification, Not yet built or not yet met.
+   * - DR-36
+     - With every chain lost the first one back is not held, so it would be
+       unmasked with its old delay and jump mid-frame. A host mask that ends
+       a hold could end a restore.
+     - low
+     - A restoring chain is masked by the restore itself, whatever the hold
+       and the host mask do, until its delay is written.
+     - ``tests/test_deskew.py::test_deskew_matches_model`` checks the mask up
+       to every restore. The case of every chain lost at once is not yet
+       built.
+   * - DR-37
+     - The level monitor loads ``level_in``, where the hub's seed-1 miss on
+       ``proc`` starts (FIFO read side to ``fifo_read``).
+     - low
+     - The monitor takes its own registers of the FIFO level.
+     - Not yet run: place and route of the next images.

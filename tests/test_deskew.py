@@ -1,4 +1,4 @@
-"""bte_deskew against the model: holds, rejoin measurements and delays, sample by sample."""
+"""bte_deskew against the model: restored delays, holds and the running deskew, sample by sample."""
 
 import os
 import subprocess
@@ -22,6 +22,12 @@ SOURCES = [os.path.join(ROOT, "tests", "tb", "deskew", "tb_deskew.v"),
 CONFIG = Config(frame_len=2880, nsym=9, nused=192)
 START_EXTRA = (1, 0, 2, 1)
 
+# FIFO level of each chain while it is read every cycle: one level, or two in turn
+# by index parity. Chain 3 shows a one-write period now and then before its first
+# return, so its first write of a pair sits at a proc edge, and after the restart
+# that write has moved across it.
+PATTERNS = {0: ("one", 11), 1: ("two", 10), 2: ("one", 12), 3: ("flicker", 11)}
+
 
 def field(value, bits):
     return int(value) & ((1 << bits) - 1)
@@ -43,6 +49,34 @@ def streams(count, extra, seed, silent=()):
     return raw_re, raw_im
 
 
+def level_traces(count, lost, returns, spoilt=(), fills=()):
+    """Registered FIFO level at each read decision, moved by each return's latency change.
+
+    returns holds (chain, first index back, step), spoilt (chain, loss index) for a
+    loss whose last 12 levels fall by one as the writes stop, and fills (chain, index,
+    step) for a latency step without a restart.
+    """
+    index = np.arange(count)
+    levels = np.zeros((4, count), dtype=np.int64)
+    for k, (kind, low) in PATTERNS.items():
+        pattern = np.full(count, low, dtype=np.int64)
+        if kind in ("two", "flicker"):
+            pattern += index % 2 == 0
+        backs = [(back, step) for chain_k, back, step in returns if chain_k == k]
+        steps = backs + [(index, step) for chain_k, index, step in fills if chain_k == k]
+        if kind == "flicker":
+            pattern[index % 64 == 31] = low + 1
+            if backs:
+                pattern[backs[0][0]:] = low + 1
+        for back, step in steps:
+            pattern[back:] += step
+        pattern[(lost >> k & 1) == 1] = 12
+        levels[k] = pattern
+    for k, loss in spoilt:
+        levels[k, loss - 12:loss] -= 1
+    return levels
+
+
 def scenario(name, seed):
     """Loss and host-mask schedule placed around the frames of a run without events."""
     count = 9 * CONFIG.frame_len
@@ -54,13 +88,19 @@ def scenario(name, seed):
 
     lost = np.zeros(count, dtype=np.int64)
     host = np.zeros(count, dtype=np.int64)
+    returns = []
+    fills = []
+    spoilt = [(1, b0[4] + 100)] if name == "slip" else []
     events = {
-        # chain 1 back before a preamble, chain 3 back inside symbol 1, chain 2 masked by the host
+        # Chain 1 back before a preamble, chain 3 back inside symbol 1, chain 2
+        # masked by the host while its FIFO fills by one sample.
         "rejoin": [("lost", 1, b0[3] + 900, b0[4] - 150, 1), ("lost", 3, b0[4] + 1500, b0[5] + 300, -1),
-                   ("host", 2, b0[6] + 1000, b0[6] + 1600, 0)],
-        # chain 2 slips a sample while running, chain 1 returns twice, once lost again while held
+                   ("host", 2, b0[6] + 1000, b0[6] + 1600, 1)],
+        # Chain 2 slips a sample while running and is moved at the spare samples of
+        # frame 4, then lost before a frame confirms it, so it is measured on the air.
+        # Chain 1 returns twice, once lost again while held.
         "slip": [("slip", 2, b0[2] + 1500, None, 1), ("lost", 1, b0[4] + 100, b0[4] + 700, 1),
-                 ("lost", 1, b0[4] + 1000, b0[5] + 1300, -1)],
+                 ("lost", 1, b0[4] + 1000, b0[5] + 1300, -1), ("lost", 2, b0[4] + 2700, b0[5] + 1200, 1)],
         # a missed preamble while chain 3 is held, then chain 0, the lowest chain, away and back
         "flywheel": [("lost", 3, b0[5] + 2000, b0[6] - 20, 1), ("lost", 0, b0[7] + 500, b0[7] + 900, 1)],
     }[name]
@@ -68,16 +108,20 @@ def scenario(name, seed):
         if kind == "lost":
             lost[begin:end] |= 1 << k
             extra[k, end:] += step
+            returns.append((k, end, step))
         elif kind == "host":
             host[begin:end] |= 1 << k
+            extra[k, end:] += step
+            fills.append((k, end, step))
         else:
             extra[k, begin:] += step
     raw_re, raw_im = streams(count, extra, seed, silent)
-    model = chain.ProcChain(CONFIG).run_raw(raw_re, raw_im, count, host, lost)
-    return model, raw_re, raw_im, lost, host
+    levels = level_traces(count, lost, returns, spoilt, fills)
+    model = chain.ProcChain(CONFIG).run_raw(raw_re, raw_im, count, host, lost, levels)
+    return model, raw_re, raw_im, lost, host, levels, returns, fills
 
 
-def write_case(directory, model, raw_re, raw_im, lost, host):
+def write_case(directory, model, raw_re, raw_im, lost, host, levels):
     os.makedirs(directory, exist_ok=True)
     count = model.count
     with open(os.path.join(directory, "raw.hex"), "w") as out:
@@ -89,6 +133,12 @@ def write_case(directory, model, raw_re, raw_im, lost, host):
     with open(os.path.join(directory, "flags.hex"), "w") as out:
         for n in range(count):
             out.write("%02x\n" % (field(host[n], 4) << 4 | field(lost[n], 4)))
+    with open(os.path.join(directory, "levels.hex"), "w") as out:
+        for n in range(count):
+            word = 0
+            for k in (3, 2, 1, 0):
+                word = word << 5 | field(levels[k, n], 5)
+            out.write("%05x\n" % word)
     frames = [f for f in model.frames if f["own"] is not None]
     with open(os.path.join(directory, "frames.hex"), "w") as out:
         for frame in frames:
@@ -151,10 +201,23 @@ def compare(rows, model):
 
 @pytest.mark.parametrize("name, seed", [("rejoin", 3), ("slip", 5), ("flywheel", 8)])
 def test_deskew_matches_model(name, seed):
-    model, raw_re, raw_im, lost, host = scenario(name, seed)
+    model, raw_re, raw_im, lost, host, levels, returns, fills = scenario(name, seed)
     directory = os.path.join(BUILD, name)
-    write_case(directory, model, raw_re, raw_im, lost, host)
+    write_case(directory, model, raw_re, raw_im, lost, host, levels)
     compare(run_rtl(directory), model)
+
+    # Every return restores the delay by its latency change before it is unmasked.
+    # Chain 2 in slip was moved after its last confirmed frame, so it is measured
+    # on the air as well, which finds it lined up.
+    restores = [(r["chain"], r["change"], r["delay_before"] - r["delay"]) for r in model.restores]
+    assert restores == [(k, step, step) for k, back, step in sorted(returns, key=lambda r: r[1])]
+    assert all(r["sure"] for r in model.restores)
+    assert [(r["chain"], r["change"]) for r in model.slips] == [(k, step) for k, _, step in fills]
+    for record in model.restores:
+        assert model.mask[record["apply"] - 1] >> record["chain"] & 1
+    taken = [r for r in model.rejoins if r["accepted"]]
+    measured = [(r["chain"], r["lag"]) for r in taken if r["measured"]]
+    assert measured == ([(2, 0)] if name == "slip" else [])
 
     # each scenario must reach the paths it is there for
     accepted = [r["symbol"] for r in model.rejoins if r["accepted"]]
@@ -162,7 +225,7 @@ def test_deskew_matches_model(name, seed):
         assert 0 in accepted and any(symbol > 0 for symbol in accepted)
         assert np.any(host)
     if name == "slip":
-        assert [span["accepted"] for span in model.spans] == [False, True]
+        assert [span["accepted"] for span in model.spans] == [False, True, True]
         assert any(delays[2] != model.delay_log[1][1][2] for _, delays in model.delay_log[2:])
     if name == "flywheel":
         assert not all(f["confirmed"] for f in model.frames)

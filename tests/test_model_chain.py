@@ -257,6 +257,13 @@ def test_new_lock_takes_over_and_half_follows_symbol_4():
     assert [number for number, _ in model.link_frames()][:6] == [0, 1, 2, 3, 4, 6]
 
 
+def unsteady_levels(count):
+    """FIFO levels with no good window on chain 2, so it never has a kept latency."""
+    levels = np.full((4, count), 10, dtype=np.int64)
+    levels[2] += 2 * (np.arange(count) % 2)
+    return levels
+
+
 def rejoin_log(lost_from, back, late=1):
     """Aligned log with chain 2 lost from lost_from and running again at back, late by one sample."""
     _, model = short_run(frames=3, cfo=1e-4, skew=(0, 1, 2, 1), channel_seed=11, seed=18)
@@ -278,9 +285,10 @@ def test_rejoin_is_measured_on_the_next_serving_symbol():
     back = b1 + 2 * 288 + 10
     _, x_re, x_im, lost = rejoin_log(b1 - 2000, back)
 
-    # At 32 used subcarriers the pilot correlation is too broad to pass the acceptance
-    # test, so symbols 3 and 4 are rejected and the chain's own peak on the next preamble decides.
-    replay = chain.run_log(x_re, x_im, 0, config=SHORT, lost=lost)
+    # Without a kept latency the chain is measured on the air. At 32 used subcarriers
+    # the pilot correlation is too broad to pass the acceptance test, so symbols 3
+    # and 4 are rejected and the chain's own peak on the next preamble decides.
+    replay = chain.run_log(x_re, x_im, 0, config=SHORT, lost=lost, levels=unsteady_levels(model.count))
     records = replay.rejoins
     assert [(r["chain"], r["running"], r["body"], r["accepted"]) for r in records] == \
         [(2, back, b1 + 3 * 288, False), (2, back, b1 + 4 * 288, False), (2, back, b2, True)]
@@ -298,6 +306,22 @@ def test_rejoin_is_measured_on_the_next_serving_symbol():
     assert np.nonzero(held)[0].tolist() == list(range(back, min(replay.count, b2 + SHORT.frame_len)))
 
 
+def test_restored_chain_is_taken_at_its_first_symbol():
+    # With steady FIFO levels chain 2 keeps its latency and is restored without a
+    # change. No frame has confirmed its alignment since its skew was fixed, so
+    # it is measured on its first symbol, and the pilot test rejects it at 32
+    # used subcarriers. It is taken there all the same, with the restored delay.
+    model, _, _, _ = rejoin_log(0, 0)
+    b1 = model.frames[1]["b0"]
+    back = b1 + 2 * 288 + 10
+    _, x_re, x_im, lost = rejoin_log(b1 - 2000, back)
+    replay = chain.run_log(x_re, x_im, 0, config=SHORT, lost=lost)
+    assert [(r["chain"], r["index"], r["change"], r["sure"]) for r in replay.restores] == [(2, back + 131, 0, True)]
+    records = [(r["body"], r["restored"], r["measured"], r["accepted"]) for r in replay.rejoins]
+    assert records == [(b1 + 3 * 288, True, False, True)]
+    assert replay.rejoins[0]["unmask"] == b1 + SHORT.frame_len
+
+
 @pytest.mark.parametrize("first_offset", [-300, 10])
 def test_rejoin_starts_over_when_lost_again(first_offset):
     model, _, _, _ = rejoin_log(0, 0)
@@ -310,7 +334,7 @@ def test_rejoin_starts_over_when_lost_again(first_offset):
     lost[again:second_back] = 4
     x_re[2, again:second_back] = 0
     x_im[2, again:second_back] = 0
-    replay = chain.run_log(x_re, x_im, 0, config=SHORT, lost=lost)
+    replay = chain.run_log(x_re, x_im, 0, config=SHORT, lost=lost, levels=unsteady_levels(model.count))
 
     # Lost again after an accepted measurement or while waiting for symbol 1, the chain
     # is measured afresh from its second return.

@@ -5,7 +5,7 @@ import heapq
 import numpy as np
 
 from . import chanest
-from .deskew import INITIAL_DELAY, measure_lag, preamble_lag, update_delay
+from .deskew import INITIAL_DELAY, LatencyWatch, measure_lag, preamble_lag, update_delay
 from .fft import fft256, positions_to_bins
 from .frontend import DcRemoval, Nco, derotate, wrap_fcw
 from .sequences import BEAMS, FIRST_SWEEP_SYMBOL, PILOT_SYMBOLS, SYMBOL_LEN, SHORT
@@ -22,6 +22,8 @@ HELD_LAG = 4
 AGREE_TOLERANCE = 4
 REJOIN_APPLY = 560
 REJOIN_SYMBOLS = 5
+RESTORE_LAG = 3
+STEADY_LEVEL = 8
 
 
 class ProcChain:
@@ -29,18 +31,21 @@ class ProcChain:
 
     Feed it either the raw FIFO streams (run_raw), in which case it also
     applies the chain delays, or a log of aligned samples (run_log). Given the
-    lost flags of every sample, it also holds each returning chain masked until
-    its rejoin measurement, as bte_deskew does.
+    lost flags of every sample, it also restores each returning chain's delay
+    from its FIFO levels, or holds it masked until its rejoin measurement, as
+    bte_deskew does. delays sets the delays at the start (8 in the RTL).
     """
 
-    def __init__(self, config=SHORT, sync_min=4096, sweep_enable=True, site_offset=0, rejoin_apply=REJOIN_APPLY):
+    def __init__(self, config=SHORT, sync_min=4096, sweep_enable=True, site_offset=0, rejoin_apply=REJOIN_APPLY,
+                 delays=None):
         self.config = config
         self.sync_min = sync_min
         self.sweep_enable = sweep_enable
         self.site_offset = site_offset
         self.rejoin_apply = rejoin_apply
+        self.initial_delays = tuple(delays) if delays is not None else (INITIAL_DELAY,) * 4
 
-    def _setup(self, count, mask, lost=None):
+    def _setup(self, count, mask, lost=None, levels=None):
         self.count = count
         self.track_holds = lost is not None
         lost = 0 if lost is None else lost
@@ -57,7 +62,7 @@ class ProcChain:
         self.chain_hit = np.zeros((4, count), dtype=bool)
         self.mags = np.zeros(count, dtype=np.int64)
         self.hit = np.zeros(count, dtype=bool)
-        self.delays = [INITIAL_DELAY] * 4
+        self.delays = list(self.initial_delays)
         self.delay_log = [(0, tuple(self.delays))]
         self.fcw = 0
         self.fcw_log = [(0, 0)]
@@ -79,25 +84,42 @@ class ProcChain:
         self.rejoins = []
         self.events = []
 
-    def run_raw(self, raw_re, raw_im, count, mask=0, lost=None):
+        # kept latency
+        self.levels = None if levels is None else np.asarray(levels, dtype=np.int64)
+        self.watches = [LatencyWatch() for _ in range(4)]
+        self.aligned = [False] * 4
+        self.restored = [False] * 4
+        self.trusted = [False] * 4
+        self.restoring = 0
+        self.restoring_bits = np.zeros(count, dtype=np.int64)
+        self.restore_end = {}
+        self.pending_restore = {}
+        self.restores = []
+        self.slips = []
+        self.rejoined = [False] * 4
+        self.moved_after_rejoin = []
+
+    def run_raw(self, raw_re, raw_im, count, mask=0, lost=None, levels=None):
         """raw_*: (4, L) FIFO samples per chain, mask the host mask (or the whole mask without lost).
 
         lost holds the chain_lost bits as the sample of each index is taken. A lost
-        or host-masked chain reads as zero.
+        or host-masked chain reads as zero. levels (4, count) holds each chain's FIFO
+        level as the deskew's level monitor sees it at the read decision of each index.
+        Without it every level is taken as 8, so no restore or slip moves a delay.
         """
-        self._setup(count, mask, lost)
+        self._setup(count, mask, lost, levels)
         self._raw = (np.asarray(raw_re, dtype=np.int64), np.asarray(raw_im, dtype=np.int64))
         self._run()
         return self._result()
 
-    def run_log(self, x_re, x_im, mask=0, lost=None):
+    def run_log(self, x_re, x_im, mask=0, lost=None, levels=None):
         """x_*: (4, N) aligned samples from sample index 0.
 
         Without lost, mask is the chain mask of every sample as logged. With lost,
-        mask is the host mask and the model adds the lost and held chains itself.
+        mask is the host mask and the model adds the lost, restoring and held chains itself.
         """
         x_re = np.asarray(x_re, dtype=np.int64)
-        self._setup(x_re.shape[1], mask, lost)
+        self._setup(x_re.shape[1], mask, lost, levels)
         self.x_re[:] = x_re
         self.x_im[:] = np.asarray(x_im, dtype=np.int64)
         self._raw = None
@@ -107,8 +129,8 @@ class ProcChain:
     # sample loop
 
     def _aligned(self, n):
-        # The first sample taken after a chain's mask clears is zero, because its
-        # FIFO read restarts a cycle later.
+        # The first sample taken after a chain's lost flag clears is zero, because
+        # its FIFO read restarts a cycle later. After a host mask it is read at once.
         raw_re, raw_im = self._raw
         base = self.base
         now = int(base[n])
@@ -116,7 +138,7 @@ class ProcChain:
         for k in range(4):
             index = n - self.delays[k]
             masked = index < 0 or index >= length or (now | int(base[index])) >> k & 1
-            if masked or (index > 0 and int(base[index - 1]) >> k & 1):
+            if masked or (index > 0 and int(self.lost[index - 1]) >> k & 1):
                 self.x_re[k, n] = 0
                 self.x_im[k, n] = 0
             else:
@@ -130,14 +152,76 @@ class ProcChain:
                 value = locked
         return value
 
+    def _restore(self, n):
+        """Level windows of sample n's read decision, and the restores and slips they end.
+
+        A chain is read at the decision of n unless it is masked at n or was lost at
+        n - 1. A restore or slip found at n sets the delay from n + RESTORE_LAG, from
+        a preamble result still pending if there is one, which it replaces.
+        """
+        base = int(self.base[n])
+        before = int(self.lost[n - 1]) if n else 0
+        when = n + RESTORE_LAG
+        for k in range(4):
+            if k in self.restore_end and self.restore_end[k][0] == n:
+                sure = self.restore_end.pop(k)[1]
+                self.restoring &= ~(1 << k)
+                self.restored[k] = self.rejoined[k] = sure
+                self.trusted[k] = sure and self.aligned[k]
+            watch = self.watches[k]
+            if before >> k & 1 and not int(self.lost[n]) >> k & 1:
+                watch.back()
+                self.restored[k] = self.trusted[k] = False
+                if watch.restoring:
+                    self.restoring |= 1 << k
+            take = not (base | before) >> k & 1
+            level = STEADY_LEVEL if self.levels is None else int(self.levels[k, n])
+            found = watch.step(take, level)
+            if found is None:
+                continue
+            kind, change, sure = found
+            pending = [index for index, changes in self.pending_delay.items() if index > n and k in changes]
+            old = self.pending_delay[max(pending)][k] if pending else self.delays[k]
+            record = {"chain": k, "kind": kind, "index": n, "change": change, "sure": sure,
+                      "delay_before": old, "delay": old, "apply": when}
+            if kind == "restore":
+                self.restores.append(record)
+                self.restore_end[k] = (when, sure)
+            else:
+                self.slips.append(record)
+            if sure:
+                for index in pending:
+                    if index >= when:
+                        self.pending_delay[index].pop(k)
+                record["delay"] = update_delay(old, change)
+                self.pending_restore.setdefault(when, {})[k] = record["delay"]
+
+    def _apply_delays(self, n):
+        """Delay changes of sample n. A restore wins over any other change of its chain at n."""
+        changes = self.pending_delay.pop(n, None) or {}
+        restores = self.pending_restore.pop(n, None) or {}
+        if not changes and not restores:
+            return
+        delays = list(self.delays)
+        for k, delay in changes.items():
+            if k not in restores:
+                delays[k] = delay
+                self.aligned[k] = False
+        for k, delay in restores.items():
+            delays[k] = delay
+        if delays != list(self.delays):
+            self.delays = delays
+            self.delay_log.append((n, tuple(self.delays)))
+
     def _hold(self, n):
         """Held chains of sample n, from the lost and host bits of n and the lost bits of n - 1."""
         base = int(self.base[n])
         before = int(self.lost[n - 1]) if n else int(self.lost[0])
-        open_chains = ~base & ~before & 0xF
+        open_chains = ~base & ~before & ~self.restoring & 0xF
         for k in range(4):
             if self.held[k] is not None:
                 open_chains &= ~(1 << k)
+        self._restore(n)
         hold = self._locked(n) and open_chains != 0
         held_bits = 0
         for k in range(4):
@@ -155,7 +239,8 @@ class ProcChain:
                 self.held[k] = None
             if self.held[k] is not None:
                 held_bits |= 1 << k
-        self.mask[n] = base | held_bits
+        self.restoring_bits[n] = self.restoring
+        self.mask[n] = base | held_bits | self.restoring
 
     def _run(self):
         start = 0
@@ -167,12 +252,7 @@ class ProcChain:
             if self.events:
                 stop = min(stop, self.events[0] + 1)
             for n in range(start, stop):
-                changes = self.pending_delay.pop(n, None)
-                if changes:
-                    self.delays = list(self.delays)
-                    for k, delay in changes.items():
-                        self.delays[k] = delay
-                    self.delay_log.append((n, tuple(self.delays)))
+                self._apply_delays(n)
                 if n in self.pending_fcw:
                     self.fcw = self.pending_fcw.pop(n)
                     self.fcw_log.append((n, self.fcw))
@@ -334,6 +414,17 @@ class ProcChain:
         if changes:
             self._schedule_delay(b0 + SYMBOL_LEN * self.config.nsym, changes)
 
+        # A chain measured at lag 0, or taken as R, is lined up, so its kept latency
+        # can be used. A restored chain moved before that is flagged.
+        for k in candidates:
+            if k == reference or lags.get(k) == 0:
+                self.aligned[k] = True
+                self.rejoined[k] = False
+            elif k in changes and self.rejoined[k]:
+                self.moved_after_rejoin.append({"chain": k, "frame_count": frame["frame_count"],
+                                                "apply": b0 + SYMBOL_LEN * self.config.nsym, "delay": changes[k]})
+                self.rejoined[k] = False
+
     def _own_lag(self, frame, k, reference):
         """Whole-sample lag of chain k against R from the own peaks, or None if not usable.
 
@@ -388,52 +479,61 @@ class ProcChain:
                 if ready >= stop or (symbol == 0 and frame["own"] is None):
                     break
                 span["next"] = body + 1
+                if int(self.restoring_bits[ready]) >> span["chain"] & 1:
+                    continue
                 if self._rejoin_measure(span, body, symbol, frame, ready):
                     break
 
     def _rejoin_measure(self, span, body, symbol, frame, ready):
+        """Measure held chain k on one symbol. A restored chain is taken even without a result."""
         k = span["chain"]
         record = {"chain": k, "running": span["start"], "frame_count": frame["frame_count"], "symbol": symbol,
                   "body": body, "ready": ready, "reference": None, "delay_before": self.delays[k], "lag": None,
                   "mags": None, "power": None, "accepted": False, "delay": self.delays[k], "apply": None,
-                  "unmask": None}
+                  "unmask": None, "restored": self.restored[k], "measured": False}
+        self.rejoins.append(record)
+        if self.trusted[k]:
+            # restored and lined up before the loss: nothing to measure
+            return self._taken(span, record, frame)
+        lag = None
         if symbol == 0:
             reference = frame["reference"]
             lag = frame["own"]["lags"].get(k)
-            if reference is None or lag is None:
-                self.rejoins.append(record)
-                return False
-            record["reference"] = reference
-            lag = max(-HELD_LAG, min(HELD_LAG, lag))
+            if reference is not None and lag is not None:
+                record["reference"] = reference
+                lag = max(-HELD_LAG, min(HELD_LAG, lag))
+            else:
+                lag = None
         else:
             reference = self._pilot_reference(body, frame)
-            if reference is None:
-                self.rejoins.append(record)
-                return False
-            record["reference"] = reference
-            lag, mags, power = measure_lag(self.x_re[k], self.x_im[k], self.x_re[reference], self.x_im[reference],
-                                           body)
-            record["mags"] = mags
-            record["power"] = power
-        self.rejoins.append(record)
+            if reference is not None:
+                record["reference"] = reference
+                lag, mags, power = measure_lag(self.x_re[k], self.x_im[k], self.x_re[reference],
+                                               self.x_im[reference], body)
+                record["mags"] = mags
+                record["power"] = power
         record["lag"] = lag
         if lag is None:
-            return False
+            return self._taken(span, record, frame) if self.restored[k] else False
 
-        record["accepted"] = True
+        record["measured"] = True
         record["delay"] = update_delay(self.delays[k], lag)
         record["apply"] = body + self.rejoin_apply
-        record["unmask"] = frame["b0"] + self.config.frame_len
-        span["accepted"] = True
-        span["record"] = record
-        self.unmask_index = record["unmask"]
+        self._taken(span, record, frame)
         assert record["apply"] >= ready + 1, "rejoin delay scheduled in the past"
 
         # a preamble result still pending for this chain was measured before the loss
         for changes in self.pending_delay.values():
             changes.pop(k, None)
-        if record["delay"] != self.delays[k]:
-            self._schedule_delay(record["apply"], {k: record["delay"]})
+        self._schedule_delay(record["apply"], {k: record["delay"]})
+        return True
+
+    def _taken(self, span, record, frame):
+        record["accepted"] = True
+        record["unmask"] = frame["b0"] + self.config.frame_len
+        span["accepted"] = True
+        span["record"] = record
+        self.unmask_index = record["unmask"]
         return True
 
     # results
@@ -545,8 +645,8 @@ class ProcChain:
         return out
 
 
-def run_log(x_re, x_im, mask=0, config=SHORT, lost=None, **options):
-    return ProcChain(config, **options).run_log(x_re, x_im, mask, lost)
+def run_log(x_re, x_im, mask=0, config=SHORT, lost=None, levels=None, **options):
+    return ProcChain(config, **options).run_log(x_re, x_im, mask, lost, levels)
 
 
 def run_log_rows(rows, config=SHORT, **options):

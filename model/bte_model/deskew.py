@@ -63,3 +63,114 @@ def pilot_fraction(mags, best):
 
 def update_delay(delay, lag):
     return min(15, max(0, delay - lag))
+
+
+# Kept FIFO latency
+
+WINDOW = 128
+SETTLE = 4
+
+
+def window_signature(levels):
+    """(lowest, highest, repeat at the highest, repeat at the lowest) of one window of levels."""
+    low, high = min(levels), max(levels)
+    repeats = [False, False]
+    for before, now in zip(levels[:-1], levels[1:]):
+        if before == now:
+            repeats[now & 1] = True
+    return low, high, repeats[high & 1], repeats[low & 1]
+
+
+def flicker_side(signature, before=None):
+    """Which write of a pair was seen at a proc edge, from a window and the one before it in the same run.
+
+    Returns "first", "second" or None when the windows tell nothing. A repeat at the
+    highest level of a two-level window is a one-write period among two-write ones,
+    which comes from the first write of a pair moving across the edge, and a repeat at
+    the lowest level from the second write. Between two windows of one run the latency
+    is the same, so whichever of the lowest and highest levels moved tells it too.
+    """
+    low, high, repeat_high, repeat_low = signature
+    if high - low == 1 and repeat_high:
+        return "first"
+    if high - low == 1 and repeat_low:
+        return "second"
+    if before is not None and before[1] - before[0] != high - low:
+        return "first" if before[0] != low else "second"
+    return None
+
+
+def latency_change(kept, new, side):
+    """(latency change, sure) from the kept signature to a later one.
+
+    The lowest level follows the first write of a pair and the highest the second.
+    With the spread kept, both move with the latency. Otherwise the write last seen
+    at an edge has crossed it and the other one's levels are compared, which needs
+    side; without it the change is not sure.
+    """
+    low, high, _, _ = kept
+    new_low, new_high, _, _ = new
+    if high - low == new_high - new_low:
+        return new_low - low, True
+    if side == "first":
+        return new_high - high, True
+    return new_low - low, side is not None
+
+
+class LatencyWatch:
+    """Level windows of one chain while it is read every cycle, its kept signature and its restores.
+
+    A window is WINDOW levels at decisions that had a read in the SETTLE decisions up
+    to them. Any other decision breaks the window and drops the last one, which the
+    loss itself may have spoilt, so the kept signature is always a window that was
+    followed by another good one. A chain that returns with a kept signature is
+    restoring until its next good window, which gives the latency change. A sure change
+    found without a restart is a slip. Either way the kept signature moves with it.
+    """
+
+    def __init__(self):
+        self.run = 0
+        self.levels = []
+        self.last = None
+        self.kept = None
+        self.side = None
+        self.restoring = False
+
+    def back(self):
+        """The chain's lost flag has just cleared."""
+        self.restoring = self.kept is not None
+
+    def step(self, take, level):
+        """Feed one decision. Returns ("restore" or "slip", change, sure) when one ends here, else None."""
+        self.run = self.run + 1 if take else 0
+        if self.run < SETTLE:
+            self.levels = []
+            self.last = None
+            return None
+        self.levels.append(int(level))
+        if len(self.levels) < WINDOW:
+            return None
+        signature = window_signature(self.levels)
+        self.levels = []
+        if signature[1] - signature[0] > 1:
+            self.last = None
+            return None
+        self.side = flicker_side(signature, self.last) or self.side
+        result = None
+        if self.restoring:
+            change, sure = latency_change(self.kept, signature, self.side)
+            result = ("restore", change, sure)
+            self.restoring = False
+        elif self.kept is not None:
+            change, sure = latency_change(self.kept, signature, self.side)
+            if sure and change:
+                result = ("slip", change, True)
+        if result is not None and not result[2]:
+            self.kept = None
+        elif result is not None:
+            change = result[1]
+            self.kept = (self.kept[0] + change, self.kept[1] + change, False, False)
+        elif self.last is not None:
+            self.kept = self.last
+        self.last = signature
+        return result

@@ -1,8 +1,10 @@
 // Starts the sample stream and runs every chain through its own delay line.
 // On every preamble the chains are lined up from the own-peak offsets of
 // bte_sync against the lowest detected chain. A chain back from a lane loss
-// is held masked until it is measured, on the preamble from its own peak or
-// on a pilot symbol by a cross-correlation pass over a copy of the stream.
+// gets the delay it had, moved by the change of its FIFO latency, which its
+// FIFO levels before and after the restart show. Where that cannot be told,
+// it is held masked until it is measured, on the preamble from its own peak
+// or on a pilot symbol by a cross-correlation pass over a copy of the stream.
 `default_nettype none
 module bte_deskew #(
     parameter FRAME_LEN = 10000,
@@ -44,35 +46,53 @@ module bte_deskew #(
 
     // Input registers
     // The FIFO read sides and the lost flags sit at the die edges, so every
-    // decision uses registered copies. The registered level is one cycle old
-    // and the read made in that cycle is taken off it. The level we act on is
-    // then never above the true one, and a read never meets an empty FIFO,
-    // which the lane recovery would take as a loss.
+    // decision uses registered copies, and the reads leave from a register
+    // too. The registered level is one cycle old, so the reads of this cycle
+    // and the last are taken off it. The level we act on is then never above
+    // the true one, and a read never meets an empty FIFO, which the lane
+    // recovery would take as a loss.
     reg  [19:0] level_in;
     reg  [3:0]  empty_in;
-    reg  [3:0]  lost_in;
-    reg  [3:0]  host_in;
-    reg  [3:0]  read_last;
+    reg  [3:0]  lost_in, lost_late;
+    reg  [3:0]  host_in, host_late;
+    reg  [3:0]  read_now, read_last;
+    wire [3:0]  read_next;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             level_in <= 20'd0;
             empty_in <= 4'hF;
             lost_in <= 4'h0;
+            lost_late <= 4'h0;
             host_in <= 4'h0;
+            host_late <= 4'h0;
+            read_now <= 4'h0;
             read_last <= 4'h0;
         end else begin
             level_in <= fifo_level;
             empty_in <= fifo_empty;
             lost_in <= lost;
+            lost_late <= lost_in;
             host_in <= host_mask;
-            read_last <= fifo_read;
+            host_late <= host_in;
+            read_now <= read_next;
+            read_last <= read_now;
         end
 
+    assign fifo_read = read_now;
+
+    // The read decisions use mask, and everything at the raw stage and after
+    // uses mask_late, one cycle on, as the data it goes with.
     wire [3:0] mask = lost_in | host_in;
+    wire [3:0] mask_late = lost_late | host_late;
+
+    // Chains that are masked, and every chain before the stream starts, are
+    // read only above eight samples. Taking this from a register keeps the
+    // read decision in one LUT.
+    reg  [3:0] read_low;
 
     // Stream start and FIFO reads
-    reg        started;
+    reg        started, started_late;
     reg  [3:0] running;
     wire [3:0] level_ready;
     wire [3:0] level_above;
@@ -84,22 +104,26 @@ module bte_deskew #(
     genvar k, b;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_read
-            wire [4:0] level = level_in[5 * k +: 5] - {4'd0, read_last[k]};
+            wire [4:0] level = level_in[5 * k +: 5] - {4'd0, read_now[k]} - {4'd0, read_last[k]};
 
             // A masked chain is read only above eight samples. It can then
             // neither overflow nor starve the lane recovery, which waits
-            // for eight samples before it clears chain_lost.
+            // for eight samples before it clears chain_lost. Before the start
+            // every chain is held at eight in the same way, so each starts
+            // with the fill that it gets again after a restart.
             assign empty[k] = empty_in[k] || level == 5'd0;
             assign level_ready[k] = level >= 5'd8;
             assign level_above[k] = level > 5'd8;
             assign take[k] = started && running[k] && !mask[k] && !empty[k];
-            assign fifo_read[k] = (mask[k] && level_above[k]) || take[k];
+            assign read_next[k] = (read_low[k] && level_above[k]) || take[k];
 
-            // an underrun restarts the fill to eight samples
+            // An underrun or a loss restarts the fill to eight samples. A
+            // chain masked by the host keeps running, so it is taken again
+            // in the cycle its mask clears.
             always @(posedge clk or posedge rst)
                 if (rst)
                     running[k] <= 1'b0;
-                else if (mask[k])
+                else if (lost_in[k])
                     running[k] <= 1'b0;
                 else if (start_now)
                     running[k] <= 1'b1;
@@ -126,10 +150,16 @@ module bte_deskew #(
     assign start_now = !started && all_ready;
 
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
             started <= 1'b0;
-        else if (start_now)
-            started <= 1'b1;
+            started_late <= 1'b0;
+            read_low <= 4'hF;
+        end else begin
+            if (start_now)
+                started <= 1'b1;
+            started_late <= started;
+            read_low <= lost | host_mask | {4{!(started || start_now)}};
+        end
 
     // Raw sample stage
     reg        raw_valid;
@@ -139,11 +169,18 @@ module bte_deskew #(
     reg [3:0]  raw_host;
     reg [95:0] raw_data;
     reg        line_full;
+    reg  [3:0] taken;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            taken <= 4'h0;
+        else
+            taken <= take;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_raw
             always @(posedge clk)
-                raw_data[24 * k +: 24] <= take[k] ? fifo_data[24 * k +: 24] : 24'd0;
+                raw_data[24 * k +: 24] <= taken[k] ? fifo_data[24 * k +: 24] : 24'd0;
         end
     endgenerate
 
@@ -156,10 +193,10 @@ module bte_deskew #(
             raw_host <= 4'h0;
             line_full <= 1'b0;
         end else begin
-            raw_valid <= started;
-            raw_lost <= lost_in;
-            raw_host <= host_in;
-            if (started) begin
+            raw_valid <= started_late;
+            raw_lost <= lost_late;
+            raw_host <= host_late;
+            if (started_late) begin
                 raw_index <= next_index;
                 next_index <= next_index + 1'b1;
             end
@@ -168,18 +205,28 @@ module bte_deskew #(
         end
 
     // Rejoin state
-    // A returning chain is held only while we are locked and some other chain
-    // is unmasked. Otherwise nothing could be measured against it, so it
-    // joins at once, as it does at start-up.
+    // A chain that returns with a kept latency is masked until its delay has
+    // been restored, whatever the hold and the host mask do. A returning
+    // chain is held only while we are locked and some other chain is
+    // unmasked. Otherwise nothing could be measured against it, so it joins
+    // at once, as it does at start-up. A held chain with a sure restore is
+    // taken at the first serving-beam symbol it is held through, and measured
+    // there too unless its alignment was confirmed (trusted). Any other held
+    // chain is measured until a result is accepted.
     reg  [3:0]  waiting;
     reg  [3:0]  deskewed;
+    reg  [3:0]  restoring;
+    reg  [3:0]  restored, trusted;
+    reg  [3:0]  kept_valid;
+    reg  [3:0]  aligned;
+    reg  [3:0]  restore_write, restore_sure, restore_end;
     reg  [15:0] unmask_index;
     wire [3:0]  rejoin_accept;
 
-    wire [3:0] open_chains = ~mask & ~raw_lost & ~waiting & ~deskewed;
+    wire [3:0] open_chains = ~mask_late & ~raw_lost & ~waiting & ~deskewed & ~restoring;
     wire       hold = locked && open_chains != 4'h0;
-    wire [3:0] returning = raw_lost & ~mask;
-    wire       unmask_now = started && next_index[15:0] == unmask_index;
+    wire [3:0] returning = raw_lost & ~mask_late;
+    wire       unmask_now = started_late && next_index[15:0] == unmask_index;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_rejoin
@@ -187,7 +234,7 @@ module bte_deskew #(
                 if (rst) begin
                     waiting[k] <= 1'b0;
                     deskewed[k] <= 1'b0;
-                end else if (mask[k] || !hold) begin
+                end else if (mask_late[k] || !hold) begin
                     waiting[k] <= 1'b0;
                     deskewed[k] <= 1'b0;
                 end else if (returning[k]) begin
@@ -198,22 +245,40 @@ module bte_deskew #(
                 end else if (deskewed[k] && unmask_now) begin
                     deskewed[k] <= 1'b0;
                 end
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    restoring[k] <= 1'b0;
+                    restored[k] <= 1'b0;
+                    trusted[k] <= 1'b0;
+                end else if (returning[k]) begin
+                    restoring[k] <= kept_valid[k];
+                    restored[k] <= 1'b0;
+                    trusted[k] <= 1'b0;
+                end else if (restore_end[k]) begin
+                    restoring[k] <= 1'b0;
+                    restored[k] <= restore_sure[k];
+                    trusted[k] <= restore_sure[k] && aligned[k];
+                end
         end
     endgenerate
 
     // Delay updates
     // A preamble result waits for the frame's spare samples. A rejoin result
     // applies at its own index and replaces a preamble result still pending
-    // for that chain, which was measured before the loss.
+    // for that chain, which was measured before the loss. A restored delay
+    // applies at once and takes a pending preamble result with it.
     reg  [15:0] delay;
+    reg  [15:0] restore_delay;
+    wire [3:0]  own_confirm;
     reg  [15:0] preamble_delay, rejoin_delay;
     reg  [3:0]  preamble_pending, rejoin_pending;
     reg  [15:0] preamble_index, rejoin_index;
-    wire        preamble_now = started && next_index[15:0] == preamble_index;
-    wire        rejoin_now = started && next_index[15:0] == rejoin_index;
+    wire        preamble_now = started_late && next_index[15:0] == preamble_index;
+    wire        rejoin_now = started_late && next_index[15:0] == rejoin_index;
 
     wire        result_valid;
-    wire [3:0]  result_preamble, result_rejoin;
+    wire [3:0]  result_preamble, result_rejoin, result_measured;
     wire [15:0] result_delay;
     wire [15:0] result_preamble_index, result_rejoin_index;
 
@@ -225,7 +290,10 @@ module bte_deskew #(
                     preamble_pending[k] <= 1'b0;
                     rejoin_pending[k] <= 1'b0;
                 end else begin
-                    if (rejoin_pending[k] && rejoin_now) begin
+                    if (restore_write[k]) begin
+                        delay[4 * k +: 4] <= restore_delay[4 * k +: 4];
+                        preamble_pending[k] <= 1'b0;
+                    end else if (rejoin_pending[k] && rejoin_now) begin
                         delay[4 * k +: 4] <= rejoin_delay[4 * k +: 4];
                         rejoin_pending[k] <= 1'b0;
                         preamble_pending[k] <= 1'b0;
@@ -237,7 +305,7 @@ module bte_deskew #(
                         preamble_pending[k] <= 1'b1;
                         preamble_delay[4 * k +: 4] <= result_delay[4 * k +: 4];
                     end
-                    if (result_valid && result_rejoin[k]) begin
+                    if (result_valid && result_measured[k]) begin
                         rejoin_pending[k] <= 1'b1;
                         preamble_pending[k] <= 1'b0;
                         rejoin_delay[4 * k +: 4] <= result_delay[4 * k +: 4];
@@ -250,7 +318,7 @@ module bte_deskew #(
         if (result_valid) begin
             if (result_preamble != 4'h0)
                 preamble_index <= result_preamble_index;
-            if (result_rejoin != 4'h0)
+            if (result_measured != 4'h0)
                 rejoin_index <= result_rejoin_index;
         end
 
@@ -295,12 +363,174 @@ module bte_deskew #(
         end else begin
             x_valid <= raw_valid;
             x_index <= raw_index;
-            x_mask <= raw_lost | raw_host | waiting | deskewed;
+            x_mask <= raw_lost | raw_host | waiting | deskewed | restoring;
             x_want <= waiting;
             x_delay_reg <= delay;
         end
 
     assign x_delay = x_delay_reg;
+
+    // Kept FIFO latency
+    // While a chain is read every cycle its FIFO level keeps one value, or two
+    // in turn. The lowest level follows the first write of a sample pair
+    // against the proc edges and the highest the second. The converter and
+    // proc share the board reference, so neither write moves over a restart
+    // of the capture, and the change of these levels across the restart is
+    // the change of the chain's latency. The monitor has its own copy of the
+    // FIFO level, two cycles old like level_in one cycle after the read
+    // decision, so it loads neither the read path nor level_in.
+    localparam [6:0] WINDOW_LAST = 7'd127;
+
+    reg  [19:0] level_early, level_seen;
+
+    always @(posedge clk) begin
+        level_early <= fifo_level;
+        level_seen <= level_early;
+    end
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_watch
+            wire [4:0] level = level_seen[5 * k +: 5];
+
+            // a window takes levels whose decision and the three before it read the FIFO
+            reg  [1:0] run;
+            wire       clean = taken[k] && run == 2'd3;
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    run <= 2'd0;
+                else if (!taken[k])
+                    run <= 2'd0;
+                else if (run != 2'd3)
+                    run <= run + 2'd1;
+
+            // window of 128 levels, repeats kept by the parity of the level
+            reg  [6:0] count;
+            reg  [4:0] low, high, previous;
+            reg  [1:0] repeats;
+            reg        done;
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    count <= 7'd0;
+                    done <= 1'b0;
+                end else begin
+                    count <= clean ? count + 7'd1 : 7'd0;
+                    done <= clean && count == WINDOW_LAST;
+                end
+
+            always @(posedge clk)
+                if (clean) begin
+                    low <= (count == 7'd0 || level < low) ? level : low;
+                    high <= (count == 7'd0 || level > high) ? level : high;
+                    previous <= level;
+                    if (count == 7'd0)
+                        repeats <= 2'b00;
+                    else if (level == previous)
+                        repeats[level[0]] <= 1'b1;
+                end
+
+            // A window is good when its levels span at most one. The window
+            // before it in the same run becomes the kept one, so a window that
+            // the loss itself may have spoilt is never kept.
+            wire       two = high != low;
+            wire       good = high - low <= 5'd1;
+            wire       repeat_high = repeats[high[0]];
+            wire       repeat_low = repeats[low[0]];
+            reg  [4:0] last_low, last_high, kept_low, kept_high;
+            reg        last_ok;
+            reg        side_known, side_first;
+
+            // Which write of a pair was last seen at a proc edge: a repeat at
+            // the highest level of a two-level window is a period with one
+            // write among periods with two, from the first write, and a repeat
+            // at the lowest from the second. Between two windows of one run the
+            // latency holds, so the level that moved tells it as well.
+            wire       spread_moved = last_ok && (last_high - last_low) != (high - low);
+            wire       evidence = (two && (repeat_high || repeat_low)) || spread_moved;
+            wire       evidence_first = two ? (repeat_high || (!repeat_low && last_low != low)) :
+                                             last_low != low;
+            wire       first_now = evidence ? evidence_first : side_first;
+            wire       known_now = evidence || side_known;
+
+            // Latency change against the kept window. With the spread kept,
+            // both levels move with the latency. Otherwise the write that sat
+            // at an edge has crossed it, and the other one is compared.
+            wire       kept_moved = (kept_high - kept_low) != (high - low);
+            wire [4:0] change_now = (kept_moved && first_now) ? high - kept_high : low - kept_low;
+            wire       sure_now = !kept_moved || known_now;
+
+            // A restore ends on the first good window after the return. A
+            // latency change found without a restart is a dropout of whole
+            // samples (or a host mask that let the FIFO fill by one), and is
+            // corrected in the same way.
+            wire       restore_now = done && good && restoring[k];
+            wire       slip_now = done && good && !restoring[k] && kept_valid[k] && sure_now && change_now != 5'd0;
+            reg  [4:0] change;
+            reg        apply, ending, sure;
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    last_ok <= 1'b0;
+                    kept_valid[k] <= 1'b0;
+                    side_known <= 1'b0;
+                    side_first <= 1'b0;
+                    apply <= 1'b0;
+                    ending <= 1'b0;
+                    restore_end[k] <= 1'b0;
+                end else begin
+                    // the restore ends as the restored delay is written
+                    apply <= (restore_now && sure_now) || slip_now;
+                    ending <= restore_now;
+                    restore_end[k] <= ending;
+                    // An unsure restore leaves the chain at a latency that the
+                    // kept window does not describe.
+                    if (restore_now && !sure_now)
+                        kept_valid[k] <= 1'b0;
+                    if (done && good) begin
+                        side_known <= known_now;
+                        side_first <= first_now;
+                        last_low <= low;
+                        last_high <= high;
+                        if (restore_now || slip_now) begin
+                            kept_low <= kept_low + change_now;
+                            kept_high <= kept_high + change_now;
+                        end else if (last_ok) begin
+                            kept_low <= last_low;
+                            kept_high <= last_high;
+                            kept_valid[k] <= 1'b1;
+                        end
+                    end
+                    if (!clean || (done && !good))
+                        last_ok <= 1'b0;
+                    else if (done)
+                        last_ok <= 1'b1;
+                end
+
+            always @(posedge clk)
+                if (done) begin
+                    change <= change_now;
+                    sure <= sure_now;
+                end
+
+            always @(*)
+                restore_sure[k] = sure;
+
+            // The restored delay, clamped, from the pending preamble result if
+            // there is one, written on the next cycle.
+            wire [3:0]        base = preamble_pending[k] ? preamble_delay[4 * k +: 4] : delay[4 * k +: 4];
+            wire signed [6:0] moved = $signed({3'd0, base}) - $signed({{2{change[4]}}, change});
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    restore_write[k] <= 1'b0;
+                else
+                    restore_write[k] <= apply;
+
+            always @(posedge clk)
+                restore_delay[4 * k +: 4] <= moved[6] ? 4'd0 : (moved > 7'sd15) ? 4'd15 : moved[3:0];
+        end
+    endgenerate
 
     // Hold start of every waiting chain
     // A measurement counts for a chain that has waited from the first sample
@@ -378,7 +608,8 @@ module bte_deskew #(
 
     reg         own_stage1, own_stage2, own_stage3;
     reg         own_ref_ok;
-    reg  [3:0]  own_unmasked, own_held, own_sharp_taken;
+    reg  [3:0]  own_unmasked, own_held, own_restored, own_trusted, own_sharp_taken;
+    reg         own_confirmed;
     reg  [1:0]  own_ref_chain;
     reg  [31:0] own_taken;
     reg  [15:0] own_b0;
@@ -411,6 +642,9 @@ module bte_deskew #(
             own_sharp_taken <= own_sharp;
             own_unmasked <= (confirmed ? own_open : 4'h0) & ~(4'd1 << own_ref);
             own_held <= want_since_b0 & own_detected;
+            own_restored <= want_since_b0 & restored;
+            own_trusted <= want_since_b0 & trusted;
+            own_confirmed <= confirmed;
             own_b0 <= b0;
         end
 
@@ -430,6 +664,9 @@ module bte_deskew #(
                 own_agree[k] <= lag != 5'sd0 && last_valid[k] && last_lag[k] == lag;
                 own_sum[k] <= current - {clamped[4], clamped};
             end
+
+            assign own_confirm[k] = own_ref_ok && own_confirmed &&
+                                    (own_ref_chain == k || (own_unmasked[k] && own_usable[k] && own_lag[k] == 5'sd0));
 
             // the lags of this frame, for the agreement test on the next one
             always @(posedge clk or posedge rst)
@@ -843,6 +1080,21 @@ module bte_deskew #(
         end
     endgenerate
 
+    // A kept latency is used only while the chain's delay is known to line it
+    // up: since a confirmed frame measured it at lag 0 (or took it as R), no
+    // delay change other than a restore has come.
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_aligned
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    aligned[k] <= 1'b0;
+                else if ((rejoin_pending[k] && rejoin_now) || (preamble_pending[k] && preamble_now && !restore_write[k]))
+                    aligned[k] <= 1'b0;
+                else if (own_stage3 && own_confirm[k])
+                    aligned[k] <= 1'b1;
+        end
+    endgenerate
+
     // Results, clamped to 0..15. The own-peak results come three cycles after
     // own_valid, the pilot results at their index.
     wire [15:0] own_clamped, pilot_clamped;
@@ -864,7 +1116,7 @@ module bte_deskew #(
     // updates. A pilot result then lands at body + 557, still in time for
     // the take of body + 560.
     reg         commit_valid;
-    reg  [3:0]  commit_preamble, commit_rejoin;
+    reg  [3:0]  commit_preamble, commit_rejoin, commit_measured;
     reg  [15:0] commit_delay, commit_preamble_index, commit_rejoin_index;
 
     always @(posedge clk or posedge rst)
@@ -875,7 +1127,8 @@ module bte_deskew #(
 
     always @(posedge clk) begin
         commit_preamble <= own_stage3 ? own_unmasked & own_used & own_agree & own_moved : 4'h0;
-        commit_rejoin <= own_stage3 ? own_held & own_used : pilot_ok;
+        commit_rejoin <= own_stage3 ? (own_held & own_used) | own_restored : pilot_ok | (want_since_body & restored);
+        commit_measured <= own_stage3 ? own_held & own_used & ~own_trusted : pilot_ok & ~trusted;
         commit_delay <= own_stage3 ? own_clamped : pilot_clamped;
         commit_preamble_index <= own_b0 + PREAMBLE_APPLY;
         commit_rejoin_index <= own_stage3 ? own_b0 + REJOIN_APPLY : result_body + REJOIN_APPLY;
@@ -884,10 +1137,11 @@ module bte_deskew #(
     assign result_valid = commit_valid;
     assign result_preamble = commit_preamble;
     assign result_rejoin = commit_rejoin;
+    assign result_measured = commit_measured & ~restoring;
     assign result_delay = commit_delay;
     assign result_preamble_index = commit_preamble_index;
     assign result_rejoin_index = commit_rejoin_index;
-    assign rejoin_accept = result_valid ? result_rejoin & waiting : 4'h0;
+    assign rejoin_accept = result_valid ? result_rejoin & waiting & ~restoring : 4'h0;
 
     always @(posedge clk or posedge rst)
         if (rst)

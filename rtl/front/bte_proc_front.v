@@ -118,17 +118,19 @@ module bte_proc_front #(
     );
 
     // Lost or host-masked flags on the deskew's raw stage
-    // These follow the deskew's two input registers, so the flags of sample
+    // These follow the deskew's three flag registers, so the flags of sample
     // n are here in the cycle before x_index = n.
-    reg  [3:0] gone_in, gone;
+    reg  [3:0] gone_in, gone_late, gone;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             gone_in <= 4'h0;
+            gone_late <= 4'h0;
             gone <= 4'h0;
         end else begin
             gone_in <= chain_lost | host_mask;
-            gone <= gone_in;
+            gone_late <= gone_in;
+            gone <= gone_late;
         end
 
     // Timing, frequency estimate and own peaks

@@ -32,9 +32,13 @@ module tb_proc_front;
     reg        sweep_value;
     integer    start_cycle [0:3];
 
-    // FIFO model, one sample per cycle per chain from its start cycle
+    // FIFO model, one sample per cycle per chain from its start cycle. Before the
+    // stream starts the deskew holds every FIFO at eight, and the samples it reads
+    // then (skipped, decided before started_late) are not part of the stream, so
+    // conv[0] is taken at index 0.
     integer write_count [0:3];
     integer read_count [0:3];
+    integer skipped [0:3];
     integer cycle = 0;
     wire [3:0]  fifo_read;
     reg  [3:0]  fifo_empty;
@@ -52,9 +56,11 @@ module tb_proc_front;
     // The head is read when a read count moves. An implicit list would hold
     // every word of conv, which makes Icarus elaborate for about a minute.
     integer h;
-    always @(read_count[0] or read_count[1] or read_count[2] or read_count[3] or sample_count)
+    always @(read_count[0] or read_count[1] or read_count[2] or read_count[3] or sample_count
+             or skipped[0] or skipped[1] or skipped[2] or skipped[3])
         for (h = 0; h < 4; h = h + 1)
-            fifo_data[24*h +: 24] = (read_count[h] < sample_count) ? conv[read_count[h]][24*h +: 24] : 24'd0;
+            fifo_data[24*h +: 24] = (read_count[h] >= skipped[h] && read_count[h] - skipped[h] < sample_count) ?
+                                    conv[read_count[h] - skipped[h]][24*h +: 24] : 24'd0;
 
     always @(posedge clk)
         if (rst) begin
@@ -62,15 +68,19 @@ module tb_proc_front;
             for (k = 0; k < 4; k = k + 1) begin
                 write_count[k] <= 0;
                 read_count[k] <= 0;
+                skipped[k] <= 0;
             end
         end else begin
             cycle <= cycle + 1;
             for (k = 0; k < 4; k = k + 1) begin
-                if (!chain_lost_value[k] && cycle >= start_cycle[k] && write_count[k] < sample_count
+                if (!chain_lost_value[k] && cycle >= start_cycle[k] && write_count[k] - skipped[k] < sample_count
                         && write_count[k] - read_count[k] < 16)
                     write_count[k] <= write_count[k] + 1;
-                if (fifo_read[k] && write_count[k] != read_count[k])
+                if (fifo_read[k] && write_count[k] != read_count[k]) begin
                     read_count[k] <= read_count[k] + 1;
+                    if (!dut.u_deskew.started_late)
+                        skipped[k] <= skipped[k] + 1;
+                end
             end
         end
 
@@ -295,13 +305,13 @@ module tb_proc_front;
         end
 
     // Host mask schedule
-    // The deskew registers host_mask twice before the raw stage, so a change
-    // made at the edge after x_index = n - 4 first shows on sample n.
+    // The deskew registers host_mask three times before the raw stage, so a
+    // change made at the edge after x_index = n - 5 first shows on sample n.
     always @(posedge clk)
         if (!rst && x_valid) begin
-            if (mask_first >= 0 && x_index == mask_first - 4)
+            if (mask_first >= 0 && x_index == mask_first - 5)
                 host_mask_value <= mask_first_value;
-            if (mask_second >= 0 && x_index == mask_second - 4)
+            if (mask_second >= 0 && x_index == mask_second - 5)
                 host_mask_value <= mask_second_value;
         end
 

@@ -15,17 +15,21 @@ module tb_deskew;
     reg [1023:0] case_dir;
     reg [95:0]  raw [0:MAX_SAMPLES-1];
     reg [7:0]   flags [0:MAX_SAMPLES-1];
+    reg [19:0]  levels [0:MAX_SAMPLES-1];
     reg [63:0]  frames [0:MAX_FRAMES-1];
     reg [31:0]  params [0:1];
     integer     sample_count, frame_count, out;
 
     // Every FIFO always holds samples, and the sample taken for index n is raw[n].
-    // The lost and host flags of index n are driven a cycle ahead of its take, so
-    // they reach the input registers as n is read.
+    // The lost and host flags and the FIFO levels of index n are driven a cycle
+    // ahead of the read decision for n, so they reach the input registers as n
+    // is decided. The decision comes a cycle ahead of the read, which is at
+    // next_index = n.
     wire [3:0]  fifo_read;
     wire [31:0] taking = dut.next_index;
-    wire [31:0] ahead = dut.started ? taking + 1 : 0;
+    wire [31:0] ahead = !dut.started ? 0 : dut.started_late ? taking + 2 : taking + 1;
     wire [7:0]  flag_now = (ahead < sample_count) ? flags[ahead] : 8'd0;
+    wire [19:0] level_now = (ahead < sample_count) ? levels[ahead] : {4{5'd12}};
     wire [95:0] fifo_data = (taking < sample_count) ? raw[taking] : 96'd0;
 
     // frame events at b0 + 268, b0 + 280 and the lock flag at b0 + 288
@@ -55,7 +59,7 @@ module tb_deskew;
         .clk(clk),
         .rst(rst),
         .fifo_empty(4'h0),
-        .fifo_level({4{5'd12}}),
+        .fifo_level(level_now),
         .fifo_data(fifo_data),
         .fifo_read(fifo_read),
         .lost(flag_now[3:0]),
@@ -87,6 +91,7 @@ module tb_deskew;
         end
         $readmemh({case_dir, "/raw.hex"}, raw);
         $readmemh({case_dir, "/flags.hex"}, flags);
+        $readmemh({case_dir, "/levels.hex"}, levels);
         $readmemh({case_dir, "/frames.hex"}, frames);
         $readmemh({case_dir, "/param.hex"}, params);
         sample_count = params[0];

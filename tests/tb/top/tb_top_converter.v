@@ -42,6 +42,8 @@ module tb_top_converter #(
     integer sample_index;
     integer position;
     integer missing = 0;
+    reg     phase = 1'b0;
+    reg     parked = 1'b0;
     real target;
     reg [11:0] value_i, value_q;
 
@@ -74,12 +76,17 @@ module tb_top_converter #(
             lanes = {value_q[5 - position], value_q[11 - position],
                      value_i[5 - position], value_i[11 - position]};
 
-            // dco edge in the middle of the bit
+            // dco edge in the middle of the bit. A stopped lane clock parks low
+            // and comes back on a rising edge of its own phase, so its edges
+            // keep their place among the bits, as the converter's clock does.
             #(BIT / 2.0);
             if (missing > 0)
                 missing = missing - 1;
-            else if (!stop || dco)
-                dco = !dco;
+            else
+                phase = !phase;
+            if (!phase)
+                parked = stop;
+            dco = parked ? 1'b0 : phase;
             bit_count = bit_count + 1;
         end
     end
