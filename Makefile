@@ -21,7 +21,7 @@ variant_hub := 1
 
 export TMPDIR := /tmp
 
-.PHONY: all test lint sim synth pack images images-all release clean model-report fullsize netlist-smoke
+.PHONY: all test lint sim synth pack images images-all release clean model-report fullsize netlist-smoke coverage
 all: test
 
 # tests (the command CI runs)
@@ -101,9 +101,10 @@ model-report:
 	$(PYTHON) model/gain_report.py $(BUILD)/model/gain_report.txt
 
 # full-size runs of both images in Verilator, outside CI: 192 subcarriers,
-# 10,000-sample frames, a capture and a lane dropout, rates against the
-# specification, ending with FULLSIZE PASS or FAIL
-FULLSIZE := $(BUILD)/fullsize
+# 10,000-sample frames, captures from the register and the pin, a lane dropout,
+# SNR reads, a prec reset, rates against the specification, ending with
+# FULLSIZE PASS or FAIL (FULLSIZE=folder puts the runs elsewhere)
+FULLSIZE ?= $(BUILD)/fullsize
 FULLSIZE_TIMEOUT ?= 5400
 FULLSIZE_BENCH := tests/tb/top/tb_top_converter.v tests/tb/top/tb_top_link_rx.v \
                   tests/tb/top/tb_top_beamformer.v tests/fullsize/tb_fullsize.v
@@ -113,13 +114,13 @@ fullsize:
 	$(PYTHON) model/gen_fullsize_stream.py --out $(FULLSIZE)/stream
 	samples=$$($(PYTHON) -c "import json; print(json.load(open('$(FULLSIZE)/stream/stream.json'))['samples'])"); \
 	for image in p2p:0 hub:1; do \
-	  name=$${image%:*}; run=$(CURDIR)/$(FULLSIZE)/$$name; binary=$(CURDIR)/$(FULLSIZE)/obj_$$name/Vtb_fullsize; \
+	  name=$${image%:*}; run=$(abspath $(FULLSIZE))/$$name; binary=$(abspath $(FULLSIZE))/obj_$$name/Vtb_fullsize; \
 	  rm -rf $$run; mkdir -p $$run; rm -f $$binary; start=$$(date +%s); \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j 4 \
 	    --top-module tb_fullsize -GVARIANT=$${image#*:} -Mdir $(FULLSIZE)/obj_$$name \
 	    $(addprefix -I,$(INCDIRS)) -Itests/tb/top $(SIMPRIMS) $(RTL) $(FULLSIZE_BENCH) > $$run/build.log 2>&1; \
 	  echo $$(( $$(date +%s) - start )) > $$run/build.seconds; start=$$(date +%s); \
-	  (cd $$run && timeout $(FULLSIZE_TIMEOUT) $$binary +out=. +stim=$(CURDIR)/$(FULLSIZE)/stream +samples=$$samples \
+	  (cd $$run && timeout $(FULLSIZE_TIMEOUT) $$binary +out=. +stim=$(abspath $(FULLSIZE))/stream +samples=$$samples \
 	     > sim.log 2>&1; \
 	   echo $$? > sim.rc); \
 	  echo $$(( $$(date +%s) - start )) > $$run/sim.seconds; \
@@ -136,6 +137,31 @@ netlist-smoke:
 	mkdir -p $(BUILD)/netlist
 	scripts/netlist_smoke.sh $(BUILD)/netlist $(PYTHON) > $(BUILD)/netlist/report.txt 2>&1; \
 	status=$$?; cat $(BUILD)/netlist/report.txt; exit $$status
+
+# line coverage of the RTL over every top-level run of both images and the sweep
+# unit testbench, outside CI: build/coverage/report.md and unreached.md, ending
+# with COVERAGE PASS or FAIL against 90% in summary.txt. A failing run that
+# tests/known_failures.txt does not list fails it as well.
+COVERAGE ?= $(BUILD)/coverage
+COVERAGE_JOBS ?= 3
+
+coverage:
+	rm -rf $(COVERAGE)/top-tb/runs $(COVERAGE)/unit/runs $(COVERAGE)/summary.txt
+	mkdir -p $(COVERAGE)
+	grep -E '^tests/test_top[a-z_]*\.py::' tests/known_failures.txt > $(COVERAGE)/known_failures.txt; \
+	BTE_COVERAGE=$(abspath $(COVERAGE)) $(PYTHON) -m pytest -n $(COVERAGE_JOBS) -q -p no:cacheprovider \
+	  --junitxml=$(COVERAGE)/results.xml tests/test_top*.py > $(COVERAGE)/pytest.log 2>&1; \
+	tests=$$?; \
+	$(PYTHON) scripts/test_summary.py $(COVERAGE)/results.xml --known $(COVERAGE)/known_failures.txt \
+	  > $(COVERAGE)/gate.txt; gate=$$?; \
+	$(PYTHON) scripts/coverage_report.py $(COVERAGE)/top-tb/runs $(COVERAGE)/unit/runs --out $(COVERAGE) \
+	  --target 90 > $(COVERAGE)/summary.txt; status=$$?; \
+	if [ $$gate -ne 0 ] || [ $$tests -gt 1 ]; then \
+	  cat $(COVERAGE)/gate.txt >> $(COVERAGE)/summary.txt; \
+	  echo "COVERAGE FAIL the runs did not end as tests/known_failures.txt says" >> $(COVERAGE)/summary.txt; \
+	  status=1; \
+	fi; \
+	cat $(COVERAGE)/summary.txt; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tests

@@ -611,6 +611,7 @@ def check_beamformers(report, events, run, models, segments, commons, registers,
                 report.fail("SERVE_BEAM %s written at %d ns was not strobed within 2.5 us" % (wanted, committed))
     used = set()
     checked_beams = set()
+    sweep_symbols = 0
     landings = {"early": [], "later": []}
     frame_of = frame_starts_index(params, common)
     for slot in slots:
@@ -643,6 +644,7 @@ def check_beamformers(report, events, run, models, segments, commons, registers,
         array = strobe["beams"]
         if slot["sweep"]:
             checked_beams.add(slot["beam"])
+            sweep_symbols += 1
 
         # landing on the air, through converter 0
         start = frame_of(slot["b0"])
@@ -660,6 +662,7 @@ def check_beamformers(report, events, run, models, segments, commons, registers,
             report.fail("strobe at %.1f ns (x %d) belongs to no slot" % (strobe["time"], strobe["x"]))
 
     summary["beams_checked"] = len(checked_beams)
+    summary["sweep_symbols_checked"] = sweep_symbols
     summary["strobes"] = len(carried)
     for kind, values in landings.items():
         if values:
@@ -884,6 +887,8 @@ def check_captures(report, events, run, segments, segment_at, summary):
                 report.fail("%s: CAPTURE_DATA of word %d read %08x, expected %08x" %
                             (name, address, data, expected[address]))
         checked += 1
+        summary.setdefault("captures", []).append({"number": number, "kind": kind, "chain": chain_number,
+                                                   "words": expected_count, "first_sample": first})
     summary["captures_checked"] = checked
     report.note("SDRAM captures: %d checked" % checked)
 
@@ -1103,6 +1108,66 @@ def check_preamble_status(report, events, models, segments, segment_at, params, 
         report.fail("only %d frames of preamble status could be judged" % judged)
     if missed and not missed_seen:
         report.fail("no read shows chain %d undetected in the frame its beam missed" % missed["chain"])
+
+
+# Full-size run
+
+def check_mid_reset(report, events, receiver, lock_time, frame_len, summary):
+    """One domain reset after lock, the first transfer after its release, and whole frames after it."""
+    asserted = [(int(f[1]), f[2]) for f in events if f[0] == "R" and f[3] == "1" and int(f[1]) > lock_time
+                and f[2] != "link"]
+    if len(asserted) != 1:
+        report.fail("the run must reset one domain after lock, it reset %s" % ([d for _, d in asserted] or "none"))
+        return
+    time, domain = asserted[0]
+    release = next((t for t in releases(events, domain) if t > time), None)
+    if release is None:
+        report.fail("the %s reset at %d ns was never released" % (domain, time))
+        return
+    first = [f for f in events if f[0] == "F" and f[2] == domain and int(f[1]) >= release]
+    limit = {"proc": frame_len, "prec": frame_len * 9 // 10, "mem": frame_len * 5 // 4,
+             "reg": frame_len // 2}[domain]
+    if not first:
+        report.fail("no transfer was logged after the %s release" % domain)
+        return
+    cycle = int(first[0][4])
+    if cycle > limit:
+        report.fail("the first %s after the %s release came in cycle %d, later than one frame (%d cycles)" %
+                    (first[0][3], domain, cycle, limit))
+    after = [f for f in receiver.frames if f["time"] > release and f["error"] is None and f["crc_ok"]
+             and f["count_ok"]]
+    if len(after) < 3:
+        report.fail("%d whole weight frames after the %s release, at least 3 expected" % (len(after), domain))
+    summary["mid_reset"] = {"domain": domain, "time": time, "release": release, "access": first[0][3],
+                            "first_cycle": cycle, "frames_after": len(after)}
+    report.note("%s reset at %d ns, released at %d ns, first %s in cycle %d, %d weight frames after it" %
+                (domain, time, release, first[0][3], cycle, len(after)))
+
+
+def check_fullsize(report, events, run, models, segments, commons, registers, params, config, variant, segment_at,
+                   receiver, lock_time, frame_len, summary):
+    """Sweep, SNR, capture and reset checks of the full-size run, with the failures of each counted."""
+    counts = {}
+
+    def counted(name, check, *arguments):
+        before = len(report.failures)
+        check(report, *arguments)
+        counts[name] = len(report.failures) - before
+
+    counted("beamformers", check_beamformers, events, run, models, segments, commons, registers, params, config,
+            summary)
+    counts["landing"] = sum(1 for message in report.failures[len(report.failures) - counts["beamformers"]:]
+                            if "strobe lands" in message)
+    counts["beamformers"] -= counts["landing"]
+    counted("snr", check_snr_reads, events, models, segments, registers, variant, config, segment_at, summary)
+    counted("captures", check_captures, events, run, segments, segment_at, summary)
+    kinds = {capture["kind"] for capture in summary.get("captures", [])}
+    for kind in ("register", "pin"):
+        if kind not in kinds:
+            report.fail("no capture from the %s was checked" % kind)
+            counts["captures"] += 1
+    counted("reset", check_mid_reset, events, receiver, lock_time, frame_len, summary)
+    summary["fullsize_failures"] = counts
 
 
 # Checks
@@ -1442,6 +1507,42 @@ def check(args, report, summary):
             if earlier:
                 dropped_times.add(earlier[-1][1])
 
+    # A frame is cut when the channel buffer's prec side is held in reset at
+    # any time from its take to its closing marker. The engine then sends no
+    # more records, closes it with an abort marker and loses its warm start.
+    held = []
+    held_from = None
+    for fields in events:
+        if fields[0] == "H":
+            if fields[2] == "1" and held_from is None:
+                held_from = int(fields[1])
+            elif fields[2] == "0" and held_from is not None:
+                held.append((held_from, int(fields[1])))
+                held_from = None
+    if held_from is not None:
+        held.append((held_from, math.inf))
+    closes = [(int(f[1]), int(f[2]), f[3] == "1") for f in events if f[0] == "M"]
+    prec_resets = [item[1] for item in takes if item[0] == "R"]
+    cut_times = set()
+    used_closes = set()
+    for item in takes:
+        if item[0] != "G" or item[1] in dropped_times:
+            continue
+        limit = min([t for t in prec_resets if t > item[1]] + [math.inf])
+        close = next((c for c in closes if item[1] < c[0] < limit and c[1] == item[2] and c not in used_closes),
+                     None)
+        if close is None:
+            continue
+        used_closes.add(close)
+        cut = any(begin <= close[0] and finish >= item[1] for begin, finish in held)
+        if cut:
+            cut_times.add(item[1])
+        if cut != close[2]:
+            report.fail("frame %d taken at %d ns closed at %d ns with %s marker, the reset rule gives %s" %
+                        (item[2], item[1], close[0], "an abort" if close[2] else "an end",
+                         "an abort" if cut else "an end"))
+    summary["frames_cut"] = len(cut_times)
+
     precoder = Precoder(variant=variant, nused=nused)
     computed = []
     for item in takes:
@@ -1466,9 +1567,14 @@ def check(args, report, summary):
                 report.fail("frame %d: active sites %02x, SITE_ACTIVE held %s" %
                             (frame_count, active, "/".join("%02x" % v for v in sorted(configured))))
         frame = entry["frame"]
+        entry.setdefault("takes", []).append(time)
+        if time in cut_times:
+            precoder.reset()
+            computed.append({"segment": seg, "frame": frame_count, "time": time, "records": None, "cut": True,
+                             "mask": frame["mask"], "site": site, "received": 0, "aborted": 0})
+            continue
         records = precoder.run_frame((frame["h_re"], frame["h_im"]), frame_count, site,
                                      active if variant == 1 else 0xFF)
-        entry.setdefault("takes", []).append(time)
         computed.append({"segment": seg, "frame": frame_count, "time": time, "records": records,
                          "mask": frame["mask"], "site": site, "received": 0})
     for key, entry in expected_frames.items():
@@ -1483,10 +1589,23 @@ def check(args, report, summary):
     for time, word in words:
         receiver.push_timed(time, word)
     good = 0
+    aborted = []
     mismatched_records = 0
     for frame in receiver.frames:
         ok = frame["error"] is None and frame["crc_ok"] and frame["count_ok"]
         time = frame["time"]
+        if frame.get("aborted"):
+            aborted.append(frame)
+            cut = [c for c in computed if c.get("cut") and c["frame"] == frame["frame_count"] and c["time"] < time]
+            if not cut:
+                report.fail("frame %s at %d ns ends in an abort word, but no reset held its channel reads" %
+                            (frame["frame_count"], time))
+            else:
+                cut[-1]["aborted"] += 1
+            if not frame["count_ok"]:
+                report.fail("the abort word of frame %s names %d records, %d were sent" %
+                            (frame["frame_count"], frame["record_count"], len(frame["records"])))
+            continue
         if not ok:
             if not is_excused(time):
                 report.fail("frame %s at %d ns is broken (%s)" % (frame.get("frame_count"), time,
@@ -1500,11 +1619,18 @@ def check(args, report, summary):
         candidates = [c for c in computed if c["segment"] == seg and c["frame"] == frame["frame_count"]
                       and c["time"] < time]
         if not candidates:
+            candidates = [c for c in computed if c.get("cut") and c["frame"] == frame["frame_count"]
+                          and c["time"] < time]
+        if not candidates:
             report.fail("received frame %d at %d ns was never computed (an invented frame)" %
                         (frame["frame_count"], time))
             continue
         expected = candidates[-1]
         expected["received"] += 1
+        if expected.get("cut"):
+            report.fail("frame %d at %d ns arrived with a good CRC, but a reset held its channel reads" %
+                        (frame["frame_count"], time))
+            continue
         got, duplicate = record_map(frame["records"])
         if duplicate:
             report.fail("frame %d repeats records %s" % (frame["frame_count"], duplicate[:3]))
@@ -1531,12 +1657,27 @@ def check(args, report, summary):
     if mismatched_records > 12:
         report.fail("%d mismatched records in all" % mismatched_records)
     summary["frames_received"] = good
+    summary["frames_aborted"] = len(aborted)
     summary["record_mismatches"] = mismatched_records
+
+    # A cut frame ends in its abort word unless the link dropped it first.
+    link_down = [int(f[1]) for f in events if f[0] == "R" and f[2] in ("prec", "mem") and f[3] == "1"]
+    disabled = registers.intervals_low(0x0004, 2, end_time)
+    for item in computed:
+        if not item.get("cut"):
+            continue
+        dropped = any(t > item["time"] for t in link_down) or any(finish > item["time"] for _, finish in disabled)
+        if item["aborted"] > 1:
+            report.fail("cut frame %d was aborted %d times" % (item["frame"], item["aborted"]))
+        if item["aborted"] == 0 and not dropped and item["time"] < end_time - 15000:
+            report.fail("cut frame %d, taken at %d ns, never arrived with its abort word" %
+                        (item["frame"], item["time"]))
 
     for item in computed:
         if item["received"] > 1:
             report.fail("frame %d was received %d times" % (item["frame"], item["received"]))
-        if item["received"] == 0 and item["time"] < end_time - 15000 and not is_excused(item["time"]):
+        if item["received"] == 0 and not item.get("cut") and item["time"] < end_time - 15000 and \
+                not is_excused(item["time"]):
             report.fail("frame %d, taken at %d ns, never arrived" % (item["frame"], item["time"]))
     if good == 0:
         report.fail("no frame was received")
@@ -1647,8 +1788,12 @@ def check(args, report, summary):
         host = registers.value(0x0014, int(fields[1]))
         if np.any(window & ~host):
             report.fail("another chain was masked while chain %d was out" % k)
-    if last_segment is not None and scenario not in ("reset_conv", "drop_stop", "drop_pulse", "drop_reference",
-                                                     "conv_access", "conv_spi", "interrupt", "preamble"):
+    # A chain may be masked after lock only in a run that loses a lane, which
+    # its lane events show, or that stops a clock or masks a chain otherwise.
+    losses = [f for f in lane_events if f[4] in ("stop", "skip", "reset")]
+    if last_segment is not None and not losses and scenario not in (
+            "reset_conv", "drop_stop", "drop_pulse", "drop_reference", "conv_access", "conv_spi", "interrupt",
+            "preamble"):
         locked_from = models[-1].frames[0]["b0"] if models[-1].frames else 0
         if np.any(last_segment["mask"][locked_from:]):
             report.fail("a chain was masked in a run without lane events")
@@ -1678,6 +1823,15 @@ def check(args, report, summary):
         late = sum(1 for f in closed if f["end_time"] <= time)
         if not early <= value <= late:
             report.fail("LINK_FRAMES read %d, %d to %d frames were sent" % (value, early, late))
+    if 0x0074 in final:
+        time, value, _ = final[0x0074]
+        resets = [int(f[1]) for f in events if f[0] == "R" and f[2] in ("prec", "mem") and f[3] == "1"]
+        since = max([0] + resets)
+        ended = [f for f in aborted if f["end_time"] > since]
+        early = sum(1 for f in ended if f["end_time"] <= time - 2000)
+        late = sum(1 for f in ended if f["end_time"] <= time)
+        if not early <= value & 0xFFFF <= late:
+            report.fail("LINK_ABORTS read %d, %d to %d frames were aborted" % (value & 0xFFFF, early, late))
     if 0x0028 in final and descriptors:
         value = final[0x0028][1] & 0xFFFF
         last = [d["frame"] for d in descriptors if d["time"] < final[0x0028][0]]
@@ -1725,6 +1879,9 @@ def check(args, report, summary):
         check_interrupts(report, events, variant, summary)
     elif scenario == "preamble":
         check_preamble_status(report, events, models, segments, segment_at, params, commons, summary)
+    elif scenario == "fullsize":
+        check_fullsize(report, events, args.run, models, segments, commons, registers, params, config, variant,
+                       segment_at, receiver, lock_time, frame_len, summary)
 
 
 if __name__ == "__main__":

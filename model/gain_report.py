@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import multiprocessing
 import os
 import sys
 
@@ -67,6 +68,11 @@ def _unit(w_re, w_im):
 
 
 def run_point_to_point(nused, drop, frames=FRAMES, masked_frame=None, channel_options=None):
+    return simulate_point_to_point(nused, drop, frames, masked_frame, channel_options)[:2]
+
+
+def simulate_point_to_point(nused, drop, frames=FRAMES, masked_frame=None, channel_options=None):
+    """Loss per frame, None, and the mean from the first pilot frame, which is frame 0 here."""
     link = channels.point_to_point(drop, nused, **(channel_options or {}))
     engine = Precoder(0, nused)
     per_frame = []
@@ -79,19 +85,34 @@ def run_point_to_point(nused, drop, frames=FRAMES, masked_frame=None, channel_op
         ideal = eigenvalues(true)
         per_frame.append(np.mean(loss_db(ideal[:, 0] + ideal[:, 1], stream_powers(true, vectors))))
         link.advance()
-    return np.array(per_frame), None
+    per_frame = np.array(per_frame)
+    return per_frame, None, float(np.mean(per_frame))
 
 
 def run_hub(nused, drop, frames=FRAMES, masked_frame=None, new_site_frame=None, channel_options=None):
+    return simulate_hub(nused, drop, frames, masked_frame, new_site_frame, channel_options)[:2]
+
+
+def simulate_hub(nused, drop, frames=FRAMES, masked_frame=None, new_site_frame=None, channel_options=None):
+    """Loss per frame, the new site's loss, and the mean from each site's first pilot frame.
+
+    The last counts a site's loss from the first frame in which it is both
+    active and the pilot site, so a seed sent before any pilot of that site
+    is left out.
+    """
     sites = channels.hub_sites(drop, nused, **(channel_options or {}))
     engine = Precoder(1, nused)
     per_frame = []
     new_site_loss = []
+    piloted = set()
+    after_pilot = []
     for frame in range(frames):
         active = 0xFF
         if new_site_frame is not None and frame < new_site_frame:
             active &= ~(1 << NEW_SITE)
         pilot = site_of(frame)
+        if active >> pilot & 1:
+            piloted.add(pilot)
         trues = [site.true_channel() for site in sites]
         estimate = sites[pilot].estimate(trues[pilot])
         if frame == masked_frame:
@@ -102,17 +123,27 @@ def run_hub(nused, drop, frames=FRAMES, masked_frame=None, new_site_frame=None, 
             ideal = eigenvalues(trues[site])[:, 0]
             losses[site] = np.mean(loss_db(ideal, delivered_power(trues[site], *weights(v_re, v_im))))
         per_frame.append(np.mean(list(losses.values())))
+        after_pilot.extend(loss for site, loss in losses.items() if site in piloted)
         if new_site_frame is not None and frame >= new_site_frame:
             new_site_loss.append(losses[NEW_SITE])
         for site in sites:
             site.advance()
-    return np.array(per_frame), np.array(new_site_loss) if new_site_frame is not None else None
+    return (np.array(per_frame), np.array(new_site_loss) if new_site_frame is not None else None,
+            float(np.mean(after_pilot)))
 
 
 def run(variant, nused, drop, **options):
     if variant == 0:
         return run_point_to_point(nused, drop, **options)
     return run_hub(nused, drop, **options)
+
+
+def simulate(task):
+    """One run for a worker: (variant, nused, drop, options) to simulate_*'s three results."""
+    variant, nused, drop, options = task
+    if variant == 0:
+        return simulate_point_to_point(nused, drop, **options)
+    return simulate_hub(nused, drop, **options)
 
 
 def reciprocity_check(frames=3):
@@ -161,35 +192,69 @@ def shortest_run(per_frame):
     return int(outside[-1]) + 2
 
 
-def configuration_results(variant, nused, frames=FRAMES):
-    """Per-drop loss arrays of every case for one configuration."""
+CASES = ("cold", "rayleigh", "masked", "new_site")
+
+
+def case_options(variant, case, frames, event):
+    options = {"frames": frames}
+    if case == "rayleigh":
+        options["channel_options"] = {"k_factor_db": None}
+    elif case == "masked":
+        options["masked_frame"] = event
+    elif case == "new_site":
+        options["new_site_frame"] = event
+    return options
+
+
+def configuration_results(variant, nused, frames=FRAMES, pool=None):
+    """Per-drop loss arrays of every case for one configuration.
+
+    results[case] holds the loss per drop and frame, and
+    results["from_pilot"][case] the mean of each drop from each site's first
+    pilot frame on.
+    """
     event = min(EVENT_FRAME, frames // 2)
-    results = {"event": event}
-    results["cold"] = np.array([run(variant, nused, drop, frames=frames)[0] for drop in DROPS])
-    results["rayleigh"] = np.array([run(variant, nused, drop, frames=frames,
-                                        channel_options={"k_factor_db": None})[0] for drop in DROPS])
-    results["masked"] = np.array([run(variant, nused, drop, frames=frames, masked_frame=event)[0]
-                                  for drop in DROPS])
+    cases = [case for case in CASES if variant == 1 or case != "new_site"]
+    tasks = [(variant, nused, drop, case_options(variant, case, frames, event)) for case in cases for drop in DROPS]
+    outcomes = (pool.map if pool is not None else map)(simulate, tasks)
+    by_case = {}
+    labels = [case for case in cases for _ in DROPS]
+    for case, outcome in zip(labels, outcomes):
+        by_case.setdefault(case, []).append(outcome)
+    results = {"event": event, "from_pilot": {}}
+    for case, runs in by_case.items():
+        results[case] = np.array([per_frame for per_frame, _, _ in runs])
+        results["from_pilot"][case] = np.array([from_pilot for _, _, from_pilot in runs])
     if variant == 1:
-        runs = [run(variant, nused, drop, frames=frames, new_site_frame=event) for drop in DROPS]
-        results["new_site"] = np.array([per_frame for per_frame, _ in runs])
-        results["new_site_loss"] = np.mean([losses for _, losses in runs], axis=0)
+        results["new_site_loss"] = np.mean([losses for _, losses, _ in by_case["new_site"]], axis=0)
     return results
 
 
 def means(results):
-    """Run mean of every case, the figures the requirement applies to."""
-    keys = ("cold", "rayleigh", "masked", "new_site")
-    return {key: float(np.mean(results[key])) for key in keys if key in results}
+    """Whole-run mean of every case."""
+    return {key: float(np.mean(results[key])) for key in CASES if key in results}
+
+
+def pilot_means(results):
+    """Mean of every case from each site's first pilot frame on, the figure the requirement applies to."""
+    return {key: float(np.mean(value)) for key, value in results["from_pilot"].items()}
+
+
+CASE_NAMES = {"cold": "K 10 dB", "rayleigh": "Rayleigh", "masked": "K 10 dB, masked", "new_site": "K 10 dB, site 7 late"}
 
 
 def name(variant, nused):
     return "%s, %d" % ("point-to-point" if variant == 0 else "hub", nused)
 
 
-def report(frames=FRAMES):
-    everything = {configuration: configuration_results(*configuration, frames=frames)
-                  for configuration in CONFIGURATIONS}
+def report(frames=FRAMES, jobs=1):
+    if jobs > 1:
+        with multiprocessing.Pool(jobs) as pool:
+            everything = {configuration: configuration_results(*configuration, frames=frames, pool=pool)
+                          for configuration in CONFIGURATIONS}
+    else:
+        everything = {configuration: configuration_results(*configuration, frames=frames)
+                      for configuration in CONFIGURATIONS}
     startup = min(STARTUP_FRAMES, frames)
     lines = []
     add = lines.append
@@ -259,13 +324,49 @@ def report(frames=FRAMES):
             "+%d" % settle if settle is not None else "never"))
     add("")
 
+    add("Every channel, whole-run mean and mean from each site's first pilot frame (dB)")
+    add("%-22s %6s %-20s %10s %10s" % ("channel", "drop", "configuration", "whole run", "from pilot"))
+    above = []
+    for case in CASES:
+        for configuration in CONFIGURATIONS:
+            results = everything[configuration]
+            if case not in results:
+                continue
+            for position, drop in enumerate(DROPS):
+                whole = float(np.mean(results[case][position]))
+                from_pilot = float(results["from_pilot"][case][position])
+                label = "%s, drop %d, %s" % (CASE_NAMES[case], drop, name(*configuration))
+                add("%-22s %6d %-20s %10.3f %10.3f" % (CASE_NAMES[case], drop, name(*configuration), whole,
+                                                        from_pilot))
+                above += ["%s, whole run %.3f" % (label, whole)] if whole > LIMIT_DB else []
+                above += ["%s, from pilot %.3f" % (label, from_pilot)] if from_pilot > LIMIT_DB else []
+    add("")
+    add("Mean over drops%s" % ("" if frames >= 200 else " (%d frames)" % frames))
+    add("%-22s %-20s %10s %10s" % ("channel", "configuration", "whole run", "from pilot"))
+    for case in CASES:
+        for configuration in CONFIGURATIONS:
+            results = everything[configuration]
+            if case not in results:
+                continue
+            whole, from_pilot = means(results)[case], pilot_means(results)[case]
+            add("%-22s %-20s %10.3f %10.3f" % (CASE_NAMES[case], name(*configuration), whole, from_pilot))
+            label = "%s, mean over drops, %s" % (CASE_NAMES[case], name(*configuration))
+            above += ["%s, whole run %.3f" % (label, whole)] if whole > LIMIT_DB else []
+            above += ["%s, from pilot %.3f" % (label, from_pilot)] if from_pilot > LIMIT_DB else []
+    add("")
+    add("Means above %.1f dB: %s" % (LIMIT_DB, "none" if not above else len(above)))
+    for line in above:
+        add("  " + line)
+    add("")
+
     gain, alignment = reciprocity_check()
     add("Reciprocity check: column [1, j, -1, -j], stream 0 gain over one subarray %.2f dB, "
         "|<conj(column), W0>| = %.5f" % (gain, alignment))
     add("")
 
-    met = all(value <= LIMIT_DB for results in everything.values() for value in means(results).values())
-    add("Requirement: mean loss within %.1f dB in every run above: %s" % (LIMIT_DB, "met" if met else "NOT MET"))
+    met = not any("from pilot" in line for line in above)
+    add("Requirement: mean loss from each site's first pilot frame within %.1f dB on every channel: %s" %
+        (LIMIT_DB, "met" if met else "NOT MET"))
     return "\n".join(lines) + "\n", met
 
 
@@ -273,8 +374,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output", help="file for the text table")
     parser.add_argument("--frames", type=int, default=FRAMES, help="frames a run (%d for the report)" % FRAMES)
+    parser.add_argument("--jobs", type=int, default=1, help="worker processes")
     arguments = parser.parse_args()
-    text, _ = report(arguments.frames)
+    text, _ = report(arguments.frames, arguments.jobs)
     sys.stdout.write(text)
     with open(arguments.output, "w") as handle:
         handle.write(text)

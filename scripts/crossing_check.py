@@ -32,14 +32,17 @@ CLOCK_NETS = [
     (r"g_conv\[(\d)\]\.u_conv\.conv_clk", "conv_{0}"),
 ]
 
-# The mem edge that launches the link word is followed by a link edge 4 ns later.
+# The mem edge that launches the link word is followed by a link edge 4 ns later,
+# and by a falling link edge 2 ns later, which takes the phase toggle.
 RELATED_WINDOW = 4.0
+RELATED_HALF_WINDOW = 2.0
 
 KINDS = {
     "gray": "Gray pointer bit to first synchronizer flop, below one period of the faster clock",
     "sync": "synchronizer input, below one period of the faster clock",
     "held": "data held while a toggle is synchronized, below one destination period",
     "related": "mem to link, setup check from a mem edge to the link edge 4 ns later",
+    "half": "mem to falling link, setup check from a mem edge to the falling link edge 2 ns later",
     "pad": "path to a pin, bounded by the interface budget and not here",
 }
 
@@ -121,7 +124,8 @@ CROSSINGS = [
     ("weight FIFO read pointer", "mem", "prec", "gray", r".* -> u_wfifo\.read_gray_w1\S*\.(M|DI)"),
     ("weight FIFO reset pair, prec side", "mem", "prec", "sync", r"u_wfifo_resets\.either -> \S*\.LSR"),
     ("weight FIFO reset pair, mem side", "prec", "mem", "sync", r"u_wfifo_resets\.either -> \S*\.LSR"),
-    ("link word and phase", "mem", "link", "related", r".* -> \S*\.(M|DI)"),
+    ("link word", "mem", "link", "related", r".* -> \S*\.(M|DI)"),
+    ("link phase toggle", "mem", "link/neg", "half", r".* -> \S*\.(M|DI)"),
     ("link reset pair, link side", "mem", "link", "sync", r"u_link_resets\.either -> \S*\.LSR"),
     ("link reset pair, mem side", "link", "mem", "sync", r"u_link_resets\.either -> \S*\.LSR"),
     ("link reset into the phase toggle", "link", "mem", "sync", r"phy_link_rst -> u_link_phy\.phase_reset_sync\.\S*\.LSR"),
@@ -206,12 +210,13 @@ def bound_of(row, setups, port):
         return min(periods)
     if row["kind"] == "held":
         return PERIODS[destination]
-    if row["kind"] == "related":
+    if row["kind"] in ("related", "half"):
         # A port that no critical path in the log ends on takes the largest
         # setup time seen on any port.
         if not setups:
             raise ValueError("the log shows no setup times")
-        return RELATED_WINDOW - setups.get(port, max(setups.values()))
+        window = RELATED_WINDOW if row["kind"] == "related" else RELATED_HALF_WINDOW
+        return window - setups.get(port, max(setups.values()))
     return None
 
 
@@ -417,7 +422,8 @@ def check_worst_only(table, pairs, problems):
             problems.append(f"clock pair {launch} -> {capture} ({delay:.2f} ns) matches no listed crossing")
             continue
         else:
-            bounds = [RELATED_WINDOW if row["kind"] == "related" else bound_of(row, {}, None) for row in rows]
+            windows = {"related": RELATED_WINDOW, "half": RELATED_HALF_WINDOW}
+            bounds = [windows[row["kind"]] if row["kind"] in windows else bound_of(row, {}, None) for row in rows]
         bound = min(bounds)
         status = "met" if delay < bound else "UNDECIDED"
         if delay >= bound:

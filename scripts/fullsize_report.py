@@ -26,6 +26,10 @@ SDRAM_DEPTH_MS = 111.8
 SDRAM_BURST_START = 256
 SWEEP_BEAMS = 64
 SWEEP_PER_FRAME = 29
+LANDING_NS = (0.0, 180.0)
+SNR_READS = 64
+SNR_MEASURED = 32
+FRAMES_AFTER_RESET = 3
 REJOIN_DELAY_LIMIT = 9915
 BRING_UP = 507
 STROBE_LEAD = 32
@@ -180,8 +184,11 @@ def link_words(run, variant, events):
     stated = "%d of %d (%.1f%%)" % (LINK_WORDS[variant], LINK_FRAME_WORDS, 100.0 * LINK_WORDS[variant] /
                                     LINK_FRAME_WORDS)
     run.row("link words per frame", measured, stated, sizes == [LINK_WORDS[variant]] and max(spans) < 100.0)
+    # frames one a frame apart, except across a reset of the engine or the link
+    resets = [int(f[1]) for f in events if f[0] == "R" and f[3] == "1" and f[2] in ("prec", "mem", "link")
+              and int(f[1]) > 1000]
     starts = [f["start"] for f in frames]
-    gaps = [(b - a) / 1000.0 for a, b in zip(starts, starts[1:])]
+    gaps = [(b - a) / 1000.0 for a, b in zip(starts, starts[1:]) if not any(a < t < b for t in resets)]
     if gaps and not all(99.0 < gap < 101.0 for gap in gaps):
         run.fail("weight frames are not one a frame apart: %s us" % ["%.1f" % g for g in gaps])
 
@@ -218,6 +225,11 @@ def sdram(run, events):
     trigger = triggers[0]
     chain, length = int(trigger[5]), int(trigger[6])
     words, status = int(done[0][3]), int(done[0][4], 16)
+    bursts = [b for b in bursts if int(trigger[3]) <= b[0] <= int(done[0][2])]
+    if len(bursts) < 3:
+        run.row("SDRAM write rate", "%d bursts in the first capture" % len(bursts),
+                "%.0f million words/s" % (SDRAM_WORDS_PER_SECOND / 1e6), False)
+        return
     if words != length:
         run.fail("the capture wrote %d words of %d" % (words, length))
     if status & 4:
@@ -423,6 +435,50 @@ def rejoin(run, events):
                 "%d cycles (H of the frame after the latest legal measurement)" % limit, rows[0] - back <= limit)
 
 
+# Checks made by model/check_top.py, from its summary and failure lines
+
+def model_checks(run, summary):
+    failures = summary.get("fullsize_failures")
+    if failures is None:
+        run.fail("model/check_top.py made none of the full-size checks (SNR, beams, landing, captures, reset)")
+        return
+    reads, measured = summary.get("snr_reads", 0), summary.get("snr_nonzero", 0)
+    run.row("SNR entries read over QSPI", "%d reads, %d measured, %d checker failures" %
+            (reads, measured, failures.get("snr", 0)),
+            "every read one of the model's entries for its time, %d or more reads, %d measured" %
+            (SNR_READS, SNR_MEASURED),
+            reads >= SNR_READS and measured >= SNR_MEASURED and failures.get("snr", 1) == 0)
+
+    symbols, beams = summary.get("sweep_symbols_checked", 0), summary.get("beams_checked", 0)
+    beam_failures = failures.get("beamformers", 1)
+    landing_failures = failures.get("landing", 1)
+    run.row("beam of every sweep symbol", "%d symbols, %d beams, %d checker failures" %
+            (symbols, beams, beam_failures),
+            "the model's schedule on every symbol, every one of %d beams" % SWEEP_BEAMS,
+            beams == SWEEP_BEAMS and symbols >= 10 * SWEEP_PER_FRAME and beam_failures == 0)
+
+    early, later = summary.get("landing_early"), summary.get("landing_later")
+    inside = all(span and LANDING_NS[0] <= span[0] and span[1] <= LANDING_NS[1] for span in (early, later))
+    run.row("strobe landing after the prefix start",
+            "%s ns on symbols 0 and 1, %s ns on the others" % tuple(
+                "%.1f to %.1f" % tuple(span) if span else "none" for span in (early, later)),
+            "%.0f to %.0f ns" % LANDING_NS, inside and landing_failures == 0)
+
+    pins = [c for c in summary.get("captures", []) if c["kind"] == "pin"]
+    run.row("capture from the cap_trig pin",
+            "%d words of chain %d match from sample %d" % (pins[0]["words"], pins[0]["chain"],
+                                                           pins[0]["first_sample"]) if pins else "none",
+            "the chain's samples from the second proc edge after the pin rises",
+            bool(pins) and failures.get("captures", 1) == 0)
+
+    reset = summary.get("mid_reset")
+    run.row("%s reset in mid-traffic" % (reset["domain"] if reset else "domain"),
+            "first %s in cycle %d after the release, %d weight frames after it" %
+            (reset["access"], reset["first_cycle"], reset["frames_after"]) if reset else "none",
+            "within a frame, then %d or more frames bit for bit" % FRAMES_AFTER_RESET,
+            bool(reset) and failures.get("reset", 1) == 0)
+
+
 def report(directory):
     run = Run(directory)
     run.seconds = None
@@ -436,12 +492,13 @@ def report(directory):
         if (nused, frame_len, nsym) != (192, 10000, 34):
             run.fail("the run is not full size: NUSED %d, FRAME_LEN %d, NSYM %d" % (nused, frame_len, nsym))
         run.variant = variant
-        check_model(run, variant, events)
+        summary = check_model(run, variant, events)
         precoder_cycles(run, variant, events)
         link_words(run, variant, events)
         sdram(run, events)
         sweep(run, events)
         rejoin(run, events)
+        model_checks(run, summary)
     except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
         run.fail("report could not run: %s: %s" % (type(error).__name__, error))
     return run

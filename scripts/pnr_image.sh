@@ -10,7 +10,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
     --lpf constraints/bte.lpf --pre-place constraints/floorplan.py --pre-route constraints/floorplan.py \
     --placer static --seed "$seed" --threads 1 \
     --textcfg "$stem.config" --write "$stem.routed.json" \
-    --report "$stem.report.json" --detailed-timing-report \
+    --report "$stem.report.json" --detailed-timing-report --sdf "$stem.sdf" \
     --log "$stem.log"
 routed=$?
 
@@ -19,6 +19,11 @@ status=0
 if [ -f "$stem.report.json" ]; then
     "$python" scripts/pnr_summary.py "$stem.report.json" | tee "$stem.summary.txt" || status=1
     "$python" scripts/crossing_check.py "$stem.log" --report "$stem.report.json" | tee "$stem.crossings.txt"
+    [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+    # proc and reg share PLL A, but every path between them is a synchronizer
+    # or held-data crossing of the crossing check, so hold does not apply
+    "$python" scripts/hold_check.py "$stem.routed.json" --lpf constraints/bte.lpf --sdf "$stem.sdf" \
+        --work "$stem.hold" --unjudged proc:reg | tee "$stem.hold.txt"
     [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
     "$python" scripts/placement_png.py "$stem.routed.json" "$stem.png" || status=1
 else

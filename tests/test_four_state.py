@@ -1,4 +1,4 @@
-"""Four-state run of the top level in Icarus: no unknown output pin after reset."""
+"""Four-state run of the top level in Icarus: no unknown output pin, nor flop without reset, after reset."""
 import json
 import os
 import re
@@ -52,9 +52,11 @@ def simulate(name, tag, watch_ns, extra=""):
 def test_no_unknown_output_after_reset(name):
     errors, log = simulate(name, "clean", WATCH_NS)
     assert re.search(r"^last domain reset fell at", log, re.M), log[-3000:]
+    assert re.search(r"^FLOPS 22 watched, 22 known at the end", log, re.M), log[-3000:]
     assert errors == 0, "\n".join(line for line in log.splitlines() if "FOUR-STATE" in line)
 
 
 def test_planted_unknown_is_reported():
     errors, log = simulate("p2p", "plant", 2000, "+plant")
     assert errors > 0 and re.search(r"^FOUR-STATE ERROR irq_n is", log, re.M), log[-3000:]
+    assert re.search(r"^FOUR-STATE ERROR u_sweep\.load_seen is unknown", log, re.M), log[-3000:]

@@ -1,4 +1,5 @@
-"""Unit testbenches of the converter SPI master, the interrupt, the preamble status registers and the status bridge."""
+"""Unit testbenches of the converter SPI master, the interrupt, the preamble status registers, the status bridge
+and requests that meet on one register."""
 import re
 import shutil
 import subprocess
@@ -151,3 +152,47 @@ def test_bridge_check_catches_unsynchronized_reset(tmp_path):
     """The same testbench on a bridge whose sides do not see each other's reset."""
     log, counts = bridge_run(tmp_path, "proc-reg", "source", bridge=CASES / "bte_host_bridge_unsynchronized.v")
     assert counts["repeats"] > 0 and counts["unstable"] > 0, counts
+
+
+# requests that meet on one register
+
+def collisions_log(tmp_path, host=None):
+    sources = [TB / "tb_host_collisions.v", TB / "tb_qspi_master.v"] + HOST + COMMON
+    if host is not None:
+        sources = [s for s in sources if s.name != "bte_host.v"] + [host]
+    log = simulate(tmp_path, "tb_host_collisions", sources)
+    done = re.search(r"DONE checks (\d+) errors (\d+)", log)
+    assert done, "\n".join(failures(log)[:20]) + log[-1000:]
+    assert int(done.group(1)) >= 340, done.group(0)
+    return log
+
+
+@pytest.mark.parametrize("group", ["clear", "snr", "capture", "spi"])
+def test_register_collisions(tmp_path, group):
+    """clear: a sticky event one cycle before, in and after the cycle of its clear (STATUS, CAPTURE_STATUS,
+    IRQ_STATUS). snr, capture: an address written again while the first request is in flight, and a proc
+    reset during an SNR request. spi: a converter command taken in cycles 97 to 103 of a frame."""
+    problems = failures(collisions_log(tmp_path), group)
+    assert not problems, "\n".join(problems[:20])
+
+
+PLANTED = [
+    ("clear_wins", "lane_error <= (lane_error & ~(clear ? write_data[11:8] : 4'h0)) | proc_events[3:0];",
+     "lane_error <= (lane_error | proc_events[3:0]) & ~(clear ? write_data[11:8] : 4'h0);", "clear"),
+    ("stale_answer", "                if (!snr_wanted) begin\n                    snr_value <= snr_data;",
+     "                begin\n                    snr_value <= snr_data;", "snr"),
+    ("stale_word", "                if (!capture_wanted) begin\n                    capture_word <= capture_read_data;",
+     "                begin\n                    capture_word <= capture_read_data;", "capture"),
+]
+
+
+@pytest.mark.parametrize("name,original,planted,group", PLANTED, ids=[plant[0] for plant in PLANTED])
+def test_register_collision_checks_catch(tmp_path, name, original, planted, group):
+    """The same testbench on a register file with a planted fault: a clear that wins over its event, and an
+    SNR entry or SDRAM word taken for an address that was written over."""
+    text = (RTL / "shell/host/bte_host.v").read_text()
+    assert text.count(original) == 1, f"the line to plant {name} in is gone"
+    host = tmp_path / f"bte_host_{name}.v"
+    host.write_text(text.replace(original, planted))
+    problems = failures(collisions_log(tmp_path, host), group)
+    assert problems, f"the planted {name} fault went unnoticed"

@@ -14,6 +14,12 @@ TB = ROOT / "tests/tb/top"
 CASES = ROOT / "tests/cases/top"
 WORK = ROOT / "build/top-tb"
 
+# make coverage sets BTE_COVERAGE to its own folder: line coverage builds and
+# runs go there, and every run writes its own coverage.dat
+COVERAGE = os.environ.get("BTE_COVERAGE")
+if COVERAGE:
+    WORK = Path(COVERAGE).resolve() / "top-tb"
+
 BUILDS = {"p2p": (0, 9), "hub": (1, 4)}
 
 
@@ -38,6 +44,8 @@ def build(name):
                "--timescale", "1ns/1ps", "--top-module", "tb_top", "-O2", "-j", "2",
                f"-GVARIANT={variant}", f"-GWFIFO_DEPTH_LOG2={fifo_log2}", "-Mdir", str(directory),
                *includes, *files]
+    if COVERAGE:
+        command.insert(1, "--coverage-line")
     with open(WORK / f"{name}.lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         stamp = directory / "build.stamp"
@@ -45,7 +53,9 @@ def build(name):
         if stamp.exists() and stamp.read_text() == inputs and (directory / "Vtb_top").exists():
             return directory / "Vtb_top"
         try:
-            result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=900)
+            # the line coverage build is slower, and make release runs it beside place and route
+            result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True,
+                                    timeout=2400 if COVERAGE else 900)
         except subprocess.TimeoutExpired:
             pytest.fail("verilator build timed out")
         (WORK / f"{name}.build.log").write_text(result.stdout + result.stderr)
@@ -67,6 +77,8 @@ def simulate(name, scenario, cases=CASES, extra=()):
     out.mkdir(parents=True)
     command = [str(binary), f"+scenario={scenario}", f"+out={out}", f"+stim={cases}",
                f"+samples={stream(cases)['samples']}", *extra]
+    if COVERAGE:
+        command.append(f"+verilator+coverage+file+{out / 'coverage.dat'}")
     try:
         result = subprocess.run(command, cwd=out, capture_output=True, text=True, timeout=240)
     except subprocess.TimeoutExpired:
@@ -122,6 +134,14 @@ def test_converter_access_with_clock_stopped():
 def test_proc_reset_during_channel_read(name):
     summary = simulate(name, "reset_proc_read")
     assert summary["frames_received"] >= 3
+    assert summary["frames_cut"] == 1 and summary["frames_aborted"] == 1
+
+
+@pytest.mark.parametrize("name", ["p2p", "hub"])
+def test_proc_reset_with_frame_pending(name):
+    summary = simulate(name, "reset_proc_pending")
+    assert summary["frames_received"] >= 3
+    assert summary["frames_cut"] == 2 and summary["frames_aborted"] == 1
 
 
 # Runs on the longer stream, which has room for 16 locked frames

@@ -71,6 +71,11 @@ def encode_frame(variant, nused, frame_count, records, idle_between=None):
     return words
 
 
+def abort_word(records_sent):
+    """The word that ends a frame cut by a reset, with no CRC after it."""
+    return 0xE800 | (records_sent & 0x7FF)
+
+
 class LinkReceiver:
     """Rebuilds frames from a word stream. Anything before the first header is ignored."""
 
@@ -92,7 +97,7 @@ class LinkReceiver:
 
     def _start(self, word):
         self._frame = {"variant": word >> 7 & 1, "nused": (word & 0x1F) * 16,
-                       "records": [], "crc_ok": False, "count_ok": False, "error": None}
+                       "records": [], "crc_ok": False, "count_ok": False, "error": None, "aborted": False}
         self._body = [word]
         self._state = "count"
 
@@ -119,6 +124,13 @@ class LinkReceiver:
                 self._body.append(word)
                 self._frame["record_count"] = word & 0x7FF
                 self._state = "crc"
+            elif top == 7 and word >> 11 & 3 == 1:
+                self._frame["record_count"] = word & 0x7FF
+                self._frame["aborted"] = True
+                self._frame["count_ok"] = self._frame["record_count"] == len(self._frame["records"])
+                self.frames.append(self._frame)
+                self._frame = None
+                self._state = "hunt"
             elif word >> 8 == HEADER_TAG:
                 self._fail("header inside a frame")
                 self._start(word)

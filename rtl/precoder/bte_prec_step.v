@@ -13,7 +13,6 @@ module bte_prec_step #(
 ) (
     input  wire         clk,
     input  wire         rst,
-    input  wire [1:0]   phase,
 
     input  wire         issue,
     input  wire         issue_deflate,
@@ -93,6 +92,18 @@ module bte_prec_step #(
             times = {yr, yi, yi, yr, xi, xr, xi, xr};
         end
     endfunction
+
+    // Own copy of the precoder's phase counter. It counts from the same reset,
+    // so it always holds the same value, and it keeps the step unit's phase
+    // decodes apart from those of the stores, which the placer can put far
+    // from the row units.
+    reg  [1:0] phase;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            phase <= 2'd0;
+        else
+            phase <= phase + 2'd1;
 
     // slot tag: valid, deflate, zero gram, seed index
     reg  [4:0] tag_issue;

@@ -5,6 +5,9 @@
 // one pass for each active site with the pilot site last, and a step that
 // needs this frame's R waits until the Gram unit has written it. The hub
 // first finds the chains whose H is all zero and drops them from every step.
+// A frame that meets a reset of either side of the channel buffer runs to the
+// end but sends no more records, closes with an abort marker and loses the
+// warm start, as after a prec reset.
 `default_nettype none
 module bte_precoder #(
     parameter VARIANT = 0,
@@ -17,6 +20,7 @@ module bte_precoder #(
     input  wire         frame_half,
     input  wire [2:0]   frame_site,
     input  wire [7:0]   site_active,
+    input  wire         h_held,
     output wire         h_read_enable,
     output wire [10:0]  h_read_address,
     input  wire [127:0] h_read_data,
@@ -144,6 +148,25 @@ module bte_precoder #(
             endcase
         end
 
+    // channel reads held by a reset
+    // Both flags are set asynchronously by the channel buffer's prec-side
+    // reset, because it asserts off the prec clock. They are cleared only when
+    // a frame is taken, and that reset is released on a prec edge.
+    reg cut, pending_cut;
+
+    always @(posedge clk or posedge h_held)
+        if (h_held) begin
+            cut <= 1'b1;
+            pending_cut <= 1'b1;
+        end else begin
+            if (hold_go)
+                pending_cut <= 1'b0;
+            if (take_go)
+                cut <= 1'b0;
+            else if (take_pending)
+                cut <= pending_cut;
+        end
+
     assign busy = !idle || pending;
     assign last_frame_cycles = finished_cycles;
     assign frame_dropped = dropped;
@@ -232,6 +255,11 @@ module bte_precoder #(
         end else if (state == START) begin
             gram_use <= (gram_valid & ~newly_active) | pilot;
             vector_use <= vector_valid & ~newly_active;
+        end else if (frame_done && cut) begin
+            warm <= 1'b0;
+            previous_active <= 8'd0;
+            gram_valid <= 8'd0;
+            vector_valid <= 8'd0;
         end else if (frame_done) begin
             warm <= 1'b1;
             previous_active <= current_active;
@@ -351,7 +379,7 @@ module bte_precoder #(
     wire         result_seed;
 
     bte_prec_step #(.VARIANT(VARIANT), .ADDRESS_WIDTH(GRAM_DEPTH_LOG2)) step_unit (
-        .clk(clk), .rst(rst), .phase(phase),
+        .clk(clk), .rst(rst),
         .issue(issue), .issue_deflate(issue_deflate), .issue_zero_vector(issue_zero_vector),
         .issue_zero_gram(issue_zero_gram), .issue_seed_index(index[1:0]),
         .issue_gram_address(issue_gram_address), .chain_mask(zero_chains),
@@ -429,13 +457,14 @@ module bte_precoder #(
             if (result_valid)
                 slot_read <= slot_read + 5'd1;
             vector_write_enable <= result_valid;
-            record_valid <= result_valid && slot[12];
+            record_valid <= result_valid && slot[12] && !cut;
             in_flight <= in_flight + {5'd0, issue} - {5'd0, vector_write_enable};
         end
 
     // weight records and frame markers
     assign frame_drained = issue_done && in_flight == 6'd0 && !gram_busy && !vector_write_enable;
-    wire [107:0] marker = {4'd0, state == START ? 8'hFE : 8'hFF, 80'd0, current_number};
+    wire [7:0]   marker_tag = state == START ? 8'hFE : cut ? 8'hFD : 8'hFF;
+    wire [107:0] marker = {4'd0, marker_tag, 80'd0, current_number};
     wire         marker_write = state == START || state == CLOSE;
 
     bte_prec_fifo #(.WIDTH(108), .DEPTH_LOG2(OUT_DEPTH_LOG2)) out_fifo (

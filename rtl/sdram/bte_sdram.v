@@ -6,6 +6,7 @@ module bte_sdram #(
     parameter integer REFRESH_CYCLES = 940
 ) (
     input  wire                 mem_clk,
+    input  wire                 mem_lead_clk,
     input  wire                 mem_rst,
     input  wire                 proc_clk,
     input  wire                 proc_rst,
@@ -177,6 +178,7 @@ module bte_sdram #(
 
     bte_sdram_phy phy (
         .clk(mem_clk),
+        .lead_clk(mem_lead_clk),
         .cke(cke),
         .command(command),
         .bank(bank),

@@ -2,6 +2,7 @@
 `default_nettype none
 module bte_sdram_phy (
     input  wire        clk,
+    input  wire        lead_clk,
 
     input  wire        cke,
     input  wire [3:0]  command,
@@ -10,7 +11,7 @@ module bte_sdram_phy (
     input  wire [3:0]  dqm,
     input  wire [31:0] dq_out,
     input  wire        dq_oe,
-    output reg  [31:0] dq_in,
+    output wire [31:0] dq_in,
 
     output wire        sd_clk,
     output wire        sd_cke,
@@ -24,10 +25,12 @@ module bte_sdram_phy (
     inout  wire [31:0] sd_dq
 );
 
-    // sd_clk rises with mem. Each output cell sends last cycle's value while
-    // mem is high and the new value while it is low, so every pin changes on
-    // the falling edge, half a period from the SDRAM's sampling edge.
-    ODDRX1F clock_out (.SCLK(clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sd_clk));
+    // sd_clk rises with lead_clk, 0.75 ns before mem. Each output cell sends
+    // last cycle's value while mem is high and the new value while it is low,
+    // so every pin changes on the falling edge of mem, 3.25 ns before the
+    // SDRAM's sampling edge. The lead moves the read data earlier, into the
+    // falling-edge capture below (see the SDRAM budget).
+    ODDRX1F clock_out (.SCLK(lead_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sd_clk));
 
     wire [55:0] now = {cke, command, bank, address, dqm, dq_out};
     wire [55:0] pins;
@@ -60,14 +63,22 @@ module bte_sdram_phy (
 
     assign sd_dq = drive ? pins[31:0] : 32'bz;
 
-    // read capture in the input cells on the falling edge, then onto the rising edge
+    // read capture in the input cells on the falling edge
     (* syn_useioff = 1 *) reg [31:0] dq_fall;
+    reg [31:0] dq_held;
 
-    always @(negedge clk)
+    // nextpnr times an input cell register as if it were clocked on the
+    // rising edge, whatever its clock inversion, so a hop from it onto the
+    // rising edge would be checked against a whole period instead of half.
+    // The hop therefore stays on the falling edge, where the tool's bound is
+    // the stricter one, and the controller takes dq_held on the next rising
+    // edge, a half-period path that nextpnr times correctly.
+    always @(negedge clk) begin
         dq_fall <= sd_dq;
+        dq_held <= dq_fall;
+    end
 
-    always @(posedge clk)
-        dq_in <= dq_fall;
+    assign dq_in = dq_held;
 
 endmodule
 `default_nettype wire

@@ -45,7 +45,7 @@ module bte_top #(
 );
 
     // clocks and domain resets
-    wire proc_clk, reg_clk, prec_clk, mem_clk, link_clock, link90_clk;
+    wire proc_clk, reg_clk, prec_clk, mem_clk, link_clock, link90_clk, mem_lead_clk;
     wire proc_rst, reg_rst, prec_rst, mem_rst, link_rst;
     wire [2:0] pll_locked;
 
@@ -64,6 +64,7 @@ module bte_top #(
         .mem_clk(mem_clk),
         .link_clk(link_clock),
         .link90_clk(link90_clk),
+        .mem_lead_clk(mem_lead_clk),
         .proc_rst(proc_rst),
         .reg_rst(reg_rst),
         .prec_rst(prec_rst),
@@ -131,6 +132,7 @@ module bte_top #(
     wire [3:0]   fifo_underflow;
     wire [15:0]  prec_cycles;
     wire [31:0]  link_frames;
+    wire [15:0]  link_aborts;
     wire         link_order_error;
 
     wire         snr_request;
@@ -250,6 +252,7 @@ module bte_top #(
         .mem_clk(mem_clk),
         .mem_rst(mem_rst),
         .mem_link_frames(link_frames),
+        .mem_link_aborts(link_aborts),
         .mem_link_error(link_order_error),
         .mem_memory_ready(memory_ready),
         .mem_words_captured(words_captured),
@@ -531,6 +534,7 @@ module bte_top #(
         .frame_half(frame_half),
         .frame_site(frame_site),
         .site_active(prec_site_active),
+        .h_held(hbuf_prec_rst),
         .h_read_enable(h_read_enable),
         .h_read_address(h_read_address),
         .h_read_data(h_read_data),
@@ -575,6 +579,7 @@ module bte_top #(
         .entry(entry),
         .word(link_word),
         .frames_sent(link_frames),
+        .frames_aborted(link_aborts),
         .order_error(link_order_error)
     );
 
@@ -611,6 +616,7 @@ module bte_top #(
 
     bte_sdram u_sdram (
         .mem_clk(mem_clk),
+        .mem_lead_clk(mem_lead_clk),
         .mem_rst(mem_rst),
         .proc_clk(proc_clk),
         .proc_rst(proc_rst),

@@ -14,9 +14,13 @@ module tb_fullsize;
     // run plan, in frames counted by the engine after lock
     localparam CAPTURE_CHAIN = 1;
     localparam CAPTURE_WORDS = 15000;
+    localparam PIN_CHAIN = 3;
+    localparam PIN_WORDS = 2000;
     localparam DROP_CHAIN = 2;
     localparam DROP_FRAME = 6;
+    localparam RESET_FRAME = 10;
     localparam END_FRAME = 15;
+    localparam SNR_READS = 10;
 
     // register map
     localparam [15:0] A_ID = 16'h0000;
@@ -32,6 +36,8 @@ module tb_fullsize;
     localparam [15:0] A_DESKEW = 16'h0030;
     localparam [15:0] A_PREC_CYCLES = 16'h0034;
     localparam [15:0] A_LINK_FRAMES = 16'h0038;
+    localparam [15:0] A_SNR_ADDRESS = 16'h003C;
+    localparam [15:0] A_SNR_DATA = 16'h0040;
     localparam [15:0] A_CAPTURE_CHAIN = 16'h0044;
     localparam [15:0] A_CAPTURE_LENGTH = 16'h0048;
     localparam [15:0] A_CAPTURE_CONTROL = 16'h004C;
@@ -58,20 +64,25 @@ module tb_fullsize;
     wire [3:0]  conv_fco;
     wire [15:0] conv_lane;
 
-    tb_top_converter #(.CHAIN(0), .OFFSET(0.00), .WANDER(0.20), .WANDER_PERIOD(11000.0),
-                       .MAX_SAMPLES(MAX_SAMPLES)) conv_a (
+    localparam real CONV_START = 5.0;
+    localparam real OFFSET_A = 0.00, OFFSET_B = 0.37, OFFSET_C = 0.74, OFFSET_D = 1.21;
+    localparam real WANDER_A = 0.20, WANDER_B = 0.30, WANDER_C = 0.25, WANDER_D = 0.15;
+    localparam real PERIOD_A = 11000.0, PERIOD_B = 17000.0, PERIOD_C = 7000.0, PERIOD_D = 23000.0;
+
+    tb_top_converter #(.CHAIN(0), .START(CONV_START), .OFFSET(OFFSET_A), .WANDER(WANDER_A),
+                       .WANDER_PERIOD(PERIOD_A), .MAX_SAMPLES(MAX_SAMPLES)) conv_a (
         .stop(conv_stop[0]), .skip_pulse(1'b0), .late(conv_late[0]),
         .dco(conv_dco[0]), .fco(conv_fco[0]), .lanes(conv_lane[3:0]));
-    tb_top_converter #(.CHAIN(1), .OFFSET(0.37), .WANDER(0.30), .WANDER_PERIOD(17000.0),
-                       .MAX_SAMPLES(MAX_SAMPLES)) conv_b (
+    tb_top_converter #(.CHAIN(1), .START(CONV_START), .OFFSET(OFFSET_B), .WANDER(WANDER_B),
+                       .WANDER_PERIOD(PERIOD_B), .MAX_SAMPLES(MAX_SAMPLES)) conv_b (
         .stop(conv_stop[1]), .skip_pulse(1'b0), .late(conv_late[1]),
         .dco(conv_dco[1]), .fco(conv_fco[1]), .lanes(conv_lane[7:4]));
-    tb_top_converter #(.CHAIN(2), .OFFSET(0.74), .WANDER(0.25), .WANDER_PERIOD(7000.0),
-                       .MAX_SAMPLES(MAX_SAMPLES)) conv_c (
+    tb_top_converter #(.CHAIN(2), .START(CONV_START), .OFFSET(OFFSET_C), .WANDER(WANDER_C),
+                       .WANDER_PERIOD(PERIOD_C), .MAX_SAMPLES(MAX_SAMPLES)) conv_c (
         .stop(conv_stop[2]), .skip_pulse(1'b0), .late(conv_late[2]),
         .dco(conv_dco[2]), .fco(conv_fco[2]), .lanes(conv_lane[11:8]));
-    tb_top_converter #(.CHAIN(3), .OFFSET(1.21), .WANDER(0.15), .WANDER_PERIOD(23000.0),
-                       .MAX_SAMPLES(MAX_SAMPLES)) conv_d (
+    tb_top_converter #(.CHAIN(3), .START(CONV_START), .OFFSET(OFFSET_D), .WANDER(WANDER_D),
+                       .WANDER_PERIOD(PERIOD_D), .MAX_SAMPLES(MAX_SAMPLES)) conv_d (
         .stop(conv_stop[3]), .skip_pulse(1'b0), .late(conv_late[3]),
         .dco(conv_dco[3]), .fco(conv_fco[3]), .lanes(conv_lane[15:12]));
 
@@ -229,8 +240,11 @@ module tb_fullsize;
         samples_log = $fopen($sformatf("%0s/samples.log", out_directory), "w");
         events = $fopen($sformatf("%0s/events.log", out_directory), "w");
         memory_log = $fopen($sformatf("%0s/sdram.log", out_directory), "w");
-        $fdisplay(events, "V %0d %0d %0d %0d %0d full_drop_capture", VARIANT, NUSED, FRAME_LEN, NSYM,
-                  WFIFO_DEPTH_LOG2);
+        $fdisplay(events, "V %0d %0d %0d %0d %0d fullsize", VARIANT, NUSED, FRAME_LEN, NSYM, WFIFO_DEPTH_LOG2);
+        $fdisplay(events, "O 0 %f %f %f %f", CONV_START, OFFSET_A, WANDER_A, PERIOD_A);
+        $fdisplay(events, "O 1 %f %f %f %f", CONV_START, OFFSET_B, WANDER_B, PERIOD_B);
+        $fdisplay(events, "O 2 %f %f %f %f", CONV_START, OFFSET_C, WANDER_C, PERIOD_C);
+        $fdisplay(events, "O 3 %f %f %f %f", CONV_START, OFFSET_D, WANDER_D, PERIOD_D);
     end
 
     task fail(input [8*160-1:0] message);
@@ -331,6 +345,36 @@ module tb_fullsize;
     always @(negedge dut.prec_clk)
         if (dut.weight_valid && !dut.weight_ready && !dut.wfifo_prec_rst)
             stall_cycles = stall_cycles + 1;
+
+    // first descriptor taken after a mid-run prec release, in prec cycles
+    integer prec_first;
+
+    always @(negedge dut.prec_rst)
+        if ($time > 5000) begin
+            prec_first = 1;
+            @(negedge dut.prec_clk);
+            while (!dut.frame_go && prec_first < 100000) begin
+                @(negedge dut.prec_clk);
+                prec_first = prec_first + 1;
+            end
+            $fdisplay(events, "F %0d prec frame_descriptor %0d", $time, prec_first);
+        end
+
+    // no transfer into a domain in reset
+    always @(negedge dut.proc_clk)
+        if (dut.h_write_enable && !dut.u_prec_hbuf.proc_rst && (dut.proc_rst || dut.prec_rst))
+            fail("channel buffer written while prec is in reset");
+
+    always @(negedge dut.prec_clk) begin
+        if (dut.weight_valid && dut.weight_ready && !dut.u_wfifo.prec_rst && (dut.prec_rst || dut.mem_rst))
+            fail("weight FIFO written in reset");
+        if (dut.frame_go && !dut.u_prec_hbuf.prec_rst && (dut.prec_rst || dut.proc_rst))
+            fail("frame descriptor taken in reset");
+    end
+
+    always @(negedge dut.mem_clk)
+        if (dut.entry_valid && dut.entry_ready && !dut.u_wfifo.mem_rst && (dut.mem_rst || dut.prec_rst))
+            fail("weight FIFO read in reset");
 
     always @(negedge dut.reg_clk)
         if (master_oe && dut.qspi_io_oe)
@@ -446,12 +490,31 @@ module tb_fullsize;
         end
     endtask
 
-    // The capture tasks force a domain reset in one of their runs, which
-    // this run never calls.
+    // Force a domain's reset synchronizer. Its flops are regs, so on release
+    // they keep the forced ones and shift out on the domain's own clock.
     task domain_reset(input integer domain, input integer assert_it);
         begin
-            if (assert_it)
-                fail("a domain reset was asked for in the full-size run");
+            if (assert_it) begin
+                case (domain)
+                    0: force dut.u_clocks.proc_reset.stages = 2'b11;
+                    1: force dut.u_clocks.prec_reset.stages = 2'b11;
+                    2: begin
+                        force dut.u_clocks.mem_reset.stages = 2'b11;
+                        force dut.u_clocks.link_reset.stages = 2'b11;
+                    end
+                    default: force dut.u_clocks.reg_reset.stages = 2'b11;
+                endcase
+            end else begin
+                case (domain)
+                    0: release dut.u_clocks.proc_reset.stages;
+                    1: release dut.u_clocks.prec_reset.stages;
+                    2: begin
+                        release dut.u_clocks.mem_reset.stages;
+                        release dut.u_clocks.link_reset.stages;
+                    end
+                    default: release dut.u_clocks.reg_reset.stages;
+                endcase
+            end
         end
     endtask
 
@@ -470,6 +533,92 @@ module tb_fullsize;
             qspi_read(A_FRAME_COUNT, value);
             qspi_read(A_PREC_CYCLES, value);
             qspi_read(A_LINK_FRAMES, value);
+        end
+    endtask
+
+    // one SNR table entry, read until READY is set
+    task snr_read(input [14:0] address);
+        integer tries;
+        reg [31:0] entry;
+        begin
+            qspi_write(A_SNR_ADDRESS, {17'd0, address});
+            tries = 0;
+            entry = 32'd0;
+            while (!entry[31] && tries < 4) begin
+                qspi_read(A_SNR_DATA, entry);
+                tries = tries + 1;
+            end
+            if (!entry[31]) begin
+                $sformat(text, "SNR_DATA not ready after four reads of address %04h", address);
+                fail(text);
+            end
+        end
+    endtask
+
+    // Pilot site of the last descriptor, which at a frame strobe is the
+    // site whose tables took the previous frame's sweep, and the site that
+    // last swept each beam.
+    reg [2:0] last_site = 3'd0;
+    reg [2:0] beam_site [0:63];
+    reg [5:0] sweep_next = 6'd0;
+    reg       sweeping = 1'b0;
+    reg [5:0] b;
+
+    always @(dut.desc_toggle) last_site = dut.desc_site;
+
+    always @(posedge dut.frame_strobe)
+        if (dut.locked) begin
+            if (sweeping)
+                for (b = sweep_next; b != dut.sweep_beam; b = b + 6'd1)
+                    beam_site[b] = last_site;
+            sweep_next = dut.sweep_beam;
+            sweeping = 1'b1;
+        end
+
+    // The remote is seen on beams 32 to 45 only, and the other entries
+    // mostly round to zero at full size. Each frame reads six of those
+    // beams on every chain, one beam of the previous frame, a noise entry,
+    // a block that is never written in another site, and the first beam of
+    // this frame's sweep, which is written while the reads go on.
+    task snr_reads;
+        integer j, beam, block;
+        reg [2:0] site;
+        reg [5:0] next;
+        begin
+            next = dut.sweep_beam;
+            for (j = 0; j < SNR_READS; j = j + 1) begin
+                beam = 32 + (5 * j + 3 * dut.frame_count) % 14;
+                block = (3 * j + dut.frame_count) % (NUSED / 16);
+                site = (VARIANT == 1) ? beam_site[beam] : j[2:0];
+                case (j)
+                    6: begin
+                        beam = (next + 63 - dut.frame_count % 16) % 64;
+                        if (VARIANT == 1)
+                            site = last_site;
+                    end
+                    7: block = 15;
+                    8: begin
+                        block = 13;
+                        site = site + 3'd3;
+                    end
+                    9: begin
+                        beam = next;
+                        block = 2;
+                        if (VARIANT == 1)
+                            site = last_site + 3'd1;
+                    end
+                    default: ;
+                endcase
+                snr_read({site, j[1:0], beam[5:0], block[3:0]});
+            end
+        end
+    endtask
+
+    task frame_work;
+        begin
+            wait_frames(1);
+            frame_reads;
+            snr_reads;
         end
     endtask
 
@@ -504,7 +653,8 @@ module tb_fullsize;
         wait_frames(1);
         expect_read(A_SWEEP_STATUS, 32'h00000004, 32'h00000004);
 
-        // capture of one chain, once the part has finished its power-up wait
+        // capture of one chain from the register, once the part has
+        // finished its power-up wait, then one from the cap_trig pin
         capture_setup(CAPTURE_CHAIN, CAPTURE_WORDS);
         wait_memory_ready;
         mark("memory_ready");
@@ -515,14 +665,21 @@ module tb_fullsize;
             read_word(1, n);
         read_word(1, CAPTURE_WORDS - 1);
         expect_read(A_CAPTURE_STATUS, 32'h00000002, 32'h00000007);
+
+        capture_setup(PIN_CHAIN, PIN_WORDS);
+        dump_memory(2, "pre", PIN_WORDS + 8);
+        pin_trigger(2, PIN_CHAIN, PIN_WORDS);
+        wait_capture(2);
+        dump_memory(2, "post", PIN_WORDS + 8);
+        read_word(2, 0);
+        read_word(2, PIN_WORDS - 1);
+        read_word(2, PIN_WORDS);
         mark("capture_done");
 
         // Lane clock of one chain stopped at a frame strobe and back one
         // sample late, so it is measured on a pilot symbol of the same frame.
-        while (dut.frame_count < DROP_FRAME) begin
-            wait_frames(1);
-            frame_reads;
-        end
+        while (dut.frame_count < DROP_FRAME)
+            frame_work;
         wait_frames(1);
         conv_stop[DROP_CHAIN] = 1'b1;
         clock_event(DROP_CHAIN, "stop");
@@ -533,10 +690,22 @@ module tb_fullsize;
         clock_event(DROP_CHAIN, "start");
         frame_reads;
 
-        while (dut.frame_count < END_FRAME) begin
-            wait_frames(1);
-            frame_reads;
-        end
+        // prec reset 20 us into a frame's records, while the link is busy
+        while (dut.frame_count < RESET_FRAME)
+            frame_work;
+        @(posedge dut.frame_go);
+        #20000;
+        mark("excuse_begin");
+        domain_reset(1, 1);
+        #2000;
+        domain_reset(1, 0);
+        wait_frames(1);
+        mark("excuse_end");
+        frame_reads;
+        snr_reads;
+
+        while (dut.frame_count < END_FRAME)
+            frame_work;
         expect_read(A_STATUS, 32'h00700001 | (32'h100 << DROP_CHAIN), 32'h007000F1 | (32'h100 << DROP_CHAIN));
 
         // The run ends after the last frame's weights have left, which in

@@ -136,6 +136,50 @@ module tb_four_state;
         endcase
     endfunction
 
+    // Flops without a reset whose value after configuration matters, as
+    // listed in the specification. They start unknown here and must be known
+    // by the end of the domain resets and stay so.
+    localparam FLOPS = 22;
+
+    wire [FLOPS-1:0] flop_known = {
+        ^dut.u_sweep.write_sync.stages !== 1'bx, ^dut.u_sweep.load_sync.stages !== 1'bx,
+        ^dut.u_sweep.write_seen !== 1'bx, ^dut.u_sweep.load_seen !== 1'bx,
+        ^dut.u_sdram.capture.pin_sync !== 1'bx, ^dut.u_sdram.capture.pin_seen !== 1'bx,
+        ^dut.u_sdram.capture.trigger_sync !== 1'bx, ^dut.u_sdram.capture.trigger_seen !== 1'bx,
+        ^dut.u_sdram.capture.config_sync !== 1'bx, ^dut.u_sdram.capture.config_seen !== 1'bx,
+        ^dut.u_sdram.capture.done_sync !== 1'bx, ^dut.u_sdram.capture.done_seen !== 1'bx,
+        ^dut.u_sdram.ctrl.warm !== 1'bx, ^dut.u_sdram.ctrl.read_response !== 1'bx,
+        ^dut.u_sdram.ctrl.request_sync !== 1'bx,
+        ^dut.u_prec_hbuf.desc_seen !== 1'bx, ^dut.u_prec_hbuf.writes_refused !== 1'bx,
+        ^dut.u_prec_hbuf.handover_toggle !== 1'bx,
+        ^dut.g_conv[0].u_conv.beat_count !== 1'bx, ^dut.g_conv[1].u_conv.beat_count !== 1'bx,
+        ^dut.g_conv[2].u_conv.beat_count !== 1'bx, ^dut.g_conv[3].u_conv.beat_count !== 1'bx
+    };
+
+    function [8*40-1:0] flop_name(input integer index);
+        case (index)
+            21: flop_name = "u_sweep.write_sync";
+            20: flop_name = "u_sweep.load_sync";
+            19: flop_name = "u_sweep.write_seen";
+            18: flop_name = "u_sweep.load_seen";
+            17: flop_name = "u_sdram.capture.pin_sync";
+            16: flop_name = "u_sdram.capture.pin_seen";
+            15: flop_name = "u_sdram.capture.trigger_sync";
+            14: flop_name = "u_sdram.capture.trigger_seen";
+            13: flop_name = "u_sdram.capture.config_sync";
+            12: flop_name = "u_sdram.capture.config_seen";
+            11: flop_name = "u_sdram.capture.done_sync";
+            10: flop_name = "u_sdram.capture.done_seen";
+            9:  flop_name = "u_sdram.ctrl.warm";
+            8:  flop_name = "u_sdram.ctrl.read_response";
+            7:  flop_name = "u_sdram.ctrl.request_sync";
+            6:  flop_name = "u_prec_hbuf.desc_seen";
+            5:  flop_name = "u_prec_hbuf.writes_refused";
+            4:  flop_name = "u_prec_hbuf.handover_toggle";
+            default: flop_name = "g_conv.u_conv.beat_count";
+        endcase
+    endfunction
+
     // Every domain reset, including each converter's, must have fallen
     // before the watch starts.
     wire [8:0] resets = {
@@ -174,6 +218,17 @@ module tb_four_state;
                         $display("FOUR-STATE ERROR %0s is %b at %0.1f ns", pin_name(i), pin_value(i), $realtime);
                 end
 
+    integer f;
+
+    always @(flop_known or watching)
+        if (watching)
+            for (f = 0; f < FLOPS; f = f + 1)
+                if (!flop_known[f]) begin
+                    errors = errors + 1;
+                    if (errors <= 20)
+                        $display("FOUR-STATE ERROR %0s is unknown at %0.1f ns", flop_name(f), $realtime);
+                end
+
     function [31:0] pin_value(input integer index);
         case (index)
             21: pin_value = conv_spi_sclk;
@@ -201,7 +256,8 @@ module tb_four_state;
         endcase
     endfunction
 
-    // A planted unknown on irq_n shows that the watch reports it.
+    // A planted unknown on irq_n and on a flop without reset shows that the
+    // watch reports them.
     reg plant = 1'b0;
 
     // run
@@ -224,6 +280,8 @@ module tb_four_state;
             #(watch / 2.0);
             force dut.irq_n = 1'bx;
             #100 release dut.irq_n;
+            force dut.u_sweep.load_seen = 1'bx;
+            #100 release dut.u_sweep.load_seen;
         end
 
         #(reset_end + watch - $realtime);
@@ -232,6 +290,7 @@ module tb_four_state;
                 $display("PIN %0s known from %0.1f ns", pin_name(i), settled[i]);
             else
                 $display("PIN %0s unknown at the end", pin_name(i));
+        $display("FLOPS %0d watched, %0d known at the end", FLOPS, $countones(flop_known));
         $display("FOUR-STATE DONE errors %0d watched %0.1f ns from %0.1f ns", errors, watch, reset_end);
         $finish;
     end

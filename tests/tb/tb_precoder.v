@@ -34,7 +34,7 @@ module tb_precoder;
     bte_precoder #(.VARIANT(VARIANT), .NUSED(NUSED)) dut (
         .clk(clk), .rst(rst),
         .frame_go(frame_go), .frame_number(frame_number), .frame_half(frame_half),
-        .frame_site(frame_site), .site_active(site_active),
+        .frame_site(frame_site), .site_active(site_active), .h_held(1'b0),
         .h_read_enable(h_read_enable), .h_read_address(h_read_address), .h_read_data(h_read_data),
         .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data),
         .busy(busy), .last_frame_cycles(last_frame_cycles), .frame_dropped(frame_dropped));

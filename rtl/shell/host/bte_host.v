@@ -92,6 +92,7 @@ module bte_host #(
     input  wire         mem_clk,
     input  wire         mem_rst,
     input  wire [31:0]  mem_link_frames,
+    input  wire [15:0]  mem_link_aborts,
     input  wire         mem_link_error,
     input  wire         mem_memory_ready,
     input  wire [23:0]  mem_words_captured,
@@ -145,6 +146,7 @@ module bte_host #(
     localparam [15:0] A_SYNC_CHAIN1     = 16'h0068;
     localparam [15:0] A_SYNC_CHAIN2     = 16'h006C;
     localparam [15:0] A_SYNC_CHAIN3     = 16'h0070;
+    localparam [15:0] A_LINK_ABORTS     = 16'h0074;
     localparam [15:0] A_STROBE_LEAD     = 16'h0100;
     localparam [15:0] A_CODEBOOK_LOAD   = 16'h0104;
     localparam [15:0] A_SWEEP_STATUS    = 16'h0108;
@@ -215,7 +217,7 @@ module bte_host #(
     wire [15:0]  proc_events;
     wire [15:0]  prec_status;
     wire         prec_events;
-    wire [56:0]  mem_status;
+    wire [72:0]  mem_status;
     wire         mem_events;
     wire [2:0]   pll_locked;
 
@@ -244,10 +246,10 @@ module bte_host #(
         .event_out(prec_events)
     );
 
-    bte_host_bridge #(.LEVELS(57), .EVENTS(1)) mem_bridge (
+    bte_host_bridge #(.LEVELS(73), .EVENTS(1)) mem_bridge (
         .source_clk(mem_clk),
         .source_rst(mem_rst),
-        .levels({mem_memory_ready, mem_words_captured, mem_link_frames}),
+        .levels({mem_link_aborts, mem_memory_ready, mem_words_captured, mem_link_frames}),
         .events(mem_link_error),
         .clk(clk),
         .rst(rst),
@@ -275,6 +277,7 @@ module bte_host #(
     wire [15:0] frame_count = proc_status[55:40];
     wire [23:0] fcw = proc_status[39:16];
     wire [15:0] deskew = proc_status[15:0];
+    wire [15:0] link_aborts = mem_status[72:57];
     wire        memory_ready = mem_status[56];
     wire [23:0] words_captured = mem_status[55:32];
     wire [31:0] link_frames = mem_status[31:0];
@@ -511,6 +514,7 @@ module bte_host #(
             A_DESKEW: read_data[15:0] = deskew;
             A_PREC_CYCLES: read_data[15:0] = prec_status;
             A_LINK_FRAMES: read_data = link_frames;
+            A_LINK_ABORTS: read_data[15:0] = link_aborts;
             A_SNR_ADDRESS: read_data[14:0] = snr_next;
             A_SNR_DATA: read_data = {snr_ready, 13'd0, snr_value};
             A_CAPTURE_CHAIN: read_data[1:0] = capture_chain;

@@ -2,8 +2,8 @@
 // pads and taken into the link domain on the link edge halfway through each
 // mem cycle, then sent over two link cycles, two bits per lane per cycle
 // through ODDRX1F. mem and link come from the same PLL, so word_mem to
-// lane_bits and phase_mem to phase_seen are single-cycle related-clock paths
-// with a 4 ns budget. They are the only data crossing here.
+// lane_bits is a single-cycle related-clock path with a 4 ns budget, and
+// phase_mem to phase_fall one with 2 ns. They are the only data crossings here.
 `default_nettype none
 module bte_link_phy (
     input  wire        mem_clk,
@@ -41,10 +41,21 @@ module bte_link_phy (
         else
             phase_mem <= ~phase_mem;
 
-    // Phase_seen changes only on the link edge halfway through a mem cycle,
-    // so a changed pair means the next link edge starts the second half. We
-    // otherwise alternate on our own, which keeps the bit phase while mem is
-    // held in reset.
+    // The phase toggle is taken on the falling link edge, 2 ns after the mem
+    // edge, because a rising link edge that coincides with the mem edge would
+    // need more hold margin than the skew between the two clock trees leaves.
+    // Phase_seen then changes only on the link edge halfway through a mem
+    // cycle, so a changed pair means the next link edge starts the second
+    // half. We otherwise alternate on our own, which keeps the bit phase while
+    // mem is held in reset.
+    reg        phase_fall;
+
+    always @(negedge link_clk or posedge link_rst)
+        if (link_rst)
+            phase_fall <= 1'b0;
+        else
+            phase_fall <= phase_mem;
+
     reg        phase_seen, phase_last, loaded;
     reg [15:0] lane_bits;
     wire       load = !loaded && (phase_seen == phase_last);
@@ -56,7 +67,7 @@ module bte_link_phy (
             loaded <= 1'b0;
             lane_bits <= IDLE;
         end else begin
-            phase_seen <= phase_mem;
+            phase_seen <= phase_fall;
             phase_last <= phase_seen;
             loaded <= load;
             if (load)

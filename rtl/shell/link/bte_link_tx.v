@@ -3,7 +3,8 @@
 // back-to-back words, and at the frame-end marker the record count and CRC.
 // An entry is taken from the FIFO only at a unit boundary, so idle can fall
 // between records but never inside one. After reset, or while link_enable is
-// low, entries are dropped up to the next frame-start marker.
+// low, entries are dropped up to the next frame-start marker. An abort marker
+// closes the frame with an abort word and no CRC.
 `default_nettype none
 module bte_link_tx #(
     parameter VARIANT = 0,
@@ -19,6 +20,7 @@ module bte_link_tx #(
 
     output reg  [15:0]  word,
     output reg  [31:0]  frames_sent,
+    output reg  [15:0]  frames_aborted,
     output reg          order_error
 );
 
@@ -60,7 +62,7 @@ module bte_link_tx #(
     reg  [107:0] pending;
     reg          pending_valid;
     reg  [107:0] current;
-    reg          current_valid, current_start, current_end;
+    reg          current_valid, current_start, current_end, current_abort;
     wire         take;
     wire         advance = !current_valid || take;
 
@@ -84,6 +86,7 @@ module bte_link_tx #(
             current <= pending;
             current_start <= pending[103:96] == 8'hFE;
             current_end <= pending[103:96] == 8'hFF;
+            current_abort <= pending[103:96] == 8'hFD;
         end
     end
 
@@ -110,6 +113,7 @@ module bte_link_tx #(
             crc <= 16'hFFFF;
             records <= 11'd0;
             frames_sent <= 32'd0;
+            frames_aborted <= 16'd0;
             order_error <= 1'b0;
         end else begin
             order_error <= 1'b0;
@@ -141,6 +145,12 @@ module bte_link_tx #(
                 open <= 1'b1;
                 between <= 1'b0;
                 order_error <= open;
+            end else if (take && open && current_abort) begin
+                word <= {3'b111, 2'b01, records};
+                open <= 1'b0;
+                between <= 1'b1;
+                if (!(&frames_aborted))
+                    frames_aborted <= frames_aborted + 1'b1;
             end else if (take && open && current_end) begin
                 word <= {3'b111, 2'b00, records};
                 crc <= crc_step(crc, {3'b111, 2'b00, records});

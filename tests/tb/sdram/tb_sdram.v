@@ -13,6 +13,10 @@ module tb_sdram;
     always #(mem_half) mem_clk = ~mem_clk;
     always #(proc_half) proc_clk = ~proc_clk;
 
+    // sd_clk output cell clock, 0.75 ns ahead of mem as from PLL C
+    reg mem_lead_clk = 1'b0;
+    always @(mem_clk) mem_lead_clk <= #(2.0 * mem_half - 0.75) mem_clk;
+
     reg mem_rst_in = 1'b1, proc_rst_in = 1'b1, reg_rst = 1'b1;
     wire mem_rst, proc_rst;
     bte_reset_sync mem_reset (.clk(mem_clk), .rst_in(mem_rst_in), .rst_out(mem_rst));
@@ -71,7 +75,7 @@ module tb_sdram;
     wire [31:0] fpga_dq;
 
     bte_sdram dut (
-        .mem_clk(mem_clk), .mem_rst(mem_rst), .proc_clk(proc_clk), .proc_rst(proc_rst), .reg_rst(reg_rst),
+        .mem_clk(mem_clk), .mem_lead_clk(mem_lead_clk), .mem_rst(mem_rst), .proc_clk(proc_clk), .proc_rst(proc_rst), .reg_rst(reg_rst),
         .sample_valid(sample_valid), .sample(sample), .cap_trig(cap_trig),
         .config_toggle(config_toggle), .capture_length(capture_length), .trigger_toggle(trigger_toggle),
         .capture_busy(capture_busy), .triggers_ignored(triggers_ignored), .capture_overflow(capture_overflow),

@@ -55,6 +55,10 @@ module tb_sdram_spec;
 
     initial forever #(proc_half) proc_clk = ~proc_clk;
 
+    // sd_clk output cell clock from PLL C, 0.75 ns ahead of mem
+    reg mem_lead_clk = 1'b0;
+    always @(mem_clk) mem_lead_clk <= #(MEM_PERIOD - 0.75) mem_clk;
+
     initial begin
         #5 reg_clk = 1'b1;
         forever #10 reg_clk = ~reg_clk;
@@ -94,6 +98,7 @@ module tb_sdram_spec;
         .REFRESH_CYCLES(940)
     ) dut (
         .mem_clk(mem_clk),
+        .mem_lead_clk(mem_lead_clk),
         .mem_rst(mem_rst),
         .proc_clk(proc_clk),
         .proc_rst(proc_rst),

@@ -26,6 +26,7 @@ module tb_top;
     localparam [15:0] A_DESKEW = 16'h0030;
     localparam [15:0] A_PREC_CYCLES = 16'h0034;
     localparam [15:0] A_LINK_FRAMES = 16'h0038;
+    localparam [15:0] A_LINK_ABORTS = 16'h0074;
     localparam [15:0] A_SNR_ADDRESS = 16'h003C;
     localparam [15:0] A_SNR_DATA = 16'h0040;
     localparam [15:0] A_CAPTURE_CHAIN = 16'h0044;
@@ -303,7 +304,12 @@ module tb_top;
                       dut.prec_site_active);
         if (dut.prec_frame_dropped)
             $fdisplay(events, "P %0d", $time);
+        if (dut.u_prec.marker_write && dut.u_prec.marker[103:96] != 8'hFE)
+            $fdisplay(events, "M %0d %0d %0d", $time, dut.u_prec.marker[15:0], dut.u_prec.marker[103:96] == 8'hFD);
     end
+
+    // channel reads held by a reset of either side of the channel buffer
+    always @(dut.hbuf_prec_rst) $fdisplay(events, "H %0d %0d", $time, dut.hbuf_prec_rst);
 
     // interrupt pin
     always @(irq_n)
@@ -619,6 +625,9 @@ module tb_top;
     `include "tb_top_registers.vh"
     `include "tb_top_control.vh"
     `include "tb_top_preamble.vh"
+    `include "tb_top_resets.vh"
+    `include "tb_top_collisions.vh"
+    `include "tb_top_coverage.vh"
 
     // scenario
     reg [31:0] value;
@@ -827,6 +836,9 @@ module tb_top;
             wait_frames(1);
             mark("excuse_end");
             end_frames = 3;
+        end else if (scenario == "reset_proc_pending") begin
+            run_proc_reset_pending;
+            end_frames = 3;
         end else if (scenario == "sweep") begin
             run_sweep;
             end_frames = 1;
@@ -845,6 +857,18 @@ module tb_top;
         end else if (scenario == "interrupt") begin
             run_interrupts;
             end_frames = 1;
+        end else if (scenario == "collide_capture") begin
+            run_capture_collisions;
+            end_frames = 1;
+        end else if (scenario == "collide_sweep") begin
+            run_sweep_collisions;
+            end_frames = 1;
+        end else if (scenario == "engine_hold") begin
+            run_engine_hold;
+            end_frames = 1;
+        end else if (scenario == "host_edges") begin
+            run_host_edges;
+            end_frames = 1;
         end else begin
             fail("unknown scenario");
         end
@@ -858,6 +882,7 @@ module tb_top;
         qspi_read(A_DESKEW, value);
         qspi_read(A_PREC_CYCLES, value);
         qspi_read(A_LINK_FRAMES, value);
+        qspi_read(A_LINK_ABORTS, value);
         mark("end");
         finish_run;
     end
