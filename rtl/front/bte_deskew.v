@@ -433,39 +433,69 @@ module bte_deskew #(
             // A window is good when its levels span at most one. The window
             // before it in the same run becomes the kept one, so a window that
             // the loss itself may have spoilt is never kept.
-            wire       two = high != low;
             wire       good = high - low <= 5'd1;
-            wire       repeat_high = repeats[high[0]];
-            wire       repeat_low = repeats[low[0]];
             reg  [4:0] last_low, last_high, kept_low, kept_high;
             reg        last_ok;
             reg        side_known, side_first;
+
+            // Judge stage
+            // The compares of a finished window against the last and the kept
+            // ones are registered as the window ends, and the decision is made
+            // a cycle later, because the whole test did not fit one proc cycle.
+            // Nothing it reads changes in that cycle, since the next window
+            // ends 128 cycles on.
+            reg        judge, judge_good, judge_two, judge_restoring, judge_kept_valid, judge_last_ok;
+            reg        judge_repeat_high, judge_repeat_low, judge_spread_moved, judge_low_moved, judge_kept_moved;
+            reg  [4:0] judge_low, judge_high, judge_high_change, judge_low_change;
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    judge <= 1'b0;
+                else
+                    judge <= done;
+
+            always @(posedge clk)
+                if (done) begin
+                    judge_good <= good;
+                    judge_two <= high != low;
+                    judge_restoring <= restoring[k];
+                    judge_kept_valid <= kept_valid[k];
+                    judge_last_ok <= last_ok;
+                    judge_repeat_high <= repeats[high[0]];
+                    judge_repeat_low <= repeats[low[0]];
+                    judge_spread_moved <= last_ok && (last_high - last_low) != (high - low);
+                    judge_low_moved <= last_low != low;
+                    judge_kept_moved <= (kept_high - kept_low) != (high - low);
+                    judge_low <= low;
+                    judge_high <= high;
+                    judge_high_change <= high - kept_high;
+                    judge_low_change <= low - kept_low;
+                end
 
             // Which write of a pair was last seen at a proc edge: a repeat at
             // the highest level of a two-level window is a period with one
             // write among periods with two, from the first write, and a repeat
             // at the lowest from the second. Between two windows of one run the
             // latency holds, so the level that moved tells it as well.
-            wire       spread_moved = last_ok && (last_high - last_low) != (high - low);
-            wire       evidence = (two && (repeat_high || repeat_low)) || spread_moved;
-            wire       evidence_first = two ? (repeat_high || (!repeat_low && last_low != low)) :
-                                             last_low != low;
+            wire       evidence = (judge_two && (judge_repeat_high || judge_repeat_low)) || judge_spread_moved;
+            wire       evidence_first = judge_two ? (judge_repeat_high || (!judge_repeat_low && judge_low_moved)) :
+                                                   judge_low_moved;
             wire       first_now = evidence ? evidence_first : side_first;
             wire       known_now = evidence || side_known;
 
             // Latency change against the kept window. With the spread kept,
             // both levels move with the latency. Otherwise the write that sat
             // at an edge has crossed it, and the other one is compared.
-            wire       kept_moved = (kept_high - kept_low) != (high - low);
-            wire [4:0] change_now = (kept_moved && first_now) ? high - kept_high : low - kept_low;
-            wire       sure_now = !kept_moved || known_now;
+            wire [4:0] change_now = (judge_kept_moved && first_now) ? judge_high_change : judge_low_change;
+            wire       sure_now = !judge_kept_moved || known_now;
 
             // A restore ends on the first good window after the return. A
             // latency change found without a restart is a dropout of whole
             // samples (or a host mask that let the FIFO fill by one), and is
             // corrected in the same way.
-            wire       restore_now = done && good && restoring[k];
-            wire       slip_now = done && good && !restoring[k] && kept_valid[k] && sure_now && change_now != 5'd0;
+            wire       restore_now = judge && judge_good && judge_restoring;
+            wire       slip_now = judge && judge_good && !judge_restoring && judge_kept_valid && sure_now &&
+                                  change_now != 5'd0;
             reg  [4:0] change;
             reg        apply, ending, sure;
 
@@ -487,15 +517,15 @@ module bte_deskew #(
                     // kept window does not describe.
                     if (restore_now && !sure_now)
                         kept_valid[k] <= 1'b0;
-                    if (done && good) begin
+                    if (judge && judge_good) begin
                         side_known <= known_now;
                         side_first <= first_now;
-                        last_low <= low;
-                        last_high <= high;
+                        last_low <= judge_low;
+                        last_high <= judge_high;
                         if (restore_now || slip_now) begin
                             kept_low <= kept_low + change_now;
                             kept_high <= kept_high + change_now;
-                        end else if (last_ok) begin
+                        end else if (judge_last_ok) begin
                             kept_low <= last_low;
                             kept_high <= last_high;
                             kept_valid[k] <= 1'b1;
@@ -508,7 +538,7 @@ module bte_deskew #(
                 end
 
             always @(posedge clk)
-                if (done) begin
+                if (judge) begin
                     change <= change_now;
                     sure <= sure_now;
                 end
