@@ -55,7 +55,7 @@ def build(name):
         try:
             # the line coverage build is slower, and make release runs it beside place and route
             result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True,
-                                    timeout=2400 if COVERAGE else 900)
+                                    timeout=2400 if COVERAGE else 1800)
         except subprocess.TimeoutExpired:
             pytest.fail("verilator build timed out")
         (WORK / f"{name}.build.log").write_text(result.stdout + result.stderr)

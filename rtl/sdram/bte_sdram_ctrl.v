@@ -10,7 +10,7 @@ module bte_sdram_ctrl #(
     parameter integer INIT_WAIT = 25600,
     parameter integer REFRESH_CYCLES = 940,
     parameter integer BURST_START = 256,
-    parameter integer READ_LATENCY = 6
+    parameter integer READ_LATENCY = 7
 ) (
     input  wire                     clk,
     input  wire                     rst,

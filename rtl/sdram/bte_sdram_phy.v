@@ -11,7 +11,7 @@ module bte_sdram_phy (
     input  wire [3:0]  dqm,
     input  wire [31:0] dq_out,
     input  wire        dq_oe,
-    output wire [31:0] dq_in,
+    output reg  [31:0] dq_in,
 
     output wire        sd_clk,
     output wire        sd_cke,
@@ -70,15 +70,18 @@ module bte_sdram_phy (
     // nextpnr times an input cell register as if it were clocked on the
     // rising edge, whatever its clock inversion, so a hop from it onto the
     // rising edge would be checked against a whole period instead of half.
-    // The hop therefore stays on the falling edge, where the tool's bound is
-    // the stricter one, and the controller takes dq_held on the next rising
-    // edge, a half-period path that nextpnr times correctly.
+    // The first hop therefore stays on the falling edge, where the tool's
+    // bound is the stricter one. The half-period hop onto the rising edge
+    // follows between two fabric registers that the floorplan keeps in the
+    // SDRAM region, and dq_in then has a whole period to reach read_data,
+    // which sits beside the host port.
     always @(negedge clk) begin
         dq_fall <= sd_dq;
         dq_held <= dq_fall;
     end
 
-    assign dq_in = dq_held;
+    always @(posedge clk)
+        dq_in <= dq_held;
 
 endmodule
 `default_nettype wire
