@@ -67,7 +67,8 @@ CROSSINGS = [
     # The lane delay bits are sometimes named after another host net, so the
     # row takes every reg endpoint of the chain's delay synchronizer.
     ("lane delay levels {k}", "reg", "conv_{k}", "sync", r"\S+ -> g_conv\[{k}\]\.u_conv\.delay_meta\S*\.(M|DI)"),
-    ("converter soft reset {k}", "reg", "proc", "sync", r"soft_reset_conv\[{k}\] -> u_conv_recovery\.chain\[{k}\]\.soft_sync_bit\.\S*\.(M|DI)"),
+    # Synthesis can name the soft reset bit after a host net next to it.
+    ("converter soft reset {k}", "reg", "proc", "sync", r"\S+ -> u_conv_recovery\.chain\[{k}\]\.soft_sync_bit\.\S*\.(M|DI)"),
 
     # domain resets from the pin, the PLL locks and SOFT_RESET, and the link
     # reset from a mem register

@@ -28,6 +28,8 @@ The target is 133 MHz, a third above the 100 MHz of `proc`.
 | r7 | bte_proc_front | CORDIC in two cycles an iteration, far-sample test from the peak flag | 137.84 | 121.86 | seed 2 window compare to its enables |
 | r8 | bte_sync | far sample found by a scan of the stored span after it closes, deskew reads registered | 156.13 | 153.16 | metric key compare to the lead-chain select |
 | r8 | bte_proc_front | same | 136.97 | 145.26 | seed 1 `own_start` to the deskew pass clear, seed 2 far-sample scan compare |
+| r9 | bte_proc_front | deskew with the FIFO-latency monitor of the kept-latency rejoin | 116.73 | 113.16 | the monitor's window compares through to its decision, in one cycle |
+| r10 | bte_proc_front | the monitor's decision a cycle after the window ends | 134.97 | 138.62 | seed 1 lead-chain check to the timing state, seed 2 deskew delay to the read decision |
 
 Cells after synthesis (a LUT4 position counts a LUT4 as one, a CCU2C as two and a DPR16X4 as four, as in the specification's resource table):
 
@@ -38,6 +40,7 @@ Cells after synthesis (a LUT4 position counts a LUT4 as one, a CCU2C as two and 
 | r7 | bte_proc_front | 8,165 | 8,288 | 149 | 21,259 | 25,337 | 5 | 17 |
 | r8 | bte_sync | 3,950 | 6,273 | 104 | 14,947 | 16,912 | 0 | 1 |
 | r8 | bte_proc_front | 8,116 | 8,138 | 189 | 21,013 | 25,148 | 5 | 17 |
+| r10 | bte_proc_front | 8,587 | 8,294 | 189 | 21,474 | 25,931 | 5 | 17 |
 
 The estimate for the preamble correlator and symbol timing of four chains is 10,000 LUTs, 12 RAMs and 16 multipliers, so `bte_sync` uses 72% more LUT4 positions than estimated, no EBR and one multiplier. The 504 stage adders of the four transposed correlators take 4,752 CCU2C (9,504 positions) on their own. nextpnr packs the r7 front into 29,247 logic cells.
 
@@ -153,6 +156,37 @@ r8-bte_proc_front-s2.log:   Info: Max frequency for clock 'clk': 145.26 MHz (PAS
 | bte_proc_front | 1 | 137.84 | 136.97 |
 | bte_proc_front | 2 | 121.86 | 145.26 |
 
-Both tops meet 133 MHz on both seeds. The receive front will change again with the
-rejoin work, so this is not the figure of the release commit.
+Both tops meet 133 MHz on both seeds.
+
+## r9 and r10
+
+r9 is the receive front of commit f980ce1, with the FIFO-latency monitor of the
+kept-latency rejoin in the deskew. Both seeds missed 133 MHz inside the monitor: a
+finished window's lowest and highest levels were compared with the last and the
+kept windows, and the restore decision, the latency change and the kept window's
+update all followed in the same cycle (8.6 to 8.8 ns, mostly carry chains and
+LUTs next to each other).
+
+```
+r9-bte_proc_front-s1.log:   ERROR: Max frequency for clock 'clk': 116.73 MHz (FAIL at 133.00 MHz)
+r9-bte_proc_front-s2.log:   ERROR: Max frequency for clock 'clk': 113.16 MHz (FAIL at 133.00 MHz)
+```
+
+Fix (commit 4cddf2e): the compares are registered as the window ends and the
+decision is made on the next cycle. Nothing that the decision reads changes in
+that cycle, because the next window ends 128 cycles later. The restored delay lands
+one sample later, 135 samples after the lost flag clears, and the model follows
+(RESTORE_LAG 4).
+
+```
+r10-bte_proc_front-s1.log:  Info: Max frequency for clock 'clk': 134.97 MHz (PASS at 133.00 MHz)
+r10-bte_proc_front-s2.log:  Info: Max frequency for clock 'clk': 138.62 MHz (PASS at 133.00 MHz)
+```
+
+| Top | Seed | r9 (MHz) | r10 (MHz) |
+|---|---|---|---|
+| bte_proc_front | 1 | 116.73 | 134.97 |
+| bte_proc_front | 2 | 113.16 | 138.62 |
+
+r10 is the receive front of the release commit. `bte_sync` was not changed after r8.
 
