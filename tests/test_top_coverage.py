@@ -102,6 +102,14 @@ def test_report_fails_on_missing_data(tmp_path):
     assert code == 1 and "COVERAGE FAIL hub_a: coverage.dat is missing" in log, log
 
 
+def test_report_fails_on_unparsed_data(tmp_path):
+    made_run(tmp_path / "runs", "p2p_a", 1)
+    data = made_run(tmp_path / "runs", "hub_a", 1) / "coverage.dat"
+    data.write_text(data.read_text().replace("\nC '", "\nX '", 1))
+    code, log = report(tmp_path)
+    assert code == 1 and "coverage.dat:2: line not understood" in log, log
+
+
 def test_report_fails_without_an_image(tmp_path):
     made_run(tmp_path / "runs", "p2p_a", 1)
     code, log = report(tmp_path)
