@@ -1497,15 +1497,19 @@ def check(args, report, summary):
             takes.append(("P", int(fields[1])))
     takes.sort(key=lambda item: item[1])
 
-    # A dropped pending frame is the take just before the drop
+    # A frame that arrives while another is pending replaces it, and the drop
+    # pulse follows a cycle later, so the dropped frame is the take before the
+    # one just ahead of the pulse.
     dropped_times = set()
     for position, item in enumerate(takes):
         if item[0] == "P":
             if not is_excused(item[1]):
                 report.fail("the engine dropped a frame at %d ns" % item[1])
             earlier = [t for t in takes[:position] if t[0] == "G" and t[1] < item[1]]
-            if earlier:
-                dropped_times.add(earlier[-1][1])
+            if len(earlier) >= 2:
+                dropped_times.add(earlier[-2][1])
+            else:
+                report.fail("drop pulse at %d ns with no pending frame before it" % item[1])
 
     # A frame is cut when the channel buffer's prec side is held in reset at
     # any time from its take to its closing marker. The engine then sends no

@@ -51,7 +51,7 @@ smoke() {
     start=$(date +%s)
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_top -O2 -j 8 \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -GVARIANT=$variant -GWFIFO_DEPTH_LOG2=$fifo \
-        -Mdir "$run/obj" +define+NO_INCLUDES -I"$cells/ecp5" -Itests/tb/top \
+        -Mdir "$run/obj" +define+NO_INCLUDES +define+NETLIST_BENCH -I"$cells/ecp5" -Itests/tb/top \
         "$cells/ecp5/common_sim.vh" "$cells/ecp5/ccu2c_sim.vh" "$cells/simcells.v" tests/netlist/DP16KD.v \
         tests/sim_models/*.v "$run/wrapper.v" "$run/netlist.v" \
         $bench > "$run/build.log" 2>&1 || return 1
@@ -94,10 +94,16 @@ for name in p2p hub; do
     # time 0 are left out, because RTL registers start at zero before the
     # power-up reset and netlist flip-flops at their reset value.
     for log in samples events link beamformer sdram; do
+        if [ ! -s "$out/$name/sim/$log.log" ] || [ ! -s "$out/$name/rtl_sim/$log.log" ]; then
+            echo "  $log.log: missing or empty in the netlist or the RTL run"
+            status=1
+            continue
+        fi
         first=$(cmp <(grep -v "^[A-Z] 0 " "$out/$name/sim/$log.log") \
                     <(grep -v "^[A-Z] 0 " "$out/$name/rtl_sim/$log.log") 2>&1 | grep -o "line [0-9]*\|EOF.*")
         if [ -n "$first" ]; then
             echo "  $log.log: netlist differs from RTL at $first"
+            status=1
         else
             echo "  $log.log: same as RTL"
         fi

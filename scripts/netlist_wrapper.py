@@ -6,6 +6,8 @@ import re
 import sys
 
 REFERENCE = re.compile(r"\bdut\.([A-Za-z_]\w*(?:\[\d+\])?(?:\.[A-Za-z_]\w*(?:\[\d+\])?)*)")
+# Testbench code that the netlist build leaves out (+define+NETLIST_BENCH)
+RTL_ONLY = re.compile(r"`ifndef NETLIST_BENCH\b.*?`endif", re.S)
 
 
 def probed_signals(bench_files):
@@ -13,7 +15,7 @@ def probed_signals(bench_files):
     signals = set()
     for path in bench_files:
         with open(path) as handle:
-            text = handle.read()
+            text = RTL_ONLY.sub("", handle.read())
         for match in REFERENCE.finditer(text):
             parts = match.group(1).split(".")
             leaf = re.sub(r"\[\d+\]$", "", parts[-1])

@@ -292,6 +292,9 @@
             for (n = 0; n < 8; n = n + 1)
                 qspi_write(A_CODEBOOK + 16'd4 * (16'd1024 * n[1:0] + 16'd16 * (16'd4 + n) + n), 32'h0000_2A15 + n);
             wait_frames(1);
+            // The synthesized netlist keeps the codebook in block RAM, which has
+            // no such array, so its smoke run leaves this look out.
+`ifndef NETLIST_BENCH
             for (n = 0; n < 8; n = n + 1)
                 case (n[1:0])
                     0: expect_value("codebook entry stored", dut.u_sweep.g_codebook[0].u_ram.memory[64 + 17 * n],
@@ -304,6 +307,7 @@
                                           dut.u_sweep.g_codebook[3].u_ram.memory[64 + 17 * n],
                                           {6'h2A, 6'h15 + n[5:0]});
                 endcase
+`endif
             expect_value("phase or gain words during the sweep", load_words, 0);
             qspi_read(A_SWEEP_STATUS, value);
             expect_value("SWEEP_STATUS after codebook writes", value[2:0], 3'b100);
