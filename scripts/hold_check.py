@@ -529,7 +529,7 @@ def missing_checks(design, variants):
     return problems
 
 
-def write_tcl(work, clocks, instance, pll_phase, derate):
+def write_tcl(work, clocks, instance, pll_phase, derate, exceptions=()):
     lines = ["read_liberty %s/cells.lib" % work, "read_verilog %s/netlist.v" % work, "link_design top",
              "read_sdf %s/delays.sdf" % work, "set_operating_conditions -analysis_type on_chip_variation"]
     for name, cell, pin, period, rise, _ in clocks:
@@ -546,6 +546,8 @@ def write_tcl(work, clocks, instance, pll_phase, derate):
             for second in names:
                 if first != second:
                     lines.append("set_clock_uncertainty -hold %.4f -from [get_clocks %s] -to [get_clocks %s]" % (pll_phase, first, second))
+    for launch, capture in exceptions:
+        lines.append("set_false_path -hold -from [get_clocks %s] -rise_to [get_clocks %s]" % (launch, capture))
     lines += ["set_timing_derate -early -data %.4f" % derate,
               "set_timing_derate -early -clock %.4f" % derate,
               "set sta_crpr_enabled 1",
@@ -576,6 +578,9 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the OpenSTA inputs and log")
     parser.add_argument("--unjudged", action="append", default=[], metavar="A:B",
                         help="report the paths between two related clocks without judging them")
+    parser.add_argument("--false-hold", action="append", default=[], metavar="A:B",
+                        help="leave out the hold checks from clock A to the rising edges of the related clock B, "
+                             "for paths that a testbench assertion shows are never taken at a shared edge")
     parser.add_argument("--skew", action="append", default=[], metavar="LEVEL=NS",
                         help="clock tree allowance of one level (spine, branch, tile, sink)")
     parser.add_argument("--pll-phase", type=float, default=PLL_PHASE)
@@ -610,7 +615,14 @@ def main():
                 raise CheckError("nextpnr-ecp5 could not write the SDF: " + (result.stderr or result.stdout)[-2000:])
         sdf_cells, interconnects = read_sdf(sdf)
         instance, variants = build_inputs(design, sdf_cells, interconnects, args.work, skew)
-        script = write_tcl(args.work, clocks, instance, args.pll_phase, args.early_derate)
+        exceptions = []
+        for item in args.false_hold:
+            launch, _, capture = item.partition(":")
+            for clock in (launch, capture):
+                if clock not in {name for name, *_ in clocks}:
+                    raise CheckError("no clock %s for the hold exception %s" % (clock, item))
+            exceptions.append((launch, capture))
+        script = write_tcl(args.work, clocks, instance, args.pll_phase, args.early_derate, exceptions)
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script], capture_output=True, text=True)
         log = result.stdout + result.stderr
         with open(os.path.join(args.work, "sta.log"), "w") as handle:
@@ -661,6 +673,8 @@ def main():
     print("Hold check of %s" % args.routed)
     print("Minimum delays of the nextpnr SDF x %.2f, hold requirement at its maximum, clock tree allowance %s ns,"
           " PLL output phase %.2f ns" % (args.early_derate, ", ".join("%s %.2f" % item for item in skew.items()), args.pll_phase))
+    for launch, capture in exceptions:
+        print("Left out: hold from %s to the rising edges of %s" % (launch, capture))
     print()
     print("%-12s %-12s %8s %10s  %s" % ("Launch", "Capture", "Checks", "Slack (ns)", "Worst path"))
     verdict = []

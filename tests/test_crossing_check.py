@@ -47,7 +47,7 @@ def write_report(report, path):
 def crossing_rows(output):
     rows = {}
     for line in output.splitlines():
-        match = re.match(r"(.+?)\s+(\S+)\s+(\S+)\s+(gray|sync|held|related|pad)\s+(\S+)\s+(\d+)\s+(\d+\.\d+)\s+(\S+)$", line)
+        match = re.match(r"(.+?)\s+(\S+)\s+(\S+)\s+(gray|sync|held|related|half|pad)\s+(\S+)\s+(\d+)\s+(\d+\.\d+)\s+(\S+)$", line)
         if match:
             rows[match.group(1)] = match.groups()[1:]
     return rows
@@ -59,10 +59,11 @@ def test_excerpt_meets_every_bound():
     result = check(LOG, REPORT)
     assert result.returncode == 0, result.stdout + result.stderr
     rows = crossing_rows(result.stdout)
-    assert len(rows) == 113, result.stdout
+    assert len(rows) == 114, result.stdout
     bounded = [row for row in rows.values() if row[2] != "pad"]
     assert bounded and all(row[6] == "met" for row in bounded), result.stdout
-    assert re.search(r"^link word and phase\s+mem\s+link\s+related\s+4\.00", result.stdout, re.M), result.stdout
+    assert re.search(r"^link word\s+mem\s+link\s+related\s+4\.00", result.stdout, re.M), result.stdout
+    assert re.search(r"^link phase toggle\s+mem\s+link/neg\s+half\s+2\.00", result.stdout, re.M), result.stdout
 
 
 def test_log_alone_bounds_the_worst_path_of_each_pair():
@@ -112,10 +113,17 @@ def test_slow_gray_pointer_fails():
 
 
 def test_slow_link_stage_fails():
-    path = mutate_delays("slow_link", lambda _, endpoint: endpoint["cell"].startswith("u_link_phy.phase_seen"), 4.05)
+    path = mutate_delays("slow_link", lambda _, endpoint: endpoint["cell"].startswith("u_link_phy.lane_bits"), 4.05)
     result = check(LOG, path)
     assert result.returncode == 1, result.stdout
-    assert re.search(r"FAIL: link word and phase: .* 4\.05 ns is over 4\.00 ns", result.stdout), result.stdout
+    assert re.search(r"FAIL: link word: .* 4\.05 ns is over 4\.00 ns", result.stdout), result.stdout
+
+
+def test_slow_link_phase_toggle_fails():
+    path = mutate_delays("slow_phase", lambda _, endpoint: endpoint["cell"].startswith("u_link_phy.phase_fall"), 2.05)
+    result = check(LOG, path)
+    assert result.returncode == 1, result.stdout
+    assert re.search(r"FAIL: link phase toggle: .* 2\.05 ns is over 2\.00 ns", result.stdout), result.stdout
 
 
 SLOW_NEW_ROWS = [

@@ -214,3 +214,19 @@ def test_shell_fails_on_a_unit_in_another_region(clean):
     assert result.returncode == 1 and "unit count is held in ['sweep'] and ['host']" in result.stdout, result.stdout
     same = run([sys.executable, SHELL, first, first, "--floorplan", os.path.join(CASES, "floorplan_units.py")], 120)
     assert same.returncode == 0, same.stdout
+
+
+def test_false_hold_leaves_out_only_the_named_pair(clean):
+    out, routed, sdf = clean
+    kept = rows(hold(routed, os.path.join(out, "sta_kept"), "--sdf", sdf).stdout)
+    result = hold(routed, os.path.join(out, "sta_false"), "--sdf", sdf, "--false-hold", "mem:link")
+    left = rows(result.stdout)
+    assert "Left out: hold from mem to the rising edges of link" in result.stdout, result.stdout
+    assert ("mem", "link") in kept and ("mem", "link") not in left, result.stdout
+    assert left[("mem", "mem")] == pytest.approx(kept[("mem", "mem")], abs=0.002)
+
+
+def test_false_hold_with_an_unknown_clock_fails(clean):
+    out, routed, sdf = clean
+    result = hold(routed, os.path.join(out, "sta_unknown"), "--sdf", sdf, "--false-hold", "mem:nothing")
+    assert result.returncode == 1 and "HOLD FAIL" in result.stdout, result.stdout

@@ -298,6 +298,26 @@ module tb_top;
                   dut.u_proc.x_index, dut.proc_rst);
     end
 
+`ifndef NETLIST_BENCH
+    // The link word is taken only on the link edge halfway through a mem cycle,
+    // never on one that coincides with a mem edge. The hold check leaves the
+    // mem to lane_bits paths out on the strength of this check.
+    realtime mem_rise = -1.0;
+
+    always @(posedge dut.mem_clk)
+        mem_rise = $realtime;
+
+    always @(posedge dut.link_clock) begin : link_load_check
+        reg      taking;
+        realtime edge_time;
+        taking = dut.u_link_phy.load;
+        edge_time = $realtime;
+        #0.1;
+        if (taking && mem_rise == edge_time)
+            fail("the link word was taken on a link edge that coincides with a mem edge");
+    end
+`endif
+
     always @(negedge dut.prec_clk) begin
         if (dut.frame_go && dut.prec_engine_enable)
             $fdisplay(events, "G %0d %0d %0d %0d %0d", $time, dut.frame_number, dut.frame_half, dut.frame_site,
