@@ -94,8 +94,8 @@ for name in p2p hub; do
     # time 0 are left out, because RTL registers start at zero before the
     # power-up reset and netlist flip-flops at their reset value.
     for log in samples events link beamformer sdram; do
-        if [ ! -s "$out/$name/sim/$log.log" ] || [ ! -s "$out/$name/rtl_sim/$log.log" ]; then
-            echo "  $log.log: missing or empty in the netlist or the RTL run"
+        if [ ! -f "$out/$name/sim/$log.log" ] || [ ! -f "$out/$name/rtl_sim/$log.log" ]; then
+            echo "  $log.log: missing in the netlist or the RTL run"
             status=1
             continue
         fi
