@@ -426,14 +426,14 @@ A check marked "not yet built" does not exist yet.
      - The plan's 641 cycles to the restored delay leave out the cycles from
        ``chain_lost`` to the first read.
      - low
-     - The figure is taken from the model: 134 samples after the first
-       sample index with the lost flag clear, so at most 642 cycles after the
+     - The figure is taken from the model: 135 samples after the first
+       sample index with the lost flag clear, so at most 643 cycles after the
        lane clock's return.
      - Pass: ``tests/test_model_rejoin.py::test_returns_realign_within_one_frame``.
    * - DR-35
      - A restored chain stays masked until the preamble after its first
        serving-beam symbol, up to 19,354 cycles, although its delay is right
-       after 642.
+       after 643.
      - low
      - None. The unmask keeps the rule of the measured rejoin, so a frame
        never gains a chain part way and the air fallback unmasks at the same

@@ -69,21 +69,10 @@ the second flop, where the edge is found, and the third edge loads the IO
 output register. The first of these edges comes 0 to 20 ns after SCK rises,
 so IO changes 40 to 60 ns after the edge. At 12.5 MHz the next rising edge is
 80 ns after the last, which leaves 20 ns for the pads, the board and the
-master's setup time. The budget below uses assumed figures for the pads and
-the master, because the routed design and the master's data sheet are not yet
-at hand.
-
-=======================================================  ========
-Item                                                     Delay
-=======================================================  ========
-SCK rising edge to IO output register, worst case        60.0 ns
-SCK input pad and route to the first flop (assumed)      3.0 ns
-IO output register to pin, LVCMOS18 (assumed)            7.0 ns
-Board, SCK out and IO back (assumed)                     2.0 ns
-Master setup time (assumed)                              5.0 ns
-Total                                                    77.0 ns
-Margin at 12.5 MHz                                       3.0 ns
-=======================================================  ========
+master's setup time. The budget of both directions, with the routed delays
+of the images, is in the Beam-training engine specification, Interface
+timing budgets, QSPI host port. It leaves 0.14 ns for read data at
+12.5 MHz under assumed pad, board and master figures.
 
 Hold time at the master is 40 ns plus the minimum output delay. When the
 master writes, it changes IO on the falling edge, 40 ns before the rising edge
@@ -132,6 +121,7 @@ Address             Name                Access  Reset         Fields
 0x005C              CAPTURE_DATA        R       0x00000000    [31:0] word read back
 0x0060              SYNC_DETECT         R       0x00000000    [3:0] DETECTED, [5:4] LEAD, [11:8] TIMING
 0x0064 + 4k         SYNC_CHAIN          R       0x00000000    [19:0] PEAK, [31:24] OFFSET of chain ``k`` (0 to 3)
+0x0074              LINK_ABORTS         R       0x00000000    [15:0] weight frames ended by an abort word, up to 65,535
 0x0080 + 0x20k+4l   LANE_DELAY          RW      0x00000000    [6:0] delay of lane ``l`` (0 to 4) of converter ``k`` (0 to 3)
 0x0100              STROBE_LEAD         RW      0x00000020    [6:0] strobe lead ``L`` in ``proc`` cycles, 0 to 100, a larger value is stored as 100
 0x0104              CODEBOOK_LOAD       W       0x00000000    [0] write one to request a codebook load
@@ -195,8 +185,8 @@ after a reset sets no sticky bit.
 LOCK, ACTIVE_MASK, FRAME_COUNT, CFO, DESKEW, BUSY, TRIGGERS_IGNORED, the
 preamble status and the proc events are copied together in one ``proc``
 cycle and carried into ``reg`` as one snapshot. PREC_CYCLES and the weight
-FIFO event travel the same way from ``prec``, and LINK_FRAMES, MEMORY_READY,
-CAPTURE_WORDS and the link event from ``mem``. A new snapshot is taken as
+FIFO event travel the same way from ``prec``, and LINK_FRAMES, LINK_ABORTS,
+MEMORY_READY, CAPTURE_WORDS and the link event from ``mem``. A new snapshot is taken as
 soon as the previous one has been acknowledged, so a value in a register is
 at most 0.2 us older than its source. No event is lost between snapshots,
 because the source keeps every event until it has been copied. While a
@@ -381,6 +371,7 @@ Word                Meaning
 0xA5vv              frame header, ``vv = {VARIANT, 2'b00, NUSED/16}``, followed by the frame counter
 record header       [15:13] = 000, [12:10] stream or site, [9] = 0, [8] seed flag, [7:0] subcarrier, followed by six weight words
 frame end           [15:13] = 111, [12:11] = 00, [10:0] record count, followed by the CRC word
+frame abort         [15:13] = 111, [12:11] = 01, [10:0] records sent in the frame, no CRC word follows
 ==================  ==========================================================================
 
 The six weight words are the 96 bits ``{I0, Q0, I1, Q1, I2, Q2, I3, Q3}`` of
@@ -389,9 +380,9 @@ CRC-16/CCITT-FALSE over every word from the frame header to the frame end word
 inclusive, idle excluded, each word fed most significant bit first.
 
 A frame is a header and its counter, then the records, then the frame end and
-its CRC. We call each of these groups a unit. The words of a unit are always
-sent back to back. Idle may fall before a header and between units after the
-counter, and nowhere else. The records of a frame come in the order the engine
+its CRC, or the frame abort word alone. We call each of these groups a unit.
+The words of a unit are always sent back to back. Idle may fall before a
+header and between units after the counter, and nowhere else. The records of a frame come in the order the engine
 finishes them, which is free, because every record names its own subcarrier
 and stream or site.
 
@@ -437,12 +428,26 @@ a good CRC. The receiver drops an open frame when it sees a new header, or any
 word at a unit boundary that is neither idle, a record header nor a frame end
 (0xFFFF during a link reset is one). It then waits for the next header.
 
+A frame whose channel data were read while ``proc`` was in reset, or across
+a ``proc`` reset, never ends with a good CRC. A ``proc`` reset asserted at
+any time from the frame's descriptor reaching the engine until the engine
+closes the frame cuts it (see Cut frames in the specification). The link
+then stops its records and sends the frame abort word in place of the frame
+end, with no CRC after it. The modem drops the open frame when it sees that
+word, as it would for any other word that is not a frame end, and
+LINK_ABORTS counts it. The next frame carries no warm start, so its weights
+are those of a frame after a ``prec`` reset. For example, a ``proc`` reset
+in the middle of frame 7 gives the header and counter of frame 7, the
+records sent before the reset, then 0xE800 plus that record count, and
+then idle until the header of the next frame.
+
 After a reset of ``prec``, ``mem`` or the link domain, the link sends idle
 until it reads the next frame-start marker from the weight FIFO. A reset of
 ``prec`` or ``mem`` also empties the FIFO, so that marker is one the engine
 writes after the reset, and any entries that the engine still writes for the
 interrupted frame are dropped. No word of a frame is ever sent twice or under
-another header. LINK_FRAMES restarts from zero after any of these resets.
+another header. LINK_FRAMES and LINK_ABORTS restart from zero after any of
+these resets.
 
 When LINK_ENABLE goes low, the unit in progress is finished, the open frame is
 left without its frame end, and the link sends idle. Entries keep being read
@@ -663,28 +668,8 @@ does not start a load or change LOADED. The codebook RAM keeps its entries.
 Where requests meet
 -------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Case
-     - Outcome
-   * - CODEBOOK_LOAD written while a load runs
-     - The load finishes and a complete new load follows. LOADED stays zero until the second one ends.
-   * - Codebook entry written while a load runs
-     - The entry is stored, and the load sends its old or its new value (order free). LOADED ends at zero.
-   * - Codebook load during a sweep
-     - Every slot keeps its timing. A sweep symbol may see its beam from the old or the new codebook (order free).
-   * - SERVE_BEAM written while locked
-     - The new beams are written in the next serving slot decided after the value arrives. During a sweep that is symbol 0 of the next frame at the latest.
-   * - SERVE_BEAM written during a serving write without lock
-     - The word in progress carries the old or the new value (order free). If it carries the old one, a second write follows.
-   * - STROBE_LEAD written during a sweep
-     - Slots decided after the new value arrives use it. A slot whose decision the change moves into the past is skipped, with no write and no strobe.
-   * - SWEEP_ENABLE written during a frame
-     - Each slot uses the value at its decision, and each written sweep beam still equals the front's tag.
-   * - ``proc`` reset during a word or a load
-     - As under Resets. The first strobe after the reset carries SERVE_BEAM.
+Codebook writes and loads, SERVE_BEAM, STROBE_LEAD and SWEEP_ENABLE during a
+sweep or a load are listed under Concurrent requests.
 
 Converter control SPI
 =====================
@@ -770,22 +755,9 @@ on setup and hold.
 MISO passes a two-flop synchronizer, and the engine uses the value that the
 first flop took at edge ``4j + 3``. That edge comes 60 ns after the edge that
 made SCLK fall and 20 ns before the edge that makes it fall again. The
-budget below uses assumed figures for the pads, the board and the converter.
-
-=======================================================  ========
-Item                                                     Delay
-=======================================================  ========
-SCLK register to pin, LVCMOS25 (assumed)                 7.0 ns
-Board, SCLK out and MISO back (assumed)                  2.0 ns
-Converter, SCLK falling edge to MISO valid (assumed)     20.0 ns
-MISO pin to the first synchronizer flop (assumed)        3.0 ns
-Total                                                    32.0 ns
-Margin against 60 ns                                     28.0 ns
-=======================================================  ========
-
-MISO must then hold until the flop has taken it. The converter changes MISO
-only after the next falling SCLK edge, which leaves the engine 20 ns after
-the sampling edge, so the hold margin is at least 20 ns.
+budget of this path, with the routed delays of the images, is in the
+Beam-training engine specification, Interface timing budgets, Converter
+control SPI.
 
 Registers
 ---------
@@ -849,6 +821,7 @@ Ports
 Port                Dir     Domain  Use
 ==================  ======  ======  =========================================================
 mem_clk, mem_rst    in      mem     controller clock and reset
+mem_lead_clk        in      mem     sd_clk output cell clock, ``mem`` 0.75 ns early
 proc_clk, proc_rst  in      proc    capture front clock and reset
 reg_rst             in      async   ``reg`` reset, synchronized inside
 sample_valid        in      proc    a sample is presented in this cycle
@@ -964,7 +937,7 @@ read_request changes and must stay so until read_response has moved. When
 read_response differs from read_request (after synchronization), the
 controller reads the word at read_address, loads read_data and then moves
 read_response, so the two toggles are equal again. Only one request can be
-open at a time. A read takes about 16 ``mem`` cycles (122 ns) from the
+open at a time. A read takes about 16 ``mem`` cycles (130 ns) from the
 request to the response when the controller is idle, and up to 12 more when
 a refresh falls due. Addresses wrap at the size of the part.
 
@@ -1019,13 +992,18 @@ CAPTURE_ADDRESS and reads CAPTURE_DATA once READ_READY is set, which gives
 SDRAM commands and pins
 -----------------------
 
-sd_clk is the ``mem`` clock sent through an ODDRX1F with D0 = 1 and D1 = 0,
-so it rises with ``mem``. Each of the other outputs leaves an ODDRX1F whose
-D0 is the previous value and whose D1 is the new one, so each pin changes on the
-falling edge of ``mem``, half a period before the part samples it. The DQ
-output enable moves on the same falling edge. Read data is taken by input
-registers on the falling edge of ``mem`` 5.5 cycles after the READ command is
-registered, then moved onto the rising edge.
+sd_clk leaves an ODDRX1F with D0 = 1 and D1 = 0 on ``mem_lead``, an output
+of the same PLL as ``mem`` that runs 0.75 ns ahead of it, so sd_clk rises
+0.75 ns before ``mem``. Each of the other outputs leaves an ODDRX1F on
+``mem`` whose D0 is the previous value and whose D1 is the new one, so each
+pin changes on the falling edge of ``mem``, 3.25 ns before the part samples
+it. The DQ output enable moves on the same falling edge. Read data is taken
+by input registers on the falling edge of ``mem`` 5.5 cycles after the READ
+command is registered. The word moves to a fabric register on the next
+falling edge and onto the rising edge half a period later, and read_data is
+loaded 8 cycles after the READ command. The lead puts that falling edge inside the part's data
+window. The timing at the pins is budgeted in the Beam-training engine
+specification, Interface timing budgets, SDRAM.
 
 After ``mem`` leaves reset the controller holds CKE high and sends NOP for
 25,600 cycles (204.8 us), then sends PRECHARGE ALL, eight AUTO REFRESH
@@ -1073,85 +1051,214 @@ model testbench is 752 ns after a later ``mem`` reset ends.
 Where requests meet
 -------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
+Triggers, register writes and read requests that meet a capture are listed
+under Concurrent requests.
 
-   * - Case
-     - Outcome
-   * - A trigger while capture_busy is high
-     - Ignored and counted. The running capture is not affected.
-   * - cap_trig and trigger_toggle in the same ``proc`` cycle
-     - One trigger.
-   * - A read request during a capture
-     - Served after the capture's last word is written, with the new content.
-   * - A read request and a trigger at about the same time
-     - If the controller takes the request first, it returns the old content and the capture starts after it. Otherwise it waits for the end of the capture (order free).
-   * - CAPTURE_LENGTH written during a capture
-     - The running capture keeps its length.
-   * - CAPTURE_CHAIN written during a capture
-     - The running capture keeps its chain. The new chain applies to the next capture.
-   * - CAPTURE_ADDRESS written while a read is in flight
-     - The answer to the earlier address is discarded, and READ_READY is set only by the answer to the last address written.
-   * - CAPTURE_STATUS written with bit 2 in the cycle an overflow arrives
-     - OVERFLOW stays set.
-   * - A refresh falls due during a burst or a read
-     - The burst or read finishes its current step, the refresh goes first, and the capture continues from the next word.
-   * - The FIFO comes within eight entries of full
-     - The capture ends with an overflow and no later word is written.
-
-Where requests meet
+Concurrent requests
 ===================
 
-The table gives the outcome wherever two requests can meet on one register or
-resource. Where the order is free, either outcome can be seen and both are
-correct.
+Requests from the host, the pins and the engine's own units can meet on one
+register or on a shared resource: the QSPI port, the sticky status bits, the
+SNR tables, the SDRAM, the codebook RAM, the beamformer SPI masters, the
+converter SPI bus and the weight link. The tables below give the outcome of
+every such meeting and the test that shows it. Where the order is free,
+either outcome can be seen and both are correct. Two requests meet "in the
+same cycle" when the register file or unit takes both on one clock edge.
+
+As an example, a LANE_ERROR event that reaches ``reg`` in the cycle in which
+the host's STATUS_CLEAR write is committed leaves the bit set, so the host
+sees the error on its next read. The same event one cycle earlier is cleared
+with the write, since the host cleared after it had been recorded.
+
+Register port and status
+------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 46 24
 
    * - Case
      - Outcome
-   * - STATUS_CLEAR written in the cycle a new event of that bit arrives
-     - The bit stays set, because the event wins over the clear.
+     - Test
+   * - STATUS_CLEAR committed in the cycle a LANE_ERROR, FIFO_ERROR or LINK_ERROR event arrives
+     - The bit stays set, because the event wins over the clear. An event one cycle before the clear is cleared, and a clear of one bit leaves an event of another bit in the same cycle set.
+     - ``test_host_units.py::test_register_collisions[clear]``
+   * - CAPTURE_STATUS written with bit 2 in the cycle an overflow arrives
+     - OVERFLOW stays set.
+     - ``test_host_units.py::test_register_collisions[clear]``
+   * - IRQ_CLEAR committed in the cycle a new event of that bit arrives
+     - The bit stays set, and irq_n stays low if the bit is enabled.
+     - ``test_host_units.py::test_register_collisions[clear]``, ``test_host_units.py::test_interrupt_event_wins_over_clear``
+   * - IRQ_ENABLE written for a bit that is already set
+     - irq_n falls two ``reg`` edges after the write is committed.
+     - ``test_host_units.py::test_interrupt_sources``
    * - Read of STATUS, FRAME_COUNT, CFO, DESKEW, SYNC_DETECT or SYNC_CHAIN while a frame changes
      - Each read returns one whole snapshot, from before or after the change (order free). Two reads may come from different frames.
+     - ``test_host_units.py::test_preamble_status_registers``
    * - Read of LINK_FRAMES as a frame closes
      - The old or the new count (order free).
-   * - Host write to a control register while a unit uses it
+     - every run of ``test_top.py`` (closing read)
+   * - Host write to a control or configuration register while a unit uses it
      - The unit uses the old value up to some cycle and the new one after it, never a mix of bits. Which frame first uses the new value is free.
-   * - SNR_ADDRESS written while a request is in flight
-     - The answer to the earlier address is discarded, and READY is set only by the answer to the last address written.
-   * - Read of SNR_DATA while the answer arrives
-     - The read returns the old word with READY at zero or the new word with READY at one.
-   * - Host SNR read of an entry that the sweep is writing
-     - ``proc`` serves the read on its own port between sweep writes, so it returns the entry from before or after that write (order free), never a mix.
-   * - ``proc`` reset with an SNR request in flight
-     - The request is sent again once ``proc`` is out of reset, and READY stays zero until it is answered. Host accesses never wait.
+     - ``test_host_units.py::test_bridge_resets``
    * - Host access while ``proc``, ``prec`` or ``mem`` is in reset
      - The access completes at once, and status registers keep their last values.
+     - ``test_top.py::test_domain_reset``
    * - ``proc``, ``prec`` or ``mem`` reset while a status snapshot is on its way
-     - The snapshot and its events are dropped. The registers keep their last values until the first snapshot after the reset, and no event is delivered twice. The unit testbench of the crossing resets both ends independently at every pairing of clocks the engine uses, and each end alone between ``proc`` and ``reg``, with reset widths from under 1 ns to 550 ns.
+     - The snapshot and its events are dropped. The registers keep their last values until the first snapshot after the reset, and no event is delivered twice.
+     - ``test_host_units.py::test_bridge_resets``
    * - ``reg`` reset while a status snapshot is on its way
      - The snapshot is dropped. Events that reach the crossing while ``reg`` is in reset are kept and set their bits after it. None is delivered twice.
+     - ``test_host_units.py::test_bridge_resets``
    * - ``reg``, ``proc``, ``prec`` or ``mem`` reset while a configuration snapshot is on its way
      - The snapshot is dropped and the far end keeps its last configuration. After a ``reg`` reset the register reset values arrive within 0.2 us of its end, and after a reset of the far end the current values do.
-   * - IRQ_CLEAR written in the cycle a new event of that bit arrives
-     - The bit stays set, because the event wins over the clear, and irq_n stays low if the bit is enabled.
-   * - STROBE_LEAD written with 101 to 127
-     - The register stores 100, and reads back 100.
-   * - CONV_SPI_COMMAND written while BUSY is one
-     - The write is ignored and REJECTED is set. The frame in progress is not affected.
-   * - ``reg`` reset during a converter SPI frame
-     - Every CS_N rises at once and the frame is cut short. CONV_SPI_STATUS returns to zero and CONV_SPI_DONE is not set.
+     - ``test_host_units.py::test_bridge_resets``
    * - ``reg`` reset during a QSPI transaction
      - The transaction is lost, IO is released, and every register returns to its reset value. This also releases any SOFT_RESET bit.
+     - ``test_top.py::test_domain_reset[*-reset_reg]``
+   * - CS_N rises before the last data nibble
+     - A write is dropped and the register keeps its value. A cut read changes nothing.
+     - ``test_top.py::test_register_walk_and_cut_transfers``
+   * - STROBE_LEAD written with 101 to 127
+     - The register stores 100, and reads back 100.
+     - ``test_host_units.py::test_strobe_lead_limit``
+
+SNR tables and SDRAM read-back
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Case
+     - Outcome
+     - Test
+   * - SNR_ADDRESS written while a request is in flight
+     - The answer to the earlier address is discarded, and READY is set only by the answer to the last address written. The earlier request is never cancelled, so ``proc`` may answer both.
+     - ``test_host_units.py::test_register_collisions[snr]``
+   * - Read of SNR_DATA while the answer arrives
+     - The read returns the old word with READY at zero or the new word with READY at one.
+     - ``test_host_units.py::test_register_collisions[snr]``
+   * - Host SNR read of an entry that the sweep is writing
+     - ``proc`` serves the read on its own port between sweep writes, so it returns the entry from before or after that write (order free), never a mix.
+     - ``test_top.py::test_sweep_and_snr_reads``
+   * - ``proc`` reset, or SOFT_RESET[0], with an SNR request in flight or written during the reset
+     - The request is sent again once ``proc`` is out of reset, and READY stays zero until it is answered. Host accesses never wait. An entry read while the tables clear after the reset reads zero.
+     - ``test_host_units.py::test_register_collisions[snr]``, ``test_top_collisions.py::test_capture_collisions``
+   * - CAPTURE_ADDRESS written while a read is in flight
+     - The answer to the earlier address is discarded, and READ_READY is set only by the answer to the last address written.
+     - ``test_host_units.py::test_register_collisions[capture]``, ``test_top_collisions.py::test_capture_collisions``
+
+SDRAM capture
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Case
+     - Outcome
+     - Test
+   * - A trigger while capture_busy is high
+     - Ignored and counted in TRIGGERS_IGNORED. The running capture is not affected.
+     - ``test_top_collisions.py::test_capture_collisions``, ``test_sdram_spec.py``
+   * - A cap_trig edge and a CAPTURE_CONTROL toggle seen in the same ``proc`` cycle
+     - One trigger, taken or counted once.
+     - ``test_top_collisions.py::test_capture_collisions``, ``test_sdram_spec.py``
+   * - A trigger before the part is ready, or in the first four ``proc`` cycles after a ``proc`` reset
+     - Ignored and counted.
+     - ``test_sdram_spec.py``, ``test_top.py::test_sdram_capture``
+   * - CAPTURE_LENGTH or CAPTURE_CHAIN written during a capture
+     - The running capture keeps its length and its chain. The new values apply from the next capture.
+     - ``test_top_collisions.py::test_capture_collisions``
+   * - A read request during a capture
+     - Served after the capture's last word is written, with the new content.
+     - ``test_top_collisions.py::test_capture_collisions``, ``test_sdram_spec.py``
+   * - A read request and a trigger at about the same time
+     - If the controller takes the request first, it returns the old content and the capture starts after it. Otherwise it waits for the end of the capture (order free).
+     - ``test_sdram_spec.py``
+   * - SOFT_RESET[2] (``mem``) during a capture with a read request waiting
+     - The capture is abandoned and BUSY falls. The read request survives and is served once MEMORY_READY is high again, with the part's content at that time.
+     - ``test_top_collisions.py::test_capture_collisions``, ``test_sdram_spec.py``
+   * - ``proc`` reset during a capture
+     - The capture is abandoned, and CAPTURE_WORDS counts the words written, which are correct.
+     - ``test_top.py::test_sdram_capture``
+   * - A refresh falls due during a burst or a read
+     - The burst or read finishes its current step, the refresh goes first, and the capture continues from the next word.
+     - ``test_sdram_spec.py``
+   * - The capture FIFO comes within eight entries of full
+     - The capture ends with an overflow and no later word is written.
+     - ``test_sdram_spec.py``
+
+Beamformers and codebook
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Case
+     - Outcome
+     - Test
+   * - Codebook entries written during a sweep, with no load
+     - The entries are stored in the codebook RAM and reach the beamformers only with the next load. No word leaves for them, every slot keeps its timing and beam, and LOADED reads zero.
+     - ``test_top_collisions.py::test_sweep_collisions``
+   * - CODEBOOK_LOAD written while a load runs
+     - The load finishes and a complete new load follows. LOADED stays zero until the second one ends.
+     - ``test_sweep.py::test_sweep_bench``, ``test_sweep_spec.py::test_sweep_spec[queued_loads]``
+   * - Codebook entry written while a load runs
+     - The entry is stored, and the load sends its old or its new value (order free). A write to the entry that the load reads in the same cycle can leave that one word undefined, because the two RAM ports run on different clocks. LOADED ends at zero in every case, so the host loads again.
+     - ``test_sweep.py::test_sweep_bench``, ``test_sweep_spec.py::test_sweep_spec[loads]``
+   * - CODEBOOK_LOAD written while ``proc`` is in reset, or in the first cycle after it
+     - Dropped while in reset, taken in the first cycle after.
+     - ``test_sweep_spec.py::test_sweep_spec[loads]``
+   * - Codebook load during a sweep
+     - Every slot keeps its timing. A sweep symbol may see its beam from the old or the new codebook (order free).
+     - ``test_sweep_spec.py::test_sweep_spec[load_in_sweep]``, ``test_sweep_spec.py::test_sweep_spec[full_frames]``
+   * - SERVE_BEAM written while locked
+     - The new beams are written in the next serving slot decided after the value arrives. During a sweep that is symbol 0 of the next frame at the latest.
+     - ``test_sweep_spec.py::test_sweep_spec[short_frames]``
+   * - SERVE_BEAM written during a serving write without lock
+     - The word in progress carries the old or the new value (order free). If it carries the old one, a second write follows.
+     - ``test_sweep_spec.py::test_sweep_spec[short_frames]``
+   * - STROBE_LEAD written during a sweep
+     - Slots decided after the new value arrives use it. A slot whose decision a larger lead moves into the past is skipped, with no write and no strobe. A skipped sweep symbol is then measured on the previous symbol's beam under its own tag, so its SNR entries in that frame belong to the wrong beam. A smaller lead skips nothing.
+     - ``test_top_collisions.py::test_sweep_collisions``, ``test_sweep_spec.py::test_sweep_spec[short_frames]``
+   * - SWEEP_ENABLE written during a frame
+     - Each slot uses the value at its decision, and each written sweep beam still equals the front's tag.
+     - ``test_sweep_spec.py::test_sweep_spec[short_frames]``
+   * - ``proc`` reset during a word or a load
+     - As under Beamformer interface, Resets. The first strobe after the reset carries SERVE_BEAM.
+     - ``test_sweep_spec.py``
+
+Converter SPI and weight link
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Case
+     - Outcome
+     - Test
+   * - CONV_SPI_COMMAND written while BUSY is one
+     - The write is ignored and REJECTED is set. The frame in progress is not affected. A command that reaches the master on the edge where BUSY falls (cycle 100) is still refused, and one that reaches it an edge later starts the next frame at once, with CS_N falling in cycle 101.
+     - ``test_host_units.py::test_register_collisions[spi]``, ``test_host_units.py::test_conv_spi_frames``
+   * - ``reg`` reset during a converter SPI frame
+     - Every CS_N rises at once and the frame is cut short. CONV_SPI_STATUS returns to zero and CONV_SPI_DONE is not set.
+     - ``test_host_units.py::test_conv_spi_frames``
+   * - SOFT_RESET[0] (``proc``) during a converter SPI frame, or a lane clock stopped
+     - The frame carries on, and a read returns its value with READ_VALID set.
+     - ``test_top_collisions.py::test_capture_collisions``, ``test_top.py::test_converter_spi``
    * - ``prec`` reset during a weight frame
      - The open frame is dropped and the link sends idle until the next frame-start marker.
+     - ``test_top.py::test_domain_reset[*-reset_prec]``
    * - ``mem`` or link reset during a weight frame
      - The same, and a record cut by the reset is followed by idle or 0xFFFF, so the receiver drops the frame.
+     - ``test_top.py::test_domain_reset[*-reset_mem]``
    * - LINK_ENABLE written low during a weight frame
      - The current unit completes and the frame is dropped.
+     - ``test_link_rtl.py::test_weight_link[link_enable]``
    * - Weight FIFO full
      - The engine waits, nothing is lost, and WEIGHT_STALL is set in IRQ_STATUS.
+     - ``test_top.py::test_hub_fifo_full``, ``test_top.py::test_interrupt_sources``

@@ -21,8 +21,9 @@ clock. Only the precoder engine depends on ``VARIANT``.
 This document defines the numbers and rules that the RTL, the bit-exact model
 and the testbenches share, and describes how each unit is built. What is seen
 at the pins and registers is in the interface specification, the pins
-themselves in the Pin and bank plan, and the faults found by review, with
-their fixes, in the Design review. Everything that is not yet built or not
+themselves in the Pin and bank plan, the clocks and resets in the Clock and
+reset plan, the placement regions in the Floorplan, and the faults found by
+review, with their fixes, in the Design review. Everything that is not yet built or not
 yet met is listed under Not yet built or not yet met.
 
 Numerology
@@ -110,92 +111,14 @@ bit ``s[n-1]`` and then shifts left, feeding ``s[n-1] XOR s[k-1]`` into bit 0.
 Clocks and resets
 =================
 
-Clocks
-------
+The clocks, the PLL settings, the edge clocks and dividers of each bank,
+where each domain's reset comes from, the order in which the domains leave
+reset and what a reset of each domain alone does are in the Clock and reset
+plan. This part covers how the resets meet at the crossings, the crossings
+themselves and their timing.
 
-=========  =========  ============================================================
-Clock      Frequency  Source
-=========  =========  ============================================================
-conv_k     150 MHz    converter ``k`` lane clock (300 MHz) through ECLKSYNCB, CLKDIVF /2
-proc       100 MHz    PLL A, VCO 500 MHz, from the board reference
-reg        50 MHz     PLL A
-prec       90 MHz     PLL B, reference /10, feedback x9, VCO 720 MHz
-mem        125 MHz    PLL C, VCO 500 MHz
-link       250 MHz    PLL C
-link90     250 MHz    PLL C, 90 degrees (a fine phase of 4/8 of a VCO period, 1 ns)
-=========  =========  ============================================================
-
-``bte_clocks`` takes the board reference from an LVDS pin on a PLL input pair
-and feeds three EHXPLLL cells. Every PLL feeds back from CLKOP, so the VCO
-runs at ``f_ref / CLKI_DIV x CLKFB_DIV x CLKOP_DIV``. A CPHASE of the output
-divider minus one is zero phase.
-
-=====  ========  =========  ========  ========  ==========================================================
-PLL    CLKI_DIV  CLKFB_DIV  PFD       VCO       Outputs (divider, CPHASE, FPHASE)
-=====  ========  =========  ========  ========  ==========================================================
-A      1         1          100 MHz   500 MHz   CLKOP proc (5, 4, 0), CLKOS reg (10, 9, 0)
-B      10        9          10 MHz    720 MHz   CLKOP prec (8, 7, 0)
-C      4         5          25 MHz    500 MHz   CLKOP mem (4, 3, 0), CLKOS link (2, 1, 0), CLKOS2 link90 (2, 1, 4)
-=====  ========  =========  ========  ========  ==========================================================
-
-Every setting sits inside the PLL's ranges of 3.125 to 400 MHz at the phase
-detector and 400 to 800 MHz at the VCO. A 90 MHz and a 100 MHz clock cannot
-share a VCO in that range, so ``prec`` has its own PLL. PLL C divides the
-reference by 4, because a 500 MHz VCO with a CLKOP divider of 4 would need a
-feedback multiple of 1.25 at a 100 MHz phase detector. The outputs of one PLL
-share a VCO, so their edges keep a fixed relation (``mem`` to ``link`` and
-``link`` to ``link90``), while PLL B and the four converter clocks are
-unrelated to everything else. Note that nextpnr times none of these pairs,
-not even two outputs of one PLL (see Crossing timing).
-
-Each converter clock comes from its own 300 MHz lane clock on a PCLK pin.
-ECLKSYNCB passes it to the edge clock network of its bank and CLKDIVF divides
-it by two. The converters take all four CLKDIVF dividers of the device (two on
-each side), so the weight link cannot use x2 gearing. It uses ODDRX1F cells
-at 250 MHz on the primary clock network instead, fed from ``mem`` by a
-two-to-one stage beside the pads. Both clocks come from PLL C, so the
-transfer is a single-cycle path of 4 ns from a ``mem`` edge to the next
-``link`` edge, which the crossing check bounds.
-
-Resets
-------
-
-Every domain has its own reset, asserted asynchronously and released
-synchronously (``bte_reset_sync``), from the board reset, its PLL lock and
-its own software reset bit. ``bte_reset_sync`` releases on the second edge of
-its own clock. The software bits are static levels from the SOFT_RESET
-register, and ``reg`` has none, so the host can always reach the other
-domains. The link domain shares the ``mem`` bit, because the link is only
-ever restarted together with its framer.
-
-The link synchronizer is not set from the reset logic directly but from
-``link_hold``, a ``mem`` register that the ``mem`` reset input sets
-asynchronously and that clears on the first ``mem`` edge after it. Its
-crossing into ``link`` is then a register path of the related 4 ns stage, and
-``link_hold`` is placed beside the synchronizer. A ``link`` reset still
-asserts at once and is released about one ``mem`` cycle after the ``mem``
-reset.
-
-The inputs of the other domain synchronizers cannot take a register. The
-board reset and a lost PLL lock must assert a domain reset while its clock
-may be stopped, so each input is the OR of the pin, the lock and the software
-bit, and the crossing check bounds it by one period of its own domain (8 ns
-for ``mem``, 20 ns for ``reg``). The OR inside ``bte_reset_pair`` stays
-unregistered for the same reason. It must assert both sides while either
-clock is stopped. The link pair therefore sits with its synchronizers and
-the link synchronizer in one region beside the output cells (see Pins and
-floorplan), which keeps its paths inside the 4 ns bound.
-
-==========  ================================  ===============================================================
-Domain      Held in reset by                  A reset of this domain alone
-==========  ================================  ===============================================================
-proc        ``rst_n``, PLL A, SOFT_RESET[0]   Every chain is marked lost and rejoins within 507 cycles of the release. The sample index restarts at 0, the delays return to 8, ``fcw`` to 0 and the timing to search, and the frame counter starts again from 0 at the first lock. The channel estimate clears its window state, its half and its descriptor toggle, and the SNR tables are cleared in 1,024 cycles. An SNR request in flight is sent again after the release. The precoder keeps its warm start.
-reg         ``rst_n``, PLL A                  The register file returns to its reset values, which also releases every SOFT_RESET bit and clears ENGINE_ENABLE, SWEEP_ENABLE and LINK_ENABLE. A QSPI transaction in progress is lost and IO is released. The capture chains step their DELAYF cells towards the new lane delays while they run.
-prec        ``rst_n``, PLL B, SOFT_RESET[1]   The engine stops and loses its warm start. The weight FIFO empties on both sides and the framer drops the open frame and sends idle until the next frame-start marker. A frame descriptor that arrives during the reset is absorbed, so its frame is lost and none is invented. A frame whose writes fell in the reset is dropped, also when its descriptor comes after the reset (see Channel buffer).
-mem         ``rst_n``, PLL C, SOFT_RESET[2]   The weight FIFO empties on both sides, the framer drops the open frame and LINK_FRAMES restarts from zero. The engine waits on the full FIFO until the reset ends and then finishes its frame into the FIFO, and the framer drops those entries up to the next frame-start marker.
-link        ``rst_n``, PLL C, SOFT_RESET[2]   Only together with ``mem``. The data lanes are held high and the clock lane keeps running.
-conv_k      capture reset from the recovery   Chain ``k`` is marked lost and rejoins when the reset ends, while the other chains carry on. SOFT_RESET[4+k] asserts it.
-==========  ================================  ===============================================================
+Resets at the crossings
+-----------------------
 
 A crossing never accepts a transfer while the logic on either side is in
 reset. Each crossing that carries data takes its two resets from
@@ -208,7 +131,7 @@ are out.
 Crossing                       Reset pair                          While either side is held
 =============================  ==================================  ==============================================================
 sample FIFO of chain ``k``     capture reset, proc or FIFO reset   reads as empty and discards writes
-channel buffer, descriptor     ``proc``, ``prec``                  writes refused, reads refused, toggle follows its synchronizer
+channel buffer, descriptor     ``proc``, ``prec``                  writes refused, reads refused and the engine's frame cut, toggle follows its synchronizer
 weight FIFO and framer         ``prec``, ``mem``                   ``write_ready`` low, ``read_valid`` low, framer sends idle
 link output stage              ``prec`` or ``mem``, ``link``       data lanes high
 =============================  ==================================  ==============================================================
@@ -220,6 +143,34 @@ reset (see Host port). The sample FIFO's pair takes the capture reset on the
 ``conv_k`` side and the ``proc`` reset or the recovery's FIFO reset on the
 ``proc`` side. The ``write_ready`` of the weight FIFO also stays low in the
 first ``prec`` cycle after the reset.
+
+A few flops have no reset on purpose. Each follows a toggle, a pin or a
+count across the resets of its own domain, so that a reset never looks like
+a request and a request made in the first cycle after a reset is still
+taken. Their value after configuration still matters, and it holds on the
+device because the ECP5 configuration sets every flip-flop to its initial
+value at wake-up, before any clock runs. That value is zero unless the RTL
+gives another, which matches the reset value of every toggle they follow.
+
+* ``bte_sweep``: the synchronizers and last-seen copies of the codebook write
+  and load toggles (``write_sync``, ``load_sync``, ``write_seen``,
+  ``load_seen``).
+* ``bte_sdram_capture``: the synchronizers and last-seen copies of cap_trig,
+  trigger_toggle, config_toggle and the end-of-capture toggle.
+* ``bte_sdram_ctrl``: ``warm``, which lets a later ``mem`` reset skip the
+  power-up wait, and the read request synchronizer and ``read_response``, so
+  that an open read survives a ``mem`` reset.
+* ``bte_h_buffer``: ``desc_seen``, ``writes_refused`` and
+  ``handover_toggle``, so that a frame written in full is handed over across
+  a ``proc`` reset (see Channel buffer).
+* ``bte_conv_chain``: the free-running heartbeat counter of each converter
+  domain.
+
+Every other flop without a reset holds data or an address that a reset flag
+qualifies before it is used. The four-state run (``test_four_state.py``)
+starts every flop unknown, checks that each flop of the list above is known
+by the time the last domain reset ends and stays so, and checks every output
+pin.
 
 Clock crossings
 ---------------
@@ -252,6 +203,7 @@ proc        reg     LOCK, ACTIVE_MASK, FRAME_COUNT, CFO, DESKEW,           ``bte
                     events
 prec        reg     PREC_CYCLES                                            ``bte_host_bridge``                                  20 ns, held data
 mem         reg     LINK_FRAMES, LINK_ERROR, MEMORY_READY, CAPTURE_WORDS   ``bte_host_bridge``                                  20 ns, held data
+                    LINK_ABORTS
 reg         proc    SNR request and address                                toggle and held data                                 10 ns, held data
 proc        reg     SNR response and entry                                 toggle and held data                                 20 ns, held data
 proc        reg     ``proc`` reset, for the SNR handshake                  reset synchronizer                                   10 ns, synchronizer
@@ -282,7 +234,8 @@ reg         proc    codebook write toggle, load request toggle             two f
 ==========  ======  =====================================================  ===================================================  ==============================
 
 The toggles and acknowledges of every bridge and handshake are synchronizer
-inputs with the bound of the faster clock.
+inputs with the bound of the faster clock. ``mem_lead`` is in no row,
+because it clocks only the sd_clk output cell, whose data inputs are tied.
 
 Crossing timing
 ---------------
@@ -376,10 +329,104 @@ recovery controller in the core. Next come the ``mem`` reset input (up to
 against 10 ns), which crosses from the host port to the capture's ``proc``
 side in the SDRAM region.
 
-Hold is not checked anywhere. nextpnr-ecp5 reports no hold violation even
-for a probe that misses hold by about 2 ns, and it models no insertion delay
-or skew between two PLL outputs, so the 4 ns of the related stage has no skew
-term and the link budget must carry it.
+This check bounds setup only. nextpnr models no insertion delay or skew
+between two PLL outputs, so the 4 ns of the related stage has no skew term
+and the link budget must carry it. Hold is checked separately (see Hold).
+
+Hold
+----
+
+nextpnr-ecp5 0.11 checks no hold. It prints a hold line only for a violation
+it finds, and it prints none even for a probe that misses hold by 13 ns. We
+therefore time hold in OpenSTA, on the delays that nextpnr writes for the
+routed image with ``--sdf``. ``scripts/pnr_image.sh`` writes that SDF in the
+routing run, which leaves the routed result unchanged (the routed JSON of
+the test image is byte for byte the same with and without the option), and
+``scripts/hold_check.py`` runs on every image and fails the image on a
+negative slack. For an image routed before, the check has nextpnr write the
+SDF from the routed JSON.
+
+The check rebuilds the routed netlist for OpenSTA and writes a Liberty cell
+for each primitive configuration in use, with exactly the arcs and timing
+checks that nextpnr gives it. The clocks start at the PLL outputs and the
+CLKDIVF dividers, with periods and phases worked out from the LPF
+frequencies and the PLL settings. Outputs of one PLL are related, so the
+``mem`` to ``link`` stage is timed from each ``mem`` edge to the coincident
+``link`` edge, and clocks of different PLLs or converters are asynchronous.
+Every path between ``proc`` and ``reg`` is a synchronizer or held-data
+crossing of the crossing check, so those two pairs are reported and not
+judged. The check fails when an SDF arc does not land on the netlist, when a
+connected register input has no timing check, or when a register clock pin
+has no clock.
+
+The check takes these figures.
+
+===========================  ============================================  =====================================================
+Quantity                     Figure                                        Source
+===========================  ============================================  =====================================================
+Launch clock and data path   minimum of the SDF triple, times 0.90         speed grade 8 of the Trellis database, derate assumed
+Hold requirement             maximum of the SDF triple                     Trellis database
+LUT RAM write to read port   0.706 ns, WCK to F                            Trellis SDPRAME (the arc is missing in nextpnr)
+I/O logic clock to output    0.353 ns IDDRX2F, 0.281 ns IDDRX1F,           Trellis IOLOGIC modes, in place of the 0.5 ns
+                             0.364 ns input register                       that nextpnr gives every mode
+Clock tree allowance         spine 0.10, row branch 0.10, tile 0.05,       assumed
+                             sink 0.05 ns (0.30 ns at most)
+PLL output phase             0.20 ns between two outputs of one PLL        assumed
+===========================  ============================================  =====================================================
+
+nextpnr gives every primary clock net zero delay below its DCCA, so its SDF
+has no skew at all. The check rebuilds each primary clock as the tree of the
+device (spines, row branches from the taps and tiles, from the Trellis
+``globals.json``) and gives each node a delay of anywhere from zero to its
+allowance. OpenSTA removes the part that launch and capture share, so two
+flip-flops of one tile may differ by 0.05 ns, two on one row branch by
+0.10 ns, and any two by 0.30 ns. A path between two outputs of one PLL runs
+on two trees and takes the full 0.30 ns and the 0.20 ns phase allowance.
+The Trellis database holds a single speed grade and no fast corner. A faster
+part scales every delay together, and hold slack scales with it, while the
+derate covers variation between the data path and the capturing register.
+The allowances are not from a data sheet. With all of them set to zero and
+no derate, the worst slack of each clock is the skew that the image
+tolerates, and that figure is given below as well.
+
+The probe of the test (``tests/test_hold_check.py``), whose capture clock
+passes through 20 LUTs, fails at -13.67 ns. The table gives the six routed
+images of commit cdb9c61 (seeds 1 to 3 of each image, the images of the
+crossing-check record). The four converter clocks have 0.145 to 0.250 ns
+with the figures above and 0.359 ns without them.
+
+==========  =======  =======  =======  =======  =======  ============  ===============  =========
+Image       proc     reg      prec     mem      link     mem to link   tolerated skew   Result
+==========  =======  =======  =======  =======  =======  ============  ===============  =========
+p2p, s1     0.013    0.042    0.039    0.239    0.252    0.025         0.359, 0.626     pass
+p2p, s2     0.020    0.182    0.039    0.239    0.252    -0.038        0.359, 0.556     fail
+p2p, s3     0.039    0.142    0.039    0.239    0.320    -0.044        0.359, 0.549     fail
+hub, s1     0.039    0.161    0.039    0.239    0.252    -0.053        0.359, 0.539     fail
+hub, s2     0.039    0.239    0.039    0.239    0.254    -0.170        0.359, 0.409     fail
+hub, s3     0.042    0.142    0.039    0.240    0.293    -0.170        0.359, 0.409     fail
+==========  =======  =======  =======  =======  =======  ============  ===============  =========
+
+Slacks are in ns. The tolerated skew is the worst same-clock slack and the
+``mem`` to ``link`` slack with every allowance at zero and no derate. Every
+same-clock path meets hold in every image. The worst are direct
+connections from a register to a LUT RAM write address, or to the M input
+of a register a few tiles away. The ``mem`` to ``link`` stage misses in five
+images, on ``phase_mem`` to ``phase_seen`` in ``bte_link_phy``, a direct
+connection between two flip-flops one or two tiles apart on two different
+clock trees. Without derate it meets hold as long as the skew between the
+``mem`` and ``link`` trees plus the phase error of PLL C stays below 0.41 to
+0.63 ns, depending on the image.
+
+Some paths are outside the check. Inside each IDDRX2F, the transfer from
+the edge clock to ``conv_k`` has no fabric path and no figure in nextpnr or
+the Trellis database. It relies on the ECLKSYNCB and CLKDIVF of the bank,
+whose sites ``scripts/shell_compare.py`` shows to be the same in both
+images. The design uses no ODDRX2F. The link leaves through ODDRX1F cells on
+the ``link`` clock, and their inputs are checked like any register. Input
+pins carry no input delay, so the capture at the pads is left to the
+interface budgets. Asynchronous crossings have no hold relation, and their
+routed delays are bounded by the crossing check. The EBR and multiplier
+blocks are timed with the arcs that nextpnr gives them.
 
 Word formats
 ============
@@ -557,9 +604,10 @@ or the FIFO has not filled after 63, the chain returns to lost and the
 sequence starts again. A stopped clock is flagged within 68 cycles by the
 heartbeat alone, and sooner by the FIFO check while the chain is read.
 
-After the bring-up the chain still has to be deskewed before it is unmasked.
-The whole rejoin, up to 9,914 cycles to the corrected delay, is added up
-under Deskew.
+After the bring-up the deskew gives the chain back the delay it had, moved by
+the change of its FIFO latency, 135 samples after its lost flag clears (see
+Deskew), so the delay is right at most 643 cycles after the lane clock's
+return.
 
 =================================  =====  =======================================================
 ``bte_conv_recovery`` port         Dir    Meaning
@@ -593,12 +641,13 @@ samples, or at once if every chain is masked at the reset release, and the
 stream never pauses after that. A masked chain's FIFO is read only while it
 holds more than eight samples, so it never overflows and still fills to the
 eight samples that the recovery waits for before it clears ``chain_lost``.
-When a chain is unmasked it delivers zeros until its FIFO holds eight samples
-and then joins the stream on its own, one sample later if its FIFO was held
-at eight while it was masked, because the read restarts a cycle after the
-mask clears. A running chain whose FIFO runs empty stops and refills
-in the same way. This keeps the FIFO latency of a rejoining chain close to
-the one it had at start-up. A masked chain shows zero on
+Before the stream starts every FIFO is read in the same way, so every chain
+starts with the fill of eight or nine samples that it also gets after a
+restart. When a chain's lost flag clears, its read restarts a cycle later,
+once its FIFO holds eight samples, so its first sample is zero. A chain masked
+by the host keeps its place in the stream and is read again in the cycle its
+mask clears. A running chain whose FIFO runs empty stops and refills like a
+returning one. A masked chain shows zero on
 ``x_k[n]``, and ``chain_mask`` shows the mask that applied to sample ``n``.
 Before the delay line has been filled (``n < d_k`` right after the start) the
 output is zero, and a delay change moves the tap, so ``x_k[n] =
@@ -640,8 +689,102 @@ gives 0. Requiring two frames that agree keeps a chain whose lag flips
 between two values on a multipath channel from moving every frame. A silent chain is never detected, so it
 never moves.
 
+A chain that comes back after a lane loss or a converter reset keeps the delay
+it had, and only its FIFO latency can have changed. The converters and
+``proc`` share the board reference, and the converter's pipeline from its
+sampling clock to its lanes is taken to be the same after its lane clock
+returns (assumed, see below). So the deskew reads the change of the chain's
+latency from its own FIFO level and moves the delay by it before the chain is
+unmasked. Nothing is measured on the air, so the chain comes back in the same
+way at 32 used subcarriers, on any channel, with every other chain masked, or
+as the reference.
+
+After alignment the capture writes the first sample of a pair a fixed time
+after the sample's slot at the converter, and the second one conv cycle
+(6.67 ns) later, which is 3.33 ns early against its own slot. The divider
+phase after a restart only decides whether even or odd samples come first in
+a pair. While a chain is read every cycle its registered FIFO level takes one
+value, or two in turn. With ``L`` the chain's latency (sample index minus
+converter sample) and ``K1`` and ``K2`` the ``proc`` cycles from a slot to the
+synchronized write of a first and of a second sample::
+
+    lowest level  = L + c - K1
+    highest level = L + c - K2
+
+``K1`` and ``K2`` change only when their write moves across a ``proc`` edge,
+so the change of the two levels over a restart is the change of ``L``. If
+the first write of a pair lands less than 3.33 ns after a ``proc`` edge (after
+the synchronizer), both writes of a pair are seen in one cycle and the level
+alternates, for example 9, 10, 9, 10. Otherwise one write is seen every cycle
+and the level stays, for example at 10. The two writes are 6.67 ns apart, so
+at most one of them can sit within 1.67 ns of an edge, where jitter or the
+synchronizer can take it either way.
+
+The level monitor takes windows of 128 levels at read decisions that read
+the FIFO, as did the three before them. A window is good if its levels span
+at most one. A window that is not good, or any decision without a read,
+drops the last good window. The kept signature is the last good window that
+was followed by another good one, so a window spoilt by the loss itself,
+whose writes stopped near its end, is never kept. The monitor also keeps
+which write was last seen at an edge: a repeat at the highest level of a
+two-level window is a cycle with one write among cycles with two, which
+comes from the first write, a repeat at the lowest level comes from the
+second, and between two good windows of one run the level that moved tells
+it too.
+
+When the chain's lost flag clears, it is restoring if it has a kept
+signature. The first good window after the return then gives the change
+``D``:
+
+==========================================  ===========================  =======
+Windows (kept and new)                      ``D``                        Sure
+==========================================  ===========================  =======
+same spread                                 change of the lowest level   yes
+spread changed, first write at the edge     change of the highest level  yes
+spread changed, second write at the edge    change of the lowest level   yes
+spread changed, neither seen                change of the lowest level   no
+==========================================  ===========================  =======
+
+A sure restore sets ``d_k <- clamp(d - D, 0, 15)``, where ``d`` is a preamble
+result of the chain still pending or else ``d_k``, and the restore replaces
+that result. The delay applies from the sample 4 after the window's last
+one, which is 135 samples after the first sample with the lost flag clear,
+and the chain is masked (restoring) until then, whatever the hold and the
+host mask do. The kept signature moves by ``D``. A sure change found in this
+way while the chain runs without a restart is a dropout of whole samples
+(lane-clock pulses swallowed without a lane error) or a host mask that let
+the FIFO fill by one, and the delay is corrected in the same way while the
+chain stays unmasked.
+
+A chain's alignment is confirmed by a confirmed frame that takes it as ``R``
+or measures it at ``l* = 0``, and stays so until its delay changes in any way
+other than a restore or a slip. A restored chain with a confirmed alignment
+is trusted and needs no measurement. A restored chain without one (for
+example moved by the running deskew since its last confirmed frame) is
+measured once, on the first symbol below, and keeps the restored delay if
+that result is not accepted. A chain without a kept signature (it has not
+run since the ``proc`` reset, or ``proc`` was reset during the loss), or
+after a restore that is not sure, is measured on the air as below until a
+result is accepted.
+
+We assume of the converter and the board that the converter's pipeline, its
+lane delays (LANE_DELAY) and the lane clock's phase to the data (its rising
+edges on the same bits) are the same after a loss as before it, and that the
+phase of its writes against ``proc`` wanders by less than 1.67 ns. A converter
+that comes back a sample late breaks the first of these. It is restored to
+its old alignment, and the running deskew then moves it at the spare samples
+of the second confirmed frame after its unmask.
+
+The monitor takes its own two registers of the FIFO levels, so it loads
+neither the read decision nor ``level_in``, and all its logic is registered.
+``bte_deskew`` alone under yosys ``synth_ecp5 -nowidelut`` grows from 6,563
+to 7,330 LUT4 positions and from 4,153 to 4,478 flip-flops with it (the read
+change of the stream start included), with the same three EBRs.
+
 A chain that rejoins after a lane loss is held, that is, it stays masked
-until it has been measured. Its stream is running again from the first sample
+until its delay is known. A restored chain is taken at the first point
+below at which a held chain is measured, and any other chain is measured
+there. Its stream is running again from the first sample
 index at which its lost flag is clear, and from then on its samples pass
 through its delay line and appear on the aligned-sample tap like those of
 any chain, while its mask bit stays set. It writes zero channel rows, is not
@@ -693,36 +836,53 @@ locked and at least one other chain is unmasked, since otherwise nothing can
 be measured against it. Both conditions are taken as the sample enters the
 delay line, where ``locked`` applies from sample ``b0 + 290`` of the frame
 that raises it. A chain that returns outside them, for example during the
-bring-up after a ``proc`` reset, is unmasked as soon as its lost flag clears
-and is lined up by the running deskew. A chain already held is released at
+bring-up after a ``proc`` reset, is unmasked as soon as its lost flag clears,
+or its restore ends, and is lined up by the running deskew. A chain already held is released at
 once in the same way when either condition ends. The model applies exactly
 this rule.
 
 The host mask (CHAIN_MASK, ``host_mask``) is applied and removed at once and
 has no rejoin measurement. While a chain is masked by the host, its FIFO is
 read only above eight samples and the chain delivers zeros. When the host
-clears the mask, the chain joins the stream as soon as its FIFO holds eight
-samples, keeps the delay it had and is corrected by the running deskew. A
-host mask set on a held chain ends the hold.
+clears the mask, the chain is read again in the same cycle and keeps the
+delay it had. If its FIFO fell to eight during the mask, the level monitor
+finds the latency step in its next good window and corrects the delay. A
+host mask set on a held chain ends the hold, but not a restore.
 
 The rejoin figures count from the lane clock's return, with the longest
-bring-up of 507 cycles (Lane loss and rejoin). The worst case is a stream
-that runs again just after symbol 4's body has started, at ``b0 + 1,153``.
-It waits for the next preamble and takes its delay at ``b0 + FRAME_LEN +
-560``.
+bring-up of 507 cycles (Lane loss and rejoin), after which the first sample
+with the lost flag clear comes one cycle later. A restored chain has its delay
+135 samples after that. The worst case for the unmask, and for a chain
+measured on the air, is a stream that runs again just after symbol 4's body
+has started, at ``b0 + 1,153``. It waits for the next preamble, where a
+measured chain takes its delay at ``b0 + FRAME_LEN + 560``.
 
-=============================  ==================  =====================
-Worst case from the lane       ``FRAME_LEN``       short configuration
-clock's return                 10,000 (cycles)     2,880 (cycles)
-=============================  ==================  =====================
-delay corrected                9,914               2,794
-chain unmasked                 19,354              5,114
-chain's rows back in ``H``     about 21,098        about 6,858
-=============================  ==================  =====================
+=================================  ==================  =====================
+Worst case from the lane           ``FRAME_LEN``       short configuration
+clock's return                     10,000 (cycles)     2,880 (cycles)
+=================================  ==================  =====================
+delay restored (kept latency)      643                 643
+delay measured on the air          9,914               2,794
+chain unmasked                     19,354              5,114
+chain's rows back in ``H``         about 21,098        about 6,858
+=================================  ==================  =====================
 
-We read the requirement's realignment as the corrected delay. The rows come
+We read the requirement's realignment as the corrected delay.
+``tests/test_model_rejoin.py::test_returns_realign_within_one_frame`` runs
+204 returns on four model channels (seed 3 with the remote port whose path
+to chain 0 is a sample late) at 15 dB and 192 used subcarriers, spread over
+the frame, through the FIFO timing model ``model/bte_model/restart.py``:
+a board phase per converter (chains 1 and 2 on the edge of the first and of
+the second write), a random divider phase at every restart, 30 ps of jitter
+on every write and a 0.25 ns phase wander. Every return is restored to the
+delay that lines it up with chain 0, 135 samples after its lost flag
+clears, and 32 of them with a latency change of one sample. A converter
+that comes back a sample late (``test_converter_back_late_is_caught``) is
+restored to its old alignment and moved by the running deskew at the spare
+samples of the second confirmed frame after its unmask. The rows come
 back in ``H`` once symbol 4 of the frame that starts at the unmask has been
-written, about ``b0 + 1,744`` of that frame. The 9,914 cycles hold when the chain's
+written, about ``b0 + 1,744`` of that frame. For a chain measured on the air
+the 9,914 cycles hold when the chain's
 first measurement after its return is accepted. A stream that runs again
 between ``b0 + 1`` and ``b0 + 1,066`` needs an accepted pilot symbol, and
 one that runs again later needs a usable own peak on the next preamble. A
@@ -1580,9 +1740,36 @@ mean on the channel set without line of sight, and Shortest the number of
 frames from reset beyond which the running mean stays within 0.2 dB. The
 point-to-point engine has settled after its first frame. The hub needs eight
 frames before every site has had its pilots, and until then a site sends its
-seed and loses about 6 dB. The requirement of a mean within 0.2 dB therefore
-holds for the hub only over runs of at least 120 frames (12 ms) from reset.
-Over the first 100 frames alone its mean is 0.24 dB.
+seed and loses about 6 dB. Counted from reset, the hub mean is within 0.2 dB
+only over runs of at least 120 frames (12 ms). Over the first 100 frames
+alone it is 0.24 dB.
+
+The mean that the 0.2 dB requirement applies to is taken over every active
+site and every frame from that site's first pilot frame on, in a run of 200
+frames, on each channel separately. A site's first pilot frame is the first
+frame in which it is active and is the pilot site, at most eight frames after
+reset or after it becomes active. Before that frame the engine holds no
+estimate of the site, and SVD, which the loss is measured against, would need
+one. The engine can only send the seed, and the loss in those frames measures
+the cold start of the pilot schedule rather than the precoder. Point-to-point
+has its pilots in every frame, so for it the two means are the same. The
+report gives both means for each drop of each channel set and for each event
+below, and lists every one above 0.2 dB.
+
+=====================  ===========  ==========  ===========  ==========
+Configuration          K 10 dB      Rayleigh    Masked       Site late
+=====================  ===========  ==========  ===========  ==========
+Point-to-point, 192    0.001        0.005       0.017
+Point-to-point, 208    0.001        0.004       0.017
+Hub, 192               0.011        0.053       0.072        0.012
+Hub, 208               0.011        0.058       0.071        0.012
+=====================  ===========  ==========  ===========  ==========
+
+The table gives the mean from the first pilot frame in dB, over the three
+drops. The largest single channel is the masked run of drop 2 on the hub,
+0.105 dB at 192 and 0.104 dB at 208. Two whole-run means exceed 0.2 dB, both
+in that run: 0.242 dB at 192 and 0.240 dB at 208 used subcarriers. Every
+whole-run mean over the three drops stays within 0.2 dB (largest 0.181 dB).
 
 With every chain masked in frame 100 the run means are 0.017 dB
 (point-to-point) and 0.181 dB (hub at 192, 0.179 at 208). In frame 100 every
@@ -1655,7 +1842,39 @@ Case                                       Outcome
 ``prec`` reset during symbols 1 to 4       that frame is dropped
 ``prec`` reset over the descriptor flip    lost if the flip reaches ``prec`` in reset, else handed over
 ``proc`` reset                             the frame in progress is lost
+``proc`` reset while the engine runs       the engine's frame is cut (see Cut frames)
 =========================================  ==================================================
+
+Cut frames
+----------
+
+The read port is refused too while the buffer's reset pair holds its
+``prec`` side, and the read register then keeps its last word. The engine is
+not reset by ``proc``, so without a rule it would go on computing from that
+frozen word and send the frame with a good CRC. We therefore cut the frame
+instead. A frame is cut when the buffer's ``prec``-side reset is asserted at
+any time from the engine taking the frame (``frame_go``, or the moment it is
+held pending) to the engine writing its frame-end marker. A cut frame runs
+to the end of its schedule as usual, so nothing in the engine has to be
+flushed, but it writes no records from the cut on, and it writes an abort
+marker (0xFD) in place of the frame-end marker. The framer sends the abort
+word for it and no CRC, so the modem drops the frame as soon as it sees it,
+and LINK_ABORTS counts it. The warm start of a cut frame's schedule is built
+on the frozen word, so at its end the engine clears it exactly as a ``prec``
+reset does, and the next frame starts from the seeds.
+
+The window is the whole frame and not only the channel reads, which end
+early in the frame, because a ``proc`` reset also returns the channel
+estimate to half 0 and the engine may still need a half that is written
+again after the release. A ``proc`` reset therefore costs the frame that is
+running, with its records up to the cut, and the warm start. ``prec`` resets
+hold the same side and also set the flags, but they stop the engine anyway.
+
+The engine keeps two flags, one for the running frame and one for a frame
+held pending. Both are set asynchronously by the buffer's ``prec``-side
+reset, which asserts off the ``prec`` clock, and are cleared in the cycle a
+frame is taken. That reset is released on a ``prec`` edge, so the clear is
+an ordinary synchronous path.
 
 Weight FIFO entry
 -----------------
@@ -1667,13 +1886,14 @@ Bits           Meaning
 =============  ==========================================================
 ``[107]``      seed flag of the record
 ``[106:104]``  stream or site
-``[103:96]``   subcarrier, or 0xFE for a frame-start marker and 0xFF for a frame-end marker
+``[103:96]``   subcarrier, or 0xFE for a frame-start marker, 0xFF for a frame-end marker and 0xFD for an abort marker
 ``[95:0]``     weights ``{I0, Q0, I1, Q1, I2, Q2, I3, Q3}``, 12 bits each, I0 at the top
 =============  ==========================================================
 
 A marker carries the frame counter in ``[15:0]``. The engine writes the
 frame-start marker before a frame's first record and the frame-end marker
-after its last. Every other marker bit is zero.
+after its last, or the abort marker for a cut frame. Every other marker bit
+is zero.
 
 ``bte_weight_fifo`` holds 512 entries in three 512 x 36 EBRs with Gray-coded
 10-bit pointers (``WFIFO_DEPTH_LOG2`` = 9 in ``bte_top``). The RAM output
@@ -1699,6 +1919,7 @@ Word                   Meaning
 ``0xA5vv``             frame header, ``vv = {VARIANT, 2'b00, NUSED/16}``, followed by the 16-bit frame counter
 record header          ``[15:13] = 000``, ``[12:10]`` stream or site, ``[9] = 0``, ``[8]`` seed flag, ``[7:0]`` subcarrier, followed by six weight words
 frame end              ``[15:13] = 111``, ``[12:11] = 00``, ``[10:0]`` record count, followed by the CRC word
+frame abort            ``[15:13] = 111``, ``[12:11] = 01``, ``[10:0]`` records sent, no CRC word follows
 =====================  ===========================================================
 
 The six weight words are the 96 bits ``{I0, Q0, I1, Q1, I2, Q2, I3, Q3}``
@@ -1721,7 +1942,10 @@ when the previous header pair, record or frame end pair has been sent, so a
 record always leaves as seven words back to back. With the FIFO non-empty it
 sends records back to back. After reset, and while LINK_ENABLE is low, every
 entry is read and dropped up to the next frame-start marker, so the engine
-never stalls on a stopped link. A frame-start marker inside an open frame
+never stalls on a stopped link. An abort marker in an open frame sends the
+abort word and closes the frame without a CRC, and counts in
+``frames_aborted`` (LINK_ABORTS), which saturates at 65,535 and restarts with
+the framer's reset. A frame-start marker inside an open frame
 starts a new frame, and ``order_error`` pulses for a record or frame end
 outside a frame and for a frame start inside one (LINK_ERROR).
 
@@ -1875,6 +2099,7 @@ takes the plain domain resets.
 ``u_sdram`` port       Connected to
 =====================  ===========================================================
 mem_clk, mem_rst       ``mem`` clock and its domain reset
+mem_lead_clk           ``mem_lead``, the sd_clk output cell clock of PLL C
 proc_clk, proc_rst     ``proc`` clock and its domain reset
 reg_rst                ``reg`` domain reset
 sample_valid, sample   ``x_valid`` and ``{x_re, x_im}`` of the chosen chain, registered once
@@ -1960,107 +2185,23 @@ the model testbench). It reports almost full at 504 entries and keeps eight
 for writes in flight, so the 223 entries between would absorb a further
 3.0 us of stall.
 
-Every output leaves an output cell clocked by ``mem``. ``sd_clk`` is an
-ODDRX1F with D0 = 1 and D1 = 0, and every other output is an ODDRX1F cell
-that changes on the falling edge. The clock-to-pad delays therefore cancel
-against the clock's and only skew counts.
-
-==========================================  ==========
-Output path (command, address, DQM, DQ)     ns
-==========================================  ==========
-Half period at 125 MHz                      4.0
-Skew between SDRAM outputs (assumed)        0.5
-Trace mismatch, clock to signal (assumed)   0.2
-Valid before and after the part's edge      3.3
-Part setup tIS (assumed)                    1.5
-Setup margin                                1.8
-Part hold tIH (assumed)                     0.8
-Hold margin                                 2.5
-==========================================  ==========
-
-The read path is a round trip, so the clock-to-pad delay does not cancel.
-Times are counted from the ``mem`` edge whose ``sd_clk`` edge makes the part
-drive the word, 4 cycles after the READ command is registered, and the input
-registers in the I/O cells take the word on the falling edge 12 ns later.
-
-================================================  ========  ========
-Read path                                         Earliest  Latest
-================================================  ========  ========
-``sd_clk`` clock to pad (assumed)                 3.0       5.0
-Trace to the part (assumed)                       0.3       0.8
-Part tAC (assumed)                                          5.4
-Trace back (assumed)                              0.3       0.8
-Data valid at the pad from                                  12.0
-Next edge, plus tOH 2.5 (assumed) and traces      14.1
-Capture edge                                      12.0      12.0
-Input register setup 0.5, hold 1.0 (assumed)
-Setup margin                                                -0.5
-Hold margin                                       1.1
-================================================  ========  ========
-
-The read path is not met under these assumptions. The data window at the pad
-is 2.1 ns wide against 1.5 ns of setup and hold, but the falling edge sits at
-its early end, and the rising edge 4 ns later would miss hold by 2.9 ns. A
-capture clock from the spare fourth output of PLL C, about 0.8 ns after the
-falling edge, would close it, and so would board and part figures with less
-clock-to-pad spread.
+Every output leaves an ODDRX1F cell. The cell of ``sd_clk`` runs on
+``mem_lead``, 0.75 ns ahead of ``mem``, so that the read data reaches the
+input registers in the DQ I/O cells early enough for their capture on the
+falling edge of ``mem``. Those registers hand the word to ``dq_held`` on the
+next falling edge and to ``dq_in`` on the rising edge after it, and the
+controller takes it into ``read_data`` one cycle later, 8 cycles after the
+READ command is registered. The pin timing of commands, writes
+and reads is budgeted under Interface timing budgets, SDRAM.
 
 Pins and floorplan
 ==================
 
 Every port of ``bte_top`` has a fixed pin, I/O standard and bank, the same in
-both images. The plan, written by ``scripts/gen_pin_plan.py`` together with
-the LPF after checking every pin against the Trellis database, uses 157 of the
-259 I/O pins and is in the Pin and bank plan. The converters sit in banks 7
-and 2 at 2.5 V with each lane clock on a PCLK pin, the weight link's five true
-LVDS outputs in bank 3, the beamformer SPI and the QSPI port on the top side
-at 1.8 V, and the SDRAM at 3.3 V.
-
-The SDRAM cannot sit on the bottom side alone. The bottom has 14 user pins in
-bank 4 and 13 configuration pins in bank 8, while an x32 SDR part needs 57
-pins (56 with CKE tied high). An x16 part needs 39 pins, still too many, and
-peaks at 2.0 Gb/s, below the 2.4 Gb/s capture rate. Bank 4 therefore takes
-the clock, the commands, the bank address and ``sd_a[5:0]``, and the other 43
-pins go to bank 6. This assumes a 3.3 V rail on bank 6, which is an open
-question for the board.
-
-The LPF constrains ``ref_clk`` to 100 MHz and each ``conv_dco[k]`` to
-300 MHz, and nextpnr derives every other clock from these.
-``constraints/floorplan.py`` runs as the nextpnr pre-place script in both
-images. The core is the rectangle of tiles x 13 to 113 and y 6 to 89, and the
-shell is the ring around it. The EBR and DSP blocks start at columns 4, 13,
-22, 31, 40, 49, 58, 69, 78, 87, 96, 105 and 114, so the core takes blocks 1
-to 11 of every row and the ring keeps blocks 0 and 12. The ring is 13 columns
-wide on each side, because block 12 starts at column 114, and the script stops
-with an error if the core edge splits a block.
-
-======  ======  ======  ===  ======
-Region  LUT4    FF      EBR  MULT18
-======  ======  ======  ===  ======
-Core    62,216  62,216  176  132
-Shell   21,424  21,424  32   24
-======  ======  ======  ===  ======
-
-A cell goes to the region of its top-level unit, the first part of its
-hierarchical name that starts with ``u_``. ``u_conv``, ``u_link``,
-``u_host``, ``u_sdram``, ``u_sweep`` and ``u_wfifo`` go to the shell,
-``u_proc``, ``u_prec`` and ``u_conv_recovery`` to the core, and ``u_clocks``
-apart from its link cells stays free. A logic LUT takes the region
-of the cells it drives when they all agree and is left free otherwise, a
-carry chain goes to one region as a whole or stays free, and PLLs, edge
-clocks, global buffers and I/O cells are never constrained.
-
-Each shell rectangle sits beside its own pins and holds the registers of its
-main clock. The far side of a crossing, such as the ``proc`` side of a sample
-FIFO, is left free so that it sits with the logic of its own domain. Two
-regions hold the registers of every clock. The ``sdram`` region keeps the
-``proc`` side of the capture with its FIFO and controller, because the
-capture control loops through both sides and the chain choice in the top
-level. Left free, it was spread across the die and limited ``proc`` to
-62 MHz in the hub image. The ``link_phy`` region holds the two-to-one stage
-of the link, the link reset pair and the link synchronizer with
-``link_hold`` (the cells under ``u_clocks.link_``), so every path of the
-4 ns crossings between ``mem`` and ``link`` stays inside one small rectangle.
+both images, and the Pin and bank plan lists them with the reasons for the
+bank split of the SDRAM. Both images are placed with one floorplan, a core
+for the processing units and a ring of shell regions beside their pins,
+described with the reason for each region's place in the Floorplan.
 
 Budgets
 =======
@@ -2122,21 +2263,8 @@ record every 4 cycles. At 208 a burst lasts 9.2 us, in which the link sends
 stalls. Either way every frame's weights have left before the next frame's
 first ones.
 
-At the pins each bit lasts 2 ns and the clock lane's edges sit 1 ns into each
-bit. The data sheet's generic x1 output rating of 500 Mb/s for the -8 grade is
-assumed here and must be confirmed against the ECP5 and ECP5-5G Family Data
-Sheet, External Switching Characteristics.
-
-=============================================  ========
-Item                                           Time
-=============================================  ========
-Half a bit on either side of the clock edge    1.00 ns
-Output skew between the five ODDRX1F pins      0.30 ns (assumed)
-PLL phase error of ``link90`` to ``link``      0.10 ns (assumed)
-Board skew between pairs                       0.10 ns (assumed)
-Receiver setup or hold                         0.30 ns (assumed)
-Margin on each side                            0.20 ns
-=============================================  ========
+The timing of the lanes at the pins is budgeted under Interface timing
+budgets, Weight link.
 
 SDRAM
 -----
@@ -2168,55 +2296,6 @@ start 110 cycles (1.10 us) after the first CS_N fall. That is 38% of a
 112 cycles of room that a word needs before the next slot. A full codebook
 load of 2,048 words takes 217,088 cycles (2.17 ms) without lock and about
 512,144 cycles (5.12 ms) in the gaps of a full-size sweep.
-
-Strobe window
--------------
-
-The air interface reaches the aligned sample stage after the receive latency
-``R``. When the strobe leaves on the edge at which ``x_index = c_k - L``, with
-``c_k`` the first prefix sample of symbol ``k`` and ``L`` = STROBE_LEAD, the
-antenna is receiving sample ``c_k - L + R``. The strobe therefore lands
-``R - L`` samples after the prefix starts, plus the pad and board delay.
-
-=============================================================  =======  ======
-Stage                                                          Samples  ns
-=============================================================  =======  ======
-Converter pipeline latency (assumed)                           16       160
-Serializer and lanes (assumed)                                 1        10
-Capture (IDDRX2F, alignment, packing), about 6 conv cycles     4        40
-Sample FIFO, eight samples held when the stream starts         9        90
-Deskew raw stage, reference delay line at 8, output stage      10       100
-Receive latency ``R``                                          40       400
-=============================================================  =======  ======
-
-The prefix covers samples ``c_k`` to ``c_k + 31``. The previous FFT window
-ends at ``c_k - 5`` and the next one starts at ``c_k + 28``, 280 ns into the
-prefix. With an assumed switching time of 100 ns, the strobe must land between
-0 and 180 ns after the prefix starts. We aim for the middle, so ``R - L`` plus
-0.5 samples of pad and board delay (5 ns, assumed) should be 9 samples, which
-gives ``L = 32``. The strobe then lands 85 ns into the prefix and the array
-has settled 185 ns into it.
-
-Three things move the landing point. The latency can differ by two samples
-from one start to the next (FIFO fill and packing cadence), ``b0`` is good to
-one sample, and symbols 0 and 1 are predicted from the previous frame, whose
-``b0`` can move by up to three samples. Together that is up to 60 ns either
-way for symbols 0 and 1 and 30 ns for the others.
-
-=====================================  ============  ============
-Case                                   Symbols 0, 1  Symbols 2 on
-=====================================  ============  ============
-Earliest landing after prefix start    25 ns         55 ns
-Latest landing                         145 ns        115 ns
-Array settled, latest                  245 ns        215 ns
-Margin to the FFT window (280 ns)      35 ns         65 ns
-=====================================  ============  ============
-
-If the measured latency is not 40 samples, the host sets STROBE_LEAD to the
-measured latency minus 8. The four strobes leave on the same edge, so the
-5 ns limit between them is met if the clock skew along the bank 0 I/O cells
-plus pad and board skew stays below it. No routed figure for that skew
-exists yet.
 
 Lane-loss rejoin
 ----------------
@@ -2285,6 +2364,455 @@ correlators need adders only and a single multiplier forms the frequency
 estimate. The channel estimate uses 8 against 16, two squares per
 chain for its power sums. The precoder uses 27 multipliers in each variant,
 against estimates of 16 and 24, for the reason given under Multipliers.
+
+Interface timing budgets
+========================
+
+Every external interface has one budget here, with each term, its value,
+where the value comes from and the margin that is left. A term inside the
+device is a routed figure wherever nextpnr has one. It is the arrival time at
+the endpoint in the ``--report`` file, clock-to-output and logic included,
+and the worst of the four routed images of commit cdb9c61 (point-to-point
+and hub, seeds 1 and 2, run record "Images at the closing RTL"). nextpnr
+gives no delay to the pad buffers, the primary clock trees or the clock
+inversion of an I/O cell, so those terms are assumed, as is everything
+outside the device. Where a budget needs a clock skew it takes the
+allowances of the hold check (Hold): 0.30 ns between two registers on one
+tree or on two trees, and 0.20 ns between two outputs of one PLL. No part,
+board or modem has been chosen, so every assumed figure is a generic one.
+
+The pad buffers are taken as follows in every budget.
+
+==============================================  =======  ==========================================================
+Pad term                                        Assumed  Reason
+==============================================  =======  ==========================================================
+Input buffer, LVCMOS18, LVCMOS25 or LVCMOS33    1.5 ns   nextpnr starts an input path at the pad cell with no delay
+Output buffer, LVCMOS18 or LVCMOS25             5.0 ns   slow slew into about 10 pF, nextpnr ends at the pad cell
+Output skew between pins of one bank            0.3 ns   same standard and slew, buffers and package
+==============================================  =======  ==========================================================
+
+These figures must be confirmed against the ECP5 and ECP5-5G Family Data
+Sheet, sysIO buffer switching characteristics, once the board is fixed.
+
+Converter lanes
+---------------
+
+Each lane bit lasts 1.667 ns at 600 Mb/s, and the converter sends its lane
+clock with its edges in the middle of the bits. The IDDRX2F takes a bit on
+each edge of the bank's edge clock. The path from a lane pin through its
+DELAYF to the IDDRX2F and the path from the lane clock pin through ECLKSYNCB
+to the edge clock have no figure in nextpnr or the Trellis database, and
+neither do the traces. Their fixed part is removed by the host, which sets
+each lane's DELAYF (LANE_DELAY) so that the edge sits in the middle of the
+eye as the I/O cell sees it. What is left for the budget is the part that
+varies.
+
+===============================================  ========  =====================================================================
+Term                                             Value     Source
+===============================================  ========  =====================================================================
+Bit at 600 Mb/s                                  1.667 ns  requirement
+Converter clock-to-data skew, both sides         0.500 ns  assumed, +-0.25 ns for a generic 12-bit serial LVDS converter
+Converter and reference jitter, peak to peak     0.150 ns  assumed
+Lane-to-clock trace mismatch, change in service  0.050 ns  assumed, the fixed part is removed by DELAYF
+DELAYF setting, half a tap                       0.013 ns  assumed tap of 25 ps
+IDDRX2F setup and hold at the pin                0.350 ns  assumed
+Margin                                           0.604 ns  0.30 ns on each side of the sampling edge
+===============================================  ========  =====================================================================
+
+127 taps of 25 ps reach 3.2 ns, nearly two bits, so every phase of the eye
+can be reached even with a tap a fifth shorter than assumed. Moving a lane
+by 127 taps takes 3.4 us, one tap every four ``conv_k`` cycles. Word
+alignment then takes at most 48 ``conv_k`` cycles with one-bit slips and 105
+with two-bit slips, and the whole bring-up fits in 507 ``proc`` cycles (Lane
+loss and rejoin). Behind the I/O cells the IDDRX2F words reach the aligner
+in 0.98 to 1.98 ns, routed, against the 6.67 ns of ``conv_k``, which nextpnr
+times (the converter clocks reach 162 to 207 MHz in the four images).
+
+Weight link
+-----------
+
+Each bit lasts 2 ns at 500 Mb/s and the clock lane's edges sit 1 ns into
+each bit, because ``link90`` is a fine phase of four eighths of a VCO period
+behind ``link``. The five pairs leave ODDRX1F cells in bank 3, the data
+lanes on ``link`` and the clock lane on ``link90``. The data sheet's generic
+x1 output rating of 500 Mb/s for the -8 grade is assumed here and must be
+confirmed against the ECP5 and ECP5-5G Family Data Sheet, External Switching
+Characteristics.
+
+===============================================  ========  =======================================================
+Term                                             Value     Source
+===============================================  ========  =======================================================
+Half a bit on either side of the clock edge      1.00 ns   ``link90`` phase, by design
+Output skew between the five pins of bank 3      0.30 ns   assumed, pad table
+Clock trees of ``link`` and ``link90``           0.30 ns   hold check allowance for two trees
+PLL phase error of ``link90`` to ``link``        0.20 ns   hold check allowance
+Board skew between pairs                         0.10 ns   assumed
+Receiver setup or hold                           0.30 ns   assumed, a generic LVDS receiver of the modem
+Margin on each side                              -0.20 ns  not met under these figures
+===============================================  ========  =======================================================
+
+Inside the device the lane registers reach the output cells 0.91 to 1.86 ns
+after a ``link`` edge, routed, against 4 ns, and the two-to-one stage from
+``mem`` takes at most 2.33 ns of its 4 ns (crossing check, link word and
+phase). These paths are timed, so the eye at the pins depends only on the
+terms above. Taking 0.30 ns for the pins and both trees together and
+0.10 ns of phase error, as this budget did before the hold check gave its
+allowances, leaves 0.20 ns. The budget stays open until the data sheet's
+output skew and the receiver's setup and hold are known.
+
+SDRAM
+-----
+
+The SDRAM part and the board are not chosen, and every part figure below is
+the assumed one of the SDRAM capture section (a generic -7 grade x32 part at
+CAS latency 3). Every output leaves an ODDRX1F cell. sd_clk is an ODDRX1F on
+``mem_lead`` with D0 = 1 and D1 = 0, so it rises 0.75 ns before ``mem``,
+and every other output changes on the falling edge of ``mem``. Both are
+output cells of the same kind, so their clock-to-pad delays cancel and only
+skew counts.
+
+==========================================  =======  =====================================================
+Command, address, DQM and write data        Value    Source
+==========================================  =======  =====================================================
+Half period at 125 MHz                      4.00 ns  design
+Lead of sd_clk                              0.75 ns  PLL C CLKOS3, design
+Phase error of ``mem_lead`` to ``mem``      0.20 ns  hold check allowance
+Clock trees of ``mem_lead`` and ``mem``     0.30 ns  hold check allowance for two trees
+Output skew between SDRAM pins              0.30 ns  assumed, pad table
+Trace mismatch, clock to signal             0.20 ns  assumed
+Valid before the part's edge                2.25 ns  4.00 less the lead and the four skews
+Part setup tIS                              1.50 ns  assumed
+Setup margin                                0.75 ns
+Valid after the part's edge                 3.75 ns  4.00 plus the lead less the four skews
+Part hold tIH                               0.80 ns  assumed
+Hold margin                                 2.95 ns
+==========================================  =======  =====================================================
+
+Inside the device the controller and the ``previous`` registers reach the
+output cells of banks 4 and 6 in 0.53 to 5.78 ns, routed, against the 8 ns
+of ``mem`` that nextpnr times. The long ones go to bank 4 at the far end of
+the bottom edge (see the Floorplan). The DQ output enable leaves a register
+on the falling edge and reaches the tristate controls 1.23 to 4.36 ns later,
+routed. The controller turns it on with ACTIVE, 2.5 cycles before the first
+word reaches the pins, and off 2.5 cycles after the part has taken the last
+one, so it has more than 15 ns to spare on either side.
+
+The read path is a round trip, so the clock-to-pad delay does not cancel.
+Times are counted from the ``mem`` edge 4 cycles after the READ command is
+registered, as it reaches the DQ input cells. The ``mem_lead`` edge 0.75 ns
+before it makes the part drive the word (CAS latency 3), and the input
+registers in the I/O cells take the word on the falling edge 12 ns later.
+
+================================================  ========  ========  ==========================================
+Read path                                         Earliest  Latest    Source
+================================================  ========  ========  ==========================================
+``sd_clk`` clock to pad                           3.00      5.00      assumed, both clock trees and the buffer
+Lead of ``mem_lead``                              -0.75     -0.75     design
+Phase error of ``mem_lead``                       -0.20     0.20      hold check allowance
+Trace to the part                                 0.30      0.80      assumed
+Part tAC                                                    5.40      assumed
+Trace back                                        0.30      0.80      assumed
+Data valid at the pad from                                  11.45
+Next edge, 8.00 later, plus tOH 2.50              13.15               tOH assumed
+Capture edge                                      12.00     12.00     falling edge of ``mem``
+Input register setup 0.50, hold 1.00                                  assumed, the register sits in the I/O cell
+Setup margin                                                0.05
+Hold margin                                       0.15
+================================================  ========  ========  ==========================================
+
+The window at the pad is 1.70 ns wide against 1.50 ns of setup and hold.
+Before the lead the falling edge sat at its early end and setup failed by
+0.50 ns, while the rising edge 4 ns later would miss hold by 2.9 ns. A lead
+of 0.80 ns would centre the window exactly. The PLL moves an output in steps
+of a quarter of a nanosecond, and 0.75 ns is the step that leaves both sides
+positive. A separate capture clock on the DQ input cells was not possible,
+because each DQ pin has one I/O cell for its output and input registers and
+that cell takes a single clock, and capture registers in the fabric would
+add routes that differ by about 2 ns between the 32 bits.
+
+Inside the device the word moves from the input registers to ``dq_held`` on
+the next falling edge, a whole period of 8 ns, then to ``dq_in`` on the
+rising edge half a period later, and to ``read_data`` one period after that.
+nextpnr takes an input cell register as a rising-edge register whatever its
+clock inversion, so it bounds the first hop by 4 ns, which is stricter than
+the real 8 ns. ``dq_held`` and ``dq_in`` sit together in the SDRAM region,
+and ``read_data`` beside the host port, which it feeds, so the long route
+gets the whole period.
+
+======================================  ========  ===============  ===========================
+Read-back hop                           Real      nextpnr's bound  Routed
+======================================  ========  ===============  ===========================
+Input register to ``dq_held``           8 ns      4 ns             0.98 to 1.75 ns
+``dq_held`` to ``dq_in``                4 ns      4 ns             0.76 to 1.97 ns
+``dq_in`` to ``read_data``              8 ns      8 ns             1.42 to 6.41 ns
+======================================  ========  ===============  ===========================
+
+The routed figures come from four images of commit f9bdcef (point-to-point
+seeds 1, 3 and 4, hub seed 2). Their worst ``mem`` paths lie outside the
+SDRAM unit (120.3 to 150.0 MHz, and point-to-point seed 4 misses on the
+``mem`` status bridge of the host port). The other images of that commit
+had not been routed. The images of commit cdb9c61 took the word straight from the
+input registers onto the rising edge, a route of 1.12 to 3.53 ns against a
+real half period of 4 ns that nextpnr took for a whole one. A half-period
+hop from ``dq_held`` straight to ``read_data`` crossed the die and held
+``mem`` to 83.5 MHz in a trial image, hence ``dq_in``. The controller now
+takes the word 8 cycles after the READ command is registered, one cycle
+later than before, and an idle read-back takes 130 ns in the unit
+testbench.
+
+QSPI host port
+--------------
+
+The engine changes IO on the third ``reg`` edge after SCK reaches the first
+synchronizer flop, and the first of those edges comes 0 to 20 ns after it
+(interface specification, Host port, Timing). On the first data nibble the
+output enable turns on in the same cycle, and its path is the longer one.
+
+=======================================================  ========  ==============================================
+Engine to master, read data                              Value     Source
+=======================================================  ========  ==============================================
+SCK input buffer                                         1.50 ns   assumed, pad table
+SCK pad to first flop                                    2.01 ns   routed
+Three ``reg`` edges, the first 0 to 20 ns after SCK      60.00 ns  design
+IO output enable to the pad cell                         4.35 ns   routed, the data path is 2.32 ns at most
+IO output buffer, LVCMOS18                               5.00 ns   assumed, pad table
+Board, SCK out and IO back                               2.00 ns   assumed
+Master setup time                                        5.00 ns   assumed
+Total                                                    79.86 ns
+Margin against 80 ns at 12.5 MHz                         0.14 ns
+=======================================================  ========  ==============================================
+
+When the master writes, the engine samples IO on the ``reg`` edge at which
+SCK reaches its first synchronizer flop, 0 to 20 ns after the rising edge at
+the flop. The master holds IO from 5 ns before to 25 ns after its rising
+edge. The routed SCK path is 1.32 to 2.01 ns and the IO paths 1.06 to
+1.53 ns, so the SCK path is at most 0.95 ns longer and at most 0.21 ns
+shorter than an IO path.
+
+=======================================================  ========  ==============================================
+Master to engine, write data                             Value     Source
+=======================================================  ========  ==============================================
+IO hold after the SCK rising edge                        25.00 ns  interface specification
+Latest sampling edge after SCK reaches the flop          20.00 ns  ``reg`` period
+SCK path longer than IO path                             0.95 ns   routed
+Input buffer skew                                        0.30 ns   assumed, pad table
+Board skew, SCK to IO                                    0.50 ns   assumed
+Flop setup and hold                                      0.30 ns   assumed
+Hold margin                                              2.95 ns
+IO setup before the SCK rising edge                      5.00 ns   interface specification
+IO path longer than SCK path                             0.21 ns   routed
+Skews and flop as above                                  1.10 ns
+Setup margin                                             3.69 ns
+=======================================================  ========  ==============================================
+
+Beamformer SPI and load strobes
+-------------------------------
+
+SCLK, MOSI and CS_N of each master leave fabric registers on ``proc`` edges,
+MOSI two cycles (20 ns) before SCLK rises and two cycles after (interface
+specification, Beamformer interface, Word timing). SCLK has fast slew and
+MOSI and CS_N slow slew, which the buffer row carries. The table gives the
+worst subarray.
+
+=======================================================  ========  ==============================================
+MOSI and CS_N at the IC                                  Value     Source
+=======================================================  ========  ==============================================
+MOSI setup and hold around the rising SCLK edge          20.00 ns  design, each side
+SCLK against MOSI, register to pad cell                  1.07 ns   routed, subarray 2 of p2p seed 2
+Buffer difference, fast against slow slew                1.00 ns   assumed
+Board skew                                               0.50 ns   assumed
+IC setup or hold                                         5.00 ns   assumed
+Margin on each side                                      12.43 ns
+CS_N fall to first rising SCLK edge                      20.00 ns  design
+SCLK against CS_N, register to pad cell                  0.45 ns   routed
+Buffer difference and board skew                         1.50 ns   assumed, as above
+IC requirement                                           10.00 ns  assumed
+Margin                                                   8.05 ns
+=======================================================  ========  ==============================================
+
+The four load strobes leave ODDRX1F cells in bank 0 on one ``proc`` edge,
+with both data inputs tied to the strobe register. That register reaches the
+four cells 0.99 to 3.18 ns after its edge, routed, a cycle ahead of the edge
+that sends the strobe out, so no fabric route enters the skew at the pins.
+The requirement is that the four strobes latch within 5 ns of each other.
+
+=======================================================  ========  ==============================================
+Strobe skew                                              Value     Source
+=======================================================  ========  ==============================================
+Clock tree to the four I/O cells                         0.30 ns   hold check allowance
+Output cells and buffers, fast slew                      0.30 ns   assumed, pad table
+Board trace mismatch to the four ICs                     0.50 ns   assumed
+Strobe input to latch, spread between ICs                2.00 ns   assumed
+Total                                                    3.10 ns
+Margin against 5 ns                                      1.90 ns
+=======================================================  ========  ==============================================
+
+Strobe window
+-------------
+
+The air interface reaches the aligned sample stage after the receive latency
+``R``. When the strobe leaves on the edge at which ``x_index = c_k - L``, with
+``c_k`` the first prefix sample of symbol ``k`` and ``L`` = STROBE_LEAD, the
+antenna is receiving sample ``c_k - L + R``. The strobe therefore lands
+``R - L`` samples after the prefix starts, plus the pad and board delay.
+
+=============================================================  =======  ======
+Stage                                                          Samples  ns
+=============================================================  =======  ======
+Converter pipeline latency (assumed)                           16       160
+Serializer and lanes (assumed)                                 1        10
+Capture (IDDRX2F, alignment, packing), about 6 conv cycles     4        40
+Sample FIFO, eight samples held when the stream starts         9        90
+Deskew raw stage, reference delay line at 8, output stage      10       100
+Receive latency ``R``                                          40       400
+=============================================================  =======  ======
+
+The prefix covers samples ``c_k`` to ``c_k + 31``. The previous FFT window
+ends at ``c_k - 5`` and the next one starts at ``c_k + 28``, 280 ns into the
+prefix. With an assumed switching time of 100 ns, the strobe must land between
+0 and 180 ns after the prefix starts. We aim for the middle, so ``R - L`` plus
+0.5 samples of pad and board delay (5 ns, assumed) should be 9 samples, which
+gives ``L = 32``. The strobe then lands 85 ns into the prefix and the array
+has settled 185 ns into it.
+
+Three things move the landing point. The latency can differ by two samples
+from one start to the next (FIFO fill and packing cadence), ``b0`` is good to
+one sample, and symbols 0 and 1 are predicted from the previous frame, whose
+``b0`` can move by up to three samples. Together that is up to 60 ns either
+way for symbols 0 and 1 and 30 ns for the others.
+
+=====================================  ============  ============
+Case                                   Symbols 0, 1  Symbols 2 on
+=====================================  ============  ============
+Earliest landing after prefix start    25 ns         55 ns
+Latest landing                         145 ns        115 ns
+Array settled, latest                  245 ns        215 ns
+Margin to the FFT window (280 ns)      35 ns         65 ns
+=====================================  ============  ============
+
+If the measured latency is not 40 samples, the host sets STROBE_LEAD to the
+measured latency minus 8. The skew between the four strobes is budgeted
+above.
+
+Converter control SPI
+---------------------
+
+The engine takes MISO for bit ``j`` at ``reg`` edge ``4j + 3``, 60 ns after
+the edge that made SCLK fall and 20 ns before the edge that makes it fall
+again (interface specification, Converter control SPI, Frame timing). SCLK,
+MOSI and the four CS_N leave fabric registers on the same ``reg`` edges. The
+pins are in bank 3 on the right side and the registers in the host region
+at the top, which makes these the longest output routes of the shell.
+
+=======================================================  ========  ==============================================
+MISO, read data                                          Value     Source
+=======================================================  ========  ==============================================
+SCLK register to pad cell                                6.18 ns   routed
+SCLK output buffer, LVCMOS25                             5.00 ns   assumed, pad table
+Board, SCLK out and MISO back                            2.00 ns   assumed
+Converter, SCLK falling edge to MISO valid               20.00 ns  assumed
+MISO input buffer                                        1.50 ns   assumed, pad table
+MISO pad to first synchronizer flop                      3.97 ns   routed
+Total                                                    38.65 ns
+Margin against 60 ns                                     21.35 ns
+=======================================================  ========  ==============================================
+
+MISO must then hold until the flop has taken it. The converter changes MISO
+only after the next falling SCLK edge, which leaves the engine 20 ns after
+the sampling edge, so the hold margin is at least 20 ns.
+
+=======================================================  ========  ==============================================
+MOSI and CS_N at the converter                           Value     Source
+=======================================================  ========  ==============================================
+MOSI setup and hold around the rising SCLK edge          40.00 ns  design, each side
+SCLK against MOSI, register to pad cell                  0.44 ns   routed
+Output skew and board skew                               0.80 ns   assumed, pad table and 0.5 ns of board
+Converter setup or hold                                  5.00 ns   assumed
+Margin on each side                                      33.76 ns
+CS_N fall to first rising SCLK edge                      40.00 ns  design
+SCLK against CS_N, register to pad cell                  0.80 ns   routed
+Output skew and board skew                               0.80 ns   assumed, as above
+Converter requirement                                    5.00 ns   assumed
+Margin                                                   33.40 ns
+=======================================================  ========  ==============================================
+
+cap_trig
+--------
+
+cap_trig passes two flops on ``proc`` and the capture takes its rising edge
+(interface specification, SDRAM capture, Capture). The pin must stay high,
+and then low, for at least 20 ns. Its route to the synchronizer in the SDRAM
+region is long, because the pin is in bank 1 on the top edge, but it delays
+both edges alike and shortens neither level.
+
+=======================================================  ========  ==============================================
+Trigger level                                            Value     Source
+=======================================================  ========  ==============================================
+High or low time at the pin                              20.00 ns  interface specification
+Input buffer, rise against fall                          0.50 ns   assumed
+Pad to first flop                                        6.15 ns   routed, delays both edges alike
+One ``proc`` period, so that one edge surely samples it  10.00 ns  design
+Flop setup and hold                                      0.30 ns   assumed
+Margin                                                   9.20 ns
+=======================================================  ========  ==============================================
+
+The pin edge reaches the first flop 7.65 ns after it appears at the pin at
+most (6.15 ns routed and 1.5 ns of buffer), and the first ``proc`` edge that
+sees it comes up to 10 ns later. That edge is edge 1 of the capture timing,
+from which capture_busy rises at edge 3 and the first sample is taken at
+edge 4.
+
+Interrupt
+---------
+
+irq_n leaves a ``reg`` register in bank 1. The interface specification
+promises that irq_n falls within 0.2 us of an event in ``proc``, ``prec`` or
+``mem``, counted from the cycle in which the event reaches its status bridge.
+The worst case is an event that arrives one source cycle after a copy was
+taken. It waits for that copy to be taken in ``reg`` and acknowledged, and
+goes in the next one. ``prec`` has the longest period and gives the longest
+wait.
+
+=======================================================  =========  =============================================
+Event in ``prec`` to irq_n at the pin                    Value      Source
+=======================================================  =========  =============================================
+Copy in flight seen by ``reg``, two flops and one edge   60.00 ns   three ``reg`` edges, the first 0 to 20 ns late
+Acknowledge seen by ``prec``, next copy taken            33.33 ns   three ``prec`` edges
+Next copy seen by ``reg``                                60.00 ns   as above
+IRQ_STATUS set, then irq_n register                      40.00 ns   two ``reg`` edges
+irq_n register to pad cell                               2.96 ns    routed
+Output buffer, LVCMOS18                                  5.00 ns    assumed, pad table
+From the copy that the event missed                      201.29 ns
+Event one ``prec`` period after that copy                -11.11 ns
+Latency                                                  190.18 ns
+Margin against 200 ns                                    9.82 ns
+=======================================================  =========  =============================================
+
+An event in ``proc`` or ``mem`` takes 2.2 or 6.2 ns less. A ``reg`` event
+(CONV_SPI_DONE) drives irq_n two ``reg`` edges after it, 48 ns at most with
+the pad.
+
+Summary
+-------
+
+==========================  ======================  =========================================
+Interface                   Worst margin            Status
+==========================  ======================  =========================================
+Converter lanes             0.30 ns each side       met under assumed figures
+Weight link                 -0.20 ns each side      not met under assumed figures
+SDRAM commands and writes   0.75 ns                 met under assumed figures
+SDRAM read data             0.05 ns                 met under assumed figures, with the lead
+QSPI host port              0.14 ns                 met under assumed figures
+Beamformer SPI              8.05 ns                 met under assumed figures
+Load strobe skew            1.90 ns                 met under assumed figures
+Strobe window               35 ns                   met under assumed figures
+Converter control SPI       21.35 ns                met under assumed figures
+cap_trig                    9.20 ns                 met under assumed figures
+Interrupt                   9.82 ns                 met under assumed figures
+==========================  ======================  =========================================
+
+Every budget here rests on assumed pad, board and part figures, and none has
+been measured.
 
 Verification
 ============
@@ -2471,6 +2999,13 @@ Received frames               good CRC and record count, header variant and ``NU
                               record bit for bit including the seed flag, no record twice
 Completeness                  every frame taken more than 15 us before the end arrives once
 Invented frames               a received frame with no matching frame taken fails
+Cut frames                    a frame is cut exactly when the channel buffer's ``prec``-side
+                              reset is high between its take and its closing marker, the
+                              engine's marker agrees, a cut frame never arrives with a good CRC
+                              and arrives once with its abort word unless a ``prec`` or ``mem``
+                              reset or LINK_ENABLE drops it, every abort word belongs to a cut
+                              frame and names the records sent, and the model loses its warm
+                              start after each cut frame
 Masked chains                 a chain masked at symbol 1 has zero weights in every record
 Idle after reset              after a ``prec``, ``mem`` or link reset only 0xCCCC or 0xFFFF
                               until the next header
@@ -2478,7 +3013,8 @@ Rejoin                        masked within 300 samples, bring-up within 507 cyc
                               no earlier than the end of its deskew symbol and no later than
                               symbol 1 of the frame after it, no other chain masked meanwhile
 Frame counters                consecutive from zero in each part, every preamble confirmed
-Registers                     LINK_FRAMES, FRAME_COUNT, CFO and PREC_CYCLES against the run
+Registers                     LINK_FRAMES, LINK_ABORTS, FRAME_COUNT, CFO and PREC_CYCLES
+                              against the run
 Stall                         the run with a 16-entry weight FIFO must stall the engine
 ============================  ===============================================================
 
@@ -2505,6 +3041,13 @@ drop_pulse              p2p    one missed ``dco`` pulse on chain 2
 drop_reference          hub    lane clock of chain 0 (the reference) stopped, back before a preamble
 conv_access             p2p    chain 1 stopped, LANE_DELAY written and read back, STATUS, FRAME_COUNT,
                                PREC_CYCLES and LINK_FRAMES read, FRAME_COUNT must move
+reset_proc_read         both   ``proc`` reset for 1.5 us, 3 us after the engine takes a frame
+reset_proc_pending      both   ``mem`` reset for 1.6 frames stalls the engine so that the next frame
+                               waits pending, and a ``proc`` reset of 1.5 us falls while it waits
+engine_hold             both   SOFT_RESET of ``mem`` over three frames, so that the engine holds one
+                               descriptor, replaces it with the next and goes on with the newest
+host_edges              p2p    captures of length 0 from the register and from the pin, a QSPI write
+                               and two reads clocked for 24 nibbles past the data phase
 ======================  =====  ========================================================================
 
 The runs were made on the source of 2026-12-21, with the rejoin deskew and
@@ -2530,7 +3073,15 @@ drop_reference          hub    fail    rejoin after 3,132 samples (508 to 3,417 
                                        site 7 with weight on masked chain 0
 conv_access             p2p    fail    register accesses pass, symbols 2 to 4 rejected, rejoin after
                                        5,333 samples against 2,737
+reset_proc_read         both   pass    frame 2 cut and ended by its abort word after 0 (p2p) and 51 (hub)
+                                       records, LINK_ABORTS 1, the 7 frames after it bit-exact
+reset_proc_pending      both   pass    frames 2 and 3 cut, frame 3 sent as header, counter and abort word,
+                                       LINK_ABORTS 1, the 7 other frames bit-exact
 ======================  =====  ======  ========================================================================
+
+The last two runs were made later, on the source with cut frames, together
+with clean and the ``proc``, ``prec`` and ``mem`` resets in both images,
+which all pass with zero record mismatches and LINK_ABORTS 0.
 
 Every received record matches the model bit for bit in every run. The
 failures have two causes. The checker asks for zero weight on a masked chain
@@ -2552,6 +3103,160 @@ every symbol, the beamformer SPI and strobes, the SDRAM capture, a host mask
 of a chain, LINK_ENABLE dropped on its own and the full-length configuration
 are not run at the top level, and the netlist is not simulated.
 
+Line coverage
+-------------
+
+``make coverage`` measures how much of the RTL the testbenches reach. It
+rebuilds the top-level testbench of both images with Verilator's
+``--coverage-line``, runs every top-level test (``tests/test_top*.py``) and
+the five scenarios of the sweep unit testbench, the one unit testbench that
+runs in Verilator, and hands the runs to ``scripts/coverage_report.py``. The
+other unit testbenches run in Icarus and are not part of the figure. Only
+files under ``rtl/`` count, and the testbench and cell models do not.
+
+The script merges the coverage files with ``verilator_coverage``, annotates
+the sources and writes ``build/coverage/report.md``, with the table below and
+the result of every run, and ``build/coverage/unreached.md``, with every
+unreached line by module. The target fails below 90%. It also fails, without
+a figure, when a run has no summary line or no coverage file, when an image
+has no run at all, or when a line of the data or of the annotation does not
+parse. A test that ``tests/known_failures.txt`` does not list fails it too,
+through the same gate as ``make test``. The tests of
+``test_top_coverage.py`` feed the script made-up runs with each of these
+faults and check that it fails on them.
+
+Verilator puts a line coverage point on every statement block and on each
+branch of an ``if``, a ``case`` item and a ``?:``, and gives each point the
+range of source lines that it spans. We turn points into lines this way.
+
+* A source line counts when a point spans it and it holds code. Comment and
+  blank lines inside a span are left out, and so are the lines of ``initial``
+  blocks, which every run executes at time zero (the 1,024 table entries of
+  ``bte_nco_rom`` among them).
+* Each point is summed over the instances of its module, its parameter sets
+  and both images, so a line that any instance reaches in either image is
+  reached.
+* A line is reached when every point on it has a count of at least one. An
+  ``if`` line whose branch is never taken is therefore unreached, although its
+  condition was evaluated.
+* Verilator also puts every point of a generate loop's body on the loop's
+  ``for`` line, so that line is unreached whenever any line inside the loop
+  is.
+* Four modules carry no point, because they hold only instances, constants
+  and plain assignments (``bte_proc``, ``bte_reset_pair``,
+  ``bte_cordic_angles`` and ``bte_preamble_pattern``). They are left out.
+
+The figure below comes from ``make coverage`` on commit 571f0c1 with the
+working changes of 2026-12-21 in place, which took 30 minutes with three
+pytest workers, builds included. ``bte_prec_step`` and ``bte_precoder`` were
+edited while it ran, so their rows may be a few lines off. The testbenches
+reach 3,377 of 3,491 lines (96.7%), and the top-level runs alone reach 3,348
+(95.9%). Without the generated tables the figure is 96.6%. The top-level runs
+that were there before and the sweep unit testbench already gave 3,375 lines.
+The two runs ``engine_hold`` and ``host_edges`` add the capture of length 0
+and the port's clock count past 32 clocks, and ``engine_hold`` checks a held
+frame being replaced, whose lines ``reset_proc_pending`` also reaches.
+
+Both ``engine_hold`` runs fail one checker rule. The checker takes the
+descriptor just before a drop pulse as the dropped frame, while the engine
+drops the older frame that it held and computes the newer one. With the held
+frame taken as the dropped one, both runs match the model bit for bit.
+
+========================  =====  =====  =======
+Module                    Lines  Hit    Percent
+========================  =====  =====  =======
+``bte_async_fifo``        35     35     100.0%
+``bte_chan_est``          291    261    89.7%
+``bte_clocks``            4      4      100.0%
+``bte_conv_align``        67     52     77.6%
+``bte_conv_chain``        33     29     87.9%
+``bte_conv_recovery``     75     67     89.3%
+``bte_conv_spi``          46     46     100.0%
+``bte_deskew``            494    469    94.9%
+``bte_fft256``            48     48     100.0%
+``bte_fft_butterfly``     54     54     100.0%
+``bte_fft_twiddle``       24     24     100.0%
+``bte_front_end``         67     64     95.5%
+``bte_h_buffer``          23     23     100.0%
+``bte_host``              180    179    99.4%
+``bte_host_bridge``       31     31     100.0%
+``bte_host_qspi``         39     39     100.0%
+``bte_link_phy``          26     26     100.0%
+``bte_link_tx``           92     89     96.7%
+``bte_mul18``             4      4      100.0%
+``bte_nco_rom``           3      3      100.0%
+``bte_prec_cmul``         5      5      100.0%
+``bte_prec_delay``        12     12     100.0%
+``bte_prec_fifo``         20     20     100.0%
+``bte_prec_gram``         146    146    100.0%
+``bte_prec_mul``          5      5      100.0%
+``bte_prec_rsqrt_table``  99     99     100.0%
+``bte_prec_step``         188    184    97.9%
+``bte_precoder``          175    170    97.1%
+``bte_proc_front``        63     63     100.0%
+``bte_ram_sdp``           6      6      100.0%
+``bte_reset_sync``        4      4      100.0%
+``bte_sdram``             8      8      100.0%
+``bte_sdram_capture``     84     78     92.9%
+``bte_sdram_ctrl``        194    193    99.5%
+``bte_sdram_fifo``        57     57     100.0%
+``bte_sdram_phy``         10     10     100.0%
+``bte_snr_responder``     15     15     100.0%
+``bte_sweep``             114    114    100.0%
+``bte_sweep_spi``         34     34     100.0%
+``bte_sync``              450    441    98.0%
+``bte_sync_bit``          4      4      100.0%
+``bte_sync_peak``         39     39     100.0%
+``bte_top``               22     22     100.0%
+``bte_weight_fifo``       33     33     100.0%
+``bte_window``            68     68     100.0%
+All                       3491   3377   96.7%
+========================  =====  =====  =======
+
+The unreached lines are listed below by module, in groups. Error paths that
+need a fault are reached by the Icarus unit testbenches named, and no line is
+left because of a parameter that neither image uses.
+
+=====================  =====  ===========================================================================
+Module                 Lines  Why they are not reached
+=====================  =====  ===========================================================================
+``bte_chan_est``       18     ``pilot_by_position`` runs only at elaboration, to build a constant
+                       7      saturation of the ``H`` words, the power sums and the block entries,
+                              which needs a signal far above the model's level
+                       3      the noise division never subtracts, because at 30 dB the noise power of
+                              every block stays below ``64 G``, so every noise entry is zero
+                       2      the table writer waiting on a host SNR read, which never falls in the
+                              same cycle
+``bte_conv_align``     15     the bit-slip search and the one-bit shift, because every testbench
+                              converter comes up on its word boundary (``test_capture.py``, Icarus)
+``bte_conv_chain``     4      DELAYF stepping, because LANE_DELAY is written only while the lane clock
+                              is stopped and set back before it returns (``test_capture.py``, Icarus)
+``bte_conv_recovery``  8      the alignment and fill time-outs, which need a converter that never
+                              aligns (``test_conv_recovery``, Icarus), and the loop line
+``bte_deskew``         11     a rejoin delay from a pilot symbol, because no pilot measurement is
+                              accepted at 32 used subcarriers (see Not yet built or not yet met)
+                       6      clamps of lags and delays, and reference fallbacks that need chains 0 to
+                              2 all unusable
+                       8      an unsure restore, the read restart on the stream start, the state
+                              machine's default and two loop lines
+``bte_front_end``      3      12-bit and 14-bit saturation, which needs an input near full scale
+``bte_host``           1      an SNR answer that arrives after a new SNR_ADDRESS write, which needs
+                              ``proc`` to answer more than one QSPI write late
+``bte_link_tx``        3      the abort counter at 65,535, and the order error, which needs the engine
+                              to send a record between frames (a fault)
+``bte_prec_step``      4      16-bit saturation of the step outputs
+``bte_precoder``       5      the cycle counter at 65,535, and the weight clamp, which a unit-norm
+                              vector (unit norm 2^10) cannot reach
+``bte_sdram_capture``  6      the capture FIFO overflow, which needs samples faster than the part is
+                              written (``test_sdram_spec.py``, Icarus), a gap in sample_valid during
+                              a capture and a close that has to wait
+``bte_sdram_ctrl``     1      a precharge after a write that has to wait for tRAS or tWR, because
+                              every write burst in the runs outlasts both
+``bte_sync``           9      sample gaps while a preamble window is open, the state machine's default,
+                              the CORDIC start for a negative real part and the flat and steep cases of
+                              the interpolation
+=====================  =====  ===========================================================================
+
 Not yet built or not yet met
 ============================
 
@@ -2562,21 +3267,18 @@ The following items are known. Each says what the RTL does today.
   own-peak unit) and 96.9 MHz (hub, the read loop between a sample FIFO at
   the die edge and ``bte_deskew``). Hold is not checked, because
   nextpnr-ecp5 reports none.
-* After the host unmasks a chain, ``bte_deskew`` restarts its reads a cycle
-  after the mask clears at any FIFO level, so the chain runs a sample late
-  until the next preamble measurement. The model slips only when the FIFO
-  was held at eight samples.
-* A ``proc`` reset while the precoder reads the channel buffer stops the
-  buffer's reads, and the precoder, which is not in reset, sends that frame
-  from the frozen read word with a good CRC. The records of that frame and
-  the warm starts after it are wrong.
-* Rejoin in the short configuration. With ``NUSED`` = 32 a pilot symbol
+* A chain without a kept latency is measured on the air until a result is
+  accepted: a chain that has not run since the ``proc`` reset, every chain
+  after a ``proc`` reset during its loss, and a restore that is not sure. The
+  next three items apply to these chains, and to the single measurement of
+  a restored chain whose alignment was not confirmed, which keeps its
+  restored delay when that measurement fails.
+* Rejoin in the short configuration, on the air. With ``NUSED`` = 32 a pilot symbol
   fills an eighth of the band, so its lag sums are nearly flat and the pilot
   test rejects every measurement on symbols 1 to 4. A chain whose stream
   comes back after ``b0`` of a frame therefore waits for the next preamble,
-  up to 3,946 cycles against the frame of 2,880. The top-level runs
-  ``drop_pulse`` and ``conv_access`` exceed the one-frame bound on this.
-* Rejoin at full size, in two cases. A chain whose own peak is not usable
+  up to 3,946 cycles against the frame of 2,880.
+* Rejoin at full size, on the air, in two cases. A chain whose own peak is not usable
   (22% of the chain pairs on the model channels) is measured on a pilot
   symbol of the next frame when its stream comes back in the 202 samples
   after symbol 4's body start, up to 10,202 cycles. A chain whose
@@ -2588,7 +3290,23 @@ The following items are known. Each says what the RTL does today.
   channels, about 2.5% of accepted pilot lags and 1.5% of usable own-peak
   lags are a whole sample off at every SNR, where one chain's line of sight
   nearly cancels between the two polarizations and a scatter tap a sample
-  later is as strong. The model's rejoin run on four channels realigns 203
-  of 204 returns. The other, measured on symbol 4 (remote port 3), is a
-  sample off, because chain 0's path from that port is a sample late.
-* The SDRAM read path misses setup by 0.5 ns under the assumed figures.
+  later is as strong. A chain restored from its kept latency does not
+  depend on this.
+* A restored chain stays masked up to the preamble after the first
+  serving-beam symbol it is held through (19,354 cycles at worst), as a
+  measured one does, although its delay is right after 643. Unmasking it at
+  the first preamble body start after the restore (at most 10,644 cycles) is
+  not built.
+* A change of delay after a rejoin (a restored chain that the running deskew
+  then moves) is recorded by the model but not flagged to the host. A STATUS
+  bit and an interrupt source in ``bte_host`` are not built.
+* A restore that is not sure falls back to the air. It needs the write phase
+  to move across a ``proc`` edge during the loss without having flickered
+  in the windows before it, that is a drift during the loss beyond the
+  jitter, or a LANE_DELAY change during the loss (assumed not to happen).
+* The weight link misses its eye by 0.20 ns on each side under the assumed
+  skew figures, which include the hold check's allowances for two clock
+  trees and the phase of two PLL outputs (Interface timing budgets, Weight
+  link). The SDRAM read path meets its budget by 0.05 ns and the QSPI read
+  data by 0.14 ns. Every interface budget rests on assumed pad, board and
+  part figures.

@@ -1,0 +1,173 @@
+=========
+Floorplan
+=========
+
+Both images are placed with one floorplan, ``constraints/floorplan.py``,
+which nextpnr runs as its pre-place and pre-route script. It splits the die
+into a processing core in the middle and a shell ring around it. The shell
+holds every unit that touches a pin, each in its own rectangle beside its
+pins, so the shell lands in the same place in both images and one board
+takes either bitstream. Only the core changes between the images, and the
+hub's larger SNR tables and warm-start store have to fit in the same core.
+
+Core and ring
+=============
+
+The core is the rectangle of tiles x 13 to 113 and y 6 to 89. The EBR and
+DSP blocks of a row start at columns 4, 13, 22, 31, 40, 49, 58, 69, 78, 87,
+96, 105 and 114, so the core takes blocks 1 to 11 of every row and the ring
+keeps blocks 0 and 12. The ring is 13 columns wide on each side, not 12,
+because block 12 starts at column 114 and a block must never straddle the
+core edge. The script checks every block against the core edges and stops
+with an error if one is split. Rows 0 to 5 and 90 to 95 give the top and
+bottom pins four logic rows each beside their I/O rows.
+
+======  ======  ======  ===  ======
+Region  LUT4    FF      EBR  MULT18
+======  ======  ======  ===  ======
+Core    62,216  62,216  176  132
+Ring    21,424  21,424  32   24
+======  ======  ======  ===  ======
+
+The core holds ``u_proc``, ``u_prec`` and ``u_conv_recovery``. The recovery
+runs on ``proc`` and talks to all four converters, two on each side, so it
+belongs in the middle with the rest of ``proc``.
+
+Shell regions
+=============
+
+The ring is cut into rectangles, one or two units each. A single ring-shaped
+region does not work, because the refinement placer looks for a way back
+into a region only a few tiles around the nearest point of the region's
+bounding box, and for a ring that box is the whole die, so the placer can
+loop for good.
+
+==========  ===========  ===========  ==================================  ============================
+Region      x            y            Units                               Pins beside it
+==========  ===========  ===========  ==================================  ============================
+sweep       0 to 62      0 to 5       ``u_sweep``                         bank 0, beamformer SPI
+host        63 to 126    0 to 5       ``u_host``                          bank 1, QSPI, irq_n
+conv_b      0 to 12      6 to 30      ``g_conv[1].u_conv``                bank 7, converter B lanes
+conv_a      0 to 12      31 to 45     ``g_conv[0].u_conv``                bank 7, converter A
+sdram       0 to 12      46 to 95     ``u_sdram``                         bank 6, SDRAM data
+conv_d      114 to 126   6 to 30      ``g_conv[3].u_conv``                bank 2, converter D lanes
+conv_c      114 to 126   31 to 45     ``g_conv[2].u_conv``                bank 2, converter C
+link        114 to 126   46 to 67     ``u_link_tx``, ``u_wfifo``          bank 3, above the link pairs
+link_phy    114 to 126   68 to 86     ``u_link_phy``, ``u_link_resets``,  bank 3, weight link pairs
+                                      ``u_clocks.link_``
+sweep_ram   0 to 12      22           the four codebook EBRs of           nearest EBR row to bank 0
+                                      ``u_sweep``
+==========  ===========  ===========  ==================================  ============================
+
+Each region sits where it does for these reasons.
+
+* sweep. The four beamformer masters and their strobes leave from bank 0,
+  the left half of the top edge (x 6 to 58). The top edge has no EBR, so
+  the codebook RAM goes to the left block of row 22, the nearest one to
+  bank 0, through its own one-row region.
+* host. The QSPI pins, irq_n and the status outputs are in bank 1, the right
+  half of the top edge (x 76 to 98). The converter SPI pins sit on the right
+  side in bank 3 beside the converters, so its routes from this region are
+  the longest of the host port, 4.1 to 6.4 ns in the images of commit
+  cdb9c61, which the 80 ns SPI period absorbs.
+* conv_a to conv_d. Each converter's lanes and lane clock are on its side
+  (y 17 to 44), and its capture runs on its own ``conv_k`` from the edge
+  clock of that bank. Converter B's lanes sit in the DQS group above
+  converter A's (see the Pin and bank plan), so B takes the upper
+  rectangle. The IDDRX2F outputs reach the fabric in 0.98 to 1.98 ns.
+* sdram. The 32 DQ pins, the byte masks and the high address are on the
+  lower left side in bank 6 (y 50 to 89). The region keeps the capture front
+  on ``proc`` with its FIFO and controller, because the capture control
+  loops through both sides and through the chain choice in the top level.
+  Left free, the ``proc`` side was spread across the die and limited
+  ``proc`` to 62 MHz in the hub image. The clock, the commands and the low
+  address are in bank 4 at the other end of the bottom edge (x 107 to 121),
+  the only other bank at 3.3 V, so their output cells are reached by routes
+  of up to 5.8 ns, inside the 8 ns ``mem`` period that nextpnr times.
+* link. The framer and the ``mem`` side of the weight FIFO sit above the
+  output stage, so the words reach ``link_phy`` over a short distance.
+* link_phy. The two-to-one stage of the weight link, the link reset pair and
+  the link synchronizer with ``link_hold`` (the cells under
+  ``u_clocks.link_``) sit beside the five output pairs (y 71 to 83). Every
+  path of the 4 ns crossings between ``mem`` and ``link`` then stays inside
+  one small rectangle.
+
+Which cells are held
+====================
+
+A cell goes to the region of its top-level unit, the first part of its
+hierarchical name that starts with ``u_``. Registers, RAMs and multipliers
+are named after what they hold, so their names tell their unit. A logic LUT
+is often named after a net it reads, which may belong to the unit next door,
+so it takes the region of the cells it drives when they all agree and is
+left free otherwise. LUT RAM is left free, because the legaliser places its
+fixed cluster slowly inside a small region and the wirelength pulls it to
+its unit anyway. A carry chain goes to one region as a whole or stays free.
+PLLs, edge clocks, global buffers and I/O cells have fixed sites and are
+never constrained. ``u_clocks`` stays free apart from its link cells.
+
+A shell rectangle holds the registers of its own clock only. The far side of
+a crossing, such as the ``proc`` side of a sample FIFO or the ``prec`` side
+of the weight FIFO, is left free so that it sits with the logic of its own
+domain. The ``sdram`` and ``link_phy`` regions are the two exceptions and
+hold the registers of every clock, for the reasons above. A register that
+feeds registers held in another region is left free as well, because its
+name may come from the unit it feeds.
+
+The script stops before placement when a region would be filled past 80% in
+LUT4 or flip-flops, since the legaliser then searches for a long time, and
+when an EBR or multiplier belongs to no unit, since a free block can swap a
+held one out of its region. Before routing it moves every held cell that
+the refinement placer left just outside its region to the nearest free site
+inside (225 cells in the point-to-point image and 235 in the hub image of
+commit cdb9c61, seed 2).
+
+Use
+===
+
+The figures are those the script printed for the images of commit cdb9c61
+on seed 2 (run record "Images at the closing RTL"). Every region is far from
+its limit, and the shell regions hold the same cells in both images, give
+or take the few LUTs whose region follows their loads.
+
+==========  ================  ================  ==========  ==========
+Region      LUT4, p2p         LUT4, hub         EBR, p2p    EBR, hub
+==========  ================  ================  ==========  ==========
+core        14,670 of 62,216  15,288 of 62,216  51 of 176   114 of 176
+sweep       174 of 1,952      177 of 1,952      0           0
+host        671 of 1,984      688 of 1,984      0           0
+conv_b      224 of 2,024      220 of 2,024      0           0
+conv_a      226 of 1,232      219 of 1,232      0           0
+sdram       443 of 3,872      447 of 3,872      1 of 12     1 of 12
+conv_d      224 of 2,024      221 of 2,024      0           0
+conv_c      219 of 1,232      223 of 1,232      0           0
+link        427 of 1,760      430 of 1,760      3 of 4      3 of 4
+link_phy    9 of 1,496        9 of 1,496        0           0
+sweep_ram   0                 0                 4 of 4      4 of 4
+==========  ================  ================  ==========  ==========
+
+The LUT4 counts are held cells only. About 37,000 logic LUTs of each image
+are free, most of them in the core, where the placer puts them beside the
+registers they feed. The core's multipliers are 100 of 132 in both images.
+
+Placement
+=========
+
+Each picture shows one routed image, one pixel per tile with the top edge of
+the die at the top. Orange is the shell units (``u_host``, ``u_sweep``,
+``u_sdram``, the link and the clock cells) and the recovery in the core,
+grey the converter capture chains (``g_conv``) and the top-level logic
+outside any unit, blue ``proc`` and magenta ``prec``. Both pictures are of
+commit cdb9c61, seed 2.
+
+.. figure:: ../runs/2026-12-21-p2p-192-placement.png
+
+   Point-to-point image, 192 used subcarriers.
+
+.. figure:: ../runs/2026-12-21-hub-192-placement.png
+
+   Hub image, 192 used subcarriers.
+
+The shell rings the die in the same places in both pictures. In the hub
+image the precoder engine spreads over more of the core, around its 114
+EBRs against 51 in the point-to-point image.
