@@ -455,4 +455,38 @@ A check marked "not yet built" does not exist yet.
        ``proc`` starts (FIFO read side to ``fifo_read``).
      - low
      - The monitor takes its own registers of the FIFO level.
-     - Not yet run: place and route of the next images.
+     - Met: the receive front alone reaches 135.0 and 138.6 MHz and every
+       image of release 1.0 meets ``proc`` (record of release 1.0).
+   * - DR-38
+     - A hold exception from ``mem`` to every rising ``link`` edge, made for
+       the link word, would also drop the release check of ``link_hold`` into
+       the link reset synchronizer, whose early release shifts the load edge
+       by one ``link`` cycle.
+     - medium
+     - The exception is not in the flow. ``hold_check.py --false-hold`` is
+       kept for a study, and the point-to-point hold misses that it would
+       hide are listed.
+     - ``scripts/pnr_image.sh``; hold results in the record of release 1.0.
+   * - DR-39
+     - The Hold section and the crossing table named ``phase_mem`` to
+       ``phase_seen`` and one 4 ns row for the link word and phase, from
+       before the phase toggle moved to the falling ``link`` edge.
+     - low
+     - Both now come from the release images: a ``link phase toggle`` row
+       bounded at 2 ns and a ``link word`` row at 4 ns.
+     - ``tests/test_crossing_check.py`` (excerpt of the release point-to-point
+       seed-1 image, a slow phase toggle fails).
+   * - DR-40
+     - A ``proc`` reset after the frame-end marker and before the engine
+       finishes lets the frame go out whole, with its CRC, but still clears
+       the warm start, which the cut-frame text did not say.
+     - low
+     - The specification states it. It costs the next frame its warm start
+       and nothing else.
+     - Specification, Cut frames.
+   * - DR-41
+     - The ``bte_link_tx`` port table had no row for ``frames_aborted``.
+     - low
+     - Row added.
+     - Specification, Weight link.
+

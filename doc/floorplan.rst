@@ -158,7 +158,7 @@ the die at the top. Orange is the shell units (``u_host``, ``u_sweep``,
 ``u_sdram``, the link and the clock cells) and the recovery in the core,
 grey the converter capture chains (``g_conv``) and the top-level logic
 outside any unit, blue ``proc`` and magenta ``prec``. Both pictures are of
-commit cdb9c61, seed 2.
+commit f9bdcef, seed 1, the committed seed of release 1.0.
 
 .. figure:: ../runs/2026-12-21-p2p-192-placement.png
 

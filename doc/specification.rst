@@ -290,44 +290,44 @@ on ``conv_k`` and read through its address on ``proc``. In each case both
 sides are timed in their own domain, and the pointer or toggle that hands the
 data over is bounded by the check.
 
-The check has been run on both images, seeds 1 and 2, with the floorplan
-(run record "Images after the capture, FFT, link and reset fixes"). The p2p
-image has 951 crossing endpoints in 113 crossings and the hub image 968, the
-extra ones being the site fields that synthesis removes from the p2p image.
-Every one is inside its bound. The table groups the p2p image of seed 1.
+The check runs on every image in ``scripts/pnr_image.sh``. On the release
+images (record of release 1.0, seeds 1 to 4 of both images) the point-to-point
+image has 967 crossing endpoints in 114 crossings. Every one is inside its
+bound on seven of the eight images. The table groups the point-to-point image
+of seed 1.
 
 ===================================================  ============  ==============  =====  ==========
 Crossing (p2p image, seed 1)                         Kind          Bound (ns)      Paths  Worst (ns)
 ===================================================  ============  ==============  =====  ==========
-sample FIFO pointers, each chain                     gray          6.67            40     1.99
-weight and capture FIFO pointers                     gray          8.00            40     1.57
-converter status into proc, each chain               sync          6.67            24     1.43
-resets between proc and conv_k, each chain           sync          6.67            44     6.03
-ECLKSYNCB STOP and CLKDIVF RST, each chain           sync          10.00           8      2.02
-lane delay levels, each chain                        sync          6.67            140    4.86
-converter soft reset bits                            sync          10.00           4      2.49
-QSPI and converter SPI pins                          sync          20.00           7      3.71
-domain resets                                        sync          8.00 to 20.00   8      6.57
-link reset from ``link_hold``                        sync          4.00            2      0.88
-link reset pair and phase toggle reset               sync          4.00            6      2.34
-channel buffer, weight and capture FIFO reset pairs  sync          8.00 to 10.00   10     4.86
-resets into the bridges and the SNR handshake        sync          8.00 to 11.11   12     4.36
-bridge toggles and acknowledges                      sync          8.00 to 11.11   13     3.79
-SNR, capture and sweep toggles                       sync          8.00 to 10.00   11     5.95
-configuration, status, SNR and capture data          held          8.00 to 20.00   485    7.72
-frame descriptor and its toggle                      held, sync    10.00 to 11.11  18     1.37
-link word and phase                                  related       4.00            17     2.33
-pins driven from a register                          pad           none            62     7.72
+sample FIFO pointers, each chain                     gray          6.67            40     1.43
+weight and capture FIFO pointers                     gray          8.00            40     1.38
+converter status into proc, each chain               sync          6.67            24     1.44
+resets between proc and conv_k, each chain           sync          6.67            44     5.93
+ECLKSYNCB STOP and CLKDIVF RST, each chain           sync          10.00           8      3.07
+lane delay levels, each chain                        sync          6.67            140    5.24
+converter soft reset bits                            sync          10.00           4      2.13
+QSPI and converter SPI pins                          sync          20.00           7      2.95
+domain resets                                        sync          8.00 to 20.00   8      5.58
+link reset from ``link_hold``                        sync          4.00            2      1.06
+link reset pair and phase toggle reset               sync          4.00            6      1.94
+channel buffer, weight and capture FIFO reset pairs  sync          8.00 to 10.00   10     5.19
+resets into the bridges and the SNR handshake        sync          8.00 to 11.11   12     4.48
+bridge toggles and acknowledges                      sync          8.00 to 11.11   13     3.56
+SNR, capture and sweep toggles                       sync          8.00 to 10.00   11     6.11
+configuration, status, SNR and capture data          held          8.00 to 20.00   501    7.23
+frame descriptor and its toggle                      held, sync    10.00 to 11.11  18     1.96
+link word                                            related       4.00            16     2.06
+link phase toggle (falling ``link`` edge)            half          2.00            1      0.92
+pins driven from a register                          pad           none            62     6.71
 ===================================================  ============  ==============  =====  ==========
 
-The tightest margins are the sample FIFO reset pairs of chains 0 and 1, up to
-6.26 ns against 6.67 ns in the four images. Their OR of the ``proc`` and
-capture resets sits between the converter regions at the left edge and the
-recovery controller in the core. Next come the ``mem`` reset input (up to
-6.57 ns against 8 ns), which reaches both the ``mem`` synchronizer and
-``link_hold`` at the right edge, and the capture length (up to 8.26 ns
-against 10 ns), which crosses from the host port to the capture's ``proc``
-side in the SDRAM region.
+The bound of a related or half-cycle row is its window less the setup time of
+the capturing port. The one image that fails is the hub's seed 2, where the
+``mem`` reset input reaches the ``mem`` synchronizer and ``link_hold`` at the
+right edge in up to 8.64 ns against 8 ns. The tightest margins elsewhere are
+the capture length (up to 8.36 ns against 10 ns), which crosses from the
+host port to the capture's ``proc`` side in the SDRAM region, and the sample
+FIFO reset pairs (up to 5.93 ns against 6.67 ns).
 
 This check bounds setup only. nextpnr models no insertion delay or skew
 between two PLL outputs, so the 4 ns of the related stage has no skew term
@@ -390,32 +390,35 @@ no derate, the worst slack of each clock is the skew that the image
 tolerates, and that figure is given below as well.
 
 The probe of the test (``tests/test_hold_check.py``), whose capture clock
-passes through 20 LUTs, fails at -13.67 ns. The table gives the six routed
-images of commit cdb9c61 (seeds 1 to 3 of each image, the images of the
-crossing-check record). The four converter clocks have 0.145 to 0.250 ns
-with the figures above and 0.359 ns without them.
+passes through 20 LUTs, fails at -13.67 ns. The table gives the eight images
+of release 1.0 (seeds 1 to 4 of both images, commit f9bdcef).
 
-==========  =======  =======  =======  =======  =======  ============  ===============  =========
-Image       proc     reg      prec     mem      link     mem to link   tolerated skew   Result
-==========  =======  =======  =======  =======  =======  ============  ===============  =========
-p2p, s1     0.013    0.042    0.039    0.239    0.252    0.025         0.359, 0.626     pass
-p2p, s2     0.020    0.182    0.039    0.239    0.252    -0.038        0.359, 0.556     fail
-p2p, s3     0.039    0.142    0.039    0.239    0.320    -0.044        0.359, 0.549     fail
-hub, s1     0.039    0.161    0.039    0.239    0.252    -0.053        0.359, 0.539     fail
-hub, s2     0.039    0.239    0.039    0.239    0.254    -0.170        0.359, 0.409     fail
-hub, s3     0.042    0.142    0.039    0.240    0.293    -0.170        0.359, 0.409     fail
-==========  =======  =======  =======  =======  =======  ============  ===============  =========
+==========  =======  =======  =======  =======  =======  ============  ============  ==========  ======
+Image       proc     reg      prec     mem      link     mem to link   link to mem   conv_k      Result
+==========  =======  =======  =======  =======  =======  ============  ============  ==========  ======
+p2p, s1     0.041    0.239    0.039    0.239    0.250    0.056         0.152         0.208       pass
+p2p, s2     0.039    0.161    0.039    0.208    0.254    0.027         -0.017        0.208       fail
+p2p, s3     0.039    0.215    0.039    0.239    0.250    -0.041        0.135         0.239       fail
+p2p, s4     0.039    0.161    0.039    0.239    0.245    -0.034        0.165         0.239       fail
+hub, s1     0.039    0.041    0.042    0.239    0.262    0.060         0.146         0.239       pass
+hub, s2     0.039    0.163    0.039    0.239    0.252    0.030         0.151         0.239       pass
+hub, s3     0.039    0.187    0.039    0.239    0.275    0.054         0.146         0.239       pass
+hub, s4     0.039    0.045    0.039    0.245    0.254    0.175         0.153         0.151       pass
+==========  =======  =======  =======  =======  =======  ============  ============  ==========  ======
 
-Slacks are in ns. The tolerated skew is the worst same-clock slack and the
-``mem`` to ``link`` slack with every allowance at zero and no derate. Every
-same-clock path meets hold in every image. The worst are direct
-connections from a register to a LUT RAM write address, or to the M input
-of a register a few tiles away. The ``mem`` to ``link`` stage misses in five
-images, on ``phase_mem`` to ``phase_seen`` in ``bte_link_phy``, a direct
-connection between two flip-flops one or two tiles apart on two different
-clock trees. Without derate it meets hold as long as the skew between the
-``mem`` and ``link`` trees plus the phase error of PLL C stays below 0.41 to
-0.63 ns, depending on the image.
+Slacks are in ns, the worst of each clock or pair, and ``conv_k`` is the worst
+of the four converter clocks. Every same-clock path meets hold in every
+image. The worst are direct connections from a register to a LUT RAM write
+address, or to the M input of a register a few tiles away. The phase toggle
+of the link stage is taken on the falling ``link`` edge and has about 1.9 ns.
+The three misses are on the two related stages of PLL C. In the
+point-to-point seeds 3 and 4 it is the link word (``word_mem`` to
+``lane_bits``), which is taken only on the ``link`` edge halfway through a
+``mem`` cycle, never on the coincident one that the check times (the
+top-level testbench asserts it). ``hold_check.py --false-hold mem:link``
+leaves those checks out, but it would drop the release of ``link_hold`` into
+the link reset synchronizer too, so the flow keeps them. In seed 2 it is
+the link reset into the ``mem``-side phase toggle synchronizer.
 
 Some paths are outside the check. Inside each IDDRX2F, the transfer from
 the edge clock to ``conv_k`` has no fabric path and no figure in nextpnr or
@@ -1861,7 +1864,11 @@ marker (0xFD) in place of the frame-end marker. The framer sends the abort
 word for it and no CRC, so the modem drops the frame as soon as it sees it,
 and LINK_ABORTS counts it. The warm start of a cut frame's schedule is built
 on the frozen word, so at its end the engine clears it exactly as a ``prec``
-reset does, and the next frame starts from the seeds.
+reset does, and the next frame starts from the seeds. The running frame's flag
+is kept until the engine has finished the frame, so a ``proc`` reset after the
+frame-end marker but before the engine finishes lets the frame go out whole,
+with its CRC, and still clears the warm start. That costs the next frame its
+warm start and nothing else.
 
 The window is the whole frame and not only the channel reads, which end
 early in the frame, because a ``proc`` reset also returns the channel
@@ -1973,6 +1980,7 @@ entry_ready        out   mem    to the FIFO read side
 entry[107:0]       in    mem    weight FIFO entry
 word[15:0]         out   mem    link word, 0xCCCC in reset
 frames_sent[31:0]  out   mem    frames closed since reset (LINK_FRAMES)
+frames_aborted     out   mem    cut frames sent since reset, [15:0] (LINK_ABORTS)
 order_error        out   mem    one-cycle pulse, see above
 =================  ====  =====  ==========================================
 

@@ -21,11 +21,9 @@ if [ -f "$stem.report.json" ]; then
     "$python" scripts/crossing_check.py "$stem.log" --report "$stem.report.json" | tee "$stem.crossings.txt"
     [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
     # proc and reg share PLL A, but every path between them is a synchronizer
-    # or held-data crossing of the crossing check, so hold does not apply. The
-    # link word is taken only on the link edge halfway through a mem cycle (a
-    # top-level testbench assertion), so mem to rising link has no hold check.
+    # or held-data crossing of the crossing check, so hold does not apply
     "$python" scripts/hold_check.py "$stem.routed.json" --lpf constraints/bte.lpf --sdf "$stem.sdf" \
-        --work "$stem.hold" --unjudged proc:reg --false-hold mem:link | tee "$stem.hold.txt"
+        --work "$stem.hold" --unjudged proc:reg | tee "$stem.hold.txt"
     [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
     "$python" scripts/placement_png.py "$stem.routed.json" "$stem.png" || status=1
 else
