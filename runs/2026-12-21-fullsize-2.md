@@ -104,3 +104,12 @@ Copies of the point-to-point logs of the passing run, each with one fault, all e
 208 used subcarriers, other channels and seeds, resets of `proc`, `mem` and `reg` at
 full size, an access in the first cycle after a reset (run only in short frames), a
 codebook load, a return at the same latency, and any other dropout position.
+
+## At the release commit
+
+The same target at f9bdcef, inside `make release`, ends in FULLSIZE FAIL in both
+images. Every row of the table above passes again, except the rejoin. With the
+rejoin from the kept FIFO latency, the chain that the bench brings back a sample
+late is restored to its old delay, unmasked a sample off (the checker's alignment
+rule fails at sample 82,533), and moved by the running deskew 29,266 cycles after
+its lane clock returned, against 9,915 (record of release 1.0).
