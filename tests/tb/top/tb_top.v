@@ -310,7 +310,7 @@ module tb_top;
     always @(posedge dut.link_clock) begin : link_load_check
         reg      taking;
         realtime edge_time;
-        taking = dut.u_link_phy.load;
+        taking = dut.u_link_phy.load && !dut.u_link_phy.link_rst;
         edge_time = $realtime;
         #0.1;
         if (taking && mem_rise == edge_time)

@@ -36,7 +36,10 @@ HOLD FAIL (worst -0.041 ns, mem to link)
 
 Use: 55,488 (p2p) and 55,891 (hub) TRELLIS_COMB of 83,640, 43,859 and 42,929
 TRELLIS_FF, 59 and 122 DP16KD, 100 MULT18X18D each. Synthesis logged no ABC
-assertion (the abc9 script without `&mfs`).
+assertion (the abc9 script without `&mfs`). The point-to-point RTL of f9bdcef
+synthesized with the default script logs `Abc_LitIsCompl` once and gives a netlist
+that is byte for byte the one of the release (sha256 8a9864216cb3...), so use and
+Fmax are unchanged by leaving `&mfs` out.
 
 Against the committed seed and one other:
 
