@@ -62,10 +62,10 @@ every result from committed files on a new machine.
 
 Version 1.0. Images and full-size runs are from `make release` on commit f9bdcef in a
 clean clone with an empty `build/`; line coverage and the netlist smoke test from the
-same RTL at 91c8a42 and 8ca1145 (`runs/2026-12-21-release-1.0.md`). Tests are from CI
-on a clean clone (`make test`, empty HOME); the last full run of the suite on this
-machine was at 493a50a under heavy load, and every failure there is fixed or listed
-below. The committed seed is 1.
+same RTL at 91c8a42 and 0a91a99 (`runs/2026-12-21-release-1.0.md`). Tests: `.ci/run`
+on a clean clone of 0a91a99 with an empty HOME, 314 tests, 313 passed and 1 failed (the
+listed half-sample case), 19.8 minutes of tests on 12 workers beside other runs. The
+committed seed is 1.
 
 | Target | Result | Record |
 |---|---|---|
@@ -86,7 +86,7 @@ below. The committed seed is 1.
 | Interface timing budgets | written for every external interface; 10 of 11 with positive margin under assumed figures | specification, Interface timing budgets |
 | Full-size runs at 192 subcarriers | every rate, weights, SNR reads, sweep beams, strobe landing, pin capture and a prec reset pass in both images; FULLSIZE FAIL on the late converter (two checks) | `runs/2026-12-21-release-1.0.md` |
 | Line coverage of 90% | met: 96.7% (3,447 of 3,564 lines), top-level runs alone 95.9% | `make coverage`, specification, Line coverage |
-| Smoke test on the synthesized netlists | see the release record | `make netlist-smoke` |
+| Smoke test on the synthesized netlists | run on 0a91a99; result in the release record | `make netlist-smoke` |
 | Four-state run after reset, block RAM model of the netlist simulation | pass (in CI), with the flops that have no reset watched | `tests/test_four_state.py`, `tests/test_netlist.py` |
 | Synthesis without an ABC assertion | met: abc9 without `&mfs`, no assertion in either image | `tests/test_build.py` |
 | Planted faults caught by CI | met: 6 of 6 | `tests/test_planted.py` |

@@ -5,9 +5,9 @@ Images, full-size runs: commit f9bdcef, `make release` in a clean clone with an 
 to 4 of both images, side by side), `make fullsize`, `make coverage` and
 `make netlist-smoke` as parallel jobs and ended with `scripts/release_report.py`.
 Line coverage and the netlist smoke test were run again in a second clean clone
-(91c8a42 and 8ca1145), because the first run stopped on two faults of the testbench
+(91c8a42 and 0a91a99), because the first run stopped on two faults of the testbench
 and the smoke script, not of the RTL (below). The RTL, the constraints and the flow
-script of the images are the same at f9bdcef, 91c8a42, 8ca1145 and the commit that
+script of the images are the same at f9bdcef, 91c8a42, 0a91a99 and the commit that
 carries this record, so every figure here is of the RTL of release 1.0. The crossing
 and hold checks were run again on the routed images with the checkers of this commit.
 
@@ -79,7 +79,7 @@ same sites (`scripts/shell_compare.py`, below).
 |---|---|---|
 | `make fullsize` | FULLSIZE FAIL, 2 runs, 4 failures (below) | f9bdcef |
 | `make coverage` | COVERAGE PASS 96.7% (3,447 of 3,564 lines), 43 runs, every one passing its checks | 91c8a42 |
-| `make netlist-smoke` | see below | 8ca1145 |
+| `make netlist-smoke` | see below | 0a91a99 |
 
 The first `make coverage` of the release run measured the same 96.7% but failed its
 gate on `test_engine_hold`, whose checker took the newer of two frames as the dropped
