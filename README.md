@@ -65,7 +65,9 @@ clean clone with an empty `build/`; line coverage and the netlist smoke test fro
 same RTL at 91c8a42 and 0a91a99 (`runs/2026-12-21-release-1.0.md`). Tests: `.ci/run`
 on a clean clone of 0a91a99 with an empty HOME, 314 tests, 313 passed and 1 failed (the
 listed half-sample case), 19.8 minutes of tests on 12 workers beside other runs. The
-committed seed is 1.
+committed seed is 1. `scripts/release_report.py` ends in RELEASE FAIL on three listed
+misses: the point-to-point hold on a second seed, the crossing check of hub seed 2 and
+the full-size rejoin of a converter that returns a sample late.
 
 | Target | Result | Record |
 |---|---|---|
@@ -86,7 +88,7 @@ committed seed is 1.
 | Interface timing budgets | written for every external interface; 10 of 11 with positive margin under assumed figures | specification, Interface timing budgets |
 | Full-size runs at 192 subcarriers | every rate, weights, SNR reads, sweep beams, strobe landing, pin capture and a prec reset pass in both images; FULLSIZE FAIL on the late converter (two checks) | `runs/2026-12-21-release-1.0.md` |
 | Line coverage of 90% | met: 96.7% (3,447 of 3,564 lines), top-level runs alone 95.9% | `make coverage`, specification, Line coverage |
-| Smoke test on the synthesized netlists | run on 0a91a99; result in the release record | `make netlist-smoke` |
+| Smoke test on the synthesized netlists | met on 0a91a99: logs of both netlist runs identical to the RTL runs, checker passes | `runs/2026-12-21-release-1.0.md` |
 | Four-state run after reset, block RAM model of the netlist simulation | pass (in CI), with the flops that have no reset watched | `tests/test_four_state.py`, `tests/test_netlist.py` |
 | Synthesis without an ABC assertion | met: abc9 without `&mfs`, no assertion in either image | `tests/test_build.py` |
 | Planted faults caught by CI | met: 6 of 6 | `tests/test_planted.py` |

@@ -79,7 +79,7 @@ same sites (`scripts/shell_compare.py`, below).
 |---|---|---|
 | `make fullsize` | FULLSIZE FAIL, 2 runs, 4 failures (below) | f9bdcef |
 | `make coverage` | COVERAGE PASS 96.7% (3,447 of 3,564 lines), 43 runs, every one passing its checks | 91c8a42 |
-| `make netlist-smoke` | see below | 0a91a99 |
+| `make netlist-smoke` | NETLIST SMOKE PASS: both images, logs of the netlist run identical to the RTL run, checker passes, no ABC assertion | 0a91a99 |
 
 The first `make coverage` of the release run measured the same 96.7% but failed its
 gate on `test_engine_hold`, whose checker took the newer of two frames as the dropped
@@ -125,3 +125,22 @@ EHXPLLL                 3        3          3
 DCCA                   11       11         11
 SHELL PASS
 ```
+
+## Release summary
+
+`scripts/release_report.py` over the release images and full-size runs (f9bdcef),
+the line coverage (91c8a42) and the netlist smoke test (0a91a99), committed seed 1:
+
+```
+full-size runs       FAIL 2 runs, 4 failures
+line coverage        PASS 96.7%
+netlist smoke test   PASS
+
+release: hub seed 2: crossing check not clean
+release: p2p: no seed other than 1 meets every clock and hold
+release: full-size runs: FAIL 2 runs, 4 failures
+RELEASE FAIL
+```
+
+Release 1.0 goes out with these three misses listed in the README.
+
