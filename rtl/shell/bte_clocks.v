@@ -186,7 +186,19 @@ module bte_clocks (
         .rst_out(prec_rst)
     );
 
-    wire mem_reset_in = board_reset | !lock_c | soft_reset_mem;
+    // The mem reset synchronizer and link_hold sit beside the link pins, while
+    // the SOFT_RESET bit sits in the host port across the die. They take a
+    // copy of the bit registered on reg beside them, so that the crossing into
+    // mem is a short path whatever the placement of the host port.
+    reg link_soft_reset_mem;
+
+    always @(posedge reg_clk or posedge reg_rst)
+        if (reg_rst)
+            link_soft_reset_mem <= 1'b0;
+        else
+            link_soft_reset_mem <= soft_reset_mem;
+
+    wire mem_reset_in = board_reset | !lock_c | link_soft_reset_mem;
 
     bte_reset_sync mem_reset (
         .clk(mem_clk),

@@ -37,20 +37,34 @@ module bte_host_bridge #(
         .clk(source_clk), .rst(source_rst), .d(acknowledge), .q(acknowledge_seen));
     bte_reset_sync destination_down_sync (.clk(source_clk), .rst_in(rst), .rst_out(destination_down));
 
+    // The copy is taken one cycle after the echo is seen, from a register.
+    // The held registers sit beside the units whose status they copy, which
+    // may be on both sides of the die, so their enable must be a single net
+    // from one flop rather than a compare beside the synchronizer.
+    reg take;
+
     always @(posedge source_clk or posedge source_rst)
         if (source_rst) begin
             request <= 1'b0;
             pending <= {EVENTS{1'b0}};
+            take <= 1'b0;
         end else if (destination_down) begin
             request <= 1'b0;
             pending <= pending | events;
-        end else if (acknowledge_seen == request) begin
-            held_levels <= levels;
-            held_events <= pending | events;
+            take <= 1'b0;
+        end else if (take) begin
             pending <= {EVENTS{1'b0}};
             request <= ~request;
+            take <= 1'b0;
         end else begin
             pending <= pending | events;
+            take <= acknowledge_seen == request;
+        end
+
+    always @(posedge source_clk)
+        if (take) begin
+            held_levels <= levels;
+            held_events <= pending | events;
         end
 
     // destination side
