@@ -167,6 +167,11 @@ CROSSINGS = [
     ("SDRAM DQ output enable", "mem/neg", "async", "pad", r"sd_dq\[\d+\]\S* -> sd_dq\[\d+\]\$tr_io\.T"),
 ]
 
+# Rows whose endpoints are counted. The link word's pattern takes every mem to
+# link data input, and the hold check gives exactly these endpoints a
+# multicycle hold, so a seventeenth endpoint must fail here.
+ENDPOINT_COUNTS = {"link word": 16}
+
 # Crossings that are listed but have no register-to-register path that
 # nextpnr could report.
 UNTIMED = [
@@ -364,7 +369,7 @@ def classify(table, endpoint, problems):
     return None
 
 
-def check(log_path, report_path, show_all):
+def check(log_path, report_path, show_all, listing=None):
     problems = []
     table = expand(CROSSINGS)
     log = read_log(log_path, problems)
@@ -399,7 +404,7 @@ def check(log_path, report_path, show_all):
     else:
         endpoints = read_report(report_path, problems)
         if endpoints is not None:
-            results = check_endpoints(table, endpoints, log, problems, show_all)
+            results = check_endpoints(table, endpoints, log, problems, show_all, listing)
     return problems, results
 
 
@@ -437,7 +442,7 @@ def check_worst_only(table, pairs, problems):
     return results
 
 
-def check_endpoints(table, endpoints, log, problems, show_all):
+def check_endpoints(table, endpoints, log, problems, show_all, listing=None):
     found = defaultdict(list)
     for endpoint in endpoints:
         try:
@@ -454,6 +459,11 @@ def check_endpoints(table, endpoints, log, problems, show_all):
             problems.append(str(error))
             continue
         found[id(row)].append((endpoint, bound))
+        if listing is not None:
+            cell, _, port_name = endpoint["port"].rpartition(".")
+            listing.append({"row": row["name"], "kind": row["kind"], "from": row["from"], "to": row["to"],
+                            "net": endpoint["net"], "cell": cell, "port": port_name,
+                            "delay": endpoint["delay"], "bound": bound})
         if bound is not None and endpoint["delay"] >= bound:
             problems.append(f"{row['name']}: {endpoint['net']} -> {endpoint['port']} "
                             f"{endpoint['delay']:.2f} ns is over {bound:.2f} ns")
@@ -477,6 +487,9 @@ def check_endpoints(table, endpoints, log, problems, show_all):
         if not hits:
             problems.append(f"crossing '{row['name']}' ({row['from']} -> {row['to']}) is missing from the report")
             continue
+        expected = ENDPOINT_COUNTS.get(row["name"])
+        if expected is not None and len(hits) != expected:
+            problems.append(f"crossing '{row['name']}' has {len(hits)} endpoints, expected {expected}")
         worst, bound = max(hits, key=lambda hit: hit[0]["delay"])
         over = [hit for hit in hits if hit[1] is not None and hit[0]["delay"] >= hit[1]]
         status = "n/a" if bound is None else ("OVER" if over else "met")
@@ -489,13 +502,20 @@ def main():
     parser.add_argument("log", help="nextpnr-ecp5 log of a routed image")
     parser.add_argument("--report", help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("--all", action="store_true", help="list every crossing endpoint")
+    parser.add_argument("--endpoints", help="write every classified endpoint to this JSON file, for the hold check")
     args = parser.parse_args()
 
+    listing = [] if args.endpoints else None
     try:
-        problems, results = check(args.log, args.report, args.all)
+        problems, results = check(args.log, args.report, args.all, listing)
     except (OSError, ValueError, KeyError) as error:
         print(f"crossing check could not run: {error}")
         return 2
+    if args.endpoints:
+        if not args.report:
+            problems.append("--endpoints needs the detailed report")
+        with open(args.endpoints, "w") as handle:
+            json.dump({"log": args.log, "report": args.report, "endpoints": listing}, handle, indent=1)
 
     for kind, text in KINDS.items():
         print(f"{kind:8s} {text}")

@@ -529,7 +529,68 @@ def missing_checks(design, variants):
     return problems
 
 
-def write_tcl(work, clocks, instance, pll_phase, derate, exceptions=()):
+CROSSING_REASONS = {
+    "sync": "synchronizer input, judged by the crossing check on its routed delay",
+    "gray": "Gray pointer into its first synchronizer flop, judged by the crossing check on its routed delay",
+    "held": "held data, stable from before its toggle is sent until after it is taken, two destination edges later",
+}
+
+
+def launch_registers(design, domain, cell, port, clock):
+    """Registers of one clock that reach a register input through logic alone"""
+    found, stack, seen = set(), [design.bit(cell, port)], set()
+    while stack:
+        bit = stack.pop()
+        if bit is None or bit in seen or bit not in design.driver:
+            continue
+        seen.add(bit)
+        driver, _ = design.driver[bit]
+        kind = design.cells[driver]["type"]
+        if kind == "TRELLIS_FF":
+            if domain.get(design.bit(driver, "CLK")) == clock:
+                found.add(driver)
+        elif kind == "TRELLIS_COMB":
+            for name, direction in design.cells[driver]["port_directions"].items():
+                if direction == "input" and re.fullmatch(r"[ABCDM]\d?|FCI|FXA|FXB|SEL", name):
+                    stack.append(design.bit(driver, name))
+        else:
+            raise CheckError("the launch of %s.%s passes through %s (%s)" % (cell, port, driver, kind))
+    return found
+
+
+def crossing_exceptions(design, clocks, path):
+    """Hold exceptions for the endpoints of the crossing check's listing.
+
+    Synchronizer and Gray pointer inputs and held data get a false hold from
+    their launch clock, and the link word a multicycle hold of one link cycle
+    from the mem registers that launch it. Only endpoints between two related
+    clocks matter, since unrelated clocks have no hold check at all."""
+    with open(path) as handle:
+        listing = json.load(handle)["endpoints"]
+    group = {name: source for name, _, _, _, _, source in clocks}
+    domain = clock_domains(design, clocks)
+    exceptions = []
+    for entry in listing:
+        launch, capture = entry["from"].split("/")[0], entry["to"].split("/")[0]
+        if entry["kind"] in ("pad", "half") or launch not in group or capture not in group:
+            continue
+        if group[launch] != group[capture]:
+            continue
+        if entry["cell"] not in design.cells:
+            raise CheckError("crossing endpoint %s.%s is not in the routed design" % (entry["cell"], entry["port"]))
+        if entry["kind"] in CROSSING_REASONS:
+            exceptions.append(("false", entry["kind"], entry["row"], launch, capture, entry["cell"], entry["port"], ()))
+        elif entry["kind"] == "related":
+            starts = launch_registers(design, domain, entry["cell"], entry["port"], launch)
+            if not starts:
+                raise CheckError("no %s register launches the %s endpoint %s.%s" % (launch, entry["row"], entry["cell"], entry["port"]))
+            exceptions.append(("multicycle", entry["kind"], entry["row"], launch, capture, entry["cell"], entry["port"], tuple(sorted(starts))))
+        else:
+            raise CheckError("crossing kind %s has no hold treatment" % entry["kind"])
+    return exceptions
+
+
+def write_tcl(work, clocks, instance, pll_phase, derate, exceptions=(), endpoint_exceptions=()):
     lines = ["read_liberty %s/cells.lib" % work, "read_verilog %s/netlist.v" % work, "link_design top",
              "read_sdf %s/delays.sdf" % work, "set_operating_conditions -analysis_type on_chip_variation"]
     for name, cell, pin, period, rise, _ in clocks:
@@ -548,6 +609,12 @@ def write_tcl(work, clocks, instance, pll_phase, derate, exceptions=()):
                     lines.append("set_clock_uncertainty -hold %.4f -from [get_clocks %s] -to [get_clocks %s]" % (pll_phase, first, second))
     for launch, capture in exceptions:
         lines.append("set_false_path -hold -from [get_clocks %s] -rise_to [get_clocks %s]" % (launch, capture))
+    for treatment, _, _, launch, _, cell, port, starts in endpoint_exceptions:
+        if treatment == "false":
+            lines.append("set_false_path -hold -from [get_clocks %s] -to [get_pins %s/%s]" % (launch, instance[cell], port))
+        else:
+            lines.append("set_multicycle_path -hold 1 -from [get_cells {%s}] -to [get_pins %s/%s]"
+                         % (" ".join(instance[start] for start in starts), instance[cell], port))
     lines += ["set_timing_derate -early -data %.4f" % derate,
               "set_timing_derate -early -clock %.4f" % derate,
               "set sta_crpr_enabled 1",
@@ -576,11 +643,12 @@ def main():
     parser.add_argument("--lpf", required=True, help="LPF with the FREQUENCY of every clock pin")
     parser.add_argument("--sdf", help="SDF written by nextpnr-ecp5 --sdf for this image (made from the routed JSON if absent)")
     parser.add_argument("--work", required=True, help="folder for the OpenSTA inputs and log")
-    parser.add_argument("--unjudged", action="append", default=[], metavar="A:B",
-                        help="report the paths between two related clocks without judging them")
     parser.add_argument("--false-hold", action="append", default=[], metavar="A:B",
                         help="leave out the hold checks from clock A to the rising edges of the related clock B, "
                              "for paths that a testbench assertion shows are never taken at a shared edge")
+    parser.add_argument("--crossings", help="endpoint listing of the crossing check (crossing_check.py --endpoints) "
+                        "for this image, whose synchronizer, Gray and held-data inputs are judged there and whose "
+                        "link word gets a multicycle hold")
     parser.add_argument("--skew", action="append", default=[], metavar="LEVEL=NS",
                         help="clock tree allowance of one level (spine, branch, tile, sink)")
     parser.add_argument("--pll-phase", type=float, default=PLL_PHASE)
@@ -593,10 +661,6 @@ def main():
         if level not in skew:
             parser.error("unknown clock tree level %s" % level)
         skew[level] = float(value)
-    unjudged = set()
-    for pair in args.unjudged:
-        first, _, second = pair.partition(":")
-        unjudged |= {(first, second), (second, first)}
 
     try:
         design = Design(args.routed)
@@ -622,7 +686,8 @@ def main():
                 if clock not in {name for name, *_ in clocks}:
                     raise CheckError("no clock %s for the hold exception %s" % (clock, item))
             exceptions.append((launch, capture))
-        script = write_tcl(args.work, clocks, instance, args.pll_phase, args.early_derate, exceptions)
+        endpoint_exceptions = crossing_exceptions(design, clocks, args.crossings) if args.crossings else []
+        script = write_tcl(args.work, clocks, instance, args.pll_phase, args.early_derate, exceptions, endpoint_exceptions)
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script], capture_output=True, text=True)
         log = result.stdout + result.stderr
         with open(os.path.join(args.work, "sta.log"), "w") as handle:
@@ -655,7 +720,7 @@ def main():
                 cell, _, port = pin.rpartition("/")
                 return "%s.%s" % (name_of.get(cell, cell), port)
             worst[(match.group(1), match.group(2))] = (float(match.group(3)), readable(match.group(4)), readable(match.group(5)))
-    except (CheckError, OSError, KeyError, ValueError) as error:
+    except (CheckError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print("hold check could not run: %s" % error)
         print("HOLD FAIL")
         return 1
@@ -675,16 +740,23 @@ def main():
           " PLL output phase %.2f ns" % (args.early_derate, ", ".join("%s %.2f" % item for item in skew.items()), args.pll_phase))
     for launch, capture in exceptions:
         print("Left out: hold from %s to the rising edges of %s" % (launch, capture))
+    if args.crossings:
+        print("Crossing endpoints between related clocks from %s:" % args.crossings)
+        for kind, reason in list(CROSSING_REASONS.items()) + [("related", "multicycle hold of one capture cycle")]:
+            chosen = [item for item in endpoint_exceptions if item[1] == kind]
+            print("  %s, %d endpoints: %s" % (kind, len(chosen), reason))
+            for _, _, row, launch, capture, cell, port, starts in sorted(chosen, key=lambda item: (item[2], item[5], item[6])):
+                text = "    %-36s %s -> %s  %s.%s" % (row, launch, capture, cell, port)
+                if starts:
+                    text += "  from " + ", ".join(starts)
+                print(text)
     print()
     print("%-12s %-12s %8s %10s  %s" % ("Launch", "Capture", "Checks", "Slack (ns)", "Worst path"))
     verdict = []
     for (launch, capture), (slack, start, end) in sorted(worst.items(), key=lambda item: (item[0][0] != item[0][1], item[0][1], item[0][0])):
-        judged = (launch, capture) not in unjudged
         count = checks[capture] if launch == capture else ""
-        note = "" if judged else "   (not judged)"
-        print("%-12s %-12s %8s %10.3f  %s -> %s%s" % (launch, capture, count, slack, start, end, note))
-        if judged:
-            verdict.append((slack, launch, capture))
+        print("%-12s %-12s %8s %10.3f  %s -> %s" % (launch, capture, count, slack, start, end))
+        verdict.append((slack, launch, capture))
     for name, *_ in clocks:
         if (name, name) not in worst and checks[name]:
             problems.append("clock %s has %d hold checks but OpenSTA found no path" % (name, checks[name]))

@@ -18,12 +18,13 @@ status=0
 [ $routed -eq 0 ] || status=1
 if [ -f "$stem.report.json" ]; then
     "$python" scripts/pnr_summary.py "$stem.report.json" | tee "$stem.summary.txt" || status=1
-    "$python" scripts/crossing_check.py "$stem.log" --report "$stem.report.json" | tee "$stem.crossings.txt"
+    "$python" scripts/crossing_check.py "$stem.log" --report "$stem.report.json" \
+        --endpoints "$stem.crossings.json" | tee "$stem.crossings.txt"
     [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
-    # proc and reg share PLL A, but every path between them is a synchronizer
-    # or held-data crossing of the crossing check, so hold does not apply
+    # synchronizer and held-data inputs are judged by the crossing check, and
+    # the link word is never taken on a link edge that coincides with a mem edge
     "$python" scripts/hold_check.py "$stem.routed.json" --lpf constraints/bte.lpf --sdf "$stem.sdf" \
-        --work "$stem.hold" --unjudged proc:reg | tee "$stem.hold.txt"
+        --work "$stem.hold" --crossings "$stem.crossings.json" | tee "$stem.hold.txt"
     [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
     "$python" scripts/placement_png.py "$stem.routed.json" "$stem.png" || status=1
 else
