@@ -88,7 +88,9 @@ $(foreach s,$(sort $(SEEDS) $(SEED)),$(eval $(call pnr_rule,$(s))))
 
 # release: every seed of both images, the full-size runs, line coverage and the
 # netlist smoke test side by side, then one summary; every part runs even when
-# another fails, and the summary fails if any did
+# another fails, and the summary fails if any did. A failing full-size check
+# counts only if tests/known_fullsize_failures.txt does not list it, and a listed
+# check that passes or is missing from the report fails the summary too.
 RELEASE_JOBS ?= 12
 
 release:

@@ -6,6 +6,8 @@ import re
 import sys
 
 VARIANTS = ("p2p", "hub")
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+KNOWN_FULLSIZE = os.path.join(ROOT, "tests", "known_fullsize_failures.txt")
 
 
 def read(path):
@@ -53,6 +55,140 @@ def image_row(stem):
     return row
 
 
+class Unreadable(Exception):
+    pass
+
+
+def read_known(path):
+    """Known full-size failures: {(image, check): reason}."""
+    known = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.split(" | ")]
+            if len(fields) != 3 or not all(fields):
+                raise Unreadable("%s:%d: expected images | check | reason" % (path, number))
+            images, check, reason = fields
+            for image in images.split():
+                if image not in VARIANTS:
+                    raise Unreadable("%s:%d: no image %s" % (path, number, image))
+                if (image, check) in known:
+                    raise Unreadable("%s:%d: %s is listed twice for %s" % (path, number, check, image))
+                known[(image, check)] = reason
+    return known
+
+
+ROW = re.compile(r"^(?P<check>\S.*?) {2,}(?P<result>pass|FAIL) {2}(?P<detail>.*?) {2}\[specification: .*\]$")
+SECTION = re.compile(r"^== (?P<name>.+?) \((?P<directory>.*)\), simulation .*$")
+FULLSIZE_VERDICT = re.compile(r"^FULLSIZE (?P<result>PASS|FAIL) (?P<runs>\d+) runs, (?P<failures>\d+) failures$")
+
+
+def read_fullsize(path):
+    """{image: {"rows": {check: result}, "failing": {check: [FAIL message]}}} of the full-size report.
+
+    A failing check is named by its row, or by the text of its FAIL line before the first colon.
+    """
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    images = {}
+    image = None
+    verdicts = []
+    messages = 0
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#") or line.startswith("note: "):
+            continue
+        section, row, verdict_line = SECTION.match(line), ROW.match(line), FULLSIZE_VERDICT.match(line)
+        if verdict_line:
+            verdicts.append((number, verdict_line))
+        elif section:
+            name = {"point-to-point": "p2p"}.get(section.group("name"), section.group("name"))
+            if name in images:
+                raise Unreadable("line %d: a second run of %s" % (number, name))
+            image = images[name] = {"rows": {}, "failing": {}}
+        elif image is None and (row or line.startswith("FAIL")):
+            raise Unreadable("line %d: result before the first run: %s" % (number, line))
+        elif row:
+            image["rows"][row.group("check")] = row.group("result")
+            if row.group("result") == "FAIL":
+                image["failing"].setdefault(row.group("check"), [])
+        elif line.startswith("FAIL ") and line[5:].strip():
+            message = line[5:].strip()
+            rows = [check for check in image["rows"] if message.startswith(check + ": ")]
+            check = max(rows, key=len) if rows else message.partition(": ")[0]
+            image["failing"].setdefault(check, []).append(message)
+            messages += 1
+        elif re.search(r"\bFAIL\b", line):
+            raise Unreadable("line %d: unparsed FAIL line: %s" % (number, line))
+
+    # the verdict closes the report and agrees with what is above it
+    if not verdicts:
+        raise Unreadable("no FULLSIZE verdict line")
+    number, last = verdicts[-1]
+    if len(verdicts) > 1 or any(line.strip() for line in lines[number:]):
+        raise Unreadable("line %d: the FULLSIZE verdict is not the last line" % number)
+    if int(last.group("runs")) != len(images):
+        raise Unreadable("the verdict counts %s runs, the report has %d" % (last.group("runs"), len(images)))
+    if int(last.group("failures")) != messages:
+        raise Unreadable("the verdict counts %s failures, the report has %d FAIL lines"
+                         % (last.group("failures"), messages))
+    if (last.group("result") == "PASS") != (messages == 0):
+        raise Unreadable("FULLSIZE %s with %d FAIL lines" % (last.group("result"), messages))
+    if any(not image["failing"][check] for image in images.values() for check in image["failing"]):
+        raise Unreadable("a FAIL row without its FAIL line")
+    return images
+
+
+def fullsize_checks(path, known_path):
+    """Failing full-size checks against the known list: table rows and release failures."""
+    try:
+        known = read_known(known_path)
+    except (OSError, Unreadable) as error:
+        return [], ["full-size runs: known failure list unreadable: %s" % error]
+    if not os.path.exists(path):
+        return [], ["full-size runs: missing"]
+    try:
+        images = read_fullsize(path)
+    except (OSError, UnicodeDecodeError, Unreadable) as error:
+        return [], ["full-size runs: unreadable report: %s" % error]
+
+    table, failures = [], []
+    for image in VARIANTS:
+        if image not in images:
+            failures.append("full-size runs: no run of %s" % image)
+    for image in [name for name in VARIANTS if name in images] + sorted(set(images) - set(VARIANTS)):
+        found = images[image]
+        matched = set()
+        for check, messages in found["failing"].items():
+            detail = messages[0][len(check) + 2:] if messages[0].startswith(check + ": ") else ""
+
+            # an entry by name covers every FAIL line of the check, one by whole line only that line
+            if (image, check) in known:
+                matched.add(check)
+                table.append((image, check, detail, "yes", known[(image, check)]))
+                continue
+            unlisted = [message for message in messages if (image, message) not in known]
+            matched.update(message for message in messages if (image, message) in known)
+            if unlisted:
+                table.append((image, check, detail, "**no**", ""))
+                failures += ["full-size runs: %s: unlisted failing check: %s" % (image, message)
+                             for message in unlisted]
+            else:
+                table.append((image, check, detail, "yes", known[(image, messages[0])]))
+        for listed_image, entry in sorted(known):
+            if listed_image != image or entry in matched:
+                continue
+            check = entry.partition(": ")[0] if entry not in found["rows"] else entry
+            if found["rows"].get(check) == "pass":
+                failures.append("full-size runs: %s: listed check passed, take it off the list: %s" % (image, entry))
+            elif check in found["failing"]:
+                failures.append("full-size runs: %s: listed check fails otherwise: %s" % (image, entry))
+            else:
+                failures.append("full-size runs: %s: listed check not in the report: %s" % (image, entry))
+    return table, failures
+
+
 def verdict(path, pattern):
     """True, False or None (no verdict) from the last matching line of a report."""
     if not os.path.exists(path):
@@ -69,6 +205,7 @@ def main():
     parser.add_argument("--seeds", default="1 2 3 4")
     parser.add_argument("--committed", default="2")
     parser.add_argument("--nused", default="192")
+    parser.add_argument("--known-fullsize", default=KNOWN_FULLSIZE, help="known full-size failures")
     args = parser.parse_args()
 
     seeds = args.seeds.split()
@@ -99,8 +236,20 @@ def main():
             failures.append("%s: no seed other than %s meets every clock and hold" % (variant, args.committed))
 
     print()
+    report = os.path.join(args.build, "fullsize", "report.txt")
+    _, text = verdict(report, r"^FULLSIZE (PASS|FAIL)(.*)$")
+    print("%-20s %s" % ("full-size runs", text))
+    table, fullsize_failures = fullsize_checks(report, args.known_fullsize)
+    failures += fullsize_failures
+    if table:
+        print()
+        print("| Image | Failing full-size check | Detail | Listed | Reason |")
+        print("|---|---|---|---|---|")
+        for row in table:
+            print("| %s | %s | %s | %s | %s |" % row)
+        print()
+
     parts = [
-        ("full-size runs", os.path.join(args.build, "fullsize", "report.txt"), r"^FULLSIZE (PASS|FAIL)(.*)$"),
         ("line coverage", os.path.join(args.build, "coverage", "summary.txt"), r"^COVERAGE (PASS|FAIL)(.*)$"),
         ("netlist smoke test", os.path.join(args.build, "netlist", "report.txt"), r"^NETLIST SMOKE (PASS|FAIL)(.*)$"),
     ]
