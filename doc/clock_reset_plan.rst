@@ -148,6 +148,15 @@ and ``link_hold`` is placed beside the synchronizer. A ``link`` reset still
 asserts at once and is released about one ``mem`` cycle after the ``mem``
 reset.
 
+The ``mem`` synchronizer and ``link_hold`` share their reset input and sit
+beside the link pins, while the SOFT_RESET register sits in the host port at
+the top edge. Their input therefore reads a copy of SOFT_RESET[2] registered
+on ``reg`` (``link_soft_reset_mem``) and placed with them, so the crossing
+into ``mem`` is a short path on every seed. Before this copy the gate sat
+beside the host register and reached the synchronizers in up to 8.64 ns
+against the 8 ns bound (hub, seed 2 of release 1.0). The copy delays a
+software ``mem`` reset by one ``reg`` cycle.
+
 The inputs of the other domain synchronizers cannot take a register. The
 board reset and a lost PLL lock must assert a domain reset while its clock
 may be stopped, so each input is the OR of the pin, the lock and the

@@ -90,7 +90,11 @@ Each region sits where it does for these reasons.
   the link synchronizer with ``link_hold`` (the cells under
   ``u_clocks.link_``) sit beside the five output pairs (y 71 to 83). Every
   path of the 4 ns crossings between ``mem`` and ``link`` then stays inside
-  one small rectangle.
+  one small rectangle. The ``mem`` reset synchronizer, the gate that drives
+  it and ``link_hold``, and the ``reg`` copy of the ``mem`` SOFT_RESET bit
+  that the gate reads go there too. Synthesis names them after unrelated
+  nets, so the script finds them from ``link_hold`` through the gate and
+  stops if the structure is not the expected one.
 
 Which cells are held
 ====================
@@ -104,7 +108,8 @@ left free otherwise. LUT RAM is left free, because the legaliser places its
 fixed cluster slowly inside a small region and the wirelength pulls it to
 its unit anyway. A carry chain goes to one region as a whole or stays free.
 PLLs, edge clocks, global buffers and I/O cells have fixed sites and are
-never constrained. ``u_clocks`` stays free apart from its link cells.
+never constrained. ``u_clocks`` stays free apart from its link cells and the
+``mem`` reset input.
 
 A shell rectangle holds the registers of its own clock only. The far side of
 a crossing, such as the ``proc`` side of a sample FIFO or the ``prec`` side

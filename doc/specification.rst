@@ -353,11 +353,51 @@ CLKDIVF dividers, with periods and phases worked out from the LPF
 frequencies and the PLL settings. Outputs of one PLL are related, so the
 ``mem`` to ``link`` stage is timed from each ``mem`` edge to the coincident
 ``link`` edge, and clocks of different PLLs or converters are asynchronous.
-Every path between ``proc`` and ``reg`` is a synchronizer or held-data
-crossing of the crossing check, so those two pairs are reported and not
-judged. The check fails when an SDF arc does not land on the netlist, when a
+The check fails when an SDF arc does not land on the netlist, when a
 connected register input has no timing check, or when a register clock pin
 has no clock.
+
+Between two related clocks some endpoints are crossings whose hold is
+decided elsewhere. The crossing check writes every endpoint it classifies
+(``crossing_check.py --endpoints``), and the hold check takes that listing
+(``--crossings``) and treats each endpoint between two outputs of one PLL by
+its kind. Every other path stays judged, including every same-clock path
+into the same registers.
+
+==============  ==========================================  =====================================================
+Kind            Hold treatment                              Reason
+==============  ==========================================  =====================================================
+sync, gray      no hold check from the launch clock to      The first flop of a synchronizer may take a change
+                that pin                                    one edge early or go metastable, which the second
+                                                            flop absorbs, and its routed delay is bounded by the
+                                                            crossing check. The second flop of a reset
+                                                            synchronizer holds its reset value at the release,
+                                                            so its reset input has nothing to race.
+held            no hold check from the launch clock to      The data changes at the latest on the edge that
+                that pin                                    sends its toggle, and again only after the echo
+                                                            returns, so it is stable for two destination edges
+                                                            before the edge that takes it and long after.
+related         multicycle hold of one capture cycle from   The link word is taken only on the ``link`` edge
+                the launch registers to that pin            halfway through a ``mem`` cycle. The check moves its
+                                                            hold edge one ``link`` cycle earlier, which leaves
+                                                            the setup relation of the crossing check (``mem``
+                                                            edge to the next ``link`` edge) as it is.
+half            judged                                      The phase toggle is taken on the falling ``link``
+                                                            edge, 2 ns after the ``mem`` edge.
+==============  ==========================================  =====================================================
+
+The related kind has exactly one row, the link word, and the crossing check
+fails unless it has 16 endpoints, so the multicycle hold reaches
+``lane_bits`` from ``word_mem`` and nothing else. The hold report lists
+every endpoint that it does not judge, by row and cell name, with the
+launch registers of the link word. The top-level testbench asserts that the
+link word is never loaded on a ``link`` edge that coincides with a ``mem``
+edge (``tb_top.v``, ``link_load_check``), and a copy of the RTL that loads
+on that edge fails it. The release of ``link_hold`` into the link reset
+synchronizer is a synchronizer input of the crossing check (row "link
+reset"), so it is judged there. Its exact ``link`` edge does not matter,
+because the link stage takes its bit phase from the phase toggle and not
+from the release.
 
 The check takes these figures.
 
@@ -1996,8 +2036,12 @@ interface specification, Host port.
 Each ``bte_host_bridge`` copies its source domain's levels, together with the
 events seen since the last copy, in one source cycle and flips a toggle. The
 receiving side takes the copy when the synchronized toggle arrives and echoes
-the toggle back, and the source takes the next copy when the echo arrives, so
-a copy is refreshed about every 0.1 us. An event input is counted once for
+the toggle back, and the source takes the next copy one cycle after the echo
+arrives, so a copy is refreshed about every 0.1 us. The copy is enabled from
+a register, because the held registers of the ``mem`` status sit beside the
+SDRAM controller and the link framer on opposite edges of the die. A compare
+beside the echo synchronizer that fanned out to both of them set ``mem`` to
+120.3 MHz on seed 4 of the point-to-point image of release 1.0. An event input is counted once for
 every cycle it is high. The status of ``proc``, ``prec`` and ``mem`` comes
 into ``reg`` this way, and the configuration goes out the same way into
 ``proc`` (CHAIN_MASK, SYNC_MIN, SWEEP_ENABLE, SITE_OFFSET, SERVE_BEAM,
