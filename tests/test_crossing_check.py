@@ -5,6 +5,7 @@ import re
 import shutil
 import subprocess
 import sys
+from collections import defaultdict
 
 import pytest
 
@@ -293,3 +294,78 @@ def test_nextpnr_false_path_does_nothing(probe):
     returncode, log, final = place_and_route(probe, "related", "lpf", "--lpf", os.path.join(CASES, "false_path.lpf"))
     assert "ignoring unsupported LPF command 'BLOCK PATH" in log, log[-3000:]
     assert returncode == 1 and re.search("ERROR: " + RELATED_FAIL, final), final
+
+
+# endpoint listing for the hold check
+
+LISTING_FIELDS = {"row", "kind", "from", "to", "net", "cell", "port", "delay", "bound"}
+
+
+def listed(log, report, name):
+    path = os.path.join(scratch(name), "crossings.json")
+    if os.path.exists(path):
+        os.remove(path)
+    result = run([sys.executable, SCRIPT, log] + ([] if report is None else ["--report", report]) + ["--endpoints", path], 120)
+    return result, path
+
+
+def test_endpoint_listing_matches_the_table():
+    result, path = listed(LOG, REPORT, "listing")
+    assert result.returncode == 0, result.stdout + result.stderr
+    with open(path) as handle:
+        endpoints = json.load(handle)["endpoints"]
+    rows = crossing_rows(result.stdout)
+    assert all(set(entry) == LISTING_FIELDS for entry in endpoints), endpoints[0]
+    assert len(endpoints) == sum(int(row[4]) for row in rows.values()) == 967
+
+    # every printed row against its own endpoints
+    by_row = defaultdict(list)
+    for entry in endpoints:
+        by_row[entry["row"]].append(entry)
+    assert set(by_row) == set(rows)
+    for name, (source, destination, kind, bound, count, worst, _) in rows.items():
+        entries = by_row[name]
+        assert {(e["from"], e["to"], e["kind"]) for e in entries} == {(source, destination, kind)}, name
+        assert len(entries) == int(count), name
+        assert "%.2f" % max(e["delay"] for e in entries) == worst, name
+        if bound == "-":
+            assert all(e["bound"] is None for e in entries), name
+        else:
+            assert "%.2f" % max(e["bound"] for e in entries) == bound, name
+            assert all(e["delay"] < e["bound"] for e in entries), name
+
+    word = by_row["link word"]
+    assert len(word) == 16 and {e["port"] for e in word} == {"DI"}, word
+    assert sum(e["cell"].startswith("u_link_phy.lane_bits") for e in word) == 8, word
+
+
+def link_word_report(count):
+    report = load_report()
+    lanes = {endpoint["cell"]: (net, endpoint) for net in report["detailed_net_timings"] for endpoint in net["endpoints"]
+             if endpoint["cell"].startswith("u_link_phy.lane_bits") and endpoint["event"] == "posedge $glbnet$link_clock"}
+    assert len(lanes) == 8, sorted(lanes)
+    net, endpoint = lanes["u_link_phy.lane_bits_TRELLIS_FF_Q_7"]
+
+    # the excerpt gives each link flop twice in its net
+    if count < 16:
+        net["endpoints"] = [e for e in net["endpoints"] if e["cell"] != endpoint["cell"]]
+    else:
+        net["endpoints"].append(dict(endpoint, cell="u_link_phy.lane_bits_TRELLIS_FF_Q_8"))
+    return write_report(report, os.path.join(scratch(f"link_word_{count}"), "report.json"))
+
+
+@pytest.mark.parametrize("count", [15, 17])
+def test_link_word_with_another_endpoint_count_fails(count):
+    result, path = listed(LOG, link_word_report(count), f"link_word_{count}")
+    assert result.returncode == 1, result.stdout
+    failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL: ")]
+    assert failures == [f"FAIL: crossing 'link word' has {count} endpoints, expected 16"], result.stdout
+    assert re.search(rf"^link word\s+mem\s+link\s+related\s+4\.00\s+{count}\s", result.stdout, re.M), result.stdout
+    with open(path) as handle:
+        assert sum(e["row"] == "link word" for e in json.load(handle)["endpoints"]) == count
+
+
+def test_endpoint_listing_needs_the_report():
+    result, _ = listed(LOG, None, "listing_log_only")
+    assert result.returncode == 1, result.stdout
+    assert "FAIL: --endpoints needs the detailed report" in result.stdout, result.stdout

@@ -230,3 +230,177 @@ def test_false_hold_with_an_unknown_clock_fails(clean):
     out, routed, sdf = clean
     result = hold(routed, os.path.join(out, "sta_unknown"), "--sdf", sdf, "--false-hold", "mem:nothing")
     assert result.returncode == 1 and "HOLD FAIL" in result.stdout, result.stdout
+
+
+# crossing listing
+
+LINK_PERIOD = 4.0
+LISTING_FIGURES = {"delay": 1.0, "bound": 4.0}
+
+
+def flops(routed, prefix):
+    """Data inputs of the flip-flops whose names start with prefix in the routed design"""
+    with open(routed) as handle:
+        cells = json.load(handle)["modules"]["top"]["cells"]
+    found = []
+    for name, cell in sorted(cells.items()):
+        if name.startswith(prefix) and cell["type"] == "TRELLIS_FF":
+            ports = [port for port in ("DI", "M") if cell["connections"].get(port)]
+            assert len(ports) == 1, (name, cell["connections"])
+            found.append((name, ports[0]))
+    return found
+
+
+def lane_endpoints(routed):
+    found = flops(routed, "lane_bits")
+    assert len(found) == 2, found
+    return found
+
+
+def listing(out, name, entries):
+    path = os.path.join(out, name + ".json")
+    with open(path, "w") as handle:
+        json.dump({"log": "", "report": "", "endpoints": [
+            dict(LISTING_FIGURES, row=row, kind=kind, net=row, cell=cell, port=port, **{"from": launch, "to": capture})
+            for row, kind, launch, capture, cell, port in entries]}, handle, indent=1)
+    return path
+
+
+def lane_listing(routed, out, kind):
+    entries = [("link word", kind, "mem", "link", cell, port) for cell, port in lane_endpoints(routed)]
+    return listing(scratch(out), kind, entries)
+
+
+def exempted(output):
+    """Endpoints that the report lists under each kind, with their launch registers"""
+    kinds, kind = {}, None
+    for line in output.splitlines():
+        head = re.match(r"  (\w+), (\d+) endpoints: ", line)
+        if head:
+            kind = head.group(1)
+            kinds[kind] = {}
+            continue
+        entry = re.match(r"    (.+?)\s+(\S+) -> (\S+)  (\S+)(?:  from (.+))?$", line)
+        if entry and kind:
+            kinds[kind][entry.group(4)] = set(entry.group(5).split(", ")) if entry.group(5) else set()
+    return kinds
+
+
+def test_related_listing_gives_the_link_word_a_multicycle_hold(clean):
+    out, routed, sdf = clean
+    base = hold(routed, os.path.join(out, "sta_base"), "--sdf", sdf)
+    result = hold(routed, os.path.join(out, "sta_related"), "--sdf", sdf,
+                  "--crossings", lane_listing(routed, "related_listing", "related"))
+    before, after = rows(base.stdout), rows(result.stdout)
+    assert result.returncode == 0 and "HOLD PASS" in result.stdout, result.stdout + result.stderr
+    assert after[("mem", "link")] > before[("mem", "link")] + 1.0, result.stdout
+    assert after[("mem", "mem")] == pytest.approx(before[("mem", "mem")], abs=0.002), result.stdout
+
+    # each link flop is launched by one word register
+    listed = exempted(result.stdout)
+    lanes = {"%s.%s" % endpoint for endpoint in lane_endpoints(routed)}
+    assert set(listed["related"]) == lanes, result.stdout
+    assert all(len(starts) == 1 for starts in listed["related"].values()), result.stdout
+    words = {name for name, _ in flops(routed, "word")}
+    assert len(words) == 2 and {start for starts in listed["related"].values() for start in starts} == words, result.stdout
+    assert not listed["sync"] and not listed["gray"] and not listed["held"], result.stdout
+
+
+def test_related_listing_raises_the_link_slack_by_one_link_period(clean):
+    out, routed, sdf = clean
+    base = rows(hold(routed, os.path.join(out, "sta_period_base"), "--sdf", sdf).stdout)
+    result = hold(routed, os.path.join(out, "sta_period"), "--sdf", sdf,
+                  "--crossings", lane_listing(routed, "period_listing", "related"))
+    after = rows(result.stdout)
+    assert after[("mem", "link")] - base[("mem", "link")] == pytest.approx(LINK_PERIOD, abs=0.01), result.stdout
+
+
+def test_sync_listing_leaves_out_the_link_word_hold(clean):
+    out, routed, sdf = clean
+    base = rows(hold(routed, os.path.join(out, "sta_sync_base"), "--sdf", sdf).stdout)
+    result = hold(routed, os.path.join(out, "sta_sync"), "--sdf", sdf,
+                  "--crossings", lane_listing(routed, "sync_listing", "sync"))
+    after = rows(result.stdout)
+    assert ("mem", "link") in base, result.stdout
+    assert ("mem", "link") not in after or after[("mem", "link")] > base[("mem", "link")] + 1.0, result.stdout
+    assert after[("mem", "mem")] == pytest.approx(base[("mem", "mem")], abs=0.002), result.stdout
+    listed = exempted(result.stdout)
+    assert listed["sync"] == {"%s.%s" % endpoint: set() for endpoint in lane_endpoints(routed)}, result.stdout
+    assert not listed["related"], result.stdout
+
+
+@pytest.mark.parametrize("kind", ["half", "pad"])
+def test_half_and_pad_endpoints_keep_their_hold_check(clean, kind):
+    out, routed, sdf = clean
+    base = rows(hold(routed, os.path.join(out, "sta_%s_base" % kind), "--sdf", sdf).stdout)
+    result = hold(routed, os.path.join(out, "sta_" + kind), "--sdf", sdf,
+                  "--crossings", lane_listing(routed, kind + "_listing", kind))
+    after = rows(result.stdout)
+    assert after[("mem", "link")] == pytest.approx(base[("mem", "link")], abs=0.002), result.stdout
+    assert not any(exempted(result.stdout).values()), result.stdout
+
+
+# An exemption must never reach a same-clock path, even where the listing
+# names its endpoint, so the probe's mem to mem miss has to stay.
+SAME_CLOCK_LISTINGS = [("mem", "mem"), ("mem", "link")]
+
+
+@pytest.mark.parametrize("launch, capture", SAME_CLOCK_LISTINGS, ids=["same_clock", "claimed_crossing"])
+def test_listing_does_not_hide_a_same_clock_miss(probe, launch, capture):
+    out, routed, sdf = probe
+    capture_flop = flops(routed, "probe_capture")
+    assert len(capture_flop) == 1, capture_flop
+    path = listing(scratch("probe_listing_%s_%s" % (launch, capture)), "sync",
+                   [("probe stage", "sync", launch, capture) + capture_flop[0]])
+    result = hold(routed, os.path.join(out, "sta_listed_%s_%s" % (launch, capture)), "--sdf", sdf,
+                  "--pll-phase", "0", "--crossings", path)
+    assert result.returncode == 1 and "HOLD FAIL" in result.stdout, result.stdout + result.stderr
+    assert rows(result.stdout)[("mem", "mem")] < -1.0, result.stdout
+
+
+BAD_LISTINGS = [
+    ("absent_cell", "is not in the routed design"),
+    ("unknown_kind", "crossing kind synchronizer has no hold treatment"),
+    ("no_launch_register", "no link register launches the link word endpoint"),
+    ("malformed", "could not run"),
+    ("no_endpoints", "could not run: 'endpoints'"),
+    ("missing_file", "could not run"),
+]
+
+
+@pytest.mark.parametrize("case, message", BAD_LISTINGS, ids=[case for case, _ in BAD_LISTINGS])
+def test_bad_listing_fails(clean, case, message):
+    out, routed, sdf = clean
+    folder = scratch("bad_" + case)
+    cell, port = lane_endpoints(routed)[0]
+    path = os.path.join(folder, case + ".json")
+    if case == "absent_cell":
+        path = listing(folder, case, [("link word", "sync", "mem", "link", "lane_bits_absent_TRELLIS_FF_Q", port)])
+    elif case == "unknown_kind":
+        path = listing(folder, case, [("link word", "synchronizer", "mem", "link", cell, port)])
+    elif case == "no_launch_register":
+        path = listing(folder, case, [("link word", "related", "link", "mem", cell, port)])
+    elif case == "malformed":
+        with open(lane_listing(routed, "bad_malformed_source", "sync")) as handle:
+            text = handle.read()
+        with open(path, "w") as handle:
+            handle.write(text[:len(text) // 2])
+    elif case == "no_endpoints":
+        with open(path, "w") as handle:
+            json.dump({"log": "", "report": ""}, handle)
+    result = hold(routed, os.path.join(out, "sta_bad_" + case), "--sdf", sdf, "--crossings", path)
+    assert result.returncode == 1 and "HOLD FAIL" in result.stdout, result.stdout + result.stderr
+    assert message in result.stdout, result.stdout
+
+
+def test_listing_of_another_image_fails(clean):
+    out, routed, sdf = clean
+    folder = scratch("other_image")
+    path = os.path.join(folder, "p2p.crossings.json")
+    xing = os.path.join(ROOT, "tests", "cases", "xing")
+    made = run([sys.executable, os.path.join(ROOT, "scripts", "crossing_check.py"), os.path.join(xing, "p2p.log"),
+                "--report", os.path.join(xing, "p2p.report.json"), "--endpoints", path], 120)
+    assert made.returncode == 0, made.stdout
+    result = hold(routed, os.path.join(out, "sta_other_image"), "--sdf", sdf, "--crossings", path)
+    assert result.returncode == 1 and "HOLD FAIL" in result.stdout, result.stdout
+    assert re.search(r"crossing endpoint \S+ is not in the routed design", result.stdout), result.stdout
