@@ -558,6 +558,14 @@ def launch_registers(design, domain, cell, port, clock):
     return found
 
 
+def capture_clock(design, domain, cell, port):
+    """Clock of the register input that an endpoint names"""
+    registered = REGISTER_INPUTS.get(design.cells[cell]["type"])
+    if registered is None or not re.fullmatch(registered[1], port):
+        raise CheckError("crossing endpoint %s.%s is not a register input" % (cell, port))
+    return domain.get(design.bit(cell, registered[0]))
+
+
 def crossing_exceptions(design, clocks, path):
     """Hold exceptions for the endpoints of the crossing check's listing.
 
@@ -566,18 +574,22 @@ def crossing_exceptions(design, clocks, path):
     from the mem registers that launch it. Only endpoints between two related
     clocks matter, since unrelated clocks have no hold check at all."""
     with open(path) as handle:
-        listing = json.load(handle)["endpoints"]
+        listing = json.load(handle)
     group = {name: source for name, _, _, _, _, source in clocks}
     domain = clock_domains(design, clocks)
     exceptions = []
-    for entry in listing:
+    for entry in listing["endpoints"]:
         launch, capture = entry["from"].split("/")[0], entry["to"].split("/")[0]
         if entry["kind"] in ("pad", "half") or launch not in group or capture not in group:
             continue
-        if group[launch] != group[capture]:
+        if launch == capture or group[launch] != group[capture]:
             continue
         if entry["cell"] not in design.cells:
             raise CheckError("crossing endpoint %s.%s is not in the routed design" % (entry["cell"], entry["port"]))
+        actual = capture_clock(design, domain, entry["cell"], entry["port"])
+        if actual != capture:
+            raise CheckError("crossing endpoint %s.%s is listed as captured on %s but its register runs on %s"
+                             % (entry["cell"], entry["port"], capture, actual))
         if entry["kind"] in CROSSING_REASONS:
             exceptions.append(("false", entry["kind"], entry["row"], launch, capture, entry["cell"], entry["port"], ()))
         elif entry["kind"] == "related":
@@ -613,7 +625,7 @@ def write_tcl(work, clocks, instance, pll_phase, derate, exceptions=(), endpoint
         if treatment == "false":
             lines.append("set_false_path -hold -from [get_clocks %s] -to [get_pins %s/%s]" % (launch, instance[cell], port))
         else:
-            lines.append("set_multicycle_path -hold 1 -from [get_cells {%s}] -to [get_pins %s/%s]"
+            lines.append("set_multicycle_path -hold -end 1 -from [get_cells {%s}] -to [get_pins %s/%s]"
                          % (" ".join(instance[start] for start in starts), instance[cell], port))
     lines += ["set_timing_derate -early -data %.4f" % derate,
               "set_timing_derate -early -clock %.4f" % derate,
@@ -742,7 +754,7 @@ def main():
         print("Left out: hold from %s to the rising edges of %s" % (launch, capture))
     if args.crossings:
         print("Crossing endpoints between related clocks from %s:" % args.crossings)
-        for kind, reason in list(CROSSING_REASONS.items()) + [("related", "multicycle hold of one capture cycle")]:
+        for kind, reason in list(CROSSING_REASONS.items()) + [("related", "multicycle hold of one capture cycle, the link edge before the one the setup check takes")]:
             chosen = [item for item in endpoint_exceptions if item[1] == kind]
             print("  %s, %d endpoints: %s" % (kind, len(chosen), reason))
             for _, _, row, launch, capture, cell, port, starts in sorted(chosen, key=lambda item: (item[2], item[5], item[6])):

@@ -355,11 +355,16 @@ def test_listing_does_not_hide_a_same_clock_miss(probe, launch, capture):
     result = hold(routed, os.path.join(out, "sta_listed_%s_%s" % (launch, capture)), "--sdf", sdf,
                   "--pll-phase", "0", "--crossings", path)
     assert result.returncode == 1 and "HOLD FAIL" in result.stdout, result.stdout + result.stderr
-    assert rows(result.stdout)[("mem", "mem")] < -1.0, result.stdout
+    if capture == launch:
+        assert rows(result.stdout)[("mem", "mem")] < -1.0, result.stdout
+    else:
+        # the listing names a register of another clock as captured on link, so the check refuses it
+        assert "is listed as captured on link but its register runs on" in result.stdout, result.stdout
 
 
 BAD_LISTINGS = [
     ("absent_cell", "is not in the routed design"),
+    ("wrong_capture", "is listed as captured on mem but its register runs on link"),
     ("unknown_kind", "crossing kind synchronizer has no hold treatment"),
     ("no_launch_register", "no link register launches the link word endpoint"),
     ("malformed", "could not run"),
@@ -376,10 +381,14 @@ def test_bad_listing_fails(clean, case, message):
     path = os.path.join(folder, case + ".json")
     if case == "absent_cell":
         path = listing(folder, case, [("link word", "sync", "mem", "link", "lane_bits_absent_TRELLIS_FF_Q", port)])
+    elif case == "wrong_capture":
+        path = listing(folder, case, [("link word", "sync", "link", "mem", cell, port)])
     elif case == "unknown_kind":
         path = listing(folder, case, [("link word", "synchronizer", "mem", "link", cell, port)])
     elif case == "no_launch_register":
-        path = listing(folder, case, [("link word", "related", "link", "mem", cell, port)])
+        # a mem register that no link register reaches, listed as a link to mem endpoint
+        word_cell, word_port = flops(routed, "word")[0]
+        path = listing(folder, case, [("link word", "related", "link", "mem", word_cell, word_port)])
     elif case == "malformed":
         with open(lane_listing(routed, "bad_malformed_source", "sync")) as handle:
             text = handle.read()
