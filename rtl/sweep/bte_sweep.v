@@ -62,6 +62,8 @@ module bte_sweep #(
     localparam [15:0] FRAME_STEP = FRAME[15:0];
     localparam [15:0] START_AHEAD = 16'd106;
     localparam [15:0] LOAD_ROOM = 16'd112;
+    localparam [6:0]  LEAD_MAX = 7'd100;
+    localparam [6:0]  LEAD_RESET = 7'd32;
     localparam [5:0]  LAST_SYMBOL = LAST[5:0];
 
     localparam [1:0] KIND_SERVE = 2'd0, KIND_SWEEP = 2'd1, KIND_PHASE = 2'd2, KIND_GAIN = 2'd3;
@@ -184,9 +186,19 @@ module bte_sweep #(
     // two cycles after we move cp_index ourselves.
     reg  [15:0] slot_index, slot_ahead;
     reg  [1:0]  settle;
+    reg  [6:0]  lead;
+
+    // Slots use our own copy of the lead, taken only while untimed and at
+    // the frame strobe. A raise at any other time would pull a decision that
+    // is already due into the past and skip that slot.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            lead <= LEAD_RESET;
+        else if (!timed || frame_strobe)
+            lead <= strobe_lead;
 
     always @(posedge clk) begin
-        slot_index <= cp_index - {9'd0, strobe_lead} - START_AHEAD;
+        slot_index <= cp_index - {9'd0, lead} - START_AHEAD;
         slot_ahead <= slot_index - x_index - 16'd1;
     end
 
@@ -218,9 +230,17 @@ module bte_sweep #(
         else
             serve_stale <= !held_known || held_beam != serve_beam || load_end;
 
+    // Until its frame strobe the decision of symbol 2 can still move earlier
+    // by a raised lead, so a load word then keeps clear of the decision that
+    // the largest lead would give.
+    reg  [15:0] room_needed;
+
+    always @(posedge clk)
+        room_needed <= next_frame && symbol == 6'd2 ? LOAD_ROOM + {9'd0, LEAD_MAX - lead} : LOAD_ROOM;
+
     // spi_busy rises one cycle after word_start, so both count as busy
     wire spi_free = !spi_busy && !word_start;
-    wire load_room = timed ? deciding && !slot_ahead[15] && slot_ahead >= LOAD_ROOM : !frame_strobe;
+    wire load_room = timed ? deciding && !slot_ahead[15] && slot_ahead >= room_needed : !frame_strobe;
     wire start_slot = slot_now && spi_free && ((sweep_slot && sweep_enable) || serve_stale);
     wire start_hold = !timed && spi_free && serve_stale;
     wire start_load = load_active && !load_last && spi_free && load_room && !start_hold;
