@@ -230,6 +230,7 @@ def main(path):
         slots = new
 
     lead_history = [(0, 32)]
+    lead_taken = 32
     counts = {'sweep strobes': 0, 'serve strobes': 0, 'hold strobes': 0, 'load words': 0,
               'loads': 0, 'tag matches': 0}
     x_now = 0
@@ -254,9 +255,7 @@ def main(path):
             for slot in slots:
                 if slot['done']:
                     continue
-                late_lead = min(value_at(lead_history, cycle_here),
-                                value_at(lead_history, cycle_here - START_AHEAD - 4))
-                strobe_x = (slot['cp'] - late_lead) & MASK
+                strobe_x = (slot['cp'] - lead_taken) & MASK
                 if 0 < ((x_of(cycle_here) - strobe_x) & MASK) < 0x8000:
                     slot['done'] = True
                     sweep = (not slot['next']) and slot['k'] >= 5 and \
@@ -272,7 +271,7 @@ def main(path):
         if timed and final and kind != 'reset':
             last_slot = [s for s in slots if s['k'] == nsym - 1 and not s['next']]
             if last_slot:
-                strobe_x = (last_slot[0]['cp'] - value_at(lead_history, entry[1])) & MASK
+                strobe_x = (last_slot[0]['cp'] - lead_taken) & MASK
                 late = (x_of(entry[1]) - strobe_x) & MASK
                 if 0 < late < 0x8000:
                     timed = False
@@ -321,6 +320,8 @@ def main(path):
             if (x - 288) & MASK != b0 & MASK:
                 error(cycle, 'front model: frame strobe off b0 + 288')
             was_timed = timed
+            # the sequencer takes STROBE_LEAD in the strobe cycle, a D line takes effect one cycle late
+            lead_taken = value_at(lead_history, cycle - 1)
             schedule(b0 & MASK, not locked, timed)
             if not was_timed:
                 first_frame_slots = {id(s) for s in slots if s['k'] == 2 and not s['next']}
@@ -372,6 +373,16 @@ def main(path):
                 last_beam_word = {'fall': fall, 'x': x_fall, 'rise': rise, 'data': data}
             elif command in (2, 3):
                 counts['load words'] += 1
+                # the word keeps the masters busy from one cycle before CS_N falls to 103 after
+                if timed:
+                    for slot in slots:
+                        if slot['done'] or id(slot) in first_frame_slots:
+                            continue
+                        ahead = (slot['cp'] - lead_taken - START_AHEAD - x_fall) & MASK
+                        if ahead >= 0x8000:
+                            ahead -= 0x10000
+                        if -1 <= ahead <= 103:
+                            error(fall, f'load word in progress at the decision of symbol {slot["k"]}')
                 if pending_request_cycle is not None and not load_active:
                     load_active = True
                     load_next = (0, 0)
@@ -427,10 +438,9 @@ def main(path):
             data = word['data']
             sample_cycle = cycle - SAMPLE_AHEAD
             if timed:
-                leads = {value_at(lead_history, cycle), value_at(lead_history, cycle - START_AHEAD - 4)}
-                match = [s for s in slots if not s['done'] and any((s['cp'] - l) & MASK == x for l in leads)]
+                match = [s for s in slots if not s['done'] and (s['cp'] - lead_taken) & MASK == x]
                 if not match:
-                    error(cycle, f'timed strobe at x {x} matches no slot (lead {leads})')
+                    error(cycle, f'timed strobe at x {x} matches no slot (lead {lead_taken})')
                     continue
                 slot = match[0]
                 for s in slots:
@@ -496,6 +506,7 @@ def coverage(path, counts):
     enable_history = [(0, 0)]
     strobes = []
     resets = []
+    frames = []
     lead_history = [(0, 32)]
     with open(path) as f:
         for line in f:
@@ -510,6 +521,8 @@ def coverage(path, counts):
                 lead_history.append((int(fields[1]), int(fields[3])))
             elif fields[0] == 'R':
                 resets.append(int(fields[1]))
+            elif fields[0] == 'F':
+                frames.append((int(fields[1]), int(fields[3]) & MASK))
     strobe_x = set()
     with open(path) as f:
         previous = 0
@@ -529,15 +542,17 @@ def coverage(path, counts):
         return value
 
     for cycle, x, b0, k, beam in tags:
-        lead = value_at(lead_history, cycle)
+        # a sweep symbol uses the lead taken at its own frame strobe
+        frame_strobes = [when for when, frame_b0 in frames if frame_b0 == b0 & MASK and when <= cycle]
+        if not frame_strobes:
+            missing.append((cycle, b0, k))
+            continue
+        lead = value_at(lead_history, frame_strobes[-1] - 1)
         cp = (b0 + 288 * k - 32) & MASK
         decision = cycle - (288 * k + 18) + (288 * k - 32 - lead - START_AHEAD)
         if not value_at(enable_history, decision):
             continue
         if any(abs(r - cycle) < 600 for r in resets):
-            continue
-        # a lead change can move a slot's decision into the past, which skips it
-        if any(0 <= cycle - when < 700 for when, _ in lead_history[1:]):
             continue
         if (cp - lead) & MASK not in strobe_x:
             missing.append((cycle, b0, k))

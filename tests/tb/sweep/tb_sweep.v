@@ -208,6 +208,19 @@ module tb_sweep;
         end
     endtask
 
+    // lead moved between 0 and 100 while a load runs, 0.5 to 2.5 frames apart
+    integer lead_seed = 3;
+
+    task move_lead;
+        begin
+            wait (codebook_busy);
+            while (codebook_busy) begin
+                wait_cycles(FRAME_LEN / 2 + $unsigned($random(lead_seed)) % (2 * FRAME_LEN));
+                set_lead(strobe_lead == 7'd0 ? 7'd100 : 7'd0);
+            end
+        end
+    endtask
+
     function [11:0] pattern(input integer address, input integer round);
         pattern = (address * 37 + round * 1111 + (address >> 5)) & 12'hFFF;
     endfunction
@@ -322,7 +335,10 @@ module tb_sweep;
             request_load;
             wait_load_done;
             request_load;
-            wait_load_done;
+            fork
+                wait_load_done;
+                move_lead;
+            join
             set_lead(7'd80);
             run_frames(3);
             drop_lock;
