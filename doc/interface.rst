@@ -576,8 +576,8 @@ body start of symbol 0 of that frame. While the front is locked, every symbol
 ``k`` of the frame gets a slot, tied to its cyclic prefix start
 ``c_k = b0 + 288 k - 32``. Symbols 0 and 1 come before their own frame's
 strobe, so their slots are predicted from the previous frame as
-``c_k = b0 + FRAME_LEN + 288 k - 32``. With ``L`` = STROBE_LEAD, each slot
-follows this rule:
+``c_k = b0 + FRAME_LEN + 288 k - 32``. With ``L`` the unit's copy of
+STROBE_LEAD (see Strobe lead), each slot follows this rule:
 
 * The slot is decided in the cycle in which ``n = c_k - L - 106``.
 * If a word is written, CS_N falls in cycle ``n = c_k - L - 104`` and the
@@ -609,10 +609,36 @@ on the air. The reset value of 32 places it 85 ns after the start of the
 320 ns cyclic prefix for an assumed receive latency of 40 samples, and leaves
 25 ns and 35 ns of margin on either side in the worst case. The derivation is
 in the Beam-training engine specification, Strobe window. STROBE_LEAD never
-exceeds 100, and a write of 101 to 127 stores 100. Larger values would bring
-the decision of symbol 2 within 18 cycles of the frame strobe, where a change
-of ``b0`` can move it into the past. Bits [31:7] of a write are ignored, as
-in every register, so a write of 0x80 stores 0.
+exceeds 100, and a write of 101 to 127 stores 100. The room that load words
+leave before the frame strobe (see Without lock) relies on that bound. Bits
+[31:7] of a write are ignored, as in every register, so a write of 0x80
+stores 0.
+
+The slots do not use STROBE_LEAD directly. The unit keeps its own copy,
+which follows STROBE_LEAD while TIMED is low and takes it again in the cycle
+of every ``frame_strobe``, and at no other time. A new value that reaches
+``proc`` during a frame therefore applies from symbol 2 of the frame whose
+strobe comes next, and to symbols 0 and 1 of the frame after that, since
+those are predicted from it. Every slot before that keeps the old lead. A
+new lead never moves a slot that is already scheduled, so a raise or a
+lowering skips no slot.
+
+The frame strobe is the one point where the lead can change, and no decision
+can fall into the past there. The copy and the new ``c_2 = b0 + 544`` are
+taken on the same edge, and the two cycles that the slot distance needs to
+settle hold decisions off until ``n = b0 + 291``. Symbol 2 is then decided at
+``n = c_2 - L - 106 = b0 + 438 - L``, which is ``b0 + 338`` or later for any
+``L`` up to 100, so at least 47 cycles after decisions resume. Both figures
+count from the ``b0`` that the strobe itself gives, so a ``b0`` up to three
+samples away from its prediction moves them together. Symbol 1 has been
+decided with the old copy by then, at ``n = b0 + 150 - L`` of the predicted
+``b0``, which is at least 135 cycles before the strobe.
+
+As an example, STROBE_LEAD goes from 32 to 100 at ``n = 9000`` in a
+full-size frame with ``b0 = 1000``. The remaining symbols of that frame, and
+symbols 0 and 1 of the next, still strobe 32 cycles ahead of their prefix.
+The next strobe comes at ``n = 11288`` with ``b0 = 11000``, and symbol 2 is
+decided at ``n = 11338`` and strobed at ``n = 11444``.
 
 Without lock
 ------------
@@ -635,7 +661,13 @@ symbol 3.
 A codebook load runs without lock as fast as the word timing allows. During a
 sweep a load word starts only when the next slot's decision is at least 112
 cycles away, which leaves room for the word and for ``b0`` moving by up to
-three samples at the next frame strobe.
+three samples at the next frame strobe. While the slot of symbol 2 waits for
+its frame strobe, the distance is counted to the decision that symbol 2
+would have with a lead of 100, ``n = c_2 - 206`` of the predicted ``c_2``.
+A raised lead taken at the strobe moves that decision earlier by up to
+``100 - L`` cycles, and a load word started for the old lead could still
+be running there. With ``L`` = 32 the rule costs no load time in a
+full-size sweep.
 
 Registers
 ---------
@@ -1222,8 +1254,8 @@ Beamformers and codebook
      - The word in progress carries the old or the new value (order free). If it carries the old one, a second write follows.
      - ``test_sweep_spec.py::test_sweep_spec[short_frames]``
    * - STROBE_LEAD written during a sweep
-     - Slots decided after the new value arrives use it. A slot whose decision a larger lead moves into the past is skipped, with no write and no strobe. A skipped sweep symbol is then measured on the previous symbol's beam under its own tag, so its SNR entries in that frame belong to the wrong beam. A smaller lead skips nothing.
-     - ``test_top_collisions.py::test_sweep_collisions``, ``test_sweep_spec.py::test_sweep_spec[short_frames]``
+     - No slot is skipped. The new lead is taken at the next frame strobe and applies from symbol 2 of that frame, and to symbols 0 and 1 of the frame after it. Every earlier slot keeps the old lead, and a load word in progress never blocks the symbol 2 slot after a raise (see Beamformer interface, Strobe lead).
+     - ``test_top_collisions.py::test_sweep_collisions``, ``test_sweep_spec.py::test_sweep_spec[short_frames]``, ``test_sweep.py::test_sweep_bench``
    * - SWEEP_ENABLE written during a frame
      - Each slot uses the value at its decision, and each written sweep beam still equals the front's tag.
      - ``test_sweep_spec.py::test_sweep_spec[short_frames]``

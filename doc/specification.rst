@@ -2038,7 +2038,11 @@ reset and collision are in the interface specification, Beamformer interface.
 ``proc`` configuration snapshot, and LOADED, LOAD_BUSY and TIMED return in
 the ``proc`` status snapshot as SWEEP_STATUS. STROBE_LEAD leaves the ``proc``
 reset at its register reset value, so the first slots after a ``proc`` reset
-are timed right before any snapshot has arrived.
+are timed right before any snapshot has arrived. The slots use the unit's own
+7-bit copy of STROBE_LEAD, which resets to 32, follows the register while
+TIMED is low and is taken again only at each frame strobe. A lead written
+during a sweep therefore never moves a slot that is already scheduled
+(interface specification, Beamformer interface, Strobe lead).
 
 It takes ``x_index``, ``frame_strobe``, ``locked`` and ``sweep_beam`` from
 ``bte_proc_front`` and relies on ``x_index`` advancing by one every cycle once
@@ -2303,7 +2307,11 @@ start 110 cycles (1.10 us) after the first CS_N fall. That is 38% of a
 2.88 us symbol, and the 178 cycles left over hold one codebook word with the
 112 cycles of room that a word needs before the next slot. A full codebook
 load of 2,048 words takes 217,088 cycles (2.17 ms) without lock and about
-512,144 cycles (5.12 ms) in the gaps of a full-size sweep.
+512,144 cycles (5.12 ms) in the gaps of a full-size sweep at ``L`` = 32. Until
+each frame strobe the room before symbol 2 is counted for a lead of 100, so
+that a raise taken at the strobe cannot meet a load word, and at ``L`` = 32
+this leaves the figure unchanged (``test_sweep.py::test_sweep_bench`` on full
+frames).
 
 Lane-loss rejoin
 ----------------
@@ -2699,8 +2707,9 @@ Margin to the FFT window (280 ns)      35 ns         65 ns
 =====================================  ============  ============
 
 If the measured latency is not 40 samples, the host sets STROBE_LEAD to the
-measured latency minus 8. The skew between the four strobes is budgeted
-above.
+measured latency minus 8. The sequencer takes the new value at the next frame
+strobe, so one frame may still carry the old lead. The skew between the four
+strobes is budgeted above.
 
 Converter control SPI
 ---------------------

@@ -122,10 +122,8 @@ Every failing test is listed with its reason in `tests/known_failures.txt`.
   subcarriers. The flag for a chain moved after its rejoin exists in the model only.
 - With a common half-sample arrival, the 4/16 rule can keep a chain a sample off for
   several frames (`test_deskew_half_sample_arrival[skew1]`).
-- A STROBE_LEAD raise during a sweep skips the slot it moves into the past, so that
-  symbol is measured on the previous beam and its SNR entries for the frame are wrong
-  (`tests/test_top_collisions.py`). A codebook write and a load of the same entry in one
-  cycle can store an undefined word; LOADED then ends at zero.
+- A codebook write and a load of the same entry in one cycle can store an undefined
+  word; LOADED then ends at zero.
 - A proc reset after the frame-end marker but before the engine finishes lets the frame
   go out whole and still clears the warm start.
 - The correlators use 69% more LUT4 positions than the plan's estimate (16,912 against
