@@ -11,7 +11,10 @@ chain and give the results of the unit and model suites run between 14:10 and
 15:25 UTC on that source. Rows DR-28 to DR-37 cover the change to a rejoin
 by the kept FIFO latency, with the unit and model suites run between 19:40
 and 20:10 UTC and the top-level runs of ``runs/2026-12-21-rejoin-kept-latency.md``.
-A check marked "not yet built" does not exist yet.
+Row DR-42 covers the strobe lead taken at the frame strobe, with the sweep
+unit suites run from 03:47 to 03:50 UTC and the top-level collision runs from
+03:30 to 03:47 UTC on 2026-12-22. A check marked "not yet built" does not
+exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -489,4 +492,26 @@ A check marked "not yet built" does not exist yet.
      - low
      - Row added.
      - Specification, Weight link.
-
+   * - DR-42
+     - STROBE_LEAD raised from 32 to 100 during a sweep, arriving in ``proc``
+       less than 68 cycles before a sweep symbol's decision. The sequencer
+       used the new lead at once, so that decision fell into the past and the
+       slot was skipped with no word and no strobe. The symbol was measured
+       on the previous symbol's beam under its own tag, and the SNR table
+       kept a wrong beam's figures. Taking the lead only at the frame strobe
+       still leaves one case: a load word started for the old lead before the
+       strobe can be running at the earlier decision of symbol 2.
+     - high
+     - The sequencer keeps its own copy of the lead, taken while TIMED is low
+       and at each frame strobe, where symbol 2 is decided at least 47 cycles
+       after decisions resume. Until the strobe, a load word leaves room
+       before the decision that symbol 2 would have with a lead of 100.
+     - ``test_sweep.py::test_sweep_bench`` passes on both configurations. Its
+       full-frame run moves the lead between 0 and 100 during a load in the
+       sweep, and it fails on the release 1.0 sequencer and on a copy of the
+       lead without the wider load room.
+       ``test_sweep_spec.py::test_sweep_spec[short_frames]`` and
+       ``test_top_collisions.py::test_sweep_collisions`` cover the rule of the
+       interface specification, Beamformer interface, Strobe lead. In these
+       runs their models still held the release 1.0 rule, and both failed on
+       the lead of the strobed slots only (no slot skipped).
