@@ -98,7 +98,7 @@ Address             Name                Access  Reset         Fields
 0x0000              ID                  R       see fields    [31:16] 0xB7E1, [15:8] version 0x01, [7] VARIANT, [4:0] NUSED/16
 0x0004              CONTROL             RW      0x00000000    [0] ENGINE_ENABLE, [1] SWEEP_ENABLE, [2] LINK_ENABLE
 0x0008              SOFT_RESET          RW      0x00000000    [0] proc, [1] prec, [2] mem and link, [7:4] conv_a to conv_d
-0x000C              STATUS              R       0x00000000    [0] LOCK, [7:4] ACTIVE_MASK, [11:8] LANE_ERROR, [15:12] FIFO_ERROR, [16] LINK_ERROR, [22:20] PLL_LOCK
+0x000C              STATUS              R       0x00000000    [0] LOCK, [7:4] ACTIVE_MASK, [11:8] LANE_ERROR, [15:12] FIFO_ERROR, [16] LINK_ERROR, [17] REJOIN_MOVED, [22:20] PLL_LOCK
 0x0010              STATUS_CLEAR        W       0x00000000    write one to clear the sticky STATUS bit in the same position
 0x0014              CHAIN_MASK          RW      0x00000000    [3:0] host mask, a one masks that chain
 0x0018              SYNC_MIN            RW      0x00001000    [17:0] correlator power threshold
@@ -128,9 +128,9 @@ Address             Name                Access  Reset         Fields
 0x0108              SWEEP_STATUS        R       0x00000000    [0] LOADED, [1] LOAD_BUSY, [2] TIMED
 0x0110              CONV_SPI_COMMAND    W       0x00000000    [7:0] DATA, [22:8] ADDRESS, [23] READ, [25:24] CONVERTER, a write starts a transfer
 0x0114              CONV_SPI_STATUS     R       0x00000000    [7:0] READ_DATA, [8] BUSY, [9] READ_VALID, [10] REJECTED
-0x0118              IRQ_STATUS          R       0x00000000    [18:0] sticky interrupt sources, see Interrupt
-0x011C              IRQ_ENABLE          RW      0x00000000    [18:0] a one enables that source onto irq_n
-0x0120              IRQ_CLEAR           W       0x00000000    [18:0] write one to clear the IRQ_STATUS bit in the same position
+0x0118              IRQ_STATUS          R       0x00000000    [19:0] sticky interrupt sources, see Interrupt
+0x011C              IRQ_ENABLE          RW      0x00000000    [19:0] a one enables that source onto irq_n
+0x0120              IRQ_CLEAR           W       0x00000000    [19:0] write one to clear the IRQ_STATUS bit in the same position
 0x4000 to 0x7FFC    CODEBOOK            W                     [5:0] phase code, [13:8] gain code of one entry
 ==================  ==================  ======  ============  ============================================================
 
@@ -169,11 +169,12 @@ ACTIVE_MASK      [7:4]     level    chains masked now, by the host or by lane lo
 LANE_ERROR       [11:8]    sticky   chain ``k`` failed its lane check or was lost after running
 FIFO_ERROR       [15:12]   sticky   the sample FIFO of chain ``k`` overflowed or ran empty
 LINK_ERROR       [16]      sticky   the weight FIFO delivered a record or frame end outside a frame, or a frame start inside one
+REJOIN_MOVED     [17]      sticky   the running deskew moved a chain that had come back from a lane loss with its kept latency
 PLL_LOCK         [22:20]   level    lock of PLL C, B and A, in that order from bit 22
 ===============  ========  =======  ============================================================
 
 A sticky bit is set by the event and cleared only by writing one to the same
-bit of STATUS_CLEAR. Writing 0x0001FF00 clears all of them.
+bit of STATUS_CLEAR. Writing 0x0003FF00 clears all of them.
 
 LANE_ERROR is set by the frame clock check of the converter capture, which
 catches a slipped word or a brief dropout of the lane clock, and by a chain
@@ -181,6 +182,17 @@ that is lost after it has delivered samples once since the last ``proc``
 reset (a lane clock that stops, or a converter software reset). A lost chain
 also shows in ACTIVE_MASK for as long as it is lost. The bring-up of a chain
 after a reset sets no sticky bit.
+
+REJOIN_MOVED tells the host that a converter probably came back with a
+different pipeline latency. A chain that returns from a lane loss gets its
+old delay back, corrected by the change of its FIFO latency, and is unmasked
+without a measurement. If the running deskew then moves that chain before a
+confirmed frame has found it in line, the bit is set, in the cycle the move
+is decided on the second of two agreeing preambles (about ``b0 + 284``),
+some 100 us before the move applies. The event is one bit for all four
+chains. DESKEW shows which delay changed once the move has applied. A
+proc reset clears the record of which chains came back, so a move after
+it sets nothing.
 
 LOCK, ACTIVE_MASK, FRAME_COUNT, CFO, DESKEW, BUSY, TRIGGERS_IGNORED, the
 preamble status and the proc events are copied together in one ``proc``
@@ -289,9 +301,10 @@ Bit     Name                Domain  Set by
 [16]    WEIGHT_STALL        prec    the precoder offered a record while the weight FIFO was full, so the precoder waited
 [17]    LINK_ERROR          mem     every event that sets LINK_ERROR in STATUS
 [18]    CONV_SPI_DONE       reg     a converter SPI transfer ended
+[19]    REJOIN_MOVED        proc    every event that sets REJOIN_MOVED in STATUS
 ======  ==================  ======  ===================================================================
 
-Bits [31:19] read as zero. IRQ_STATUS and STATUS are separate, so clearing a
+Bits [31:20] read as zero. IRQ_STATUS and STATUS are separate, so clearing a
 bit in one leaves the other alone.
 
 The weight FIFO cannot overflow. Its write side stops the precoder while it

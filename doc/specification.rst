@@ -778,6 +778,21 @@ that comes back a sample late breaks the first of these. It is restored to
 its old alignment, and the running deskew then moves it at the spare samples
 of the second confirmed frame after its unmask.
 
+We tell the host when that happens. A chain is marked rejoined when a sure
+restore ends, and the mark is cleared when a confirmed frame takes the
+chain as ``R`` or measures it at ``l* = 0``, or when an unsure restore ends.
+If the running deskew decides to move a marked chain (two confirmed frames
+in a row with the same nonzero lag, and a new delay that differs from the
+old one), ``bte_deskew`` pulses ``rejoin_moved`` for one ``proc`` cycle in
+the cycle that the frame's own-peak results are committed, about ``b0 +
+284`` of the second of those frames, and clears the mark. The move itself
+applies at ``b0 + 288 NSYM`` as usual. The four chains share one bit, which
+sets REJOIN_MOVED in STATUS and interrupt source 19 (interface
+specification, Status and Interrupt). The host can read DESKEW to see which
+chain moved. The model records the same event in
+``ProcChain.moved_after_rejoin``, with the chain, the frame counter, the
+new delay and the sample at which it applies.
+
 The monitor takes its own two registers of the FIFO levels, so it loads
 neither the read decision nor ``level_in``, and all its logic is registered.
 ``bte_deskew`` alone under yosys ``synth_ecp5 -nowidelut`` grows from 6,563
@@ -785,9 +800,10 @@ to 7,330 LUT4 positions and from 4,153 to 4,478 flip-flops with it (the read
 change of the stream start included), with the same three EBRs.
 
 A chain that rejoins after a lane loss is held, that is, it stays masked
-until its delay is known. A restored chain is taken at the first point
-below at which a held chain is measured, and any other chain is measured
-there. Its stream is running again from the first sample
+until its delay is known. A trusted chain is released at a symbol boundary
+soon after its restore (Release of a trusted chain, below). A restored
+chain that is not trusted is taken at the first point below at which a held
+chain is measured, and any other chain is measured there. Its stream is running again from the first sample
 index at which its lost flag is clear, and from then on its samples pass
 through its delay line and appear on the aligned-sample tap like those of
 any chain, while its mask bit stays set. It writes zero channel rows, is not
@@ -805,6 +821,61 @@ next of those symbols, and after symbol 4 on the next frame's preamble. A
 chain that is lost again before it is unmasked starts over. If a preamble
 result of the same chain is still waiting for ``b0 + 288 NSYM``, the rejoin
 result replaces it, because it was measured before the loss.
+
+Release of a trusted chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trusted chain is never measured. It stays held after its restore and is
+unmasked at the first release point after the sample at which its restored
+delay applies (``a``, 135 samples after the first sample with its lost flag
+clear). The release points are cyclic-prefix starts, taken from ``b0`` of
+the latest frame decision that ``bte_deskew`` has seen::
+
+    b0 + 288 k - 32        k = 2 .. NSYM - 1
+    b0 + FRAME_LEN - 32    prefix of the next preamble
+    b0 + FRAME_LEN + 256   prefix of the next frame's symbol 1
+
+The decision reaches ``bte_deskew`` at ``b0 + 268``, where the points of the
+frame before are dropped, and the list has no further points after the
+last one. The last two points are predicted from ``b0``, so they can sit up
+to three samples off the prefix of a frame whose timing moved. The chain is
+unmasked from the release point ``c`` on, that is ``chain_mask`` is clear
+for sample ``c``, and a point equal to ``a`` is not taken. If the hold ends
+first (the front unlocks or no other chain is unmasked) the chain is
+released at once as described below.
+
+For example, with ``b0 = 40,000`` at full size and a restore that applies
+at 40,700, the chain is unmasked at 40,832 (``k = 3``). A restore that
+applies at 49,500 waits for 49,968, the prefix of the next preamble, and
+one that applies at 50,000 for 50,256.
+
+Every point lies in a cyclic prefix ahead of the 4-sample window advance,
+or in the spare samples ahead of a preamble, so no FFT window, pilot pass
+body, preamble correlation or own peak sees the chain masked for part of
+its samples and unmasked for the rest. The units then treat it like any
+other chain from ``c`` on:
+
+* ``H``. The channel estimate takes the mask at the start of the symbol 1
+  window (``b0 + 284``) for the whole frame. The chain's rows are zero in
+  every frame whose symbol 1 window starts before ``c``, and are back from
+  the first frame whose symbol 1 window starts after ``c``, so a frame's
+  ``H`` never mixes pilot symbols with and without the chain. A release at
+  the predicted symbol 1 prefix (``b0 + 256``, at most ``b0 + 259``) puts
+  the rows into that same frame.
+* SNR tables. The tables take no notice of the mask, and a lost chain
+  delivers zeros, so its entries are written with zero power while it is
+  lost and with its own power once its stream runs again. The first sweep
+  symbol that measures the chain at its restored delay and in the sweep is
+  the first one whose window starts after ``c``, and every entry written
+  from it on is a valid entry of the chain again.
+* Timing and deskew. The chain is in ``U(n)`` from ``n = c``, so at a
+  release before a preamble it counts in that preamble's timing, can be
+  ``R``, and is measured by the running deskew from that frame on.
+
+Chains measured on the air (no kept signature, or a restore that is not
+sure) and restored chains that are not trusted keep the release at the next
+preamble body start. A measured lag can be a whole sample off, and the
+running deskew needs a whole preamble with the chain unmasked to confirm it.
 
 Pilot symbols 1 to 4 are measured for a held chain only. They matter for a
 stream that comes back after the preamble has started, which would otherwise
@@ -855,20 +926,44 @@ host mask set on a held chain ends the hold, but not a restore.
 The rejoin figures count from the lane clock's return, with the longest
 bring-up of 507 cycles (Lane loss and rejoin), after which the first sample
 with the lost flag clear comes one cycle later. A restored chain has its delay
-135 samples after that. The worst case for the unmask, and for a chain
-measured on the air, is a stream that runs again just after symbol 4's body
-has started, at ``b0 + 1,153``. It waits for the next preamble, where a
-measured chain takes its delay at ``b0 + FRAME_LEN + 560``.
+135 samples after that, at most 643 cycles after the return. For a chain
+measured on the air the worst case is a stream that runs again just after
+symbol 4's body has started, at ``b0 + 1,153``. It waits for the next
+preamble, where it takes its delay at ``b0 + FRAME_LEN + 560``, and is
+unmasked at the preamble after that, 19,354 cycles after the return.
 
-=================================  ==================  =====================
-Worst case from the lane           ``FRAME_LEN``       short configuration
-clock's return                     10,000 (cycles)     2,880 (cycles)
-=================================  ==================  =====================
-delay restored (kept latency)      643                 643
-delay measured on the air          9,914               2,794
-chain unmasked                     19,354              5,114
-chain's rows back in ``H``         about 21,098        about 6,858
-=================================  ==================  =====================
+A trusted chain is unmasked at the first release point after its restore.
+The widest gap between two points is the one from the last sweep symbol's
+prefix to the next preamble's, ``FRAME_LEN - 32 - (288 (NSYM - 1) - 32)``,
+which is 496 samples at full size and 576 in the short configuration. The
+gap across a frame decision is at most 291, with the three samples of
+timing movement. A restore that applies exactly on the point before the gap
+therefore waits 496 (576) samples, so the chain is unmasked at most 643 +
+496 = 1,139 cycles after the return at full size and 643 + 576 = 1,219 in
+the short configuration.
+
+Its rows come back in ``H`` with the next frame whose symbol 1 window starts
+after the unmask, and that ``H`` is handed over once symbol 4 has been
+written, about ``b0 + 1,744``. The worst case is a restore that applies on
+the predicted symbol 1 point ``b0 + 256`` of a frame. The chain is then
+unmasked at ``b0 + 544`` and its rows are in the next frame's ``H``, about
+``FRAME_LEN + 1,744 - 256 + 643 = FRAME_LEN + 2,131`` cycles after the
+return, plus up to six samples of timing movement. This is more than one
+frame (Not yet built or not yet met). A frame's ``H`` takes the mask at
+symbol 1 only, so a chain that misses that point by a sample waits a whole
+frame, whatever the release rule.
+
+=========================================  ==================  =====================
+Worst case from the lane                   ``FRAME_LEN``       short configuration
+clock's return                             10,000 (cycles)     2,880 (cycles)
+=========================================  ==================  =====================
+delay restored (kept latency)              643                 643
+delay measured on the air                  9,914               2,794
+chain unmasked, trusted                    1,139               1,219
+chain unmasked, measured on the air        19,354              5,114
+chain's rows back in ``H``, trusted        about 12,131        about 5,011
+chain's rows back in ``H``, on the air     about 21,098        about 6,858
+=========================================  ==================  =====================
 
 We read the requirement's realignment as the corrected delay.
 ``tests/test_model_rejoin.py::test_returns_realign_within_one_frame`` runs
@@ -882,10 +977,11 @@ delay that lines it up with chain 0, 135 samples after its lost flag
 clears, and 32 of them with a latency change of one sample. A converter
 that comes back a sample late (``test_converter_back_late_is_caught``) is
 restored to its old alignment and moved by the running deskew at the spare
-samples of the second confirmed frame after its unmask. The rows come
-back in ``H`` once symbol 4 of the frame that starts at the unmask has been
-written, about ``b0 + 1,744`` of that frame. For a chain measured on the air
-the 9,914 cycles hold when the chain's
+samples of the second confirmed frame after its unmask. For a chain
+measured on the air, which is unmasked at the next preamble body start, the
+rows come back in ``H`` once symbol 4 of the frame that starts at the
+unmask has been written, about ``b0 + 1,744`` of that frame, and the
+9,914 cycles hold when the chain's
 first measurement after its return is accepted. A stream that runs again
 between ``b0 + 1`` and ``b0 + 1,066`` needs an accepted pilot symbol, and
 one that runs again later needs a usable own peak on the next preamble. A
@@ -3017,9 +3113,13 @@ Cut frames                    a frame is cut exactly when the channel buffer's `
 Masked chains                 a chain masked at symbol 1 has zero weights in every record
 Idle after reset              after a ``prec``, ``mem`` or link reset only 0xCCCC or 0xFFFF
                               until the next header
-Rejoin                        masked within 300 samples, bring-up within 507 cycles, unmasked
-                              no earlier than the end of its deskew symbol and no later than
-                              symbol 1 of the frame after it, no other chain masked meanwhile
+Rejoin                        masked within 300 samples, bring-up within 507 cycles, no other
+                              chain masked meanwhile; a trusted chain unmasked at the model's
+                              release point, one of the listed points, within 1,139 (1,219)
+                              cycles of the return, its rows in the ``H`` of exactly the frames
+                              whose symbol 1 window starts after the unmask; any other chain
+                              unmasked no earlier than the end of its deskew symbol and no
+                              later than symbol 1 of the frame after it
 Frame counters                consecutive from zero in each part, every preamble confirmed
 Registers                     LINK_FRAMES, LINK_ABORTS, FRAME_COUNT, CFO and PREC_CYCLES
                               against the run
@@ -3300,14 +3400,18 @@ The following items are known. Each says what the RTL does today.
   nearly cancels between the two polarizations and a scatter tap a sample
   later is as strong. A chain restored from its kept latency does not
   depend on this.
-* A restored chain stays masked up to the preamble after the first
-  serving-beam symbol it is held through (19,354 cycles at worst), as a
-  measured one does, although its delay is right after 643. Unmasking it at
-  the first preamble body start after the restore (at most 10,644 cycles) is
-  not built.
-* A change of delay after a rejoin (a restored chain that the running deskew
-  then moves) is recorded by the model but not flagged to the host. A STATUS
-  bit and an interrupt source in ``bte_host`` are not built.
+* The rows of a trusted chain come back in ``H`` up to about 12,131 cycles
+  after its lane clock returns (5,011 in the short configuration), more than
+  one frame, although the chain is unmasked within 1,139 (1,219). A frame's
+  ``H`` takes the mask at symbol 1 only, so a restore that ends just after
+  that point waits for the next frame's ``H``. Meeting one frame here would
+  need the restore to end before symbol 1 of the frame after every return,
+  which a 643-cycle restore cannot do. A restored chain that is not trusted
+  and a chain measured on the air still wait for the next preamble (19,354
+  cycles at worst).
+* A late converter is flagged (REJOIN_MOVED), but only once the running
+  deskew moves it, at the second confirmed frame after its unmask. Until
+  then it is in the sweep and in ``H`` one sample off.
 * A restore that is not sure falls back to the air. It needs the write phase
   to move across a ``proc`` edge during the loss without having flickered
   in the windows before it, that is a drift during the loss beyond the
