@@ -20,6 +20,7 @@ SOURCES = [os.path.join(ROOT, "tests", "tb", "deskew", "tb_deskew.v"),
 
 # short frames with the full pilot width, so pilot symbols can be accepted
 CONFIG = Config(frame_len=2880, nsym=9, nused=192)
+SYMBOL = 288
 START_EXTRA = (1, 0, 2, 1)
 
 # FIFO level of each chain while it is read every cycle: one level, or two in turn
@@ -219,14 +220,23 @@ def test_deskew_matches_model(name, seed):
     measured = [(r["chain"], r["lag"]) for r in taken if r["measured"]]
     assert measured == ([(2, 0)] if name == "slip" else [])
 
+    # A trusted chain is released at the first release point after its restore.
+    for release in model.releases:
+        restore = max((r for r in model.restores if r["chain"] == release["chain"] and r["index"] < release["unmask"]),
+                      key=lambda r: r["index"])
+        frame = max((f for f in model.frames if f["b0"] + 268 < release["unmask"]), key=lambda f: f["b0"])
+        points = [frame["b0"] + SYMBOL * k - 32 for k in range(2, CONFIG.nsym)] + \
+            [frame["b0"] + CONFIG.frame_len - 32, frame["b0"] + CONFIG.frame_len + SYMBOL - 32]
+        assert release["unmask"] == min(p for p in points if p > restore["apply"])
+
     # each scenario must reach the paths it is there for
-    accepted = [r["symbol"] for r in model.rejoins if r["accepted"]]
     if name == "rejoin":
-        assert 0 in accepted and any(symbol > 0 for symbol in accepted)
+        assert [r["chain"] for r in model.releases] == [1, 3]
         assert np.any(host)
     if name == "slip":
-        assert [span["accepted"] for span in model.spans] == [False, True, True]
+        assert [span["accepted"] for span in model.spans] == [False, True, False]
+        assert [r["chain"] for r in model.releases] == [1]
         assert any(delays[2] != model.delay_log[1][1][2] for _, delays in model.delay_log[2:])
     if name == "flywheel":
         assert not all(f["confirmed"] for f in model.frames)
-        assert all(span["accepted"] for span in model.spans) and len(model.spans) == 2
+        assert [r["chain"] for r in model.releases] == [3, 0] and len(model.spans) == 2

@@ -23,6 +23,8 @@ AGREE_TOLERANCE = 4
 REJOIN_APPLY = 560
 REJOIN_SYMBOLS = 5
 RESTORE_LAG = 4
+FRAME_VALID_LAG = 270
+CP_LEN = 32
 STEADY_LEVEL = 8
 
 
@@ -32,8 +34,9 @@ class ProcChain:
     Feed it either the raw FIFO streams (run_raw), in which case it also
     applies the chain delays, or a log of aligned samples (run_log). Given the
     lost flags of every sample, it also restores each returning chain's delay
-    from its FIFO levels, or holds it masked until its rejoin measurement, as
-    bte_deskew does. delays sets the delays at the start (8 in the RTL).
+    from its FIFO levels and releases it at the next release point if its
+    alignment was confirmed, or holds it masked until its rejoin measurement,
+    as bte_deskew does. delays sets the delays at the start (8 in the RTL).
     """
 
     def __init__(self, config=SHORT, sync_min=4096, sweep_enable=True, site_offset=0, rejoin_apply=REJOIN_APPLY,
@@ -79,6 +82,8 @@ class ProcChain:
         self.locked_changes = [(0, False)]
         self.held = [None] * 4
         self.unmask_index = None
+        self.release_points = set()
+        self.releases = []
         self.last_lag = [None] * 4
         self.spans = []
         self.rejoins = []
@@ -90,6 +95,7 @@ class ProcChain:
         self.aligned = [False] * 4
         self.restored = [False] * 4
         self.trusted = [False] * 4
+        self.trusted_bits = np.zeros(count, dtype=np.int64)
         self.restoring = 0
         self.restoring_bits = np.zeros(count, dtype=np.int64)
         self.restore_end = {}
@@ -221,6 +227,7 @@ class ProcChain:
         for k in range(4):
             if self.held[k] is not None:
                 open_chains &= ~(1 << k)
+        trusted = list(self.trusted)
         self._restore(n)
         hold = self._locked(n) and open_chains != 0
         held_bits = 0
@@ -234,12 +241,17 @@ class ProcChain:
                 span = {"chain": k, "start": n, "end": None, "next": n, "accepted": False}
                 self.spans.append(span)
                 self.held[k] = span
+            elif span is not None and not span["accepted"] and trusted[k] and n in self.release_points:
+                span["end"] = n
+                self.held[k] = None
+                self.releases.append({"chain": k, "running": span["start"], "unmask": n})
             elif span is not None and span["accepted"] and n == self.unmask_index:
                 span["end"] = n
                 self.held[k] = None
             if self.held[k] is not None:
                 held_bits |= 1 << k
         self.restoring_bits[n] = self.restoring
+        self.trusted_bits[n] = sum(1 << k for k in range(4) if self.trusted[k])
         self.mask[n] = base | held_bits | self.restoring
 
     def _run(self):
@@ -308,6 +320,17 @@ class ProcChain:
         self.locked_changes.append((b0 + LOCK_APPLY, frame["locked"]))
         for symbol in range(REJOIN_SYMBOLS):
             heapq.heappush(self.events, b0 + SYMBOL_LEN * symbol + (PILOT_READY if symbol else OWN_READY))
+
+        # Release points of trusted chains. The decision reaches the deskew at
+        # b0 + 268, two samples ahead of the stream, and replaces the points
+        # of the frame before that lie after it.
+        replaced = b0 + FRAME_VALID_LAG
+        assert not any(replaced < point < horizon for point in self.release_points), \
+            "a release point dropped after it was passed"
+        points = {point for point in self.release_points if point <= replaced}
+        points.update(b0 + SYMBOL_LEN * k - CP_LEN for k in range(2, config.nsym))
+        points.update((b0 + config.frame_len - CP_LEN, b0 + config.frame_len + SYMBOL_LEN - CP_LEN))
+        self.release_points = points
 
         # The lead chain must stay unmasked on all four repeats to give a frequency estimate.
         steady = lead is not None and all(timing_chains(self.mask[p0 + 64 * r]) >> lead & 1 for r in range(4))
@@ -479,7 +502,7 @@ class ProcChain:
                 if ready >= stop or (symbol == 0 and frame["own"] is None):
                     break
                 span["next"] = body + 1
-                if int(self.restoring_bits[ready]) >> span["chain"] & 1:
+                if int(self.restoring_bits[ready] | self.trusted_bits[ready]) >> span["chain"] & 1:
                     continue
                 if self._rejoin_measure(span, body, symbol, frame, ready):
                     break
@@ -492,9 +515,6 @@ class ProcChain:
                   "mags": None, "power": None, "accepted": False, "delay": self.delays[k], "apply": None,
                   "unmask": None, "restored": self.restored[k], "measured": False}
         self.rejoins.append(record)
-        if self.trusted[k]:
-            # restored and lined up before the loss: nothing to measure
-            return self._taken(span, record, frame)
         lag = None
         if symbol == 0:
             reference = frame["reference"]

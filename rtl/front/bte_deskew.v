@@ -35,7 +35,8 @@ module bte_deskew #(
     output reg  [47:0] x_re,
     output reg  [47:0] x_im,
     output reg  [3:0]  x_mask,
-    output wire [15:0] x_delay
+    output wire [15:0] x_delay,
+    output reg         rejoin_moved
 );
 
     localparam [15:0] PREAMBLE_APPLY = 288 * NSYM;
@@ -43,6 +44,10 @@ module bte_deskew #(
     localparam [15:0] PILOT_READY = 16'd556;
     localparam [15:0] NEXT_PREAMBLE = FRAME_LEN;
     localparam [15:0] SYMBOL = 16'd288;
+    localparam [15:0] FIRST_RELEASE = 2 * 288 - 32;
+    localparam [15:0] PREAMBLE_RELEASE = FRAME_LEN - 32;
+    localparam [15:0] SYMBOL_ONE_RELEASE = FRAME_LEN + 256;
+    localparam [5:0]  LAST_SWEEP = NSYM - 1;
 
     // Input registers
     // The FIFO read sides and the lost flags sit at the die edges, so every
@@ -211,7 +216,8 @@ module bte_deskew #(
     // unmasked. Otherwise nothing could be measured against it, so it joins
     // at once, as it does at start-up. A held chain with a sure restore is
     // taken at the first serving-beam symbol it is held through, and measured
-    // there too unless its alignment was confirmed (trusted). Any other held
+    // there too, unless its alignment was confirmed (trusted). A trusted
+    // chain is released at the next release point instead. Any other held
     // chain is measured until a result is accepted.
     reg  [3:0]  waiting;
     reg  [3:0]  deskewed;
@@ -227,6 +233,7 @@ module bte_deskew #(
     wire       hold = locked && open_chains != 4'h0;
     wire [3:0] returning = raw_lost & ~mask_late;
     wire       unmask_now = started_late && next_index[15:0] == unmask_index;
+    wire       release_now;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_rejoin
@@ -239,6 +246,8 @@ module bte_deskew #(
                     deskewed[k] <= 1'b0;
                 end else if (returning[k]) begin
                     waiting[k] <= 1'b1;
+                end else if (waiting[k] && trusted[k] && !restoring[k] && release_now) begin
+                    waiting[k] <= 1'b0;
                 end else if (waiting[k] && rejoin_accept[k]) begin
                     waiting[k] <= 1'b0;
                     deskewed[k] <= 1'b1;
@@ -561,6 +570,40 @@ module bte_deskew #(
                 restore_delay[4 * k +: 4] <= moved[6] ? 4'd0 : (moved > 7'sd15) ? 4'd15 : moved[3:0];
         end
     endgenerate
+
+    // Release points of trusted chains
+    // Prefix starts of symbols 2 to NSYM - 1 of the decided frame, then of the
+    // next preamble and the next symbol 1, predicted from b0. A decision comes
+    // at b0 + 268, after the predicted symbol 1 point of the frame before.
+    reg  [15:0] release_index;
+    reg  [5:0]  release_symbol;
+    reg         release_armed;
+    reg  [15:0] release_b0;
+
+    assign release_now = release_armed && started_late && next_index[15:0] == release_index;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            release_index <= 16'd0;
+            release_symbol <= 6'd0;
+            release_armed <= 1'b0;
+            release_b0 <= 16'd0;
+        end else if (frame_valid) begin
+            release_index <= frame_b0 + FIRST_RELEASE;
+            release_symbol <= 6'd2;
+            release_armed <= 1'b1;
+            release_b0 <= frame_b0;
+        end else if (release_now) begin
+            release_symbol <= release_symbol + 1'b1;
+            if (release_symbol < LAST_SWEEP)
+                release_index <= release_index + SYMBOL;
+            else if (release_symbol == LAST_SWEEP)
+                release_index <= release_b0 + PREAMBLE_RELEASE;
+            else if (release_symbol == LAST_SWEEP + 6'd1)
+                release_index <= release_b0 + SYMBOL_ONE_RELEASE;
+            else
+                release_armed <= 1'b0;
+        end
 
     // Hold start of every waiting chain
     // A measurement counts for a chain that has waited from the first sample
@@ -1125,6 +1168,31 @@ module bte_deskew #(
         end
     endgenerate
 
+    // Moved after a rejoin
+    // A sure restore marks the chain until a confirmed frame finds it in
+    // line. A preamble move of a marked chain means the converter came back
+    // with a different latency.
+    reg  [3:0] rejoined;
+    wire [3:0] preamble_move;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_rejoined
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    rejoined[k] <= 1'b0;
+                else if (restore_end[k])
+                    rejoined[k] <= restore_sure[k];
+                else if (own_stage3 && (own_confirm[k] || preamble_move[k]))
+                    rejoined[k] <= 1'b0;
+        end
+    endgenerate
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            rejoin_moved <= 1'b0;
+        else
+            rejoin_moved <= own_stage3 && (preamble_move & rejoined) != 4'h0;
+
     // Results, clamped to 0..15. The own-peak results come three cycles after
     // own_valid, the pilot results at their index.
     wire [15:0] own_clamped, pilot_clamped;
@@ -1141,6 +1209,7 @@ module bte_deskew #(
     endgenerate
 
     wire [3:0] own_used = own_ref_ok ? own_usable : 4'h0;
+    assign preamble_move = own_unmasked & own_used & own_agree & own_moved;
 
     // The results are registered once more before they reach the delay
     // updates. A pilot result then lands at body + 557, still in time for
@@ -1156,7 +1225,7 @@ module bte_deskew #(
             commit_valid <= own_stage3 || pilot_now;
 
     always @(posedge clk) begin
-        commit_preamble <= own_stage3 ? own_unmasked & own_used & own_agree & own_moved : 4'h0;
+        commit_preamble <= own_stage3 ? preamble_move : 4'h0;
         commit_rejoin <= own_stage3 ? (own_held & own_used) | own_restored : pilot_ok | (want_since_body & restored);
         commit_measured <= own_stage3 ? own_held & own_used & ~own_trusted : pilot_ok & ~trusted;
         commit_delay <= own_stage3 ? own_clamped : pilot_clamped;
@@ -1171,7 +1240,7 @@ module bte_deskew #(
     assign result_delay = commit_delay;
     assign result_preamble_index = commit_preamble_index;
     assign result_rejoin_index = commit_rejoin_index;
-    assign rejoin_accept = result_valid ? result_rejoin & waiting & ~restoring : 4'h0;
+    assign rejoin_accept = result_valid ? result_rejoin & waiting & ~restoring & ~trusted : 4'h0;
 
     always @(posedge clk or posedge rst)
         if (rst)

@@ -47,7 +47,8 @@ module bte_proc_front #(
     output reg  [1:0]  sync_lead,
     output reg  [3:0]  sync_timing,
     output reg  [79:0] sync_peak,
-    output reg  [31:0] sync_offset
+    output reg  [31:0] sync_offset,
+    output wire        rejoin_moved
 );
 
     // The index match is registered, so it is made two samples early and the
@@ -86,7 +87,8 @@ module bte_proc_front #(
         .x_re(x_re),
         .x_im(x_im),
         .x_mask(chain_mask),
-        .x_delay(chain_delay)
+        .x_delay(chain_delay),
+        .rejoin_moved(rejoin_moved)
     );
 
     // Front end

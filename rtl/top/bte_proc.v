@@ -53,6 +53,7 @@ module bte_proc #(
     output wire [3:0]   sync_timing,
     output wire [79:0]  sync_peak,
     output wire [31:0]  sync_offset,
+    output wire         rejoin_moved,
 
     // aligned samples, also logged by the testbench
     output wire         x_valid,
@@ -104,7 +105,8 @@ module bte_proc #(
         .sync_lead(sync_lead),
         .sync_timing(sync_timing),
         .sync_peak(sync_peak),
-        .sync_offset(sync_offset)
+        .sync_offset(sync_offset),
+        .rejoin_moved(rejoin_moved)
     );
 
     // four FFTs in lockstep, so the control outputs of the first stand for all

@@ -179,6 +179,7 @@ module bte_top #(
     wire [3:0]   sync_timing;
     wire [79:0]  sync_peak;
     wire [31:0]  sync_offset;
+    wire         rejoin_moved;
 
     assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bzzzz;
 
@@ -245,6 +246,7 @@ module bte_top #(
         .proc_sync_timing(sync_timing),
         .proc_sync_peak(sync_peak),
         .proc_sync_offset(sync_offset),
+        .proc_rejoin_moved(rejoin_moved),
         .prec_clk(prec_clk),
         .prec_rst(prec_rst),
         .prec_cycles(prec_cycles),
@@ -479,6 +481,7 @@ module bte_top #(
         .sync_timing(sync_timing),
         .sync_peak(sync_peak),
         .sync_offset(sync_offset),
+        .rejoin_moved(rejoin_moved),
         .x_valid(x_valid),
         .x_index(x_index),
         .x_re(x_re),

@@ -81,6 +81,7 @@ module bte_host #(
     input  wire [3:0]   proc_sync_timing,
     input  wire [79:0]  proc_sync_peak,
     input  wire [31:0]  proc_sync_offset,
+    input  wire         proc_rejoin_moved,
 
     // status from prec
     input  wire         prec_clk,
@@ -214,20 +215,20 @@ module bte_host #(
 
     // status bridges
     wire [202:0] proc_status;
-    wire [15:0]  proc_events;
+    wire [16:0]  proc_events;
     wire [15:0]  prec_status;
     wire         prec_events;
     wire [72:0]  mem_status;
     wire         mem_events;
     wire [2:0]   pll_locked;
 
-    bte_host_bridge #(.LEVELS(203), .EVENTS(16)) proc_bridge (
+    bte_host_bridge #(.LEVELS(203), .EVENTS(17)) proc_bridge (
         .source_clk(proc_clk),
         .source_rst(proc_rst),
         .levels({proc_sync_offset, proc_sync_peak, proc_sync_timing, proc_sync_lead, proc_sync_detected,
                  proc_timed, proc_codebook_busy, proc_codebook_loaded, proc_capture_busy, proc_triggers_ignored,
                  proc_lock, proc_chain_mask, proc_frame_count, proc_fcw, proc_deskew}),
-        .events({capture_done, lock_lost, proc_frame_missed, proc_lane_lost,
+        .events({proc_rejoin_moved, capture_done, lock_lost, proc_frame_missed, proc_lane_lost,
                  proc_capture_overflow, proc_fifo_error, proc_lane_error}),
         .clk(clk),
         .rst(rst),
@@ -284,7 +285,7 @@ module bte_host #(
 
     // sticky errors
     reg  [3:0] lane_error, fifo_error;
-    reg        link_error, capture_overflow;
+    reg        link_error, capture_overflow, rejoin_moved;
     wire       clear = write_strobe && word_address == A_STATUS_CLEAR;
     wire       capture_clear = write_strobe && word_address == A_CAPTURE_STATUS;
 
@@ -294,32 +295,34 @@ module bte_host #(
             fifo_error <= 4'h0;
             link_error <= 1'b0;
             capture_overflow <= 1'b0;
+            rejoin_moved <= 1'b0;
         end else begin
             // a new error wins over a clear in the same cycle
             lane_error <= (lane_error & ~(clear ? write_data[11:8] : 4'h0)) | proc_events[3:0];
             fifo_error <= (fifo_error & ~(clear ? write_data[15:12] : 4'h0)) | proc_events[7:4];
             link_error <= (link_error & ~(clear && write_data[16])) | mem_events;
             capture_overflow <= (capture_overflow & ~(capture_clear && write_data[2])) | proc_events[8];
+            rejoin_moved <= (rejoin_moved & ~(clear && write_data[17])) | proc_events[16];
         end
 
-    wire [31:0] status = {9'd0, pll_locked, 3'd0, link_error, fifo_error, lane_error,
+    wire [31:0] status = {9'd0, pll_locked, 2'd0, rejoin_moved, link_error, fifo_error, lane_error,
                           active_mask, 3'd0, lock};
 
     // interrupt sources in IRQ_STATUS order
-    reg  [18:0] irq_status, irq_enable;
+    reg  [19:0] irq_status, irq_enable;
     wire        irq_clear = write_strobe && word_address == A_IRQ_CLEAR;
-    wire [18:0] irq_events = {conv_spi_done, mem_events, prec_events, proc_events[8], proc_events[15:13],
-                              proc_events[7:0], proc_events[12:9]};
+    wire [19:0] irq_events = {proc_events[16], conv_spi_done, mem_events, prec_events, proc_events[8],
+                              proc_events[15:13], proc_events[7:0], proc_events[12:9]};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            irq_status <= 19'd0;
-            irq_enable <= 19'd0;
+            irq_status <= 20'd0;
+            irq_enable <= 20'd0;
             irq_n <= 1'b1;
         end else begin
-            irq_status <= (irq_status & ~(irq_clear ? write_data[18:0] : 19'd0)) | irq_events;
+            irq_status <= (irq_status & ~(irq_clear ? write_data[19:0] : 20'd0)) | irq_events;
             if (write_strobe && word_address == A_IRQ_ENABLE)
-                irq_enable <= write_data[18:0];
+                irq_enable <= write_data[19:0];
             irq_n <= ~|(irq_status & irq_enable);
         end
 
@@ -531,8 +534,8 @@ module bte_host #(
             A_SYNC_CHAIN2: read_data = {sync_offset[23:16], 4'd0, sync_peak[59:40]};
             A_SYNC_CHAIN3: read_data = {sync_offset[31:24], 4'd0, sync_peak[79:60]};
             A_CONV_SPI_STATUS: read_data = conv_spi_status;
-            A_IRQ_STATUS: read_data[18:0] = irq_status;
-            A_IRQ_ENABLE: read_data[18:0] = irq_enable;
+            A_IRQ_STATUS: read_data[19:0] = irq_status;
+            A_IRQ_ENABLE: read_data[19:0] = irq_enable;
             default:
                 for (j = 0; j < 20; j = j + 1)
                     if (lane_hit && lane_slot == j[4:0])

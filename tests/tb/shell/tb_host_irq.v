@@ -73,7 +73,7 @@ module tb_host_irq;
         .proc_codebook_busy(1'b0), .proc_timed(1'b0), .proc_lane_lost(proc_lane_lost),
         .proc_frame_missed(proc_frame_missed), .proc_sync_detected(proc_sync_detected),
         .proc_sync_lead(proc_sync_lead), .proc_sync_timing(proc_sync_timing),
-        .proc_sync_peak(proc_sync_peak), .proc_sync_offset(proc_sync_offset),
+        .proc_sync_peak(proc_sync_peak), .proc_sync_offset(proc_sync_offset), .proc_rejoin_moved(1'b0),
         .prec_clk(prec_clk), .prec_rst(prec_rst), .prec_cycles(16'd0), .prec_weight_stall(prec_weight_stall),
         .mem_clk(mem_clk), .mem_rst(mem_rst), .mem_link_frames(32'd0), .mem_link_error(mem_link_error),
         .mem_memory_ready(1'b0), .mem_words_captured(24'd0), .pll_lock(3'b111),
@@ -98,7 +98,7 @@ module tb_host_irq;
     localparam [15:0] A_IRQ_STATUS = 16'h0118;
     localparam [15:0] A_IRQ_ENABLE = 16'h011C;
     localparam [15:0] A_IRQ_CLEAR = 16'h0120;
-    localparam [31:0] ALL = 32'h0007_FFFF;
+    localparam [31:0] ALL = 32'h000F_FFFF;
     localparam real   LATENCY_LIMIT = 200.0;
 
     integer errors = 0, checks = 0;
