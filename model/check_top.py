@@ -19,6 +19,8 @@ from bte_model.sequences import BEAMS, CP_LEN, FIRST_SWEEP_SYMBOL, SYMBOL_LEN, C
 
 PILOT_END = 5 * SYMBOL_LEN          # descriptor leaves after symbol 4
 BRING_UP = 507                       # capture bring-up bound, proc cycles
+RESTORE_SAMPLES = 135                # lost flag clear to the restored delay
+WINDOW_START = SYMBOL_LEN - 4        # symbol 1 window, where H takes its mask
 SPAN_NS = 10                         # one sample
 REGISTER_DEFAULTS = {0x0004: 0, 0x0018: 0x1000, 0x0020: 0x01, 0x0024: 0}
 
@@ -1112,6 +1114,80 @@ def check_preamble_status(report, events, models, segments, segment_at, params, 
 
 # Full-size run
 
+def release_points(frames, config, index):
+    """Release points of trusted chains in force at sample index, from the latest frame decided by then."""
+    decided = [f for f in frames if f["b0"] + chain.FRAME_VALID_LAG < index]
+    if not decided:
+        return []
+    b0 = decided[-1]["b0"]
+    points = [b0 + SYMBOL_LEN * k - CP_LEN for k in range(2, config.nsym)]
+    return points + [b0 + config.frame_len - CP_LEN, b0 + config.frame_len + SYMBOL_LEN - CP_LEN]
+
+
+def release_gap(config):
+    """Widest gap between two release points: the last sweep symbol's prefix to the next preamble's."""
+    return max(config.frame_len - SYMBOL_LEN * (config.nsym - 1), SYMBOL_LEN + 3)
+
+
+def check_release(report, summary, k, kind, first_masked, back, running, rejoin, limit, frames, config):
+    """A trusted chain: unmasked at its release point, within a frame, rows in H from the next symbol 1."""
+    rows = None
+    for frame in frames:
+        if "held" not in frame:
+            continue
+        start = frame["b0"] + WINDOW_START
+        present = not frame["held"]["mask"] >> k & 1
+        if first_masked < start < rejoin and present:
+            report.fail("chain %d has rows in the H of frame %d, whose symbol 1 came before its unmask at %d" %
+                        (k, frame["frame_count"], rejoin))
+        if start > rejoin and rows is None:
+            rows = frame
+            if not present:
+                report.fail("chain %d has no rows in the H of frame %d, the first after its unmask at %d" %
+                            (k, frame["frame_count"], rejoin))
+    summary.setdefault("rejoins", []).append({"chain": k, "event": kind, "rule": "release", "return_index": back,
+                                              "running_index": running, "rejoin_index": rejoin,
+                                              "samples": rejoin - back, "limit": limit - back,
+                                              "rows_b0": rows["b0"] if rows else None})
+    report.note("chain %d %s: masked at %d, clock back at %d, running at %d, released at %d "
+                "(%d samples, allowed %d)" % (k, kind, first_masked, back, running, rejoin, rejoin - back,
+                                              limit - back))
+    if rejoin > limit or rejoin - back > config.frame_len:
+        report.fail("chain %d was released %d samples after its clock came back, the rule allows %d" %
+                    (k, rejoin - back, min(limit - back, config.frame_len)))
+
+
+def check_measured_rejoin(report, summary, k, kind, first_masked, back, running, rejoin, frames):
+    """Any other chain: deskewed on the first of symbols 0 to 4 whose body starts once it runs,
+    and unmasked from the next frame. The latest legal rejoin assumes the longest bring-up."""
+    def measured(ready):
+        for position, frame in enumerate(frames):
+            for symbol in range(5):
+                body = frame["b0"] + SYMBOL_LEN * symbol
+                if body >= ready:
+                    following = frames[position + 1]["b0"] if position + 1 < len(frames) else None
+                    return body + 256, following
+        return None, None
+
+    earliest, _ = measured(running)
+    _, following = measured(back + BRING_UP)
+    if earliest is None or following is None:
+        report.fail("chain %d: the run ends before its rejoin frame" % k)
+        return
+    limit = following + SYMBOL_LEN - 4
+    summary.setdefault("rejoins", []).append({"chain": k, "event": kind, "rule": "measured", "return_index": back,
+                                              "running_index": running, "rejoin_index": rejoin,
+                                              "samples": rejoin - back, "limit": limit - back})
+    report.note("chain %d %s: masked at %d, clock back at %d, running at %d, rejoined at %d "
+                "(%d samples, allowed %d to %d)" % (k, kind, first_masked, back, running, rejoin,
+                                                    rejoin - back, earliest - back, limit - back))
+    if rejoin < earliest:
+        report.fail("chain %d was unmasked at %d, before its deskew symbol ended at %d" % (k, rejoin, earliest))
+    if rejoin > limit:
+        report.fail("chain %d rejoined %d samples after its clock came back, the rule allows %d" %
+                    (k, rejoin - back, limit - back))
+
+
 def check_mid_reset(report, events, receiver, lock_time, frame_len, summary):
     """One domain reset after lock, the first transfer after its release, and whole frames after it."""
     asserted = [(int(f[1]), f[2]) for f in events if f[0] == "R" and f[3] == "1" and int(f[1]) > lock_time
@@ -1756,42 +1832,28 @@ def check(args, report, summary):
         if running - back > BRING_UP:
             report.fail("chain %d took %d cycles to bring up, more than %d" % (k, running - back, BRING_UP))
 
-        # It is deskewed on the first of symbols 0 to 4 whose body starts once it
-        # runs, and unmasked from the next frame. The latest legal rejoin assumes
-        # the longest bring-up.
         frames = models[seg].frames
 
-        def measured(ready):
-            for position, frame in enumerate(frames):
-                for symbol in range(5):
-                    body = frame["b0"] + SYMBOL_LEN * symbol
-                    if body >= ready:
-                        following = frames[position + 1]["b0"] if position + 1 < len(frames) else None
-                        return body + 256, following
-            return None, None
-
-        earliest, _ = measured(running)
-        _, following = measured(back + BRING_UP)
-        if earliest is None or following is None:
-            report.fail("chain %d: the run ends before its rejoin frame" % k)
-            continue
-        limit = following + SYMBOL_LEN - 4
-        summary.setdefault("rejoins", []).append({"chain": k, "event": kind, "return_index": back,
-                                                  "running_index": running, "rejoin_index": rejoin,
-                                                  "samples": rejoin - back, "limit": limit - back})
-        report.note("chain %d %s: masked at %d, clock back at %d, running at %d, rejoined at %d "
-                    "(%d samples, allowed %d to %d)" % (k, kind, first_masked, back, running, rejoin,
-                                                        rejoin - back, earliest - back, limit - back))
-        if rejoin < earliest:
-            report.fail("chain %d was unmasked at %d, before its deskew symbol ended at %d" % (k, rejoin, earliest))
-        if rejoin > limit:
-            report.fail("chain %d rejoined %d samples after its clock came back, the rule allows %d" %
-                        (k, rejoin - back, limit - back))
+        # A trusted chain is released at the first release point after its
+        # restore. Where the model took the mask from the log (a host mask in the
+        # run) it has no restores, so the point must only be one of the list and
+        # lie after the restore.
+        points = release_points(frames, config, rejoin)
+        if host_masked:
+            trusted = rejoin in points and rejoin > running + RESTORE_SAMPLES
+        else:
+            trusted = any(r["chain"] == k and r["unmask"] == rejoin for r in models[seg].releases)
+        if trusted:
+            limit = back + BRING_UP + 1 + RESTORE_SAMPLES + release_gap(config)
+            check_release(report, summary, k, kind, first_masked, back, running, rejoin, limit, frames, config)
+        else:
+            check_measured_rejoin(report, summary, k, kind, first_masked, back, running, rejoin, frames)
         others = 0xF & ~(1 << k)
         window = segment["mask"][first_masked:rejoin] & others
         host = registers.value(0x0014, int(fields[1]))
         if np.any(window & ~host):
             report.fail("another chain was masked while chain %d was out" % k)
+
     # A chain may be masked after lock only in a run that loses a lane, which
     # its lane events show, or that stops a clock or masks a chain otherwise.
     losses = [f for f in lane_events if f[4] in ("stop", "skip", "reset")]

@@ -31,12 +31,11 @@ SNR_READS = 64
 SNR_MEASURED = 32
 FRAMES_AFTER_RESET = 3
 REJOIN_DELAY_LIMIT = 9915
-BRING_UP = 507
+FRAME_LEN = 10000
 STROBE_LEAD = 32
 
 SYMBOL_LEN = 288
 FIRST_SWEEP_SYMBOL = 5
-PILOT_SYMBOLS = 4
 RATE_TOLERANCE = 0.01
 NAMES = {0: "point-to-point", 1: "hub"}
 
@@ -372,7 +371,7 @@ def sweep(run, events):
             (SWEEP_PER_FRAME, stated_frames, stated_frames * 100.0), ok)
 
 
-def rejoin(run, events):
+def rejoin(run, events, summary):
     stops = [f for f in events if f[0] == "C" and f[4] == "stop"]
     if not stops:
         run.row("rejoin, clock back to corrected delay", "no dropout", "%d cycles" % REJOIN_DELAY_LIMIT, False)
@@ -408,31 +407,25 @@ def rejoin(run, events):
             run.fail("chain %d came back one sample late, so its delay should fall by one, not go from %d to %d"
                      % (chain, before, corrected[1]))
 
-    # Rows back in H: the chain is unmasked at b0 + FRAME_LEN of the frame
-    # in which it is measured, so its rows are in the next frame's H. The
-    # limit takes the latest measurement, after the longest bring-up.
-    starts_b0 = frame_starts(events)
+    # Unmask, as the checker found it in the chain mask of the sample log
+    unmasks = [r for r in summary.get("rejoins", []) if r["chain"] == chain and r["return_index"] == back]
+    if not unmasks:
+        run.row("rejoin, clock back to unmask", "no unmask found by the checker",
+                "%d cycles (one frame)" % FRAME_LEN, False)
+    else:
+        samples = unmasks[0]["samples"]
+        run.row("rejoin, clock back to unmask", "%d cycles (%s rule)" % (samples, unmasks[0].get("rule", "?")),
+                "%d cycles (one frame)" % FRAME_LEN, samples <= FRAME_LEN)
+
+    # Rows back in H, from the descriptors with the chains whose rows were
+    # written. H takes the mask at symbol 1, at the frame strobe, so a frame
+    # whose strobe came before the return does not count.
     descriptors = [(int(f[2]), int(f[3]), int(f[4], 16)) for f in events if f[0] == "rows"]
-    measured_b0 = None
-    for b0 in starts_b0:
-        if any(b0 + SYMBOL_LEN * k >= back + BRING_UP for k in range(PILOT_SYMBOLS + 1)):
-            measured_b0 = b0
-            break
-    limit = None
-    if measured_b0 is not None:
-        following = [index for index, _, _ in descriptors if index > measured_b0 + 10000]
-        limit = following[0] - back if following else None
-    # H takes the mask at symbol 1, at the frame strobe, so a frame whose
-    # strobe came before the return does not count.
     strobe_of = {int(f[3]): int(f[2]) for f in events if f[0] == "strobe"}
     rows = [index for index, frame, chains in descriptors
             if strobe_of.get(frame, 0) > back and chains >> chain & 1]
-    if not rows or limit is None:
-        run.row("rejoin, clock back to rows in H", "rows never back" if not rows else "%d cycles" % (rows[0] - back),
-                "H of the frame after the measured one", False)
-    else:
-        run.row("rejoin, clock back to rows in H", "%d cycles" % (rows[0] - back),
-                "%d cycles (H of the frame after the latest legal measurement)" % limit, rows[0] - back <= limit)
+    run.row("rejoin, clock back to rows in H", "rows never back" if not rows else "%d cycles" % (rows[0] - back),
+            "%d cycles (one frame)" % FRAME_LEN, bool(rows) and rows[0] - back <= FRAME_LEN)
 
 
 # Checks made by model/check_top.py, from its summary and failure lines
@@ -497,7 +490,7 @@ def report(directory):
         link_words(run, variant, events)
         sdram(run, events)
         sweep(run, events)
-        rejoin(run, events)
+        rejoin(run, events, summary)
         model_checks(run, summary)
     except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
         run.fail("report could not run: %s: %s" % (type(error).__name__, error))
