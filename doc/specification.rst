@@ -803,8 +803,9 @@ A chain that rejoins after a lane loss is held, that is, it stays masked
 until its delay is known. A trusted chain is released at a symbol boundary
 soon after its restore (Release of a trusted chain, below). A restored
 chain that is not trusted is taken at the first point below at which a held
-chain is measured, and any other chain is measured there. Its stream is running again from the first sample
-index at which its lost flag is clear, and from then on its samples pass
+chain is measured, and any other chain is measured there. Its stream is
+running again from the first sample index at which its lost flag is clear,
+and from then on its samples pass
 through its delay line and appear on the aligned-sample tap like those of
 any chain, while its mask bit stays set. It writes zero channel rows, is not
 in ``U`` and is never a reference. It is measured on the first of symbols 0
@@ -862,12 +863,13 @@ other chain from ``c`` on:
   ``H`` never mixes pilot symbols with and without the chain. A release at
   the predicted symbol 1 prefix (``b0 + 256``, at most ``b0 + 259``) puts
   the rows into that same frame.
-* SNR tables. The tables take no notice of the mask, and a lost chain
-  delivers zeros, so its entries are written with zero power while it is
-  lost and with its own power once its stream runs again. The first sweep
-  symbol that measures the chain at its restored delay and in the sweep is
-  the first one whose window starts after ``c``, and every entry written
-  from it on is a valid entry of the chain again.
+* SNR tables. The chain's entries are written again as those of a chain in
+  the sweep from the first sweep symbol whose window starts after ``c``.
+  The tables take no notice of the mask, so entries are written at every
+  sweep symbol in between too. They hold zero power while the chain is
+  lost, and its own power once its stream runs again, where a window over
+  the first sample after the loss or over the restore holds a zero or a
+  skipped sample.
 * Timing and deskew. The chain is in ``U(n)`` from ``n = c``, so at a
   release before a preamble it counts in that preamble's timing, can be
   ``R``, and is measured by the running deskew from that frame on.
@@ -2965,8 +2967,11 @@ The model also holds and measures a returning chain. Given the
 ``chain_lost`` bits of every sample, ``run_raw`` and ``run_log`` take their
 mask argument as the host mask and add the lost and held chains themselves,
 by the rule under Deskew, and each measurement gives an entry of
-``ProcChain.rejoins``. Without them, the mask argument is the logged chain
-mask as it is, and no chain is held or measured for a rejoin.
+``ProcChain.rejoins``. A trusted chain is not measured, so it has no entry
+there. Its release gives an entry of ``ProcChain.releases`` instead, with
+``chain``, ``running`` and ``unmask`` (the release point, the first sample
+with its mask bit clear). Without the lost bits, the mask argument is the
+logged chain mask as it is, and no chain is held or measured for a rejoin.
 
 ======================  ================================================================
 Field                   Meaning
@@ -3113,13 +3118,15 @@ Cut frames                    a frame is cut exactly when the channel buffer's `
 Masked chains                 a chain masked at symbol 1 has zero weights in every record
 Idle after reset              after a ``prec``, ``mem`` or link reset only 0xCCCC or 0xFFFF
                               until the next header
-Rejoin                        masked within 300 samples, bring-up within 507 cycles, no other
-                              chain masked meanwhile; a trusted chain unmasked at the model's
-                              release point, one of the listed points, within 1,139 (1,219)
-                              cycles of the return, its rows in the ``H`` of exactly the frames
-                              whose symbol 1 window starts after the unmask; any other chain
-                              unmasked no earlier than the end of its deskew symbol and no
-                              later than symbol 1 of the frame after it
+Rejoin                        masked within 300 samples, bring-up within 507 cycles and no
+                              other chain masked meanwhile. A trusted chain is unmasked at
+                              the model's release point (in a run with a host mask, at one of
+                              the listed points after its restore) within 1,139 (1,219)
+                              cycles of the return and within one frame, and its rows are in
+                              the ``H`` of exactly the frames whose symbol 1 window starts
+                              after the unmask. Any other chain is unmasked no earlier than
+                              the end of its deskew symbol and no later than symbol 1 of the
+                              frame after it.
 Frame counters                consecutive from zero in each part, every preamble confirmed
 Registers                     LINK_FRAMES, LINK_ABORTS, FRAME_COUNT, CFO and PREC_CYCLES
                               against the run

@@ -115,11 +115,14 @@ Every failing test is listed with its reason in `tests/known_failures.txt`.
 - The kept-latency rejoin assumes that a converter returns with the pipeline latency
   it had. One that returns a sample late is unmasked a sample off and moved by the
   running deskew at the second confirmed frame, 29,266 cycles after its clock returned
-  in the full-size run, so `make fullsize` fails its rejoin row and one alignment check
-  in both images. A restored chain stays masked up to 19,354 cycles, although its
-  delay is right after 643. A chain with no kept latency (a proc reset during the loss)
-  is measured on the air, which takes up to 10,202 cycles and never succeeds at 32 used
-  subcarriers. The flag for a chain moved after its rejoin exists in the model only.
+  in the full-size run of the release, so `make fullsize` fails its rejoin row and one
+  alignment check in both images. The move sets REJOIN_MOVED in STATUS and interrupt
+  source 19. A trusted chain is unmasked at most 1,139 cycles after its clock returns
+  (1,219 in the short configuration), but its rows come back in H up to about 12,131
+  cycles after it (5,011), more than one frame, because H takes the mask at symbol 1
+  only. A chain with no kept latency (a proc reset during the loss) is measured on the
+  air, which takes up to 10,202 cycles and never succeeds at 32 used subcarriers, and
+  stays masked up to 19,354.
 - With a common half-sample arrival, the 4/16 rule can keep a chain a sample off for
   several frames (`test_deskew_half_sample_arrival[skew1]`).
 - A STROBE_LEAD raise during a sweep skips the slot it moves into the past, so that
