@@ -880,9 +880,9 @@ preamble body start. A measured lag can be a whole sample off, and the
 running deskew needs a whole preamble with the chain unmasked to confirm it.
 
 ``bte_deskew`` keeps one release point at a time in a register, with the
-symbol it belongs to, and steps it by 288 at each match. The match is an
-equality of the 16-bit sample index, registered like the unmask of a
-measured chain. With the release points and the moved flag below,
+symbol it belongs to, and steps it by 288 at each match. The match is a
+16-bit equality on the sample index that goes straight into the hold
+flags, the same path as the unmask of a measured chain. With the release points and the moved flag below,
 ``bte_deskew`` alone under yosys ``synth_ecp5 -nowidelut`` grows from 3,769
 to 3,906 LUT4, from 1,638 to 1,679 CCU2C and from 4,610 to 4,654
 flip-flops, with the same three EBRs. Its timing out of context has not
