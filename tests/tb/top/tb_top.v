@@ -802,7 +802,10 @@ module tb_top;
                 conv_skip[chain] = 1'b1;
                 #20 conv_skip[chain] = 1'b0;
                 #2000;
-                expect_read(A_STATUS, 32'h00700441, 32'h007004F1);
+                // The chain is released at the first prefix point after its
+                // restore, which can come before this read ends, so its
+                // ACTIVE_MASK bit is left to the checker's sample log.
+                expect_read(A_STATUS, 32'h00700401, 32'h007004B1);
             end
             wait_frames(3);
             expect_read(A_STATUS, 32'h00700401, 32'h007004F1);
