@@ -82,7 +82,7 @@ the full-size rejoin of a converter that returns a sample late.
 | Precoder cycles within 85% of 9,000 at 208 subcarriers | met: 5,918 point-to-point; hub 6,726, and 7,554 with a chain masked, against 7,650 | `tests/test_precoder.py` |
 | Weights bit for bit against the model | met in the precoder unit testbench, every passing top-level run and the full-size runs (15 frames each image) | `tests/test_precoder.py`, `tests/test_top.py` |
 | Gain loss against SVD, mean within 0.2 dB | met from each site's first pilot frame on every model channel (largest 0.105 dB); two whole-run means of the masked hub run are 0.242 and 0.240 dB | `runs/2026-12-21-gain-loss-2.md` |
-| Lane loss flagged, dropped and back within one frame | met for a converter that returns with its own latency: delay restored from the kept FIFO latency 135 samples after the lost flag clears (at most 643 cycles), 204 of 204 model returns at 15 dB, and the short lane-dropout, converter-access and converter-reset runs pass; a converter that returns a sample late takes 29,266 cycles | `tests/test_model_rejoin.py`, `runs/2026-12-21-rejoin-kept-latency.md` |
+| Lane loss flagged, dropped and back within one frame | met for a converter that returns with its own latency: delay restored from the kept FIFO latency 135 samples after the lost flag clears (at most 643 cycles) and unmasked at the next cyclic-prefix point (at most 1,139 cycles), 204 of 204 model returns at 15 dB, and the short lane-dropout, converter-access and converter-reset runs pass; its rows are back in H after up to about 12,131 cycles (not met); a converter that returns a sample late is flagged (REJOIN_MOVED) and took 29,266 cycles in the release run | `tests/test_model_rejoin.py`, `runs/2026-12-21-rejoin-kept-latency.md` |
 | Reset of each domain alone, mid-traffic, access in the first cycle after | met in both variants for proc, prec, mem, reg and conv; a proc reset cuts the engine's frame (abort word, LINK_ABORTS) | `tests/test_top.py` |
 | Concurrent requests on one register or resource | every case specified with its outcome and a test | `doc/interface.rst`, `tests/test_top_collisions.py` |
 | Interface timing budgets | written for every external interface; 10 of 11 with positive margin under assumed figures | specification, Interface timing budgets |
