@@ -189,7 +189,7 @@ old delay back, corrected by the change of its FIFO latency, and is unmasked
 without a measurement. If the running deskew then moves that chain before a
 confirmed frame has found it in line, the bit is set, in the cycle the move
 is decided on the second of two agreeing preambles (about ``b0 + 284``),
-some 100 us before the move applies. The event is one bit for all four
+about 95 us before the move applies at full size. The event is one bit for all four
 chains. DESKEW shows which delay changed once the move has applied. A
 proc reset clears the record of which chains came back, so a move after
 it sets nothing.
