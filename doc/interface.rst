@@ -185,14 +185,14 @@ after a reset sets no sticky bit.
 
 REJOIN_MOVED tells the host that a converter probably came back with a
 different pipeline latency. A chain that returns from a lane loss gets its
-old delay back, corrected by the change of its FIFO latency, and is unmasked
-without a measurement. If the running deskew then moves that chain before a
-confirmed frame has found it in line, the bit is set, in the cycle the move
-is decided on the second of two agreeing preambles (about ``b0 + 284``),
-about 95 us before the move applies at full size. The event is one bit for all four
-chains. DESKEW shows which delay changed once the move has applied. A
-proc reset clears the record of which chains came back, so a move after
-it sets nothing.
+old delay back, corrected by the change of its FIFO latency (a sure restore
+in the specification, Deskew). If the running deskew then moves that chain
+before a confirmed frame has found it in line, the bit is set, in the cycle
+the move is decided on the second of two agreeing preambles (about ``b0 +
+284``), about 95 us before the move applies at full size. The event is one
+bit for all four chains. DESKEW shows which delay changed once the move has
+applied. A ``proc`` reset clears the record of which chains came back, so a
+move after it sets nothing.
 
 LOCK, ACTIVE_MASK, FRAME_COUNT, CFO, DESKEW, BUSY, TRIGGERS_IGNORED, the
 preamble status and the proc events are copied together in one ``proc``
