@@ -2415,15 +2415,21 @@ load of 2,048 words takes 217,088 cycles (2.17 ms) without lock and about
 Lane-loss rejoin
 ----------------
 
-A chain's delay is corrected within one frame of its lane clock's return,
+A chain restored from its kept latency has its delay 643 cycles after its
+lane clock's return at the latest, and a trusted one is unmasked after at
+most 1,139 cycles (1,219 in the short configuration), both within one frame.
+Its rows are back in ``H`` after about 12,131 cycles (5,011), more than a
+frame (Deskew).
+
+A chain measured on the air has its delay corrected within one frame,
 9,914 cycles of the 10,000 in the worst case (507 of bring-up, then the wait
 for the next preamble and 560 samples to apply its result), when the chain's
 first measurement after its return is accepted (Deskew). The same sum is
-2,794 cycles against 2,880 in the short configuration. The chain is unmasked
-after at most 19,354 cycles and its rows are back in ``H`` after about
-21,098. A chain whose own peak is not usable takes up to 10,202 cycles, and
-a chain whose only pilot symbol is rejected waits for the next preamble.
-Both are listed under Not yet built or not yet met.
+2,794 cycles against 2,880 in the short configuration. Such a chain is
+unmasked after at most 19,354 cycles and its rows are back in ``H`` after
+about 21,098. A chain whose own peak is not usable takes up to 10,202
+cycles, and a chain whose only pilot symbol is rejected waits for the next
+preamble. These are listed under Not yet built or not yet met.
 
 Resources
 ---------
