@@ -1873,6 +1873,8 @@ def check(args, report, summary):
     if scenario == "sweep":
         check_beamformers(report, events, args.run, models, segments, commons, registers, params, config, summary)
         check_snr_reads(report, events, models, segments, registers, variant, config, segment_at, summary)
+    elif scenario == "collide_sweep":
+        check_snr_reads(report, events, models, segments, registers, variant, config, segment_at, summary)
     elif scenario == "capture":
         check_captures(report, events, args.run, segments, segment_at, summary)
     elif scenario == "registers":

@@ -81,6 +81,13 @@ def summary_errors(log):
     return int(found[0])
 
 
+def skipped_slots(log):
+    found = re.findall(r'^words \d+ .*, blocked \d+, skipped (\d+)$', log, re.M)
+    if len(found) != 1:
+        pytest.fail('no slot count line in the simulation output\n' + log[-3000:])
+    return int(found[0])
+
+
 @pytest.mark.parametrize('scenario', SCENARIOS)
 def test_sweep_spec(scenario):
     if shutil.which('make') is None:
@@ -92,5 +99,7 @@ def test_sweep_spec(scenario):
     code, log = run([binary, f'+scenario={number}'], timeout=60, cwd=out)
     (out / 'sim.log').write_text(log)
     errors = summary_errors(log)
+    skipped = skipped_slots(log)
     assert code == 0, log[-3000:]
     assert errors == 0, '\n'.join(line for line in log.splitlines() if 'ERROR' in line)[-4000:]
+    assert skipped == 0, f'{skipped} slots skipped'

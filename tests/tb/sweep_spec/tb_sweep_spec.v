@@ -255,7 +255,9 @@ module tb_sweep_spec;
     reg     array_known = 1'b0;
     reg [23:0] array_beams = 24'd0;
     integer lead_before = 32;
-    integer lead_change_tc = -100000;
+    integer lead_held = 32;
+    integer lead_changes_timed = 0;
+    integer lead_reaches = 0;
     reg [23:0] serve_before = 24'd0;
     reg [23:0] serve_previous = 24'd0;
     integer serve_change_tc = -100000;
@@ -275,7 +277,7 @@ module tb_sweep_spec;
     integer slots_written = 0;
     integer sweep_slots = 0;
     integer slots_blocked = 0;
-    integer lead_skips = 0;
+    integer slots_missed = 0;
     integer load_gap_min = 100000;
 
     integer need_since = -1;
@@ -324,7 +326,7 @@ module tb_sweep_spec;
         n_now = n_cur;
         if (strobe_lead != lead_before) begin
             lead_before = strobe_lead;
-            lead_change_tc = tc;
+            lead_change(strobe_lead);
         end
         if (serve_beam != serve_before) begin
             serve_previous = serve_before;
@@ -352,6 +354,7 @@ module tb_sweep_spec;
             last_word_tc = -1000;
             last_select = 1'b0;
             timed_ref = 1'b0;
+            lead_held = 32;
             array_known = 1'b0;
             load_active = 1'b0;
             loads_pending = 0;
@@ -441,9 +444,27 @@ module tb_sweep_spec;
         end
     endtask
 
+    // A lead that reaches the sequencer while the slots follow the frame timing
+    // waits for the next frame strobe. Count the changes that would have moved
+    // the pending decision into the past had they applied at once, so the
+    // scenario shows that it covers them.
+    task lead_change(input integer value);
+        begin
+            if (timed_ref) begin
+                lead_changes_timed = lead_changes_timed + 1;
+                if (!wait_strobe && n_now > prefix_start(slot_k) - value - 106)
+                    lead_reaches = lead_reaches + 1;
+            end
+        end
+    endtask
+
     // the schedule of the interface specification, Sweep and Without lock
     task reference_cycle;
         begin
+            // own copy of the lead
+            if (!timed_ref || frame_strobe)
+                lead_held = strobe_lead;
+
             // frame timing
             if (frame_strobe) begin
                 if (!timed_ref && locked) begin
@@ -469,13 +490,10 @@ module tb_sweep_spec;
             decided = 1'b0;
             while (timed_ref && !wait_strobe && !decided) begin
                 c_now = prefix_start(slot_k);
-                d_now = c_now - strobe_lead - 106;
+                d_now = c_now - lead_held - 106;
                 if (n_now > d_now) begin
-                    lead_skips = lead_skips + 1;
-                    if (tc != lead_change_tc) begin
-                        $sformat(text, "testbench: slot of symbol %0d passed undecided", slot_k);
-                        fail(text);
-                    end
+                    $sformat(text, "testbench: slot of symbol %0d passed undecided", slot_k);
+                    fail(text);
                     advance_slot;
                 end else begin
                     if (n_now == d_now)
@@ -490,7 +508,9 @@ module tb_sweep_spec;
                 slot_serve_b = serve_beam;
             end
             if (slot_open && tc == slot_cs_tc && !slot_matched && (slot_kind == SWEEP || slot_kind == SERVE)) begin
-                $sformat(text, "no word in the slot of symbol %0d, CS_N expected at n = %0d", slot_symbol, n_now);
+                slots_missed = slots_missed + 1;
+                $sformat(text, "slot of symbol %0d skipped, no CS_N fall at n = %0d (lead %0d)", slot_symbol, n_now,
+                         lead_held);
                 fail(text);
                 slot_open = 1'b0;
             end
@@ -552,7 +572,7 @@ module tb_sweep_spec;
                 end
             end
             slot_symbol = slot_k;
-            slot_strobe_n = c_now - strobe_lead;
+            slot_strobe_n = c_now - lead_held;
             slot_matched = 1'b0;
             slot_cs_tc = tc + 2;
             slot_take_tc = tc + 72;
@@ -734,11 +754,36 @@ module tb_sweep_spec;
         end
     endtask
 
+    // Changed 1 ns after the edge, because the sequencer takes the lead on one
+    // exact edge and a value driven on that edge could be seen either side of it.
     task set_lead(input integer value);
         begin
             @(posedge clk);
-            strobe_lead <= value;
             #1;
+            strobe_lead = value;
+        end
+    endtask
+
+    // STROBE_LEAD changed the given number of cycles before the decision of a symbol, with the lead of its frame
+    task lead_near_decision(input integer value, input integer symbol, input integer ahead);
+        begin
+            wait_frames(1);
+            @(negedge clk);
+            while (n_cur < frame_b0 + 288 * symbol - 32 - lead_held - 106 - ahead)
+                @(negedge clk);
+            set_lead(value);
+        end
+    endtask
+
+    // STROBE_LEAD changed in the cycle of the next frame strobe, or the given number of cycles after it
+    task lead_at_strobe(input integer value, input integer after);
+        begin
+            @(negedge clk);
+            while (!(frames_on && stream && n_cur == next_b0 + 287))
+                @(negedge clk);
+            repeat (after)
+                @(posedge clk);
+            set_lead(value);
         end
     endtask
 
@@ -869,9 +914,11 @@ module tb_sweep_spec;
         integer model_errors;
         begin
             model_errors = ic[0].model.errors + ic[1].model.errors + ic[2].model.errors + ic[3].model.errors;
-            $display("words %0d (beam selects by the ICs %0d, cut %0d, dropped by the ICs %0d), slots decided %0d, written %0d (sweep %0d), blocked %0d, skipped by a lead change %0d",
+            $display("words %0d (beam selects by the ICs %0d, cut %0d, dropped by the ICs %0d), slots decided %0d, written %0d (sweep %0d), blocked %0d, skipped %0d",
                      words_total, ic[0].model.strobes, cut_words, ic[0].model.dropped, slots_decided, slots_written,
-                     sweep_slots, slots_blocked, lead_skips);
+                     sweep_slots, slots_blocked, slots_missed);
+            $display("STROBE_LEAD changes while timed %0d, of which %0d would have passed the pending decision at once",
+                     lead_changes_timed, lead_reaches);
             $display("serving writes without lock %0d (longest wait %0d cycles), sweep tags checked %0d, loads done %0d, shortest load-word to decision gap %0d",
                      serving_writes, serving_latency_max, tags_checked, loads_done, load_gap_min);
             $display("tb_sweep_spec scenario %0d: %0d checks, %0d errors (%0d in the beamformer models)", scenario, checks,
@@ -967,6 +1014,18 @@ module tb_sweep_spec;
                 @(posedge clk);
             serve_beam <= {6'd7, 6'd7, 6'd7, 6'd7};
             wait_frames(2);
+            set_lead(32);
+
+            // STROBE_LEAD raised and lowered just ahead of sweep decisions, and
+            // changed in the frame strobe cycle and in the cycle after it
+            wait_frames(1);
+            lead_near_decision(100, 6, 20);
+            lead_near_decision(0, 7, 3);
+            lead_near_decision(64, 5, 1);
+            lead_at_strobe(60, 0);
+            lead_at_strobe(20, 1);
+            wait_frames(1);
+            check(lead_reaches >= 2, "testbench: no STROBE_LEAD change came within reach of a pending decision");
             set_lead(32);
             wait_untimed(40000);
             $display("%0.1f ns x_index at %0d, past %0d wraps", $realtime, n_cur, n_cur / 65536);

@@ -178,8 +178,9 @@
         end
     endtask
 
-    // Sweep: the array beam against the front's tag at the body start of every
-    // sweep symbol, with the slots that a STROBE_LEAD change skipped
+    // Sweep: every strobe against the slots of the lead held for its frame, the
+    // array beam against the front's tag at the body start of every sweep
+    // symbol, and SNR entries of the swept beams read back
     reg [23:0] bf_shift [0:3];
     integer    bf_bits [0:3];
     reg [23:0] bf_selected = 24'd0;
@@ -215,60 +216,148 @@
         end
     endgenerate
 
+    // only in the sweep collision run, where nothing else disturbs the slots
+    reg     sweep_checking = 1'b0;
+    reg     sweep_watch = 1'b0;
+    integer sweep_b0 = -1;
+    integer sweep_matched = 0, sweep_skipped = 0, sweep_late = 0, strobes_off_slot = 0;
+    integer symbol_k;
+
+    // The sequencer's own copy of STROBE_LEAD, taken without frame timing and
+    // in every frame strobe cycle, so one value holds from a frame strobe to
+    // the next.
+    integer lead_copy = 32;
+    integer lead_seen = 32;
+    integer lead_reaches = 0;
+
+    always @(negedge dut.proc_clk) begin
+        if (dut.u_sweep.strobe_lead != lead_seen) begin
+            lead_seen = dut.u_sweep.strobe_lead;
+            if (sweep_checking && sweep_watch && dut.u_sweep.timed)
+                for (symbol_k = 5; symbol_k < NSYM; symbol_k = symbol_k + 1)
+                    if (dut.u_proc.x_index <= sweep_b0 + 288 * symbol_k - 138 - lead_copy &&
+                        dut.u_proc.x_index > sweep_b0 + 288 * symbol_k - 138 - lead_seen) begin
+                        lead_reaches = lead_reaches + 1;
+                        $display("%0d ns: STROBE_LEAD %0d reaches proc at x %0d, %0d cycles ahead of the decision of symbol %0d at lead %0d",
+                                 $time, lead_seen, dut.u_proc.x_index,
+                                 sweep_b0 + 288 * symbol_k - 138 - lead_copy - dut.u_proc.x_index, symbol_k, lead_copy);
+                    end
+        end
+        if (!dut.u_sweep.timed || dut.u_sweep.frame_strobe)
+            lead_copy = dut.u_sweep.strobe_lead;
+        if (dut.u_sweep.frame_strobe) begin
+            sweep_watch = dut.u_sweep.timed && dut.u_sweep.locked;
+            sweep_b0 = dut.u_proc.x_index - 288;
+        end
+    end
+
+    // strobe at c_k - L of a slot of this frame, or of symbols 0 and 1 of the next
+    reg strobe_placed;
+
     always @(posedge bf_load[0]) begin
         #0.5;
         array_beams = bf_selected;
         array_known = 1'b1;
         strobe_x = dut.u_proc.x_index;
-    end
-
-    // slot decisions and skips of the sequencer, by symbol
-    reg [NSYM-1:0] skipped = 0;
-    integer        decided_lead [0:NSYM-1];
-    integer        sweep_b0 = -1;
-    reg            sweep_watch = 1'b0;
-    integer        sweep_matched = 0, sweep_skipped = 0, sweep_late = 0;
-    integer        lead_used_old = 0, lead_used_new = 0;
-    integer        lead_now = 32;
-    integer        symbol_k;
-
-    always @(negedge dut.proc_clk) begin
-        if (dut.u_sweep.slot_passed)
-            skipped[dut.u_sweep.symbol] = 1'b1;
-        if (dut.u_sweep.slot_now)
-            decided_lead[dut.u_sweep.symbol] = dut.u_sweep.strobe_lead;
-        if (dut.u_sweep.frame_strobe) begin
-            sweep_watch = dut.u_sweep.timed && dut.u_sweep.locked;
-            sweep_b0 = dut.u_proc.x_index - 288;
-            skipped = 0;
+        if (sweep_checking && sweep_watch) begin
+            strobe_placed = 1'b0;
+            for (symbol_k = 0; symbol_k < NSYM; symbol_k = symbol_k + 1)
+                if (strobe_x == sweep_b0 + 288 * symbol_k - 32 - lead_copy + (symbol_k < 2 ? FRAME_LEN : 0))
+                    strobe_placed = 1'b1;
+            if (!strobe_placed) begin
+                strobes_off_slot = strobes_off_slot + 1;
+                $sformat(text, "strobe at x %0d in no slot of the frame at b0 %0d with lead %0d", strobe_x, sweep_b0,
+                         lead_copy);
+                fail(text);
+            end
         end
     end
 
-    // only in the sweep collision run, where nothing else disturbs the slots
-    reg sweep_checking = 1'b0;
+    // beams on the array at each sweep symbol's body start, by tag
+    reg [23:0] measured_beams [0:63];
+    integer    measured_x [0:63];
+    integer    measured_site [0:63];
+    reg        measured_in_steps [0:63];
+    reg        steps_on = 1'b0;
+    reg [5:0]  tag;
+
+    initial
+        for (s_index = 0; s_index < 64; s_index = s_index + 1) begin
+            measured_x[s_index] = -1;
+            measured_in_steps[s_index] = 1'b0;
+        end
 
     always @(negedge dut.proc_clk)
         if (sweep_checking && sweep_watch && dut.proc_sweep_enable)
             for (symbol_k = 5; symbol_k < NSYM; symbol_k = symbol_k + 1)
                 if (dut.u_proc.x_index == sweep_b0 + 288 * symbol_k) begin
-                    if (skipped[symbol_k]) begin
-                        // no strobe since the previous slot, so the array keeps the previous beam
+                    tag = dut.u_sweep.sweep_beam;
+                    measured_beams[tag] = array_beams;
+                    measured_x[tag] = dut.u_proc.x_index;
+                    measured_site[tag] = VARIANT == 1 ? (dut.frame_count + HUB_OFFSET) % 8 : 0;
+                    measured_in_steps[tag] = steps_on;
+                    if (strobe_x <= sweep_b0 + 288 * (symbol_k - 1)) begin
+                        // no strobe since the previous symbol, so the array keeps the previous beam
                         sweep_skipped = sweep_skipped + 1;
-                        if (strobe_x > sweep_b0 + 288 * symbol_k - 288)
-                            fail("a skipped sweep slot was strobed");
-                    end else if (array_beams !== {4{dut.u_sweep.sweep_beam}}) begin
-                        $sformat(text, "sweep symbol %0d on beams %06h, tag %0d", symbol_k, array_beams,
-                                 dut.u_sweep.sweep_beam);
+                        $sformat(text, "sweep symbol %0d skipped, measured on beams %06h under tag %0d", symbol_k,
+                                 array_beams, tag);
                         fail(text);
-                    end else if (strobe_x != sweep_b0 + 288 * symbol_k - 32 - decided_lead[symbol_k]) begin
+                    end else if (array_beams !== {4{tag}}) begin
+                        $sformat(text, "sweep symbol %0d on beams %06h, tag %0d", symbol_k, array_beams, tag);
+                        fail(text);
+                    end else if (strobe_x != sweep_b0 + 288 * symbol_k - 32 - lead_copy) begin
                         sweep_late = sweep_late + 1;
                         $sformat(text, "sweep symbol %0d strobed at x %0d, %0d expected with lead %0d", symbol_k,
-                                 strobe_x, sweep_b0 + 288 * symbol_k - 32 - decided_lead[symbol_k],
-                                 decided_lead[symbol_k]);
+                                 strobe_x, sweep_b0 + 288 * symbol_k - 32 - lead_copy, lead_copy);
                         fail(text);
                     end else
                         sweep_matched = sweep_matched + 1;
                 end
+
+    // One SNR entry of each beam swept during the lead steps, once its table
+    // write is certainly done. The beam on the array when it was measured must
+    // be the beam of its tag, and the checker compares the entry with the model.
+    // The reads take the block entries of chains 0 and 1, because chains 2 and
+    // 3 and the noise entry read zero for most beams of this stream, which
+    // would leave the model comparison nothing to tell apart.
+    integer snr_reads = 0, snr_wrong = 0;
+    reg     snr_done [0:63];
+
+    initial
+        for (s_index = 0; s_index < 64; s_index = s_index + 1)
+            snr_done[s_index] = 1'b0;
+
+    task snr_read_swept(input integer limit);
+        integer beam, count;
+        reg [3:0]  block;
+        reg [31:0] entry;
+        integer tries;
+        begin
+            count = 0;
+            for (beam = 0; beam < 64; beam = beam + 1)
+                if (count < limit && measured_in_steps[beam] && !snr_done[beam] && measured_x[beam] >= 0 &&
+                    dut.u_proc.x_index > measured_x[beam] + 1000) begin
+                    block = {3'd0, snr_reads[1]};
+                    qspi_write(A_SNR_ADDRESS, {17'd0, measured_site[beam][2:0], 1'b0, snr_reads[0], beam[5:0], block});
+                    tries = 0;
+                    entry = 32'd0;
+                    while (!entry[31] && tries < 4) begin
+                        qspi_read(A_SNR_DATA, entry);
+                        tries = tries + 1;
+                    end
+                    expect_value("SNR_DATA READY for a swept beam", entry[31], 1'b1);
+                    if (measured_beams[beam] !== {4{beam[5:0]}}) begin
+                        snr_wrong = snr_wrong + 1;
+                        $sformat(text, "SNR entry of beam %0d chain %0d read back, measured at x %0d on beams %06h",
+                                 beam, snr_reads % 2, measured_x[beam], measured_beams[beam]);
+                        fail(text);
+                    end
+                    snr_done[beam] = 1'b1;
+                    snr_reads = snr_reads + 1;
+                    count = count + 1;
+                end
+        end
+    endtask
 
     // a STROBE_LEAD write whose value reaches proc a given number of cycles ahead of a sweep decision
     task lead_change(input [6:0] value, input integer symbol, input integer ahead);
@@ -283,7 +372,7 @@
     endtask
 
     task run_sweep_collisions;
-        integer n, skips;
+        integer n;
         reg [31:0] value;
         begin
             sweep_checking = 1'b1;
@@ -312,17 +401,24 @@
             qspi_read(A_SWEEP_STATUS, value);
             expect_value("SWEEP_STATUS after codebook writes", value[2:0], 3'b100);
 
-            // STROBE_LEAD raised and lowered across sweep decisions: a raise that
-            // reaches proc less than the raise ahead of the decision skips that slot
-            skips = sweep_skipped;
+            // STROBE_LEAD raised and lowered shortly ahead of sweep decisions.
+            // Each new value waits for the next frame strobe, so no slot is
+            // skipped and every swept beam is measured on its own beam.
+            steps_on = 1'b1;
             for (n = 0; n < 6; n = n + 1) begin
                 lead_change(n[0] ? 7'd32 : 7'd100, 6 + n % 3, (n[0] ? 40 : 20 + 10 * n));
                 wait_frames(1);
+                snr_read_swept(8);
             end
-            expect_value("a sweep slot skipped by a STROBE_LEAD raise", sweep_skipped > skips, 1'b1);
+            steps_on = 1'b0;
+            expect_value("STROBE_LEAD raises within reach of a pending sweep decision", lead_reaches >= 2, 1'b1);
             wait_frames(1);
+            snr_read_swept(64);
+            expect_value("no sweep slot skipped", sweep_skipped, 0);
+            expect_value("no SNR entry measured on a wrong beam", snr_wrong, 0);
+            expect_value("SNR entries of beams swept during the lead steps", snr_reads >= 32, 1'b1);
             expect_value("sweep symbols checked", sweep_matched >= 20, 1'b1);
-            $fdisplay(events, "X %0d %0d collision_checks %0d sweep %0d skipped %0d", $time, dut.u_proc.x_index,
-                      collision_checks, sweep_matched, sweep_skipped);
+            $fdisplay(events, "X %0d %0d collision_checks %0d sweep %0d skipped %0d snr %0d wrong %0d", $time,
+                      dut.u_proc.x_index, collision_checks, sweep_matched, sweep_skipped, snr_reads, snr_wrong);
         end
     endtask
