@@ -191,11 +191,35 @@ def test_wrong_delay_is_corrected():
     assert all(delays[k] == before[k] for n, delays in model.delay_log if n > slip for k in (0, 1, 3))
 
 
+# A trusted chain's release points, from the latest frame decision that the deskew has seen
+DECISION_SEEN = 268
+CP_LEN = 32
+
+
+def release_point(frames, after):
+    """First release point after sample after, by the rule of a trusted chain's release.
+
+    Each frame gives the cyclic-prefix starts of its symbols 2 to NSYM - 1, of the next
+    preamble and of the next frame's symbol 1. Its decision reaches the deskew at
+    b0 + 268, and the points of the frame before that lie after it are dropped.
+    """
+    points = []
+    for position, frame in enumerate(frames):
+        b0 = frame["b0"]
+        following = frames[position + 1]["b0"] + DECISION_SEEN if position + 1 < len(frames) else math.inf
+        own = [b0 + SYMBOL_LEN * k - CP_LEN for k in range(2, FULL.nsym)]
+        own += [b0 + FULL.frame_len - CP_LEN, b0 + FULL.frame_len + SYMBOL_LEN - CP_LEN]
+        points += [point for point in own if after < point <= following]
+    return min(points)
+
+
 def test_converter_back_late_is_caught():
     # Chain 2's converter comes back one sample later than its pipeline was, which
-    # breaks the assumed converter property. The restore keeps the old alignment,
-    # and the running deskew moves the chain at the spare samples of the second
-    # confirmed frame after its unmask, which is flagged.
+    # breaks the assumed converter property. The restore keeps the old alignment, the
+    # chain is trusted and released a sample off, and the running deskew moves it at
+    # the spare samples of the second confirmed frame after its unmask, which is
+    # flagged. That move is the chain's corrected delay, and the requirement wants it
+    # within one frame of the lane clock's return.
     loss = START + SETTLE + 4200
     events = {2: [(loss, loss + 1500, 30, 300, 1, 10.0)]}
     count = SETTLE + 5 * FULL.frame_len
@@ -204,14 +228,38 @@ def test_converter_back_late_is_caught():
     raw_re, raw_im, lost, levels, latency = fifo_streams(runs, air_re, air_im)
     model = chain.ProcChain(FULL, delays=true_delays(latency)).run_raw(raw_re, raw_im, count, 0, lost, levels)
     back = loss + 1500 - START
+
+    # sure restore within one frame
     restore = next(r for r in model.restores if r["chain"] == 2 and r["index"] > back)
-    unmask = next(r["unmask"] for r in model.rejoins if r["chain"] == 2 and r["accepted"])
-    assert restore["apply"] - back < FULL.frame_len
+    assert restore["sure"]
+    assert restore["apply"] - back <= FULL.frame_len
+
+    # held until the release point, never measured
+    unmask = release_point(model.frames, restore["apply"])
+    assert [r["unmask"] for r in model.releases if r["chain"] == 2] == [unmask]
+    assert not [r for r in model.rejoins if r["chain"] == 2]
+    assert all(model.mask[back:unmask] >> 2 & 1)
+    assert not model.mask[unmask] >> 2 & 1
+    assert unmask - back <= FULL.frame_len
+
+    # released a sample off
+    delays = delay_at(model, unmask)
+    assert delays[2] + latency[2, unmask] == delays[0] + latency[0, unmask] + 1
+
+    # one flagged move, on the second confirmed frame after the unmask, that lines the chain up
     flagged = [m for m in model.moved_after_rejoin if m["chain"] == 2]
     assert len(flagged) == 1
-    assert flagged[0]["apply"] <= unmask + FULL.frame_len + SYMBOL_LEN * FULL.nsym
-    delays = delay_at(model, flagged[0]["apply"])
-    assert delays[2] == delays[0] + int(latency[0, flagged[0]["apply"]]) - int(latency[2, flagged[0]["apply"]])
+    second = [f for f in model.frames if f["b0"] > unmask and f["confirmed"]][1]
+    moved = flagged[0]["apply"]
+    assert flagged[0]["frame_count"] == second["frame_count"]
+    assert moved == second["b0"] + SYMBOL_LEN * FULL.nsym
+    assert delay_at(model, moved - 1)[2] != flagged[0]["delay"] == delay_at(model, moved)[2]
+    delays = delay_at(model, moved)
+    assert delays[2] + latency[2, moved] == delays[0] + latency[0, moved]
+
+    # corrected delay within one frame of the return
+    assert moved - back <= FULL.frame_len, \
+        "corrected delay applies %d samples after the lane clock's return" % (moved - back)
 
 
 def test_noise_only_chain_keeps_its_alignment():
