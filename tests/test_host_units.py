@@ -89,6 +89,16 @@ def test_interrupt_sources(tmp_path):
     assert latency and float(latency.group(1)) <= 200.0, latency
 
 
+def test_rejoin_moved_status_and_interrupt(tmp_path):
+    """A rejoin_moved pulse sets REJOIN_MOVED in STATUS, which only its STATUS_CLEAR bit clears, and source 19,
+    which drives irq_n only while enabled and clears on IRQ_CLEAR."""
+    log = host_irq_log(tmp_path)
+    problems = failures(log, "rejoin")
+    assert not problems, "\n".join(problems[:20])
+    section = re.search(r"^REJOIN checks (\d+)$", log, re.M)
+    assert section and int(section.group(1)) >= 19, section
+
+
 def test_interrupt_event_wins_over_clear(tmp_path):
     problems = failures(host_irq_log(tmp_path), "clear")
     assert not problems, "\n".join(problems[:20])

@@ -39,7 +39,7 @@ module tb_host_irq;
 
     // sources
     reg         proc_lock = 1'b0, proc_capture_busy = 1'b0, proc_capture_overflow = 1'b0;
-    reg         proc_frame_missed = 1'b0;
+    reg         proc_frame_missed = 1'b0, proc_rejoin_moved = 1'b0;
     reg  [3:0]  proc_lane_error = 4'h0, proc_fifo_error = 4'h0, proc_lane_lost = 4'h0;
     reg  [15:0] proc_frame_count = 16'd0;
     reg  [3:0]  proc_sync_detected = 4'h0, proc_sync_timing = 4'h0;
@@ -73,7 +73,7 @@ module tb_host_irq;
         .proc_codebook_busy(1'b0), .proc_timed(1'b0), .proc_lane_lost(proc_lane_lost),
         .proc_frame_missed(proc_frame_missed), .proc_sync_detected(proc_sync_detected),
         .proc_sync_lead(proc_sync_lead), .proc_sync_timing(proc_sync_timing),
-        .proc_sync_peak(proc_sync_peak), .proc_sync_offset(proc_sync_offset), .proc_rejoin_moved(1'b0),
+        .proc_sync_peak(proc_sync_peak), .proc_sync_offset(proc_sync_offset), .proc_rejoin_moved(proc_rejoin_moved),
         .prec_clk(prec_clk), .prec_rst(prec_rst), .prec_cycles(16'd0), .prec_weight_stall(prec_weight_stall),
         .mem_clk(mem_clk), .mem_rst(mem_rst), .mem_link_frames(32'd0), .mem_link_error(mem_link_error),
         .mem_memory_ready(1'b0), .mem_words_captured(24'd0), .pll_lock(3'b111),
@@ -99,6 +99,7 @@ module tb_host_irq;
     localparam [15:0] A_IRQ_ENABLE = 16'h011C;
     localparam [15:0] A_IRQ_CLEAR = 16'h0120;
     localparam [31:0] ALL = 32'h000F_FFFF;
+    localparam [31:0] STICKY = 32'h0003_FF00;
     localparam real   LATENCY_LIMIT = 200.0;
 
     integer errors = 0, checks = 0;
@@ -138,7 +139,7 @@ module tb_host_irq;
     task fire;
         input integer b;
         begin
-            if (b < 16) begin
+            if (b < 16 || b == 19) begin
                 if (b == 13)
                     proc_lock = 1'b1;
                 if (b == 14)
@@ -155,7 +156,8 @@ module tb_host_irq;
                     12: proc_frame_missed = 1'b1;
                     13: proc_lock = 1'b0;
                     14: proc_capture_busy = 1'b0;
-                    default: proc_capture_overflow = 1'b1;
+                    15: proc_capture_overflow = 1'b1;
+                    default: proc_rejoin_moved = 1'b1;
                 endcase
                 @(posedge proc_clk);
                 #0.1;
@@ -164,6 +166,7 @@ module tb_host_irq;
                 proc_fifo_error = 4'h0;
                 proc_frame_missed = 1'b0;
                 proc_capture_overflow = 1'b0;
+                proc_rejoin_moved = 1'b0;
             end else if (b == 16) begin
                 @(posedge prec_clk);
                 #0.1;
@@ -187,7 +190,7 @@ module tb_host_irq;
     endtask
 
     real    latency, latency_max = 0.0, irq_fell;
-    integer b, k, n;
+    integer b, k, n, first_checks;
     reg [31:0] value, expected;
 
     always @(negedge irq_n)
@@ -198,7 +201,7 @@ module tb_host_irq;
         input integer b;
         begin
             master.write(A_IRQ_CLEAR, ALL);
-            master.write(A_STATUS_CLEAR, 32'h0001_FF00);
+            master.write(A_STATUS_CLEAR, STICKY);
             master.write(A_CAPTURE_STATUS, 32'h4);
             master.write(A_IRQ_ENABLE, ALL & ~(32'd1 << b));
             master.read(A_IRQ_STATUS, value);
@@ -246,10 +249,10 @@ module tb_host_irq;
             end
 
             // the sources that also set STATUS or CAPTURE_STATUS still do
-            if (b >= 4 && b < 12 || b == 17) begin
+            if (b >= 4 && b < 12 || b == 17 || b == 19) begin
                 master.read(A_STATUS, value);
-                expected = b < 8 ? 32'd1 << (b + 4) : b < 12 ? 32'd1 << (b + 4) : 32'h0001_0000;
-                check("STATUS sticky bit of the source", value & 32'h0001_FF00, expected);
+                expected = b < 12 ? 32'd1 << (b + 4) : b == 17 ? 32'h0001_0000 : 32'h0002_0000;
+                check("STATUS sticky bit of the source", value & STICKY, expected);
             end
             if (b == 15) begin
                 master.read(A_CAPTURE_STATUS, value);
@@ -258,7 +261,7 @@ module tb_host_irq;
 
             // an event while set leaves one bit, and STATUS_CLEAR leaves IRQ_STATUS alone
             fire(b);
-            master.write(A_STATUS_CLEAR, 32'h0001_FF00);
+            master.write(A_STATUS_CLEAR, STICKY);
             master.read(A_IRQ_STATUS, value);
             check("IRQ_STATUS after a second event", value, 32'd1 << b);
             master.write(A_IRQ_CLEAR, ALL);
@@ -340,9 +343,74 @@ module tb_host_irq;
         master.read(A_IRQ_STATUS, value);
         check("proc reset raises nothing", value, 32'h0);
 
-        for (b = 0; b < 19; b = b + 1)
+        for (b = 0; b < 20; b = b + 1) begin
+            group = b == 19 ? "rejoin" : "irq";
             source_round(b);
+        end
+        group = "irq";
         $display("LATENCY max %0.1f ns", latency_max);
+
+        // REJOIN_MOVED in STATUS stays set until its own STATUS_CLEAR bit
+        group = "rejoin";
+        first_checks = checks;
+        master.write(A_IRQ_ENABLE, 32'h0);
+        master.write(A_IRQ_CLEAR, ALL);
+        master.write(A_STATUS_CLEAR, STICKY);
+        master.read(A_STATUS, value);
+        check("STATUS sticky bits before the event", value & STICKY, 32'h0);
+        fire(19);
+        #400;
+        master.read(A_STATUS, value);
+        check("STATUS sticky bits after one rejoin_moved pulse", value & STICKY, 32'h0002_0000);
+        master.read(A_IRQ_STATUS, value);
+        check("IRQ_STATUS after one rejoin_moved pulse", value, 32'h0008_0000);
+        check("irq_n high while source 19 is disabled", irq_n, 1'b1);
+        #5000;
+        master.read(A_STATUS, value);
+        check("REJOIN_MOVED 5 us after the pulse", value[17], 1'b1);
+        master.write(A_STATUS_CLEAR, 32'hFFFD_FFFF);
+        master.read(A_STATUS, value);
+        check("REJOIN_MOVED after a STATUS_CLEAR without bit 17", value[17], 1'b1);
+        master.write(A_IRQ_CLEAR, 32'h0008_0000);
+        master.read(A_STATUS, value);
+        check("REJOIN_MOVED after IRQ_CLEAR of source 19", value[17], 1'b1);
+        master.read(A_IRQ_STATUS, value);
+        check("IRQ_STATUS after IRQ_CLEAR of source 19", value, 32'h0);
+
+        // a proc reset neither clears it nor raises the source again
+        proc_reset_request = 1'b1;
+        #300 proc_reset_request = 1'b0;
+        #1000;
+        master.read(A_STATUS, value);
+        check("REJOIN_MOVED after a proc reset", value[17], 1'b1);
+        master.read(A_IRQ_STATUS, value);
+        check("IRQ_STATUS after a proc reset", value, 32'h0);
+
+        // STATUS_CLEAR of bit 17 leaves IRQ_STATUS alone
+        fire(19);
+        #400;
+        master.write(A_STATUS_CLEAR, 32'h0002_0000);
+        master.read(A_STATUS, value);
+        check("REJOIN_MOVED after its STATUS_CLEAR", value[17], 1'b0);
+        master.read(A_IRQ_STATUS, value);
+        check("source 19 pending after the STATUS clear", value, 32'h0008_0000);
+        check("irq_n high before source 19 is enabled", irq_n, 1'b1);
+        master.write(A_IRQ_ENABLE, 32'h0008_0000);
+        #100;
+        check("irq_n low once source 19 is enabled", irq_n, 1'b0);
+        master.write(A_IRQ_ENABLE, ALL & ~32'h0008_0000);
+        #100;
+        check("irq_n high once source 19 is disabled", irq_n, 1'b1);
+        master.write(A_IRQ_ENABLE, ALL);
+        #100;
+        check("irq_n low with every source enabled", irq_n, 1'b0);
+        master.write(A_IRQ_CLEAR, 32'h0008_0000);
+        master.read(A_IRQ_STATUS, value);
+        check("IRQ_STATUS after IRQ_CLEAR", value, 32'h0);
+        check("irq_n high after IRQ_CLEAR", irq_n, 1'b1);
+        master.read(A_STATUS, value);
+        check("STATUS sticky bits at the end", value & STICKY, 32'h0);
+        $display("REJOIN checks %0d", checks - first_checks);
 
         // an event in the cycle its bit is cleared wins
         group = "clear";
