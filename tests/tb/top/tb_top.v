@@ -791,7 +791,7 @@ module tb_top;
                 conv_stop[chain] = 1'b1;
                 clock_event(chain, "stop");
                 #4000;
-                expect_read(A_STATUS, 32'h00700441, 32'h007004F1);
+                expect_read(A_STATUS, 32'h00700441, 32'h007204F1);
 
                 // it comes back one sample later than it left
                 conv_late[chain] = 1'b1;
@@ -808,7 +808,15 @@ module tb_top;
                 expect_read(A_STATUS, 32'h00700401, 32'h007004B1);
             end
             wait_frames(3);
-            expect_read(A_STATUS, 32'h00700401, 32'h007004F1);
+
+            // only the late converter is moved by the running deskew, which sets REJOIN_MOVED
+            if (scenario == "drop_stop") begin
+                expect_read(A_STATUS, 32'h00720401, 32'h007204F1);
+                expect_read(A_IRQ_STATUS, 32'h00080000, 32'h00080000);
+            end else begin
+                expect_read(A_STATUS, 32'h00700401, 32'h007204F1);
+                expect_read(A_IRQ_STATUS, 32'h00000000, 32'h00080000);
+            end
             end_frames = 2;
         end else if (scenario == "drop_reference") begin
             // the reference chain, back shortly before the next preamble
