@@ -223,31 +223,35 @@ def hold_regions():
     # synchronizer. It goes to the link stage with every flop it resets and
     # with the reg copy of the mem SOFT_RESET bit that it reads, whatever names
     # synthesis gave them, so the crossing into mem stays short.
-    holds = [name for name in fabric if name.replace("$flatten\\", "").lstrip("\\").startswith("u_clocks.link_hold")]
-    if len(holds) != 1:
-        raise RuntimeError("expected one link_hold flop, found %d" % len(holds))
-    gate = dict(items(fabric[holds[0]].ports))["LSR"].net.driver.cell
-    if gate is None or gate.name not in fabric or not is_logic(gate):
-        raise RuntimeError("the reset of link_hold is not driven by a gate")
-    copies = set()
-    for _, port in items(gate.ports):
-        net = port.net
-        if net is not None and net.driver.cell is not None and net.driver.cell.name != gate.name \
-                and net.driver.cell.name in fabric and fabric[net.driver.cell.name].type == "TRELLIS_FF":
-            copies.add(net.driver.cell.name)
-    flops = set()
-    for _, port in items(gate.ports):
-        net = port.net
-        if net is None or net.driver.cell is None or net.driver.cell.name != gate.name:
-            continue
-        for user in each(net.users):
-            if user.cell is not None and str(user.port) == "LSR" and user.cell.name in fabric:
-                flops.add(user.cell.name)
-    if len(copies) != 1 or len(flops) < 2:
-        raise RuntimeError("the link_hold reset gate reads %d flops and resets %d" % (len(copies), len(flops)))
-    for name in sorted(copies) + [gate.name] + sorted(flops):
-        assigned[name] = "link_phy"
-    print("floorplan: mem reset input from %s to %s" % (", ".join(sorted(copies)), ", ".join(sorted(flops))))
+    # The stand-in top of the pin checks has no link stage reset, and says so.
+    if os.environ.get("BTE_FLOORPLAN_STANDIN") == "1":
+        print("floorplan: stand-in design, mem reset input rule not applied")
+    else:
+        holds = [name for name in fabric if name.replace("$flatten\\", "").lstrip("\\").startswith("u_clocks.link_hold")]
+        if len(holds) != 1:
+            raise RuntimeError("expected one link_hold flop, found %d" % len(holds))
+        gate = dict(items(fabric[holds[0]].ports))["LSR"].net.driver.cell
+        if gate is None or gate.name not in fabric or not is_logic(gate):
+            raise RuntimeError("the reset of link_hold is not driven by a gate")
+        copies = set()
+        for _, port in items(gate.ports):
+            net = port.net
+            if net is not None and net.driver.cell is not None and net.driver.cell.name != gate.name \
+                    and net.driver.cell.name in fabric and fabric[net.driver.cell.name].type == "TRELLIS_FF":
+                copies.add(net.driver.cell.name)
+        flops = set()
+        for _, port in items(gate.ports):
+            net = port.net
+            if net is None or net.driver.cell is None or net.driver.cell.name != gate.name:
+                continue
+            for user in each(net.users):
+                if user.cell is not None and str(user.port) == "LSR" and user.cell.name in fabric:
+                    flops.add(user.cell.name)
+        if len(copies) != 1 or len(flops) < 2:
+            raise RuntimeError("the link_hold reset gate reads %d flops and resets %d" % (len(copies), len(flops)))
+        for name in sorted(copies) + [gate.name] + sorted(flops):
+            assigned[name] = "link_phy"
+        print("floorplan: mem reset input from %s to %s" % (", ".join(sorted(copies)), ", ".join(sorted(flops))))
 
     fanout = {name: sinks(name, cell) for name, cell in fabric.items() if is_logic(cell)}
     for _ in range(32):

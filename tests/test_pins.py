@@ -110,7 +110,7 @@ def routed():
                          "--pre-place", FLOORPLAN, "--pre-route", FLOORPLAN,
                          "--post-route", os.path.join(CASES, "report_placement.py"),
                          "--textcfg", config, "-l", os.path.join(out, "nextpnr.log")],
-              900, env={"PLACEMENT_REPORT": report})
+              900, env={"PLACEMENT_REPORT": report, "BTE_FLOORPLAN_STANDIN": "1"})
     log = pnr.stdout + pnr.stderr
     assert pnr.returncode == 0, log[-3000:]
     with open(report) as handle:
