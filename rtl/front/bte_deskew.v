@@ -1168,30 +1168,7 @@ module bte_deskew #(
         end
     endgenerate
 
-    // Moved after a rejoin
-    // A sure restore marks the chain until a confirmed frame finds it in
-    // line. A preamble move of a marked chain means the converter came back
-    // with a different latency.
-    reg  [3:0] rejoined;
     wire [3:0] preamble_move;
-
-    generate
-        for (k = 0; k < 4; k = k + 1) begin : g_rejoined
-            always @(posedge clk or posedge rst)
-                if (rst)
-                    rejoined[k] <= 1'b0;
-                else if (restore_end[k])
-                    rejoined[k] <= restore_sure[k];
-                else if (own_stage3 && (own_confirm[k] || preamble_move[k]))
-                    rejoined[k] <= 1'b0;
-        end
-    endgenerate
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            rejoin_moved <= 1'b0;
-        else
-            rejoin_moved <= own_stage3 && (preamble_move & rejoined) != 4'h0;
 
     // Results, clamped to 0..15. The own-peak results come three cycles after
     // own_valid, the pilot results at their index.
@@ -1232,6 +1209,39 @@ module bte_deskew #(
         commit_preamble_index <= own_b0 + PREAMBLE_APPLY;
         commit_rejoin_index <= own_stage3 ? own_b0 + REJOIN_APPLY : result_body + REJOIN_APPLY;
     end
+
+    // Moved after a rejoin
+    // A sure restore marks the chain until a confirmed frame finds it in
+    // line. A preamble move of a marked chain means the converter came back
+    // with a different latency. Both are judged a cycle after own_stage3,
+    // from the registered preamble moves, to keep the own-peak compares off
+    // this path.
+    reg  [3:0] rejoined;
+    reg  [3:0] confirm_seen;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            confirm_seen <= 4'h0;
+        else
+            confirm_seen <= own_stage3 ? own_confirm : 4'h0;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_rejoined
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    rejoined[k] <= 1'b0;
+                else if (restore_end[k])
+                    rejoined[k] <= restore_sure[k];
+                else if (confirm_seen[k] || commit_preamble[k])
+                    rejoined[k] <= 1'b0;
+        end
+    endgenerate
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            rejoin_moved <= 1'b0;
+        else
+            rejoin_moved <= (commit_preamble & rejoined) != 4'h0;
 
     assign result_valid = commit_valid;
     assign result_preamble = commit_preamble;
