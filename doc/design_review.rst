@@ -11,9 +11,8 @@ chain and give the results of the unit and model suites run between 14:10 and
 15:25 UTC on that source. Rows DR-28 to DR-37 cover the change to a rejoin
 by the kept FIFO latency, with the unit and model suites run between 19:40
 and 20:10 UTC and the top-level runs of ``runs/2026-12-21-rejoin-kept-latency.md``.
-Row DR-42 covers the strobe lead taken at the frame strobe, with the sweep
-unit suites run from 03:47 to 03:50 UTC and the top-level collision runs from
-03:30 to 03:47 UTC on 2026-12-22. A check marked "not yet built" does not
+Row DR-42 covers the strobe lead taken at the frame strobe. Its checks were
+run on 2026-12-22 (``runs/2026-12-22-sweep-lead.md``). A check marked "not yet built" does not
 exist yet.
 
 .. list-table::
@@ -511,7 +510,8 @@ exist yet.
        sweep, and it fails on the release 1.0 sequencer and on a copy of the
        lead without the wider load room.
        ``test_sweep_spec.py::test_sweep_spec[short_frames]`` and
-       ``test_top_collisions.py::test_sweep_collisions`` cover the rule of the
-       interface specification, Beamformer interface, Strobe lead. In these
-       runs their models still held the release 1.0 rule, and both failed on
-       the lead of the strobed slots only (no slot skipped).
+       ``test_top_collisions.py::test_sweep_collisions`` check the rule of the
+       interface specification, Beamformer interface, Strobe lead, and that
+       every SNR entry swept across a lead change was measured on its own
+       beam. Both pass, and both fail on the release 1.0 sequencer (a skipped
+       symbol measured on the previous beam).

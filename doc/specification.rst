@@ -824,8 +824,10 @@ chain as ``R`` or measures it at ``l* = 0``, or when an unsure restore ends.
 If the running deskew decides to move a marked chain (two confirmed frames
 in a row with the same nonzero lag, and a new delay that differs from the
 old one), ``bte_deskew`` pulses ``rejoin_moved`` for one ``proc`` cycle in
-the cycle that the frame's own-peak results are committed, about ``b0 +
-284`` of the second of those frames, and clears the mark. The move itself
+the cycle after the frame's own-peak results are committed, about ``b0 +
+285`` of the second of those frames, and clears the mark. The mark and the
+pulse are taken from the registered results rather than from the own-peak
+compares, which keeps those compares off the path into the mark. The move itself
 applies at ``b0 + 288 NSYM`` as usual. The four chains share one bit, which
 sets REJOIN_MOVED in STATUS and interrupt source 19 (interface
 specification, Status and Interrupt). The host can read DESKEW to see which
