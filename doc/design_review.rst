@@ -12,8 +12,8 @@ chain and give the results of the unit and model suites run between 14:10 and
 by the kept FIFO latency, with the unit and model suites run between 19:40
 and 20:10 UTC and the top-level runs of ``runs/2026-12-21-rejoin-kept-latency.md``.
 Row DR-42 covers the strobe lead taken at the frame strobe. Its checks were
-run on 2026-12-22 (``runs/2026-12-22-sweep-lead.md``). A check marked "not yet built" does not
-exist yet.
+run on 2026-12-22 (``runs/2026-12-22-sweep-lead.md``). A check marked "not
+yet built" does not exist yet.
 
 .. list-table::
    :header-rows: 1
