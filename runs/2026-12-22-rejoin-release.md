@@ -67,3 +67,39 @@ alignment and still takes the measured rule (4,095 samples, allowed 1,471 to 4,3
 Not run: the rest of `test_top.py`, `test_top_collisions.py`, `test_top_coverage.py`, the
 netlist smoke test and place and route. `bte_deskew` timing out of context was not run again.
 Source 19 is not fired by any top-level or unit bench yet.
+
+## Tests of the flag and the one-frame bound
+
+Tests written afterwards from the specification and the interface document, run on 37266dd:
+
+| Test | Result |
+|---|---|
+| `test_host_units.py::test_rejoin_moved_status_and_interrupt` | pass; fails on four copies of `bte_host.v` (event dropped from STATUS[17], source 19 tied low, STATUS[17] cleared by any clear write, `irq_n` ignoring IRQ_ENABLE) |
+| `test_top.py` `drop_stop` (chain 2 back a sample late) | pass; STATUS[17] clear while the lane clock is stopped, STATUS[17] and IRQ_STATUS[19] set three frames after the return, and fails on a copy with the event left out of the status bridge |
+| `test_top.py` `drop_pulse` | pass; both clear at the same point |
+| `test_model_rejoin.py::test_converter_back_late_is_caught` | fail, listed: release 804 samples after the return (the specification's release point), flagged once, corrected delay 24,004 samples after the return against one frame of 10,000 |
+
+The model applies every restore 263 samples after the first sample with the lost flag
+clear, and the specification and the RTL 135 (102 model returns on two seeds, and the
+RTL `drop_stop` run). The model's level monitor appears to count the FIFO refill as
+reads. The model rejoin tests therefore run with a slower restore than the RTL. This is
+not fixed and is listed in the README.
+
+## Path into the moved mark
+
+The first images with this change (b846458, seeds 1 to 4) met every clock on seeds 1
+and 2 of both images, but hub seeds 3 and 4 missed `proc` at 98.7 and 92.3 MHz on the
+same path: the own-peak compares of `bte_deskew` through the new preamble-move term into
+the rejoined mark (10.13 and 10.84 ns, of which 3.31 ns logic). The mark and the flag now
+take the registered preamble moves a cycle later (3a304dc). The release record gives the
+images after it. `bte_proc_front` alone out of context at 133 MHz (`synth_ecp5
+-nowidelut`, `--placer static`, two seeds):
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) | Worst path |
+|---|---|---|---|
+| b846458 | 142.6 | 137.5 | not kept |
+| 3a304dc | 132.0 | 125.3 | seed 1 `next_index` through the release match to a `rejoin_delay` enable (6.10 ns of 7.58 routing), seed 2 `own_start` of `bte_sync` to a frame counter enable (7.23 of 7.98 routing) |
+
+Both worst paths after the change are mostly routing, and neither passes through the
+moved mark. The unit alone now misses the third above 100 MHz by 1 and 8 MHz on these two
+seeds.
