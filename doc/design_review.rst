@@ -490,3 +490,403 @@ A check marked "not yet built" does not exist yet.
      - Row added.
      - Specification, Weight link.
 
+Raise to 208 used subcarriers
+-----------------------------
+
+Rows DR-42 onward review the raise from 192 to 208 used subcarriers against
+the requirements and the changed plan, before any RTL is changed. In that
+plan ``NUSED = 208`` becomes the default of both images, every table and
+buffer indexed by subcarrier keeps its 256 slots, the SNR tables go from 12
+to 13 resource blocks, the shell is not changed, and 192 stays a parameter
+value that lints and synthesizes. The review was made on the source of
+release 1.0 (449a0f2). The checks named in the rows were run on that source
+at ``NUSED = 208``, and at 192 where a row compares the two. The link figures
+come from a bench made for this review and not committed, which runs
+``bte_precoder``, ``bte_weight_fifo`` (512 entries unless stated) and
+``bte_link_tx`` with a ``frame_go`` every 9,000 ``prec`` cycles on a random
+``H``, with chain 2 all zero where a row says a chain is in ``M``. The images,
+the top-level testbench and the full-size runs were not run at 208.
+
+The budgets below were recomputed from the RTL and the documents, and the
+measured ones were taken from the runs named in the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - Budget
+     - 192
+     - 208
+     - Limit
+     - Margin at 208
+   * - Resource blocks a beam (table entries 0 to 14, noise at 15)
+     - 12
+     - 13
+     - 15
+     - 2 entries
+   * - Guard bins ``G`` and noise divisor ``64 G``
+     - 63, 4,032
+     - 47, 3,008
+     - ``64 G 2^18 < 2^32``
+     - 788,529,152 against 4,294,967,296
+   * - Subcarrier slots of every table and buffer (8-bit index)
+     - 192
+     - 208
+     - 256
+     - 48 slots
+   * - Point-to-point schedule, ``28 NUSED + 94``, over the four phases of ``frame_go``
+     - 5,470
+     - 5,917 to 5,920
+     - 7,650
+     - 1,730 cycles
+   * - Hub schedule, every chain running, ``32 NUSED + 70``
+     - 6,214
+     - 6,726
+     - 7,650
+     - 924 cycles
+   * - Hub schedule, a chain in ``M``, ``36 NUSED + 66``, over the four phases
+     - 6,978
+     - 7,552 to 7,555
+     - 7,650
+     - 95 cycles
+   * - Masked-chain scan, ``4 NUSED`` words
+     - 768
+     - 832
+     -
+     -
+   * - Link words a frame, hub, ``4 + 56 NUSED``
+     - 10,756
+     - 11,652
+     - 12,500
+     - 848 words (6.78 us)
+   * - Link words a frame, point-to-point, ``4 + 14 NUSED``
+     - 2,692
+     - 2,916
+     - 12,500
+     - 9,584 words
+   * - Records a frame in the 11-bit count, hub, ``8 NUSED``
+     - 1,536
+     - 1,664
+     - 2,047
+     - 383 records
+   * - Hub, ``frame_go`` to the CRC word, a chain in ``M``
+     - 95.38 us
+     - 103.26 us
+     - 100 us
+     - **-3.26 us**
+   * - Hub, ``frame_go`` to the CRC word, every chain running
+     -
+     - 94.06 us
+     - 100 us
+     - 5.94 us
+   * - Weight FIFO peak, hub, a chain in ``M``
+     - 317
+     - 343
+     - 512
+     - 169 entries
+   * - Weight FIFO peak, hub, after a ``frame_go`` 1,440 cycles early
+     -
+     - 507
+     - 512
+     - 5 entries, then the engine stalls
+   * - Weight FIFO peak, point-to-point
+     -
+     - 43
+     - 512
+     - 469 entries
+   * - Last ``H`` read of a held hub frame before its half is written again
+     - 4,267 samples
+     - 4,622 samples
+     - 8,877 samples
+     - 4,255 samples
+   * - Zero integers of a chain in ``M``, ``8 NUSED``
+     - 1,536
+     - 1,664
+     -
+     -
+   * - Accepted pilot lags other than the clean stream's at 15 dB
+     - 0 of 1,160
+     - 4 of 1,164
+     - none stated
+     - 4 over
+   * - Accepted pilot lags off the converter skew at 15 dB
+     - 29 of 1,160
+     - 29 of 1,164
+     - about 2.5% stated
+     - unchanged
+   * - EBRs of the hub image, synthesis
+     - 122
+     - 122
+     - 176 in the core
+     - 54 EBRs
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 6 26 34
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-42
+     - The hub at 208 with a chain in ``M``. The scan reads all ``4 NUSED`` =
+       832 words before the first step issues, so the first record reaches the
+       link 10.06 us after ``frame_go`` (0.86 us with every chain running), and the
+       1,664 records then take 93.18 us on the link. The CRC word leaves
+       103.26 us after ``frame_go``, 3.26 us into the next frame, and the next
+       header waits for it. The 848 spare words (6.78 us) that the
+       specification keeps for idle and the engine's start-up do not cover a
+       start-up of about 1,258 words. At 192 the same frame closes after 95.38 us.
+       Nothing is lost or mixed (DR-43), but every hub frame overruns its
+       period while a chain is masked, and the frames of the full-size lane
+       dropout would fail the full-size report's link rules (span under
+       100 us, headers 99 to 101 us apart).
+     - medium
+     - The hub takes ``M`` from the channel estimate. ``bte_chan_est`` ORs
+       each chain's ``H`` words over symbols 1 to 4 and passes the four flags
+       in the frame descriptor, and the engine drops the scan. ``M`` is the
+       same set, because the scan reads exactly the words written, so no
+       record changes. The hub schedule becomes at most ``32 NUSED + 70``
+       cycles with or without a masked chain (6,726, margin 924), and every hub frame
+       closes 94.06 us after its ``frame_go``. The Link words text of the
+       specification is corrected too: with 512 entries the hub never fills
+       the FIFO at the frame rate (peak 343), so it does not stall, and the
+       link waits for the first record. If the scan is kept instead, the specification and the
+       interface must state that a hub frame can close up to 3.3 us after the
+       next ``frame_go``, and the full-size rules must allow it.
+     - Bench of this review: CRC word 103.26 us after ``frame_go`` in six
+       frames running, 95.38 us at 192, 94.06 us with every chain running.
+       Not yet built: a hub case at 208 with a chain in ``M`` and a
+       ``frame_go`` every 9,000 ``prec`` cycles that fails when a link frame
+       closes more than 100 us after its ``frame_go`` (it fails on the
+       present RTL), and ``make fullsize`` at 208 (DR-52). The short
+       configuration cannot show the fault, because its hub frame needs
+       1,796 of 3,600 link words.
+   * - DR-43
+     - The weight FIFO and the framer at 208: can the FIFO overflow, can a
+       frame's records be cut or mixed with the next frame's, and what does
+       the framer do with a frame that is still open when the next one
+       starts.
+     - none
+     - No change. The engine writes only on ``write_ready``, and the framer
+       takes entries in FIFO order at unit boundaries, so a frame's end
+       marker always precedes the next start marker and a late frame only
+       delays the next header. The hub peaks at 343 of 512 entries (317 at
+       192) and point-to-point at 43. A ``frame_go`` 1,440 cycles early
+       raises the hub's peak to 507. With a ``frame_go`` every 4,000 cycles
+       the FIFO fills (2,453 stalled cycles), frames 2 and 4 are replaced
+       with ``frame_dropped``, and frames 0, 1 and 3 go out whole with 1,664
+       records and a good CRC. A ``mem`` reset of 3,000 cycles in the middle
+       of a frame stalls the engine for 2,164 cycles and leaves that frame
+       open on the link, the receiver drops it at the next header, and the
+       frames after it are whole. The ``link`` reset comes only from the
+       ``mem`` reset (``link_hold``), so a link stall is this case with the
+       lanes held high. LINK_ENABLE low for 100 cycles also leaves the open frame
+       without its end, and the engine never stalls on it. The 512 entries matter at 208. With the 16-entry FIFO of the
+       short hub runs, the hub with a chain in ``M`` takes 9,197, 9,392,
+       9,588 and 9,785 cycles in four frames, so frames start late and are
+       held, while 512 entries leave every frame at 7,554.
+     - Bench of this review, every case above.
+       ``tests/test_shell_units.py::test_link_budget`` passes its four cases
+       (1,664 records and 11,652 words a frame for the hub), but its engine
+       stand-in has no frame timing.
+   * - DR-44
+     - The hub with a chain in ``M`` takes 7,554 cycles against 7,650, but
+       the count depends on the phase of ``frame_go`` against the
+       free-running issue counter. Over the four phases it is 7,552 to 7,555,
+       and point-to-point 5,917 to 5,920. The worst margin is 95 cycles, not
+       96, and the specification gives one phase only.
+     - low
+     - No change to the schedule, which DR-42 shortens to 6,726 in any case.
+       The specification gives each figure as its range over the four
+       phases, and the precoder unit testbench starts frames on every phase.
+     - ``tests/test_precoder.py`` at 208 passes its five cases (5,918, 6,726
+       and 7,554 cycles without stalls, 6,232 and 6,830 with them), each on
+       one phase. The bench of this review gives the four phases. A unit case
+       that starts frames on every phase is not yet built.
+   * - DR-45
+     - The engine is still busy when the next frame's ``H`` arrives, after a
+       relock that brings ``frame_go`` early or a stall on the link.
+     - none
+     - No change. A ``frame_go`` that meets a running frame is held, and a
+       newer one replaces it with ``frame_dropped``, so the engine always
+       takes the newest frame. It reads that frame's ``H`` within 4,160
+       ``prec`` cycles (832 of scan and 3,328 of Gram reads at 208). A held
+       frame is taken before the next ``frame_go`` at the latest, about
+       ``b0 + 11,690`` of its own frame, and its half is written again from
+       about ``b0 + 20,565``, so the last read keeps about 4,250 samples of
+       margin (4,600 at 192). A stall on the weight FIFO stops only the step
+       issue, never the ``H`` reads.
+     - Bench of this review, ``frame_go`` every 4,000 cycles (DR-43).
+       ``tests/test_top_coverage.py::test_engine_hold`` covers the hold and
+       replace rule at 32 used subcarriers and was not run again for this
+       review. A case at 208 that holds a frame until its half is nearly
+       written again is not yet built.
+   * - DR-46
+     - 13 resource blocks in every SNR table, and the hub's eight sites'
+       tables and warm starts in the same processing region.
+     - none
+     - No change. Each chain's table stays 1,024 x 18 at ``{beam, entry}``
+       with the noise at entry 15, so 13 blocks and the noise fill 14 of the
+       16 entries of a beam, and entries 13 and 14 read zero. The
+       accumulator banks keep 16 entries, and the writer needs
+       ``NUSED/16 + 21`` = 34 free cycles in each 288-sample window. The
+       hub's 32 table EBRs, its Gram store (2,048 x 288, 32 EBRs) and its
+       vectors (2,048 x 129, 16 EBRs) are sized at 256 a site, so the EBR
+       count does not move. SNR_ADDRESS keeps its 15 bits, and the interface
+       rule "entry 0 to NUSED/16 - 1" already covers 13 blocks. The noise
+       divisor becomes 3,008 and its saturation limit stays below 2^32.
+     - ``tests/test_chan_est.py::test_chan_est[c-parameters2-None]``
+       (point-to-point tables at 208) passes. Synthesis at 208 (DR-55).
+       ``tb_chan_est`` has no ``SITES`` parameter, so a hub case at 208 with
+       sweep symbols of several pilot sites is not yet built.
+   * - DR-47
+     - The pilot pattern, the bin map and the ``H`` buffer at 208, and any
+       constant derived from 192.
+     - none
+     - No change. ``bin(s)`` gives bins 152 to 255 and 1 to 104, and the
+       guard band is bins 105 to 151. ``P[s]`` takes the first 208 bits of
+       the LFSR sequence, and ``bte_chan_est`` builds its sign table
+       from ``NUSED`` at elaboration, as the model does. No constant of
+       ``bte_chan_est``, ``bte_prec_gram``, ``bte_precoder`` or the ROM
+       generators comes from 192. Every used bin's sign moves with the raise
+       (bin 160 takes ``t[8]`` instead of ``t[0]``), so a remote left at 192
+       would flip the sign of many ``H`` words. The sign is common to the
+       four chains of a port and subcarrier and cancels in ``R``, and the SNR
+       tables use power only, so only the 16 new subcarriers would lack
+       pilots. The ``H`` buffer keeps ``{half, port, s[7:0]}``, 208 of 256
+       slots.
+     - ``tests/test_chan_est.py`` case c at 208 passes (every ``H`` word bit
+       for bit). ``make lint-p2p`` and ``make lint-hub`` pass at 192 and at
+       208.
+   * - DR-48
+     - The pilot-symbol acceptance test was chosen on the statistics at 192,
+       and the pilot symbol changes with the raise. In the rejoin study at
+       208 and 15 dB, stream 12 gives chain 3 on pilot symbol 2 an accepted
+       lag of -1, while the clean stream and the converter skew give +1 (at
+       192 that symbol is accepted at +1). Accepted lags other than the clean
+       stream's are 4 of 1,164 at 15 dB and 2 of 1,169 at 20 dB, against
+       none of 1,160 and 1,171 at 192, so the specification's statement that
+       every accepted pilot lag at 15 dB and above equals the clean stream's
+       holds at 192 only. Two of the four move a right lag two samples off
+       and two move a wrong one onto the skew, so against the skew the count
+       stays at 29 of 1,164 (29 of 1,160 at 192).
+     - low
+     - The acceptance test stays, because its rate against the skew does
+       not move. The rejoin study is run at 208, its record replaces the 192
+       figures of the specification (Deskew), and the specification says
+       that noise changes about 0.3% of accepted lags at 15 dB. Only a chain
+       measured on the air uses a pilot result (DR-28), so every restore
+       from the kept latency is unaffected.
+     - ``model/rejoin_study.py`` at 208 (1,164 of 1,200 accepted at 15 dB).
+       ``tests/test_model_rejoin.py`` passes its nine cases with ``FULL`` at
+       208, since its returns are restored from the kept latency. Not yet
+       built: a model test at 208 over the study's streams that fails when
+       fewer than 96% of the pilot tries at 15 dB are accepted or more than
+       3% of the accepted lags are off the skew.
+   * - DR-49
+     - The link frame's 11-bit record count and the other fields that carry
+       ``NUSED``.
+     - none
+     - No change. The hub sends 1,664 records, 383 under the wrap at 2,047,
+       and point-to-point 416. A subcarrier index of at most 207 stays below
+       the marker codes 0xFD to 0xFF of the weight FIFO entry. The header
+       and the ID carry ``NUSED/16`` = 13 in five bits, so the header becomes
+       0xA50D (point-to-point) and 0xA58D (hub). The count would wrap only at
+       256 used subcarriers with eight sites, which the 8-bit index and the
+       marker codes rule out anyway.
+     - ``tests/test_shell_units.py::test_link_budget`` asserts the bound for
+       every case it runs and passes (1,664 records counted in each frame
+       end word).
+   * - DR-50
+     - The SDRAM capture and the sweep must not change.
+     - none
+     - No change. ``bte_top`` passes ``NUSED`` to ``u_host``, ``u_proc``
+       (only its channel estimate), ``u_prec`` and ``u_link_tx``, and
+       nothing under ``rtl/sdram`` or ``rtl/sweep`` takes it. The capture
+       records aligned samples ahead of the FFT, and the sweep takes the
+       frame timing and the sweep beam from the receive front, none of which
+       depends on the used subcarriers.
+     - Search of the RTL for ``NUSED``. ``scripts/shell_compare.py`` between
+       the 192 and 208 images (DR-51).
+   * - DR-51
+     - The plan says the shell is not changed, but two shell units follow
+       ``NUSED``. ``u_host`` puts ``NUSED/16`` in ID (0xB7E1010C becomes
+       0xB7E1010D in point-to-point, 0xB7E1018C becomes 0xB7E1018D in the
+       hub) and ``u_link_tx`` puts it in the frame header, so the netlists
+       of the host and link regions change.
+       ``scripts/shell_compare.py`` compares the two images of one build and
+       never a 208 image with the released 192 one.
+     - low
+     - The specification states that the shell keeps its source, pins,
+       sites and regions, and that two constants follow ``NUSED`` as they
+       already follow ``VARIANT``. Each 208 image is compared with the
+       release 1.0 image of the same variant and seed.
+     - Not yet built: ``scripts/shell_compare.py`` on the 208 and 192 images
+       of each variant, seed 1.
+   * - DR-52
+     - The full-size run is fixed at 192. ``tests/fullsize/tb_fullsize.v``
+       sets ``NUSED = 192``, ``model/gen_fullsize_stream.py`` uses ``FULL``
+       (192), ``scripts/fullsize_report.py`` fails any run whose ``NUSED`` is
+       not 192, and its rates are the 192 figures (PREC_CYCLES 5,470 and
+       6,206, link words 2,692 and 10,756). At 208 they become 5,918 cycles
+       and 2,916 words for point-to-point and 11,652 words for the hub, and
+       the hub's dropout frames would fail the link rules (DR-42).
+     - medium
+     - The bench, the stream and the report take ``NUSED`` from one place,
+       with the rates derived from it, and ``FULL`` in the model becomes 208
+       with 192 kept as its own configuration.
+     - Not yet built: ``make fullsize`` at 208, which must fail on the
+       present report before it is changed.
+   * - DR-53
+     - The build default, CI and the release script are fixed at 192. The
+       Makefile has ``NUSED ?= 192``, ``tests/test_build.py`` names
+       ``build/synth/*-192`` files, and ``scripts/release_report.py`` takes
+       192 unless told. Once the default moves, no check keeps 192 linting
+       and synthesizing, and the synthesis test looks for files that no
+       longer exist.
+     - medium
+     - The default becomes 208 in the Makefile, and ``test_build.py`` and the
+       release script take it from there. CI lints both images at 192 and
+       at 208 (about 5 s each), and ``make release`` also synthesizes and
+       packs both at 192. The short configuration stays at 32 used
+       subcarriers, which shows none of the 208 budgets, so the unit cases
+       at 208 (precoder, channel estimate case c, link budget, host
+       registers) stay in CI.
+     - ``make lint-p2p`` and ``make lint-hub`` pass at 192 and 208 on the
+       present source. ``tests/test_build.py`` at 208 is not yet built.
+   * - DR-54
+     - Figures given at 192 only in the documents: the zero integers of a
+       chain in ``M`` (1,536), the noise divisor (4,032), the resource table
+       and the image synthesis at ``NUSED = 192``, the interface's example
+       header 0xA50C and ID 0xB7E1010C, and ``make fullsize`` in the README.
+     - low
+     - Each is given at 208, with 192 where the parameter value matters
+       (1,664, 3,008, 0xA50D, 0xB7E1010D).
+     - Review of the documents when the RTL changes.
+   * - DR-55
+     - The images have not been built at 208. Release 1.0 closed with little
+       room on some clocks (point-to-point ``prec`` 93.9 MHz and hub
+       ``proc`` 100.3 MHz on seed 3), and a new netlist places differently.
+     - medium
+     - ``make release`` at 208 in a clean checkout, with the same targets as
+       release 1.0 and the shell compared as in DR-51.
+     - Synthesis of this review (``make build/synth/hub-208.json
+       NUSED=208`` and the same for each image at 192 and 208). The hub at
+       208 has 122 DP16KD, 100 MULT18X18D, 23,573 LUT4, 11,984 CCU2C and
+       42,961 flip-flops, against 122, 100, 23,675, 11,979 and 42,961 at
+       192. Point-to-point at 208 has 59, 100, 22,953, 12,116 and 43,891,
+       against 59, 100, 22,960, 12,111 and 43,891 at 192. No synthesis log
+       has an ABC assertion. Packing, place and route, timing, hold, the crossing
+       check and the bitstreams at 208 are not yet built.
+   * - DR-56
+     - The gain loss at 208.
+     - none
+     - No change. The report already covers 208 in both images. From each
+       site's first pilot frame the means are 0.001 dB (point-to-point) and
+       0.011 dB (hub) on the K = 10 dB set, and every column of that table is
+       within 0.005 dB of its 192 figure. The masked hub run's whole-run
+       mean of 0.240 dB at 208 stays listed (DR-12).
+     - ``tests/test_model_precoder.py::test_gain_loss_within_limit[0-208]``
+       and ``[1-208]`` pass (run again for this review).
