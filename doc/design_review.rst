@@ -526,7 +526,8 @@ buffer indexed by subcarrier keeps its 256 slots, the SNR tables go from 12
 to 13 resource blocks, the shell is not changed, and 192 stays a parameter
 value that lints and synthesizes. The review was made on the source of
 release 1.0 (449a0f2). Release 1.1 changes the sweep sequencer, the
-deskew's release of a returning chain, two shell details and the hold flow,
+deskew's release of a returning chain, the status bridges, the ``mem``
+reset input, the REJOIN_MOVED bit and the hold flow,
 none of which uses ``NUSED``, so the budgets below hold for it as well. The
 checks named in the rows were run on the release 1.0 source at
 ``NUSED = 208``, and at 192 where a row compares the two. The link figures
