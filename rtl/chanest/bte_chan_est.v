@@ -32,6 +32,7 @@ module bte_chan_est #(
     output reg  [15:0]  desc_frame,
     output reg          desc_half,
     output reg  [2:0]   desc_site,
+    output reg  [3:0]   desc_zero,
     input  wire         snr_read_request,
     input  wire [14:0]  snr_read_address,   // {site, chain, beam, block}
     output reg          snr_read_valid,
@@ -231,9 +232,24 @@ module bte_chan_est #(
         b_scaled_im <= {a_im[79:64], a_im[59:44], a_im[39:24], a_im[19:4]};
     end
 
+    // chains with a nonzero H word in this frame
+    // Saturation never turns a nonzero sample into zero or back, so the flags
+    // are taken from the stripped samples and keep the saturation off the path.
+    wire [3:0] word_nonzero;
+
+    generate
+        for (chain = 0; chain < 4; chain = chain + 1) begin : g_nonzero
+            assign word_nonzero[chain] = b_write && !b_mask[chain]
+                && (|b_stripped_re[21*chain +: 21] || |b_stripped_im[21*chain +: 21]);
+        end
+    endgenerate
+
     // channel writes and frame descriptor
     reg half;
     reg descriptor_due;
+    reg [3:0] chains_written;
+    wire descriptor_now = b_last && b_pilot && b_address[9:8] == 2'd3;
+    wire symbol_one_first = b_valid && b_start && b_pilot && b_address[9:8] == 2'd0;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -244,14 +260,26 @@ module bte_chan_est #(
             desc_frame <= 16'd0;
             desc_half <= 1'b0;
             desc_site <= 3'd0;
+            desc_zero <= 4'd0;
+            chains_written <= 4'd0;
         end else begin
             h_write_enable <= b_write;
-            descriptor_due <= b_last && b_pilot && b_address[9:8] == 2'd3;
-            if (b_last && b_pilot && b_address[9:8] == 2'd3) begin
+            descriptor_due <= descriptor_now;
+            if (descriptor_now) begin
                 desc_frame <= frame_number_held;
                 desc_half <= half;
                 desc_site <= frame_site_held;
+                desc_zero <= ~(chains_written | word_nonzero);
             end
+
+            // A frame whose symbol 4 is lost hands nothing over, so its flags
+            // are dropped at the next symbol 1 as well as after a descriptor.
+            if (descriptor_now)
+                chains_written <= 4'd0;
+            else if (symbol_one_first)
+                chains_written <= word_nonzero;
+            else
+                chains_written <= chains_written | word_nonzero;
             if (descriptor_due) begin
                 desc_toggle <= !desc_toggle;
                 half <= !half;

@@ -45,6 +45,7 @@ module tb_chan_est;
     wire         desc_toggle, desc_half;
     wire [15:0]  desc_frame;
     wire [2:0]   desc_site;
+    wire [3:0]   desc_zero;
     wire         snr_read_valid;
     wire [17:0]  snr_read_data;
 
@@ -55,6 +56,7 @@ module tb_chan_est;
         .frame_count(frame_count), .pilot_site(pilot_site),
         .h_write_enable(h_write_enable), .h_write_address(h_write_address), .h_write_data(h_write_data),
         .desc_toggle(desc_toggle), .desc_frame(desc_frame), .desc_half(desc_half), .desc_site(desc_site),
+        .desc_zero(desc_zero),
         .snr_read_request(snr_read_request), .snr_read_address(snr_read_address),
         .snr_read_valid(snr_read_valid), .snr_read_data(snr_read_data));
 
@@ -179,10 +181,40 @@ module tb_chan_est;
             writes = writes + 1;
         end
 
+    // Zero flags of the model's H in the four pilot windows that end at word
+    // 'last', or x when those windows are not ports 0 to 3 in order.
+    integer word, lane;
+    reg [3:0] chains_written;
+
+    function [3:0] zero_reference;
+        input integer last;
+        begin
+            chains_written = 4'd0;
+            zero_reference = 4'd0;
+            if (last < 4 * NUSED) begin
+                zero_reference = 4'bxxxx;
+            end else begin
+                for (word = last - 4 * NUSED; word < last; word = word + 1) begin
+                    if (h_expected[word][137:136] !== (word - (last - 4 * NUSED)) / NUSED)
+                        zero_reference = 4'bxxxx;
+                    for (lane = 0; lane < 4; lane = lane + 1)
+                        if (h_expected[word][32*lane +: 32] != 32'd0)
+                            chains_written[lane] = 1'b1;
+                end
+                if (zero_reference !== 4'bxxxx)
+                    zero_reference = ~chains_written;
+            end
+        end
+    endfunction
+
     // descriptors, stable before the toggle flips
     reg last_toggle = 1'b0;
     reg [19:0] previous_desc;
+    reg [3:0] previous_zero;
+    reg [3:0] zero_expected;
     integer desc_errors = 0;
+    integer zero_errors = 0;
+    integer zero_frames = 0;
     integer missing_words = 0;
     integer checked_words = 0;
     always @(posedge clk)
@@ -200,6 +232,14 @@ module tb_chan_est;
                         if (!h_written[i])
                             missing_words = missing_words + 1;
                     checked_words = writes;
+                    zero_expected = zero_reference(writes);
+                    if (desc_zero !== zero_expected || previous_zero !== zero_expected) begin
+                        zero_errors = zero_errors + 1;
+                        $display("descriptor %0d: zero flags %b, before the flip %b, want %b",
+                                 frames_done, desc_zero, previous_zero, zero_expected);
+                    end
+                    if (zero_expected != 4'd0)
+                        zero_frames = zero_frames + 1;
                     if ({desc_frame, desc_half, desc_site} !== desc_expected[frames_done]
                             || previous_desc !== desc_expected[frames_done]) begin
                         desc_errors = desc_errors + 1;
@@ -214,6 +254,7 @@ module tb_chan_est;
             end
             last_toggle <= desc_toggle;
             previous_desc <= {desc_frame, desc_half, desc_site};
+            previous_zero <= desc_zero;
         end
 
     // SNR reads, answered in order
@@ -240,11 +281,12 @@ module tb_chan_est;
     initial begin
         wait (!rst);
         wait (cycle >= total_cycles + 200);
-        errors = h_errors + address_errors + desc_errors + missing_words + snr_errors
+        errors = h_errors + address_errors + desc_errors + zero_errors + missing_words + snr_errors
                + (frames_done != frame_total) + (writes != group_total * NUSED) + (responses != snr_total);
         $display("frames %0d of %0d, H words %0d of %0d: %0d mismatches, %0d bad addresses, %0d missing, %0d descriptor errors",
                  frames_done, frame_total, writes, group_total * NUSED, h_errors, address_errors, missing_words,
                  desc_errors);
+        $display("zero flags: %0d errors, %0d descriptors with a zero chain", zero_errors, zero_frames);
         $display("SNR reads %0d of %0d answered, %0d mismatches", responses, snr_total, snr_errors);
         if (errors == 0) $display("PASS");
         else $display("FAIL");
