@@ -12,6 +12,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "precoder")
 BUILD = os.path.join(ROOT, "build", "precoder", "sim")
 CYCLE_LIMIT = 7650
+# longest schedule over the four issue phases, with or without a masked chain
+SCHEDULE = {0: lambda nused: 28 * nused + 96, 1: lambda nused: 32 * nused + 64}
 FRAMES = {"p2p": 5, "hub": 7, "hub_mask": 11}
 LABELS = {0: "p2p", 1: "hub"}
 
@@ -39,7 +41,8 @@ def run_testbench(image, variant, nused, stall, label=None):
                  "+h=" + os.path.join(CASES, "%s_h.hex" % label),
                  "+frames_file=" + os.path.join(CASES, "%s_%d_frames.hex" % (label, nused)),
                  "+records=" + os.path.join(CASES, "%s_%d_records.hex" % (label, nused)),
-                 "+frames=%d" % FRAMES[label], "+stall=%d" % stall, "+seed=%d" % (17 + nused + variant)]
+                 "+frames=%d" % FRAMES[label], "+stall=%d" % stall, "+seed=%d" % (17 + nused + variant),
+                 "+go_phase=4"]
     result = subprocess.run(arguments, capture_output=True, text=True, timeout=170)
     verdicts = [line for line in result.stdout.splitlines() if re.match(r"^(PASS|FAIL) ", line)]
     assert len(verdicts) == 1, "no verdict line\n" + result.stdout[-4000:] + result.stderr[-2000:]
@@ -58,13 +61,19 @@ def test_precoder_weights(variant, nused, stall):
     assert verdict.startswith("PASS"), log[-4000:]
     if not stall:
         assert 0 < cycles <= CYCLE_LIMIT, "frame took %d cycles, limit %d" % (cycles, CYCLE_LIMIT)
+        assert cycles <= SCHEDULE[variant](nused), "frame took %d cycles, schedule %d" % (
+            cycles, SCHEDULE[variant](nused))
 
 
 @pytest.mark.parametrize("nused", [192, 208])
 def test_precoder_masked_chain(nused):
-    """Hub sites on older Gram matrices while chains are masked, up to all eight sites."""
+    """Hub sites on older Gram matrices while chains are masked, up to all eight sites.
+
+    The zero flags of each descriptor come from the case's own H, and a masked
+    chain must not lengthen the schedule."""
     image = compile_testbench(1, nused, 0, "_mask")
     verdict, cycles, log = run_testbench(image, 1, nused, 0, "hub_mask")
     print(verdict)
     assert verdict.startswith("PASS"), log[-4000:]
     assert 0 < cycles <= CYCLE_LIMIT, "frame took %d cycles, limit %d" % (cycles, CYCLE_LIMIT)
+    assert cycles <= SCHEDULE[1](nused), "frame took %d cycles, schedule %d" % (cycles, SCHEDULE[1](nused))

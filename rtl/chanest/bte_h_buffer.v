@@ -16,6 +16,7 @@ module bte_h_buffer (
     input  wire [15:0]  desc_frame,
     input  wire         desc_half,
     input  wire [2:0]   desc_site,
+    input  wire [3:0]   desc_zero,
     input  wire         prec_clk,
     // prec_rst also acts as a synchronous load of toggle_seen, on purpose
     /* verilator lint_off SYNCASYNCNET */
@@ -27,7 +28,8 @@ module bte_h_buffer (
     output reg          frame_go,
     output reg  [15:0]  frame_number,
     output reg          frame_half,
-    output reg  [2:0]   frame_site
+    output reg  [2:0]   frame_site,
+    output reg  [3:0]   frame_zero
 );
 
     // channel RAM
@@ -90,12 +92,14 @@ module bte_h_buffer (
             frame_number <= 16'd0;
             frame_half <= 1'b0;
             frame_site <= 3'd0;
+            frame_zero <= 4'd0;
         end else begin
             frame_go <= toggle_synced != toggle_seen;
             if (toggle_synced != toggle_seen) begin
                 frame_number <= desc_frame;
                 frame_half <= desc_half;
                 frame_site <= desc_site;
+                frame_zero <= desc_zero;
             end
         end
 

@@ -2,13 +2,10 @@
 // H for one subcarrier every 16 cycles and accumulates the ten upper entries
 // of R on two complex multipliers, eight products a port. The exact sums are
 // then scaled by the block exponent of the diagonal and written as one
-// 288-bit word. With SCAN set, a scan of the frame's H for all-zero chains
-// at one word a cycle comes first, and stops once every chain has shown a
-// nonzero word.
+// 288-bit word.
 `default_nettype none
 module bte_prec_gram #(
     parameter NUSED = 192,
-    parameter SCAN = 0,
     parameter CMUL_LATENCY = 4
 ) (
     input  wire         clk,
@@ -18,8 +15,6 @@ module bte_prec_gram #(
     input  wire         half,
     output wire         busy,
     output reg  [8:0]   written,
-    output wire         mask_ready,
-    output wire [3:0]   zero_chains,
 
     output wire         h_read_enable,
     output wire [10:0]  h_read_address,
@@ -46,41 +41,24 @@ module bte_prec_gram #(
 
     // read sequence
     reg        running;
-    reg        scanning;
     reg        read_half;
     reg [1:0]  slot;
     reg [1:0]  port;
     reg [7:0]  subcarrier;
-    reg [3:0]  seen;
-
-    wire scan_stop = (port == 2'd3 && subcarrier == LAST_SUBCARRIER) || &seen;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             running <= 1'b0;
-            scanning <= 1'b0;
             read_half <= 1'b0;
             slot <= 2'd0;
             port <= 2'd0;
             subcarrier <= 8'd0;
         end else if (start) begin
-            running <= SCAN == 0;
-            scanning <= SCAN != 0;
+            running <= 1'b1;
             read_half <= half;
             slot <= 2'd0;
             port <= 2'd0;
             subcarrier <= 8'd0;
-        end else if (scanning) begin
-            if (scan_stop) begin
-                scanning <= 1'b0;
-                running <= 1'b1;
-                port <= 2'd0;
-                subcarrier <= 8'd0;
-            end else if (subcarrier == LAST_SUBCARRIER) begin
-                port <= port + 2'd1;
-                subcarrier <= 8'd0;
-            end else
-                subcarrier <= subcarrier + 8'd1;
         end else if (running) begin
             slot <= slot + 2'd1;
             if (slot == 2'd3) begin
@@ -93,7 +71,7 @@ module bte_prec_gram #(
             end
         end
 
-    assign h_read_enable = (running && slot == 2'd0) || scanning;
+    assign h_read_enable = running && slot == 2'd0;
     assign h_read_address = {read_half, port, subcarrier};
     assign busy = running || written != NUSED[8:0];
 
@@ -106,28 +84,6 @@ module bte_prec_gram #(
         if (column_load)
             column <= h_read_data;
     end
-
-    // zero-chain scan
-    reg scan_load, scan_word, scan_done;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            scan_load <= 1'b0;
-            scan_word <= 1'b0;
-            scan_done <= 1'b0;
-            seen <= 4'd0;
-        end else begin
-            scan_load <= scanning;
-            scan_word <= scan_load;
-            scan_done <= !start && !scanning && !scan_load && !scan_word;
-            if (start)
-                seen <= 4'd0;
-            else if (scan_word)
-                seen <= seen | {|column[127:96], |column[95:64], |column[63:32], |column[31:0]};
-        end
-
-    assign mask_ready = SCAN == 0 || scan_done;
-    assign zero_chains = SCAN == 0 ? 4'd0 : ~seen;
 
     reg [4:0] feed_state [0:1];
 

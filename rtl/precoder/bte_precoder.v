@@ -4,7 +4,7 @@
 // fourth cycle. Point-to-point makes two passes for each stream and the hub
 // one pass for each active site with the pilot site last, and a step that
 // needs this frame's R waits until the Gram unit has written it. The hub
-// first finds the chains whose H is all zero and drops them from every step.
+// drops the chains that the descriptor marks as all zero from every step.
 // A frame that meets a reset of either side of the channel buffer runs to the
 // end but sends no more records, closes with an abort marker and loses the
 // warm start, as after a prec reset.
@@ -19,6 +19,7 @@ module bte_precoder #(
     input  wire [15:0]  frame_number,
     input  wire         frame_half,
     input  wire [2:0]   frame_site,
+    input  wire [3:0]   frame_zero,
     input  wire [7:0]   site_active,
     input  wire         h_held,
     output wire         h_read_enable,
@@ -60,11 +61,13 @@ module bte_precoder #(
     reg  [15:0] pending_number;
     reg         pending_half;
     reg  [2:0]  pending_site;
+    reg  [3:0]  pending_zero;
     reg  [7:0]  pending_active;
     reg  [15:0] pending_cycles;
     reg  [15:0] current_number;
     reg         current_half;
     reg  [2:0]  current_site;
+    reg  [3:0]  current_zero;
     reg  [7:0]  current_active;
     reg  [15:0] current_cycles;
     reg  [15:0] finished_cycles;
@@ -89,11 +92,13 @@ module bte_precoder #(
             pending_number <= 16'd0;
             pending_half <= 1'b0;
             pending_site <= 3'd0;
+            pending_zero <= 4'd0;
             pending_active <= 8'd0;
             pending_cycles <= 16'd0;
             current_number <= 16'd0;
             current_half <= 1'b0;
             current_site <= 3'd0;
+            current_zero <= 4'd0;
             current_active <= 8'd0;
             current_cycles <= 16'd0;
             finished_cycles <= 16'd0;
@@ -106,6 +111,7 @@ module bte_precoder #(
                 pending_number <= frame_number;
                 pending_half <= frame_half;
                 pending_site <= frame_site;
+                pending_zero <= frame_zero;
                 pending_active <= site_active;
                 pending_cycles <= 16'd1;
             end else begin
@@ -118,12 +124,14 @@ module bte_precoder #(
                 current_number <= frame_number;
                 current_half <= frame_half;
                 current_site <= frame_site;
+                current_zero <= frame_zero;
                 current_active <= site_active;
                 current_cycles <= 16'd1;
             end else if (take_pending) begin
                 current_number <= pending_number;
                 current_half <= pending_half;
                 current_site <= pending_site;
+                current_zero <= pending_zero;
                 current_active <= pending_active;
                 current_cycles <= count_up(pending_cycles);
             end else
@@ -174,8 +182,6 @@ module bte_precoder #(
     // Gram unit and the multiplier pair it lends to the deflation
     wire        gram_busy;
     wire [8:0]  gram_written;
-    wire        mask_ready;
-    wire [3:0]  zero_chains;
     wire        gram_feed;
     wire [71:0] gram_op0_a, gram_op0_b, gram_op1_a, gram_op1_b;
     wire        gram_op0_subtract_q, gram_op1_subtract_q;
@@ -189,11 +195,10 @@ module bte_precoder #(
     wire [7:0]  gram_write_subcarrier;
     wire [287:0] gram_write_data;
 
-    bte_prec_gram #(.NUSED(NUSED), .SCAN(HUB ? 1 : 0)) gram_unit (
+    bte_prec_gram #(.NUSED(NUSED)) gram_unit (
         .clk(clk), .rst(rst),
         .start(state == START), .half(current_half),
         .busy(gram_busy), .written(gram_written),
-        .mask_ready(mask_ready), .zero_chains(zero_chains),
         .h_read_enable(h_read_enable), .h_read_address(h_read_address), .h_read_data(h_read_data),
         .feed(gram_feed),
         .op0_a(gram_op0_a), .op0_b(gram_op0_b), .op0_subtract_q(gram_op0_subtract_q),
@@ -292,14 +297,13 @@ module bte_precoder #(
 
     // Both conditions are registered a cycle early. The counts they use only
     // move the safe way in that cycle, so a stale value can only delay an issue.
-    // The chain mask of the last frame is still marked ready in START.
     always @(posedge clk or posedge rst)
         if (rst) begin
             gram_ahead <= 1'b0;
             room <= 1'b0;
         end else begin
             gram_ahead <= state != START && gram_written > {1'b0, subcarrier};
-            room <= state == RUN && mask_ready && in_flight < IN_FLIGHT_LIMIT &&
+            room <= state == RUN && in_flight < IN_FLIGHT_LIMIT &&
                     {1'b0, out_level} + {2'b00, in_flight} < 8'd60;
         end
 
@@ -374,6 +378,9 @@ module bte_precoder #(
     );
 
     // step pipeline
+    // Point-to-point steps on this frame's R alone, where a chain in the mask
+    // already has a zero row, so only the hub applies it.
+    wire [3:0]   chain_mask = HUB ? current_zero : 4'd0;
     wire         result_valid;
     wire [127:0] result_vector;
     wire         result_seed;
@@ -382,7 +389,7 @@ module bte_precoder #(
         .clk(clk), .rst(rst),
         .issue(issue), .issue_deflate(issue_deflate), .issue_zero_vector(issue_zero_vector),
         .issue_zero_gram(issue_zero_gram), .issue_seed_index(index[1:0]),
-        .issue_gram_address(issue_gram_address), .chain_mask(zero_chains),
+        .issue_gram_address(issue_gram_address), .chain_mask(chain_mask),
         .vector_read_data(vector_read_data[127:0]),
         .gram_read_enable(gram_read_enable), .gram_read_address(gram_read_address),
         .gram_read_data(gram_read_data),

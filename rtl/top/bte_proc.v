@@ -30,6 +30,7 @@ module bte_proc #(
     output wire [15:0]  desc_frame,
     output wire         desc_half,
     output wire [2:0]   desc_site,
+    output wire [3:0]   desc_zero,
 
     // SNR table reads
     input  wire         snr_read_request,
@@ -164,6 +165,7 @@ module bte_proc #(
         .desc_frame(desc_frame),
         .desc_half(desc_half),
         .desc_site(desc_site),
+        .desc_zero(desc_zero),
         .snr_read_request(snr_read_request),
         .snr_read_address(snr_read_address),
         .snr_read_valid(snr_read_valid),

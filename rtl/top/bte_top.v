@@ -430,6 +430,7 @@ module bte_top #(
     wire [15:0]  desc_frame;
     wire         desc_half;
     wire [2:0]   desc_site;
+    wire [3:0]   desc_zero;
     wire         frame_strobe;
     wire [5:0]   sweep_beam;
     wire         x_valid;
@@ -464,6 +465,7 @@ module bte_top #(
         .desc_frame(desc_frame),
         .desc_half(desc_half),
         .desc_site(desc_site),
+        .desc_zero(desc_zero),
         .snr_read_request(proc_snr_request),
         .snr_read_address(proc_snr_address),
         .snr_read_valid(proc_snr_valid),
@@ -496,6 +498,7 @@ module bte_top #(
     wire [15:0]  frame_number;
     wire         frame_half;
     wire [2:0]   frame_site;
+    wire [3:0]   frame_zero;
 
     bte_h_buffer u_prec_hbuf (
         .proc_clk(proc_clk),
@@ -507,6 +510,7 @@ module bte_top #(
         .desc_frame(desc_frame),
         .desc_half(desc_half),
         .desc_site(desc_site),
+        .desc_zero(desc_zero),
         .prec_clk(prec_clk),
         .prec_rst(hbuf_prec_rst),
         .h_read_enable(h_read_enable),
@@ -515,7 +519,8 @@ module bte_top #(
         .frame_go(frame_go),
         .frame_number(frame_number),
         .frame_half(frame_half),
-        .frame_site(frame_site)
+        .frame_site(frame_site),
+        .frame_zero(frame_zero)
     );
 
     wire         weight_valid;
@@ -536,6 +541,7 @@ module bte_top #(
         .frame_number(frame_number),
         .frame_half(frame_half),
         .frame_site(frame_site),
+        .frame_zero(frame_zero),
         .site_active(prec_site_active),
         .h_held(hbuf_prec_rst),
         .h_read_enable(h_read_enable),

@@ -20,6 +20,7 @@ module tb_precoder;
     reg  [15:0]  frame_number = 16'd0;
     reg          frame_half = 1'b0;
     reg  [2:0]   frame_site = 3'd0;
+    reg  [3:0]   frame_zero = 4'd0;
     reg  [7:0]   site_active = 8'd0;
     wire         h_read_enable;
     wire [10:0]  h_read_address;
@@ -34,7 +35,7 @@ module tb_precoder;
     bte_precoder #(.VARIANT(VARIANT), .NUSED(NUSED)) dut (
         .clk(clk), .rst(rst),
         .frame_go(frame_go), .frame_number(frame_number), .frame_half(frame_half),
-        .frame_site(frame_site), .site_active(site_active), .h_held(1'b0),
+        .frame_site(frame_site), .frame_zero(frame_zero), .site_active(site_active), .h_held(1'b0),
         .h_read_enable(h_read_enable), .h_read_address(h_read_address), .h_read_data(h_read_data),
         .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data),
         .busy(busy), .last_frame_cycles(last_frame_cycles), .frame_dropped(frame_dropped));
@@ -57,6 +58,7 @@ module tb_precoder;
     integer stall = 0;
     integer stall_seed = 1;
     integer stall_left = 0;
+    integer go_phase = -1;
     integer frame_index = -1;
     integer frame_start_cycle = 0;
     integer frame_cycles = 0;
@@ -167,6 +169,23 @@ module tb_precoder;
     reg [8*256-1:0] frame_file;
     reg [8*256-1:0] record_file;
 
+    // Chains whose words of the frame are all zero, as the channel estimate
+    // flags them in the descriptor
+    reg [3:0] chains_written;
+
+    task find_zero_chains;
+        input integer frame;
+        begin
+            chains_written = 4'd0;
+            for (port = 0; port < 4; port = port + 1)
+                for (subcarrier = 0; subcarrier < NUSED; subcarrier = subcarrier + 1)
+                    for (slot = 0; slot < 4; slot = slot + 1)
+                        if (h_words[(frame * 4 + port) * SLOTS + subcarrier][32*slot +: 32] != 32'd0)
+                            chains_written[slot] = 1'b1;
+            frame_zero = ~chains_written;
+        end
+    endtask
+
     task load_channel;
         input integer frame;
         reg [63:0] loaded;
@@ -189,6 +208,14 @@ module tb_precoder;
             stall = 0;
         if (!$value$plusargs("seed=%d", stall_seed))
             stall_seed = 1;
+        // go_phase 0 to 3 has frame_go sampled in that issue phase, 4 moves
+        // each frame on by one phase, and no value leaves the phase free
+        if (!$value$plusargs("go_phase=%d", go_phase))
+            go_phase = -1;
+        if (go_phase > 4) begin
+            $display("FAIL VARIANT=%0d NUSED=%0d: bad frame phase %0d", VARIANT, NUSED, go_phase);
+            $finish;
+        end
         if (frames < 1 || frames > MAX_FRAMES) begin
             $display("FAIL VARIANT=%0d NUSED=%0d: bad frame count %0d", VARIANT, NUSED, frames);
             $finish;
@@ -224,6 +251,10 @@ module tb_precoder;
                     lookup[{expected[slot][106:104], expected[slot][103:96]}] = slot;
 
                 @(negedge clk);
+                if (go_phase >= 0)
+                    while (dut.phase != (go_phase == 4 ? frame_index % 4 : go_phase))
+                        @(negedge clk);
+                find_zero_chains(frame_index);
                 frame_number = descriptor[63:48];
                 frame_half = descriptor[44];
                 frame_site = descriptor[42:40];
@@ -248,8 +279,8 @@ module tb_precoder;
                     report_error("no frame-end marker before the time-out");
                     frame_index = frames;
                 end else begin
-                    $display("frame %0d number %04h records %0d cycles %0d", frame_index,
-                             descriptor[63:48], received, frame_cycles);
+                    $display("frame %0d number %04h zero %h records %0d cycles %0d", frame_index,
+                             descriptor[63:48], frame_zero, received, frame_cycles);
                     if (frame_cycles > max_cycles)
                         max_cycles = frame_cycles;
                     wait_cycles = 0;
