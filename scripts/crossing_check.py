@@ -116,7 +116,7 @@ CROSSINGS = [
 
     # channel buffer
     ("frame descriptor toggle", "proc", "prec", "sync", r"u_prec_hbuf\.handover_toggle -> u_prec_hbuf\.toggle_sync\.\S*\.(M|DI)"),
-    ("frame descriptor", "proc", "prec", "held", r"desc_(frame\[\d+\]|half|site\[\d+\]) -> u_prec_hbuf\.\S*\.(M|DI)"),
+    ("frame descriptor", "proc", "prec", "held", r"desc_(frame\[\d+\]|half|site\[\d+\]|zero\[\d+\]) -> u_prec_hbuf\.\S*\.(M|DI)"),
     ("channel buffer reset pair, proc side", "prec", "proc", "sync", r"u_prec_hbuf_resets\.either -> \S*\.LSR"),
     ("channel buffer reset pair, prec side", "proc", "prec", "sync", r"u_prec_hbuf_resets\.either -> \S*\.LSR"),
 
