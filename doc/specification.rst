@@ -1424,7 +1424,8 @@ subcarrier ``s``::
 with ``Y_c`` the FFT output of chain ``c``. A chain masked at the start of
 symbol 1 writes zeros for the whole frame. After symbol 4 the frame's ``H``
 is complete and handed to the precoder with a frame descriptor (frame
-counter, ping-pong half, hub pilot site).
+counter, ping-pong half, hub pilot site and the chains whose ``H`` is all
+zero).
 
 ``bte_chan_est`` takes the four FFT outputs in lockstep and ignores flush
 windows, windows of symbol 0 and windows of symbols from ``NSYM`` up. A set
@@ -1441,6 +1442,15 @@ write cycle, one cycle ahead of the toggle, and hold until the next flip. A
 frame whose symbol 4 never arrives hands nothing over, and the next frame
 writes the same half again. The pilot site is ``frame_count[2:0]`` plus
 ``SITE_OFFSET``, modulo 8.
+
+Bit ``c`` of ``desc_zero`` is set when every ``H`` word that the frame's
+pilot symbols wrote for chain ``c`` is zero, which makes it the hub's mask
+``M`` (Masked chains). The flags are ORed up as the words are written,
+cleared after each descriptor and restarted at the first sample of symbol 1,
+so the words of a frame that lost its symbol 4 never count. ``desc_zero``
+changes and holds with the other descriptor fields. We form the flags on the
+write side because reading them back from the buffer would cost the engine
+up to ``4 NUSED`` cycles before its first step.
 
 SNR tables
 ----------
@@ -1497,8 +1507,8 @@ is ``H^T`` and the weights are the dominant eigenvectors of::
 A masked chain has a zero row of ``H``, so its row and column of ``R`` and
 its weight are zero. In the hub only the pilot site's ``R`` comes from this
 frame. Every other site steps on the ``R_s`` of its own last pilot frame,
-which still has a row for a chain masked since then, so the hub engine finds
-the masked chains in the frame's ``H`` and drops them from every site's step
+which still has a row for a chain masked since then, so the hub engine drops
+the chains whose ``H`` is all zero in this frame from every site's step
 (Masked chains).
 
 Gram matrix
@@ -1600,9 +1610,10 @@ The hub takes as masked every chain whose ``H`` is zero on all four ports
 and all ``NUSED`` used subcarriers of the frame. This mask ``M`` holds for the
 whole frame, and every site's step zeroes ``w`` on the chains in ``M`` before
 the block shift (Power step), so each site's weights are normalized over the
-chains still running. No new signal is needed, because a chain masked at the
-start of symbol 1 writes zeros for the whole frame (Channel estimate) and is
-always in ``M``.
+chains still running. The channel estimate passes ``M`` in the frame
+descriptor (``desc_zero``), and the engine takes it as ``frame_zero`` with
+``frame_go``. A chain masked at the start of symbol 1 writes zeros for the
+whole frame (Channel estimate), so it is always in ``M``.
 
 For example, chain 2 is masked from frame 13 on, and site 5 is the pilot
 site of frame 13. The other sites hold ``R_s`` from frames 6 to 12, taken
@@ -1611,7 +1622,7 @@ while chain 2 ran. In frame 13 every site's record has zero weight on chain
 0 to 4, 6 and 7 would keep weight on chain 2 until their next pilot frame.
 
 A running chain can be in ``M`` only if its FFT output on every used bin of
-all four pilot symbols is exactly zero, 8 ``NUSED`` integers (1,536 at 192).
+all four pilot symbols is exactly zero, 8 ``NUSED`` integers (1,664 at 208).
 The FFT is the DFT divided by 8, so half an LSB of converter noise already
 gives each output component about one LSB of noise, and a live chain never
 shows that many zeros. A chain whose samples are exact zeros, such as a lane
@@ -1661,8 +1672,8 @@ Pass 0 runs alongside the Gram unit and issues subcarrier ``s`` only once
 site, in the order ``g + 1, g + 2, ..., g + 8`` (mod 8) for pilot site ``g``,
 so the pilot site comes last and the Gram unit fills its ``R`` while the
 other sites step on their stored matrices. A site that is not active is
-skipped in one cycle. No hub step issues before the mask ``M`` of the frame
-is known (Gram unit).
+skipped in one cycle. ``M`` arrives with the descriptor, so the first hub
+step issues as soon as the frame starts.
 
 A pass issues a step only in phase 0 of a free-running modulo-4 counter, and
 only while fewer than 24 steps are in flight and the output FIFO has room for
@@ -1691,15 +1702,6 @@ sums of port 3 are banked, the block exponent is taken from the OR of the
 four diagonals (which has the same bit length as their maximum), and four
 barrel shifters shift the bank into the 288-bit store word, seven cycles
 after the last product.
-
-In the hub the Gram unit first scans the frame's ``H`` for ``M``. It reads one
-word a cycle, port after port and each port in subcarrier order, and ORs the
-32 bits of each chain into a flag two cycles after the read. The scan stops
-after the last word or as soon as every chain has shown a nonzero word, and
-the Gram reads start in the next cycle. A frame with every chain running
-spends 8 cycles on the scan, while one with a chain in ``M`` reads all
-``4 NUSED`` words (832 at 208). The mask is ready three cycles after the last
-scan read and holds until the next frame starts.
 
 Step pipeline
 -------------
@@ -1820,6 +1822,7 @@ frame_go               in    one-cycle pulse, a new frame is in the channel buff
 frame_number[15:0]     in    frame counter of the descriptor
 frame_half             in    channel buffer half to read
 frame_site[2:0]        in    pilot site (hub)
+frame_zero[3:0]        in    chains in ``M`` (hub), bit ``c`` for chain ``c``
 site_active[7:0]       in    active sites (hub), taken with ``frame_go``
 h_read_enable          out   channel buffer read
 h_read_address[10:0]   out   ``{half, port, s}``
@@ -1948,9 +1951,9 @@ I part in the upper 16 bits of each 32. The write port is on ``proc``, the
 registered read port on ``prec``.
 
 Frame descriptor (``proc`` to ``prec``): a toggle plus held data, 16-bit
-frame counter, ping-pong half and 3-bit pilot site. The receiver loads the
-toggle's synchronized value on reset release, so a reset never invents a
-frame.
+frame counter, ping-pong half, 3-bit pilot site and the four zero flags. The
+receiver loads the toggle's synchronized value on reset release, so a reset
+never invents a frame.
 
 The buffer is a 2048 x 128 simple dual-port RAM in 15 EBRs. Read data appear
 one ``prec`` cycle after ``h_read_enable``.
@@ -2380,25 +2383,24 @@ Precoder cycles
 A frame lasts 9,000 ``prec`` cycles (100 us at 90 MHz), and a schedule may use
 7,650 of them (Frame schedule). The Gram unit takes 16 cycles per subcarrier
 and a step pass 4, so point-to-point needs the Gram pass (with pass 0 running
-alongside it), three further passes and the pipeline tail, ``28 NUSED + 94``
-cycles. The hub with all eight sites active needs the scan for masked chains,
-eight passes of 4 cycles and its tail, ``32 NUSED + 70`` when every chain
-runs. A chain in ``M`` makes the scan read all ``4 NUSED`` words, for
-``36 NUSED + 66``, which is the hub's longest frame. The figures below are
-measured in simulation from ``frame_go`` to the accepted end marker with
-``out_ready`` held high.
+alongside it), three further passes and the pipeline tail, ``28 NUSED + 93``
+to ``28 NUSED + 96`` cycles. The hub with all eight sites active needs eight
+passes of 4 cycles and its tail, ``32 NUSED + 61`` to ``32 NUSED + 64``, and a
+chain in ``M`` does not change that. The spread of three cycles comes from
+the phase of the free-running issue counter at which ``frame_go`` is sampled.
+The figures below are measured in simulation from ``frame_go`` to the
+accepted end marker with ``out_ready`` held high, over all four phases.
 
-=========================  ============  ============  ===============  ==================
-Variant                    192 used      208 used      Share of 9,000   Margin to 7,650
-=========================  ============  ============  ===============  ==================
-Point-to-point             5,470         5,918         66% at 208       1,732 at 208
-Hub, every chain running   6,214         6,726         75% at 208       924 at 208
-Hub, a chain in ``M``      6,978         7,554         84% at 208       96 at 208
-=========================  ============  ============  ===============  ==================
+=============================  ==============  ==============  ===============  ==================
+Variant                        192 used        208 used        Share of 9,000   Margin to 7,650
+=============================  ==============  ==============  ===============  ==================
+Point-to-point                 5,469 to 5,472  5,917 to 5,920  66% at 208       1,730 at 208
+Hub, eight sites               6,205 to 6,208  6,717 to 6,720  75% at 208       930 at 208
+=============================  ==============  ==============  ===============  ==================
 
-With fewer active sites the hub is shorter, but never shorter than the scan
-and the Gram unit (``16 NUSED``, or ``20 NUSED`` with a chain in ``M``) and a
-tail of about 20 cycles, or about 80 when the pilot site is active.
+With fewer active sites the hub is shorter, but never shorter than the Gram
+unit (``16 NUSED``) and a tail of about 64 cycles, or about 80 when the pilot
+site is active.
 
 Link words
 ----------
