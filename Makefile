@@ -2,7 +2,7 @@
 
 PYTHON   ?= python3
 JOBS     ?= 8
-NUSED    ?= 192
+NUSED    ?= 208
 SEED     ?= 1
 SEEDS    ?= 1 2 3 4
 VARIANTS := p2p hub
@@ -24,6 +24,10 @@ export TMPDIR := /tmp
 .PHONY: all test lint sim synth pack images images-all release clean model-report fullsize netlist-smoke coverage
 all: test
 
+# a variable as make resolves it (make -s print-NUSED), for the scripts and tests that follow the Makefile
+print-%:
+	@echo $($*)
+
 # tests (the command CI runs)
 # A failing or skipped test fails the run unless tests/known_failures.txt lists
 # it with its reason, and a listed test that passes fails it too, so the list is
@@ -40,7 +44,7 @@ sim:
 	mkdir -p $(BUILD)
 	$(PYTHON) -m pytest -n $(JOBS) -q -p no:cacheprovider tests/test_top.py
 
-# lint of both variants
+# lint of both variants (CI runs it at 192 and 208)
 lint: $(foreach v,$(VARIANTS),lint-$(v))
 
 lint-%:
@@ -56,19 +60,20 @@ ABC9_SCRIPT := \"+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,{W},{D},{R},-v\"
 synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)-$(NUSED).json)
 pack: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)-$(NUSED).packed)
 
-$(BUILD)/synth/%-$(NUSED).json: $(RTL) $(INCLUDES)
+# A netlist is named variant-NUSED, so images of several NUSED values can sit side by side.
+$(BUILD)/synth/%.json: $(RTL) $(INCLUDES)
 	mkdir -p $(BUILD)/synth
 	$(STAGE) --stamp $@.stamp --inputs $(RTL) $(INCLUDES) --outputs $@ -- \
-	  yosys -q -l $(BUILD)/synth/$*-$(NUSED).log -p \
+	  yosys -q -l $(BUILD)/synth/$*.log -p \
 	  "'read_verilog -DSYNTHESIS $(addprefix -I,$(INCDIRS)) $(RTL); \
-	    chparam -set VARIANT $(variant_$*) -set NUSED $(NUSED) bte_top; \
+	    chparam -set VARIANT $(variant_$(firstword $(subst -, ,$*))) -set NUSED $(lastword $(subst -, ,$*)) bte_top; \
 	    scratchpad -set abc9.script $(ABC9_SCRIPT); \
 	    synth_ecp5 -top bte_top -nowidelut -json $@; \
-	    tee -o $(BUILD)/synth/$*-$(NUSED).stat stat'"
+	    tee -o $(BUILD)/synth/$*.stat stat'"
 
-$(BUILD)/synth/%-$(NUSED).packed: $(BUILD)/synth/%-$(NUSED).json $(LPF)
+$(BUILD)/synth/%.packed: $(BUILD)/synth/%.json $(LPF)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(LPF) \
-	  --pack-only --log $(BUILD)/synth/$*-$(NUSED).pack.log
+	  --pack-only --log $(BUILD)/synth/$*.pack.log
 	touch $@
 
 # full place and route, committed seed (images) or every seed (images-all, one
@@ -86,16 +91,20 @@ $(BUILD)/pnr/%-s$(1).bit: $(BUILD)/synth/%.json $(PNR_INPUTS)
 endef
 $(foreach s,$(sort $(SEEDS) $(SEED)),$(eval $(call pnr_rule,$(s))))
 
-# release: every seed of both images, the full-size runs, line coverage and the
-# netlist smoke test side by side, then one summary; every part runs even when
-# another fails, and the summary fails if any did. A failing full-size check
-# counts only if tests/known_fullsize_failures.txt does not list it, and a listed
-# check that passes or is missing from the report fails the summary too.
+# release: every seed of both images, the full-size runs, line coverage, the
+# netlist smoke test and both images synthesized and packed at the kept NUSED
+# values side by side, then one summary; every part runs even when another
+# fails, and the summary fails if any did. A failing full-size check counts only
+# if tests/known_fullsize_failures.txt does not list it, and a listed check that
+# passes or is missing from the report fails the summary too.
 RELEASE_JOBS ?= 12
+KEPT_NUSED   := 192
+KEPT_PACKED  := $(foreach n,$(KEPT_NUSED),$(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)-$(n).packed))
 
 release:
-	$(MAKE) -k -j$(RELEASE_JOBS) images-all fullsize netlist-smoke coverage; \
-	status=$$?; $(PYTHON) scripts/release_report.py $(BUILD) --seeds "$(SEEDS)" --committed $(SEED) || status=1; \
+	$(MAKE) -k -j$(RELEASE_JOBS) images-all fullsize netlist-smoke coverage $(KEPT_PACKED); \
+	status=$$?; $(PYTHON) scripts/release_report.py $(BUILD) --seeds "$(SEEDS)" --committed $(SEED) \
+	  --nused $(NUSED) --kept-nused "$(KEPT_NUSED)" || status=1; \
 	exit $$status
 
 model-report:

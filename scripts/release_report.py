@@ -3,6 +3,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 VARIANTS = ("p2p", "hub")
@@ -189,6 +190,32 @@ def fullsize_checks(path, known_path):
     return table, failures
 
 
+def default_nused():
+    """NUSED of the Makefile, as make itself resolves it."""
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-C", ROOT, "print-NUSED"], capture_output=True,
+                            text=True, timeout=60)
+    value = result.stdout.strip()
+    if result.returncode != 0 or not value.isdigit():
+        raise SystemExit("release: no NUSED from the Makefile: %s" % (result.stderr.strip() or value or "empty"))
+    return value
+
+
+def packed_image(build, variant, nused):
+    """Problems of one synthesized and packed image, empty when it is whole."""
+    stem = os.path.join(build, "synth", "%s-%s" % (variant, nused))
+    if not os.path.exists(stem + ".packed"):
+        return ["not packed"]
+    problems = []
+    for suffix, bad in ((".log", r"Assertion|Abc_LitIsCompl"), (".pack.log", r"ERROR")):
+        if not os.path.exists(stem + suffix):
+            problems.append("no %s" % os.path.basename(stem + suffix))
+        elif re.search(bad, read(stem + suffix)):
+            problems.append("%s in %s" % (bad.split("|")[0], os.path.basename(stem + suffix)))
+    if not os.path.exists(stem + ".stat") or not re.search(r"^\s*\d+\s+LUT4\s*$", read(stem + ".stat"), re.M):
+        problems.append("no LUT4 count in the statistics")
+    return problems
+
+
 def verdict(path, pattern):
     """True, False or None (no verdict) from the last matching line of a report."""
     if not os.path.exists(path):
@@ -204,9 +231,12 @@ def main():
     parser.add_argument("build")
     parser.add_argument("--seeds", default="1 2 3 4")
     parser.add_argument("--committed", default="2")
-    parser.add_argument("--nused", default="192")
+    parser.add_argument("--nused", help="NUSED of the routed images (default: the Makefile's)")
+    parser.add_argument("--kept-nused", default="", help="other NUSED values that must synthesize and pack")
     parser.add_argument("--known-fullsize", default=KNOWN_FULLSIZE, help="known full-size failures")
     args = parser.parse_args()
+    if args.nused is None:
+        args.nused = default_nused()
 
     seeds = args.seeds.split()
     failures = []
@@ -248,6 +278,12 @@ def main():
         for row in table:
             print("| %s | %s | %s | %s | %s |" % row)
         print()
+
+    for nused in args.kept_nused.split():
+        for variant in VARIANTS:
+            problems = packed_image(args.build, variant, nused)
+            print("%-20s %s" % ("%s %s packed" % (variant, nused), "; ".join(problems) or "pass"))
+            failures += ["%s at %s: %s" % (variant, nused, problem) for problem in problems]
 
     parts = [
         ("line coverage", os.path.join(args.build, "coverage", "summary.txt"), r"^COVERAGE (PASS|FAIL)(.*)$"),

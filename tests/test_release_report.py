@@ -23,7 +23,7 @@ def build(tmp_path, report):
     (folder / "pnr").mkdir(parents=True)
     for variant in ("p2p", "hub"):
         for seed in ("1", "2"):
-            stem = folder / "pnr" / f"{variant}-192-s{seed}"
+            stem = folder / "pnr" / f"{variant}-{release_report.default_nused()}-s{seed}"
             Path(f"{stem}.summary.txt").write_text("$glbnet$proc_clk  111.7  100.0  met\n")
             Path(f"{stem}.crossings.txt").write_text("114 crossings checked, 0 problems\n")
             Path(f"{stem}.hold.txt").write_text("HOLD PASS (worst 0.039 ns, prec to prec)\n")
