@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bte_model import channels  # noqa: E402
 from bte_model.precoder import CHAINS, SITES, Precoder, weights  # noqa: E402
+from bte_model.sequences import FULL, FULL_192  # noqa: E402
 
 FRAMES = 200
 STARTUP_FRAMES = 10
@@ -20,7 +21,7 @@ EVENT_FRAME = 100
 EVENT_WINDOW = 10
 NEW_SITE = 7
 DROPS = (1, 2, 3)
-CONFIGURATIONS = ((0, 192), (0, 208), (1, 192), (1, 208))
+CONFIGURATIONS = tuple((variant, config.nused) for variant in (0, 1) for config in (FULL_192, FULL))
 LIMIT_DB = 0.2
 
 

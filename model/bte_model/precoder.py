@@ -196,7 +196,7 @@ def weights(v_re, v_im):
 class Precoder:
     """Warm-start state of bte_precoder and its frame schedule."""
 
-    def __init__(self, variant=0, nused=192):
+    def __init__(self, variant=0, nused=208):
         if variant not in (0, 1):
             raise ValueError("VARIANT is 0 or 1")
         if nused % 16 or not 16 <= nused <= 256:

@@ -18,7 +18,7 @@ BEAMS = 64
 class Config:
     frame_len: int = 10000
     nsym: int = 34
-    nused: int = 192
+    nused: int = 208
 
     @property
     def blocks(self):
@@ -30,8 +30,9 @@ class Config:
 
 
 SHORT = Config(frame_len=2880, nsym=9, nused=32)
-FULL = Config(frame_len=10000, nsym=34, nused=192)
-FULL_208 = Config(frame_len=10000, nsym=34, nused=208)
+FULL = Config(frame_len=10000, nsym=34, nused=208)
+FULL_208 = FULL
+FULL_192 = Config(frame_len=10000, nsym=34, nused=192)
 
 
 def used_bin(s, nused):
