@@ -111,7 +111,7 @@ model-report:
 	mkdir -p $(BUILD)/model
 	$(PYTHON) model/gain_report.py $(BUILD)/model/gain_report.txt
 
-# full-size runs of both images in Verilator, outside CI: 192 subcarriers,
+# full-size runs of both images in Verilator, outside CI: NUSED subcarriers,
 # 10,000-sample frames, captures from the register and the pin, a lane dropout,
 # SNR reads, a prec reset, rates against the specification, ending with
 # FULLSIZE PASS or FAIL (FULLSIZE=folder puts the runs elsewhere)
@@ -122,13 +122,14 @@ FULLSIZE_BENCH := tests/tb/top/tb_top_converter.v tests/tb/top/tb_top_link_rx.v 
 
 fullsize:
 	mkdir -p $(FULLSIZE)
-	$(PYTHON) model/gen_fullsize_stream.py --out $(FULLSIZE)/stream
+	$(PYTHON) model/gen_fullsize_stream.py --out $(FULLSIZE)/stream --nused $(NUSED)
 	samples=$$($(PYTHON) -c "import json; print(json.load(open('$(FULLSIZE)/stream/stream.json'))['samples'])"); \
+	nused=$$($(PYTHON) -c "import json; print(json.load(open('$(FULLSIZE)/stream/stream.json'))['nused'])"); \
 	for image in p2p:0 hub:1; do \
 	  name=$${image%:*}; run=$(abspath $(FULLSIZE))/$$name; binary=$(abspath $(FULLSIZE))/obj_$$name/Vtb_fullsize; \
 	  rm -rf $$run; mkdir -p $$run; rm -f $$binary; start=$$(date +%s); \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j 4 \
-	    --top-module tb_fullsize -GVARIANT=$${image#*:} -Mdir $(FULLSIZE)/obj_$$name \
+	    --top-module tb_fullsize -GVARIANT=$${image#*:} -GNUSED=$$nused -Mdir $(FULLSIZE)/obj_$$name \
 	    $(addprefix -I,$(INCDIRS)) -Itests/tb/top $(SIMPRIMS) $(RTL) $(FULLSIZE_BENCH) > $$run/build.log 2>&1; \
 	  echo $$(( $$(date +%s) - start )) > $$run/build.seconds; start=$$(date +%s); \
 	  (cd $$run && timeout $(FULLSIZE_TIMEOUT) $$binary +out=. +stim=$(abspath $(FULLSIZE))/stream +samples=$$samples \

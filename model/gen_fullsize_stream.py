@@ -2,6 +2,7 @@
 """Write the converter streams of the full-size top-level run into build/fullsize/stream/."""
 
 import argparse
+import dataclasses
 import json
 import os
 import sys
@@ -14,11 +15,11 @@ from bte_model.sequences import FULL, SYMBOL_LEN  # noqa: E402
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 DEFAULT_OUT = os.path.join(ROOT, "build", "fullsize", "stream")
 
-# The channel, noise, offsets and skews of the short top-level stream, at
-# 192 used subcarriers and 10,000-sample frames. Seventeen remote frames cover
-# lock, the SDRAM power-up wait, a capture, a lane dropout, every hub pilot
-# site and seven sweeps, and the run ends early in the last one.
-SETUP = dict(config=FULL, frames=17, lead=2500, tail=200, cfo=1.5e-4, snr_db=30.0,
+# The channel, noise, offsets and skews of the short top-level stream, with
+# 10,000-sample frames. Seventeen remote frames cover lock, the SDRAM power-up
+# wait, a capture, a lane dropout, every hub pilot site and seven sweeps, and
+# the run ends early in the last one.
+SETUP = dict(frames=17, lead=2500, tail=200, cfo=1.5e-4, snr_db=30.0,
              skew=(2, 0, 5, 3), arrival=0.5, dc=(12 + 3j, -7j, 0, 4 + 4j),
              channel_seed=11, seed=41)
 
@@ -26,15 +27,19 @@ SETUP = dict(config=FULL, frames=17, lead=2500, tail=200, cfo=1.5e-4, snr_db=30.
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=DEFAULT_OUT)
+    parser.add_argument("--nused", type=int, default=FULL.nused, help="used subcarriers of the remote and the run")
     args = parser.parse_args()
+    if args.nused % 16 or not 16 <= args.nused <= 240:
+        parser.error("NUSED must be a multiple of 16 from 16 to 240, not %d" % args.nused)
     os.makedirs(args.out, exist_ok=True)
 
-    setup = transmitter.LinkSetup(**SETUP)
+    config = dataclasses.replace(FULL, nused=args.nused)
+    setup = transmitter.LinkSetup(config=config, **SETUP)
     conv_re, conv_im, truth = transmitter.generate(setup)
 
     # the stream must lock on the first preamble body, not on its cyclic prefix
-    head = 2 * FULL.frame_len + setup.lead
-    model = chain.ProcChain(FULL).run_raw(conv_re[:, :head], conv_im[:, :head], head)
+    head = 2 * config.frame_len + setup.lead
+    model = chain.ProcChain(config).run_raw(conv_re[:, :head], conv_im[:, :head], head)
     expected_b0 = setup.lead + 32 + 8 + setup.skew[0]
     if not model.frames or not 0 <= model.frames[0]["b0"] - expected_b0 <= 1:
         found = model.frames[0]["b0"] if model.frames else None
@@ -49,7 +54,7 @@ def main():
 
     params = {
         "generator": "model/gen_fullsize_stream.py",
-        "frame_len": FULL.frame_len, "nsym": FULL.nsym, "nused": FULL.nused, "symbol_len": SYMBOL_LEN,
+        "frame_len": config.frame_len, "nsym": config.nsym, "nused": config.nused, "symbol_len": SYMBOL_LEN,
         "samples": int(conv_re.shape[1]), "lead": setup.lead, "frames": setup.frames,
         "skew": list(setup.skew), "cfo": setup.cfo, "arrival": setup.arrival,
         "frame_starts": truth["frame_starts"],

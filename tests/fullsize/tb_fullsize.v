@@ -1,12 +1,12 @@
-// Full-size top-level run: 192 used subcarriers, 10,000-sample frames
+// Full-size top-level run, 10,000-sample frames
 `timescale 1ns / 1ps
 `default_nettype none
 module tb_fullsize;
 
     parameter VARIANT = 0;
+    parameter NUSED = 208;
     parameter WFIFO_DEPTH_LOG2 = 9;
 
-    localparam NUSED = 192;
     localparam FRAME_LEN = 10000;
     localparam NSYM = 34;
     localparam MAX_SAMPLES = 200000;
@@ -47,7 +47,8 @@ module tb_fullsize;
     localparam [15:0] A_CAPTURE_DATA = 16'h005C;
     localparam [15:0] A_SWEEP_STATUS = 16'h0108;
 
-    localparam [31:0] ID = {16'hB7E1, 8'h01, VARIANT[0], 2'b00, 5'd12};
+    localparam [4:0] BLOCKS = NUSED / 16;
+    localparam [31:0] ID = {16'hB7E1, 8'h01, VARIANT[0], 2'b00, BLOCKS};
     localparam [7:0] HUB_SITES = 8'hFF;
     localparam [2:0] HUB_OFFSET = 3'd7;
 
