@@ -140,7 +140,7 @@ fullsize:
 	    > $$run/check.log 2>&1; \
 	  echo "$$name: build $$(cat $$run/build.seconds) s, simulation $$(cat $$run/sim.seconds) s, exit $$(cat $$run/sim.rc)"; \
 	done
-	$(PYTHON) scripts/fullsize_report.py $(FULLSIZE)/p2p $(FULLSIZE)/hub --json $(FULLSIZE)/report.json \
+	$(PYTHON) scripts/fullsize_report.py $(FULLSIZE)/p2p $(FULLSIZE)/hub --stream $(FULLSIZE)/stream --json $(FULLSIZE)/report.json \
 	  > $(FULLSIZE)/report.txt; status=$$?; cat $(FULLSIZE)/report.txt; exit $$status
 
 # clean scenario of the top-level testbench on the synthesized netlist of both

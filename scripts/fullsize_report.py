@@ -17,8 +17,6 @@ from bte_model import link  # noqa: E402
 # interface specification (SDRAM capture, Beamformer interface)
 PREC_FRAME = 9000
 PREC_LIMIT = 7650
-PREC_STATED = {0: 5470, 1: 6206}
-LINK_WORDS = {0: 2692, 1: 10756}
 LINK_FRAME_WORDS = 12500
 SDRAM_WORDS_PER_SECOND = 75.0e6
 SDRAM_PART_WORDS = 8388608
@@ -32,12 +30,32 @@ SNR_MEASURED = 32
 FRAMES_AFTER_RESET = 3
 REJOIN_DELAY_LIMIT = 9915
 FRAME_LEN = 10000
+NSYM = 34
 STROBE_LEAD = 32
+NOISE_BLOCK = 15
 
 SYMBOL_LEN = 288
 FIRST_SWEEP_SYMBOL = 5
 RATE_TOLERANCE = 0.01
 NAMES = {0: "point-to-point", 1: "hub"}
+
+# Precoder cycles of a frame without a stall at the run's NUSED (Budgets,
+# Precoder cycles), the hub with every chain running and all eight sites
+PREC_CYCLES = {0: lambda nused: 28 * nused + 94,
+               1: lambda nused: 32 * nused + 70}
+
+# Link frame of every site (Budgets, Link words)
+RECORDS_PER_SUBCARRIER = {0: 2, 1: 8}
+RECORD_WORDS = 7
+FRAME_WORDS = 4
+
+
+def link_records(variant, nused):
+    return RECORDS_PER_SUBCARRIER[variant] * nused
+
+
+def link_frame_words(variant, nused):
+    return FRAME_WORDS + RECORD_WORDS * link_records(variant, nused)
 
 
 class Run:
@@ -142,8 +160,9 @@ def precoder_cycles(run, variant, events):
     reads = [int(f[3], 16) & 0xFFFF for f in events if f[0] == "Q" and int(f[2], 16) == 0x0034]
     reads = [value for value in reads if value]
     logged = {int(f[2]) for f in events if f[0] == "cycles" and int(f[2])}
+    stated = PREC_CYCLES[variant](run.nused)
     if not reads:
-        run.row("precoder cycles per frame (PREC_CYCLES)", "no read", "%d" % PREC_STATED[variant], False)
+        run.row("precoder cycles per frame (PREC_CYCLES)", "no read", "%d" % stated, False)
         return
     strange = sorted(set(reads) - logged)
     if strange:
@@ -159,7 +178,6 @@ def precoder_cycles(run, variant, events):
         else:
             runs.append([value, 1])
     measured = ", then ".join("%d (%d reads)" % (value, count) for value, count in runs)
-    stated = PREC_STATED[variant]
     ok = max(reads) <= PREC_LIMIT and abs(reads[-1] - stated) <= RATE_TOLERANCE * stated
     run.row("precoder cycles per frame (PREC_CYCLES)", measured,
             "%d (%s), schedule limit %d of %d" % (stated, "the engine stalled" if stalled else "no stall",
@@ -173,16 +191,19 @@ def link_words(run, variant, events):
         if fields[1] != "A":
             receiver.push_timed(int(fields[0]), int(fields[1], 16))
     frames = [f for f in receiver.frames if f["error"] is None and f["crc_ok"] and f["count_ok"] and "words" in f]
+    words, records = link_frame_words(variant, run.nused), link_records(variant, run.nused)
     if not frames:
-        run.row("link words per frame", "no frame", "%d" % LINK_WORDS[variant], False)
+        run.row("link words per frame", "no frame", "%d" % words, False)
         return
     sizes = sorted({f["words"] for f in frames})
+    counts = sorted({len(f["records"]) for f in frames})
     spans = [(f["end"] - f["start"]) / 1000.0 for f in frames]
-    measured = "%s in %d frames, %.1f to %.1f us each" % ("/".join("%d" % s for s in sizes), len(frames),
-                                                         min(spans), max(spans))
-    stated = "%d of %d (%.1f%%)" % (LINK_WORDS[variant], LINK_FRAME_WORDS, 100.0 * LINK_WORDS[variant] /
-                                    LINK_FRAME_WORDS)
-    run.row("link words per frame", measured, stated, sizes == [LINK_WORDS[variant]] and max(spans) < 100.0)
+    measured = "%s (%s records) in %d frames, %.1f to %.1f us each" % (
+        "/".join("%d" % s for s in sizes), "/".join("%d" % c for c in counts), len(frames), min(spans), max(spans))
+    stated = "%d (%d records) of %d (%.1f%%), under 100 us" % (words, records, LINK_FRAME_WORDS,
+                                                               100.0 * words / LINK_FRAME_WORDS)
+    run.row("link words per frame", measured, stated,
+            sizes == [words] and counts == [records] and max(spans) < 100.0)
     # frames one a frame apart, except across a reset of the engine or the link
     resets = [int(f[1]) for f in events if f[0] == "R" and f[3] == "1" and f[2] in ("prec", "mem", "link")
               and int(f[1]) > 1000]
@@ -430,17 +451,21 @@ def rejoin(run, events, summary):
 
 # Checks made by model/check_top.py, from its summary and failure lines
 
-def model_checks(run, summary):
+def model_checks(run, events, summary):
     failures = summary.get("fullsize_failures")
     if failures is None:
         run.fail("model/check_top.py made none of the full-size checks (SNR, beams, landing, captures, reset)")
         return
     reads, measured = summary.get("snr_reads", 0), summary.get("snr_nonzero", 0)
-    run.row("SNR entries read over QSPI", "%d reads, %d measured, %d checker failures" %
-            (reads, measured, failures.get("snr", 0)),
-            "every read one of the model's entries for its time, %d or more reads, %d measured" %
-            (SNR_READS, SNR_MEASURED),
-            reads >= SNR_READS and measured >= SNR_MEASURED and failures.get("snr", 1) == 0)
+    blocks = run.nused // 16
+    addressed = {int(f[3], 16) & 0xF for f in events if f[0] == "W" and int(f[2], 16) == 0x003C}
+    missing = sorted((set(range(blocks)) | {NOISE_BLOCK}) - addressed)
+    run.row("SNR entries read over QSPI", "%d reads, %d measured, %d checker failures, %s" %
+            (reads, measured, failures.get("snr", 0),
+             "blocks %s never read" % missing if missing else "every block and the noise entry read"),
+            "every read one of the model's entries for its time, %d or more reads, %d measured, "
+            "blocks 0 to %d and the noise entry %d each read" % (SNR_READS, SNR_MEASURED, blocks - 1, NOISE_BLOCK),
+            reads >= SNR_READS and measured >= SNR_MEASURED and failures.get("snr", 1) == 0 and not missing)
 
     symbols, beams = summary.get("sweep_symbols_checked", 0), summary.get("beams_checked", 0)
     beam_failures = failures.get("beamformers", 1)
@@ -472,7 +497,7 @@ def model_checks(run, summary):
             bool(reset) and failures.get("reset", 1) == 0)
 
 
-def report(directory):
+def report(directory, stream):
     run = Run(directory)
     run.seconds = None
     try:
@@ -482,16 +507,20 @@ def report(directory):
         if not head:
             raise ValueError("events.log has no V line")
         variant, nused, frame_len, nsym = (int(v) for v in head[0][1:5])
-        if (nused, frame_len, nsym) != (192, 10000, 34):
+        if (frame_len, nsym) != (FRAME_LEN, NSYM) or nused % 16 or not 16 <= nused <= 240:
             run.fail("the run is not full size: NUSED %d, FRAME_LEN %d, NSYM %d" % (nused, frame_len, nsym))
-        run.variant = variant
+        with open(os.path.join(stream, "stream.json")) as handle:
+            streamed = json.load(handle)["nused"]
+        if streamed != nused:
+            run.fail("the bench ran at NUSED %d on a stream made at %d" % (nused, streamed))
+        run.variant, run.nused = variant, nused
         summary = check_model(run, variant, events)
         precoder_cycles(run, variant, events)
         link_words(run, variant, events)
         sdram(run, events)
         sweep(run, events)
         rejoin(run, events, summary)
-        model_checks(run, summary)
+        model_checks(run, events, summary)
     except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
         run.fail("report could not run: %s: %s" % (type(error).__name__, error))
     return run
@@ -500,15 +529,16 @@ def report(directory):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="run directories, one an image")
+    parser.add_argument("--stream", required=True, help="folder of the converter streams and stream.json")
     parser.add_argument("--json", help="write the rows and failures here")
     args = parser.parse_args()
 
-    results = [report(directory) for directory in args.runs]
+    results = [report(directory, args.stream) for directory in args.runs]
     failed = False
     for run in results:
         name = NAMES.get(getattr(run, "variant", None), os.path.basename(run.directory))
         minutes = "%.1f min" % (run.seconds / 60.0) if run.seconds is not None else "unknown"
-        print("== %s (%s), simulation %s" % (name, run.directory, minutes))
+        print("== %s (%s), simulation %s, NUSED %s" % (name, run.directory, minutes, getattr(run, "nused", "unknown")))
         width = max([len(r[0]) for r in run.rows] + [6])
         for figure, measured, stated, verdict in run.rows:
             print("%-*s  %-4s  %s  [specification: %s]" % (width, figure, verdict, measured, stated))
