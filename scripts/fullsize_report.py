@@ -141,6 +141,18 @@ def check_model(run, variant, events):
     for line in text.splitlines():
         if line.startswith("FAIL "):
             run.notes.append("check_top: " + line[5:])
+
+    # The checker compares the chains' air offsets only after a preamble on
+    # which every chain's lag is zero, so a run without one leaves a chain a
+    # sample off unseen.
+    segments = re.findall(r"^NOTE segment (\d+): .*, (every chain deskewed from sample (\d+)|no preamble with a zero "
+                          r"lag on every chain)$", text, re.M)
+    unarmed = [number for number, _, sample in segments if not sample]
+    measured = "; ".join("from sample %s in segment %s" % (sample, number) if sample else
+                         "not in segment %s (no preamble with a zero lag on every chain)" % number
+                         for number, _, sample in segments) or "no segment note in check.log"
+    run.row("chain alignment checked against the skews", measured, "in every segment",
+            bool(segments) and not unarmed)
     summary = {}
     if os.path.exists(run.path("summary.json")):
         summary = json.load(open(run.path("summary.json")))
