@@ -2990,6 +2990,33 @@ Interrupt                   9.82 ns                 met under assumed figures
 Every budget here rests on assumed pad, board and part figures, and none has
 been measured.
 
+Build flow
+==========
+
+Both images come from one source, and ``NUSED`` picks the used subcarriers at
+elaboration. The Makefile sets it to 208 (``NUSED ?= 208``), and 192 is kept
+as a value that must still lint and synthesize (``KEPT_NUSED``). A netlist is
+named by its variant and ``NUSED`` (``build/synth/hub-208.json``), so images
+at both values can sit side by side, and ``make pack NUSED=192`` builds the
+kept ones.
+
+=================  ===============================================  ==============================
+Run                At the default, 208                              At the kept value, 192
+=================  ===============================================  ==============================
+``make test``      lint, synthesis and packing of both images       lint of both images
+``make release``   place and route on seeds 1 to 4, full-size runs  synthesis and packing of both
+                   of both images, line coverage, netlist smoke     images
+                   test
+=================  ===============================================  ==============================
+
+``tests/test_build.py`` and ``scripts/release_report.py`` ask make for both
+values (``make -s print-NUSED``, ``make -s print-KEPT_NUSED``), so they
+follow the Makefile and name no value of their own. The release summary fails
+when an image at a kept value is not packed, when its synthesis log holds an
+ABC assertion, when its pack log holds an error or when its statistics give
+no LUT4 count. An image at 192 is placed and routed only on request
+(``make images NUSED=192``).
+
 Verification
 ============
 
@@ -3017,7 +3044,7 @@ Test                        Unit                                        Checks
 ``test_model_*.py``         bit-exact model                             known answers, NumPy and SVD references, gain-loss limit, rejoin rule, vectors current
 ``test_pins.py``            pin plan, LPF, floorplan                    pins against the Trellis database, stand-in place and route
 ``test_top.py``             ``bte_top``                                 the runs below
-``test_build.py``           both images                                 synthesis and packing
+``test_build.py``           both images                                 lint at 208 and 192, synthesis and packing at 208
 ``test_planted.py``         planted faults                              each fault of the committed table is caught
 ==========================  ==========================================  ==========================================================
 
@@ -3441,6 +3468,97 @@ Module                 Lines  Why they are not reached
                               the CORDIC start for a negative real part and the flat and steep cases of
                               the interpolation
 =====================  =====  ===========================================================================
+
+Full-size runs
+--------------
+
+``make fullsize`` runs both images at full length in Verilator, outside CI,
+and ends with FULLSIZE PASS or FAIL. ``model/gen_fullsize_stream.py`` writes
+the converter streams at the Makefile's ``NUSED`` (``--nused``) with the
+channel, noise, offsets and skews of the short top-level stream, 17 remote
+frames of 10,000 samples, and records ``NUSED`` in ``stream.json``. The bench
+``tests/fullsize/tb_fullsize.v`` is built at the ``NUSED`` of ``stream.json``
+with a 512-entry weight FIFO, and the hub runs with all eight sites active and
+SITE_OFFSET 7. After lock it captures 15,000 words of chain 1 from the
+register and 2,000 words of chain 3 from the pin, stops the lane clock of
+chain 2 at a frame strobe in frame 6 and brings it back a sample late, resets
+``prec`` for 2 us, 20 us into the records of frame 10, and reads ten SNR
+entries and the frame registers in every frame up to frame 15.
+``model/check_top.py`` checks the run against the model, and
+``scripts/fullsize_report.py`` then judges the rates by the rules below.
+
+Every figure that depends on the used subcarriers is computed from the
+``NUSED`` of the run, and a run whose bench and stream disagree on it fails,
+as does a run that is not 10,000 samples and 34 symbols a frame.
+
+===============================  ===================================================  =============  =============
+Check                            Rule                                                 At 208         At 192
+===============================  ===================================================  =============  =============
+Weight frames                    12 frames or more, every record bit for bit
+Hub pilot sites                  each of the eight sites has its own pilot frame
+Precoder cycles (PREC_CYCLES)    last read within 1% of ``28 NUSED + 94``             5,918          5,470
+                                 (point-to-point) or ``32 NUSED + 70`` (hub), no      6,726          6,214
+                                 read above 7,650
+Link words                       ``4 + 14 NUSED`` words and ``2 NUSED`` records       2,916 (416)    2,692 (384)
+                                 (point-to-point), ``4 + 56 NUSED`` and ``8 NUSED``   11,652         10,756
+                                 (hub), every frame under 100 us and the next one     (1,664)        (1,536)
+                                 99 to 101 us later, except across a reset
+SNR reads                        64 reads or more, 32 of them non-zero, the model's   blocks 0 to    blocks 0 to
+                                 entry for each, every block from 0 to                12             11
+                                 ``NUSED/16 - 1`` and the noise entry 15 read
+SDRAM                            75 million words a second and 111.8 ms, each
+                                 within 1%
+Sweep                            29 beams a frame, a beam again after 2.2 frames
+Rejoin                           delay corrected within 9,915 cycles of the return,
+                                 unmask and rows in ``H`` within 10,000
+Chain alignment                  the checker compares the chains' air offsets in
+                                 every segment of the run
+===============================  ===================================================  =============  =============
+
+The beam of every sweep symbol, the strobe landing (0 to 180 ns after the
+prefix start), the pin capture and the ``prec`` reset are judged by
+``model/check_top.py`` and carried into the report. The checker compares the
+air offsets of the four chains only from the first preamble on which every
+chain's lag is zero, because before it a chain may still be a sample off. A
+run without such a preamble would leave a misaligned chain unseen, so the
+report fails it.
+
+The precoder rule of the hub is the schedule with every chain running. In the
+lane dropout of this run no frame has all the ``H`` words of chain 2 at zero,
+so no frame has a chain in ``M``, and every hub read is that schedule. Each
+formula sits on one line of the report script, so a change to the schedule is
+made in one place.
+
+The runs below were made at both values on commit 3fe8da9. Each image took
+about 20 s to build and 40 s to simulate.
+
+=====================================  ======================  ======================  ======================
+Check                                  Point-to-point, 208     Hub, 208                Both images, 192
+=====================================  ======================  ======================  ======================
+Weight frames bit for bit              15 frames               15 frames               15 frames
+Precoder cycles                        5,918 (10 reads)        6,727 (10 reads)        5,470 to 5,471 and
+                                                                                       6,212 to 6,215
+Link words (records), frame span       2,916 (416), 68.2 us    11,652 (1,664),         2,692 (384), 63.0 us
+                                                               94.0 us                 and 10,756 (1,536),
+                                                                                       86.8 us
+SNR reads, non-zero                    90, 56                  90, 53                  90, 57 and 90, 53
+SDRAM rate and depth                   74.88 million words/s,  the same                the same
+                                       112.0 ms
+Sweep                                  29 beams a frame,       the same                the same
+                                       220.5 us a sweep
+Rejoin, corrected delay                29,265 cycles (fail)    29,265 cycles (fail)    29,266 cycles (fail)
+Rejoin, unmask                         305 cycles              305 cycles              305 cycles
+Rejoin, rows in ``H``                  11,217 cycles (fail)    11,217 cycles (fail)    11,218 cycles (fail)
+Chain alignment                        never compared (fail)   never compared (fail)   from sample 72,821
+``model/check_top.py``                 pass                    pass                    1 failure
+=====================================  ======================  ======================  ======================
+
+Every other row passes in all four runs. At 192 the checker finds the late
+converter's chain at air offset -2 against -1 for the other chains at sample
+73,365, as in release 1.0. At 208 no preamble of the run gives a zero lag on
+every chain, so that comparison never starts and the checker passes, and
+the report fails the chain alignment row instead. The rejoin rows fail for
+the converter that comes back a sample late (Not yet built or not yet met).
 
 Not yet built or not yet met
 ============================

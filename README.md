@@ -43,15 +43,15 @@ fixes it (`runs/2026-12-21-ci-gate.md`). A run that could not test fails as well
 
 | Target | What it does |
 |---|---|
-| `make test` | model tests, unit testbenches, the top-level testbench, the crossing-check and planted-fault tests, lint, synthesis and packing of both variants |
+| `make test` | model tests, unit testbenches, the top-level testbench, the crossing-check and planted-fault tests, lint of both variants at 208 and 192 used subcarriers, synthesis and packing of both at 208 |
 | `make sim` | the top-level testbench alone (short frames, both variants) |
 | `make lint` | Verilator lint of both variants |
-| `make synth`, `make pack` | Yosys `synth_ecp5 -nowidelut` of both variants, then nextpnr packing |
+| `make synth`, `make pack` | Yosys `synth_ecp5 -nowidelut` of both variants, then nextpnr packing (`NUSED=192` for the kept value, 208 by default) |
 | `make images SEED=n` | place and route of both variants with the floorplan (`--placer static`), Fmax summary, crossing check, hold check in OpenSTA, placement picture, and a bitstream when every clock is met; `make images-all` runs seeds 1 to 4 as separate jobs |
-| `make fullsize` | full-size runs of both images in Verilator (192 used subcarriers, 10,000-sample frames, 16 frames), rates against the specification, outside CI |
+| `make fullsize` | full-size runs of both images in Verilator (`NUSED` used subcarriers, 208 by default, 10,000-sample frames, 16 frames), rates against the specification, outside CI |
 | `make netlist-smoke` | the clean top-level scenario on the synthesized netlist of both images, outside CI |
 | `make coverage` | Verilator line coverage of the RTL over every top-level run of both images and the sweep unit testbench, per module, against 90% |
-| `make release` | images on seeds 1 to 4, full-size runs, line coverage and the netlist smoke test side by side, then `scripts/release_report.py` |
+| `make release` | images on seeds 1 to 4, full-size runs, line coverage, the netlist smoke test and both variants synthesized and packed at 192 side by side, then `scripts/release_report.py` |
 | `make model-report` | precoder gain loss against double-precision SVD |
 
 Every result goes to `build/`, which can be a link to a cache folder. A stage reruns only
