@@ -2,7 +2,7 @@
 
 PYTHON   ?= python3
 JOBS     ?= 8
-NUSED    ?= 192
+NUSED    ?= 208
 SEED     ?= 1
 SEEDS    ?= 1 2 3 4
 VARIANTS := p2p hub
@@ -24,6 +24,10 @@ export TMPDIR := /tmp
 .PHONY: all test lint sim synth pack images images-all release clean model-report fullsize netlist-smoke coverage
 all: test
 
+# a variable as make resolves it (make -s print-NUSED), for the scripts and tests that follow the Makefile
+print-%:
+	@echo $($*)
+
 # tests (the command CI runs)
 # A failing or skipped test fails the run unless tests/known_failures.txt lists
 # it with its reason, and a listed test that passes fails it too, so the list is
@@ -40,7 +44,7 @@ sim:
 	mkdir -p $(BUILD)
 	$(PYTHON) -m pytest -n $(JOBS) -q -p no:cacheprovider tests/test_top.py
 
-# lint of both variants
+# lint of both variants (CI runs it at 192 and 208)
 lint: $(foreach v,$(VARIANTS),lint-$(v))
 
 lint-%:
@@ -56,19 +60,20 @@ ABC9_SCRIPT := \"+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,{W},{D},{R},-v\"
 synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)-$(NUSED).json)
 pack: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)-$(NUSED).packed)
 
-$(BUILD)/synth/%-$(NUSED).json: $(RTL) $(INCLUDES)
+# A netlist is named variant-NUSED, so images of several NUSED values can sit side by side.
+$(BUILD)/synth/%.json: $(RTL) $(INCLUDES)
 	mkdir -p $(BUILD)/synth
 	$(STAGE) --stamp $@.stamp --inputs $(RTL) $(INCLUDES) --outputs $@ -- \
-	  yosys -q -l $(BUILD)/synth/$*-$(NUSED).log -p \
+	  yosys -q -l $(BUILD)/synth/$*.log -p \
 	  "'read_verilog -DSYNTHESIS $(addprefix -I,$(INCDIRS)) $(RTL); \
-	    chparam -set VARIANT $(variant_$*) -set NUSED $(NUSED) bte_top; \
+	    chparam -set VARIANT $(variant_$(firstword $(subst -, ,$*))) -set NUSED $(lastword $(subst -, ,$*)) bte_top; \
 	    scratchpad -set abc9.script $(ABC9_SCRIPT); \
 	    synth_ecp5 -top bte_top -nowidelut -json $@; \
-	    tee -o $(BUILD)/synth/$*-$(NUSED).stat stat'"
+	    tee -o $(BUILD)/synth/$*.stat stat'"
 
-$(BUILD)/synth/%-$(NUSED).packed: $(BUILD)/synth/%-$(NUSED).json $(LPF)
+$(BUILD)/synth/%.packed: $(BUILD)/synth/%.json $(LPF)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(LPF) \
-	  --pack-only --log $(BUILD)/synth/$*-$(NUSED).pack.log
+	  --pack-only --log $(BUILD)/synth/$*.pack.log
 	touch $@
 
 # full place and route, committed seed (images) or every seed (images-all, one
@@ -86,23 +91,27 @@ $(BUILD)/pnr/%-s$(1).bit: $(BUILD)/synth/%.json $(PNR_INPUTS)
 endef
 $(foreach s,$(sort $(SEEDS) $(SEED)),$(eval $(call pnr_rule,$(s))))
 
-# release: every seed of both images, the full-size runs, line coverage and the
-# netlist smoke test side by side, then one summary; every part runs even when
-# another fails, and the summary fails if any did. A failing full-size check
-# counts only if tests/known_fullsize_failures.txt does not list it, and a listed
-# check that passes or is missing from the report fails the summary too.
+# release: every seed of both images, the full-size runs, line coverage, the
+# netlist smoke test and both images synthesized and packed at the kept NUSED
+# values side by side, then one summary; every part runs even when another
+# fails, and the summary fails if any did. A failing full-size check counts only
+# if tests/known_fullsize_failures.txt does not list it, and a listed check that
+# passes or is missing from the report fails the summary too.
 RELEASE_JOBS ?= 12
+KEPT_NUSED   := 192
+KEPT_PACKED  := $(foreach n,$(KEPT_NUSED),$(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)-$(n).packed))
 
 release:
-	$(MAKE) -k -j$(RELEASE_JOBS) images-all fullsize netlist-smoke coverage; \
-	status=$$?; $(PYTHON) scripts/release_report.py $(BUILD) --seeds "$(SEEDS)" --committed $(SEED) || status=1; \
+	$(MAKE) -k -j$(RELEASE_JOBS) images-all fullsize netlist-smoke coverage $(KEPT_PACKED); \
+	status=$$?; $(PYTHON) scripts/release_report.py $(BUILD) --seeds "$(SEEDS)" --committed $(SEED) \
+	  --nused $(NUSED) --kept-nused "$(KEPT_NUSED)" || status=1; \
 	exit $$status
 
 model-report:
 	mkdir -p $(BUILD)/model
 	$(PYTHON) model/gain_report.py $(BUILD)/model/gain_report.txt
 
-# full-size runs of both images in Verilator, outside CI: 192 subcarriers,
+# full-size runs of both images in Verilator, outside CI: NUSED subcarriers,
 # 10,000-sample frames, captures from the register and the pin, a lane dropout,
 # SNR reads, a prec reset, rates against the specification, ending with
 # FULLSIZE PASS or FAIL (FULLSIZE=folder puts the runs elsewhere)
@@ -113,13 +122,14 @@ FULLSIZE_BENCH := tests/tb/top/tb_top_converter.v tests/tb/top/tb_top_link_rx.v 
 
 fullsize:
 	mkdir -p $(FULLSIZE)
-	$(PYTHON) model/gen_fullsize_stream.py --out $(FULLSIZE)/stream
+	$(PYTHON) model/gen_fullsize_stream.py --out $(FULLSIZE)/stream --nused $(NUSED)
 	samples=$$($(PYTHON) -c "import json; print(json.load(open('$(FULLSIZE)/stream/stream.json'))['samples'])"); \
+	nused=$$($(PYTHON) -c "import json; print(json.load(open('$(FULLSIZE)/stream/stream.json'))['nused'])"); \
 	for image in p2p:0 hub:1; do \
 	  name=$${image%:*}; run=$(abspath $(FULLSIZE))/$$name; binary=$(abspath $(FULLSIZE))/obj_$$name/Vtb_fullsize; \
 	  rm -rf $$run; mkdir -p $$run; rm -f $$binary; start=$$(date +%s); \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j 4 \
-	    --top-module tb_fullsize -GVARIANT=$${image#*:} -Mdir $(FULLSIZE)/obj_$$name \
+	    --top-module tb_fullsize -GVARIANT=$${image#*:} -GNUSED=$$nused -Mdir $(FULLSIZE)/obj_$$name \
 	    $(addprefix -I,$(INCDIRS)) -Itests/tb/top $(SIMPRIMS) $(RTL) $(FULLSIZE_BENCH) > $$run/build.log 2>&1; \
 	  echo $$(( $$(date +%s) - start )) > $$run/build.seconds; start=$$(date +%s); \
 	  (cd $$run && timeout $(FULLSIZE_TIMEOUT) $$binary +out=. +stim=$(abspath $(FULLSIZE))/stream +samples=$$samples \
@@ -130,7 +140,7 @@ fullsize:
 	    > $$run/check.log 2>&1; \
 	  echo "$$name: build $$(cat $$run/build.seconds) s, simulation $$(cat $$run/sim.seconds) s, exit $$(cat $$run/sim.rc)"; \
 	done
-	$(PYTHON) scripts/fullsize_report.py $(FULLSIZE)/p2p $(FULLSIZE)/hub --json $(FULLSIZE)/report.json \
+	$(PYTHON) scripts/fullsize_report.py $(FULLSIZE)/p2p $(FULLSIZE)/hub --stream $(FULLSIZE)/stream --json $(FULLSIZE)/report.json \
 	  > $(FULLSIZE)/report.txt; status=$$?; cat $(FULLSIZE)/report.txt; exit $$status
 
 # clean scenario of the top-level testbench on the synthesized netlist of both
