@@ -166,6 +166,9 @@ module tb_prec_link #(
             $fdisplay(dump, "G %0d %0.3f %b %0d", frame_number, $realtime, frame_zero, prec_cycle);
             @(negedge prec_clk);
             frame_go = 1'b0;
+
+            // Invert frame_zero after the go cycle, so an engine that copies it late sees the wrong chains.
+            frame_zero = ~frame_zero;
             repeat (FRAME_PERIOD - 1) @(posedge prec_clk);
         end
 
