@@ -162,7 +162,7 @@ def test_hub_masked_chain_frame_rate_208(tmp_path):
 # checks of the checker on a made-up link
 
 def encode_frame(number, records, count=None):
-    words = [0xA580 | (2 // 16), number]
+    words = [0xA580, number]
     for site, seed, subcarrier, bits in records:
         words.append((site << 10) | (seed << 8) | subcarrier)
         words += [(bits >> shift) & 0xFFFF for shift in range(80, -16, -16)]
