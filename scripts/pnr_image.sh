@@ -6,7 +6,11 @@ stem=$2
 seed=$3
 python=${4:-python3}
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
+rm -f "$stem".{config,routed.json,report.json,sdf,summary.txt,crossings.txt,crossings.json,hold.txt,png,bit,timeout.txt}
+
+# A router that has not converged in this time is stopped, and the image fails.
+pnr_timeout=${PNR_TIMEOUT:-6000}
+timeout "$pnr_timeout" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
     --lpf constraints/bte.lpf --pre-place constraints/floorplan.py --pre-route constraints/floorplan.py \
     --placer static --seed "$seed" --threads 1 \
     --textcfg "$stem.config" --write "$stem.routed.json" \
@@ -16,6 +20,7 @@ routed=$?
 
 status=0
 [ $routed -eq 0 ] || status=1
+[ $routed -eq 124 ] && echo "nextpnr stopped after $pnr_timeout s without finishing" | tee "$stem.timeout.txt"
 if [ -f "$stem.report.json" ]; then
     "$python" scripts/pnr_summary.py "$stem.report.json" | tee "$stem.summary.txt" || status=1
     "$python" scripts/crossing_check.py "$stem.log" --report "$stem.report.json" \

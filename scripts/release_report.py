@@ -32,6 +32,8 @@ def image_row(stem):
             row["problems"].append("no clock in the summary")
     else:
         row["problems"].append("no summary")
+    if os.path.exists(stem + ".timeout.txt"):
+        row["problems"].append(read(stem + ".timeout.txt").strip())
 
     if os.path.exists(stem + ".crossings.txt"):
         match = re.search(r"^(\d+) crossings checked, (\d+) problems?$", read(stem + ".crossings.txt"), re.M)
