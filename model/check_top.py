@@ -1248,23 +1248,59 @@ def check_fullsize(report, events, run, models, segments, commons, registers, pa
 
 # Checks
 
-def check_alignment(report, segment, streams, params, aligned_from, delay_log):
+def confirmed_alignment(model, count):
+    """Samples at which each chain's alignment is confirmed, shape (4, count).
+
+    A confirmed frame confirms the chain it takes as R and every chain it
+    measures at lag 0, from the end of its preamble, until that chain's delay
+    next changes. Without FIFO levels the model never moves a delay on a
+    restore or a slip, so every change in its log is a deskew move.
+    """
+    starts = [[] for _ in range(4)]
+    for frame in model.frames:
+        if not frame.get("confirmed") or frame.get("reference") is None:
+            continue
+        for k in range(4):
+            if k == frame["reference"] or frame["deskew"].get(k) == 0:
+                starts[k].append(frame["b0"] + SYMBOL_LEN)
+    moves = [[] for _ in range(4)]
+    for (_, before), (n, after) in zip(model.delay_log, model.delay_log[1:]):
+        for k in range(4):
+            if after[k] != before[k]:
+                moves[k].append(n)
+
+    confirmed = np.zeros((4, count), dtype=bool)
+    for k in range(4):
+        since = None
+        # at a tie the move wins, because it came after the preamble was measured
+        for n, is_move in sorted([(n, False) for n in starts[k]] + [(n, True) for n in moves[k]]):
+            if is_move and since is not None:
+                confirmed[k, since:n] = True
+                since = None
+            elif not is_move and since is None:
+                since = n
+        if since is not None:
+            confirmed[k, since:] = True
+    return confirmed
+
+
+def check_alignment(report, segment, streams, params, confirmed, delay_log):
     """Every unmasked sample is its chain's stream sample, delayed as the model's deskew decides.
 
     Within each run of unmasked samples of a chain, the stream offset plus the
     model's delay of that chain stays constant, so the RTL applies exactly the
-    model's delay changes at their samples. From the first preamble on which
-    the deskew accepts a zero lag for every other chain, the offset minus the
-    chain's skew is the same for all four chains. With every chain masked the
-    stream restarts from the FIFO levels, which can move all four chains
-    together by a sample, so that common offset is taken afresh after each
-    span with all chains masked.
+    model's delay changes at their samples. Wherever a chain's alignment is
+    confirmed, its offset minus its skew is the same as that of every other
+    confirmed chain. With every chain masked the stream restarts from the FIFO
+    levels, which can move all four chains together by a sample, so that
+    common offset is taken afresh after each span with all chains masked.
     """
     skew = params["skew"]
     count = len(segment["index"])
     changes = np.array([n for n, _ in delay_log], dtype=np.int64)
     delays = np.array([d for _, d in delay_log], dtype=np.int64)
-    settled = aligned_from if aligned_from is not None else count
+    anywhere = np.flatnonzero(confirmed.any(axis=0))
+    settled = int(anywhere[0]) if len(anywhere) else count
     all_masked = np.nonzero(segment["mask"] == 0xF)[0]
     epochs = np.searchsorted(all_masked[all_masked >= settled], np.arange(count), side="right")
     airs = []
@@ -1305,7 +1341,7 @@ def check_alignment(report, segment, streams, params, aligned_from, delay_log):
                             "delays give %d" % (k, n, offset, delay, run_base - delay))
                 run_base = offset + delay
             previous = n + 1
-            if n >= settled:
+            if confirmed[k, n]:
                 air[n] = offset - skew[k]
             elif n % 97 == 0:
                 rough[k].append(offset - skew[k])
@@ -1517,15 +1553,14 @@ def check(args, report, summary):
                 report.fail("segment %d: the chain mask at sample %d is %x, the model's hold rule gives %x "
                             "(%d samples differ)" % (number, n, segment["mask"][n], model.mask[n], len(differ)))
         models.append(model)
-        zero = [f for f in model.frames if len(f.get("deskew") or {}) == 3 and
-                all(lag == 0 for lag in f["deskew"].values())]
-        aligned_from = zero[0]["b0"] + SYMBOL_LEN if zero else None
-        common = check_alignment(report, segment, streams, params, aligned_from, model.delay_log)
+        confirmed = confirmed_alignment(model, len(segment["index"]))
+        common = check_alignment(report, segment, streams, params, confirmed, model.delay_log)
         commons.append(common)
-        report.note("segment %d: %d samples, %d model frames, air offset %s, %s" %
+        firsts = [np.flatnonzero(confirmed[k]) for k in range(4)]
+        report.note("segment %d: %d samples, %d model frames, air offset %s, alignment confirmed for %s" %
                     (number, len(segment["index"]), len(model.frames), common,
-                     "every chain deskewed from sample %d" % aligned_from if zero else
-                     "no preamble with a zero lag on every chain"))
+                     ", ".join("chain %d from sample %d" % (k, first[0]) if len(first) else "chain %d never" % k
+                               for k, first in enumerate(firsts))))
     summary["segments"] = len(segments)
 
     # Descriptors leaving proc against the model frames

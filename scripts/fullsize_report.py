@@ -142,17 +142,23 @@ def check_model(run, variant, events):
         if line.startswith("FAIL "):
             run.notes.append("check_top: " + line[5:])
 
-    # The checker compares the chains' air offsets only after a preamble on
-    # which every chain's lag is zero, so a run without one leaves a chain a
-    # sample off unseen.
-    segments = re.findall(r"^NOTE segment (\d+): .*, (every chain deskewed from sample (\d+)|no preamble with a zero "
-                          r"lag on every chain)$", text, re.M)
-    unarmed = [number for number, _, sample in segments if not sample]
-    measured = "; ".join("from sample %s in segment %s" % (sample, number) if sample else
-                         "not in segment %s (no preamble with a zero lag on every chain)" % number
-                         for number, _, sample in segments) or "no segment note in check.log"
-    run.row("chain alignment checked against the skews", measured, "in every segment",
-            bool(segments) and not unarmed)
+    # The checker compares a chain's air offset only where its alignment is
+    # confirmed, so a chain that is never confirmed could sit a sample off unseen.
+    notes = re.findall(r"^NOTE segment (\d+): \d+ samples, .*$", text, re.M)
+    parsed = re.findall(r"^NOTE segment (\d+): .*, alignment confirmed for ((?:chain \d (?:from sample \d+|never)"
+                        r"(?:, |$))+)", text, re.M)
+    parts = []
+    checked = bool(parsed) and len(parsed) == len(notes)
+    for number, chains in parsed:
+        firsts = re.findall(r"chain (\d) (?:from sample (\d+)|never)", chains)
+        parts.append("segment %s: %s" % (number, ", ".join(
+            "chain %s from sample %s" % (k, sample) if sample else "chain %s never confirmed" % k
+            for k, sample in firsts)))
+        checked = checked and [int(k) for k, _ in firsts] == list(range(4)) and all(s for _, s in firsts)
+    if len(parsed) != len(notes):
+        parts.append("%d of %d segment notes in check.log not understood" % (len(notes) - len(parsed), len(notes)))
+    measured = "; ".join(parts) or "no segment note in check.log"
+    run.row("chain alignment checked against the skews", measured, "every chain confirmed in every segment", checked)
     summary = {}
     if os.path.exists(run.path("summary.json")):
         summary = json.load(open(run.path("summary.json")))
