@@ -3197,9 +3197,9 @@ are reset through SOFT_RESET bits 7:4. The point-to-point image has a
 Check                         Rule
 ============================  ===============================================================
 Alignment                     every unmasked logged sample is its chain's stream sample at an
-                              offset that follows the model's own delay decisions, and from
-                              the first preamble on which every chain gives a zero lag that
-                              offset minus the chain's skew is the same for all four chains
+                              offset that follows the model's own delay decisions, and while
+                              a chain's alignment is confirmed (Deskew) that offset minus the
+                              chain's skew is the same as for every other confirmed chain
 Descriptors                   every model frame has exactly one descriptor, and none other exists
 Frames taken                  every descriptor is taken by the engine unless a disruption or a
                               disabled engine excuses it, and no frame is taken twice
@@ -3296,6 +3296,15 @@ reset_proc_pending      both   pass    frames 2 and 3 cut, frame 3 sent as heade
 The last two runs were made later, on the source with cut frames, together
 with clean and the ``proc``, ``prec`` and ``mem`` resets in both images,
 which all pass with zero record mismatches and LINK_ABORTS 0.
+
+The alignment check was later changed to compare each chain wherever its
+alignment is confirmed, in place of waiting for one preamble with a zero lag
+on every chain. All 31 top-level tests were run again on that source. Only
+drop_stop fails, with one failure: its converter comes back a sample late,
+so chain 2 is released at its old delay at sample 12,582 and sits at air
+offset -2 against -1 until the running deskew moves it. The earlier rule
+started comparing only at sample 20,101, after that move, so this was not
+seen before (Not yet built or not yet met, the late converter).
 
 Every received record matches the model bit for bit in every run. The
 failures have two causes. The checker asks for zero weight on a masked chain
@@ -3513,17 +3522,19 @@ SDRAM                            75 million words a second and 111.8 ms, each
 Sweep                            29 beams a frame, a beam again after 2.2 frames
 Rejoin                           delay corrected within 9,915 cycles of the return,
                                  unmask and rows in ``H`` within 10,000
-Chain alignment                  the checker compares the chains' air offsets in
-                                 every segment of the run
+Chain alignment                  every chain's alignment is confirmed in every
+                                 segment, so that the checker compares its air
+                                 offset with the other chains'
 ===============================  ===================================================  =============  =============
 
 The beam of every sweep symbol, the strobe landing (0 to 180 ns after the
 prefix start), the pin capture and the ``prec`` reset are judged by
-``model/check_top.py`` and carried into the report. The checker compares the
-air offsets of the four chains only from the first preamble on which every
-chain's lag is zero, because before it a chain may still be a sample off. A
-run without such a preamble would leave a misaligned chain unseen, so the
-report fails it.
+``model/check_top.py`` and carried into the report. The checker compares a
+chain's air offset with the others' only while its alignment is confirmed
+(Deskew), from the end of the preamble that takes it as ``R`` or measures it
+at lag 0 until its delay next moves, because before that a chain may still
+be a sample off. A chain that is never confirmed in a segment would be left
+unseen, so the report fails it.
 
 The precoder rule of the hub is the schedule with every chain running. In the
 lane dropout of this run no frame has all the ``H`` words of chain 2 at zero,
@@ -3531,18 +3542,18 @@ so no frame has a chain in ``M``, and every hub read is that schedule. Each
 formula sits on one line of the report script, so a change to the schedule is
 made in one place.
 
-The runs below were made at both values on commit 3fe8da9. Each image took
+The runs below were made at both values on commit 95eb03a. Each image took
 about 20 s to build and 40 s to simulate.
 
 =====================================  ======================  ======================  ======================
 Check                                  Point-to-point, 208     Hub, 208                Both images, 192
 =====================================  ======================  ======================  ======================
 Weight frames bit for bit              15 frames               15 frames               15 frames
-Precoder cycles                        5,918 (10 reads)        6,727 (10 reads)        5,470 to 5,471 and
-                                                                                       6,212 to 6,215
+Precoder cycles                        5,918 (10 reads)        6,719 (10 reads)        5,470 to 5,471 and
+                                                                                       6,207 to 6,208
 Link words (records), frame span       2,916 (416), 68.2 us    11,652 (1,664),         2,692 (384), 63.0 us
-                                                               94.0 us                 and 10,756 (1,536),
-                                                                                       86.8 us
+                                                               93.9 us                 and 10,756 (1,536),
+                                                                                       86.7 us
 SNR reads, non-zero                    90, 56                  90, 53                  90, 57 and 90, 53
 SDRAM rate and depth                   74.88 million words/s,  the same                the same
                                        112.0 ms
@@ -3551,16 +3562,32 @@ Sweep                                  29 beams a frame,       the same         
 Rejoin, corrected delay                29,265 cycles (fail)    29,265 cycles (fail)    29,266 cycles (fail)
 Rejoin, unmask                         305 cycles              305 cycles              305 cycles
 Rejoin, rows in ``H``                  11,217 cycles (fail)    11,217 cycles (fail)    11,218 cycles (fail)
-Chain alignment                        never compared (fail)   never compared (fail)   from sample 72,821
-``model/check_top.py``                 pass                    pass                    1 failure
+Chain alignment                        chain 3 never           chain 3 never           chain 3 from sample
+                                       confirmed (fail)        confirmed (fail)        62,821
+``model/check_top.py``                 1 failure               1 failure               1 failure
 =====================================  ======================  ======================  ======================
 
-Every other row passes in all four runs. At 192 the checker finds the late
-converter's chain at air offset -2 against -1 for the other chains at sample
-73,365, as in release 1.0. At 208 no preamble of the run gives a zero lag on
-every chain, so that comparison never starts and the checker passes, and
-the report fails the chain alignment row instead. The rejoin rows fail for
-the converter that comes back a sample late (Not yet built or not yet met).
+Every other row passes in all four runs. Chains 0, 1 and 2 are confirmed
+from samples 2,822, 22,822 and 22,822 in every run. In every run the
+checker finds the late converter's chain at air offset -2 against -1 for
+the other chains, at sample 73,366 at 208 and 73,365 at 192. The rejoin rows
+fail for the same converter (Not yet built or not yet met).
+
+At 208 chain 3 runs a sample off its converter skew for the whole run. The
+stream's common arrival of half a sample puts its own peak 10 to 12
+sixteenths of a sample after chain 0's at the start-up delay, and 3 to 6
+before it once the delay is one less. Of those only 12 passes the 4/16
+test, and the running deskew needs it on two confirmed frames in a row. In
+the 208 run that happens on frames 15 and 16, so the move falls after the
+run ends and chain 3 is never measured at lag 0. At 192 it happens on frames 4 and 5, and
+chain 3 is confirmed from frame 6. The channel taps do not depend on
+``NUSED``, and the own-peak offsets spread in the same way at both values.
+Only the pilot and data symbols, and with them the noise samples, differ,
+and they decide on which frames the offset reaches 12. In the model, the
+same stream at 208 with an arrival of 0 gives every lined-up chain exactly
+the reference's own-peak offset, and chain 3 is moved at the spare samples
+of the second frame. This is the half-sample case listed under Not yet
+built or not yet met.
 
 Not yet built or not yet met
 ============================
@@ -3609,6 +3636,11 @@ The following items are known. Each says what the RTL does today.
 * A late converter is flagged (REJOIN_MOVED), but only once the running
   deskew moves it, at the second confirmed frame after its unmask. Until
   then it is in the sweep and in ``H`` one sample off.
+* With a common arrival of half a sample, a chain's own peak can sit 10 to
+  12 sixteenths of a sample from the reference's, so most of its preamble
+  results fail the 4/16 test and the running deskew can keep it a sample off
+  for many frames. In the full-size stream at 208 this holds chain 3 off for
+  the whole run of 17 frames (6 frames at 192).
 * A restore that is not sure falls back to the air. It needs the write phase
   to move across a ``proc`` edge during the loss without having flickered
   in the windows before it, that is a drift during the loss beyond the
