@@ -126,7 +126,9 @@ Every failing test is listed with its reason in `tests/known_failures.txt`.
   air, which takes up to 10,202 cycles and never succeeds at 32 used subcarriers, and
   stays masked up to 19,354.
 - With a common half-sample arrival, the 4/16 rule can keep a chain a sample off for
-  several frames (`test_deskew_half_sample_arrival[skew1]`).
+  several frames (`test_deskew_half_sample_arrival[skew1]`). In the full-size run at 208
+  it keeps chain 3 off for the whole run, so `make fullsize` fails its chain alignment
+  row in both images.
 - A codebook write and a load of the same entry in one cycle can store an undefined
   word; LOADED then ends at zero.
 - A proc reset after the frame-end marker but before the engine finishes lets the frame
