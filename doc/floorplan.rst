@@ -163,13 +163,13 @@ the die at the top. Orange is the shell units (``u_host``, ``u_sweep``,
 ``u_sdram``, the link and the clock cells) and the recovery in the core,
 grey the converter capture chains (``g_conv``) and the top-level logic
 outside any unit, blue ``proc`` and magenta ``prec``. Both pictures are of
-commit f9bdcef, seed 1, the committed seed of release 1.0.
+commit 3a304dc, seed 2, the committed seed of release 1.1.
 
-.. figure:: ../runs/2026-12-21-p2p-192-placement.png
+.. figure:: ../runs/2026-12-22-p2p-192-placement.png
 
    Point-to-point image, 192 used subcarriers.
 
-.. figure:: ../runs/2026-12-21-hub-192-placement.png
+.. figure:: ../runs/2026-12-22-hub-192-placement.png
 
    Hub image, 192 used subcarriers.
 
