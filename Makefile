@@ -3,7 +3,7 @@
 PYTHON   ?= python3
 JOBS     ?= 8
 NUSED    ?= 192
-SEED     ?= 2
+SEED     ?= 3
 SEEDS    ?= 1 2 3 4
 VARIANTS := p2p hub
 

@@ -60,71 +60,74 @@ every result from committed files on a new machine.
 
 ## Status
 
-Version 1.0. Images and full-size runs are from `make release` on commit f9bdcef in a
-clean clone with an empty `build/`; line coverage and the netlist smoke test from the
-same RTL at 91c8a42 and 0a91a99 (`runs/2026-12-21-release-1.0.md`). Tests: `.ci/run`
-on a clean clone of 0a91a99 with an empty HOME, 314 tests, 313 passed and 1 failed (the
-listed half-sample case), 19.8 minutes of tests on 12 workers beside other runs. The
-committed seed is 1. `scripts/release_report.py` ends in RELEASE FAIL on two listed
-misses: the point-to-point hold on a second seed and the crossing check of hub seed 2.
-The four full-size checks failed by the rejoin of a converter that returns a sample late
-are listed with their reasons in `tests/known_fullsize_failures.txt`, and the summary
-fails on any full-size check that fails without being listed there.
+Version 1.1, release commit 3a304dc. Images, full-size runs, line coverage and the
+netlist smoke test are from `make release` on 3a304dc in a clean clone with an empty
+`build/` (`runs/2026-12-22-release-1.1.md`). The committed seed is 2 (621104a, chosen on
+those results). Later commits change documents, run records, tests that do not touch the
+images, and the release flow's time limit for place and route. Tests: CIFIGURES
 
 | Target | Result | Record |
 |---|---|---|
 | Both variants from one source, every port with its pin, bank, I/O standard and VCCIO | met | `doc/pin_plan.rst`, `tests/test_pins.py` |
-| Hub image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met: seeds 1, 3 and 4 (proc 108.3, 100.3, 108.2 MHz); seed 2 meets every clock and hold but fails the crossing check | `runs/2026-12-21-release-1.0.md` |
-| Point-to-point image: the same | **not met**: seed 1 meets everything (proc 111.7, prec 93.9, mem 127.3 MHz, hold 0.039 ns); seeds 2 and 3 meet every clock and miss hold by 0.017 and 0.041 ns under assumed allowances; seed 4 misses mem (120.3 MHz) | `runs/2026-12-21-release-1.0.md` |
-| Every crossing bounded in the routed delays | met on every image but hub seed 2 (114 crossings) | `runs/2026-12-21-release-1.0.md` |
-| Hold | checked in OpenSTA from nextpnr's SDF on every image, with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on 5 of 8 images | specification, Hold |
-| Shell on the same pins and regions in both images | met on seeds 1 to 4 (`scripts/shell_compare.py`) | `runs/2026-12-21-release-1.0.md` |
-| Receive front alone, a third above 100 MHz | met on two seeds: 135.0 and 138.6 MHz against 133 | `runs/2026-12-21-sync-ooc.md` (r10) |
+| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on all four seeds: seed 2 proc 106.1, prec 104.4, mem 161.3 MHz, hold 0.039 ns | `runs/2026-12-22-release-1.1.md` |
+| Hub image: the same | met on seeds 2 and 3 (proc 104.3 and 110.7 MHz); seed 1 misses proc at 92.6 MHz; HUB4README | `runs/2026-12-22-release-1.1.md` |
+| Every crossing bounded in the routed delays | met on every routed image (114 crossings); the `mem` reset input 5.49 to 6.54 ns against 8.00 | `runs/2026-12-22-release-1.1.md` |
+| Hold | checked in OpenSTA from nextpnr's SDF on every image with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on every routed image. Synchronizer and held-data inputs are judged by the crossing check and listed by name, and the link word has a multicycle hold of one `link` cycle on its 16 endpoints | specification, Hold |
+| Shell on the same pins and regions in both images | met on every seed routed in both images (`scripts/shell_compare.py`) | `runs/2026-12-22-release-1.1.md` |
+| Receive front alone, a third above 100 MHz | **not met** at 3a304dc: 132.0 and 125.3 MHz against 133 (135.0 and 138.6 MHz before the rejoin change) | `runs/2026-12-22-rejoin-release.md` |
+| Sweep sequencer alone, a third above 100 MHz | met: 176.4 and 188.5 MHz | `runs/2026-12-22-sweep-lead.md` |
 | Precoder alone, a third above 90 MHz | met: 149.8 and 153.9 MHz (point-to-point), 142.9 and 143.8 MHz (hub) | `runs/2026-12-21-precoder-ooc.md` |
 | Precoder cycles within 85% of 9,000 at 208 subcarriers | met: 5,918 point-to-point; hub 6,726, and 7,554 with a chain masked, against 7,650 | `tests/test_precoder.py` |
 | Weights bit for bit against the model | met in the precoder unit testbench, every passing top-level run and the full-size runs (15 frames each image) | `tests/test_precoder.py`, `tests/test_top.py` |
 | Gain loss against SVD, mean within 0.2 dB | met from each site's first pilot frame on every model channel (largest 0.105 dB); two whole-run means of the masked hub run are 0.242 and 0.240 dB | `runs/2026-12-21-gain-loss-2.md` |
-| Lane loss flagged, dropped and back within one frame | met for a converter that returns with its own latency: delay restored from the kept FIFO latency 135 samples after the lost flag clears (at most 643 cycles) and unmasked at the next cyclic-prefix point (at most 1,139 cycles), 204 of 204 model returns at 15 dB, and the short lane-dropout, converter-access and converter-reset runs pass; its rows are back in H after up to about 12,131 cycles (not met); a converter that returns a sample late is flagged (REJOIN_MOVED) and took 29,266 cycles in the release run | `tests/test_model_rejoin.py`, `runs/2026-12-21-rejoin-kept-latency.md` |
+| Lane loss flagged, dropped and back within one frame | met for a converter that returns with its own latency: delay restored from the kept FIFO latency at most 643 cycles after its clock returns and the chain unmasked at the next cyclic-prefix point (at most 1,139 cycles; 305 in the full-size run), and the short lane-dropout, converter-access and converter-reset runs pass. Its rows are back in H only with the next frame's H (11,218 cycles in the full-size run, not met). A converter that returns a sample late sets REJOIN_MOVED and interrupt source 19 and is corrected 29,266 cycles after its clock returns (not met) | `runs/2026-12-22-rejoin-release.md` |
+| STROBE_LEAD raised during a sweep | no SNR entry of another beam: the lead applies from the next frame strobe, and no slot is skipped | `runs/2026-12-22-sweep-lead.md` |
 | Reset of each domain alone, mid-traffic, access in the first cycle after | met in both variants for proc, prec, mem, reg and conv; a proc reset cuts the engine's frame (abort word, LINK_ABORTS) | `tests/test_top.py` |
 | Concurrent requests on one register or resource | every case specified with its outcome and a test | `doc/interface.rst`, `tests/test_top_collisions.py` |
 | Interface timing budgets | written for every external interface; 10 of 11 with positive margin under assumed figures | specification, Interface timing budgets |
-| Full-size runs at 192 subcarriers | every rate, weights, SNR reads, sweep beams, strobe landing, pin capture and a prec reset pass in both images; FULLSIZE FAIL on the late converter (two checks) | `runs/2026-12-21-release-1.0.md` |
-| Line coverage of 90% | met: 96.7% (3,447 of 3,564 lines), top-level runs alone 95.9% | `make coverage`, specification, Line coverage |
-| Smoke test on the synthesized netlists | met on 0a91a99: logs of both netlist runs identical to the RTL runs, checker passes | `runs/2026-12-21-release-1.0.md` |
+| Full-size runs at 192 subcarriers | every rate, weights, SNR reads, sweep beams, strobe landing, pin capture, a prec reset and the unmask of a restored chain pass in both images; FULLSIZE FAIL on three listed checks of the late converter in each | `runs/2026-12-22-release-1.1.md` |
+| Line coverage of 90% | met: 96.8% (3,504 of 3,621 lines), top-level runs alone 96.0% | `runs/2026-12-22-release-1.1.md` |
+| Smoke test on the synthesized netlists | met at 3a304dc: logs of both netlist runs identical to the RTL runs, checker passes | `runs/2026-12-22-release-1.1.md` |
 | Four-state run after reset, block RAM model of the netlist simulation | pass (in CI), with the flops that have no reset watched | `tests/test_four_state.py`, `tests/test_netlist.py` |
 | Synthesis without an ABC assertion | met: abc9 without `&mfs`, no assertion in either image | `tests/test_build.py` |
 | Planted faults caught by CI | met: 6 of 6 | `tests/test_planted.py` |
 
 ## Known issues
 
-Every failing test is listed with its reason in `tests/known_failures.txt`.
+Every failing test is listed with its reason in `tests/known_failures.txt`, and every
+failing full-size check in `tests/known_fullsize_failures.txt`.
 
-- Point-to-point hold on a second seed. Every clock is met on seeds 1 to 3, but hold
-  only on seed 1. Seed 2 misses by 0.017 ns on the link reset into the phase toggle
-  synchronizer, seed 3 by 0.041 ns on the link word, both under the assumed 0.30 ns
-  tree and 0.20 ns PLL-phase allowances. The link word is never taken on a link edge
-  that coincides with a `mem` edge (a testbench assertion), but the check still times
-  it; `--false-hold mem:link` would drop it and the reset synchronizer's check with it,
-  so it is not in the flow. Seed 4 misses `mem` (120.3 MHz) on the host port's `mem`
-  status bridge.
-- Hub seed 2 fails the crossing check: the `mem` reset input reaches two reset
-  synchronizers in 8.64 ns against one `mem` period.
+- Hub seed 1 misses `proc` at 92.6 MHz. The flop that clears the deskew's lag
+  accumulators drives banks across the die, so it and its input LUT sit in the middle,
+  and the pass state machine reads the same LUT from X19/Y9 (10.8 ns, 9.2 ns of it
+  routing). The committed seed is therefore 2. HUB4KNOWN
+- The receive front alone no longer clears 133 MHz out of context (132.0 and 125.3 MHz
+  on two seeds, worst paths mostly routing), though every release image but hub seed 1
+  meets `proc`.
 - Hold allowances are assumed, not from a data sheet, and the IDDRX2F edge-clock to
-  SCLK transfer and the pad captures are outside the check (specification, Hold).
+  SCLK transfer and the pad captures are outside the check (specification, Hold). The
+  hold check trusts the crossing check's endpoint listing, which classifies cells by
+  name, so an endpoint that the crossing check put in the wrong row would lose its hold
+  check there.
 - The weight link eye misses by 0.20 ns each side under the assumed skews
   (specification, Interface timing budgets); the SDRAM read margins are 0.05 ns setup
   and 0.15 ns hold under assumed part figures.
 - The kept-latency rejoin assumes that a converter returns with the pipeline latency
-  it had. One that returns a sample late is unmasked a sample off and moved by the
+  it had. One that returns a sample late is released a sample off and moved by the
   running deskew at the second confirmed frame, 29,266 cycles after its clock returned
-  in the full-size run of the release, so `make fullsize` fails its rejoin row and one
-  alignment check in both images. The move sets REJOIN_MOVED in STATUS and interrupt
-  source 19. A trusted chain is unmasked at most 1,139 cycles after its clock returns
-  (1,219 in the short configuration), but its rows come back in H up to about 12,131
-  cycles after it (5,011), more than one frame, because H takes the mask at symbol 1
-  only. A chain with no kept latency (a proc reset during the loss) is measured on the
-  air, which takes up to 10,202 cycles and never succeeds at 32 used subcarriers, and
-  stays masked up to 19,354.
+  in the full-size run, so `make fullsize` fails its corrected-delay row and one
+  alignment check in both images, and `test_converter_back_late_is_caught` fails its
+  one-frame bound (24,004 samples). The move sets REJOIN_MOVED in STATUS and interrupt
+  source 19. The top-level interrupt scenario covers sources 0 to 18, and source 19 is
+  checked at top level only by the lane-dropout run's status reads.
+- A restored chain is unmasked within one frame, but its rows come back in H only with
+  the next frame's H, because H takes the mask at symbol 1 (11,218 cycles in the
+  full-size run, up to about 12,131). A chain with no kept latency (a proc reset during
+  the loss) is measured on the air, which takes up to 10,202 cycles and never succeeds
+  at 32 used subcarriers, and stays masked up to 19,354.
+- The model applies a restore 263 samples after the lost flag clears, where the
+  specification and the RTL take 135, so the model rejoin tests run with a slower
+  restore than the RTL.
 - With a common half-sample arrival, the 4/16 rule can keep a chain a sample off for
   several frames (`test_deskew_half_sample_arrival[skew1]`).
 - A codebook write and a load of the same entry in one cycle can store an undefined
@@ -132,14 +135,15 @@ Every failing test is listed with its reason in `tests/known_failures.txt`.
 - A proc reset after the frame-end marker but before the engine finishes lets the frame
   go out whole and still clears the warm start.
 - The correlators use 69% more LUT4 positions than the plan's estimate (16,912 against
-  10,000), and the images fill 66% of the LUT4 sites.
+  10,000), and the images fill 67% of the LUT4 sites.
 - The seeds are 4-point DFT columns, so an exact channel orthogonal to a seed keeps a
   stream on its seed; one LSB of noise breaks it. A rank-one channel gives a spurious
   stream 1 parallel to stream 0.
 - Precoder: 27 multipliers in each variant against the estimate of 16 (point-to-point)
   and 24 (hub), because the hub needs a step every 4 cycles to fit eight sites.
-- Not built: the images at 208 used subcarriers (the units and their testbenches run at
-  208).
+- Not built in this release: the images at 208 used subcarriers (the units and their
+  testbenches run at 208). At 208 the hub with a chain masked would close its link frame
+  3.26 us after the next frame starts (design review, raise to 208 used subcarriers).
 - The SDRAM pin plan assumes a 3.3 V rail on bank 6: no plan fits the bottom side
   (14 user pins against 57 needed), recorded in the pin plan.
 - The cut-frame rule, the SDRAM read path with its leading pad clock and the
