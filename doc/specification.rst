@@ -40,8 +40,8 @@ FFT size                   256
 Cyclic prefix              32 samples (320 ns)
 Symbol                     288 samples (2.88 us)
 Frame                      10,000 samples (100 us), 34 symbols and 208 spare samples
-Used subcarriers           ``NUSED`` = 192, later 208 (a multiple of 16)
-Resource block             16 used subcarriers (12 blocks at 192, 13 at 208)
+Used subcarriers           ``NUSED`` = 208, and 192 as a kept value (a multiple of 16)
+Resource block             16 used subcarriers (13 blocks at 208, 12 at 192)
 =========================  =========================================
 
 Used subcarrier ``s`` (0 to ``NUSED``-1) sits on FFT bin
@@ -52,9 +52,12 @@ Used subcarrier ``s`` (0 to ``NUSED``-1) sits on FFT bin
 so DC is never used. The unused bins from ``NUSED/2 + 1`` to
 ``255 - NUSED/2`` are the guard band, where noise is measured.
 
-Every table and buffer indexed by subcarrier has 256 slots, so the change
-from 192 to 208 used subcarriers rebuilds the processing region and leaves
-the shell alone.
+Every table and buffer indexed by subcarrier has 256 slots, so the raise
+from 192 to 208 used subcarriers changes the processing region and leaves the
+shell's source, pins, sites and regions alone. Two constants of the shell
+follow ``NUSED`` as they follow ``VARIANT``. The ID register and the link
+frame header carry ``NUSED/16`` (13 at 208, 12 at 192), so the host and link
+netlists differ between the two values.
 
 For simulation the frame length, the symbol count and ``NUSED`` are
 parameters (``FRAME_LEN``, ``NSYM``, ``NUSED``). The short configuration used
@@ -1463,7 +1466,7 @@ of resource block ``r`` and the noise power are::
 
 Each table entry is 18 bits, ``min(2^18 - 1, Ps >> 10)`` for a block and
 ``min(2^18 - 1, (Pn * 16 / G) >> 10)`` for the noise, with ``G`` guard bins
-(63 at 192, 47 at 208, the division rounded down). The table holds the entry
+(47 at 208, 63 at 192, the division rounded down). The table holds the entry
 of the latest sweep of each beam. The host reads it through the register port.
 
 The chain mask plays no part here, so a masked chain's entries come out as
@@ -1473,8 +1476,8 @@ other, and the first touch of an entry in a window overwrites it instead of
 adding. The sums saturate at 2^32 - 1, which leaves every entry unchanged,
 because each entry already saturates below that. The writer turns the noise
 entry into ``min(2^18 - 1, floor(Pn / 64G))``, which equals the formula above,
-with an 18-step restoring division (a divisor of 4,032 at 192 used
-subcarriers). It takes ``NUSED/16 + 21`` free cycles per window.
+with an 18-step restoring division (a divisor of 3,008 at 208 used
+subcarriers and 4,032 at 192). It takes ``NUSED/16 + 21`` free cycles per window.
 
 Each chain's table is a 1024 x 18 EBR with entry 15 of each beam for the
 noise, at address ``{beam, block}``. ``bte_chan_est`` has a parameter
