@@ -729,11 +729,22 @@ being measured. A frame that is not confirmed, that has no ``R``, or in which
 the chain's result is not used, breaks the run. So a chain that slips by one
 sample is put right by the second preamble that sees the slip, and a skew of
 up to four samples at start-up is removed at the spare samples of the second
-confirmed frame. For example, with ``l* = 2`` on frames 0 and 1 the delay
-moves by two at the spare samples of frame 1, and the measurement of frame 2
-gives 0. Requiring two frames that agree keeps a chain whose lag flips
-between two values on a multipath channel from moving every frame. A silent chain is never detected, so it
-never moves.
+confirmed frame, as long as the chain's result is used on both frames. For
+example, with ``l* = 2`` on frames 0 and 1 the delay moves by two at the
+spare samples of frame 1, and the measurement of frame 2 gives 0. Requiring
+two frames that agree keeps a chain whose lag flips between two values on a
+multipath channel from moving every frame. A silent chain is never detected,
+so it never moves.
+
+A chain whose own peak sits near half a sample from the reference's fails
+the 4/16 test on most frames, so the run of two can take many frames to
+form, and until then the chain stays a sample off. The full-size stream has
+a common arrival half a sample late, and its chain 3 starts one sample off
+its converter skew with its peak 10 to 12 sixteenths after chain 0's. Only
+12 passes the test, and it did so on two confirmed frames in a row at frames
+4 and 5 at 192 used subcarriers but only at frames 15 and 16 at 208, after
+the run had ended (Full-size runs). In the model, the same stream with an
+arrival of 0 has chain 3 moved at the spare samples of the second frame.
 
 A chain that comes back after a lane loss or a converter reset keeps the delay
 it had, and only its FIFO latency can have changed. The converters and
@@ -1024,7 +1035,7 @@ chain's rows back in ``H``, on the air     about 21,098        about 6,858
 We read the requirement's realignment as the corrected delay.
 ``tests/test_model_rejoin.py::test_returns_realign_within_one_frame`` runs
 204 returns on four model channels (seed 3 with the remote port whose path
-to chain 0 is a sample late) at 15 dB and 192 used subcarriers, spread over
+to chain 0 is a sample late) at 15 dB and 208 used subcarriers, spread over
 the frame, through the FIFO timing model ``model/bte_model/restart.py``:
 a board phase per converter (chains 1 and 2 on the edge of the first and of
 the second write), a random divider phase at every restart, 30 ps of jitter
@@ -1047,13 +1058,16 @@ again between ``b0 + 1,153`` and ``b0 + 1,354``.
 
 We showed the rejoin on the model channels (line of sight on two
 polarizations at K = 10 dB, scatter on taps 0 to 7, every chain on its
-serving beam) at 192 used subcarriers, from 15 dB of serving-beam SNR up.
-In the study of 100 streams per SNR, every accepted pilot measurement at 15
-dB and above gave the lag of the same stream without noise, and 96.7% of
-the pilot measurements were accepted. 78% of the chain pairs gave a usable
-own-peak result, the rest failing the sharpness or 4/16 test. Against the
-converter skew, about 2.5% of accepted pilot lags and 1.5% of usable
-own-peak lags are a whole sample off at every SNR. In those streams one chain's line
+serving beam) at 208 used subcarriers, from 15 dB of serving-beam SNR up.
+In the study of 100 streams per SNR (``model/rejoin_study.py``), 97.0% of
+the pilot measurements at 15 dB were accepted (1,164 of 1,200). Noise
+changes about 0.3% of the accepted lags. At 15 dB, 4 of the 1,164 differ
+from the lag of the same stream without noise, and at 20 dB 2 of 1,169. At
+192 used subcarriers none did, and 96.7% were accepted. About 78% of the
+chain pairs gave a usable own-peak result, the rest failing the sharpness
+or 4/16 test. Against the converter skew, about 2.5% of accepted pilot lags
+(29 of 1,164 at 15 dB, as at 192) and 1.5% of usable own-peak lags are a
+whole sample off at every SNR. In those streams one chain's line
 of sight nearly cancels between the polarizations, so its strongest path is
 a sample late. The running deskew then holds the chain one sample off
 (Not yet built or not yet met).
