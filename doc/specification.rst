@@ -2439,13 +2439,23 @@ Hub, 208 subcarriers                1,664    11,652        186,432       93.2%
 The earlier estimate of 159,744 bits for the hub counted the weights alone.
 With record headers the hub at 208 leaves 848 words (6.8 us) of the frame for
 idle and the engine's start-up. The hub engine produces a record every 4
-cycles (44 ns), faster than the link's 56 ns, so it stalls on the full FIFO
-and the link runs without a gap from the frame's first record to its frame
-end. Point-to-point produces its records in two bursts of ``NUSED``, one
-record every 4 cycles. At 208 a burst lasts 9.2 us, in which the link sends
-165 records, so the 512-entry FIFO peaks near 43 entries and the engine never
-stalls. Either way every frame's weights have left before the next frame's
-first ones.
+cycles (44 ns), faster than the link's 56 ns, so records pile up in the
+weight FIFO and the link sends them back to back from the frame's first
+record to its frame end. The 512-entry FIFO never fills at the frame rate,
+because what piles up is about a fifth of the frame's 1,664 records. It
+peaked at 343 entries at 208 (317 at 192) in the bench of the Design review
+(Raise to 208 used subcarriers). So the hub engine does not stall, and the
+link only waits for the first record, which comes early because the engine
+takes ``M`` with the frame descriptor and issues its first step in the first
+cycle of the frame. At 208, with chain 2 in ``M`` and a ``frame_go`` every
+9,000 ``prec`` cycles, the CRC word leaves 93.96 us after its ``frame_go``
+(``tests/test_prec_link_208.py``).
+
+Point-to-point produces its records in two bursts of ``NUSED``, one record
+every 4 cycles. At 208 a burst lasts 9.2 us, in which the link sends 165
+records, so the FIFO peaks near 43 entries and the engine never stalls.
+Either way every frame's weights have left before the next frame's first
+ones.
 
 The timing of the lanes at the pins is budgeted under Interface timing
 budgets, Weight link.
@@ -2509,7 +2519,9 @@ Resources
 
 The first table gives each unit's cells after yosys ``synth_ecp5
 -nowidelut`` of that unit alone, at ``NUSED`` = 192 except the precoder and
-the framer, which are at 208. A LUT4 position counts a LUT4 as one, a CCU2C
+the framer, which are at 208. Of the other units only the channel estimate
+takes ``NUSED``, and it grows by 17 positions from 192 to 208 (2,461 and
+2,478 for ``bte_chan_est`` alone on the source with the zero flags). A LUT4 position counts a LUT4 as one, a CCU2C
 carry cell as two and a 16x4 LUT RAM as four. nextpnr packs a unit into 5% to
 16% more logic cells than this (29,247 for the receive front, 6,385 for the
 point-to-point precoder).
@@ -2532,22 +2544,23 @@ Host port, weight FIFO, link                           1,024            3      0
 The hub's channel estimate adds 28 EBRs to the figure above for its SNR
 table sets, one for each site.
 
-The second table is the synthesis of each whole image (``bte_top`` at
-``NUSED`` = 192, ``synth_ecp5 -nowidelut``) with the SDRAM capture connected
-and before the sweep sequencer was connected. It also predates the FFT
-twiddle products moving into the DSP blocks. Both syntheses logged a failed
-ABC call and carried on with the mapping written before it.
+The second table is the synthesis of each whole image at ``NUSED`` = 208
+(``make synth`` at commit 88c752f, ``bte_top`` under ``synth_ecp5
+-nowidelut``), with every unit connected. No synthesis log holds an ABC
+assertion.
 
-==============  ======  =====  =======  ======  ==============  ===  ===  ======
-Image           LUT4    CCU2C  DPR16X4  FF      LUT4 positions  EBR  PLL  MULT18
-==============  ======  =====  =======  ======  ==============  ===  ===  ======
-Point-to-point  18,961  6,778  295      32,333  33,697 (40%)    55   3    100
-Hub             19,643  6,635  295      31,402  34,093 (41%)    118  3    100
-==============  ======  =====  =======  ======  ==============  ===  ===  ======
+==============  ======  ======  =======  ======  ==============  ===  ===  ======
+Image           LUT4    CCU2C   DPR16X4  FF      LUT4 positions  EBR  PLL  MULT18
+==============  ======  ======  =======  ======  ==============  ===  ===  ======
+Point-to-point  23,027  12,152  419      43,959  49,007 (59%)    59   3    100
+Hub             23,774  12,020  419      43,048  49,490 (59%)    122  3    100
+==============  ======  ======  =======  ======  ==============  ===  ===  ======
 
 The percentages are of the device's 83,640 LUT4. The point-to-point image
-uses 26% of the 208 EBRs and the hub 57%, and both use 64% of the 156
-multipliers. These are synthesis figures, and the placed and routed figures
+uses 28% of the 208 EBRs and the hub 59%, and both use 64% of the 156
+multipliers. At 192 each image has at most 37 LUT4 and 5 CCU2C fewer and
+the same flip-flop, EBR and multiplier counts (run record "Hub masked chains
+from the frame descriptor"). These are synthesis figures, and the placed and routed figures
 are kept in the run records. The design is neither padded nor cut to meet
 the estimates. The four correlators and the timing take 17,225 LUT4
 positions against the estimate of 10,000. The 504 stage adders of the
