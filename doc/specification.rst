@@ -3066,7 +3066,9 @@ Test                        Unit                                        Checks
 ``test_fft256.py``          ``bte_fft256``                              every output, position and tag in order
 ``test_dsp_mapping.py``     ``bte_fft256`` on MULT18X18D                the FFT testbench with a behavioural model of the DSP cell
 ``test_chan_est.py``        ``bte_chan_est``                            every ``H`` word and address, descriptors, SNR reads during the next frame's sweep
-``test_precoder.py``        ``bte_precoder``                            every record and marker, both variants at 192 and 208, with and without stalls, hub sites on older ``R`` with masked chains, 7,650-cycle limit
+``test_precoder.py``        ``bte_precoder``                            every record and marker, both variants at 192 and 208, with and without stalls, hub sites on older ``R`` with masked chains, frame ``i`` started on issue phase ``i mod 4``, schedule within ``28 NUSED + 96`` (point-to-point) or ``32 NUSED + 64`` (hub) cycles
+``test_precoder_phase.py``  ``bte_precoder``                            frame cycles at 208 on each of the four issue phases, point-to-point, hub and hub with chain 2 in ``M``, against 7,650, PREC_CYCLES and a spread of at most 3
+``test_prec_link_208.py``   engine, weight FIFO, link                   hub at 208 with chain 2 in ``M`` and a ``frame_go`` every 9,000 ``prec`` cycles, every frame whole with 1,664 records and its CRC word within 100 us of its ``frame_go``
 ``test_shell_units.py``     channel buffer, weight link, recovery,      resets of either side, link budget and frame rules, bring-up sequence, QSPI timing and registers
                             host port
 ``test_link_rtl.py``        weight FIFO, link, host port                link frames, QSPI accesses, resets
@@ -3566,11 +3568,11 @@ at lag 0 until its delay next moves, because before that a chain may still
 be a sample off. A chain that is never confirmed in a segment would be left
 unseen, so the report fails it.
 
-The precoder rule of the hub is the schedule with every chain running. In the
-lane dropout of this run no frame has all the ``H`` words of chain 2 at zero,
-so no frame has a chain in ``M``, and every hub read is that schedule. Each
-formula sits on one line of the report script, so a change to the schedule is
-made in one place.
+The hub takes the same number of cycles with or without a chain in ``M``, so
+its precoder rule holds for every frame. In the lane dropout of this run no
+frame has all the ``H`` words of chain 2 at zero in any case. Each formula
+sits on one line of the report script, so a change to the schedule is made
+in one place.
 
 The runs below were made at both values on commit 95eb03a. Each image took
 about 20 s to build and 40 s to simulate.
@@ -3624,11 +3626,13 @@ Not yet built or not yet met
 
 The following items are known. Each says what the RTL does today.
 
-* Timing. Both images meet every clock at commit cdb9c61 on seed 2 only. On
-  seed 1 ``proc`` misses at 96.8 MHz (point-to-point, a compare in a chain's
-  own-peak unit) and 96.9 MHz (hub, the read loop between a sample FIFO at
-  the die edge and ``bte_deskew``). Hold is not checked, because
-  nextpnr-ecp5 reports none.
+* Timing at 208 used subcarriers. ``make images-all`` at commit 88c752f
+  meets every clock and hold, passes the crossing check and packs the
+  bitstream on point-to-point seeds 1, 3 and 4 and on hub seeds 1 to 4.
+  Point-to-point seed 2 misses ``mem`` at 124.0 MHz against 125 MHz, with
+  hold and every crossing met. The committed seed is 3. The shell of the 208
+  images has not been compared with that of the 192 images
+  (``scripts/shell_compare.py`` compares the two images of one build).
 * A chain without a kept latency is measured on the air until a result is
   accepted: a chain that has not run since the ``proc`` reset, every chain
   after a ``proc`` reset during its loss, and a restore that is not sure. The
