@@ -134,8 +134,8 @@ Address             Name                Access  Reset         Fields
 0x4000 to 0x7FFC    CODEBOOK            W                     [5:0] phase code, [13:8] gain code of one entry
 ==================  ==================  ======  ============  ============================================================
 
-ID is 0xB7E1018D for the hub at 208 used subcarriers and 0xB7E1010C for
-point-to-point at 192. The read-only values from other clock domains read as
+ID is 0xB7E1010D for point-to-point and 0xB7E1018D for the hub at 208 used
+subcarriers, and 0xB7E1010C and 0xB7E1018C at 192. The read-only values from other clock domains read as
 zero until their first update arrives, which is within 1 us of that domain
 leaving reset. DESKEW, for example, reads 0x8888 once ``proc`` runs. PLL_LOCK
 follows the PLLs from the third ``reg`` cycle after reset.
@@ -364,8 +364,8 @@ bit 4l+2, and in the second it sends bit 4l+1 and then bit 4l. The clock lane
 is high during the first bit of each pair, and because it is 1 ns late its
 rising edge falls in the middle of the first bit and its falling edge in the
 middle of the second. The receiver therefore samples on both edges of
-link_clk_out. The header word 0xA50C, for example, sends 1010 on lane 3, 0101
-on lane 2, 0000 on lane 1 and 1100 on lane 0.
+link_clk_out. The header word 0xA50D, for example, sends 1010 on lane 3, 0101
+on lane 2, 0000 on lane 1 and 1101 on lane 0.
 
 The receiver finds the word boundary from idle. Idle puts 1100 on every lane,
 so it reads 0xCCCC in the right alignment and 0x3333 when it is one clock
@@ -402,7 +402,7 @@ and stream or site.
 Example frame
 -------------
 
-The point-to-point image at 192 used subcarriers sends frame 7 with two
+The point-to-point image at 208 used subcarriers sends frame 7 with two
 records. Stream 1 on subcarrier 5 has weights I0 = 1024, Q1 = 1024,
 I2 = -1024, Q3 = -1024 and zeros elsewhere. Stream 0 on subcarrier 5 has the
 seed flag set and every component equal to 512.
@@ -410,7 +410,7 @@ seed flag set and every component equal to 512.
 =====  ======  ============================================
 Word   Value   Meaning
 =====  ======  ============================================
-0      0xA50C  header, VARIANT 0, NUSED/16 = 12
+0      0xA50D  header, VARIANT 0, NUSED/16 = 13
 1      0x0007  frame counter
 2      0x0405  record, stream 1, subcarrier 5
 3      0x4000  I0 = 0x400, Q0 = 0x000 (first nibble)
@@ -427,11 +427,12 @@ Word   Value   Meaning
 14     0x0020
 15     0x0200
 16     0xE002  frame end, two records
-17     0xCAAE  CRC over words 0 to 16
+17     0x4772  CRC over words 0 to 16
 =====  ======  ============================================
 
 Idle words could appear between words 1 and 2, 8 and 9, or 15 and 16 without
-changing the CRC.
+changing the CRC. At 192 used subcarriers the header is 0xA50C and the CRC
+0xCAAE, with every other word the same.
 
 Frame rules
 -----------
