@@ -124,36 +124,40 @@ LUT4 or flip-flops, since the legaliser then searches for a long time, and
 when an EBR or multiplier belongs to no unit, since a free block can swap a
 held one out of its region. Before routing it moves every held cell that
 the refinement placer left just outside its region to the nearest free site
-inside (225 cells in the point-to-point image and 235 in the hub image of
-commit cdb9c61, seed 2).
+inside (175 to 230 cells in the eight images of commit 88c752f, seeds 1 to
+4 at 208 used subcarriers).
 
 Use
 ===
 
-The figures are those the script printed for the images of commit cdb9c61
-on seed 2 (run record "Images at the closing RTL"). Every region is far from
-its limit, and the shell regions hold the same cells in both images, give
-or take the few LUTs whose region follows their loads.
+The figures are those the script printed before placement for the images
+of commit 88c752f at 208 used subcarriers, seed 3, the committed seed. They
+are taken before the placer runs, so every seed of an image gives the same
+figures. Every region is far from its limit, and the shell regions hold the
+same cells in both images, give or take the few LUTs whose region follows
+their loads.
 
 ==========  ================  ================  ==========  ==========
 Region      LUT4, p2p         LUT4, hub         EBR, p2p    EBR, hub
 ==========  ================  ================  ==========  ==========
-core        14,670 of 62,216  15,288 of 62,216  51 of 176   114 of 176
-sweep       174 of 1,952      177 of 1,952      0           0
-host        671 of 1,984      688 of 1,984      0           0
-conv_b      224 of 2,024      220 of 2,024      0           0
-conv_a      226 of 1,232      219 of 1,232      0           0
-sdram       443 of 3,872      447 of 3,872      1 of 12     1 of 12
-conv_d      224 of 2,024      221 of 2,024      0           0
-conv_c      219 of 1,232      223 of 1,232      0           0
-link        427 of 1,760      430 of 1,760      3 of 4      3 of 4
-link_phy    9 of 1,496        9 of 1,496        0           0
+core        14,834 of 62,216  15,530 of 62,216  51 of 176   114 of 176
+sweep       183 of 1,952      184 of 1,952      0           0
+host        709 of 1,984      737 of 1,984      0           0
+conv_b      222 of 2,024      226 of 2,024      0           0
+conv_a      231 of 1,232      229 of 1,232      0           0
+sdram       448 of 3,872      441 of 3,872      1 of 12     1 of 12
+conv_d      222 of 2,024      220 of 2,024      0           0
+conv_c      220 of 1,232      223 of 1,232      0           0
+link        438 of 1,760      435 of 1,760      3 of 4      3 of 4
+link_phy    10 of 1,496       10 of 1,496       0           0
 sweep_ram   0                 0                 4 of 4      4 of 4
 ==========  ================  ================  ==========  ==========
 
-The LUT4 counts are held cells only. About 37,000 logic LUTs of each image
-are free, most of them in the core, where the placer puts them beside the
-registers they feed. The core's multipliers are 100 of 132 in both images.
+The LUT4 counts are held cells only. About 38,000 logic LUTs of each image
+(38,156 point-to-point, 37,873 hub) are free, most of them in the core, where
+the placer puts them beside the registers they feed. The core's multipliers
+are 100 of 132 in both images. The core holds 39,513 flip-flops in the
+point-to-point image and 38,531 in the hub, 64% and 62% of its 62,216.
 
 Placement
 =========
@@ -163,16 +167,17 @@ the die at the top. Orange is the shell units (``u_host``, ``u_sweep``,
 ``u_sdram``, the link and the clock cells) and the recovery in the core,
 grey the converter capture chains (``g_conv``) and the top-level logic
 outside any unit, blue ``proc`` and magenta ``prec``. Both pictures are of
-commit 3a304dc, seed 2, the committed seed of release 1.1.
+commit 88c752f at 208 used subcarriers, seed 3, the committed seed.
 
-.. figure:: ../runs/2026-12-22-p2p-192-placement.png
+.. figure:: ../runs/2026-12-22-p2p-208-placement.png
 
-   Point-to-point image, 192 used subcarriers.
+   Point-to-point image, 208 used subcarriers.
 
-.. figure:: ../runs/2026-12-22-hub-192-placement.png
+.. figure:: ../runs/2026-12-22-hub-208-placement.png
 
-   Hub image, 192 used subcarriers.
+   Hub image, 208 used subcarriers.
 
-The shell rings the die in the same places in both pictures. In the hub
-image the precoder engine spreads over more of the core, around its 114
-EBRs against 51 in the point-to-point image.
+The shell rings the die in the same places in both pictures. The precoder
+engine sits mostly in the upper half of the core in the hub image, around
+its 114 EBRs, and in bands down most of the core in the point-to-point
+image, which has 51.
