@@ -50,7 +50,8 @@ C      upper left   4         5          25 MHz    500 MHz   CLKOP mem (4, 3, 0)
 =====  ===========  ========  =========  ========  ========  ======================================================
 
 The sites are where nextpnr placed the cells in the images of commit
-cdb9c61. The lower-right PLL is free.
+cdb9c61, and every image at 208 used subcarriers (commit 88c752f, seeds 1 to
+4) has them in the same places. The lower-right PLL is free.
 
 Every setting sits inside the PLL's ranges of 3.125 to 400 MHz at the phase
 detector and 400 to 800 MHz at the VCO. A 90 MHz and a 100 MHz clock cannot
