@@ -687,12 +687,14 @@ measured ones were taken from the runs named in the rows.
        next ``frame_go``, and the full-size rules must allow it.
      - Bench of this review: CRC word 103.26 us after ``frame_go`` in six
        frames running, 95.38 us at 192, 94.06 us with every chain running.
-       Not yet built: a hub case at 208 with a chain in ``M`` and a
-       ``frame_go`` every 9,000 ``prec`` cycles that fails when a link frame
-       closes more than 100 us after its ``frame_go`` (it fails on the
-       present RTL), and ``make fullsize`` at 208 (DR-53). The short
-       configuration cannot show the fault, because its hub frame needs
-       1,796 of 3,600 link words.
+       ``tests/test_prec_link_208.py`` runs that case (chain 2 in ``M``
+       from the third frame, a ``frame_go`` every 9,000 ``prec`` cycles) and
+       fails a frame whose CRC word leaves more than 100 us after its
+       ``frame_go``. It failed on the engine with the scan (103.25 us) and
+       passes with the zero flags (93.959 us in every frame). ``make
+       fullsize`` at 208 passes its link rules in both images (DR-53). The
+       short configuration cannot show the fault, because its hub frame
+       needs 1,796 of 3,600 link words.
    * - DR-44
      - The weight FIFO and the framer at 208: can the FIFO overflow, can a
        frame's records be cut or mixed with the next frame's, and what does
@@ -733,8 +735,13 @@ measured ones were taken from the runs named in the rows.
        phases, and the precoder unit testbench starts frames on every phase.
      - ``tests/test_precoder.py`` at 208 passes its five cases (5,918, 6,726
        and 7,554 cycles without stalls, 6,232 and 6,830 with them), each on
-       one phase. The bench of this review gives the four phases. A unit case
-       that starts frames on every phase is not yet built.
+       one phase. The bench of this review gives the four phases.
+       ``tests/test_precoder_phase.py`` now starts frames at 208 on each of
+       the four phases and checks them against 7,650, PREC_CYCLES and a
+       spread of three (point-to-point 5,917 to 5,920, hub 6,717 to 6,720
+       with or without chain 2 in ``M``), and ``tests/test_precoder.py``
+       starts frame ``i`` on phase ``i mod 4`` and bounds every frame by
+       ``28 NUSED + 96`` or ``32 NUSED + 64`` cycles.
    * - DR-46
      - The engine is still busy when the next frame's ``H`` arrives, after a
        relock that brings ``frame_go`` early or a stall on the link.
@@ -867,8 +874,13 @@ measured ones were taken from the runs named in the rows.
      - The bench, the stream and the report take ``NUSED`` from one place,
        with the rates derived from it, and ``FULL`` in the model becomes 208
        with 192 kept as its own configuration.
-     - Not yet built: ``make fullsize`` at 208, which must fail on the
-       present report before it is changed.
+     - ``make fullsize`` at 208 failed on the report with the 192 figures
+       (10 failures over the two runs, among them PREC_CYCLES 5,918 against
+       5,470 and 2,916 link words against 2,692) before the report took its
+       rules from ``NUSED``. On 95eb03a every rate row passes at 208 and at
+       192, and the runs fail only the listed rows of the late converter
+       and, at 208, of the half-sample arrival (run record "Full-size chain
+       alignment at 208").
    * - DR-54
      - The build default, CI and the release script are fixed at 192. The
        Makefile has ``NUSED ?= 192``, ``tests/test_build.py`` names
@@ -885,7 +897,9 @@ measured ones were taken from the runs named in the rows.
        at 208 (precoder, channel estimate case c, link budget, host
        registers) stay in CI.
      - ``make lint-p2p`` and ``make lint-hub`` pass at 192 and 208 on the
-       present source. ``tests/test_build.py`` at 208 is not yet built.
+       present source. ``tests/test_build.py`` now takes both values from
+       the Makefile, lints both images at 208 and 192 and synthesizes and
+       packs both at 208, and passes.
    * - DR-55
      - Figures given at 192 only in the documents: the zero integers of a
        chain in ``M`` (1,536), the noise divisor (4,032), the resource table
@@ -908,8 +922,13 @@ measured ones were taken from the runs named in the rows.
        42,961 flip-flops, against 122, 100, 23,675, 11,979 and 42,961 at
        192. Point-to-point at 208 has 59, 100, 22,953, 12,116 and 43,891,
        against 59, 100, 22,960, 12,111 and 43,891 at 192. No synthesis log
-       has an ABC assertion. Packing, place and route, timing, hold, the crossing
-       check and the bitstreams at 208 are not yet built.
+       has an ABC assertion. ``make images-all`` at 88c752f on seeds 1 to 4
+       meets every clock and hold, passes the crossing check (114
+       crossings) and packs the bitstream in every image but point-to-point
+       seed 2, which misses ``mem`` at 124.0 MHz. On the committed seed 3
+       point-to-point reaches 102.5 MHz on ``proc`` and on ``prec``, and the
+       hub 108.2 and 101.7 MHz. The shell comparison of DR-52 is not yet
+       built.
    * - DR-57
      - The gain loss at 208.
      - none
