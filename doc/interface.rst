@@ -135,10 +135,11 @@ Address             Name                Access  Reset         Fields
 ==================  ==================  ======  ============  ============================================================
 
 ID is 0xB7E1010D for point-to-point and 0xB7E1018D for the hub at 208 used
-subcarriers, and 0xB7E1010C and 0xB7E1018C at 192. The read-only values from other clock domains read as
-zero until their first update arrives, which is within 1 us of that domain
-leaving reset. DESKEW, for example, reads 0x8888 once ``proc`` runs. PLL_LOCK
-follows the PLLs from the third ``reg`` cycle after reset.
+subcarriers, and 0xB7E1010C and 0xB7E1018C at 192. The read-only values from
+other clock domains read as zero until their first update arrives, which is
+within 1 us of that domain leaving reset. DESKEW, for example, reads 0x8888
+once ``proc`` runs. PLL_LOCK follows the PLLs from the third ``reg`` cycle
+after reset.
 
 Control
 -------

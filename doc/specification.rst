@@ -3152,10 +3152,10 @@ port against the documents alone, with resets driven through
   delivered, and a frame with a refused write must never be.
 * Weight link. An engine stand-in keeps the FIFO full, and a receiver written
   from the interface specification rebuilds every frame, the example frame
-  in its 192 form (CRC 0xCAAE) included. From the second frame on, a frame must take
-  exactly ``4 + 7 N`` words and fit the 12,500 words of a frame. After a
-  ``prec`` or ``mem`` reset in mid-frame, only idle may be sent up to the
-  header of the first frame begun after it.
+  in its 192 form (CRC 0xCAAE) included. From the second frame on, a frame
+  must take exactly ``4 + 7 N`` words and fit the 12,500 words of a frame.
+  After a ``prec`` or ``mem`` reset in mid-frame, only idle may be sent up to
+  the header of the first frame begun after it.
 * Recovery. Behavioural chains with their own clocks, heartbeats and the
   worst-case alignment of 619 ``conv_k`` cycles stand in for
   ``bte_conv_chain``. A monitor checks that STOP, divider reset, divider
