@@ -62,15 +62,18 @@ every result from committed files on a new machine.
 
 Version 1.1, release commit 3a304dc. Images, full-size runs, line coverage and the
 netlist smoke test are from `make release` on 3a304dc in a clean clone with an empty
-`build/` (`runs/2026-12-22-release-1.1.md`). The committed seed is 2 (621104a, chosen on
-those results). Later commits change documents, run records, tests that do not touch the
-images, and the release flow's time limit for place and route. Tests: CIFIGURES
+`build/`, with hub seed 4 run again alone after the router's tail outlasted the run
+(`runs/2026-12-22-release-1.1.md`). The committed seed is 3 (8b452be, chosen on those
+results), and `scripts/release_report.py` over that build with it ends in RELEASE PASS,
+every failing full-size check being listed. Later commits change documents, run records,
+tests that do not touch the images, and the flow's time limit for place and route.
+Tests: CIFIGURES
 
 | Target | Result | Record |
 |---|---|---|
 | Both variants from one source, every port with its pin, bank, I/O standard and VCCIO | met | `doc/pin_plan.rst`, `tests/test_pins.py` |
-| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on all four seeds: seed 2 proc 106.1, prec 104.4, mem 161.3 MHz, hold 0.039 ns | `runs/2026-12-22-release-1.1.md` |
-| Hub image: the same | met on seeds 2 and 3 (proc 104.3 and 110.7 MHz); seed 1 misses proc at 92.6 MHz; HUB4README | `runs/2026-12-22-release-1.1.md` |
+| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on all four seeds: seed 3 proc 106.0, prec 107.3, mem 159.9 MHz, hold 0.039 ns | `runs/2026-12-22-release-1.1.md` |
+| Hub image: the same | met on seeds 2, 3 and 4 (proc 104.3, 110.7 and 107.2 MHz); seed 1 misses proc at 92.6 MHz | `runs/2026-12-22-release-1.1.md` |
 | Every crossing bounded in the routed delays | met on every routed image (114 crossings); the `mem` reset input 5.49 to 6.54 ns against 8.00 | `runs/2026-12-22-release-1.1.md` |
 | Hold | checked in OpenSTA from nextpnr's SDF on every image with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on every routed image. Synchronizer and held-data inputs are judged by the crossing check and listed by name, and the link word has a multicycle hold of one `link` cycle on its 16 endpoints | specification, Hold |
 | Shell on the same pins and regions in both images | met on every seed routed in both images (`scripts/shell_compare.py`) | `runs/2026-12-22-release-1.1.md` |
@@ -100,7 +103,10 @@ failing full-size check in `tests/known_fullsize_failures.txt`.
 - Hub seed 1 misses `proc` at 92.6 MHz. The flop that clears the deskew's lag
   accumulators drives banks across the die, so it and its input LUT sit in the middle,
   and the pass state machine reads the same LUT from X19/Y9 (10.8 ns, 9.2 ns of it
-  routing). The committed seed is therefore 2. HUB4KNOWN
+  routing). The committed seed is therefore 3.
+- Hub seed 4 spends most of its 80 minutes in the router's last iterations, so `make
+  release` took it again alone (4,790 s). Place and route now stops after 6,000 s, and
+  the release summary names an image stopped that way.
 - The receive front alone no longer clears 133 MHz out of context (132.0 and 125.3 MHz
   on two seeds, worst paths mostly routing), though every release image but hub seed 1
   meets `proc`.
