@@ -67,7 +67,8 @@ netlist smoke test are from `make release` on 3a304dc in a clean clone with an e
 results), and `scripts/release_report.py` over that build with it ends in RELEASE PASS,
 every failing full-size check being listed. Later commits change documents, run records,
 tests that do not touch the images, and the flow's time limit for place and route.
-Tests: CIFIGURES
+Tests: `.ci/run` on a clean clone of 5f7f997 with an empty HOME, 351 tests, 349 passed and
+2 failed (both listed), 11.3 minutes on 12 workers beside a release run.
 
 | Target | Result | Record |
 |---|---|---|
