@@ -60,38 +60,39 @@ every result from committed files on a new machine.
 
 ## Status
 
-Version 1.1, release commit 3a304dc. Images, full-size runs, line coverage and the
-netlist smoke test are from `make release` on 3a304dc in a clean clone with an empty
-`build/`, with hub seed 4 run again alone after the router's tail outlasted the run
-(`runs/2026-12-22-release-1.1.md`). The committed seed is 3 (8b452be, chosen on those
-results), and `scripts/release_report.py` over that build with it ends in RELEASE PASS,
-every failing full-size check being listed. Later commits change documents, run records,
-tests that do not touch the images, and the flow's time limit for place and route.
-Tests: `.ci/run` on a clean clone of 5f7f997 with an empty HOME, 351 tests, 349 passed and
-2 failed (both listed), 11.3 minutes on 12 workers beside a release run.
+Version 2.0, release commit cbd9971, at 208 used subcarriers (192 stays a parameter value
+that lints, synthesizes and packs). Images, full-size runs, line coverage and the netlist
+smoke test are from `make release` on cbd9971 in a clean clone with an empty `build/`
+(`runs/2026-12-22-release-2.0.md`). The committed seed is 3. The shell is that of release
+1.1 (3a304dc, `runs/2026-12-22-release-1.1.md`): its RTL, LPF and floorplan regions are
+unchanged, and every 208 image has its shell on the same pins, sites and settings as the
+1.1 image of the same variant and seed. `scripts/release_report.py` ends in RELEASE PASS
+with every failing full-size check listed, and `make release` exits 2 because point-to-point
+seed 2 misses `mem`. Tests: CIFIGURES
 
 | Target | Result | Record |
 |---|---|---|
 | Both variants from one source, every port with its pin, bank, I/O standard and VCCIO | met | `doc/pin_plan.rst`, `tests/test_pins.py` |
-| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on all four seeds: seed 3 proc 106.0, prec 107.3, mem 159.9 MHz, hold 0.039 ns | `runs/2026-12-22-release-1.1.md` |
-| Hub image: the same | met on seeds 2, 3 and 4 (proc 104.3, 110.7 and 107.2 MHz); seed 1 misses proc at 92.6 MHz | `runs/2026-12-22-release-1.1.md` |
-| Every crossing bounded in the routed delays | met on every routed image (114 crossings); the `mem` reset input 5.49 to 6.54 ns against 8.00 | `runs/2026-12-22-release-1.1.md` |
-| Hold | checked in OpenSTA from nextpnr's SDF on every image with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on every routed image. Synchronizer and held-data inputs are judged by the crossing check and listed by name, and the link word has a multicycle hold of one `link` cycle on its 16 endpoints | specification, Hold |
-| Shell on the same pins and regions in both images | met on every seed routed in both images (`scripts/shell_compare.py`) | `runs/2026-12-22-release-1.1.md` |
-| Receive front alone, a third above 100 MHz | **not met** at 3a304dc: 132.0 and 125.3 MHz against 133 (135.0 and 138.6 MHz before the rejoin change) | `runs/2026-12-22-rejoin-release.md` |
+| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on seeds 1, 3 and 4 (seed 3 proc 102.5, prec 102.5, mem 141.7 MHz, hold 0.039 ns); seed 2 misses mem at 124.0 MHz on a shell path | `runs/2026-12-22-release-2.0.md` |
+| Hub image: the same | met on all four seeds (seed 3 proc 108.2, prec 101.7 MHz) | `runs/2026-12-22-release-2.0.md` |
+| Every crossing bounded in the routed delays | met on all eight images (114 crossings); the `mem` reset input 5.53 to 6.41 ns against 8.00 | `runs/2026-12-22-release-2.0.md` |
+| Hold | checked in OpenSTA from nextpnr's SDF on every image with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on all eight images (worst 0.013 ns). Synchronizer and held-data inputs are judged by the crossing check and listed by name, and the link word has a multicycle hold of one `link` cycle on its 16 endpoints | specification, Hold |
+| Shell on the same pins and regions in both images, and as in release 1.1 | met: `git diff` of the shell RTL, LPF and floorplan against 3a304dc is empty, `scripts/shell_compare.py` passes between the images of each seed and between each 208 image and its 1.1 image | `runs/2026-12-22-release-2.0.md` |
+| Receive front alone, a third above 100 MHz | **not met**: 132.0 and 125.3 MHz against 133 (unchanged since 3a304dc) | `runs/2026-12-22-rejoin-release.md` |
 | Sweep sequencer alone, a third above 100 MHz | met: 176.4 and 188.5 MHz | `runs/2026-12-22-sweep-lead.md` |
-| Precoder alone, a third above 90 MHz | met: 149.8 and 153.9 MHz (point-to-point), 142.9 and 143.8 MHz (hub) | `runs/2026-12-21-precoder-ooc.md` |
-| Precoder cycles within 85% of 9,000 at 208 subcarriers | met: 5,918 point-to-point; hub 6,726, and 7,554 with a chain masked, against 7,650 | `tests/test_precoder.py` |
-| Weights bit for bit against the model | met in the precoder unit testbench, every passing top-level run and the full-size runs (15 frames each image) | `tests/test_precoder.py`, `tests/test_top.py` |
-| Gain loss against SVD, mean within 0.2 dB | met from each site's first pilot frame on every model channel (largest 0.105 dB); two whole-run means of the masked hub run are 0.242 and 0.240 dB | `runs/2026-12-21-gain-loss-2.md` |
+| Precoder alone, a third above 90 MHz | met: hub at 208 140.3 and 151.0 MHz against 120 | `runs/2026-12-22-hub-zero-flags.md` |
+| Precoder cycles within 85% of 9,000 at 208 subcarriers | met on all four `frame_go` phases: point-to-point 5,917 to 5,920, hub 6,717 to 6,720 with or without a masked chain, against 7,650; a masked hub frame closes on the link 93.96 us after its `frame_go` | `tests/test_precoder_phase.py`, `tests/test_prec_link_208.py` |
+| Weights bit for bit against the model | met in the precoder unit testbench at 192 and 208, every passing top-level run and the full-size runs at 208 (15 frames each image) | `tests/test_precoder.py`, `runs/2026-12-22-release-2.0.md` |
+| Gain loss against SVD, mean within 0.2 dB | met at 208 from each site's first pilot frame on every model channel (largest 0.104 dB); the whole-run mean of the masked hub run, drop 2, is 0.240 dB | `runs/2026-12-22-gain-loss-208.md` |
+| Use at 208 against 192 | p2p 55,673 against 55,676 TRELLIS_COMB, hub 56,108 against 55,920; 59 and 122 DP16KD and 100 MULT18X18D at both | `runs/2026-12-22-release-2.0.md` |
 | Lane loss flagged, dropped and back within one frame | met for a converter that returns with its own latency: delay restored from the kept FIFO latency at most 643 cycles after its clock returns and the chain unmasked at the next cyclic-prefix point (at most 1,139 cycles; 305 in the full-size run), and the short lane-dropout, converter-access and converter-reset runs pass. Its rows are back in H only with the next frame's H (11,218 cycles in the full-size run, not met). A converter that returns a sample late sets REJOIN_MOVED and interrupt source 19 and is corrected 29,266 cycles after its clock returns (not met) | `runs/2026-12-22-rejoin-release.md` |
 | STROBE_LEAD raised during a sweep | no SNR entry of another beam: the lead applies from the next frame strobe, and no slot is skipped | `runs/2026-12-22-sweep-lead.md` |
 | Reset of each domain alone, mid-traffic, access in the first cycle after | met in both variants for proc, prec, mem, reg and conv; a proc reset cuts the engine's frame (abort word, LINK_ABORTS) | `tests/test_top.py` |
 | Concurrent requests on one register or resource | every case specified with its outcome and a test | `doc/interface.rst`, `tests/test_top_collisions.py` |
 | Interface timing budgets | written for every external interface; 10 of 11 with positive margin under assumed figures | specification, Interface timing budgets |
-| Full-size runs at 192 subcarriers | every rate, weights, SNR reads, sweep beams, strobe landing, pin capture, a prec reset and the unmask of a restored chain pass in both images; FULLSIZE FAIL on three listed checks of the late converter in each | `runs/2026-12-22-release-1.1.md` |
-| Line coverage of 90% | met: 96.8% (3,504 of 3,621 lines), top-level runs alone 96.0% | `runs/2026-12-22-release-1.1.md` |
-| Smoke test on the synthesized netlists | met at 3a304dc: logs of both netlist runs identical to the RTL runs, checker passes | `runs/2026-12-22-release-1.1.md` |
+| Full-size runs at 208 subcarriers | every rate, weights, SNR reads of all 13 blocks, sweep beams, strobe landing, pin capture, a prec reset and the unmask of a restored chain pass in both images; FULLSIZE FAIL on four listed checks in each (the late converter's three and chain 3's alignment) | `runs/2026-12-22-release-2.0.md` |
+| Line coverage of 90% | met: 96.8% (3,493 of 3,610 lines), top-level runs alone 96.0% | `runs/2026-12-22-release-2.0.md` |
+| Smoke test on the synthesized netlists | met at cbd9971 | `runs/2026-12-22-release-2.0.md` |
 | Four-state run after reset, block RAM model of the netlist simulation | pass (in CI), with the flops that have no reset watched | `tests/test_four_state.py`, `tests/test_netlist.py` |
 | Synthesis without an ABC assertion | met: abc9 without `&mfs`, no assertion in either image | `tests/test_build.py` |
 | Planted faults caught by CI | met: 6 of 6 | `tests/test_planted.py` |
@@ -101,16 +102,17 @@ Tests: `.ci/run` on a clean clone of 5f7f997 with an empty HOME, 351 tests, 349 
 Every failing test is listed with its reason in `tests/known_failures.txt`, and every
 failing full-size check in `tests/known_fullsize_failures.txt`.
 
-- Hub seed 1 misses `proc` at 92.6 MHz. The flop that clears the deskew's lag
-  accumulators drives banks across the die, so it and its input LUT sit in the middle,
-  and the pass state machine reads the same LUT from X19/Y9 (10.8 ns, 9.2 ns of it
-  routing). The committed seed is therefore 3.
-- Hub seed 4 spends most of its 80 minutes in the router's last iterations, so `make
-  release` took it again alone (4,790 s). Place and route now stops after 6,000 s, and
-  the release summary names an image stopped that way.
+- Point-to-point seed 2 at 208 misses `mem` at 124.0 MHz: the `mem` status bridge's reset
+  synchronizer in the host region at the top edge drives the SDRAM controller at the left
+  edge (8.06 ns, 7.13 ns of it routing). Both ends are shell, which this release leaves
+  as it is. At 192 (release 1.1) every seed met `mem`, and hub seed 1 missed `proc` at
+  92.6 MHz on a deskew flop placed in the middle of the die.
+- Hub seed 4 at 192 spent most of its 80 minutes in the router's last iterations.
+  Place and route now stops after 6,000 s, and the release summary names an image
+  stopped that way.
 - The receive front alone no longer clears 133 MHz out of context (132.0 and 125.3 MHz
-  on two seeds, worst paths mostly routing), though every release image but hub seed 1
-  meets `proc`.
+  on two seeds, worst paths mostly routing), though every image of this release meets
+  `proc`.
 - Hold allowances are assumed, not from a data sheet, and the IDDRX2F edge-clock to
   SCLK transfer and the pad captures are outside the check (specification, Hold). The
   hold check trusts the crossing check's endpoint listing, which classifies cells by
@@ -121,12 +123,15 @@ failing full-size check in `tests/known_fullsize_failures.txt`.
   and 0.15 ns hold under assumed part figures.
 - The kept-latency rejoin assumes that a converter returns with the pipeline latency
   it had. One that returns a sample late is released a sample off and moved by the
-  running deskew at the second confirmed frame, 29,266 cycles after its clock returned
+  running deskew at the second confirmed frame, 29,265 cycles after its clock returned
   in the full-size run, so `make fullsize` fails its corrected-delay row and one
   alignment check in both images, and `test_converter_back_late_is_caught` fails its
-  one-frame bound (24,004 samples). The move sets REJOIN_MOVED in STATUS and interrupt
-  source 19. The top-level interrupt scenario covers sources 0 to 18, and source 19 is
-  checked at top level only by the lane-dropout run's status reads.
+  one-frame bound (24,004 samples). The top-level lane-dropout run with a late converter
+  (`test_lane_dropout[p2p-drop_stop]`) fails too, because the checker now compares a
+  chain's air offset wherever its alignment is confirmed and finds chain 2 a sample off.
+  The move sets REJOIN_MOVED in STATUS and interrupt source 19. The top-level interrupt
+  scenario covers sources 0 to 18, and source 19 is checked at top level only by the
+  lane-dropout run's status reads.
 - A restored chain is unmasked within one frame, but its rows come back in H only with
   the next frame's H, because H takes the mask at symbol 1 (11,218 cycles in the
   full-size run, up to about 12,131). A chain with no kept latency (a proc reset during
@@ -150,9 +155,6 @@ failing full-size check in `tests/known_fullsize_failures.txt`.
   stream 1 parallel to stream 0.
 - Precoder: 27 multipliers in each variant against the estimate of 16 (point-to-point)
   and 24 (hub), because the hub needs a step every 4 cycles to fit eight sites.
-- Not built in this release: the images at 208 used subcarriers (the units and their
-  testbenches run at 208). At 208 the hub with a chain masked would close its link frame
-  3.26 us after the next frame starts (design review, raise to 208 used subcarriers).
 - The SDRAM pin plan assumes a 3.3 V rail on bank 6: no plan fits the bottom side
   (14 user pins against 57 needed), recorded in the pin plan.
 - The cut-frame rule, the SDRAM read path with its leading pad clock and the
