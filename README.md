@@ -68,7 +68,8 @@ smoke test are from `make release` on cbd9971 in a clean clone with an empty `bu
 unchanged, and every 208 image has its shell on the same pins, sites and settings as the
 1.1 image of the same variant and seed. `scripts/release_report.py` ends in RELEASE PASS
 with every failing full-size check listed, and `make release` exits 2 because point-to-point
-seed 2 misses `mem`. Tests: CIFIGURES
+seed 2 misses `mem`. Tests: `.ci/run` on a clean clone of 725b894 with an empty HOME, 360
+tests, 357 passed and 3 failed (all listed), 9.7 minutes on 12 workers.
 
 | Target | Result | Record |
 |---|---|---|
