@@ -29,7 +29,7 @@ Use:
 | p2p | 38,127 of 83,640 | 30,480 | 59 of 208 | 100 of 156 | 127 | 3 | 4 | 4 |
 | hub | 38,402 of 83,640 | 29,549 | 122 of 208 | 100 of 156 | 127 | 3 | 4 | 4 |
 
-Placement pictures: `2026-12-21-p2p-192-placement.png` and `2026-12-21-hub-192-placement.png`
+Placement pictures: `2026-12-21-p2p-192-placement.png` and `2026-12-21-hub-192-placement.png` (since replaced in `runs/` by the pictures of later releases).
 (seed 1; orange shell, blue proc region, magenta prec region, grey cells of no region).
 
 ## What limits the missed clocks
