@@ -35,11 +35,15 @@ Data       8       master or engine  32 data bits, bits [31:28] first
 
 A write therefore takes 14 clocks and a read 16. A write is committed on the
 rising SCK edge of its last data nibble, whether or not CS_N rises afterwards,
-and a write cut short by CS_N is dropped. The engine latches the register
-value for a read on the first dummy clock, so a read returns one consistent
-32-bit word. Clocks after the data phase are ignored, and during them a read
-drives zeros. Any other command byte is ignored, and the engine keeps IO
-released for the rest of that transaction.
+and a write cut short by CS_N is dropped. The register file takes the
+committed write on the third ``reg`` edge after that SCK edge, 40 to 60 ns
+after it (an edge later when the synchronizer takes the edge late), and every
+count of ``reg`` edges from a commit in this document starts at that edge. The
+converter SPI's CS_N therefore falls 60 to 80 ns after the SCK edge. The
+engine latches the register value for a read on the first dummy clock, so a
+read returns one consistent 32-bit word. Clocks after the data phase are
+ignored, and during them a read drives zeros. Any other command byte is
+ignored, and the engine keeps IO released for the rest of that transaction.
 
 As an example, a read of ID in the hub image at 208 used subcarriers puts the
 nibbles 0, B, 0, 0, 0, 0 on IO for the command and address, gives two dummy
@@ -89,8 +93,9 @@ Register map
 ============
 
 Registers are 32 bits wide at byte addresses that are multiples of four.
-Reserved bits read as zero and ignore writes. An address not in the table
-reads as zero, and writes to it, or to a read-only register, are ignored.
+Reserved bits read as zero and ignore writes, and a register marked W reads as
+zero. An address not in the table reads as zero, and writes to it, or to a
+read-only register, are ignored.
 
 ==================  ==================  ======  ============  ============================================================
 Address             Name                Access  Reset         Fields
@@ -211,6 +216,10 @@ reset (a lane clock that stops, or a converter software reset). A lost chain
 also shows in ACTIVE_MASK for as long as it is lost. The bring-up of a chain
 after a reset sets no sticky bit.
 
+The four status_led pins show levels of the same kind, straight from their
+domains: bit 3 every PLL locked, bit 2 LOCK, bit 1 some chain lost, and bit 0
+the precoder engine busy with a frame.
+
 REJOIN_MOVED tells the host that a converter probably came back with a
 different pipeline latency. A chain that returns from a lane loss gets its old
 delay back, corrected by the change of its FIFO latency (a sure restore in the
@@ -297,13 +306,15 @@ OFFSET       SYNC_CHAIN k     position of that peak against the frame timing, tw
              [31:24]          units of 1/16 sample, -72 to +72
 ===========  ===============  ========================================================================
 
-The peak of a chain is searched within four samples of the frame timing on
-the third preamble repeat and refined by a parabola through its two
-neighbours, so OFFSET is ``16 l + q`` with the whole-sample lag ``l`` (-4 to
-4) and the fraction ``q`` (-8 to 8). A chain that is masked or lost delivers
-zeros, so it reads DETECTED and PEAK at zero and its OFFSET means nothing.
-As an example, SYNC_CHAIN2 reading 0xEC00_5A3C means that chain 2 peaked
-1.25 samples before the frame timing with a magnitude of 23,100.
+The peak of a chain is searched within four samples of the frame timing on the
+third preamble repeat and refined by a parabola through its two neighbours, so
+OFFSET is ``16 l + q`` with the whole-sample lag ``l`` (-4 to 4) and the
+fraction ``q`` (-8 to 8). A chain that is masked or lost delivers zeros, so it
+reads DETECTED at zero and its OFFSET means nothing. Its PEAK is not zero,
+because the front end keeps removing its DC estimate from those zeros, and the
+correlator sees the small decaying residual (up to a few hundred). As an
+example, SYNC_CHAIN2 reading 0xEC00_5A3C means that chain 2 peaked 1.25
+samples before the frame timing with a magnitude of 23,100.
 
 All five registers and FRAME_COUNT come from the same snapshots. A host that
 reads FRAME_COUNT, then the preamble registers, then FRAME_COUNT again, and
@@ -380,7 +391,7 @@ Timing
 
 An event in ``reg`` (CONV_SPI_DONE) sets its bit at the next ``reg`` edge,
 and irq_n falls one edge later. An event in ``proc``, ``prec`` or ``mem``
-travels in that domain's status snapshot, and irq_n falls within 0.2 us of
+travels in that domain's status snapshot, and irq_n falls within 0.21 us of
 the event. A write to IRQ_CLEAR clears
 its bits at the first ``reg`` edge after the write is committed, and irq_n
 rises one edge after that unless another enabled bit is still set. An event
@@ -646,9 +657,11 @@ zero once the first snapshot after the reset has come back, so the modem asks
 again. The loop's state stays valid, because the cells return to the same
 settings.
 
-A ``prec`` reset holds the data lanes high for its length. A block in
-progress pauses and resumes after it, and the probe counts as served. The
-modem discards a dwell that contains 0xFFFF and asks for the probe again.
+A ``prec`` reset holds the data lanes high (0xFFFF) for its length, and two
+idle words follow its release. A block in progress then goes on two or three
+training words short, so its later words no longer sit at the positions of
+the block's table, and the probe counts as served. The modem discards the
+probe of a block in which 0xFFFF or idle appears and asks for it again.
 
 A ``reg`` reset returns TRACK, LINK_TRACK and the delays to their reset
 values, and the modem trains again from step 1. PROBE_WAITING reads zero
@@ -1022,13 +1035,16 @@ Resets
 ------
 
 A ``proc`` reset stops every word at once. CS_N rises, SCLK, MOSI and the
-strobes go low, and the beamformers drop the cut word. A load in progress is
-abandoned, so part of the beam memory may already hold new entries, and
-LOADED and LOAD_BUSY read zero. After the reset the unit writes SERVE_BEAM as
-described under Without lock. A load request made while ``proc`` is in reset
-is dropped, and one made in the first cycle after it is taken. Codebook
-writes go on through a ``proc`` reset, so an entry written while ``proc`` is
-in reset is stored.
+strobes go low, and the beamformers drop the cut word, unless the reset comes
+after its 24th rising SCLK edge (cycles 94 to 97). CS_N then rises after
+exactly 24 edges and the IC takes the word. A beam select taken this way waits
+for the next strobe, and after the reset that strobe carries SERVE_BEAM. A
+load in progress is abandoned, so part of the beam memory may already hold new
+entries, and LOADED and LOAD_BUSY read zero. After the reset the unit writes
+SERVE_BEAM as described under Without lock. A load request made while ``proc``
+is in reset is dropped, and one made in the first cycle after it is taken.
+Codebook writes go on through a ``proc`` reset, so an entry written while
+``proc`` is in reset is stored.
 
 A ``reg`` reset returns STROBE_LEAD and SERVE_BEAM to their reset values and
 does not start a load or change LOADED. The codebook RAM keeps its entries,

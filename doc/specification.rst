@@ -1779,7 +1779,11 @@ falls on the frame of the fourth miss in a row. A new frame normally arrives
 long after the previous flush window. If it arrives earlier, which happens
 when a search locks again at a new place, it takes over at the first idle
 delayed sample from ``t - 8`` on, where ``t = p + 192`` is the index of its
-decision, and only its windows that start after that sample are emitted.
+decision, and only its windows that start after that sample are emitted. The
+old frame's flush window lies where a window of symbol ``NSYM`` would start
+(``b0 + 288 NSYM - 4``). The first sample of an old window that has not yet
+started counts as idle, so a takeover can fall on it, and that window is then
+not emitted.
 
 All figures below are in samples from ``b0`` of a confirmed frame, on the
 ``x_index`` scale, with ``NSYM = 34``.
@@ -3909,31 +3913,41 @@ Interrupt
 ---------
 
 irq_n leaves a ``reg`` register in bank 1. The interface specification
-promises that irq_n falls within 0.2 us of an event in ``proc``, ``prec`` or
-``mem``, counted from the cycle in which the event reaches its status bridge.
-The worst case is an event that arrives one source cycle after a copy was
-taken. It waits for that copy to be taken in ``reg`` and acknowledged, and
-goes in the next one. ``prec`` has the longest period and gives the longest
-wait.
+promises that irq_n falls within 0.21 us of an event in ``proc``, ``prec`` or
+``mem``, counted from the source edge that raises the event at its status
+bridge. The worst case is an event raised on the edge that takes a copy, so
+it misses that copy. It waits for the copy to be taken in ``reg`` and
+acknowledged, and goes in the next one. The bridge takes a copy from its
+registered ``take``, so the source needs four of its edges after the
+acknowledge flips. ``prec`` has the longest period and gives the longest wait.
+
+The three crossings are not independent, because both clocks run at fixed
+rates. The longest chain comes when the copy's edge falls just after a
+``reg`` edge. The copy is seen 60 ns later, the first ``prec`` edge after
+that comes 6.67 ns later, and the next copy, 100 ns after the event, again
+falls on a ``reg`` edge and waits a whole period.
 
 =======================================================  =========  =============================================
 Event in ``prec`` to irq_n at the pin                    Value      Source
 =======================================================  =========  =============================================
-Copy in flight seen by ``reg``, two flops and one edge   60.00 ns   three ``reg`` edges, the first 0 to 20 ns late
-Acknowledge seen by ``prec``, next copy taken            33.33 ns   three ``prec`` edges
-Next copy seen by ``reg``                                60.00 ns   as above
+Copy in flight seen by ``reg``, two flops and one edge   60.00 ns   three ``reg`` edges, the first 20 ns late
+Acknowledge seen by ``prec``, next copy taken            40.00 ns   four ``prec`` edges, the first 6.67 ns late
+Next copy seen by ``reg``                                60.00 ns   three ``reg`` edges, the first 20 ns late
 IRQ_STATUS set, then irq_n register                      40.00 ns   two ``reg`` edges
 irq_n register to pad cell                               2.96 ns    routed
 Output buffer, LVCMOS18                                  5.00 ns    assumed, pad table
-From the copy that the event missed                      201.29 ns
-Event one ``prec`` period after that copy                -11.11 ns
-Latency                                                  190.18 ns
-Margin against 200 ns                                    9.82 ns
+Latency                                                  207.96 ns
+Margin against 0.21 us                                   2.04 ns
 =======================================================  =========  =============================================
 
-An event in ``proc`` or ``mem`` takes 2.2 or 6.2 ns less. A ``reg`` event
-(CONV_SPI_DONE) drives irq_n two ``reg`` edges after it, 48 ns at most with
-the pad.
+The bridge's testbench at 90 and 50 MHz without resets, over 600 us of
+drifting phase and 6,002 deliveries, sees at most 157.8 ns from the event's
+edge to ``event_out`` against the 160.00 ns of the first three rows
+(``runs/2026-12-23-interrupt-latency.md``). Taken one by one, the rows could
+reach 60, 44.44 and 60 ns, 212.40 ns at the pin, but the clock rates never
+let all three meet. An event in ``proc`` or ``mem`` waits less, because four
+of its edges take at most 40 or 32 ns. A ``reg`` event (CONV_SPI_DONE) drives
+irq_n two ``reg`` edges after it, 48 ns at most with the pad.
 
 Summary
 -------
@@ -3951,7 +3965,7 @@ Load strobe skew            1.90 ns                 met under assumed figures
 Strobe window               35 ns                   met under assumed figures
 Converter control SPI       21.35 ns                met under assumed figures
 cap_trig                    9.20 ns                 met under assumed figures
-Interrupt                   9.82 ns                 met under assumed figures
+Interrupt                   2.04 ns                 met under assumed figures against 0.21 us, which misses 0.2 us by 7.96 ns
 ==========================  ======================  =========================================
 
 Every budget here rests on assumed pad, board and part figures, and none has

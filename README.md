@@ -95,7 +95,7 @@ Later commits change the README only.
 | Codebook write and load of the same entry in one cycle | met: the write crosses in a FIFO to a one-clock RAM on `proc` and waits a cycle when the load reads that entry, so no undefined word is sent, and LOADED ends at zero so that the host loads again; the collision bench fails on the 2.0 sequencer (195 collisions, 2 undefined words) and passes now | `runs/2026-12-22-codebook-collision.md` |
 | Reset of each domain alone, mid-traffic, access in the first cycle after | met in both variants for proc, prec, mem, reg and conv; a proc reset cuts the engine's frame (abort word, LINK_ABORTS) | `tests/test_top.py` |
 | Concurrent requests on one register or resource | every case specified with its outcome and a test | `doc/interface.rst`, `tests/test_top_collisions.py` |
-| Interface timing budgets | written for every external interface, every one with positive margin under assumed figures. The weight link meets its eye by 0.28 ns before the clock edge and 0.20 ns after it only while the modem tracks it in service (0.39 and 0.43 ns with both window ends in reach); after training alone it misses by 0.16 and 0.12 ns, and at the default taps by 0.32 and 0.70 ns. No published device figure was found for its terms, so every one stays assumed | specification, Interface timing budgets; `runs/2026-12-23-link-tracking.md` |
+| Interface timing budgets | written for every external interface under assumed figures. The interrupt reaches irq_n within the 0.21 us that the interface states, with 2.04 ns to spare, and misses the 0.2 us stated before by 7.96 ns (`runs/2026-12-23-interrupt-latency.md`). The weight link meets its eye by 0.28 ns before the clock edge and 0.20 ns after it only while the modem tracks it in service (0.39 and 0.43 ns with both window ends in reach); after training alone it misses by 0.16 and 0.12 ns, and at the default taps by 0.32 and 0.70 ns. No published device figure was found for its terms, so every one stays assumed | specification, Interface timing budgets; `runs/2026-12-23-link-tracking.md` |
 | Full-size runs at 208 and 192 subcarriers | every rate, weights (15 frames each image), SNR reads of all 13 blocks, sweep beams, strobe landing, pin capture, a prec reset, the unmask of a restored chain and the chain alignment (every chain from sample 14,453) pass in both images at 208 and 192; FULLSIZE FAIL on the late converter's three listed checks in each | `runs/2026-12-23-release-2.2.md` |
 | Line coverage of 90% | met: 96.7% (4,256 of 4,399 lines), top-level runs alone 96.0% | `runs/2026-12-23-release-2.2.md` |
 | Smoke test on the synthesized netlists | met on 78feaed (RTL of cd457ab) after the block RAM model gained its x4 mode; failed on cd457ab at time 0 on that model | `runs/2026-12-23-release-2.2.md` |
