@@ -151,6 +151,53 @@ def test_list_entry_without_reason_fails(tmp_path):
     assert code == 1 and "known failure list unreadable" in out, out
 
 
+# The late converter's three rows, pinned to the figures of the release by the committed list
+
+RELEASE = CASES / "fullsize_2.2.txt"
+COMMITTED = ROOT / "tests/known_fullsize_failures.txt"
+LATE_ROWS = {
+    "rejoin, clock back to corrected delay": ("10046 cycles (delay 5 to 4)", "10047 cycles (delay 5 to 4)",
+                                              "delay never changed"),
+    "rejoin, clock back to rows in H": ("11218 cycles", "21218 cycles", "rows never back"),
+    "rejoin, clock back to rows lined up in H": ("21217 cycles", "31217 cycles", "delay never corrected"),
+}
+
+
+def with_result(report, image, row, old, new):
+    """The report with one image's row and FAIL line of row giving new in place of old."""
+    heading = {"p2p": "== point-to-point (", "hub": "== hub ("}[image]
+    start = report.index(heading)
+    end = report.find("\n== ", start + 1)
+    end = len(report) if end < 0 else end
+    section = report[start:end]
+    for line in (f"FAIL {row}: {old} against ", f"FAIL  {old}  [specification: "):
+        assert section.count(line) == 1, (image, line)
+    section = section.replace(f"FAIL {row}: {old} against ", f"FAIL {row}: {new} against ")
+    section = section.replace(f"FAIL  {old}  [specification: ", f"FAIL  {new}  [specification: ")
+    return report[:start] + section + report[end:]
+
+
+def test_release_figures_pass_the_committed_list(tmp_path):
+    code, out = release(tmp_path, RELEASE.read_text(), COMMITTED)
+    assert code == 0 and "release:" not in out, out
+    for image in ("p2p", "hub"):
+        for row, (figure, _, _) in LATE_ROWS.items():
+            assert f"| {image} | {row} | {figure} against " in out and "| **no** |" not in out, out
+
+
+@pytest.mark.parametrize("image", ["p2p", "hub"])
+@pytest.mark.parametrize("row", list(LATE_ROWS))
+@pytest.mark.parametrize("kind", ["other figure", "no figure"])
+def test_late_converter_row_with_another_result_fails(tmp_path, image, row, kind):
+    figure, other, none = LATE_ROWS[row]
+    new = other if kind == "other figure" else none
+    code, out = release(tmp_path, with_result(RELEASE.read_text(), image, row, figure, new), COMMITTED)
+    assert code == 1, out
+    assert f"release: full-size runs: {image}: unlisted failing check: {row}: {new} against " in out, out
+    assert f"release: full-size runs: {image}: listed check fails otherwise: {row}: {figure} against " in out, out
+    assert out.count("release: ") == 2, out
+
+
 # Committed list
 
 def test_committed_list_is_well_formed():
