@@ -952,14 +952,14 @@ Strobe lead
 
 ``proc`` sees the air interface late by the receive latency, so the strobe
 leaves ``L`` cycles ahead of the prefix in sample indices and lands inside it
-on the air. The reset value of 32 places it 85 ns after the start of the
-320 ns cyclic prefix for an assumed receive latency of 40 samples, and leaves
-25 ns and 35 ns of margin on either side in the worst case. The derivation is
-in the Beam-training engine specification, Strobe window. STROBE_LEAD never
-exceeds 100, and a write of 101 to 127 stores 100. The room that load words
-leave before the frame strobe (see Without lock) relies on that bound. Bits
-[31:7] of a write are ignored, as in every register, so a write of 0x80
-stores 0.
+on the air. The reset value of 32 places it 105 ns after the start of the 320
+ns cyclic prefix for a receive latency of 42 samples, 17 of them in the
+converter (assumed), and leaves 45 ns and 15 ns of margin on either side in
+the worst case. The derivation is in the Beam-training engine specification,
+Strobe window. STROBE_LEAD never exceeds 100, and a write of 101 to 127 stores
+100. The room that load words leave before the frame strobe (see Without lock)
+relies on that bound. Bits [31:7] of a write are ignored, as in every
+register, so a write of 0x80 stores 0.
 
 The slots do not use STROBE_LEAD directly. The unit keeps its own copy,
 which follows STROBE_LEAD while TIMED is low and takes it again in the cycle

@@ -3802,24 +3802,34 @@ The air interface reaches the aligned sample stage after the receive latency
 antenna is receiving sample ``c_k - L + R``. The strobe therefore lands
 ``R - L`` samples after the prefix starts, plus the pad and board delay.
 
-=============================================================  =======  ======
-Stage                                                          Samples  ns
-=============================================================  =======  ======
-Converter pipeline latency (assumed)                           16       160
-Serializer and lanes (assumed)                                 1        10
-Capture (IDDRX2F, alignment, packing), about 6 conv cycles     4        40
-Sample FIFO, eight samples held when the stream starts         9        90
-Deskew raw stage, reference delay line at 8, output stage      10       100
-Receive latency ``R``                                          40       400
-=============================================================  =======  ======
+==============================================================  =======  ======
+Stage                                                           Samples  ns
+==============================================================  =======  ======
+Converter pipeline latency (assumed)                            16       160
+Serializer and lanes (assumed)                                  1        10
+Capture (IDDRX2F, alignment, packing), last bit to FIFO write   3        30
+Sample FIFO, write to the deskew's raw stage                    13       130
+Deskew delay line at 8 and output stage                         9        90
+Receive latency ``R``                                           42       420
+==============================================================  =======  ======
+
+The engine's own stages take 25 samples. The capture takes 28 to 34 ns, as
+it packs two samples in three ``conv`` cycles, and the FIFO holds the eight
+or nine samples of the stream start plus its pointer synchronizers and the
+read decision. These were measured on chain 0 of the point-to-point clean
+top-level run on 1622948, where sample 8,000 leaves the converter at
+80,005 ns, is written to the FIFO at 80,042.7 ns, enters the raw stage at
+80,175 ns and reaches the aligned stage at 80,265 ns
+(``runs/2026-12-23-strobe-latency.md``).
 
 The prefix covers samples ``c_k`` to ``c_k + 31``. The previous FFT window
 ends at ``c_k - 5`` and the next one starts at ``c_k + 28``, 280 ns into the
 prefix. With an assumed switching time of 100 ns, the strobe must land between
-0 and 180 ns after the prefix starts. We aim for the middle, so ``R - L`` plus
-0.5 samples of pad and board delay (5 ns, assumed) should be 9 samples, which
-gives ``L = 32``. The strobe then lands 85 ns into the prefix and the array
-has settled 185 ns into it.
+0 and 180 ns after the prefix starts. The middle would need ``R - L`` plus 0.5
+samples of pad and board delay (5 ns, assumed) to be 9 samples. At the reset
+value ``L = 32`` it is 10.5 samples, so the strobe lands 105 ns into the
+prefix and the array has settled 205 ns into it. The full-size runs at 208
+measure 99.8 to 110.2 ns with the same pad delay.
 
 Three things move the landing point. The latency can differ by two samples
 from one start to the next (FIFO fill and packing cadence), ``b0`` is good to
@@ -3830,14 +3840,14 @@ way for symbols 0 and 1 and 30 ns for the others.
 =====================================  ============  ============
 Case                                   Symbols 0, 1  Symbols 2 on
 =====================================  ============  ============
-Earliest landing after prefix start    25 ns         55 ns
-Latest landing                         145 ns        115 ns
-Array settled, latest                  245 ns        215 ns
-Margin to the FFT window (280 ns)      35 ns         65 ns
+Earliest landing after prefix start    45 ns         75 ns
+Latest landing                         165 ns        135 ns
+Array settled, latest                  265 ns        235 ns
+Margin to the FFT window (280 ns)      15 ns         45 ns
 =====================================  ============  ============
 
-If the measured latency is not 40 samples, the host sets STROBE_LEAD to the
-measured latency minus 8. The sequencer takes the new value at the next frame
+If the measured latency is not 42 samples, the host sets STROBE_LEAD to the
+measured latency minus 10. The sequencer takes the new value at the next frame
 strobe, so one frame may still carry the old lead. The skew between the four
 strobes is budgeted above.
 
@@ -3962,7 +3972,7 @@ SDRAM read data             0.05 ns                 met under assumed figures, w
 QSPI host port              0.14 ns                 met under assumed figures
 Beamformer SPI              8.05 ns                 met under assumed figures
 Load strobe skew            1.90 ns                 met under assumed figures
-Strobe window               35 ns                   met under assumed figures
+Strobe window               15 ns                   met under assumed figures
 Converter control SPI       21.35 ns                met under assumed figures
 cap_trig                    9.20 ns                 met under assumed figures
 Interrupt                   2.04 ns                 met under assumed figures against 0.21 us, which misses 0.2 us by 7.96 ns
