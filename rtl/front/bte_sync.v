@@ -879,7 +879,7 @@ module bte_sync #(
                 own_age <= own_age + 1'b1;
                 if (own_ready_now) begin
                     own_busy <= 1'b0;
-                    own_lead <= result_lead;
+                    own_lead <= (result_unmasked != 4'h0) ? result_lead : 2'd0;
                     own_timing <= result_unmasked;
                 end
             end
