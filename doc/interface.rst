@@ -211,6 +211,17 @@ reset (a lane clock that stops, or a converter software reset). A lost chain
 also shows in ACTIVE_MASK for as long as it is lost. The bring-up of a chain
 after a reset sets no sticky bit.
 
+FIFO_ERROR is set together with LANE_ERROR when a chain that is not lost finds
+its sample FIFO empty or full, and the chain is lost at once. A lane clock that
+stops for 12 cycles or more on a chain in use empties its FIFO, or fills it
+if the clock returns just before, so the stop sets FIFO_ERROR, LANE_ERROR and
+the chain's LANE_LOST, LANE_ERROR and FIFO_ERROR interrupt sources, and the
+chain shows in ACTIVE_MASK until it has rejoined. For a stop of 30 cycles the
+lost flag rises 16 cycles after the stop. A stop of under about ten cycles
+ends before the FIFO runs dry and is not flagged. A chain masked by the host
+keeps its FIFO filled, so a stop there sets LANE_ERROR alone, through the
+heartbeat.
+
 REJOIN_MOVED tells the host that a converter probably came back with a
 different pipeline latency. A chain that returns from a lane loss gets its old
 delay back, corrected by the change of its FIFO latency (a sure restore in the

@@ -635,7 +635,7 @@ state machine per chain. A chain is lost when any of these is seen:
 
 * its heartbeat has not moved for 64 cycles,
 * its ``lane_error`` is set,
-* its FIFO level reaches 16, or it is read while empty,
+* its FIFO level reaches 16, or its FIFO runs empty,
 * its SOFT_RESET bit is set.
 
 While a chain is lost, its capture reset and FIFO reset are held and
@@ -666,7 +666,8 @@ the synchronizer. With taps of 12 or less it takes about 70 cycles and the
 whole sequence about 160. If alignment has not finished after 1,023 cycles,
 or the FIFO has not filled after 63, the chain returns to lost and the
 sequence starts again. A stopped clock is flagged within 68 cycles by the
-heartbeat alone, and sooner by the FIFO check while the chain is read.
+heartbeat alone. A chain that is read every cycle is flagged sooner, two
+cycles after its FIFO runs empty, which is about 16 cycles after the stop.
 
 After the bring-up the deskew gives the chain back the delay it had, moved by
 the change of its FIFO latency, 135 samples after its lost flag clears (see
@@ -681,7 +682,7 @@ converter that came back a sample late.
 ``aligned[k]``, ``lane_error[k]``  in     conv levels
 ``soft_reset[k]``                  in     SOFT_RESET[4+k] (reg)
 ``fifo_level[5k+4:5k]``            in     read-side level of chain ``k``
-``fifo_underflow[k]``              in     chain ``k`` read while empty
+``fifo_underflow[k]``              in     FIFO of chain ``k`` empty while the chain is not lost
 ``eclk_stop``, ``cdiv_rst``        out    per chain, to ``bte_conv_chain``
 ``capture_rst``, ``fifo_rst``      out    per chain, set at once by the ``proc`` reset
 ``chain_lost[k]``                  out    chain ``k`` is not delivering samples
@@ -692,6 +693,16 @@ STATUS.LANE_ERROR is set by ``lane_error_seen`` and by a chain that becomes
 lost after it has delivered samples once since the last ``proc`` reset, so a
 lane clock that stopped and came back leaves a sticky trace on a tower that
 is rarely visited. A bring-up does not set it.
+
+A chain that is not lost is read no faster than its converter writes, so its
+FIFO runs empty only when the writes stop. The empty flag and the full level
+of each FIFO are registered in ``bte_top`` before they cross the die, gated by
+``chain_lost`` because a lost chain's FIFO is held in reset and reads as
+empty. The registered empty flag is ``fifo_underflow``, and either flag sets
+STATUS.FIFO_ERROR. The gate keeps the bring-up, a ``proc`` reset and the time
+before the stream starts free of false losses. A chain masked by the host is
+read only above eight samples, so its FIFO neither empties nor fills, and a
+stopped clock there is seen by the heartbeat alone.
 
 Sample index and chain mask
 ---------------------------
@@ -711,9 +722,13 @@ starts with the fill of eight or nine samples that it also gets after a
 restart. When a chain's lost flag clears, its read restarts a cycle later,
 once its FIFO holds eight samples, so its first sample is zero. A chain masked
 by the host keeps its place in the stream and is read again in the cycle its
-mask clears. A running chain whose FIFO runs empty stops and refills like a
-returning one. A masked chain shows zero on
-``x_k[n]``, and ``chain_mask`` shows the mask that applied to sample ``n``.
+mask clears. A running chain whose FIFO runs empty has missed samples, so it
+is not read again until it has been lost and brought up. The recovery takes
+the empty FIFO as a loss, or the full one if the writes resumed before the
+FIFO emptied, and the chain is masked, brought up and restored to its delay
+like any lost chain. Its raw samples from the first one missed until its lost
+flag are zero. A masked chain shows zero on ``x_k[n]``, and ``chain_mask``
+shows the mask that applied to sample ``n``.
 Before the delay line has been filled (``n < d_k`` right after the start) the
 output is zero, and a delay change moves the tap, so ``x_k[n] =
 raw_k[n - d_k(n)]`` skips or repeats samples at the change.

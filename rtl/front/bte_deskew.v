@@ -67,8 +67,7 @@ module bte_deskew #(
     // decision uses registered copies, and the reads leave from a register
     // too. The registered level is one cycle old, so the reads of this cycle
     // and the last are taken off it. The level we act on is then never above
-    // the true one, and a read never meets an empty FIFO, which the lane
-    // recovery would take as a loss.
+    // the true one, and a read never meets an empty FIFO.
     reg  [19:0] level_in;
     reg  [3:0]  empty_in;
     reg  [3:0]  lost_in, lost_late;
@@ -111,7 +110,7 @@ module bte_deskew #(
 
     // Stream start and FIFO reads
     reg        started, started_late;
-    reg  [3:0] running;
+    reg  [3:0] running, starved;
     wire [3:0] level_ready;
     wire [3:0] level_above;
     wire [3:0] empty;
@@ -135,28 +134,36 @@ module bte_deskew #(
             assign take[k] = started && running[k] && !mask[k] && !empty[k];
             assign read_next[k] = (read_low[k] && level_above[k]) || take[k];
 
-            // An underrun or a loss restarts the fill to eight samples. A
-            // chain masked by the host keeps running, so it is taken again
-            // in the cycle its mask clears.
+            // A loss restarts the fill to eight samples. A chain masked by
+            // the host keeps running, so it is taken again in the cycle its
+            // mask clears. A running chain that finds its FIFO empty has
+            // missed samples, so it is starved and not read again until its
+            // lost flag has come and gone. The recovery takes the empty FIFO,
+            // or one that fills because the writes resumed, as a loss.
             always @(posedge clk or posedge rst)
-                if (rst)
+                if (rst) begin
                     running[k] <= 1'b0;
-                else if (lost_in[k])
+                    starved[k] <= 1'b0;
+                end else if (lost_in[k]) begin
                     running[k] <= 1'b0;
-                else if (start_now)
+                    starved[k] <= 1'b0;
+                end else if (start_now) begin
                     running[k] <= 1'b1;
-                else if (started && running[k] && empty[k])
+                end else if (started && running[k] && empty[k]) begin
                     running[k] <= 1'b0;
-                else if (started && !running[k] && level_ready[k])
+                    starved[k] <= 1'b1;
+                end else if (started && !running[k] && !starved[k] && level_ready[k]) begin
                     running[k] <= 1'b1;
+                end
         end
     endgenerate
 
     // The start is taken from a register one cycle after every chain is
     // ready, so the level tests of chains at both die edges and the wide
     // fanout of the start are not in one path. Levels only grow before the
-    // start. A chain unmasked in that one cycle can start short of eight
-    // samples, and then refills after its first underrun like any chain.
+    // start. A chain unmasked in that one cycle still holds eight samples,
+    // because a masked chain is read only above eight and the recovery clears
+    // a lost flag only at eight.
     reg all_ready;
 
     always @(posedge clk or posedge rst)

@@ -128,7 +128,7 @@ module bte_top #(
             chain_lost_before <= chain_lost;
             chain_has_run <= chain_has_run | ~chain_lost;
         end
-    wire [3:0]   fifo_underflow;
+    wire [3:0]   fifo_underflow, fifo_error;
     wire [15:0]  prec_cycles;
     wire [31:0]  link_frames;
     wire [15:0]  link_aborts;
@@ -252,7 +252,7 @@ module bte_top #(
         .proc_lock(locked),
         .proc_chain_mask(chain_mask),
         .proc_lane_error(lane_error_seen | lane_lost_event),
-        .proc_fifo_error(fifo_underflow),
+        .proc_fifo_error(fifo_error),
         .proc_frame_count(frame_count),
         .proc_fcw(fcw),
         .proc_deskew(chain_delay),
@@ -423,19 +423,25 @@ module bte_top #(
         end
     endgenerate
 
-    // The receive front sees a lost flag one cycle after the recovery raises
-    // it and resets the FIFO, so its last read of a lost chain is not an underflow.
-    // The flag is registered because it leaves the converter regions for the
-    // recovery controller and the host bridge across the die.
-    reg [3:0] fifo_underflow_held;
+    // FIFO faults
+    // A chain that is not lost starts with eight samples and is read no faster
+    // than it is written, so an empty FIFO means that its writes stopped. A lost
+    // chain's FIFO is held in reset and reads as empty, which chain_lost masks.
+    // Both flags are registered because they leave the converter regions for
+    // the recovery controller and the host bridge across the die.
+    reg [3:0] fifo_underflow_held, fifo_overflow_held;
 
     always @(posedge proc_clk or posedge proc_rst)
-        if (proc_rst)
+        if (proc_rst) begin
             fifo_underflow_held <= 4'b0000;
-        else
-            fifo_underflow_held <= fifo_read & fifo_empty & ~chain_lost;
+            fifo_overflow_held <= 4'b0000;
+        end else begin
+            fifo_underflow_held <= fifo_empty & ~chain_lost;
+            fifo_overflow_held <= {fifo_level[19], fifo_level[14], fifo_level[9], fifo_level[4]} & ~chain_lost;
+        end
 
     assign fifo_underflow = fifo_underflow_held;
+    assign fifo_error = fifo_underflow_held | fifo_overflow_held;
 
     bte_conv_recovery #(
         .CHAINS(4)

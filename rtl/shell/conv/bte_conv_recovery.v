@@ -1,9 +1,9 @@
 // Watches the four capture chains from proc and brings a lost chain back.
 // A chain is lost when its heartbeat stalls for 64 cycles, when its lane error
-// is set, when its FIFO fills or runs dry while it is read, or while its
-// software reset is set. Once its heartbeat runs again, the edge clock is
-// stopped, the divider reset and restarted, the capture reset released, and
-// the chain rejoins when it is aligned and its FIFO holds eight samples.
+// is set, when its FIFO fills or runs empty, or while its software reset is
+// set. Once its heartbeat runs again, the edge clock is stopped, the divider
+// reset and restarted, the capture reset released, and the chain rejoins when
+// it is aligned and its FIFO holds eight samples.
 `default_nettype none
 module bte_conv_recovery #(
     parameter CHAINS = 4
