@@ -1765,6 +1765,7 @@ Tag field  Value
 [11:6]     beam, the sweep beam counter for ``k >= 5``, otherwise 0
 [15:12]    ``chain_mask`` of the first sample of the window, a one masks
 [16]       flush, 1 in the flush window only, where every other field is 0
+[17]       first window, 1 in the first window that a frame emits
 =========  ===================================================================
 
 The sweep beam counter is read at the start of each sweep window and then
@@ -1930,19 +1931,25 @@ zero).
 
 ``bte_chan_est`` takes the four FFT outputs in lockstep and ignores flush
 windows, windows of symbol 0 and windows of symbols from ``NSYM`` up. A set
-bit in the mask field of the tag masks that chain. The mask, the frame
-counter and the pilot site are sampled at the start of symbol 1 and hold for
-the frame. The pilot sign is looked up per FFT output position from a table
-built at elaboration, and each write reaches the channel buffer three cycles
-after its FFT sample.
+bit in the mask field of the tag masks that chain. The mask is sampled at the
+start of symbol 1, and the frame counter and the pilot site at the start of
+the frame's first window, and all three hold for the frame. A new frame is
+known by the first-window bit of the tag, because the windows of a frame that
+takes over can follow any window of the old one with no flush window between
+them. The pilot sign is looked up per FFT output
+position from a table built at elaboration, and each write reaches the
+channel buffer three cycles after its FFT sample.
 
 The half starts at 0 after a ``proc`` reset. One cycle after the last ``H``
 word of symbol 4 is on the write port, ``desc_toggle`` flips and the half
 changes. ``desc_frame``, ``desc_half`` and ``desc_site`` change in that same
 write cycle, one cycle ahead of the toggle, and hold until the next flip. A
 frame whose symbol 4 never arrives hands nothing over, and the next frame
-writes the same half again. The pilot site is ``frame_count[2:0]`` plus
-``SITE_OFFSET``, modulo 8.
+writes the same half again. A frame whose first window is not symbol 1,
+because a takeover fell after the start of its window 1, has no port-0 pilot
+of its own and hands nothing over either. Its counter goes unused, and the
+next frame, which counts one more, writes the same half again. The pilot site
+is ``frame_count[2:0]`` plus ``SITE_OFFSET``, modulo 8.
 
 Bit ``c`` of ``desc_zero`` is set when every ``H`` word that the frame's
 pilot symbols wrote for chain ``c`` is zero, which makes it the hub's mask
@@ -1983,8 +1990,8 @@ Each chain's table is a 1024 x 18 EBR with entry 15 of each beam for the
 noise, at address ``{beam, block}``. ``bte_chan_est`` has a parameter
 ``SITES``, 1 for point-to-point and 8 for the hub, and the hub keeps one set
 of four tables for each site (32 EBRs). The pilot site of a frame is taken at
-the start of symbol 1 and travels with every sweep window of that frame to
-the table writer, so each sweep symbol is written into the set of its
+the start of its first window and travels with every sweep window of that
+frame to the table writer, so each sweep symbol is written into the set of its
 frame's pilot site. Blocks from ``NUSED/16`` to 14 are never written and read
 zero. After a ``proc`` reset every set is cleared at once in 1,024 cycles,
 well before the timing can lock on a preamble.
@@ -2475,9 +2482,9 @@ frame, and the descriptor that follows the release would still start the
 engine on it. The buffer remembers a refused write in a flag, and every flip
 of ``desc_toggle`` clears it. A dropped frame is simply lost, and the next
 frame writes the other half and is handed over as usual. If a frame with a
-refused write never gets its descriptor because its symbol 4 is missing, the
-flag stays set, and the next frame, which writes the same half again, is
-dropped as well.
+refused write never gets its descriptor because its symbol 1 or 4 is
+missing, the flag stays set, and the next frame, which writes the same half
+again, is dropped as well.
 
 The flag, the hand-over toggle and the last value of ``desc_toggle`` have no
 reset and start at 0 from configuration. They must outlive the buffer's own
@@ -4000,7 +4007,7 @@ Test                            Unit                                        Chec
 ``test_proc_front.py``          ``bte_proc_front``                          every aligned sample, window sample and tag, lock, frame counter, ``fcw`` and delay sequences, outputs after reset
 ``test_fft256.py``              ``bte_fft256``                              every output, position and tag in order
 ``test_dsp_mapping.py``         ``bte_fft256`` on MULT18X18D                the FFT testbench with a behavioural model of the DSP cell
-``test_chan_est.py``            ``bte_chan_est``                            every ``H`` word and address, descriptors and zero flags, SNR reads during the next frame's sweep, the hub's eight table sets at 208, a chain whose only nonzero word is the last one of symbol 4
+``test_chan_est.py``            ``bte_chan_est``                            every ``H`` word and address, descriptors and zero flags, SNR reads during the next frame's sweep, the hub's eight table sets at 208, a chain whose only nonzero word is the last one of symbol 4, frames that lost symbol 1
 ``test_precoder.py``            ``bte_precoder``                            every record and marker, both variants at 192 and 208, with and without stalls, hub sites on older ``R`` with masked chains, frame ``i`` started on issue phase ``i mod 4``, schedule within ``28 NUSED + 96`` (point-to-point) or ``32 NUSED + 64`` (hub) cycles
 ``test_precoder_phase.py``      ``bte_precoder``                            frame cycles at 208 on each of the four issue phases, point-to-point, hub and hub with chain 2 in ``M``, against 7,650, PREC_CYCLES and a spread of at most 3
 ``test_prec_link_208.py``       engine, weight FIFO, link                   both variants at 208 with chain 2 in ``M`` and a ``frame_go`` every 9,000 ``prec`` cycles, every frame whole with its CRC word within 100 us of its ``frame_go``, no stalled cycle, FIFO peak counted
@@ -4031,9 +4038,9 @@ that the RTL implements. The prefix rule of the preamble search is always
 on, only confirmed preambles move a running chain, a silent chain is never
 detected, a new lock takes over the windows at the first
 idle sample from ``t - 8``, and the ping-pong half flips only after a frame
-whose symbol 4 window was written. A pending delay change carries only the
-chains it moves, so a rejoin result and a preamble result never overwrite
-each other.
+whose symbol 1 and symbol 4 windows were both written. A pending delay change
+carries only the chains it moves, so a rejoin result and a preamble result
+never overwrite each other.
 
 The model also holds and measures a returning chain. Given the
 ``chain_lost`` bits of every sample, ``run_raw`` and ``run_log`` take their
@@ -4070,9 +4077,14 @@ without the prefix rule. Its chain 3 is silent but not masked and must keep a
 delay of 8, and its second frame has no preamble and runs on the flywheel.
 Channel case ``b`` drops the windows of symbols 4 to 8 of its second frame,
 as a takeover would, so that frame hands nothing over and the third frame
-writes the same half again. Front case ``d`` puts chain 2 on noise alone, a
-beam that misses the remote, and case ``e`` has the host mask chain 0, the
-lowest chain, over two preambles, so ``U`` and ``R`` change with it.
+writes the same half again. Channel case ``a`` drops the window of symbol 1
+of its third frame, as a late takeover would, so that frame hands nothing
+over either and the fourth frame writes the same half under its own counter.
+Channel case ``d`` drops symbol 1 of its fourth frame in the same way, so
+that frame's sweep must still reach the table set of its own pilot site.
+Front case ``d`` puts chain 2 on noise alone, a beam that misses the remote,
+and case ``e`` has the host mask chain 0, the lowest chain, over two
+preambles, so ``U`` and ``R`` change with it.
 
 Shell unit testbenches
 ----------------------

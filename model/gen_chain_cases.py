@@ -198,9 +198,10 @@ def front_case(out, name, case):
     frames = [f for f in model.frames if f["complete"]]
     for position, frame in enumerate(frames):
         last = position == len(frames) - 1
-        for window in frame["windows"]:
+        for index, window in enumerate(frame["windows"]):
             flush = window["flush"]
-            tag = (1 << 16) if flush else pack([(window["mask"], 4), (window["beam"], 6), (window["symbol"], 6)])
+            tag = (1 << 16) if flush else pack([(index == 0, 1), (0, 1), (window["mask"], 4),
+                                                (window["beam"], 6), (window["symbol"], 6)])
             gap_check = window["flush"] or window["symbol"] > 1
             for i in range(256):
                 flags = pack([(frame["locked"], 1), (flush, 1), (flush and last, 1), (gap_check and i == 0, 1),
@@ -254,7 +255,9 @@ def chan_case(out, name, model, site_offset, masks, stress=None, nused=SHORT.nus
     """FFT output stream of the model's frames, timed as the FFT delivers it.
 
     masks maps (frame position, symbol) to extra chain-mask bits in that window's tag,
-    and drops lists the (frame position, symbol) windows that never arrive.
+    and drops lists the (frame position, symbol) windows that never arrive. The first
+    window that arrives of each frame carries the frame's first-window flag, and a frame
+    hands over only when its symbol 1 and symbol 4 both arrive.
     With a stress generator the FFT outputs are replaced by random values of random size,
     so that H saturates and SNR entries clamp.
     With several sites each frame's sweep goes to the table set of its pilot site, and
@@ -302,6 +305,8 @@ def chan_case(out, name, model, site_offset, masks, stress=None, nused=SHORT.nus
     for position, frame in enumerate(frames):
         windows = frame["windows"]
         sweep_entries = []
+        first = True
+        whole = False
         for index, window in enumerate(windows):
             if (position, window["symbol"]) in drops and not window["flush"]:
                 continue
@@ -331,7 +336,9 @@ def chan_case(out, name, model, site_offset, masks, stress=None, nused=SHORT.nus
                 tag_mask = window["mask"] | extra
                 if window["symbol"] == 1:
                     symbol_one_mask = tag_mask
-                tag = pack([(tag_mask, 4), (window["beam"], 6), (window["symbol"], 6)])
+                    whole = True
+                tag = pack([(first, 1), (0, 1), (tag_mask, 4), (window["beam"], 6), (window["symbol"], 6)])
+                first = False
             for pos in range(256):
                 t = cycle(when) + pos
                 control[t] = pack([(1, 1), (pos == 0, 1), (pos, 8), (tag, 24),
@@ -351,8 +358,8 @@ def chan_case(out, name, model, site_offset, masks, stress=None, nused=SHORT.nus
                         raise RuntimeError("the lone word is not the last FFT output of symbol 4")
                 groups.append([pack([(chanest.h_address(half, port, s), 16), (chanest.h_word(h_re, h_im, s), 128)])
                                for s in range(nused)])
-                # the half flips only once symbol 4 is written, so a frame without it hands nothing over
-                if window["symbol"] == PILOT_SYMBOLS:
+                # the half flips only once symbols 1 and 4 of one frame are written
+                if window["symbol"] == PILOT_SYMBOLS and whole:
                     descriptors.append(pack([(frame["frame_count"], 16), (half, 1),
                                              (frame["frame_count"] + site_offset, 3)]))
                     half ^= 1
@@ -451,16 +458,16 @@ def main():
     front_case(args.out, "c", FRONT_CASES["c"])
     front_case(args.out, "d", FRONT_CASES["d"])
     front_case(args.out, "e", FRONT_CASES["e"])
-    chan_case(args.out, "a", model_a, site_offset=0, masks={})
+    chan_case(args.out, "a", model_a, site_offset=0, masks={}, drops={(2, 1)})
     masks = {(2, s): 4 for s in range(1, SHORT.nsym)}
     masks[(3, 1)] = 2
     drops = {(1, s) for s in range(PILOT_SYMBOLS, SHORT.nsym)}
     chan_case(args.out, "b", model_a, site_offset=3, masks=masks, stress=np.random.default_rng(9), drops=drops)
     chan_case(args.out, "c", SyntheticFrames(FULL_208, 2, 500), site_offset=5, masks={(1, 1): 8},
               stress=np.random.default_rng(11), nused=FULL_208.nused, read_beams=4, read_spacing=30)
-    chan_case(args.out, "d", SyntheticFrames(FULL_208, 3, 500), site_offset=5, masks={},
+    chan_case(args.out, "d", SyntheticFrames(FULL_208, 4, 500), site_offset=5, masks={},
               stress=np.random.default_rng(13), nused=FULL_208.nused, read_beams=4, read_spacing=30, sites=8,
-              lone={1: 1}, silent={2: 3})
+              lone={1: 1}, silent={2: 3}, drops={(3, 1)})
     top_stimulus(args.out)
 
 

@@ -248,7 +248,7 @@ def takeover_stream():
     return conv_re, conv_im, fourth
 
 
-def test_new_lock_takes_over_and_half_follows_symbol_4():
+def test_new_lock_takes_over_and_half_follows_symbols_1_and_4():
     conv_re, conv_im, fourth = takeover_stream()
     model = chain.ProcChain(SHORT).run_raw(conv_re, conv_im, conv_re.shape[1])
     frames = model.frames
@@ -263,12 +263,13 @@ def test_new_lock_takes_over_and_half_follows_symbol_4():
     assert [w["symbol"] for w in frames[5]["skipped"]] == [1]
     assert [w["symbol"] for w in frames[5]["windows"]][:2] == [2, 3]
 
-    # Frame 4 never writes symbol 4, so frame 5 writes the same half and hands it over
-    # with the counter and mask held from the last symbol 1.
-    assert [f["half"] for f in frames[:7]] == [0, 1, 0, 1, 0, 0, 1]
-    assert [f["hands_over"] for f in frames[:7]] == [True, True, True, True, False, True, True]
-    assert frames[5]["descriptor"] == (4, 0, 4)
-    assert [number for number, _ in model.link_frames()][:6] == [0, 1, 2, 3, 4, 6]
+    # Frame 4 never writes symbol 4 and frame 5 never writes symbol 1, so neither hands
+    # anything over, and frame 6 writes the same half under its own counter.
+    assert [f["half"] for f in frames[:7]] == [0, 1, 0, 1, 0, 0, 0]
+    assert [f["hands_over"] for f in frames[:7]] == [True, True, True, True, False, False, True]
+    assert "descriptor" not in frames[5]
+    assert frames[6]["descriptor"] == (6, 0, 6)
+    assert [number for number, _ in model.link_frames()][:5] == [0, 1, 2, 3, 6]
 
 
 def unsteady_levels(count):

@@ -687,11 +687,12 @@ class ProcChain:
                 window["fft_im"] = pos_im
 
             # The channel estimate samples the mask, frame counter and site at symbol 1
-            # and flips its half only when symbol 4 has been written.
+            # and flips its half only when the same frame has written symbol 4.
             symbols = {w["symbol"]: w for w in frame["windows"] if not w["flush"]}
-            if 1 in symbols and symbols[1]["y_re"] is not None:
+            whole = 1 in symbols and symbols[1]["y_re"] is not None
+            if whole:
                 held = {"mask": symbols[1]["mask"], "frame_count": frame["frame_count"], "site": frame["site"]}
-            frame["hands_over"] = PILOT_SYMBOLS in symbols and symbols[PILOT_SYMBOLS]["y_re"] is not None
+            frame["hands_over"] = whole and PILOT_SYMBOLS in symbols and symbols[PILOT_SYMBOLS]["y_re"] is not None
             frame["complete"] = frame["in_range"] and frame["hands_over"]
             frame["half"] = half
             frame["held"] = dict(held)

@@ -20,7 +20,7 @@ module bte_chan_est #(
     input  wire [79:0]  fft_re,
     input  wire [79:0]  fft_im,
     /* verilator lint_off UNUSEDSIGNAL */
-    // tag bits 23:17 carry nothing for this unit
+    // tag bits 23:18 carry nothing for this unit
     input  wire [23:0]  fft_tag,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [15:0]  frame_count,
@@ -89,6 +89,7 @@ module bte_chan_est #(
     reg [3:0] frame_mask;
     reg [15:0] frame_number_held;
     reg [2:0] frame_site_held;
+    reg       frame_whole;
 
     wire       sample_in_window = fft_valid && (fft_start || window_active);
     wire [5:0] symbol_now = fft_start ? fft_tag[5:0] : window_symbol;
@@ -96,6 +97,7 @@ module bte_chan_est #(
     wire       flush_now = fft_start ? fft_tag[16] : window_flush;
     wire       symbol_one_start = fft_valid && fft_start && fft_tag[5:0] == 6'd1 && !fft_tag[16];
     wire [3:0] mask_now = symbol_one_start ? fft_tag[15:12] : frame_mask;
+    wire       frame_first = fft_valid && fft_start && fft_tag[17];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -106,6 +108,7 @@ module bte_chan_est #(
             frame_mask <= 4'd0;
             frame_number_held <= 16'd0;
             frame_site_held <= 3'd0;
+            frame_whole <= 1'b0;
         end else begin
             if (fft_valid && fft_start) begin
                 window_symbol <= fft_tag[5:0];
@@ -114,11 +117,17 @@ module bte_chan_est #(
             end
             if (sample_in_window)
                 window_active <= fft_pos != 8'd255;
-            if (symbol_one_start) begin
+            if (symbol_one_start)
                 frame_mask <= fft_tag[15:12];
+            if (frame_first) begin
                 frame_number_held <= frame_count;
                 frame_site_held <= pilot_site;
             end
+
+            // A frame that opens on a later window lost its symbol 1 to a
+            // takeover. The port-0 rows in its half belong to another frame,
+            // so its symbol 4 hands nothing over.
+            frame_whole <= symbol_one_start || (frame_whole && !frame_first);
         end
 
     // stage a: classify the window and the bin
@@ -165,7 +174,7 @@ module bte_chan_est #(
     end
 
     // stage b: pilot sign removed, samples scaled for the power
-    reg         b_valid, b_start, b_last, b_pilot, b_sweep, b_write, b_accumulate;
+    reg         b_valid, b_start, b_last, b_pilot, b_sweep, b_write, b_accumulate, b_closing;
     reg [9:0]   b_address;
     reg [83:0]  b_stripped_re, b_stripped_im;
     reg [3:0]   b_mask;
@@ -212,6 +221,7 @@ module bte_chan_est #(
             b_sweep <= 1'b0;
             b_write <= 1'b0;
             b_accumulate <= 1'b0;
+            b_closing <= 1'b0;
         end else begin
             b_valid <= a_valid;
             b_start <= a_start;
@@ -220,6 +230,7 @@ module bte_chan_est #(
             b_sweep <= a_sweep;
             b_write <= a_valid && a_pilot && a_used;
             b_accumulate <= a_valid && a_sweep && (a_used || a_guard);
+            b_closing <= a_pilot && a_port == 2'd3 && frame_whole;
         end
 
     always @(posedge clk) begin
@@ -248,7 +259,7 @@ module bte_chan_est #(
     reg half;
     reg descriptor_due;
     reg [3:0] chains_written;
-    wire descriptor_now = b_last && b_pilot && b_address[9:8] == 2'd3;
+    wire descriptor_now = b_last && b_closing;
     wire symbol_one_first = b_valid && b_start && b_pilot && b_address[9:8] == 2'd0;
 
     always @(posedge clk or posedge rst)

@@ -71,6 +71,7 @@ module bte_window #(
     reg         in_window;
     reg  [7:0]  count;
     reg  [23:0] tag;
+    reg         first_window;
     reg         emit_valid, emit_start, emit_zero;
     reg  [95:0] emit_data;
     reg  [23:0] emit_tag;
@@ -85,13 +86,14 @@ module bte_window #(
     wire        step = window_end || skipping;
     wire        emitting = starting || (delayed_valid && in_window);
     wire [23:0] start_tag = flush ? 24'h010000
-                                  : {8'd0, delayed[99:96], sweep ? sweep_beam : 6'd0, symbol};
+                                  : {6'd0, first_window, 1'b0, delayed[99:96], sweep ? sweep_beam : 6'd0, symbol};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             next_pending <= 1'b0;
             active <= 1'b0;
             in_window <= 1'b0;
+            first_window <= 1'b0;
             emit_valid <= 1'b0;
             emit_start <= 1'b0;
             out_valid <= 1'b0;
@@ -108,10 +110,12 @@ module bte_window #(
                 next_pending <= 1'b0;
                 active <= 1'b1;
                 symbol <= 6'd1;
+                first_window <= 1'b1;
             end
 
             if (starting) begin
                 in_window <= 1'b1;
+                first_window <= 1'b0;
                 count <= 8'd1;
                 if (sweep)
                     sweep_beam <= sweep_beam + {5'd0, sweep_enable};

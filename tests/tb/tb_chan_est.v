@@ -7,7 +7,7 @@ module tb_chan_est;
     parameter NSYM = 9;
     parameter SITES = 1;
     localparam MAX_CYCLES = 65536;
-    localparam MAX_DATA = 32768;
+    localparam MAX_DATA = 65536;
     localparam MAX_FRAMES = 8;
     localparam MAX_READS = 2048;
     localparam WORDS = 4 * NUSED;
