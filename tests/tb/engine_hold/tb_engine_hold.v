@@ -179,7 +179,8 @@ module tb_engine_hold #(
             if (frame_index > 0)
                 window(b0 + SYMBOL_LEN - 4, 24'h010000);
             for (symbol = 1; symbol < NSYM; symbol = symbol + 1) begin
-                window(b0 + SYMBOL_LEN * (symbol + 1) - 4, {12'd0, (symbol < 5) ? 6'd0 : beam[5:0], symbol[5:0]});
+                window(b0 + SYMBOL_LEN * (symbol + 1) - 4,
+                       {6'd0, symbol == 1, 5'd0, (symbol < 5) ? 6'd0 : beam[5:0], symbol[5:0]});
                 if (symbol >= 5)
                     beam = (beam + 1) % 64;
             end
