@@ -918,8 +918,9 @@ STROBE_LEAD (see Strobe lead), each slot follows this rule:
   strobe is high from ``n = c_k - L`` to ``n = c_k - L + 3``.
 * The beam is taken from the value seen in cycle ``n = c_k - L - 34``.
 
-In a sweep symbol (``k`` = 5 to NSYM - 1) with SWEEP_ENABLE high at the
-decision, every subarray gets the front's ``sweep_beam``. The front advances
+In a sweep symbol (``k`` = 5 to NSYM - 1) of a frame whose ``frame_strobe``
+came with ``locked`` high, with SWEEP_ENABLE high at the decision, every
+subarray gets the front's ``sweep_beam``. The front advances
 that counter 19 samples after each sweep symbol's body start. The beam is
 taken between the advance for the previous sweep symbol and the advance for
 this one, so the beam written always equals the tag that the front gives the
@@ -983,14 +984,32 @@ Whenever the beams last strobed differ from SERVE_BEAM or are unknown, it
 writes SERVE_BEAM and strobes once, 104 cycles after CS_N falls. The write
 starts within two cycles of the change, or after the word in progress, so the
 array is on the new serving beam within 2.5 us. The beams count as unknown
-after a ``proc`` reset and after every codebook load.
+after a ``proc`` reset, after every codebook load and after a dropped strobe.
 
-Lock is lost with a ``frame_strobe`` whose ``locked`` is low. The front still
-tags the sweep symbols of that frame, so the unit finishes the frame's slots
-and returns to the serving beam after the decision of symbol NSYM - 1.
-When lock is first found, a word may still be in progress at the decision of
-symbol 2. That slot is then skipped, and the serving beam is checked again in
-symbol 3.
+Lock is lost with a ``frame_strobe`` whose ``locked`` is low. The slots of
+that frame still run on its timing, but every one of them is a serving slot,
+so no sweep beam is written and the array is on the serving beam whenever a
+new lock can be found. The last slot is symbol 0 of the next frame,
+predicted as usual, and the unit is without lock from that decision on.
+
+A new lock cannot give symbols 0 and 1 of its first frame a slot, because
+its ``frame_strobe`` comes after symbol 1 has begun. Those symbols are
+measured on the beams that the array already holds, which is the serving
+beam unless SERVE_BEAM changed or a load ended just before. Every
+``frame_strobe`` also drops the strobe of a beam select in progress, if the
+``frame_strobe`` comes in the cycle before CS_N falls or in cycles 0 to 101
+of the word. Such a word was timed for another frame, or for no frame at
+all, and its strobe would land inside a symbol of the new one. The word
+still runs to its end, so the next CS_N fall comes 106 cycles after its own
+at the earliest, and the beam select it leaves in the ICs is replaced by the
+next strobed word. A word may still be in progress at the decision of symbol
+2 of the first frame. That slot is then skipped, and the serving beam is
+checked again in symbol 3.
+
+While the front is locked, and in the frame in which lock is lost, every
+strobe therefore leaves in a slot and lands 0 to 180 ns after a prefix
+starts (Beam-training engine specification, Strobe window), and symbols 0
+to 4 of every frame see the serving beam.
 
 A codebook load runs without lock as fast as the word timing allows. During a
 sweep a load word starts only when the next slot's decision is at least 112
@@ -1598,7 +1617,7 @@ Beamformers and codebook
      - No slot is skipped. The new lead is taken at the next frame strobe and applies from symbol 2 of that frame, and to symbols 0 and 1 of the frame after it. Every earlier slot keeps the old lead, and a load word in progress never blocks the symbol 2 slot after a raise (see Beamformer interface, Strobe lead).
      - ``test_top_collisions.py::test_sweep_collisions``, ``test_sweep_spec.py::test_sweep_spec[short_frames]``, ``test_sweep.py::test_sweep_bench``
    * - SWEEP_ENABLE written during a frame
-     - Each slot uses the value at its decision, and each written sweep beam still equals the front's tag.
+     - Each slot uses the value at its decision, and each written sweep beam still equals the front's tag. A sweep symbol whose slot did not strobe its tag's beam leaves the SNR tables unchanged.
      - ``test_sweep_spec.py::test_sweep_spec[short_frames]``
    * - ``proc`` reset during a word or a load
      - As under Beamformer interface, Resets. The first strobe after the reset carries SERVE_BEAM.

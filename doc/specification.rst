@@ -1765,12 +1765,18 @@ Tag field  Value
 [11:6]     beam, the sweep beam counter for ``k >= 5``, otherwise 0
 [15:12]    ``chain_mask`` of the first sample of the window, a one masks
 [16]       flush, 1 in the flush window only, where every other field is 0
+[17]       off beam, 1 in a sweep window whose beam the array does not hold
 =========  ===================================================================
 
 The sweep beam counter is read at the start of each sweep window and then
 advances by one if ``sweep_enable`` is set in that cycle. It wraps at 64 and
 is 0 after reset, and ``sweep_beam`` shows it, so it is the beam of the next
-sweep window.
+sweep window. The off-beam bit is clear only if, one cycle before the window
+starts, ``strobed_sweep`` is set and ``strobed_beam`` equals the counter. The
+sweep unit keeps those two as the record of its last strobe (Sweep
+sequencer), so the bit is set whenever the slot of that symbol did not strobe
+the tagged beam, for example with SWEEP_ENABLE low at its decision or in the
+frame that loses lock.
 
 ``frame_strobe`` is asserted once per frame, at the sample given in the table
 below, and ``frame_count``, ``pilot_site_base`` (``frame_count[2:0]``) and
@@ -1812,6 +1818,8 @@ chain_lost          in    lane-loss flags, ORed with ``host_mask`` into the chai
 host_mask           in    chains masked by the host
 sync_min            in    ``SYNC_MIN``
 sweep_enable        in    lets the sweep beam counter advance
+strobed_sweep       in    the last strobe was a sweep slot's, since the last frame strobe
+strobed_beam        in    beam of that strobe
 out_valid           out   FFT input sample valid
 out_start           out   first sample of a window
 out_re, out_im      out   FFT input of chain ``k`` at ``[12k +: 12]``
@@ -1966,6 +1974,18 @@ Each table entry is 18 bits, ``min(2^18 - 1, Ps >> 10)`` for a block and
 ``min(2^18 - 1, (Pn * 16 / G) >> 10)`` for the noise, with ``G`` guard bins
 (47 at 208, 63 at 192, the division rounded down). The table holds the entry
 of the latest sweep of each beam. The host reads it through the register port.
+
+Only sweep windows measured on their own beam are written. A window whose tag
+carries the off-beam bit (bit 17) is skipped like a pilot window, so a beam's
+entries change only with a symbol during which the array held that beam. The
+bit is set when the last strobe before the window was not the sweep strobe of
+the window's beam on the frame's own timing (Sweep sequencer). That covers a
+sweep slot decided with SWEEP_ENABLE low, SWEEP_ENABLE raised between a
+slot's decision and its window, the frame in which lock is lost, and a slot
+whose strobe a new frame strobe dropped. As an example, with SWEEP_ENABLE
+low the counter stops at, say, beam 23 and the array stays on the serving
+beam, so every later sweep window is tagged 23 with the bit set and beam
+23's entries keep the values of its last sweep.
 
 The chain mask plays no part here, so a masked chain's entries come out as
 its own measured power. The accumulators live in two LUT RAM banks of
@@ -2925,6 +2945,16 @@ gets a beam-select write of the front's ``sweep_beam``, so the beam written
 always equals the tag the front gives that symbol, and the serving beam is
 rewritten only where the array is not already on it. Symbols 0 and 1 come
 before their own frame's strobe and are predicted from the previous frame.
+The frame that loses lock writes no sweep beam, and every frame strobe drops
+the strobe of a beam select still in progress (interface specification,
+Beamformer interface, Without lock).
+
+The unit tells the front what the array holds. When a strobe leaves,
+``strobed_sweep`` is set if its word was a sweep slot's and cleared
+otherwise, and ``strobed_beam`` takes the beam written. Every frame strobe
+clears ``strobed_sweep``. The front tags a sweep window as off its beam
+unless the two name that window's beam, so the SNR tables take a window only
+when its own slot strobed its beam (SNR tables).
 
 The four masters share one word timer and run in step, and the four strobes
 leave from ODDRX1F output registers in the bank 0 I/O cells on the same
@@ -2961,6 +2991,8 @@ codebook_write_data               12     reg        ``{gain, phase}``
 codebook_load_toggle              1      reg        flips once per load request
 codebook_loaded, codebook_busy    1      proc       LOADED, LOAD_BUSY
 timed                             1      proc       TIMED
+strobed_sweep                     1      proc       the last strobe was a sweep slot's, since the last frame strobe
+strobed_beam                      6      proc       beam of that strobe
 bf_sclk, bf_mosi, bf_cs_n         4      proc       SPI masters
 bf_load                           4      proc       load strobes, ODDRX1F
 bf_miso                           4                 not used

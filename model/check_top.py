@@ -594,11 +594,12 @@ def check_beamformers(report, events, run, models, segments, commons, registers,
     for position, frame in enumerate(frames):
         b0 = frame["b0"]
         tags = {w["symbol"]: w["beam"] for w in frame["windows"] if not w["flush"]}
+        # the frame that loses lock keeps the serving beam in every slot
         for k in range(2, config.nsym):
             slots.append({"frame": frame["frame_count"], "k": k, "cp": b0 + SYMBOL_LEN * k - CP_LEN,
-                          "sweep": k >= FIRST_SWEEP_SYMBOL, "beam": tags.get(k), "b0": b0})
+                          "sweep": k >= FIRST_SWEEP_SYMBOL and frame["locked"], "beam": tags.get(k), "b0": b0})
         following = frames[position + 1]["b0"] if position + 1 < len(frames) else None
-        for k in (0, 1):
+        for k in (0, 1) if frame["locked"] else (0,):
             # predicted from this frame, which is only right if the next frame agrees within a sample
             cp = b0 + config.frame_len + SYMBOL_LEN * k - CP_LEN
             if following is not None and abs(following - (b0 + config.frame_len)) > 3:
@@ -728,7 +729,8 @@ def snr_history(models, segments, registers, variant, config):
         for frame in model.frames:
             site = (frame["frame_count"] + offset) & 7 if variant == 1 else 0
             for window in frame.get("windows", []):
-                if window["flush"] or window["symbol"] < FIRST_SWEEP_SYMBOL or window.get("y_re") is None:
+                if window["flush"] or window["symbol"] < FIRST_SWEEP_SYMBOL or window.get("y_re") is None \
+                        or not window.get("on_beam"):
                     continue
                 entries = chanest.snr_entries(positions_to_bins(window["fft_re"]),
                                               positions_to_bins(window["fft_im"]), config.nused)

@@ -434,6 +434,9 @@ class ProcChain:
                 continue
             if k >= FIRST_SWEEP_SYMBOL and not flush:
                 window["beam"] = self.beam
+                # Only a sweep slot's strobe puts the array on the tagged beam, and the
+                # frame that loses lock has none, so its windows leave the SNR tables alone.
+                window["on_beam"] = self.sweep_enable and frame["locked"]
                 if self.sweep_enable:
                     self.beam = (self.beam + 1) % BEAMS
             windows.append(window)
@@ -736,7 +739,7 @@ class ProcChain:
             frame["descriptor"] = (held["frame_count"], frame["half"], held["site"])
         snr = []
         for symbol in sorted(symbols):
-            if symbol < FIRST_SWEEP_SYMBOL:
+            if symbol < FIRST_SWEEP_SYMBOL or not symbols[symbol].get("on_beam"):
                 continue
             window = symbols[symbol]
             entries = chanest.snr_entries(positions_to_bins(window["fft_re"]),

@@ -20,7 +20,7 @@ module bte_chan_est #(
     input  wire [79:0]  fft_re,
     input  wire [79:0]  fft_im,
     /* verilator lint_off UNUSEDSIGNAL */
-    // tag bits 23:17 carry nothing for this unit
+    // tag bits 23:18 carry nothing for this unit
     input  wire [23:0]  fft_tag,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [15:0]  frame_count,
@@ -86,6 +86,7 @@ module bte_chan_est #(
     reg       window_active;
     reg [5:0] window_symbol, window_beam;
     reg       window_flush;
+    reg       window_off_beam;
     reg [3:0] frame_mask;
     reg [15:0] frame_number_held;
     reg [2:0] frame_site_held;
@@ -94,6 +95,7 @@ module bte_chan_est #(
     wire [5:0] symbol_now = fft_start ? fft_tag[5:0] : window_symbol;
     wire [5:0] beam_now = fft_start ? fft_tag[11:6] : window_beam;
     wire       flush_now = fft_start ? fft_tag[16] : window_flush;
+    wire       off_beam_now = fft_start ? fft_tag[17] : window_off_beam;
     wire       symbol_one_start = fft_valid && fft_start && fft_tag[5:0] == 6'd1 && !fft_tag[16];
     wire [3:0] mask_now = symbol_one_start ? fft_tag[15:12] : frame_mask;
 
@@ -103,6 +105,7 @@ module bte_chan_est #(
             window_symbol <= 6'd0;
             window_beam <= 6'd0;
             window_flush <= 1'b0;
+            window_off_beam <= 1'b0;
             frame_mask <= 4'd0;
             frame_number_held <= 16'd0;
             frame_site_held <= 3'd0;
@@ -111,6 +114,7 @@ module bte_chan_est #(
                 window_symbol <= fft_tag[5:0];
                 window_beam <= fft_tag[11:6];
                 window_flush <= fft_tag[16];
+                window_off_beam <= fft_tag[17];
             end
             if (sample_in_window)
                 window_active <= fft_pos != 8'd255;
@@ -148,7 +152,7 @@ module bte_chan_est #(
             a_start <= sample_in_window && fft_start;
             a_last <= sample_in_window && fft_pos == 8'd255;
             a_pilot <= !flush_now && symbol_now >= 6'd1 && symbol_now <= 6'd4;
-            a_sweep <= !flush_now && symbol_now >= 6'd5 && {1'b0, symbol_now} < SYMBOL_LIMIT;
+            a_sweep <= !flush_now && !off_beam_now && symbol_now >= 6'd5 && {1'b0, symbol_now} < SYMBOL_LIMIT;
         end
 
     always @(posedge clk) begin

@@ -22,6 +22,8 @@ module bte_proc_front #(
     input  wire [3:0]  host_mask,
     input  wire [17:0] sync_min,
     input  wire        sweep_enable,
+    input  wire        strobed_sweep,
+    input  wire [5:0]  strobed_beam,
 
     output wire        out_valid,
     output wire        out_start,
@@ -197,6 +199,8 @@ module bte_proc_front #(
         .frame_valid(frame_valid),
         .frame_b0(frame_b0),
         .sweep_enable(sweep_enable),
+        .strobed_sweep(strobed_sweep),
+        .strobed_beam(strobed_beam),
         .out_valid(out_valid),
         .out_start(out_start),
         .out_re(out_re),

@@ -17,6 +17,8 @@ module bte_window #(
     input  wire        frame_valid,
     input  wire [15:0] frame_b0,
     input  wire        sweep_enable,
+    input  wire        strobed_sweep,
+    input  wire [5:0]  strobed_beam,
 
     output reg         out_valid,
     output reg         out_start,
@@ -84,8 +86,16 @@ module bte_window #(
     wire        window_end = delayed_valid && in_window && count == 8'd255;
     wire        step = window_end || skipping;
     wire        emitting = starting || (delayed_valid && in_window);
+    // Bit 17 marks a sweep window whose beam the sweep unit did not strobe
+    // for it, and the SNR tables skip such a window. The compare is
+    // registered because neither side changes near a window start.
+    reg         on_beam;
+
+    always @(posedge clk)
+        on_beam <= strobed_sweep && strobed_beam == sweep_beam;
+
     wire [23:0] start_tag = flush ? 24'h010000
-                                  : {8'd0, delayed[99:96], sweep ? sweep_beam : 6'd0, symbol};
+                                  : {6'd0, sweep && !on_beam, 1'b0, delayed[99:96], sweep ? sweep_beam : 6'd0, symbol};
 
     always @(posedge clk or posedge rst)
         if (rst) begin

@@ -2,7 +2,8 @@
 // the frame a slot: a beam-select write to all four beamformers followed by a
 // load strobe STROBE_LEAD samples ahead of the symbol's predicted cyclic
 // prefix, taking the serving beam for symbols 0 to 4 and the front's sweep
-// beam after that. Unlocked, we only keep the array on the serving beam. A
+// beam after that. The frame in which lock is lost keeps the serving beam in
+// every slot, and unlocked we only keep the array on the serving beam. A
 // codebook load streams the codebook RAM into the beamformers' beam memory
 // between slots.
 `default_nettype none
@@ -36,6 +37,10 @@ module bte_sweep #(
     output reg         codebook_loaded,
     output wire        codebook_busy,
     output reg         timed,
+
+    // sweep beam on the array, strobed in its slot on the current timing
+    output reg         strobed_sweep,
+    output reg  [5:0]  strobed_beam,
 
     // beamformer pads, bank 0
     output wire [3:0]  bf_sclk,
@@ -161,7 +166,7 @@ module bte_sweep #(
     reg         word_strobe;
     reg  [23:0] word_data;
     wire        data_take, spi_busy, spi_done;
-    wire        strobe;
+    wire        strobe, dropped;
 
     bte_sweep_spi u_spi (
         .clk(clk),
@@ -169,6 +174,8 @@ module bte_sweep #(
         .start(word_start),
         .head(word_head),
         .with_strobe(word_strobe),
+        .cut(frame_strobe),
+        .dropped(dropped),
         .data_take(data_take),
         .data(word_data),
         .busy(spi_busy),
@@ -252,7 +259,7 @@ module bte_sweep #(
 
     reg  serve_stale;
 
-    wire sweep_slot = !next_frame && symbol >= 6'd5;
+    wire sweep_slot = !next_frame && !final_frame && symbol >= 6'd5;
 
     // Codebook load
     reg  load_active, load_gain, load_last, load_again, load_dirty;
@@ -281,12 +288,12 @@ module bte_sweep #(
     wire spi_free = !spi_busy && !word_start;
     wire load_room = timed ? deciding && !slot_ahead[15] && slot_ahead >= room_needed : !frame_strobe;
     wire start_slot = slot_now && spi_free && ((sweep_slot && sweep_enable) || serve_stale);
-    wire start_hold = !timed && spi_free && serve_stale;
+    wire start_hold = !timed && !frame_strobe && spi_free && serve_stale;
     wire start_load = load_active && !load_last && spi_free && load_room && !start_hold;
 
     // A frame strobe with locked low comes with the frame in which the lock
-    // was lost. The front still tags that frame, so we finish its slots and
-    // then hand the array back to the serving beam.
+    // was lost. Its slots keep the serving beam, so the array is on it when a
+    // new lock is found, and the slots stop after symbol 0 of the next frame.
     always @(posedge clk or posedge rst)
         if (rst) begin
             timed <= 1'b0;
@@ -315,11 +322,13 @@ module bte_sweep #(
                 cp_index <= cp_index + WRAP_STEP;
                 next_frame <= 1'b1;
                 // a whole frame without a strobe also means the timing is gone
-                if (final_frame || next_frame)
+                if (next_frame)
                     timed <= 1'b0;
             end else begin
                 symbol <= symbol + 6'd1;
                 cp_index <= cp_index + SYMBOL;
+                if (final_frame && next_frame)
+                    timed <= 1'b0;
             end
         end else if (settle != 2'd0)
             settle <= settle - 2'd1;
@@ -347,9 +356,39 @@ module bte_sweep #(
         end
 
     // Array state and load progress
+    // A frame strobe drops the strobe of a beam select still on its way,
+    // because that word was timed for the old frame. The array then keeps its
+    // beams and they count as unknown until the next strobed word.
+    reg        word_cut;
+    reg        strobe_late;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            word_cut <= 1'b0;
+        else if (dropped)
+            word_cut <= 1'b1;
+        else if (word_start)
+            word_cut <= 1'b0;
+
     always @(posedge clk)
         if (data_take && !word_kind[1])
             held_beam <= word_data;
+
+    // sweep beam record for the window tags
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            strobe_late <= 1'b0;
+            strobed_sweep <= 1'b0;
+            strobed_beam <= 6'd0;
+        end else begin
+            strobe_late <= strobe;
+            if (frame_strobe)
+                strobed_sweep <= 1'b0;
+            else if (strobe && !strobe_late) begin
+                strobed_sweep <= word_kind == KIND_SWEEP;
+                strobed_beam <= held_beam[5:0];
+            end
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -362,8 +401,10 @@ module bte_sweep #(
             load_address <= 10'd0;
             codebook_loaded <= 1'b0;
         end else begin
-            if (data_take && !word_kind[1])
+            if (data_take && !word_kind[1] && !word_cut)
                 held_known <= 1'b1;
+            if (dropped)
+                held_known <= 1'b0;
 
             if (data_take && word_kind[1]) begin
                 load_gain <= !load_gain;

@@ -7,6 +7,8 @@ module bte_sweep_spi (
     input  wire        start,
     input  wire [17:0] head,
     input  wire        with_strobe,
+    input  wire        cut,
+    output wire        dropped,
     output wire        data_take,
     input  wire [23:0] data,
     output wire        busy,
@@ -34,9 +36,16 @@ module bte_sweep_spi (
     wire [6:0] next = count + 7'd1;
     wire       last = count == (strobed ? STROBE_END : WORD_END);
 
+    // A cut drops the strobe of the word starting or in progress, as long as
+    // the strobe has not begun. The word itself runs to its end, so the IC
+    // holds a beam select that only a later strobed word can apply.
+    wire       cut_start = !active && start && with_strobe && cut;
+    wire       cut_running = active && strobed && cut && count < 7'd102;
+
     assign busy = active;
     assign done = active && last;
     assign data_take = active && next == DATA_EDGE;
+    assign dropped = cut_start || cut_running;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -49,7 +58,7 @@ module bte_sweep_spi (
         end else if (!active) begin
             if (start) begin
                 active <= 1'b1;
-                strobed <= with_strobe;
+                strobed <= with_strobe && !cut;
                 count <= 7'd0;
                 cs_n <= 4'h0;
             end
@@ -57,6 +66,8 @@ module bte_sweep_spi (
             count <= next;
             if (last)
                 active <= 1'b0;
+            if (cut_running)
+                strobed <= 1'b0;
             sclk <= {4{next < CLOCK_END && next[1]}};
             if (next == SELECT_END)
                 cs_n <= 4'hF;

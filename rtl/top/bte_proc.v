@@ -20,6 +20,8 @@ module bte_proc #(
     input  wire [3:0]   host_mask,
     input  wire [17:0]  sync_min,
     input  wire         sweep_enable,
+    input  wire         strobed_sweep,
+    input  wire [5:0]   strobed_beam,
     input  wire [2:0]   site_offset,
 
     // channel buffer write side
@@ -88,6 +90,8 @@ module bte_proc #(
         .host_mask(host_mask),
         .sync_min(sync_min),
         .sweep_enable(sweep_enable),
+        .strobed_sweep(strobed_sweep),
+        .strobed_beam(strobed_beam),
         .out_valid(window_valid),
         .out_start(window_start),
         .out_re(window_re),

@@ -467,6 +467,8 @@ module bte_top #(
     wire [3:0]   desc_zero;
     wire         frame_strobe;
     wire [5:0]   sweep_beam;
+    wire         strobed_sweep;
+    wire [5:0]   strobed_beam;
     wire         x_valid;
     // The sweep times its slots from the low 16 bits, and the full index is
     // kept for the testbench logs.
@@ -491,6 +493,8 @@ module bte_top #(
         .host_mask(proc_host_mask),
         .sync_min(proc_sync_min),
         .sweep_enable(proc_sweep_enable),
+        .strobed_sweep(strobed_sweep),
+        .strobed_beam(strobed_beam),
         .site_offset(proc_site_offset),
         .h_write_enable(h_write_enable),
         .h_write_address(h_write_address),
@@ -736,6 +740,8 @@ module bte_top #(
         .codebook_loaded(codebook_loaded),
         .codebook_busy(codebook_busy),
         .timed(sweep_timed),
+        .strobed_sweep(strobed_sweep),
+        .strobed_beam(strobed_beam),
         .bf_sclk(bf_sclk),
         .bf_mosi(bf_mosi),
         .bf_cs_n(bf_cs_n),

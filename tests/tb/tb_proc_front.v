@@ -104,11 +104,14 @@ module tb_proc_front;
     wire [79:0] sync_peak;
     wire [31:0] sync_offset;
 
+    // There is no sweep unit here, so the array is taken to hold the beam of
+    // every sweep window and no tag carries the off-beam bit.
     bte_proc_front #(.FRAME_LEN(FRAME_LEN), .NSYM(NSYM), .NUSED(NUSED)) dut (
         .clk(clk), .rst(rst),
         .fifo_empty(fifo_empty), .fifo_level(fifo_level), .fifo_data(fifo_data), .fifo_read(fifo_read),
         .chain_lost(chain_lost_value), .host_mask(host_mask_value),
         .sync_min(sync_min_value), .sweep_enable(sweep_value),
+        .strobed_sweep(1'b1), .strobed_beam(sweep_beam),
         .out_valid(out_valid), .out_start(out_start), .out_re(out_re), .out_im(out_im), .out_tag(out_tag),
         .locked(locked), .frame_count(frame_count), .pilot_site_base(pilot_site_base),
         .fcw(fcw), .chain_delay(chain_delay), .chain_mask(chain_mask),

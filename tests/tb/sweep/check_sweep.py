@@ -220,11 +220,12 @@ def main(path):
         if new:
             first = max(s['k'] for s in new) + 1
         for k in range(first, nsym):
-            new.append({'k': k, 'cp': (b0 + 288 * k - 32) & MASK, 'next': False, 'done': False, 'b0': b0})
-        if not final_frame:
-            for k in (0, 1):
-                new.append({'k': k, 'cp': (b0 + frame_len + 288 * k - 32) & MASK, 'next': True,
-                            'done': False, 'b0': None})
+            new.append({'k': k, 'cp': (b0 + 288 * k - 32) & MASK, 'next': False, 'done': False, 'b0': b0,
+                        'final': final_frame})
+        # the frame that loses lock keeps the serving beam and ends with the next frame's symbol 0
+        for k in ((0,) if final_frame else (0, 1)):
+            new.append({'k': k, 'cp': (b0 + frame_len + 288 * k - 32) & MASK, 'next': True,
+                        'done': False, 'b0': None})
         for slot in new:
             slot.setdefault('b0', b0)
         slots = new
@@ -258,7 +259,7 @@ def main(path):
                 strobe_x = (slot['cp'] - lead_taken) & MASK
                 if 0 < ((x_of(cycle_here) - strobe_x) & MASK) < 0x8000:
                     slot['done'] = True
-                    sweep = (not slot['next']) and slot['k'] >= 5 and \
+                    sweep = (not slot['next']) and slot['k'] >= 5 and not slot.get('final') and \
                         value_at(enable_history, cycle_here - 300)
                     serve_now = value_at(serve_history, cycle_here - 300)
                     if not sweep and array != serve_now:
@@ -269,14 +270,15 @@ def main(path):
                                   f'{array} against {serve_now:06x}')
 
         if timed and final and kind != 'reset':
-            last_slot = [s for s in slots if s['k'] == nsym - 1 and not s['next']]
+            last_slot = [s for s in slots if s['k'] == 0 and s['next']]
             if last_slot:
                 strobe_x = (last_slot[0]['cp'] - lead_taken) & MASK
                 late = (x_of(entry[1]) - strobe_x) & MASK
                 if 0 < late < 0x8000:
                     timed = False
                     slots = []
-                    stale_start = entry[1] - late
+                    untimed_at = entry[1] - late
+                    stale_start = untimed_at if array != value_at(serve_history, untimed_at) else None
         # hold mode must restore the serving beam promptly
         if not timed and not in_reset_replay:
             if array != value_at(serve_history, cycle_here):
@@ -449,7 +451,8 @@ def main(path):
                     s['done'] = True
                 slot['done'] = True
                 decision = cycle - START_AHEAD
-                sweep = (not slot['next']) and slot['k'] >= 5 and value_at(enable_history, decision)
+                sweep = (not slot['next']) and slot['k'] >= 5 and not slot.get('final') and \
+                    value_at(enable_history, decision)
                 if sweep:
                     near = [b for c, b in tags.get((slot['b0'], slot['k']), []) if abs(c - cycle) < 600]
                     tag = near[0] if near else None
@@ -522,7 +525,7 @@ def coverage(path, counts):
             elif fields[0] == 'R':
                 resets.append(int(fields[1]))
             elif fields[0] == 'F':
-                frames.append((int(fields[1]), int(fields[3]) & MASK))
+                frames.append((int(fields[1]), int(fields[3]) & MASK, fields[4] == '1'))
     strobe_x = set()
     with open(path) as f:
         previous = 0
@@ -543,11 +546,14 @@ def coverage(path, counts):
 
     for cycle, x, b0, k, beam in tags:
         # a sweep symbol uses the lead taken at its own frame strobe
-        frame_strobes = [when for when, frame_b0 in frames if frame_b0 == b0 & MASK and when <= cycle]
+        frame_strobes = [(when, locked) for when, frame_b0, locked in frames if frame_b0 == b0 & MASK and when <= cycle]
         if not frame_strobes:
             missing.append((cycle, b0, k))
             continue
-        lead = value_at(lead_history, frame_strobes[-1] - 1)
+        # the frame that loses lock has no sweep
+        if not frame_strobes[-1][1]:
+            continue
+        lead = value_at(lead_history, frame_strobes[-1][0] - 1)
         cp = (b0 + 288 * k - 32) & MASK
         decision = cycle - (288 * k + 18) + (288 * k - 32 - lead - START_AHEAD)
         if not value_at(enable_history, decision):

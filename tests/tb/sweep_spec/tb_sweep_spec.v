@@ -69,6 +69,8 @@ module tb_sweep_spec;
     wire        codebook_loaded;
     wire        codebook_busy;
     wire        timed;
+    wire        strobed_sweep;
+    wire [5:0]  strobed_beam;
     wire [3:0]  bf_sclk, bf_mosi, bf_cs_n, bf_load;
 
     bte_sweep #(
@@ -93,6 +95,8 @@ module tb_sweep_spec;
         .codebook_loaded(codebook_loaded),
         .codebook_busy(codebook_busy),
         .timed(timed),
+        .strobed_sweep(strobed_sweep),
+        .strobed_beam(strobed_beam),
         .bf_sclk(bf_sclk),
         .bf_mosi(bf_mosi),
         .bf_cs_n(bf_cs_n),
@@ -135,6 +139,13 @@ module tb_sweep_spec;
     integer   written_frame [0:63];
     integer   tags_checked = 0;
 
+    // The last strobe, if it came from a sweep slot and no frame strobe has
+    // come since, puts the array on a beam that a window of that tag measures.
+    reg       record_sweep = 1'b0;
+    reg [5:0] record_beam = 6'd0;
+    integer   windows_on_beam = 0;
+    integer   windows_off_beam = 0;
+
     initial
         for (k_window = 0; k_window < 64; k_window = k_window + 1)
             written_frame[k_window] = -1;
@@ -165,6 +176,17 @@ module tb_sweep_spec;
                                 fail(text);
                             end
                             written_frame[k_window] = -1;
+                        end
+                        checks = checks + 1;
+                        if (record_sweep && record_beam == counter)
+                            windows_on_beam = windows_on_beam + 1;
+                        else
+                            windows_off_beam = windows_off_beam + 1;
+                        if ((strobed_sweep && strobed_beam == counter) !== (record_sweep && record_beam == counter)) begin
+                            $sformat(text, "symbol %0d of frame %0d, tag %0d: strobed sweep %b beam %0d, %b expected",
+                                     k_window, frame_id, counter, strobed_sweep, strobed_beam,
+                                     record_sweep && record_beam == counter);
+                            fail(text);
                         end
                         if (sweep_enable)
                             counter = counter + 6'd1;
@@ -239,6 +261,11 @@ module tb_sweep_spec;
     integer word_tc = -1000;
     integer last_word_tc = -1000;
     reg     last_select = 1'b0;
+    reg     strobe_before = 1'b0;
+    reg     word_cut = 1'b0;
+    reg     last_cut = 1'b0;
+    reg     last_sweep_word = 1'b0;
+    integer words_cut = 0;
     reg     last_was_load = 1'b0;
     reg [23:0] bits [0:3];
     reg [3:0]  bit_now;
@@ -318,7 +345,7 @@ module tb_sweep_spec;
 
     // earliest cycle the next word may start
     function integer free_from(input dummy);
-        free_from = last_word_tc + (last_select ? 110 : 106);
+        free_from = last_word_tc + (last_select && !last_cut ? 110 : 106);
     endfunction
 
     always @(negedge clk) begin
@@ -353,6 +380,8 @@ module tb_sweep_spec;
             in_word = 1'b0;
             last_word_tc = -1000;
             last_select = 1'b0;
+            last_cut = 1'b0;
+            record_sweep = 1'b0;
             timed_ref = 1'b0;
             lead_held = 32;
             array_known = 1'b0;
@@ -369,6 +398,7 @@ module tb_sweep_spec;
             status_checks;
         end
         cs_before = bf_cs_n[0];
+        strobe_before = frame_strobe;
     end
 
     // exact word timing, counted from the cycle in which CS_N goes low
@@ -387,6 +417,7 @@ module tb_sweep_spec;
                 word_timed_ref = timed_ref;
                 word_timed = timed;
                 word_need_since = need_since;
+                word_cut = strobe_before;
                 if (slot_open && tc == slot_cs_tc) begin
                     slot_matched = 1'b1;
                 end else if (slot_open && tc < slot_cs_tc && tc + 106 > slot_cs_tc) begin
@@ -395,6 +426,9 @@ module tb_sweep_spec;
             end
             if (in_word) begin
                 t = tc - word_tc;
+                // a frame strobe seen by cycle 101 drops the word's strobe
+                if (frame_strobe && t <= 101)
+                    word_cut = 1'b1;
                 if (t < 98) begin
                     if (bf_cs_n[0] !== 1'b0) begin
                         fail("CS_N rose before cycle 98 of a word");
@@ -418,8 +452,15 @@ module tb_sweep_spec;
                         last_words[s] = bits[s];
                     last_word_tc = word_tc;
                     last_select = bits[0][23:16] == 8'h01;
+                    last_cut = word_cut && last_select;
                     last_was_load = 1'b0;
+                    last_sweep_word = 1'b0;
                     word_done;
+                    if (last_cut) begin
+                        // the array keeps its beams, which count as unknown
+                        words_cut = words_cut + 1;
+                        array_known = 1'b0;
+                    end
                 end
             end else if (bf_cs_n[0] === 1'b1) begin
                 if (bf_sclk !== 4'h0 || bf_mosi !== 4'h0)
@@ -429,11 +470,14 @@ module tb_sweep_spec;
             // strobes only in cycles 104 to 107 of a beam select
             t = tc - last_word_tc;
             checks = checks + 1;
-            if (bf_load !== ((last_select && t >= 104 && t <= 107) ? 4'hF : 4'h0)) begin
-                $sformat(text, "load strobe %h in cycle %0d after CS_N fell (beam select %b)", bf_load, t, last_select);
+            if (bf_load !== ((last_select && !last_cut && t >= 104 && t <= 107) ? 4'hF : 4'h0)) begin
+                $sformat(text, "load strobe %h in cycle %0d after CS_N fell (beam select %b, cut %b)", bf_load, t,
+                         last_select, last_cut);
                 fail(text);
             end
-            if (last_select && t == 104) begin
+            if (last_select && !last_cut && t == 104) begin
+                record_sweep = last_sweep_word;
+                record_beam = last_words[0][5:0];
                 if (strobe_n >= 0 && n_now != strobe_n) begin
                     $sformat(text, "slot strobe rose at n = %0d, c_k - L = %0d", n_now, strobe_n);
                     fail(text);
@@ -467,6 +511,7 @@ module tb_sweep_spec;
 
             // frame timing
             if (frame_strobe) begin
+                record_sweep = 1'b0;
                 if (!timed_ref && locked) begin
                     timed_ref = 1'b1;
                     cur_b0 = n_now - 288;
@@ -540,13 +585,13 @@ module tb_sweep_spec;
         end
     endtask
 
+    // The frame that loses lock ends with the slot of the next frame's symbol 0
     task advance_slot;
         begin
             if (slot_k == NSYM - 1) begin
-                if (losing)
-                    timed_ref = 1'b0;
-                else
-                    slot_k = 0;
+                slot_k = 0;
+            end else if (slot_k == 0 && losing) begin
+                timed_ref = 1'b0;
             end else if (slot_k == 1) begin
                 wait_strobe = 1'b1;
             end else begin
@@ -585,7 +630,7 @@ module tb_sweep_spec;
                     $sformat(text, "a word is in progress at the decision of symbol %0d", slot_k);
                     fail(text);
                 end
-            end else if (slot_k >= 5 && sweep_enable) begin
+            end else if (slot_k >= 5 && sweep_enable && !losing) begin
                 slot_kind = SWEEP;
                 sweep_slots = sweep_slots + 1;
             end else if (load_active || loads_pending > 0) begin
@@ -624,6 +669,7 @@ module tb_sweep_spec;
                     end
                     written_beam[slot_symbol] = last_words[0][5:0];
                     written_frame[slot_symbol] = frame_id;
+                    last_sweep_word = !word_cut;
                 end else if (beams_written !== slot_serve_a && beams_written !== slot_serve_b) begin
                     $sformat(text, "serving slot of symbol %0d wrote %06h, SERVE_BEAM %06h", slot_symbol, beams_written,
                              slot_serve_a);
@@ -921,6 +967,8 @@ module tb_sweep_spec;
                      lead_changes_timed, lead_reaches);
             $display("serving writes without lock %0d (longest wait %0d cycles), sweep tags checked %0d, loads done %0d, shortest load-word to decision gap %0d",
                      serving_writes, serving_latency_max, tags_checked, loads_done, load_gap_min);
+            $display("sweep windows on their beam %0d, off it %0d, beam selects whose strobe a frame strobe dropped %0d",
+                     windows_on_beam, windows_off_beam, words_cut);
             $display("tb_sweep_spec scenario %0d: %0d checks, %0d errors (%0d in the beamformer models)", scenario, checks,
                      errors + model_errors, model_errors);
             $display("SUMMARY errors=%0d", errors + model_errors);
@@ -1014,6 +1062,8 @@ module tb_sweep_spec;
                 @(posedge clk);
             serve_beam <= {6'd7, 6'd7, 6'd7, 6'd7};
             wait_frames(2);
+            check(words_cut == 1, "the serving write in progress at the frame strobe kept its strobe");
+            check_array({6'd7, 6'd7, 6'd7, 6'd7}, "two frames after lock was found");
             set_lead(32);
 
             // STROBE_LEAD raised and lowered just ahead of sweep decisions, and
