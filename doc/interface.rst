@@ -920,15 +920,15 @@ STROBE_LEAD (see Strobe lead), each slot follows this rule:
 
 In a sweep symbol (``k`` = 5 to NSYM - 1) of a frame whose ``frame_strobe``
 came with ``locked`` high, with SWEEP_ENABLE high at the decision, every
-subarray gets the front's ``sweep_beam``. The front advances
-that counter 19 samples after each sweep symbol's body start. The beam is
-taken between the advance for the previous sweep symbol and the advance for
-this one, so the beam written always equals the tag that the front gives the
-same symbol. Any other slot selects SERVE_BEAM, and it is written only if the
-beams last strobed into the array differ from SERVE_BEAM or are unknown. During a sweep, therefore,
-symbol 0 returns the array to the serving beam, symbols 1 to 4 are left alone
-and every sweep symbol is written. With SWEEP_ENABLE low the array stays on
-the serving beam.
+subarray gets the front's ``sweep_beam``. The front advances that counter 19
+samples after each sweep symbol's body start. The beam is taken between the
+advance for the previous sweep symbol and the advance for this one, so the
+beam written always equals the tag that the front gives the same symbol. Any
+other slot selects SERVE_BEAM, and it is written only if the beams last
+strobed into the array differ from SERVE_BEAM or are unknown. During a sweep,
+therefore, symbol 0 returns the array to the serving beam, symbols 1 to 4 are
+left alone and every sweep symbol is written. With SWEEP_ENABLE low the array
+stays on the serving beam.
 
 As an example, take ``b0 = 1000`` and the reset value ``L = 32``. Symbol 5
 has its cyclic prefix at ``c_5 = 2408``, so the slot is decided at
