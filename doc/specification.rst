@@ -1765,7 +1765,7 @@ Tag field  Value
 [11:6]     beam, the sweep beam counter for ``k >= 5``, otherwise 0
 [15:12]    ``chain_mask`` of the first sample of the window, a one masks
 [16]       flush, 1 in the flush window only, where every other field is 0
-[17]       off beam, 1 in a sweep window whose beam the array does not hold
+[17]       off beam, 1 in a sweep window whose beam the sweep unit did not strobe for it
 =========  ===================================================================
 
 The sweep beam counter is read at the start of each sweep window and then
@@ -1976,8 +1976,9 @@ Each table entry is 18 bits, ``min(2^18 - 1, Ps >> 10)`` for a block and
 of the latest sweep of each beam. The host reads it through the register port.
 
 Only sweep windows measured on their own beam are written. A window whose tag
-carries the off-beam bit (bit 17) is skipped like a pilot window, so a beam's
-entries change only with a symbol during which the array held that beam. The
+carries the off-beam bit (bit 17) is left out of the tables, as a pilot window
+is, so a beam's entries change only with a symbol during which the array held
+that beam. The
 bit is set when the last strobe before the window was not the sweep strobe of
 the window's beam on the frame's own timing (Sweep sequencer). That covers a
 sweep slot decided with SWEEP_ENABLE low, SWEEP_ENABLE raised between a
