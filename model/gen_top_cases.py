@@ -45,6 +45,18 @@ SETS.update({
     "arrival9": (dict(ARRIVAL, arrival=9 / 16, skew=(4, 1, 0, 2)), None),
 })
 
+# Streams whose remote restarts its frame timing earlier at remote frame 5.
+# Four flywheel frames follow on the old timing and the fourth drops the lock.
+# With short frames the new frame is found 2,448 samples after the fourth
+# missed frame at a jump of 432, so its takeover waits for the end of the
+# flush window, past its own window 1. At a jump of 1,131 its decision falls
+# in the gap between sweep windows 6 and 7 of the missed frame.
+RELOCK = dict(SETUP, frames=15)
+SETS.update({
+    "relock_window": (dict(RELOCK, restart=(5, -432)), None),
+    "relock_sweep": (dict(RELOCK, restart=(5, -1131)), None),
+})
+
 
 def miss_beam(setup, conv_re, conv_im, chain_number, frame):
     """Replace one chain's samples over one remote frame with noise and its DC offset."""
@@ -111,6 +123,8 @@ def write_set(directory, setup_fields, missing, noise=None):
     }
     if missed:
         params["missed_beam"] = missed
+    if setup.restart:
+        params["restart"] = list(setup.restart)
     if noise is not None:
         params["noise_chain"] = noise
     with open(os.path.join(directory, "stream.json"), "w") as out:

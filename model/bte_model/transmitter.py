@@ -25,6 +25,7 @@ class LinkSetup:
     skew: tuple = (0, 0, 0, 0)    # extra converter delay per chain, samples
     arrival: float = 0.0          # common fractional arrival delay, samples
     silent_preambles: tuple = ()  # frames whose preamble is replaced by data
+    restart: tuple = ()           # (frame, shift): the remote moves its frames from there on by shift samples
     dc: tuple = (0j, 0j, 0j, 0j)
     remote_sine: tuple = (0.21, 0.22, 0.20, 0.23)   # remote direction per subarray, sin(angle)
     sweep_enable: bool = True
@@ -134,6 +135,18 @@ def generate(setup):
     # remote frames, one partial frame ahead so the stream starts mid-frame
     frame_count = setup.frames + 1
     ports = np.concatenate([remote.frame(f - 1 not in setup.silent_preambles) for f in range(frame_count)], axis=1)
+    if setup.restart:
+        # An earlier restart cuts the frame before it short, a later one pads it with data.
+        frame, shift = setup.restart
+        cut = (frame + 1) * config.frame_len
+        if shift < 0:
+            ports = np.concatenate([ports[:, :cut + shift], ports[:, cut:]], axis=1)
+        elif shift > 0:
+            pad = np.zeros((4, shift), dtype=complex)
+            for position in range(0, shift, SYMBOL_LEN):
+                take = min(SYMBOL_LEN, shift - position)
+                pad[0, position:position + take] = remote._data()[:take]
+            ports = np.concatenate([ports[:, :cut], pad, ports[:, cut:]], axis=1)
     ports = ports[:, config.frame_len - setup.lead:]
     ports = np.concatenate([ports, np.zeros((4, setup.tail), dtype=complex)], axis=1)
     length = ports.shape[1]
@@ -145,6 +158,10 @@ def generate(setup):
         for p in range(4):
             received[c] += np.convolve(ports[p], taps[:, c, p])[:length]
 
+    def frame_start(f):
+        moved = setup.restart and f >= setup.restart[0]
+        return setup.lead + f * config.frame_len + (setup.restart[1] if moved else 0)
+
     # our beams
     beams = sweep_schedule(config, setup.frames, setup.sweep_enable)
     gains = np.ones((4, length))
@@ -153,7 +170,7 @@ def generate(setup):
         gains[c] *= serving
         for f in range(setup.frames):
             for k in range(FIRST_SWEEP_SYMBOL, config.nsym):
-                start = setup.lead + f * config.frame_len + SYMBOL_LEN * k
+                start = frame_start(f) + SYMBOL_LEN * k
                 gains[c, start:start + SYMBOL_LEN] = beam_gain(beams[f, k], setup.remote_sine[c])
     received *= gains
 
@@ -178,6 +195,5 @@ def generate(setup):
     conv_re = np.clip(np.rint(stream.real), -2048, 2047).astype(np.int64)
     conv_im = np.clip(np.rint(stream.imag), -2048, 2047).astype(np.int64)
 
-    truth = {"taps": taps, "beams": beams, "frame_starts": [setup.lead + f * config.frame_len
-                                                           for f in range(setup.frames)]}
+    truth = {"taps": taps, "beams": beams, "frame_starts": [frame_start(f) for f in range(setup.frames)]}
     return conv_re, conv_im, truth
