@@ -1630,6 +1630,181 @@ def record_map(records):
     return out, duplicate
 
 
+# Relock after the remote restarts its frame timing
+
+def own_pilot_frames(model, nused):
+    """Model frames that measured all four pilot windows themselves, each with the H of those windows.
+
+    Only such a frame has weights of its own. A frame whose takeover skipped
+    window 1 has no port-0 pilot and must hand nothing over.
+    """
+    out = []
+    for frame in model.frames:
+        windows = {w["symbol"]: w for w in frame["windows"] if not w["flush"]}
+        if any(windows.get(k, {}).get("y_re") is None for k in range(1, 5)):
+            continue
+        h_re = np.zeros((4, 4, nused), dtype=np.int64)
+        h_im = np.zeros((4, 4, nused), dtype=np.int64)
+        for port in range(4):
+            window = windows[port + 1]
+            values = chanest.channel_estimate(positions_to_bins(window["fft_re"]), positions_to_bins(window["fft_im"]),
+                                              nused, windows[1]["mask"])
+            h_re[:, port, :], h_im[:, port, :] = values
+        out.append({"frame": frame, "h": (h_re, h_im)})
+    return out
+
+
+def check_relock_link(report, models, segments, registers, receiver, variant, config, end_index, summary):
+    """Link frames of a relock: every counter once, each frame's weights from its own H, in frame order."""
+    if len(segments) != 1:
+        report.fail("the relock run must have one sample segment")
+        return
+    model = models[0]
+    own = own_pilot_frames(model, config.nused)
+    offset = registers.value(0x0024, 10 ** 12) & 7
+    active = registers.value(0x0020, 10 ** 12) & 0xFF if variant == 1 else 0xFF
+    precoder = Precoder(variant=variant, nused=config.nused)
+    for entry in own:
+        count = entry["frame"]["frame_count"]
+        site = (count + offset) & 7 if variant == 1 else 0
+        entry["records"] = precoder.run_frame(entry["h"], count, site, active)
+
+    received = [f for f in receiver.frames if f["error"] is None and f["crc_ok"] and f["count_ok"]
+                and not f.get("aborted")]
+    times = {}
+    for frame in received:
+        times.setdefault(frame["frame_count"], []).append(frame["time"])
+    for count, sent in sorted(times.items()):
+        if len(sent) > 1:
+            report.fail("the link sent frame counter %d %d times (at %s ns)" %
+                        (count, len(sent), ", ".join(str(t) for t in sent)))
+
+    # walk the received frames against the frames with their own pilots
+    lost_window = {f["frame_count"]: f for f in model.frames
+                   if any(w["symbol"] == 1 for w in f["skipped"] + f.get("dropped", []))}
+    position = 0
+    for frame in received:
+        count = frame["frame_count"]
+        due = own[position]["frame"]["frame_count"] if position < len(own) else None
+        if count != due:
+            why = ""
+            if count in lost_window or (count + 1) in lost_window:
+                skipped = count if count in lost_window else count + 1
+                why = " (frame %d lost its window 1 at takeover %d)" % (skipped, lost_window[skipped]["takeover"])
+            report.fail("link frame %d at %d ns, where frame %s was due%s" % (count, frame["time"], due, why))
+            later = [n for n in range(position, len(own)) if own[n]["frame"]["frame_count"] == count]
+            if not later:
+                continue
+            position = later[0]
+        got, _ = record_map(frame["records"])
+        want = own[position]["records"]
+        wrong = sum(1 for key in set(got) | set(want) if got.get(key) != want.get(key))
+        if wrong:
+            report.fail("link frame %d at %d ns: %d of %d records are not those of frame %d's own pilot windows" %
+                        (count, frame["time"], wrong, len(want), count))
+        position += 1
+    for entry in own[position:]:
+        frame = entry["frame"]
+        if frame["b0"] + 2 * config.frame_len < end_index:
+            report.fail("frame %d measured its own pilots but never reached the link" % frame["frame_count"])
+    summary["relock_link_counts"] = [f["frame_count"] for f in received]
+    summary["relock_own_frames"] = [e["frame"]["frame_count"] for e in own]
+    summary["relock_window_one_lost"] = sorted(lost_window)
+
+
+def check_relock_beams(report, events, run, models, segments, commons, registers, params, config, summary):
+    """Strobes against the frame timing in force: inside a frame's measured span only 0 to 180 ns after a
+    prefix start, and symbols 0 to 4 of every frame on SERVE_BEAM."""
+    words, strobes, faults = read_beamformer(os.path.join(run, "beamformer.log"))
+    for fault in faults[:10]:
+        report.fail("beamformer pins: " + fault)
+    if len(segments) != 1 or commons[0] is None:
+        report.fail("the relock run must have one sample segment with an air offset")
+        return
+    model, common = models[0], commons[0]
+    last_x = segments[0]["index"][-1]
+    position = params["skew"][0] + params["arrival"] + common
+
+    # the beams that each strobe loads, from the last whole word on every IC before it
+    latest = [None] * 4
+    loads = []
+    pending = sorted(words, key=lambda word: word["time"])
+    for strobe in strobes:
+        while pending and pending[0]["time"] < strobe["time"]:
+            word = pending.pop(0)
+            if word["bits"] == 24 and word["word"] >> 16 == BEAM_SELECT:
+                latest[word["subarray"]] = word["word"] & 0x3F
+        loads.append({"time": strobe["time"], "beams": tuple(latest)})
+
+    def landing(load, x):
+        return landing_ns(load["time"], x + position, events)
+
+    serve = serve_beams(registers.value(0x001C, 10 ** 12))
+    symbol_ns = SYMBOL_LEN * SPAN_NS
+    checked_strobes = set()
+    serving_symbols = 0
+    for frame in model.frames:
+        b0 = frame["b0"]
+        kept = {w["symbol"]: w for w in frame["windows"] if not w["flush"]}
+        first = b0 - CP_LEN
+        last = max([w["start"] + 256 for w in kept.values()] + [b0 + 256])
+        if last > last_x:
+            break
+
+        # strobes landing while the frame is measured
+        for number, load in enumerate(loads):
+            into = landing(load, first)
+            if not 0 <= into < (last - first) * SPAN_NS:
+                continue
+            checked_strobes.add(number)
+            symbol = int(into // symbol_ns)
+            after = landing(load, first + SYMBOL_LEN * symbol)
+            if not LANDING_NS[0] <= after <= LANDING_NS[1]:
+                report.fail("frame %d: strobe at %.1f ns lands %.1f ns after the prefix of symbol %d starts, "
+                            "outside %s ns" % (frame["frame_count"], load["time"], after, symbol, LANDING_NS))
+
+        # the array over the measured samples of symbols 0 to 4
+        for symbol in range(FIRST_SWEEP_SYMBOL):
+            if symbol == 0:
+                start = b0
+            elif symbol in kept:
+                start = kept[symbol]["start"]
+            else:
+                continue
+            before = [load for load in loads if landing(load, start) < 0]
+            inside = [load for load in loads if 0 <= landing(load, start) < 256 * SPAN_NS]
+            serving_symbols += 1
+            for load in inside:
+                report.fail("frame %d symbol %d: strobe at %.1f ns lands %.1f ns into its measured samples" %
+                            (frame["frame_count"], symbol, load["time"], landing(load, start)))
+            if not before:
+                report.fail("frame %d symbol %d is measured before any strobe set the array" %
+                            (frame["frame_count"], symbol))
+            elif before[-1]["beams"] != serve:
+                report.fail("frame %d symbol %d is measured on beams %s, SERVE_BEAM is %s (strobe at %.1f ns)" %
+                            (frame["frame_count"], symbol, before[-1]["beams"], serve, before[-1]["time"]))
+    summary["relock_strobes_checked"] = len(checked_strobes)
+    summary["relock_serving_symbols"] = serving_symbols
+
+
+def relock_case(model, config):
+    """Takeover of the first frame of each new lock, against the windows of the frame it takes over from."""
+    cases = []
+    for previous, frame in zip(model.frames, model.frames[1:]):
+        if previous["locked"]:
+            continue
+        decision = frame["decision"]
+        windows = [w for w in previous["windows"] + previous.get("dropped", []) if not w["flush"]]
+        between = any(w["start"] + 256 <= decision - chain.TAKEOVER_LEAD and
+                      decision < w["start"] + SYMBOL_LEN and w["symbol"] >= FIRST_SWEEP_SYMBOL and
+                      w["symbol"] + 1 < config.nsym for w in windows)
+        cases.append({"frame": frame["frame_count"], "b0": frame["b0"], "decision": decision - frame["b0"],
+                      "takeover": frame["takeover"] - frame["b0"],
+                      "window_one_lost": frame["takeover"] >= frame["b0"] + SYMBOL_LEN - chain.WINDOW_EARLY,
+                      "between_sweep_windows": between})
+    return cases
+
+
 # UNALIGNED flags and interrupt source 20
 
 # The flags of a take show in proc three samples after it, and cross to reg
@@ -2299,9 +2474,15 @@ def check(args, report, summary):
         counts = [f["frame_count"] for f in model.frames]
         if counts != list(range(len(counts))):
             report.fail("segment %d frame counters %s are not consecutive from 0" % (number, counts))
-        # a preamble may be missed only while every chain is masked
+        # A preamble may be missed only while every chain is masked, or where a
+        # remote that restarted its frame timing sent none.
         segment = segments[number]
+        sent = None
+        if "restart" in params and commons[number] is not None:
+            sent = frame_starts_index(params, commons[number])
         for frame in model.frames[:-1]:
+            if sent is not None and sent(frame["b0"]) is None:
+                continue
             if not frame["confirmed"] and int(segment["mask"][min(frame["p0"], len(segment["mask"]) - 1)]) != 0xF:
                 report.fail("segment %d missed the preamble of frame %d" % (number, frame["frame_count"]))
 
@@ -2386,6 +2567,12 @@ def check(args, report, summary):
                        segment_at, receiver, lock_time, frame_len, summary)
     elif scenario == "unaligned":
         check_unaligned_run(report, events, models, segment_at, summary)
+    elif scenario in ("relock_window", "relock_sweep"):
+        summary["relock_cases"] = relock_case(models[0], config) if models else []
+        check_relock_link(report, models, segments, registers, receiver, variant, config, marks["end"][0][1], summary)
+        if scenario == "relock_sweep":
+            check_relock_beams(report, events, args.run, models, segments, commons, registers, params, config,
+                               summary)
 
 
 if __name__ == "__main__":

@@ -666,6 +666,7 @@ module tb_top;
     `include "tb_top_collisions.vh"
     `include "tb_top_coverage.vh"
     `include "tb_top_unaligned.vh"
+    `include "tb_top_relock.vh"
 
     // scenario
     reg [31:0] value;
@@ -703,7 +704,7 @@ module tb_top;
         qspi_write(A_STATUS_CLEAR, 32'h0001FF00);
         expect_read(A_STATUS, 32'h00700000, lock_mask);
         expect_read(A_DESKEW, 32'h00008888, 32'hFFFFFFFF);
-        if (scenario == "sweep") begin
+        if (scenario == "sweep" || scenario == "relock_window" || scenario == "relock_sweep") begin
             qspi_write(A_SERVE_BEAM, serve_word);
             expect_read(A_SERVE_BEAM, serve_word, 32'hFFFFFFFF);
         end
@@ -923,6 +924,9 @@ module tb_top;
             end_frames = 1;
         end else if (scenario == "unaligned") begin
             run_unaligned;
+            end_frames = 1;
+        end else if (scenario == "relock_window" || scenario == "relock_sweep") begin
+            run_relock;
             end_frames = 1;
         end else begin
             fail("unknown scenario");

@@ -1,0 +1,29 @@
+// Relock run: the remote restarts its frame timing, the lock drops and is found again
+
+    // The stream moves the remote's frames after remote frame 4. We wait
+    // out the four flywheel frames and the search, then three frames of the
+    // new lock, so that the frame that lost its window 1 and the two after
+    // it have reached the link.
+    task run_relock;
+        reg [31:0] value;
+        integer waited;
+        begin
+            waited = 0;
+            while (dut.locked && waited < 200000) begin
+                #100;
+                waited = waited + 100;
+            end
+            if (dut.locked) begin
+                fail("the lock was never lost after the remote moved its frames");
+                finish_run;
+            end
+            mark("lock_lost");
+            qspi_read(A_FRAME_COUNT, value);
+            wait_lock;
+            mark("relocked");
+            #2000;
+            qspi_read(A_FRAME_COUNT, value);
+            wait_frames(3);
+            mark("relock_done");
+        end
+    endtask
