@@ -35,8 +35,9 @@ def test_relock_without_window_one(name):
 # The new frame is decided between sweep windows 6 and 7 of the missed frame,
 # so its takeover does not wait. Every strobe that lands in a measured frame
 # lands in a prefix, and symbols 0 to 4 of every frame are on SERVE_BEAM.
-def test_relock_between_sweep_windows():
-    summary = simulate("p2p", "relock_sweep", SWEEP, [f"+serve={serve_word(SWEEP):08x}"])
+@pytest.mark.parametrize("name", ["p2p", "hub"])
+def test_relock_between_sweep_windows(name):
+    summary = simulate(name, "relock_sweep", SWEEP, [f"+serve={serve_word(SWEEP):08x}"])
     case = relock(summary)
     assert case["between_sweep_windows"] and case["takeover"] == case["decision"] - 8, case
     assert summary["relock_serving_symbols"] >= 5 * 10 and summary["relock_strobes_checked"] > 0, summary
