@@ -4157,12 +4157,14 @@ The converter streams come from the model transmitter
 (``model/gen_top_cases.py``): 14 remote frames after 2,500 samples, the
 default model channel at 30 dB SNR, a CFO of 1.5e-4 cycles a sample, small DC
 offsets, a common arrival half a sample late and converter skews of 2, 0, 5
-and 3 samples. Each converter has its own fixed phase and a slow sinusoidal
-wander of its lane clock. A stopped lane clock stops only ``dco``, and a
-missed pulse holds ``dco`` for one period, which moves the word boundary by
-two bits. Domain resets are applied by forcing the two flops of the domain's
-reset synchronizer, so the release is synchronous, and the converter domains
-are reset through SOFT_RESET bits 7:4. The point-to-point image has a
+and 3 samples. In the two relock streams (15 frames) the remote restarts its
+frame timing 432 or 1,131 samples earlier at remote frame 5. Each converter
+has its own fixed phase and a slow sinusoidal wander of its lane clock. A
+stopped lane clock stops only ``dco``, and a missed pulse holds ``dco`` for
+one period, which moves the word boundary by two bits. Domain resets are
+applied by forcing the two flops of the domain's reset synchronizer, so the
+release is synchronous, and the converter domains are reset through
+SOFT_RESET bits 7:4. The point-to-point image has a
 512-entry weight FIFO, and the hub image a 16-entry one with sites 0, 1 and
 7 active and SITE_OFFSET 7, so that the hub engine stalls on a full FIFO.
 Every run tracks the link eye as the modem would. It sets TRACK when it
@@ -4207,6 +4209,13 @@ Rejoin                        masked within 300 samples, bring-up within 507 cyc
                               the end of its deskew symbol and no later than symbol 1 of the
                               frame after it.
 Frame counters                consecutive from zero in each part, every preamble confirmed
+                              where the remote sent one
+Relock link                   in a relock run every frame counter arrives once, in the order
+                              of the frames that measured all four pilot windows themselves,
+                              each with the records that its own ``H`` gives
+Relock strobes                in the relock_sweep run every strobe that lands while a frame
+                              is measured lands 0 to 180 ns after one of its prefixes, and
+                              symbols 0 to 4 of every frame are measured on SERVE_BEAM
 Registers                     LINK_FRAMES, LINK_ABORTS, FRAME_COUNT, CFO and PREC_CYCLES
                               against the run
 Stall                         the run with a 16-entry weight FIFO must stall the engine
@@ -4245,6 +4254,11 @@ host_edges              p2p    captures of length 0 from the register and from t
 interrupt               both   each of the 20 interrupt sources raised, then masked, enabled and
                                cleared, source 19 by chain 2 coming back a sample late, with STATUS
                                bit 17 read and cleared after it
+relock_window           both   the remote restarts 432 samples earlier, and the new frame's takeover
+                               waits for the end of the missed frame's flush window, past its own
+                               window 1
+relock_sweep            both   the remote restarts 1,131 samples earlier, and the new frame is decided
+                               between sweep windows 6 and 7 of the missed frame
 ======================  =====  ========================================================================
 
 The runs were made on the source of 2026-12-21, with the rejoin deskew and
