@@ -1,9 +1,9 @@
 // Relock run: the remote restarts its frame timing, the lock drops and is found again
 
-    // The stream moves the remote's frames after remote frame 4. We wait
-    // out the four flywheel frames and the search, then three frames of the
-    // new lock, so that the frame that lost its window 1 and the two after
-    // it have reached the link.
+    // The remote's frames move earlier from remote frame 5 on. We wait out
+    // the four flywheel frames and the search, then three frames of the new
+    // lock, so that the first frame of the new lock and the two after it
+    // have had time to reach the link.
     task run_relock;
         reg [31:0] value;
         integer waited;
