@@ -2289,7 +2289,7 @@ def check(args, report, summary):
     losses = [f for f in lane_events if f[4] in ("stop", "skip", "reset")]
     if last_segment is not None and not losses and scenario not in (
             "reset_conv", "drop_stop", "drop_pulse", "drop_reference", "conv_access", "conv_spi", "interrupt",
-            "preamble", "unaligned"):
+            "preamble", "unaligned", "lead_masked"):
         locked_from = models[-1].frames[0]["b0"] if models[-1].frames else 0
         if np.any(last_segment["mask"][locked_from:]):
             report.fail("a chain was masked in a run without lane events")

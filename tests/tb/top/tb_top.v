@@ -666,6 +666,8 @@ module tb_top;
     `include "tb_top_collisions.vh"
     `include "tb_top_coverage.vh"
     `include "tb_top_unaligned.vh"
+    `include "tb_top_lane_stop.vh"
+    `include "tb_top_lead_masked.vh"
 
     // scenario
     reg [31:0] value;
@@ -923,6 +925,12 @@ module tb_top;
             end_frames = 1;
         end else if (scenario == "unaligned") begin
             run_unaligned;
+            end_frames = 1;
+        end else if (scenario == "lane_stop") begin
+            run_lane_stop;
+            end_frames = 1;
+        end else if (scenario == "lead_masked") begin
+            run_lead_masked;
             end_frames = 1;
         end else begin
             fail("unknown scenario");
