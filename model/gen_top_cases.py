@@ -45,6 +45,13 @@ SETS.update({
     "arrival9": (dict(ARRIVAL, arrival=9 / 16, skew=(4, 1, 0, 2)), None),
 })
 
+# The lead-masked run masks every chain before a preamble. The DC removal
+# turns a masked chain's zeros into its own offset negated, so the
+# correlators still rank the masked chains, the one with the largest offset
+# first. This set moves that offset to chain 3, where a lead taken among
+# masked chains reads 3 rather than 0.
+SETS["lead_masked"] = (dict(SETUP, frames=10, dc=(4 + 4j, -7j, 0, 12 + 3j)), None)
+
 
 def miss_beam(setup, conv_re, conv_im, chain_number, frame):
     """Replace one chain's samples over one remote frame with noise and its DC offset."""

@@ -1,7 +1,7 @@
 """Top-level runs of the receive front: short lane clock stops, and LEAD with every chain masked."""
 import pytest
 
-from test_top import simulate
+from test_top import CASES, simulate
 
 
 # A stop in the spare samples that ends well inside the heartbeat's 64 cycles
@@ -19,9 +19,10 @@ def test_short_lane_stop_is_flagged_and_dropped(name, chain, cycles):
     assert len(rejoins) == 1 and rejoins[0]["chain"] == chain, rejoins
 
 
-# The default stream leads on chain 1. With CHAIN_MASK = 0xF from the spare
-# samples on, the next frame has no chain in its timing and no lead chain.
+# The stream leads on chain 1 and has its largest DC offset on chain 3. With
+# CHAIN_MASK = 0xF from the spare samples on, the next frame has no chain in
+# its timing and no lead chain.
 @pytest.mark.parametrize("name", ["p2p", "hub"])
 def test_lead_reads_zero_with_every_chain_masked(name):
-    summary = simulate(name, "lead_masked")
+    summary = simulate(name, "lead_masked", CASES / "lead_masked")
     assert summary["frames_received"] >= 3
