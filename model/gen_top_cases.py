@@ -45,6 +45,11 @@ SETS.update({
     "arrival9": (dict(ARRIVAL, arrival=9 / 16, skew=(4, 1, 0, 2)), None),
 })
 
+# The remote leaves out the preambles of frames 4 to 7 and keeps its timing,
+# so a run loses the lock on the fourth of them during the sweep and locks
+# again on frame 8.
+SETS["silent"] = (dict(SETUP, silent_preambles=(4, 5, 6, 7)), None)
+
 
 def miss_beam(setup, conv_re, conv_im, chain_number, frame):
     """Replace one chain's samples over one remote frame with noise and its DC offset."""
@@ -111,6 +116,8 @@ def write_set(directory, setup_fields, missing, noise=None):
     }
     if missed:
         params["missed_beam"] = missed
+    if setup.silent_preambles:
+        params["silent_preambles"] = list(setup.silent_preambles)
     if noise is not None:
         params["noise_chain"] = noise
     with open(os.path.join(directory, "stream.json"), "w") as out:
