@@ -50,6 +50,14 @@ SETS.update({
 # again on frame 8.
 SETS["silent"] = (dict(SETUP, silent_preambles=(4, 5, 6, 7)), None)
 
+# Our array leaves the codebook for the serving beam where a run stops the
+# sweep: from frame 16, once the counter has wrapped, and in symbol 7 of
+# frame 3 and symbol 6 of frame 4, whose slots are decided with SWEEP_ENABLE
+# low while their windows open with it high.
+SETS["sweepoff"] = (dict(SETUP, frames=20, serving_symbols=tuple((f, k) for f in range(16, 20) for k in range(5, 9))),
+                    None)
+SETS["gate"] = (dict(SETUP, serving_symbols=((3, 7), (4, 6))), None)
+
 
 def miss_beam(setup, conv_re, conv_im, chain_number, frame):
     """Replace one chain's samples over one remote frame with noise and its DC offset."""
@@ -118,6 +126,8 @@ def write_set(directory, setup_fields, missing, noise=None):
         params["missed_beam"] = missed
     if setup.silent_preambles:
         params["silent_preambles"] = list(setup.silent_preambles)
+    if setup.serving_symbols:
+        params["serving_symbols"] = [list(pair) for pair in setup.serving_symbols]
     if noise is not None:
         params["noise_chain"] = noise
     with open(os.path.join(directory, "stream.json"), "w") as out:

@@ -28,6 +28,7 @@ class LinkSetup:
     dc: tuple = (0j, 0j, 0j, 0j)
     remote_sine: tuple = (0.21, 0.22, 0.20, 0.23)   # remote direction per subarray, sin(angle)
     sweep_enable: bool = True
+    serving_symbols: tuple = ()   # (frame, symbol) sweep symbols received on the serving beam
     channel_seed: int = 1
     seed: int = 2
     identity_channel: bool = False
@@ -108,12 +109,18 @@ class RemoteFrames:
         return ports
 
 
-def sweep_schedule(config, frames, sweep_enable=True):
-    """Beam used on every sweep symbol of remote frames 0 .. frames-1, -1 elsewhere."""
+def sweep_schedule(config, frames, sweep_enable=True, serving=()):
+    """Beam used on every sweep symbol of remote frames 0 .. frames-1, -1 elsewhere.
+
+    A (frame, symbol) pair in serving is received on the serving beam and
+    leaves the counter where it is.
+    """
     beams = np.zeros((frames, config.nsym), dtype=int) - 1
     counter = 0
     for f in range(frames):
         for k in range(FIRST_SWEEP_SYMBOL, config.nsym):
+            if (f, k) in serving:
+                continue
             beams[f, k] = counter
             if sweep_enable:
                 counter = (counter + 1) % BEAMS
@@ -146,13 +153,15 @@ def generate(setup):
             received[c] += np.convolve(ports[p], taps[:, c, p])[:length]
 
     # our beams
-    beams = sweep_schedule(config, setup.frames, setup.sweep_enable)
+    beams = sweep_schedule(config, setup.frames, setup.sweep_enable, setup.serving_symbols)
     gains = np.ones((4, length))
     for c in range(4):
         serving = beam_gain(serving_beam(setup.remote_sine[c]), setup.remote_sine[c])
         gains[c] *= serving
         for f in range(setup.frames):
             for k in range(FIRST_SWEEP_SYMBOL, config.nsym):
+                if beams[f, k] < 0:
+                    continue
                 start = setup.lead + f * config.frame_len + SYMBOL_LEN * k
                 gains[c, start:start + SYMBOL_LEN] = beam_gain(beams[f, k], setup.remote_sine[c])
     received *= gains
