@@ -1599,7 +1599,7 @@ Beamformers and codebook
      - ``test_top_collisions.py::test_sweep_collisions``, ``test_sweep_spec.py::test_sweep_spec[short_frames]``, ``test_sweep.py::test_sweep_bench``
    * - SWEEP_ENABLE written during a frame
      - Each slot uses the value at its decision, and each written sweep beam still equals the front's tag.
-     - ``test_sweep_spec.py::test_sweep_spec[short_frames]``
+     - ``test_sweep_spec.py::test_sweep_spec[short_frames]``, ``test_top_sweep_rules.py::test_sweep_enable_between_decision_and_window``, ``test_top_sweep_rules.py::test_sweep_off_keeps_entries``
    * - ``proc`` reset during a word or a load
      - As under Beamformer interface, Resets. The first strobe after the reset carries SERVE_BEAM.
      - ``test_sweep_spec.py``

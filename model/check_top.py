@@ -1299,6 +1299,208 @@ def check_arrival(report, events, segments, streams, params, summary):
                      "/".join(str(int(skew[0] - s)) for s in skew)))
 
 
+# Sweep rules at lock loss, SWEEP_ENABLE changes and with the sweep off
+
+# In ns from a symbol's prefix start on the air: the symbol, the measured
+# samples (the preamble body for symbol 0, the FFT window otherwise) and the
+# assumed switching time of the array (Strobe window). A CONTROL write
+# reaches proc within 0.2 us of its committing SCK edge.
+SYMBOL_NS = SYMBOL_LEN * SPAN_NS
+BODY_NS = (CP_LEN * SPAN_NS, SYMBOL_NS)
+WINDOW_NS = (280.0, 280.0 + 256 * SPAN_NS)
+SWITCH_NS = 100.0
+CONTROL_REACH = 20
+SERVING_SYMBOLS = 5
+
+
+def strobed_beams(report, run):
+    """Every strobe with the beam each subarray had selected last before it."""
+    words, strobes, faults = read_beamformer(os.path.join(run, "beamformer.log"))
+    for fault in faults[:10]:
+        report.fail("beamformer pins: " + fault)
+    words.sort(key=lambda word: word["time"])
+    selected = [None] * 4
+    position = 0
+    out = []
+    for strobe in strobes:
+        while position < len(words) and words[position]["time"] < strobe["time"]:
+            word = words[position]
+            if word["bits"] == 24 and word["word"] >> 16 == BEAM_SELECT:
+                selected[word["subarray"]] = word["word"] & 0x3F
+            position += 1
+        out.append({"time": strobe["time"], "x": strobe["x"], "beams": tuple(selected)})
+    return out
+
+
+def array_over(strobes, landing, span):
+    """Beams held over a measured span, or the first strobe that lands in it or in the switching time before."""
+    held, landed = None, None
+    for strobe in strobes:
+        at = landing(strobe)
+        if at < span[0] - SWITCH_NS:
+            held = strobe
+        elif at < span[1]:
+            landed = strobe
+            break
+    return held, landed
+
+
+def enable_timeline(events):
+    """SWEEP_ENABLE writes as (committing sample index, value), the reset value first."""
+    writes = [(-10 ** 9, 0)]
+    for fields in events:
+        if fields[0] == "W" and int(fields[2], 16) == 0x0004:
+            writes.append((int(fields[6]), int(fields[3], 16) >> 1 & 1))
+    return writes
+
+
+def enable_state(writes, first, last):
+    """1 or 0 if SWEEP_ENABLE certainly holds that value in proc from sample first to last, else None."""
+    before = [value for commit, value in writes if commit + CONTROL_REACH < first]
+    during = {value for commit, value in writes if first - CONTROL_REACH <= commit <= last}
+    values = during | {before[-1]}
+    return values.pop() if len(values) == 1 else None
+
+
+def check_sweep_rules(report, events, run, models, commons, registers, params, config, variant, summary):
+    """Strobes against the windows of every frame, the serving beam in symbols 0 to 4, and SNR entries only from
+    windows measured wholly on their beam."""
+    strobes = strobed_beams(report, run)
+    if len(models) != 1 or commons[0] is None:
+        report.fail("the sweep rule runs need one sample segment with an air offset")
+        return
+    model, common = models[0], commons[0]
+    frame_of = frame_starts_index(params, common)
+    serve = serve_beams(registers.value(0x001C, 10 ** 12))
+    lead = registers.value(0x0100, 10 ** 12) if any(c[1] == 0x0100 for c in registers.changes) else STROBE_LEAD
+    writes = enable_timeline(events)
+    offset = registers.value(0x0024, 10 ** 12) & 7
+    last_x = max(s["x"] for s in strobes) if strobes else 0
+    for fields in events:
+        if fields[0] == "Q":
+            last_x = max(last_x, int(fields[4]))
+
+    frames = []
+    for frame in model.frames:
+        if frame["b0"] + SYMBOL_LEN * config.nsym >= last_x:
+            break
+        start = frame_of(frame["b0"])
+        if start is None:
+            report.fail("frame %d at b0 %d has no remote frame in the stream" % (frame["frame_count"], frame["b0"]))
+        else:
+            frames.append((frame, start))
+
+    def landing(frame_start, k):
+        position = frame_start + SYMBOL_LEN * k + params["skew"][0] + params["arrival"]
+        return lambda strobe: landing_ns(strobe["time"], position, events)
+
+    # no strobe inside a measured symbol outside its landing window
+    for strobe in strobes:
+        for frame, start in frames:
+            for k in range(config.nsym):
+                at = landing(start, k)(strobe)
+                if 0 <= at < SYMBOL_NS and not LANDING_NS[0] <= at <= LANDING_NS[1]:
+                    report.fail("strobe at %.1f ns (x %d, beams %s) lands %.1f ns after the prefix of frame %d "
+                                "symbol %d, outside %s ns" % (strobe["time"], strobe["x"], strobe["beams"], at,
+                                                              frame["frame_count"], k, LANDING_NS))
+    summary["strobes"] = len(strobes)
+
+    # symbols 0 to 4 on the serving beam
+    checked = 0
+    for frame, start in frames:
+        for k in range(SERVING_SYMBOLS):
+            held, landed = array_over(strobes, landing(start, k), BODY_NS if k == 0 else WINDOW_NS)
+            checked += 1
+            if landed is not None:
+                report.fail("frame %d symbol %d: strobe at %.1f ns (beams %s) lands while it is measured" %
+                            (frame["frame_count"], k, landed["time"], landed["beams"]))
+            elif held is None or held["beams"] != serve:
+                report.fail("frame %d symbol %d measured on beams %s, not the serving beams %s" %
+                            (frame["frame_count"], k, None if held is None else held["beams"], serve))
+    summary["serving_symbols_checked"] = checked
+
+    # What each sweep window may write: a window of a slot decided and
+    # opened with SWEEP_ENABLE high, on the beam its own strobe loaded into
+    # every subarray, must be written there. A window that some subarray
+    # measured wholly on one beam may be written into that chain's entries
+    # of that beam, and no other write is allowed.
+    entries = {}
+    windows = []
+    changes_in_slots = sweep_off = 0
+    for frame, start in frames:
+        site = (frame["frame_count"] + offset) & 7 if variant == 1 else 0
+        for window in frame["windows"]:
+            k = window["symbol"]
+            if window["flush"] or k < FIRST_SWEEP_SYMBOL or window.get("y_re") is None:
+                continue
+            decision = frame["b0"] + SYMBOL_LEN * k - CP_LEN - lead - 106
+            enable = enable_state(writes, decision, window["start"])
+            changes_in_slots += sum(1 for (commit, value), (_, previous) in zip(writes[1:], writes)
+                                    if value != previous and decision < commit and
+                                    commit + CONTROL_REACH < window["start"])
+            sweep_off += enable_state(writes, window["start"], window["start"]) == 0
+            values = chanest.snr_entries(positions_to_bins(window["fft_re"]), positions_to_bins(window["fft_im"]),
+                                         config.nused)
+            held, landed = array_over(strobes, landing(start, k), WINDOW_NS)
+            name = "frame %d symbol %d" % (frame["frame_count"], k)
+            if landed is not None:
+                state = "while a strobe at %.1f ns switched the array" % landed["time"]
+            elif held is None:
+                state = "with the array's beams unknown"
+            else:
+                state = "on beams %s" % (held["beams"],)
+            windows.append({"name": name + " " + state, "site": site, "values": values, "start": window["start"]})
+            if landed is not None or held is None:
+                continue
+            own = 0 <= landing(start, k)(held) <= LANDING_NS[1]
+            must = enable == 1 and own and len(set(held["beams"])) == 1
+            for c in range(4):
+                for block in list(range(config.blocks)) + [chanest.NOISE_BLOCK]:
+                    key = (site, chanest.snr_address(c, held["beams"][c], block))
+                    entries.setdefault(key, []).append((window["start"] + SNR_EARLIEST, window["start"] + SNR_LATEST,
+                                                        int(values[c, block]), must, name))
+    summary["enable_changes_in_slots"] = changes_in_slots
+    summary["windows_with_sweep_off"] = sweep_off
+
+    # every SNR read against the windows allowed to write its entry
+    request = None
+    reads = 0
+    for fields in events:
+        if fields[0] == "W" and int(fields[2], 16) == 0x003C:
+            request = {"address": int(fields[3], 16) & 0x7FFF, "from": int(fields[6]), "first": True}
+        elif fields[0] == "Q" and int(fields[2], 16) == 0x0040 and request is not None:
+            value = int(fields[3], 16)
+            first, request["first"] = request["first"], False
+            if not value >> 31:
+                if first:
+                    report.fail("SNR read of %04x: READY not set on the first read" % request["address"])
+                continue
+            address = request["address"]
+            site = address >> 12 if variant == 1 else 0
+            low, high = request["from"], int(fields[4])
+            allowed = {0}
+            for earliest, latest, entry, must, _ in entries.get((site, address & 0xFFF), []):
+                if latest <= low:
+                    allowed = {entry} if must else allowed | {entry}
+                elif earliest <= high:
+                    allowed.add(entry)
+            entry = value & 0x3FFFF
+            reads += 1
+            if entry in allowed:
+                continue
+            chain_number, beam, block = address >> 10 & 3, address >> 4 & 63, address & 15
+            sources = [w["name"] for w in windows if w["site"] == site and w["start"] + SNR_EARLIEST <= high
+                       and int(w["values"][chain_number, block]) == entry]
+            report.fail("SNR entry site %d chain %d beam %d block %d read %d at x %d to %d, where the measurements "
+                        "on that beam allow %s. The value is that of %s" %
+                        (site, chain_number, beam, block, entry, low, high, sorted(allowed),
+                         sources[-1] if sources else "no window"))
+    summary["rule_reads"] = reads
+    summary["lock_losses"] = sum(1 for frame, _ in frames if not frame["locked"])
+    summary["relocks"] = sum(1 for (frame, _), (before, _) in zip(frames[1:], frames) if not before["locked"])
+    report.note("sweep rules: %d strobes, %d serving symbols, %d SNR reads judged" % (len(strobes), checked, reads))
+
+
 # Full-size run
 
 def release_points(frames, config, index):
@@ -2299,9 +2501,14 @@ def check(args, report, summary):
         counts = [f["frame_count"] for f in model.frames]
         if counts != list(range(len(counts))):
             report.fail("segment %d frame counters %s are not consecutive from 0" % (number, counts))
-        # a preamble may be missed only while every chain is masked
+        # A preamble may be missed only while every chain is masked, or where
+        # the remote sent none.
         segment = segments[number]
+        silent = {params["frame_starts"][f] for f in params.get("silent_preambles", [])}
+        frame_of = frame_starts_index(params, commons[number]) if commons[number] is not None else None
         for frame in model.frames[:-1]:
+            if frame_of is not None and frame_of(frame["b0"]) in silent:
+                continue
             if not frame["confirmed"] and int(segment["mask"][min(frame["p0"], len(segment["mask"]) - 1)]) != 0xF:
                 report.fail("segment %d missed the preamble of frame %d" % (number, frame["frame_count"]))
 
@@ -2386,6 +2593,8 @@ def check(args, report, summary):
                        segment_at, receiver, lock_time, frame_len, summary)
     elif scenario == "unaligned":
         check_unaligned_run(report, events, models, segment_at, summary)
+    elif scenario in ("sweep_loss", "sweep_gate", "sweep_off"):
+        check_sweep_rules(report, events, args.run, models, commons, registers, params, config, variant, summary)
 
 
 if __name__ == "__main__":

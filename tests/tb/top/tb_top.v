@@ -666,6 +666,7 @@ module tb_top;
     `include "tb_top_collisions.vh"
     `include "tb_top_coverage.vh"
     `include "tb_top_unaligned.vh"
+    `include "tb_top_sweep_rules.vh"
 
     // scenario
     reg [31:0] value;
@@ -703,7 +704,7 @@ module tb_top;
         qspi_write(A_STATUS_CLEAR, 32'h0001FF00);
         expect_read(A_STATUS, 32'h00700000, lock_mask);
         expect_read(A_DESKEW, 32'h00008888, 32'hFFFFFFFF);
-        if (scenario == "sweep") begin
+        if (scenario == "sweep" || scenario == "sweep_loss" || scenario == "sweep_gate" || scenario == "sweep_off") begin
             qspi_write(A_SERVE_BEAM, serve_word);
             expect_read(A_SERVE_BEAM, serve_word, 32'hFFFFFFFF);
         end
@@ -924,6 +925,15 @@ module tb_top;
         end else if (scenario == "unaligned") begin
             run_unaligned;
             end_frames = 1;
+        end else if (scenario == "sweep_loss") begin
+            run_sweep_loss;
+            end_frames = 1;
+        end else if (scenario == "sweep_gate") begin
+            run_sweep_gate;
+            end_frames = 1;
+        end else if (scenario == "sweep_off") begin
+            run_sweep_off;
+            end_frames = 0;
         end else begin
             fail("unknown scenario");
         end
