@@ -4300,6 +4300,11 @@ Relock link                   in a relock run every frame counter arrives once, 
 Relock strobes                in the relock_sweep run every strobe that lands while a frame
                               is measured lands 0 to 180 ns after one of its prefixes, and
                               symbols 0 to 4 of every frame are measured on SERVE_BEAM
+Sweep rules                   in the sweep_loss, sweep_gate and sweep_off runs no strobe lands
+                              inside a measured symbol except 0 to 180 ns after its prefix,
+                              symbols 0 to 4 of every frame are measured on SERVE_BEAM, and
+                              every SNR entry read holds a window measured on that entry's
+                              beam
 Registers                     LINK_FRAMES, LINK_ABORTS, FRAME_COUNT, CFO and PREC_CYCLES
                               against the run
 Stall                         the run with a 16-entry weight FIFO must stall the engine
@@ -4343,6 +4348,13 @@ relock_window           both   the remote restarts 432 samples earlier, and the 
                                window 1
 relock_sweep            both   the remote restarts 1,131 samples earlier, and the new frame is decided
                                between sweep windows 6 and 7 of the missed frame
+lane_stop               both   a lane clock stopped in the spare samples for 12, 30 or 100 cycles
+                               (hub 30), with STATUS, IRQ_STATUS and DESKEW read after it and two
+                               frames later
+lead_masked             both   CHAIN_MASK 0xF applied in the spare samples, SYNC_DETECT of that frame
+sweep_loss              both   four preambles left out during the sweep, so lock is lost and found again
+sweep_gate              both   SWEEP_ENABLE changed between a slot's decision and its window, both ways
+sweep_off               both   SWEEP_ENABLE cleared 200 samples before a frame, the swept entries read
 ======================  =====  ========================================================================
 
 The runs were made on the source of 2026-12-21, with the rejoin deskew and
