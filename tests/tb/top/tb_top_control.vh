@@ -102,9 +102,11 @@
         end
     endtask
 
-    // Lane FIFO errors, a capture FIFO overflow and a link order error cannot
-    // be caused from the pins, so their events are forced for one reg cycle
-    // where the status crossings deliver them to the register file.
+    // A capture FIFO overflow and a link order error cannot be caused from
+    // the pins, so their events are forced for one reg cycle where the status
+    // crossings deliver them to the register file. The lane FIFO errors are
+    // forced the same way to keep this run short, and the lane_stop run
+    // raises them from the pins.
     task force_proc_event(input [15:0] event_bits);
         begin
             @(negedge dut.reg_clk);
