@@ -47,8 +47,19 @@ module bte_async_fifo #(
     wire [N:0] read_bin_w = from_gray(read_gray_w2);
     wire       do_write = write_enable && !full;
 
+    // The full flag is a register. The write enable of the LUT RAM may be
+    // placed far from the pointers, and a compare behind it would put two
+    // long routes and the compare into one write cycle. The flag takes the
+    // read pointer a cycle older than the compare would, so it can stay set
+    // a cycle longer, which only holds back a write into a FIFO that is
+    // being read while it is full.
+    reg        full_flag;
+    wire [N:0] read_full = {~read_gray_w2[N:N-1], read_gray_w2[N-2:0]};
+    wire       full_if_write = to_gray(write_bin + 1'b1) == read_full;
+    wire       full_if_hold = write_gray == read_full;
+
     assign write_level = write_bin - read_bin_w;
-    assign full = (write_gray == {~read_gray_w2[N:N-1], read_gray_w2[N-2:0]});
+    assign full = full_flag;
 
     always @(posedge write_clk)
         if (do_write)
@@ -60,9 +71,11 @@ module bte_async_fifo #(
             write_gray <= 0;
             read_gray_w1 <= 0;
             read_gray_w2 <= 0;
+            full_flag <= 1'b0;
         end else begin
             read_gray_w1 <= read_gray;
             read_gray_w2 <= read_gray_w1;
+            full_flag <= do_write ? full_if_write : full_if_hold;
             if (do_write) begin
                 write_bin <= write_bin + 1'b1;
                 write_gray <= to_gray(write_bin + 1'b1);

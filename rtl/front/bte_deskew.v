@@ -1542,13 +1542,13 @@ module bte_deskew #(
 
     // product registers
     reg  [3:0]  p_lag;
-    reg  [1:0]  p_term, p_term_late, p_term_last;
-    reg         p_valid, p_valid_late;
+    reg  [1:0]  p_term, p_term_late, p_term_last, p_term_sum;
+    reg         p_valid, p_valid_late, p_valid_sum;
     reg  [25:0] p_word;
     reg  [7:0]  p_value, p_coefficient;
     reg  [1:0]  p_term_word;
     reg         p_valid_word, p_in_span_word;
-    reg  [15:0] p_product;
+    reg  [15:0] p_product, p_product_late;
     reg  [19:0] score [0:2];
     reg  [22:0] nine_same;
     reg         up_wins, down_wins, up_clear, down_clear;
@@ -1676,6 +1676,7 @@ module bte_deskew #(
                         p_valid_word <= 1'b0;
                         p_valid <= 1'b0;
                         p_valid_late <= 1'b0;
+                        p_valid_sum <= 1'b0;
                         score[0] <= 20'd0;
                         score[1] <= 20'd0;
                         score[2] <= 20'd0;
@@ -1704,11 +1705,17 @@ module bte_deskew #(
                     p_coefficient <= p_in_span_word ? profile_data : 8'd0;
                     p_term_late <= p_term_word;
                     p_valid <= p_valid_word;
+                    // The multiplier sits in a DSP column away from both
+                    // its feeds and the scores, so its product is registered
+                    // twice. The last term of step 26 still lands in step 30.
                     p_product <= {8'd0, p_value} * {8'd0, p_coefficient};
+                    p_product_late <= p_product;
                     p_term_last <= p_term_late;
+                    p_term_sum <= p_term_last;
                     p_valid_late <= p_valid;
-                    if (p_valid_late)
-                        score[p_term_last] <= score[p_term_last] + {4'd0, p_product};
+                    p_valid_sum <= p_valid_late;
+                    if (p_valid_sum)
+                        score[p_term_sum] <= score[p_term_sum] + {4'd0, p_product_late};
                     if (d_step == 6'd30) begin
                         d_step <= 6'd0;
                         d_state <= D_VOTE;

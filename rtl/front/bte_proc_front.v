@@ -62,7 +62,7 @@ module bte_proc_front #(
     // once started, so the sample after the match is always b0 + 287.
     localparam [15:0] STROBE_OFFSET = 16'd286;
 
-    wire        frame_valid, frame_confirmed, frame_lost;
+    wire        frame_valid, deskew_frame_valid, frame_confirmed, frame_lost;
     wire [15:0] frame_b0;
     wire        own_valid, own_valid_copy;
     wire [3:0]  own_detected, own_detected_copy, own_sharp, own_timing;
@@ -82,7 +82,7 @@ module bte_proc_front #(
         .lost(chain_lost),
         .host_mask(host_mask),
         .locked(locked),
-        .frame_valid(frame_valid),
+        .frame_valid(deskew_frame_valid),
         .frame_confirmed(frame_confirmed),
         .frame_b0(frame_b0),
         .own_valid(own_valid),
@@ -168,6 +168,7 @@ module bte_proc_front #(
         .y_mask(y_mask),
         .sync_min(sync_min),
         .frame_valid(frame_valid),
+        .deskew_frame_valid(deskew_frame_valid),
         .frame_b0(frame_b0),
         .frame_confirmed(frame_confirmed),
         .frame_lost(frame_lost),

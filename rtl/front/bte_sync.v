@@ -19,6 +19,7 @@ module bte_sync #(
     input  wire [17:0] sync_min,
 
     output reg         frame_valid,
+    output reg         deskew_frame_valid,
     output reg  [15:0] frame_b0,
     output reg         frame_confirmed,
     output reg         frame_lost,
@@ -631,6 +632,13 @@ module bte_sync #(
             frame_valid <= 1'b0;
         else
             frame_valid <= decision_made;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            deskew_frame_valid <= 1'b0;
+        else
+            deskew_frame_valid <= decision_made;
 
     (* keep *)
     always @(posedge clk or posedge rst)
