@@ -153,7 +153,7 @@ def test_list_entry_without_reason_fails(tmp_path):
 
 # The late converter's three rows, pinned to the figures of the release by the committed list
 
-RELEASE = CASES / "fullsize_2.2.txt"
+RELEASE = CASES / "fullsize_2.3.txt"
 COMMITTED = ROOT / "tests/known_fullsize_failures.txt"
 LATE_ROWS = {
     "rejoin, clock back to corrected delay": ("10046 cycles (delay 5 to 4)", "10047 cycles (delay 5 to 4)",

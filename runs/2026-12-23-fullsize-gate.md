@@ -14,8 +14,10 @@ give the same three lines:
     FAIL rejoin, clock back to rows lined up in H: 21217 cycles against 10000 cycles (one frame)
     FULLSIZE FAIL 2 runs, 6 failures
 
-The report is kept as `tests/cases/release/fullsize_2.2.txt`. The new tests of
-`tests/test_release_report.py` run the release summary on it with the committed list. They
+The full-size runs of release 2.3 (`make release` on 94cf28d) give the same three lines in
+both images, at 208 and at 192. Their 208 report is kept as
+`tests/cases/release/fullsize_2.3.txt`. The new tests of
+`tests/test_release_report.py` run the release summary on that report with the committed list. They
 change one image's line of one row to another figure (one cycle more for the corrected
 delay, 10,000 more for the rows) or to the row's result without a figure.
 
@@ -25,5 +27,4 @@ delay, 10,000 more for the rows) or to the row's result without a figure.
 | entries by whole line | RELEASE PASS | RELEASE FAIL, an unlisted failing check and a listed check that fails otherwise (30 passed) |
 
 The release judges the full-size runs at 208 alone, so the entries hold the 208 figures.
-The runs at 192 give the same three figures in release 2.2 but are not judged by the
-summary.
+The runs at 192 give the same three figures but are not judged by the summary.
