@@ -247,13 +247,13 @@ the die at the top. Orange is the shell units (``u_host``, ``u_sweep``,
 ``u_sdram``, the link and the clock cells) and the recovery in the core,
 grey the converter capture chains (``g_conv``) and the top-level logic
 outside any unit, blue ``proc`` and magenta ``prec``. Both pictures are of
-commit cd457ab (release 2.2) at 208 used subcarriers, seed 3, the committed seed.
+commit 94cf28d (release 2.3) at 208 used subcarriers, seed 4, the committed seed.
 
-.. figure:: ../runs/2026-12-23-p2p-208-placement.png
+.. figure:: ../runs/2026-12-24-p2p-208-placement.png
 
    Point-to-point image, 208 used subcarriers.
 
-.. figure:: ../runs/2026-12-23-hub-208-placement.png
+.. figure:: ../runs/2026-12-24-hub-208-placement.png
 
    Hub image, 208 used subcarriers.
 

@@ -4688,10 +4688,12 @@ Not yet built or not yet met
 
 The following items are known. Each says what the RTL does today.
 
-* Timing at 208 used subcarriers. ``make release`` at commit cd457ab
+* Timing at 208 used subcarriers. ``make release`` at commit 94cf28d
   meets every clock and hold, passes the crossing check and packs the
-  bitstream on seeds 1 to 4 of both images.
-  ``proc`` has the least margin, 102.4 to 111.1 MHz. The committed seed is 3.
+  bitstream on seeds 1, 3 and 4 of the point-to-point image and seeds 1, 2
+  and 4 of the hub. The router did not finish point-to-point seed 2 and hub
+  seed 3 within the 6,000 s limit. ``proc`` has the least margin, 102.4 to
+  115.1 MHz. The committed seed is 4.
 * A chain without a kept latency is measured on the air until a result is
   accepted: a chain that has not run since the ``proc`` reset, every chain
   after a ``proc`` reset during its loss, and a restore that is not sure. The

@@ -60,45 +60,48 @@ every result from committed files on a new machine.
 
 ## Status
 
-Version 2.2, release commit cd457ab, at 208 used subcarriers (192 stays a parameter value
-that lints, synthesizes and packs, and its full-size runs are made too). Every clock and hold is met on all eight images. Images, full-size
-runs at 208 and line coverage are from `make release` on cd457ab in a clean clone with an
-empty `build/` and an empty HOME, and the full-size runs at 192 from `make fullsize
-NUSED=192` in the same clone (`runs/2026-12-23-release-2.2.md`). The committed seed is 3.
-Release 2.2 reopens the shell for the weight link's tracking in service and for the
-sample FIFO reset pairs, and the release record lists every shell cell and region that
-differs from the 2.1 images. The netlist smoke test failed on cd457ab because the netlist
-simulation's block RAM model lacked the x4 mode of a new RAM; with the model fixed it passes
-on 78feaed, whose RTL is that of cd457ab. Tests: `.ci/run` on a clean clone of 4ea82d4 with
-an empty HOME, 575 tests, 572 passed and 3 failed (all listed), 13.2 minutes on 12 workers.
-Later commits change the README only.
+Version 2.3, release commit 94cf28d, at 208 used subcarriers (192 stays a parameter value
+that lints, synthesizes and packs, and its full-size runs are made too). Images, full-size
+runs at 208, line coverage and the netlist smoke test are from `make release` on 94cf28d in
+a clean clone with an empty `build/` and an empty HOME, and the full-size runs at 192 from
+`make fullsize NUSED=192` in the same clone (`runs/2026-12-24-release-2.3.md`). The
+committed seed is 4. Every clock and hold is met on six of the eight images. The router did
+not finish point-to-point seed 2 and hub seed 3 within its 6,000 s limit, so the release
+summary ends in RELEASE FAIL on those two images alone. No ECO was made: both variants were
+placed and routed anew. Tests: `make test` on 94cf28d, 609 tests, 606 passed and 3 failed
+(all listed). The CI figure is in the last commit's message. Later commits change documents,
+test inputs of the release summary and the committed seed only.
 
 | Target | Result | Record |
 |---|---|---|
 | Both variants from one source, every port with its pin, bank, I/O standard and VCCIO | met; the LPF's pin lines and the pin plan are unchanged from release 2.1 | `doc/pin_plan.rst`, `tests/test_pins.py` |
-| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on seeds 1 to 4 (seed 3 proc 106.2, prec 125.6, mem 143.1 MHz, hold 0.039 ns) | `runs/2026-12-23-release-2.2.md` |
-| Hub image: the same | met on seeds 1 to 4 (seed 3 proc 111.1, prec 117.1, mem 141.5 MHz, hold 0.027 ns) | `runs/2026-12-23-release-2.2.md` |
-| Every crossing bounded in the routed delays | met on every routed image (118 crossings); the sample FIFO reset pairs take 1.22 to 2.30 ns against 6.67 ns (7.09 ns before their fix on one image of the precoder change) | `runs/2026-12-23-release-2.2.md`, `runs/2026-12-23-fifo-reset-pair.md` |
-| Hold | checked in OpenSTA from nextpnr's SDF on every image with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on every routed image of release 2.2 (worst 0.018 ns). Synchronizer, Gray and held-data inputs are judged by the crossing check and listed by name, the codebook write FIFO's word register gets the held treatment by name, and the link word has a multicycle hold of one `link` cycle on its 16 endpoints | specification, Hold |
-| One shell in both images | met: `scripts/shell_compare.py` passes between the images of every seed, and the LPF's pin lines and the pin plan are those of release 2.1. Against the 2.1 image every fixed-site cell keeps its site and settings; the host, link_phy and converter regions hold more cells | `runs/2026-12-23-release-2.2.md` |
+| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on seeds 1, 3 and 4 (seed 4 proc 105.3, prec 125.2, mem 146.9 MHz, hold 0.039 ns); seed 2 **not routed** within 6,000 s | `runs/2026-12-24-release-2.3.md` |
+| Hub image: the same | met on seeds 1, 2 and 4 (seed 4 proc 115.1, prec 125.3, mem 144.3 MHz, hold 0.039 ns); seed 3 **not routed** within 6,000 s | `runs/2026-12-24-release-2.3.md` |
+| Every crossing bounded in the routed delays | met on every routed image of release 2.3 (118 crossings); not checked on the two unrouted images | `runs/2026-12-24-release-2.3.md`, `runs/2026-12-23-fifo-reset-pair.md` |
+| Hold | checked in OpenSTA from nextpnr's SDF on every image with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on every routed image of release 2.3 (worst 0.020 ns). Synchronizer, Gray and held-data inputs are judged by the crossing check and listed by name, the codebook write FIFO's word register gets the held treatment by name, and the link word has a multicycle hold of one `link` cycle on its 16 endpoints | specification, Hold |
+| One shell in both images | met: `scripts/shell_compare.py` passes between the images of seeds 1 and 4 (seeds 2 and 3 lack one image each), and the LPF's pin lines and the pin plan are those of release 2.2 | `runs/2026-12-24-release-2.3.md` |
 | Receive front alone, a third above 100 MHz | **not met**: 144.4, 128.8, 143.9 and 129.2 MHz against 133 on seeds 1 to 4 with the running deskew on summed evidence, seeds 2 and 4 set in `bte_front_end` (NCO table address) and `bte_sync` (prefix peak into the check products), the deskew's own worst path 7.40 ns | `runs/2026-12-23-deskew-timing.md`, `runs/2026-12-23-deskew-evidence.md` |
-| Sweep sequencer alone, a third above 100 MHz | met: 164.7, 183.0, 174.8 and 179.1 MHz against 133 on seeds 1 to 4 (RTL of this release) | `runs/2026-12-23-precoder-fanout.md` |
+| Sweep sequencer alone, a third above 100 MHz | met: 194.6, 177.1, 174.2 and 186.9 MHz against 133 on seeds 1 to 4 with the mended slot rules, from a copy with plain flops for the strobe cells (164.7 to 183.0 in release 2.2) | `runs/2026-12-24-release-2.3.md` |
 | Precoder alone, a third above 90 MHz | met: 148.7, 147.2, 146.5 and 150.0 MHz against 120 on seeds 1 to 4 with the control copies (point-to-point at 192, the unit's defaults; not run as the hub or at 208) | `runs/2026-12-23-precoder-fanout.md` |
 | Precoder cycles within 85% of 9,000 at 208 subcarriers | met on all four `frame_go` phases: point-to-point 5,917 to 5,920, hub 6,717 to 6,720 with or without a masked chain, against 7,650; the full-size report judges PREC_CYCLES against these ranges | `tests/test_precoder_phase.py`, `tests/test_fullsize_report.py` |
 | Weights bit for bit against the model | met in the precoder unit testbench at 192 and 208, every passing top-level run and the full-size runs at 208 and 192 (15 frames each image) | `tests/test_precoder.py`, `runs/2026-12-22-release-2.1.md` |
 | Gain loss against SVD, mean within 0.2 dB | met at 208 from each site's first pilot frame on every model channel (largest 0.104 dB); the whole-run mean of the masked hub run, drop 2, is 0.240 dB | `runs/2026-12-22-gain-loss-208.md` |
-| Use at 208 | p2p 60,881 TRELLIS_COMB and 45,898 flip-flops, hub 61,217 and 45,538; 61 and 124 DP16KD and 101 MULT18X18D (2.1: 56,165 and 56,510 TRELLIS_COMB) | `runs/2026-12-23-release-2.2.md` |
+| Use at 208 | p2p 60,960 TRELLIS_COMB and 45,961 flip-flops, hub 61,259 and 45,602; 61 and 124 DP16KD and 101 MULT18X18D (2.2: 60,881 and 61,217 TRELLIS_COMB) | `runs/2026-12-24-release-2.3.md` |
 | Chains lined up at every arrival phase | met in the top-level runs at common arrivals of 0, 7/16, 1/2 and 9/16 of a sample (both images at 9/16), and in the full-size runs of both images at 208 and 192 (every chain confirmed from sample 14,453). On the model bars over 200 frames, 40 channels, 16 phases and 15 to 30 dB at 208: no move of a lined-up chain and no chain off without UNALIGNED; **not met**: 10,231 of 10,240 chains confirmed by the third preamble (10,238 in the hub), 20,338 of 20,480 slips put right on their second preamble (19,172 in the hub) | `runs/2026-12-23-deskew-evidence.md`, `runs/2026-12-23-integration.md` |
 | Every chain not confirmed at its skew reported to the host | met: STATUS [27:24] UNALIGNED and interrupt source 20 after eight confirmed frames without confirmation, predicted by the model; the top-level run with a chain of noise alone raises both in both images, the clean runs neither | `runs/2026-12-23-unaligned-status.md`, `runs/2026-12-23-integration.md` |
-| Lane loss flagged, dropped and back within one frame | met for a converter that returns with its own latency: delay restored from the kept FIFO latency at most 643 cycles after its clock returns and the chain unmasked at the next cyclic-prefix point (at most 1,139 cycles; 305 in the full-size runs). A converter that returns a sample late is checked on its first preamble and moved at once, with REJOIN_MOVED and interrupt source 19: 2,326 samples after its return in the short lane-dropout run, but 10,046 cycles in the full-size runs and up to 11,247 in the worst case (**not met** for 12.5% of return times). Rows in H come back only with the next frame's H (11,218 cycles, **not met**) and are lined up 21,217 cycles after the late converter's return (**not met**) | `runs/2026-12-22-late-converter.md`, `runs/2026-12-22-release-2.1.md` |
+| Lane loss flagged, dropped and back within one frame | a running chain whose sample FIFO runs empty or fills is lost at once, with LANE_ERROR, FIFO_ERROR and their interrupt sources, so a lane clock stopped for 12 to 62 cycles in the spare samples is flagged, masked and restored (`tests/test_top_front.py`, both images); a stop of under about ten cycles ends before the FIFO runs dry and is **not flagged**. Met for a converter that returns with its own latency: delay restored from the kept FIFO latency at most 643 cycles after its clock returns and the chain unmasked at the next cyclic-prefix point (at most 1,139 cycles; 305 in the full-size runs). A converter that returns a sample late is checked on its first preamble and moved at once, with REJOIN_MOVED and interrupt source 19: 2,326 samples after its return in the short lane-dropout run, but 10,046 cycles in the full-size runs and up to 11,247 in the worst case (**not met** for 12.5% of return times). Rows in H come back only with the next frame's H (11,218 cycles, **not met**) and are lined up 21,217 cycles after the late converter's return (**not met**) | `runs/2026-12-22-late-converter.md`, `runs/2026-12-22-release-2.1.md` |
+| Frame counters and H across a relock | met: a frame that lost its window 1 to a takeover hands nothing over, so no counter reaches the link twice and no frame mixes two frames' rows (`relock_window`, both images) | `tests/test_top_relock.py` |
+| Strobes only in a prefix, symbols 0 to 4 on the serving beam | met in the top-level runs of a lock lost during the sweep (`sweep_loss`) and a relock between sweep windows (`relock_sweep`), both images: the frame of the lock loss keeps the serving beam, and a new frame strobe drops the strobe of a word timed for the old frame | `tests/test_top_sweep_rules.py`, `tests/test_top_relock.py` |
+| SNR entries only from windows on their own beam | met with SWEEP_ENABLE cleared before a frame and changed between a slot's decision and its window (`sweep_off`, `sweep_gate`, both images) | `tests/test_top_sweep_rules.py` |
+| LEAD with every chain masked | met: SYNC_DETECT reads 0 (`lead_masked`, both images) | `tests/test_top_front.py` |
 | STROBE_LEAD raised during a sweep | no SNR entry of another beam: the lead applies from the next frame strobe, and no slot is skipped | `runs/2026-12-22-sweep-lead.md` |
 | Codebook write and load of the same entry in one cycle | met: the write crosses in a FIFO to a one-clock RAM on `proc` and waits a cycle when the load reads that entry, so no undefined word is sent, and LOADED ends at zero so that the host loads again; the collision bench fails on the 2.0 sequencer (195 collisions, 2 undefined words) and passes now | `runs/2026-12-22-codebook-collision.md` |
 | Reset of each domain alone, mid-traffic, access in the first cycle after | met in both variants for proc, prec, mem, reg and conv; a proc reset cuts the engine's frame (abort word, LINK_ABORTS) | `tests/test_top.py` |
 | Concurrent requests on one register or resource | every case specified with its outcome and a test | `doc/interface.rst`, `tests/test_top_collisions.py` |
 | Interface timing budgets | written for every external interface under assumed figures. The interrupt reaches irq_n within the 0.21 us that the interface states, with 2.04 ns to spare, and misses the 0.2 us stated before by 7.96 ns (`runs/2026-12-23-interrupt-latency.md`). The weight link meets its eye by 0.28 ns before the clock edge and 0.20 ns after it only while the modem tracks it in service (0.39 and 0.43 ns with both window ends in reach); after training alone it misses by 0.16 and 0.12 ns, and at the default taps by 0.32 and 0.70 ns. No published device figure was found for its terms, so every one stays assumed | specification, Interface timing budgets; `runs/2026-12-23-link-tracking.md` |
-| Full-size runs at 208 and 192 subcarriers | every rate, weights (15 frames each image), SNR reads of all 13 blocks, sweep beams, strobe landing, pin capture, a prec reset, the unmask of a restored chain and the chain alignment (every chain from sample 14,453) pass in both images at 208 and 192; FULLSIZE FAIL on the late converter's three listed checks in each | `runs/2026-12-23-release-2.2.md` |
-| Line coverage of 90% | met: 96.7% (4,256 of 4,399 lines), top-level runs alone 96.0% | `runs/2026-12-23-release-2.2.md` |
-| Smoke test on the synthesized netlists | met on 78feaed (RTL of cd457ab) after the block RAM model gained its x4 mode; failed on cd457ab at time 0 on that model | `runs/2026-12-23-release-2.2.md` |
+| Full-size runs at 208 and 192 subcarriers | every rate, weights (15 frames each image), SNR reads of all 13 blocks, sweep beams, strobe landing (99.8 to 110.2 ns), pin capture, a prec reset, the unmask of a restored chain and the chain alignment (every chain from sample 14,453) pass in both images at 208 and 192; FULLSIZE FAIL on the late converter's three listed checks in each, whose list entries give their whole FAIL lines, so another figure fails the release summary | `runs/2026-12-24-release-2.3.md`, `runs/2026-12-23-fullsize-gate.md` |
+| Line coverage of 90% | met: 96.8% (4,301 of 4,443 lines), top-level runs alone 96.0% | `runs/2026-12-24-release-2.3.md` |
+| Smoke test on the synthesized netlists | met on 94cf28d | `runs/2026-12-24-release-2.3.md` |
 | Four-state run after reset, block RAM model of the netlist simulation | pass (in CI), with the flops that have no reset watched | `tests/test_four_state.py`, `tests/test_netlist.py` |
 | Synthesis without an ABC assertion | met: abc9 without `&mfs`, no assertion in either image | `tests/test_build.py` |
 | Design review checks | every row of `doc/design_review.rst` names its check with its result or says why none can exist, except DR-83 and DR-85 (listed below) | `runs/2026-12-23-review-checks.md`, `runs/2026-12-23-integration.md` |
@@ -109,16 +112,35 @@ Later commits change the README only.
 Every failing test is listed with its reason in `tests/known_failures.txt`, and every
 failing full-size check in `tests/known_fullsize_failures.txt`.
 
-- `proc` is the clock with the least margin in every image, 102.4 to 111.1 MHz against
-  100 (release 2.2, eight images). The receive front's deskew grew with the rule on summed
-  evidence, and the `proc` reset flop still sits free at the top edge of the die.
-- `make release` on cd457ab ends in RELEASE FAIL and exits 2 on the netlist smoke test
-  alone: the netlist simulation's block RAM model had no x4 mode, which the alignment
-  status's chain-mask RAM uses, and stopped both runs at time 0. The model gained the mode
-  in 78feaed and the smoke test passes there on the same RTL; the release target was not run
-  again as a whole (`runs/2026-12-23-release-2.2.md`).
+- `make release` on 94cf28d ends in RELEASE FAIL on two images alone: the router did not
+  finish point-to-point seed 2 (80,381 overused wires) and hub seed 3 (66,820) within the
+  6,000 s limit, so they have no timing, crossing or hold result. Seed 3 was the committed
+  seed, which is now 4. The first layout of the mends (1736d43) missed conv on two
+  point-to-point images (133.2 MHz lowest), proc on two hub images (93.2 MHz) and mem on
+  one (120.0 MHz), and the fixes of 94cf28d cleared every routed image. The SDRAM
+  controller's path to the host's capture read address, which crosses the die and set the
+  120.0 MHz, was left alone (`runs/2026-12-24-release-2.3.md`).
+- `proc` is the clock with the least margin in every image, 102.4 to 115.1 MHz against
+  100 (release 2.3, six routed images), and the `proc` reset flop still sits free at the
+  top edge of the die.
+- A lane clock that stops for under about ten `proc` cycles ends before the chain's sample
+  FIFO runs dry, and the heartbeat needs 64 cycles, so the stop is not flagged. The chain
+  then sits off by the samples it lost until the running deskew moves it or UNALIGNED
+  shows. The lane runs of `tests/test_top.py` mask FIFO_ERROR out of their STATUS reads.
+- The frame in which lock is lost measures no sweep beam, so its beams wait for the next
+  sweep. A strobe that has already started, or one issued while unlocked just before a
+  first lock (after a SERVE_BEAM write or the end of a codebook load), can still land in
+  symbols 0 and 1 of the new frame. The model marks a window as on its beam from
+  SWEEP_ENABLE and the lock alone, so the top-level checker's SNR prediction does not
+  follow cancelled strobes or run-time SWEEP_ENABLE changes. The runs of
+  `tests/test_top_sweep_rules.py` judge those cases from the pins instead.
+- The dual-clock FIFO's full flag takes the read pointer a cycle older than a compare
+  would, so a FIFO that is read while full takes its next write a cycle late.
+- A frame that lost its window 1 still writes ports 1 to 3 into the buffer half that it
+  does not hand over, and the next whole frame overwrites them.
 - The precoder alone was routed out of context at its defaults (point-to-point, 192 used
-  subcarriers), not as the hub at 208.
+  subcarriers), not as the hub at 208, and neither it nor the receive front was routed
+  alone again on the RTL of release 2.3.
 - The weight link eye is met only while the modem tracks it in service: 0.28 ns before the
   clock edge and 0.20 ns after it with only the early window end in reach (0.39 and 0.43 ns
   with both), limited by the receiver's assumed 0.30 ns setup and hold. After training
@@ -162,12 +184,14 @@ failing full-size check in `tests/known_fullsize_failures.txt`.
   the NCO table address in `bte_front_end` (7.76 ns) and seed 4 by the prefix peak into
   the enables of the check products in `bte_sync` (7.74 ns). No seed is set inside
   `bte_deskew`, whose worst path is 7.40 ns. Release 2.1 missed on seed 2 only (115.6
-  MHz, from the registered CORDIC start in `bte_sync` to the CORDIC step's reset). Every
-  routed image of release 2.2 meets `proc`, with 2.4 to 11.1% to spare.
-- The sample FIFO's write enable loop on each converter clock depends on where the placer
-  puts the FIFO's LUT RAM. Two images of the merged source missed `conv_0` at 149.5 and
-  144.9 MHz before the release, and holding the RAM in the converter's rectangle stalled
-  the legaliser, so it is left free. Every image of release 2.2 meets conv (lowest 168.0 MHz).
+  MHz, from the registered CORDIC start in `bte_sync` to the CORDIC step's reset). These
+  figures are from release 2.2's RTL, and every routed image of release 2.3 meets `proc`,
+  with 2.4 to 15.1% to spare.
+- The sample FIFO's LUT RAM is left free by the floorplan, because holding it in the
+  converter's rectangle stalled the legaliser, so its write enable can sit far from the
+  write pointer. With the full flag registered, the loop is the flag, the enable and back,
+  and every routed image of release 2.3 meets conv (lowest 160.5 MHz, where the first
+  layout of the mends had 133.2).
 - Hold allowances are assumed, not from a data sheet, and the IDDRX2F edge-clock to
   SCLK transfer and the pad captures are outside the check (specification, Hold). The
   hold check trusts the crossing check's endpoint listing, which classifies cells by
