@@ -68,9 +68,10 @@ a clean clone with an empty `build/` and an empty HOME, and the full-size runs a
 committed seed is 4. Every clock and hold is met on six of the eight images. The router did
 not finish point-to-point seed 2 and hub seed 3 within its 6,000 s limit, so the release
 summary ends in RELEASE FAIL on those two images alone. No ECO was made: both variants were
-placed and routed anew. Tests: `make test` on 94cf28d, 609 tests, 606 passed and 3 failed
-(all listed). The CI figure is in the last commit's message. Later commits change documents,
-test inputs of the release summary and the committed seed only.
+placed and routed anew. Tests: `.ci/run` on a clean clone of 0ff01bc with an empty HOME, 609 tests,
+606 passed and 3 failed (all listed), 15.5 minutes on 12 workers. Commits after 94cf28d
+change documents, the release summary's test inputs and the committed seed only, and the
+commit after 0ff01bc changes the README only.
 
 | Target | Result | Record |
 |---|---|---|
