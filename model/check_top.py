@@ -738,7 +738,8 @@ def snr_history(models, segments, registers, variant, config):
                     for block in list(range(config.blocks)) + [chanest.NOISE_BLOCK]:
                         key = (site, chanest.snr_address(c, window["beam"], block))
                         steps.setdefault(key, []).append((window["start"] + SNR_EARLIEST,
-                                                          window["start"] + SNR_LATEST, int(entries[c, block])))
+                                                          window["start"] + SNR_LATEST, int(entries[c, block]),
+                                                          bool(window.get("snr_optional"))))
         histories.append(steps)
     return histories
 
@@ -767,9 +768,12 @@ def check_snr_reads(report, events, models, segments, registers, variant, config
             site = address >> 12 if variant == 1 else 0
             history = histories[segment].get((site, address & 0xFFF), [])
             low, high = request["from"], int(fields[4])
-            certain = [v for _, latest, v in history if latest <= low]
-            candidates = {certain[-1] if certain else 0}
-            candidates |= {v for earliest, latest, v in history if earliest <= high and latest > low}
+            # a window that a strobe came near may have written its entry or not
+            certain = [(latest, v) for _, latest, v, optional in history if latest <= low and not optional]
+            candidates = {certain[-1][1] if certain else 0}
+            since = certain[-1][0] if certain else -1
+            candidates |= {v for earliest, latest, v, optional in history if earliest <= high and
+                           (latest > low or (optional and latest > since))}
             entry = value & 0x3FFFF
             reads += 1
             nonzero += entry != 0
@@ -1834,18 +1838,101 @@ def record_map(records):
     return out, duplicate
 
 
+# Strobes in measured windows
+
+# A strobe that leaves the pad while the aligned stage holds sample s switches
+# the array while the antenna receives samples s + R + 0.5 to s + R + 10.5
+# (Beam-training engine specification, Strobe window). The engine may give up
+# a window that the switch misses by up to NEAR_SAMPLES.
+RECEIVE_LATENCY = 42
+SWITCH_SAMPLES = (0.5, 10.5)
+NEAR_SAMPLES = 4
+
+
+def switch_gap(strobe, start):
+    """Samples between a strobe's switch and the FFT window from start to start + 255, zero where they meet."""
+    first = strobe["x"] + RECEIVE_LATENCY + SWITCH_SAMPLES[0]
+    last = strobe["x"] + RECEIVE_LATENCY + SWITCH_SAMPLES[1]
+    if last < start:
+        return start - last
+    if first > start + 255:
+        return first - start - 255
+    return 0
+
+
+def judged_strobes(strobes, registers):
+    """The strobes that the window rule applies to.
+
+    The switching figures hold while STROBE_LEAD is R - 10, its reset value,
+    so we stop at the first write of another lead. Such a run places its slot
+    strobes inside windows on purpose.
+    """
+    written = [when for when, where, value in registers.changes if where == 0x0100 and value & 0x7F != STROBE_LEAD]
+    stop = min(written + [math.inf])
+    return [strobe for strobe in strobes if strobe["time"] < stop]
+
+
+def judge_strobes(report, strobes, models, segment_of, handed, summary):
+    """Pilot and sweep windows measured while a strobe switched the array.
+
+    A frame whose pilot window (symbols 1 to 4) saw the switch must not hand
+    over. Where the run handed it nothing over, and also where a switch only
+    came near one of its pilot windows, the frame is marked spoiled, and the
+    model's results must be taken again. A sweep window that saw the switch
+    may write no SNR entry, and one that a switch came near may write it or
+    not. Returns the segments whose model frames were marked.
+    """
+    switched = []
+    marked = set()
+    for strobe in strobes:
+        number = segment_of(strobe["time"])
+        if not 0 <= number < len(models):
+            continue
+        for frame in models[number].frames:
+            for window in frame["windows"]:
+                if window["flush"]:
+                    continue
+                gap = switch_gap(strobe, window["start"])
+                if gap > NEAR_SAMPLES:
+                    continue
+                symbol = window["symbol"]
+                given = (number, frame["frame_count"]) in handed
+                if gap == 0:
+                    switched.append({"segment": number, "frame": frame["frame_count"], "symbol": symbol,
+                                     "x": strobe["x"], "offset": strobe["x"] - frame["b0"], "handed": given})
+                if symbol >= FIRST_SWEEP_SYMBOL:
+                    if gap == 0:
+                        window["on_beam"] = False
+                    elif window.get("on_beam"):
+                        window["snr_optional"] = True
+                elif given and gap == 0:
+                    report.fail("segment %d frame %d was handed over, but a strobe at %.1f ns (x %d, b0 + %d) "
+                                "switched the array in its window %d, samples %d to %d" %
+                                (number, frame["frame_count"], strobe["time"], strobe["x"],
+                                 strobe["x"] - frame["b0"], symbol, window["start"], window["start"] + 255))
+                elif not given and not frame.get("spoiled"):
+                    frame["spoiled"] = True
+                    marked.add(number)
+    summary["strobes_judged"] = len(strobes)
+    summary["strobe_switches"] = switched
+    summary["frames_spoiled"] = sorted([number, frame["frame_count"]] for number, model in enumerate(models)
+                                       for frame in model.frames if frame.get("spoiled"))
+    return marked
+
+
 # Relock after the remote restarts its frame timing
 
 def own_pilot_frames(model, nused):
     """Model frames that measured all four pilot windows themselves, each with the H of those windows.
 
     Only such a frame has weights of its own. A frame whose takeover skipped
-    window 1 has no port-0 pilot and must hand nothing over.
+    window 1 has no port-0 pilot and must hand nothing over, and so must one
+    that a strobe spoiled.
     """
     out = []
     for frame in model.frames:
         windows = {w["symbol"]: w for w in frame["windows"] if not w["flush"]}
-        if any(windows.get(k, {}).get("y_re") is None for k in range(1, 5)):
+        if frame.get("spoiled") or any(windows.get(k, {}).get("y_re") is None for k in range(1, 5)):
             continue
         h_re = np.zeros((4, 4, nused), dtype=np.int64)
         h_im = np.zeros((4, 4, nused), dtype=np.int64)
@@ -1917,8 +2004,9 @@ def check_relock_link(report, models, segments, registers, receiver, variant, co
 
 
 def check_relock_beams(report, events, run, models, segments, commons, registers, params, config, summary):
-    """Strobes against the frame timing in force: inside a frame's measured span only 0 to 180 ns after a
-    prefix start, and symbols 0 to 4 of every frame on SERVE_BEAM."""
+    """Strobes against the frame timing in force: inside the measured span of a frame that hands over only 0 to
+    180 ns after a prefix start, and symbols 0 to 4 of such a frame on SERVE_BEAM. A frame that hands nothing
+    over may take a strobe anywhere."""
     words, strobes, faults = read_beamformer(os.path.join(run, "beamformer.log"))
     for fault in faults[:10]:
         report.fail("beamformer pins: " + fault)
@@ -1954,6 +2042,7 @@ def check_relock_beams(report, events, run, models, segments, commons, registers
         last = max([w["start"] + 256 for w in kept.values()] + [b0 + 256])
         if last > last_x:
             break
+        handed = frame.get("hands_over", True)
 
         # strobes landing while the frame is measured
         for number, load in enumerate(loads):
@@ -1961,6 +2050,8 @@ def check_relock_beams(report, events, run, models, segments, commons, registers
             if not 0 <= into < (last - first) * SPAN_NS:
                 continue
             checked_strobes.add(number)
+            if not handed:
+                continue
             symbol = int(into // symbol_ns)
             after = landing(load, first + SYMBOL_LEN * symbol)
             if not LANDING_NS[0] <= after <= LANDING_NS[1]:
@@ -1968,7 +2059,7 @@ def check_relock_beams(report, events, run, models, segments, commons, registers
                             "outside %s ns" % (frame["frame_count"], load["time"], after, symbol, LANDING_NS))
 
         # the array over the measured samples of symbols 0 to 4
-        for symbol in range(FIRST_SWEEP_SYMBOL):
+        for symbol in range(FIRST_SWEEP_SYMBOL if handed else 0):
             if symbol == 0:
                 start = b0
             elif symbol in kept:
@@ -1984,9 +2075,37 @@ def check_relock_beams(report, events, run, models, segments, commons, registers
             if not before:
                 report.fail("frame %d symbol %d is measured before any strobe set the array" %
                             (frame["frame_count"], symbol))
-            elif before[-1]["beams"] != serve:
+                continue
+            # SERVE_BEAM may change during the run, so the array may also hold
+            # the value in force when its last strobe left
+            held = before[-1]
+            if held["beams"] not in (serve, serve_beams(registers.value(0x001C, held["time"]))):
                 report.fail("frame %d symbol %d is measured on beams %s, SERVE_BEAM is %s (strobe at %.1f ns)" %
-                            (frame["frame_count"], symbol, before[-1]["beams"], serve, before[-1]["time"]))
+                            (frame["frame_count"], symbol, held["beams"], serve, held["time"]))
+
+    # A new SERVE_BEAM reaches the array within 2.5 us without lock, and at
+    # the next symbol 0 slot with it. The sample index of the commit is taken
+    # from the last strobe before it.
+    def locked_at(time):
+        earlier = [strobe for strobe in strobes if strobe["time"] <= time]
+        if not earlier:
+            return False
+        x = earlier[-1]["x"] + (time - earlier[-1]["time"]) / SPAN_NS
+        return any(f.get("locked", True) and f["b0"] - CP_LEN <= x < f["b0"] - CP_LEN + config.frame_len
+                   for f in model.frames)
+
+    for fields in events:
+        if fields[0] != "W" or int(fields[2], 16) != 0x001C or len(fields) < 6:
+            continue
+        committed = int(fields[5])
+        wanted = serve_beams(int(fields[3], 16))
+        holding = [load for load in loads if load["time"] <= committed]
+        if holding and holding[-1]["beams"] == wanted:
+            continue
+        reach = 2500 + (config.frame_len * SPAN_NS if locked_at(committed) else 0)
+        if not any(committed < load["time"] <= committed + reach and load["beams"] == wanted for load in loads):
+            report.fail("SERVE_BEAM %s written at %d ns was not strobed within %.1f us" %
+                        (wanted, committed, reach / 1000))
     summary["relock_strobes_checked"] = len(checked_strobes)
     summary["relock_serving_symbols"] = serving_symbols
 
@@ -2322,6 +2441,14 @@ def check(args, report, summary):
             time = int(fields[1])
             descriptors.append({"time": time, "frame": int(fields[2]), "half": int(fields[3]),
                                 "site": int(fields[4]), "index": int(fields[5]), "segment": segment_at(time)})
+
+    # Strobes that switched the array inside measured windows, against the
+    # frames that the run handed over
+    handed = {(d["segment"], d["frame"]) for d in descriptors}
+    strobes = judged_strobes(read_beamformer(os.path.join(args.run, "beamformer.log"))[1], registers)
+    for number in judge_strobes(report, strobes, models, segment_at, handed, summary):
+        models[number]._result()
+
     expected_frames = {}
     for number, model in enumerate(models):
         last_index = len(segments[number]["index"])
@@ -2776,10 +2903,10 @@ def check(args, report, summary):
                        segment_at, receiver, lock_time, frame_len, summary)
     elif scenario == "unaligned":
         check_unaligned_run(report, events, models, segment_at, summary)
-    elif scenario in ("relock_window", "relock_sweep"):
+    elif scenario in ("relock_window", "relock_sweep", "relock_strobe"):
         summary["relock_cases"] = relock_case(models[0], config) if models else []
         check_relock_link(report, models, segments, registers, receiver, variant, config, marks["end"][0][1], summary)
-        if scenario == "relock_sweep":
+        if scenario != "relock_window":
             check_relock_beams(report, events, args.run, models, segments, commons, registers, params, config,
                                summary)
     elif scenario in ("sweep_loss", "sweep_gate", "sweep_off"):

@@ -64,14 +64,17 @@ def made_frame(count, b0):
     return {"frame_count": count, "b0": b0, "windows": windows}
 
 
-def judged_beams(tmp_path, moved=None, serve_return=True):
+def judged_beams(tmp_path, moved=None, serve_return=True, added=None, handed=True, written=None):
     """Check a sweep of two frames whose strobes land 50 ns into their prefixes.
 
     moved gives one strobe another landing, as (frame, symbol, ns after that
-    symbol's prefix starts). Without serve_return the array stays on frame 0's
-    last sweep beam into frame 1.
+    symbol's prefix starts), and added one more SERVE_BEAM strobe in the same
+    terms. Without serve_return the array stays on frame 0's last sweep beam
+    into frame 1. Without handed frame 1 hands nothing over. written logs a
+    SERVE_BEAM write as (ns, word) that the registers do not take.
     """
     frames = [made_frame(0, FIRST_B0), made_frame(1, FIRST_B0 + SHORT.frame_len)]
+    frames[1]["hands_over"] = handed
 
     # With no wander and no skew a strobe at t lands t + 160 - 10 x ns after sample x arrives.
     def time_of(x, after):
@@ -83,6 +86,8 @@ def judged_beams(tmp_path, moved=None, serve_return=True):
             loads.append((frame, symbol, (10 * frame["frame_count"] + symbol + 10,) * 4))
     if serve_return:
         loads.append((frames[1], 0, SERVE))
+    if added:
+        loads.append((frames[added[0]], added[1], SERVE))
     timed = []
     for load in loads:
         if len(load) == 2:
@@ -92,16 +97,20 @@ def judged_beams(tmp_path, moved=None, serve_return=True):
         after = 50.0
         if moved and moved[:2] == (frame["frame_count"], symbol):
             after = moved[2]
+        if added and beams == SERVE and added[:2] == (frame["frame_count"], symbol):
+            after = added[2]
         timed.append((time_of(frame["b0"] + 288 * symbol - 32, after), beams))
     lines = []
     for time, beams in sorted(timed):
         for subarray, beam in enumerate(beams):
             lines.append("B %.3f 0 %d 24 %06x" % (time - 1500.0, subarray, 0x010000 | beam))
-        lines.append("T %.3f 0" % time)
+        lines.append("T %.3f %d" % (time, round((time + 160.0) / 10.0)))
         lines.append("t %.3f 0" % (time + 40.0))
     (tmp_path / "beamformer.log").write_text("\n".join(lines) + "\n")
 
     events = [["O", "0", "5.0", "0.0", "0.0", "11000.0"]]
+    if written:
+        events.append(["W", "%d" % written[0], "001c", "%08x" % written[1], "0", "%d" % written[0], "0"])
     serve_word = sum(beam << (8 * s) for s, beam in enumerate(SERVE))
     registers = check_top.Registers([["W", "0", "001c", "%08x" % serve_word]])
     params = {"skew": [0, 0, 0, 0], "arrival": 0.0}
@@ -129,3 +138,83 @@ def test_beam_check_fails_a_bad_sweep(tmp_path, case, wanted):
                "sweep": dict(serve_return=False)}[case]
     failures, _ = judged_beams(tmp_path, **options)
     assert any(wanted in failure for failure in failures), failures
+
+
+# A strobe in frame 1's window 1 fails only where frame 1 hands over
+def test_beam_check_allows_a_strobe_in_a_frame_that_hands_nothing_over(tmp_path):
+    failures, summary = judged_beams(tmp_path, added=(1, 1, 1000.0), handed=False)
+    assert failures == [] and summary["relock_serving_symbols"] == 5, failures
+
+
+@pytest.mark.parametrize("wanted", [
+    "frame 1: strobe at 42200.0 ns lands 1000.0 ns after the prefix of symbol 1 starts",
+    "frame 1 symbol 1: strobe at 42200.0 ns lands 720.0 ns into its measured samples",
+])
+def test_beam_check_fails_a_strobe_in_a_frame_that_hands_over(tmp_path, wanted):
+    failures, _ = judged_beams(tmp_path, added=(1, 1, 1000.0))
+    assert any(wanted in failure for failure in failures), failures
+
+
+# The window rule on made-up strobes against the same two frames. Window k
+# starts at b0 + 288 k - 4, and a strobe at sample s switches the array from
+# s + 42.5 to s + 52.5.
+
+def judged_windows(xs, handed=(0, 1)):
+    model = MadeModel([made_frame(0, FIRST_B0), made_frame(1, FIRST_B0 + SHORT.frame_len)])
+    for frame in model.frames:
+        for window in frame["windows"]:
+            window["on_beam"] = window["symbol"] >= 5
+    strobes = [{"time": 10.0 * x, "x": x} for x in xs]
+    report = check_top.Report()
+    summary = {}
+    marked = check_top.judge_strobes(report, strobes, [model], lambda time: 0, {(0, n) for n in handed}, summary)
+    return report.failures, summary, marked, model.frames
+
+
+def test_window_rule_passes_slot_strobes():
+    b0 = FIRST_B0 + SHORT.frame_len
+    failures, summary, marked, frames = judged_windows([b0 + 288 * k - 64 for k in range(2, SHORT.nsym)])
+    assert failures == [] and summary["strobe_switches"] == [] and not marked
+    assert all(w["on_beam"] == (w["symbol"] >= 5) and "snr_optional" not in w for w in frames[1]["windows"])
+
+
+def test_window_rule_fails_a_handed_over_frame():
+    b0 = FIRST_B0 + SHORT.frame_len
+    failures, summary, marked, frames = judged_windows([b0 + 270])
+    assert failures == ["segment 0 frame 1 was handed over, but a strobe at 41500.0 ns (x 4150, b0 + 270) switched "
+                        "the array in its window 1, samples 4164 to 4419"], failures
+    assert summary["strobe_switches"] == [{"segment": 0, "frame": 1, "symbol": 1, "x": 4150, "offset": 270,
+                                           "handed": True}]
+
+
+@pytest.mark.parametrize("offset", [270, 288 * 3 - 40, 288 - 59])
+def test_window_rule_spoils_a_frame_that_hands_nothing_over(offset):
+    b0 = FIRST_B0 + SHORT.frame_len
+    failures, summary, marked, frames = judged_windows([b0 + offset], handed=(0,))
+    assert failures == [] and marked == {0} and frames[1].get("spoiled") and not frames[0].get("spoiled")
+    assert summary["frames_spoiled"] == [[0, 1]]
+
+
+def test_window_rule_lets_a_near_frame_hand_over():
+    b0 = FIRST_B0 + SHORT.frame_len
+    failures, summary, marked, frames = judged_windows([b0 + 288 - 59])
+    assert failures == [] and summary["strobe_switches"] == [] and not marked
+
+
+@pytest.mark.parametrize("offset,on_beam,optional", [(288 * 6 - 40, False, False), (288 * 6 - 59, True, True)])
+def test_window_rule_on_a_sweep_window(offset, on_beam, optional):
+    b0 = FIRST_B0 + SHORT.frame_len
+    failures, summary, marked, frames = judged_windows([b0 + offset])
+    window = next(w for w in frames[1]["windows"] if w["symbol"] == 6)
+    assert failures == [] and not marked
+    assert window["on_beam"] == on_beam and window.get("snr_optional", False) == optional
+
+
+# A SERVE_BEAM write in frame 1, after the array has returned to the serving
+# beam, and one that no strobe carries to the array
+@pytest.mark.parametrize("word,wanted", [(0x27262726, None),
+                                         (0x05050505, "SERVE_BEAM (5, 5, 5, 5) written at 39000 ns was not "
+                                                      "strobed within 31.3 us")])
+def test_beam_check_on_a_serve_write(tmp_path, word, wanted):
+    failures, _ = judged_beams(tmp_path, written=(39000, word))
+    assert failures == [] if wanted is None else any(wanted in failure for failure in failures), failures

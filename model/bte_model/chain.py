@@ -690,9 +690,11 @@ class ProcChain:
                 window["fft_im"] = pos_im
 
             # The channel estimate samples the mask, frame counter and site at symbol 1
-            # and flips its half only when the same frame has written symbol 4.
+            # and flips its half only when the same frame has written symbol 4. A
+            # frame that the checker marks spoiled, because a strobe switched the
+            # array in one of its pilot windows, counts as one without symbol 1.
             symbols = {w["symbol"]: w for w in frame["windows"] if not w["flush"]}
-            whole = 1 in symbols and symbols[1]["y_re"] is not None
+            whole = 1 in symbols and symbols[1]["y_re"] is not None and not frame.get("spoiled")
             if whole:
                 held = {"mask": symbols[1]["mask"], "frame_count": frame["frame_count"], "site": frame["site"]}
             frame["hands_over"] = whole and PILOT_SYMBOLS in symbols and symbols[PILOT_SYMBOLS]["y_re"] is not None
