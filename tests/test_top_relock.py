@@ -7,6 +7,7 @@ from test_top import CASES, ROOT, simulate, stream
 
 WINDOW = CASES / "relock_window"
 SWEEP = CASES / "relock_sweep"
+SILENT = CASES / "silent"
 
 
 def serve_word(cases):
@@ -41,6 +42,28 @@ def test_relock_between_sweep_windows(name):
     case = relock(summary)
     assert case["between_sweep_windows"] and case["takeover"] == case["decision"] - 8, case
     assert summary["relock_serving_symbols"] >= 5 * 10 and summary["relock_strobes_checked"] > 0, summary
+
+
+# The remote leaves out four preambles, and the host writes SERVE_BEAM while
+# the unit is without lock. The hold strobe leaves before the frame strobe of
+# the new lock's first frame, at b0 + 288, and switches the array in its
+# window 1 ("before"). In "begun" proc takes the value at b0 + 180, which the
+# bench forces because the host crossing cannot place it there, so the strobe
+# is high when the frame strobe comes. The frame hands nothing over, and the
+# next frames reach the link with their own weights.
+@pytest.mark.parametrize("name", ["p2p", "hub"])
+@pytest.mark.parametrize("case,option,leaves", [("before", "+take=170", (263, 283)),
+                                                ("begun", "+force=180", (285, 288))])
+def test_relock_serve_strobe_in_window_one(name, case, option, leaves):
+    summary = simulate(name, "relock_strobe", SILENT, [f"+serve={serve_word(SILENT):08x}", option],
+                       run=f"{name}_relock_strobe_{case}")
+    case_frame = relock(summary)["frame"]
+    switches = [s for s in summary["strobe_switches"] if s["frame"] == case_frame]
+    assert [s["symbol"] for s in switches] == [1], summary["strobe_switches"]
+    assert leaves[0] <= switches[0]["offset"] <= leaves[1] and not switches[0]["handed"], switches
+    assert not any(s["handed"] for s in summary["strobe_switches"]), summary["strobe_switches"]
+    counts = summary["relock_link_counts"]
+    assert case_frame not in counts and case_frame + 1 in counts and case_frame + 2 in counts, counts
 
 
 # The strobe and beam check on made-up schedules of two frames

@@ -708,7 +708,7 @@ module tb_top;
         expect_read(A_STATUS, 32'h00700000, lock_mask);
         expect_read(A_DESKEW, 32'h00008888, 32'hFFFFFFFF);
         if (scenario == "sweep" || scenario == "relock_window" || scenario == "relock_sweep" ||
-            scenario == "sweep_loss" || scenario == "sweep_gate" || scenario == "sweep_off") begin
+            scenario == "relock_strobe" || scenario == "sweep_loss" || scenario == "sweep_gate" || scenario == "sweep_off") begin
             qspi_write(A_SERVE_BEAM, serve_word);
             expect_read(A_SERVE_BEAM, serve_word, 32'hFFFFFFFF);
         end
@@ -931,6 +931,9 @@ module tb_top;
             end_frames = 1;
         end else if (scenario == "relock_window" || scenario == "relock_sweep") begin
             run_relock;
+            end_frames = 1;
+        end else if (scenario == "relock_strobe") begin
+            run_relock_strobe;
             end_frames = 1;
         end else if (scenario == "lane_stop") begin
             run_lane_stop;
