@@ -20,7 +20,7 @@ module bte_chan_est #(
     input  wire [79:0]  fft_re,
     input  wire [79:0]  fft_im,
     /* verilator lint_off UNUSEDSIGNAL */
-    // tag bits 23:18 carry nothing for this unit
+    // tag bits 23:20 carry nothing for this unit
     input  wire [23:0]  fft_tag,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [15:0]  frame_count,
@@ -96,10 +96,12 @@ module bte_chan_est #(
     wire [5:0] symbol_now = fft_start ? fft_tag[5:0] : window_symbol;
     wire [5:0] beam_now = fft_start ? fft_tag[11:6] : window_beam;
     wire       flush_now = fft_start ? fft_tag[16] : window_flush;
-    wire       off_beam_now = fft_start ? fft_tag[18] : window_off_beam;
+    wire       off_beam_now = fft_start ? fft_tag[18] || fft_tag[19] : window_off_beam;
     wire       symbol_one_start = fft_valid && fft_start && fft_tag[5:0] == 6'd1 && !fft_tag[16];
     wire [3:0] mask_now = symbol_one_start ? fft_tag[15:12] : frame_mask;
     wire       frame_first = fft_valid && fft_start && fft_tag[17];
+    wire       pilot_switched = fft_valid && fft_start && fft_tag[19] && !fft_tag[16] &&
+                                fft_tag[5:0] >= 6'd1 && fft_tag[5:0] <= 6'd4;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -117,7 +119,7 @@ module bte_chan_est #(
                 window_symbol <= fft_tag[5:0];
                 window_beam <= fft_tag[11:6];
                 window_flush <= fft_tag[16];
-                window_off_beam <= fft_tag[18];
+                window_off_beam <= fft_tag[18] || fft_tag[19];
             end
             if (sample_in_window)
                 window_active <= fft_pos != 8'd255;
@@ -130,8 +132,9 @@ module bte_chan_est #(
 
             // A frame that opens on a later window lost its symbol 1 to a
             // takeover. The port-0 rows in its half belong to another frame,
-            // so its symbol 4 hands nothing over.
-            frame_whole <= symbol_one_start || (frame_whole && !frame_first);
+            // so its symbol 4 hands nothing over. Nor does a frame in which
+            // the array switched during a pilot window.
+            frame_whole <= !pilot_switched && (symbol_one_start || (frame_whole && !frame_first));
         end
 
     // stage a: classify the window and the bin

@@ -6,7 +6,9 @@
 // output are tracked from the input side.
 `default_nettype none
 module bte_fft256 #(
-    parameter TAG_WIDTH = 24
+    parameter TAG_WIDTH = 24,
+    // tag bits that count if set on any sample of the window
+    parameter [TAG_WIDTH-1:0] STICKY_TAG = {TAG_WIDTH{1'b0}}
 ) (
     input  wire                 clk,
     input  wire                 rst,
@@ -68,6 +70,8 @@ module bte_fft256 #(
     always @(posedge clk) begin
         if (in_valid && in_start)
             window_tag <= in_tag;
+        else if (in_valid)
+            window_tag <= window_tag | (in_tag & STICKY_TAG);
         if (window_done)
             finished_tag <= window_tag;
     end

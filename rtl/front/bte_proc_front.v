@@ -24,6 +24,8 @@ module bte_proc_front #(
     input  wire        sweep_enable,
     input  wire        strobed_sweep,
     input  wire [5:0]  strobed_beam,
+    input  wire        switch_valid,
+    input  wire [15:0] switch_first,
 
     output wire        out_valid,
     output wire        out_start,
@@ -202,6 +204,8 @@ module bte_proc_front #(
         .sweep_enable(sweep_enable),
         .strobed_sweep(strobed_sweep),
         .strobed_beam(strobed_beam),
+        .switch_valid(switch_valid),
+        .switch_first(switch_first),
         .out_valid(out_valid),
         .out_start(out_start),
         .out_re(out_re),

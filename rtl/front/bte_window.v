@@ -19,6 +19,8 @@ module bte_window #(
     input  wire        sweep_enable,
     input  wire        strobed_sweep,
     input  wire [5:0]  strobed_beam,
+    input  wire        switch_valid,
+    input  wire [15:0] switch_first,
 
     output reg         out_valid,
     output reg         out_start,
@@ -150,6 +152,42 @@ module bte_window #(
             end
         end
 
+    // Array switches
+    // Each strobe names the 16 samples over which the array may switch. A
+    // span announced before the last one has passed is merged into it, which
+    // can only mark more samples. A window holding any marked sample gets
+    // bit 19, and the channel estimate measures nothing in it.
+    localparam [15:0] SWITCH_SPAN = 16'd15;
+
+    reg         span_valid;
+    reg  [15:0] span_first, span_last, span_width;
+    wire        marked = span_valid && (delayed_index - span_first) <= span_width;
+    wire        span_end = delayed_valid && delayed_index == span_last;
+    reg         switched;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            span_valid <= 1'b0;
+        else if (switch_valid)
+            span_valid <= 1'b1;
+        else if (span_end)
+            span_valid <= 1'b0;
+
+    always @(posedge clk) begin
+        if (switch_valid) begin
+            if (!span_valid || span_end)
+                span_first <= switch_first;
+            span_last <= switch_first + SWITCH_SPAN;
+        end
+        span_width <= span_last - span_first;
+    end
+
+    always @(posedge clk)
+        if (starting)
+            switched <= marked;
+        else if (delayed_valid && in_window)
+            switched <= switched || marked;
+
     // Distance to the next window start
     // We count down to the start instead of comparing indices, so the start
     // and skip decisions come straight from flip-flops. The zero flag is
@@ -178,7 +216,7 @@ module bte_window #(
         emit_tag <= starting ? start_tag : tag;
         out_re <= emit_zero ? 48'd0 : emit_data[95:48];
         out_im <= emit_zero ? 48'd0 : emit_data[47:0];
-        out_tag <= emit_tag;
+        out_tag <= {emit_tag[23:20], emit_tag[19] || (switched && !emit_tag[16]), emit_tag[18:0]};
     end
 
 endmodule

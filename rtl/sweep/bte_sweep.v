@@ -42,6 +42,10 @@ module bte_sweep #(
     output reg         strobed_sweep,
     output reg  [5:0]  strobed_beam,
 
+    // samples over which the last strobe switches the array
+    output reg         switch_valid,
+    output reg  [15:0] switch_first,
+
     // beamformer pads, bank 0
     output wire [3:0]  bf_sclk,
     output wire [3:0]  bf_mosi,
@@ -69,6 +73,7 @@ module bte_sweep #(
     localparam [15:0] LOAD_ROOM = 16'd112;
     localparam [6:0]  LEAD_MAX = 7'd100;
     localparam [6:0]  LEAD_RESET = 7'd32;
+    localparam [15:0] SWITCH_AHEAD = 16'd9;
     localparam [5:0]  LAST_SYMBOL = LAST[5:0];
 
     localparam [1:0] KIND_SERVE = 2'd0, KIND_SWEEP = 2'd1, KIND_PHASE = 2'd2, KIND_GAIN = 2'd3;
@@ -389,6 +394,22 @@ module bte_sweep #(
                 strobed_beam <= held_beam[5:0];
             end
         end
+
+    // Switch span of every strobe
+    // The pad rises on the edge after the first strobe cycle, at sample s,
+    // and the antenna is then receiving sample s + L + 10 with L set to the
+    // receive latency less ten. The array switches from there to 10 samples
+    // on, and two samples of latency change and the pad delay either way give
+    // s + L + 8 to s + L + 23. A slotted strobe keeps that span in its prefix,
+    // so only a strobe that no slot timed can put it in a window.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            switch_valid <= 1'b0;
+        else
+            switch_valid <= strobe && !strobe_late;
+
+    always @(posedge clk)
+        switch_first <= x_index + {9'd0, lead} + SWITCH_AHEAD;
 
     always @(posedge clk or posedge rst)
         if (rst) begin

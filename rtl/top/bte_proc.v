@@ -22,6 +22,8 @@ module bte_proc #(
     input  wire         sweep_enable,
     input  wire         strobed_sweep,
     input  wire [5:0]   strobed_beam,
+    input  wire         switch_valid,
+    input  wire [15:0]  switch_first,
     input  wire [2:0]   site_offset,
 
     // channel buffer write side
@@ -92,6 +94,8 @@ module bte_proc #(
         .sweep_enable(sweep_enable),
         .strobed_sweep(strobed_sweep),
         .strobed_beam(strobed_beam),
+        .switch_valid(switch_valid),
+        .switch_first(switch_first),
         .out_valid(window_valid),
         .out_start(window_start),
         .out_re(window_re),
@@ -134,7 +138,8 @@ module bte_proc #(
     generate
         for (chain = 0; chain < 4; chain = chain + 1) begin : g_fft
             bte_fft256 #(
-                .TAG_WIDTH(24)
+                .TAG_WIDTH(24),
+                .STICKY_TAG(24'h080000)
             ) u_fft (
                 .clk(clk),
                 .rst(rst),

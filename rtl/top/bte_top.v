@@ -427,21 +427,27 @@ module bte_top #(
     // A chain that is not lost starts with eight samples and is read no faster
     // than it is written, so an empty FIFO means that its writes stopped. A lost
     // chain's FIFO is held in reset and reads as empty, which chain_lost masks.
-    // Both flags are registered because they leave the converter regions for
-    // the recovery controller and the host bridge across the die.
-    reg [3:0] fifo_underflow_held, fifo_overflow_held;
+    // A chain that the heartbeat found stopped while it was read has delivered
+    // fewer samples than it was read for, even if it was lost before its FIFO
+    // ran dry, so that loss counts as a FIFO fault as well. The flags are
+    // registered because they leave the converter regions for the recovery
+    // controller and the host bridge across the die.
+    reg [3:0] fifo_underflow_held, fifo_overflow_held, fifo_short_held;
+    wire [3:0] stall_lost;
 
     always @(posedge proc_clk or posedge proc_rst)
         if (proc_rst) begin
             fifo_underflow_held <= 4'b0000;
             fifo_overflow_held <= 4'b0000;
+            fifo_short_held <= 4'b0000;
         end else begin
             fifo_underflow_held <= fifo_empty & ~chain_lost;
             fifo_overflow_held <= {fifo_level[19], fifo_level[14], fifo_level[9], fifo_level[4]} & ~chain_lost;
+            fifo_short_held <= stall_lost & ~proc_host_mask;
         end
 
     assign fifo_underflow = fifo_underflow_held;
-    assign fifo_error = fifo_underflow_held | fifo_overflow_held;
+    assign fifo_error = fifo_underflow_held | fifo_overflow_held | fifo_short_held;
 
     bte_conv_recovery #(
         .CHAINS(4)
@@ -459,6 +465,7 @@ module bte_top #(
         .capture_rst(capture_rst),
         .fifo_rst(fifo_rst),
         .chain_lost(chain_lost),
+        .stall_lost(stall_lost),
         .lane_error_seen(lane_error_seen)
     );
 
@@ -475,6 +482,8 @@ module bte_top #(
     wire [5:0]   sweep_beam;
     wire         strobed_sweep;
     wire [5:0]   strobed_beam;
+    wire         switch_valid;
+    wire [15:0]  switch_first;
     wire         x_valid;
     // The sweep times its slots from the low 16 bits, and the full index is
     // kept for the testbench logs.
@@ -501,6 +510,8 @@ module bte_top #(
         .sweep_enable(proc_sweep_enable),
         .strobed_sweep(strobed_sweep),
         .strobed_beam(strobed_beam),
+        .switch_valid(switch_valid),
+        .switch_first(switch_first),
         .site_offset(proc_site_offset),
         .h_write_enable(h_write_enable),
         .h_write_address(h_write_address),
@@ -748,6 +759,8 @@ module bte_top #(
         .timed(sweep_timed),
         .strobed_sweep(strobed_sweep),
         .strobed_beam(strobed_beam),
+        .switch_valid(switch_valid),
+        .switch_first(switch_first),
         .bf_sclk(bf_sclk),
         .bf_mosi(bf_mosi),
         .bf_cs_n(bf_cs_n),

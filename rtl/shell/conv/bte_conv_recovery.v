@@ -1,9 +1,10 @@
 // Watches the four capture chains from proc and brings a lost chain back.
-// A chain is lost when its heartbeat stalls for 64 cycles, when its lane error
-// is set, when its FIFO fills or runs empty, or while its software reset is
-// set. Once its heartbeat runs again, the edge clock is stopped, the divider
-// reset and restarted, the capture reset released, and the chain rejoins when
-// it is aligned and its FIFO holds eight samples.
+// A chain is lost when its heartbeat stalls for 64 cycles, or for a single
+// cycle once it fills or runs, when its lane error is set, when its FIFO
+// fills or runs empty, or while its software reset is set. Once its heartbeat
+// runs again, the edge clock is stopped, the divider reset and restarted, the
+// capture reset released, and the chain rejoins when it is aligned and its
+// FIFO holds eight samples.
 `default_nettype none
 module bte_conv_recovery #(
     parameter CHAINS = 4
@@ -23,6 +24,7 @@ module bte_conv_recovery #(
     output reg  [CHAINS-1:0]     capture_rst,
     output reg  [CHAINS-1:0]     fifo_rst,
     output reg  [CHAINS-1:0]     chain_lost,
+    output reg  [CHAINS-1:0]     stall_lost,
     output wire [CHAINS-1:0]     lane_error_seen
 );
 
@@ -62,6 +64,10 @@ module bte_conv_recovery #(
 
             // Heartbeat watch. The Gray count can move more than once per proc
             // cycle, so the synchronized value is only compared, never decoded.
+            // conv runs at 1.5 times proc, so every proc period holds an edge
+            // at least a third of a period from both sampling edges, and a
+            // running lane clock moves the count on every cycle. A cycle
+            // without a move is a stop of at least two samples.
             reg [3:0] beat_last;
             reg [6:0] stall_count;
             reg [5:0] alive_count;
@@ -80,7 +86,7 @@ module bte_conv_recovery #(
                         stall_count <= 7'd0;
                     else if (!stalled)
                         stall_count <= stall_count + 7'd1;
-                    if (stall_count >= 7'd4)
+                    if (!moved)
                         alive_count <= 6'd0;
                     else if (!alive)
                         alive_count <= alive_count + 6'd1;
@@ -89,6 +95,7 @@ module bte_conv_recovery #(
             // rejoin sequence
             wire [4:0] level = fifo_level[5*c +: 5];
             wire       fault = stalled || error_sync || soft_sync;
+            wire       stopped = !moved;
             reg  [2:0] state;
             reg  [9:0] count;
 
@@ -101,8 +108,10 @@ module bte_conv_recovery #(
                     capture_rst[c] <= 1'b1;
                     fifo_rst[c] <= 1'b1;
                     chain_lost[c] <= 1'b1;
+                    stall_lost[c] <= 1'b0;
                 end else begin
                     count <= count + 10'd1;
+                    stall_lost[c] <= 1'b0;
 
                     case (state)
                         // The edge clock and divider are left running while
@@ -154,7 +163,7 @@ module bte_conv_recovery #(
                             end
 
                         FILL:
-                            if (fault || count == FILL_TIMEOUT) begin
+                            if (fault || stopped || count == FILL_TIMEOUT) begin
                                 state <= LOST;
                                 capture_rst[c] <= 1'b1;
                                 fifo_rst[c] <= 1'b1;
@@ -164,11 +173,12 @@ module bte_conv_recovery #(
                             end
 
                         default:
-                            if (fault || level == 5'd16 || fifo_underflow[c]) begin
+                            if (fault || stopped || level == 5'd16 || fifo_underflow[c]) begin
                                 state <= LOST;
                                 capture_rst[c] <= 1'b1;
                                 fifo_rst[c] <= 1'b1;
                                 chain_lost[c] <= 1'b1;
+                                stall_lost[c] <= stopped;
                             end
                     endcase
                 end

@@ -300,13 +300,14 @@ module tb_capture;
         measure_rejoin(1, REJOIN_BOUND, "stop_rejoin");
         check(others_clean(1), "others_run_through_stop");
 
-        // chain 0 stops with the underflow check masked, so only the heartbeat can see it
+        // chain 0 stops with the underflow check masked, so only the heartbeat
+        // can see it, and it must do so in the first proc cycle without a move
         wait_proc(300);
         snapshot;
         underflow_mask[0] = 1'b1;
         stop[0] = 1'b1;
         measure_loss(0, DETECT_BOUND, "stall_detected");
-        check(cycles >= 64, "stall_not_early");
+        check(cycles <= 6, "stall_within_six_cycles");
         #2000 stop[0] = 1'b0;
         underflow_mask[0] = 1'b0;
         measure_rejoin(0, REJOIN_BOUND, "stall_rejoin");

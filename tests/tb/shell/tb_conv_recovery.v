@@ -332,13 +332,13 @@ module tb_conv_recovery;
         expect_rejoin(1);
         wait_cycles(50);
 
-        // one missed lane clock pulse (DR-16)
+        // one missed lane clock pulse (DR-16), seen by the heartbeat or, a few
+        // cycles later, by the lane check
         quiet = 4'b1011;
         miss_pulse[2] = 1'b1;
-        wait (lane_error[2]);
+        expect_lost_within(2, 12);
         t_reference[2] = cycle;
         miss_pulse[2] = 1'b0;
-        expect_lost_within(2, 4);
         expect_rejoin(2);
         wait_cycles(50);
 
