@@ -554,9 +554,9 @@ module bte_deskew #(
             wire       sure_now = !judge_kept_moved || known_now;
 
             // A restore ends on the first good window after the return. A
-            // latency change found without a restart is a dropout of whole
-            // samples (or a host mask that let the FIFO fill by one), and is
-            // corrected in the same way.
+            // latency change found without a restart comes from a host mask
+            // that let the FIFO fill by one, since the recovery takes any stop
+            // of the lane clock as a loss, and is corrected in the same way.
             wire       restore_now = judge && judge_good && judge_restoring;
             wire       slip_now = judge && judge_good && !judge_restoring && judge_kept_valid && sure_now &&
                                   change_now != 5'd0;
