@@ -217,15 +217,16 @@ also shows in ACTIVE_MASK for as long as it is lost. The bring-up of a chain
 after a reset sets no sticky bit.
 
 FIFO_ERROR is set together with LANE_ERROR when a chain that is not lost finds
-its sample FIFO empty or full, and the chain is lost at once. A lane clock that
-stops for 12 cycles or more on a chain in use empties its FIFO, or fills it
-if the clock returns just before, so the stop sets FIFO_ERROR, LANE_ERROR and
-the chain's LANE_LOST, LANE_ERROR and FIFO_ERROR interrupt sources, and the
-chain shows in ACTIVE_MASK until it has rejoined. For a stop of 30 cycles the
-lost flag rises 16 cycles after the stop. A stop of under about ten cycles
-ends before the FIFO runs dry and is not flagged. A chain masked by the host
-keeps its FIFO filled, so a stop there sets LANE_ERROR alone, through the
-heartbeat.
+its sample FIFO empty or full, and the chain is lost at once. A lane clock
+that stops on a chain in use, for two samples (20 ns) or longer, is caught by
+the chain's heartbeat before its FIFO runs dry. The chain is lost 3 to 5
+``proc`` cycles after the last edge and masked from its first missing sample
+on, and since it was read for samples that never came, the stop sets
+FIFO_ERROR, LANE_ERROR and the chain's LANE_LOST, LANE_ERROR and FIFO_ERROR
+interrupt sources. The chain shows in ACTIVE_MASK until it has rejoined. A
+chain masked by the host keeps its FIFO filled, so a stop there sets
+LANE_ERROR alone. A FIFO that fills by one sample under a host mask is no
+stop and raises nothing.
 
 The four status_led pins show levels of the same kind, straight from their
 domains: bit 3 every PLL locked, bit 2 LOCK, bit 1 some chain lost, and bit 0
@@ -1018,8 +1019,14 @@ predicted as usual, and the unit is without lock from that decision on.
 
 A new lock cannot give symbols 0 and 1 of its first frame a slot, because
 its ``frame_strobe`` comes after symbol 1 has begun. Those symbols are
-measured on the beams that the array already holds, which is the serving
-beam unless SERVE_BEAM changed or a load ended just before. Every
+measured on the beams that the array already holds. The serving write of a
+SERVE_BEAM change or of a load that ended while unlocked is timed by no slot,
+and its strobe can switch the array while one of them is measured. The
+engine knows the samples over which each strobe can switch the array
+(Beam-training engine specification, Strobe window), and a frame in which
+that happened during a pilot window hands nothing over, so the modem never
+gets weights from it. A sweep window in which it happened writes no SNR
+entry. Every
 ``frame_strobe`` also drops the strobe of a beam select in progress, if the
 ``frame_strobe`` comes in the cycle before CS_N falls or in cycles 0 to 101
 of the word. Such a word was timed for another frame, or for no frame at
@@ -1033,7 +1040,7 @@ checked again in symbol 3.
 While the front is locked, and in the frame in which lock is lost, every
 strobe therefore leaves in a slot and lands 0 to 180 ns after a prefix
 starts (Beam-training engine specification, Strobe window), and symbols 0
-to 4 of every frame see the serving beam.
+to 4 of every frame that is handed over see the serving beam.
 
 A codebook load runs without lock as fast as the word timing allows. During a
 sweep a load word starts only when the next slot's decision is at least 112

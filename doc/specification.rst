@@ -609,7 +609,10 @@ every lane has reached its level.
 
 A 4-bit Gray counter runs on ``conv_k`` with no reset (the heartbeat).
 ``proc`` samples it through two flip-flops and compares successive values
-only, because it can advance 1.5 counts per ``proc`` cycle.
+only, because it can advance 1.5 counts per ``proc`` cycle. Every 10 ns
+``proc`` period holds at least one ``conv_k`` edge that lies 3.33 ns or more
+from both sampling edges, so a running lane clock moves the sampled count in
+every ``proc`` cycle, whatever the phase of the two clocks.
 
 ================================  =====  =====  =================================================
 ``bte_conv_chain`` port           Dir    Clock  Meaning
@@ -633,7 +636,8 @@ Lane loss and rejoin
 ``bte_conv_recovery`` runs on ``proc``, which never stops, and keeps one
 state machine per chain. A chain is lost when any of these is seen:
 
-* its heartbeat has not moved for 64 cycles,
+* its heartbeat has not moved for 64 cycles, or for one cycle while the
+  chain fills or runs,
 * its ``lane_error`` is set,
 * its FIFO level reaches 16, or its FIFO runs empty,
 * its SOFT_RESET bit is set.
@@ -641,8 +645,8 @@ state machine per chain. A chain is lost when any of these is seen:
 While a chain is lost, its capture reset and FIFO reset are held and
 ``chain_lost[k]`` is high, which masks the chain. The edge clock and the
 divider keep running, because the heartbeat needs ``conv_k`` to show that the
-lane clock has returned. Once the heartbeat has moved in every 4-cycle window
-for 32 cycles and the software bit is clear, the chain is brought up again in
+lane clock has returned. Once the heartbeat has moved in each of 32 cycles
+in a row and the software bit is clear, the chain is brought up again in
 this order:
 
 ==================  ===============================================  ===========
@@ -665,9 +669,18 @@ taps and 105 of alignment, 619 ``conv_k`` cycles or 413 ``proc`` cycles, plus
 the synchronizer. With taps of 12 or less it takes about 70 cycles and the
 whole sequence about 160. If alignment has not finished after 1,023 cycles,
 or the FIFO has not filled after 63, the chain returns to lost and the
-sequence starts again. A stopped clock is flagged within 68 cycles by the
-heartbeat alone. A chain that is read every cycle is flagged sooner, two
-cycles after its FIFO runs empty, which is about 16 cycles after the stop.
+sequence starts again.
+
+A lane clock that stops on a filling or running chain leaves a ``proc``
+cycle without a heartbeat move within 20 ns of its last edge, and the chain
+is lost two cycles later, when that cycle has passed the synchronizer. This
+catches every stop of two samples or more, which is the shortest stop that
+keeps the word boundary. A shorter one slips the word, and the lane check
+sets ``lane_error``. The lost flag rises 3 to 5 cycles after the last edge,
+while the FIFO still holds the samples written before the stop, so the chain
+is masked from its first missing sample on (Sample index and chain mask). A
+chain that is being brought up is lost only after 64 cycles without a move,
+because its divider restart stops the count on purpose.
 
 After the bring-up the deskew gives the chain back the delay it had, moved by
 the change of its FIFO latency, 135 samples after its lost flag clears (see
@@ -686,6 +699,7 @@ converter that came back a sample late.
 ``eclk_stop``, ``cdiv_rst``        out    per chain, to ``bte_conv_chain``
 ``capture_rst``, ``fifo_rst``      out    per chain, set at once by the ``proc`` reset
 ``chain_lost[k]``                  out    chain ``k`` is not delivering samples
+``stall_lost[k]``                  out    one cycle, chain ``k`` lost because its heartbeat did not move
 ``lane_error_seen[k]``             out    ``lane_error[k]`` through the recovery's own synchronizer
 =================================  =====  =======================================================
 
@@ -700,9 +714,12 @@ of each FIFO are registered in ``bte_top`` before they cross the die, gated by
 ``chain_lost`` because a lost chain's FIFO is held in reset and reads as
 empty. The registered empty flag is ``fifo_underflow``, and either flag sets
 STATUS.FIFO_ERROR. The gate keeps the bring-up, a ``proc`` reset and the time
-before the stream starts free of false losses. A chain masked by the host is
-read only above eight samples, so its FIFO neither empties nor fills, and a
-stopped clock there is seen by the heartbeat alone.
+before the stream starts free of false losses. A chain lost through
+``stall_lost`` while the host does not mask it sets FIFO_ERROR as well,
+because it was read for samples that never came, even though the loss
+usually comes before its FIFO runs dry. A chain masked by the host is read
+only above eight samples, so its FIFO neither empties nor fills, and a stopped
+clock there sets LANE_ERROR alone.
 
 Sample index and chain mask
 ---------------------------
@@ -722,13 +739,17 @@ starts with the fill of eight or nine samples that it also gets after a
 restart. When a chain's lost flag clears, its read restarts a cycle later,
 once its FIFO holds eight samples, so its first sample is zero. A chain masked
 by the host keeps its place in the stream and is read again in the cycle its
-mask clears. A running chain whose FIFO runs empty has missed samples, so it
-is not read again until it has been lost and brought up. The recovery takes
-the empty FIFO as a loss, or the full one if the writes resumed before the
-FIFO emptied, and the chain is masked, brought up and restored to its delay
-like any lost chain. Its raw samples from the first one missed until its lost
-flag are zero. A masked chain shows zero on ``x_k[n]``, and ``chain_mask``
-shows the mask that applied to sample ``n``.
+mask clears. A chain whose lane clock stops is lost through its heartbeat
+three to five cycles after the stop, while its FIFO still holds the eight or
+so samples written before it, so the lost flag reaches the raw stage before
+the first missing sample would, and the delay line puts ``d_k`` more samples
+between them on ``x_k``. The chain is masked, brought up and restored to its
+delay like any lost chain, and no sample from across the stop is ever
+unmasked. A running chain that finds its FIFO empty all the same has missed
+samples, so it is not read again until it has been lost and brought up, and
+its raw samples from the first one missed until its lost flag are zero. A
+masked chain shows zero on ``x_k[n]``, and ``chain_mask`` shows the mask that
+applied to sample ``n``.
 Before the delay line has been filled (``n < d_k`` right after the start) the
 output is zero, and a delay change moves the tap, so ``x_k[n] =
 raw_k[n - d_k(n)]`` skips or repeats samples at the change.
@@ -1134,10 +1155,10 @@ that result. The delay applies from the sample 4 after the window's last
 one, which is 135 samples after the first sample with the lost flag clear,
 and the chain is masked (restoring) until then, whatever the hold and the
 host mask do. The kept signature moves by ``D``. A sure change found in this
-way while the chain runs without a restart is a dropout of whole samples
-(lane-clock pulses swallowed without a lane error) or a host mask that let
-the FIFO fill by one, and the delay is corrected in the same way while the
-chain stays unmasked.
+way while the chain runs without a restart comes from a host mask that let
+the FIFO fill by one, because the recovery takes every stop of the lane
+clock as a loss. The delay is then corrected in the same way, and the change
+raises no flag.
 
 A chain's alignment is confirmed while its alignment bit is set (Alignment
 status). A restored chain with a confirmed alignment
@@ -1782,6 +1803,7 @@ Tag field  Value
 [16]       flush, 1 in the flush window only, where every other field is 0
 [17]       first window, 1 in the first window that a frame emits
 [18]       off beam, 1 in a sweep window whose beam the sweep unit did not strobe for it
+[19]       switched, 1 from the first sample of the window that lies in a strobe's switch span
 =========  ===================================================================
 
 The sweep beam counter is read at the start of each sweep window and then
@@ -1793,6 +1815,14 @@ sweep unit keeps those two as the record of its last strobe (Sweep
 sequencer), so the bit is set whenever the slot of that symbol did not strobe
 the tagged beam, for example with SWEEP_ENABLE low at its decision or in the
 frame that loses lock.
+
+The sweep unit names, with every strobe, the first of the 16 samples over
+which it can switch the array (Sweep sequencer). ``bte_window`` keeps the
+latest span, merged with the one before if that has not yet passed, and
+sets bit 19 on a window from its first sample in the span to its end. The
+FFT keeps the bit if any sample of the window carries it. A slotted strobe
+keeps its span in the prefix, so the bit marks only a window that a strobe
+no slot timed may have switched, such as the serving write while unlocked.
 
 ``frame_strobe`` is asserted once per frame, at the sample given in the table
 below, and ``frame_count``, ``pilot_site_base`` (``frame_count[2:0]``) and
@@ -1840,6 +1870,8 @@ sync_min            in    ``SYNC_MIN``
 sweep_enable        in    lets the sweep beam counter advance
 strobed_sweep       in    the last strobe was a sweep slot's, since the last frame strobe
 strobed_beam        in    beam of that strobe
+switch_valid        in    one cycle, a strobe has left
+switch_first        in    first sample of that strobe's switch span
 out_valid           out   FFT input sample valid
 out_start           out   first sample of a window
 out_re, out_im      out   FFT input of chain ``k`` at ``[12k +: 12]``
@@ -1937,7 +1969,8 @@ cycles after the ``p``-th valid input sample that follows the window. With
 symbols spaced by 288 samples, a window's outputs come out while the next
 window goes in. ``out_valid`` is asserted for exactly the 256 outputs of each
 complete window, ``out_pos`` counts them, and ``out_tag`` is the tag taken at
-that window's ``in_start``. An ``in_start`` in the middle of a window
+that window's ``in_start``, with the bits of ``STICKY_TAG`` (bit 19 here) ORed
+over every sample of the window. An ``in_start`` in the middle of a window
 restarts the count, and the cut window gives no output. The first complete
 window after reset comes out exactly, because no result depends on what the
 delays held before the window's first sample.
@@ -1975,7 +2008,9 @@ frame whose symbol 4 never arrives hands nothing over, and the next frame
 writes the same half again. A frame whose first window is not symbol 1,
 because a takeover fell after the start of its window 1, has no port-0 pilot
 of its own and hands nothing over either. Its counter goes unused, and the
-next frame, which counts one more, writes the same half again. The pilot site
+next frame, which counts one more, writes the same half again. A frame with a
+pilot window tagged as switched (bit 19) hands nothing over in the same way,
+because the array moved while one of its pilots was measured. The pilot site
 is ``frame_count[2:0]`` plus ``SITE_OFFSET``, modulo 8.
 
 Bit ``c`` of ``desc_zero`` is set when every ``H`` word that the frame's
@@ -2002,9 +2037,9 @@ Each table entry is 18 bits, ``min(2^18 - 1, Ps >> 10)`` for a block and
 of the latest sweep of each beam. The host reads it through the register port.
 
 Only sweep windows measured on their own beam are written. A window whose tag
-carries the off-beam bit (bit 18) is left out of the tables, as a pilot window
-is, so a beam's entries change only with a symbol during which the array held
-that beam. The
+carries the off-beam bit (bit 18) or the switched bit (bit 19) is left out of
+the tables, as a pilot window is, so a beam's entries change only with a
+symbol during which the array held that beam. The
 bit is set when the last strobe before the window was not the sweep strobe of
 the window's beam on the frame's own timing (Sweep sequencer). That covers a
 sweep slot decided with SWEEP_ENABLE low, SWEEP_ENABLE raised between a
@@ -2983,6 +3018,20 @@ clears ``strobed_sweep``. The front tags a sweep window as off its beam
 unless the two name that window's beam, so the SNR tables take a window only
 when its own slot strobed its beam (SNR tables).
 
+Every strobe also tells the front where it switches the array. In the cycle
+after a strobe's first cycle, ``switch_valid`` is high and ``switch_first``
+is ``s + L + 8``, where ``s`` is the sample on ``x_index`` as the pad rises
+and ``L`` the unit's copy of STROBE_LEAD. The span runs for 16 samples, to
+``s + L + 23``. It is the switching time of the Strobe window budget, 0.5 to
+10.5 samples after ``s + R``, widened by the two samples by which the latency
+can move and rounded out, with ``R = L + 10``. A slotted strobe has
+``s = c_k - L``, so its span lies in ``c_k + 8`` to ``c_k + 23`` and clears
+the FFT window at ``c_k + 28`` by five samples, or by two for symbols 0 and 1
+of a frame whose ``b0`` moved by three. Any strobe that no slot timed, above
+all the serving write while TIMED is low and a word whose strobe had begun
+when a frame strobe came, can put its span in a window, and the front tags
+that window as switched (Symbol windows).
+
 The four masters share one word timer and run in step, and the four strobes
 leave from ODDRX1F output registers in the bank 0 I/O cells on the same
 ``proc`` edge, with both data inputs tied together. Their skew is therefore
@@ -3020,6 +3069,8 @@ codebook_loaded, codebook_busy    1      proc       LOADED, LOAD_BUSY
 timed                             1      proc       TIMED
 strobed_sweep                     1      proc       the last strobe was a sweep slot's, since the last frame strobe
 strobed_beam                      6      proc       beam of that strobe
+switch_valid                      1      proc       one cycle after the first cycle of each strobe
+switch_first                      16     proc       ``s + L + 8``, first sample of that strobe's switch span
 bf_sclk, bf_mosi, bf_cs_n         4      proc       SPI masters
 bf_load                           4      proc       load strobes, ODDRX1F
 bf_miso                           4                 not used
@@ -3901,6 +3952,13 @@ Array settled, latest                  265 ns        235 ns
 Margin to the FFT window (280 ns)      15 ns         45 ns
 =====================================  ============  ============
 
+A strobe that no slot timed has none of this margin, and it can switch the
+array in the middle of a window. Every strobe therefore names its switch
+span, ``s + L + 8`` to ``s + L + 23`` for a pad edge at sample ``s``, and the
+front tags each window that the span reaches (Sweep sequencer). A frame with
+such a pilot window hands nothing over, and such a sweep window writes no
+SNR entry.
+
 If the measured latency is not 42 samples, the host sets STROBE_LEAD to the
 measured latency minus 10. The sequencer takes the new value at the next frame
 strobe, so one frame may still carry the old lead. The skew between the four
@@ -4208,9 +4266,9 @@ Test                                               Result  Evidence
 ``test_link_budget`` hub 208, FIFO 512 and 16      pass    1,664 records and 11,652 words a frame
 ``test_link_budget`` p2p 208 and 192               pass    2,916 and 2,692 words a frame
 ``test_link_resets`` hub 208, p2p 192              pass    idle only from each reset to the next header
-``test_conv_recovery``                             pass    loss flagged after 68 by the heartbeat, rejoin 503 after the
-                                                           clock returns, lane error flagged after 3 and rejoin after 472,
-                                                           alignment and fill time-outs at 1,024 and 64
+``test_conv_recovery``                             pass    loss flagged 4 cycles after the clock stops, rejoin 502 after
+                                                           it returns, a missed lane clock pulse flagged after 3 and
+                                                           rejoin after 501, alignment and fill time-outs at 1,024 and 64
 ``test_host_qspi_timing`` (3 IO modes)             pass    every IO change 40 to 60 ns after its edge
 ``test_host_registers`` p2p 192, hub 208           pass
 ``test_host_converter_access_clock_stopped``       pass    LANE_DELAY, SOFT_RESET, CONTROL, DESKEW and LINK_FRAMES
