@@ -1769,6 +1769,82 @@ def check_alignment(report, segment, streams, params, confirmed, delay_log, late
     return max(set(values), key=values.count) if values else None
 
 
+def check_stop_gap(report, segment, streams, delay_log, k, stop_index, summary):
+    """Unmasked samples of a stopped chain, from the stop on, are its own stream samples at its old delay.
+
+    The converter runs on through the stop at its own latency, so the samples
+    of the stop are never sent, and the chain's stream position plus its delay
+    keeps the value it had before the stop. An unmasked sample that is not the
+    stream sample at that position came from across the gap: a sample shifted
+    by the stop, or a zero. The chain must therefore be masked from its first
+    missing sample until it is restored.
+    """
+    stream = streams[k]
+    count = len(segment["index"])
+    changes = np.array([n for n, _ in delay_log], dtype=np.int64)
+    delays = np.array([d for _, d in delay_log], dtype=np.int64)
+    x_re = segment["re"][k]
+    x_im = segment["im"][k]
+    unmasked = (segment["mask"] >> k & 1) == 0
+
+    def delay(n):
+        return int(delays[np.searchsorted(changes, n, side="right") - 1][k])
+
+    lookup = {}
+    for position in range(len(stream) - 3):
+        lookup.setdefault(tuple(stream[position:position + 4].ravel()), position)
+
+    def position_of(n):
+        if n + 4 > count:
+            return None
+        return lookup.get(tuple(np.stack([x_re[n:n + 4], x_im[n:n + 4]], axis=1).ravel()))
+
+    # Stream position plus delay over the last 256 unmasked samples before the
+    # stop, which may lie before a host mask.
+    bases = []
+    for n in range(min(stop_index, count - 4) - 1, -1, -1):
+        if len(bases) == 256:
+            break
+        if unmasked[n:n + 4].all():
+            found = position_of(n)
+            if found is not None:
+                bases.append(found - n + delay(n))
+    if not bases:
+        report.fail("chain %d has no unmasked samples before its stop at %d to place it" % (k, stop_index))
+        return
+    base = max(set(bases), key=bases.count)
+    if bases.count(base) != len(bases):
+        report.fail("chain %d moved on the stream before its stop at %d (positions %s)" %
+                    (k, stop_index, sorted(set(bases))))
+
+    wrong = []
+    checked = 0
+    for n in range(stop_index, count):
+        if not unmasked[n]:
+            continue
+        own = n + base - delay(n)
+        checked += 1
+        if not (0 <= own < len(stream) and stream[own, 0] == x_re[n] and stream[own, 1] == x_im[n]):
+            wrong.append((n, own))
+    masked = np.flatnonzero(~unmasked[stop_index:])
+    masked_from = stop_index + int(masked[0]) if len(masked) else None
+    summary.setdefault("stop_gaps", []).append({"chain": k, "stop_index": stop_index, "masked_from": masked_from,
+                                                "checked": checked, "wrong": len(wrong)})
+    report.note("chain %d stopped at %d: masked from %s, %d unmasked samples after the stop checked, %d wrong" %
+                (k, stop_index, masked_from, checked, len(wrong)))
+    if wrong:
+        n, own = wrong[0]
+        if x_re[n] == 0 and x_im[n] == 0:
+            what = "a zero"
+        else:
+            found = position_of(n)
+            what = "stream sample %d, %+d from its own" % (found, found - own) if found is not None \
+                else "no stream sample"
+        report.fail("chain %d: %d unmasked samples after its stop at %d are not its own, the first at %d is %s "
+                    "where stream sample %d belongs, so samples from across the gap reached the aligned stage" %
+                    (k, len(wrong), stop_index, n, what, own))
+
+
 def lost_flags(events, number, proc_releases, mask):
     """chain_lost of every aligned sample of a segment, from the logged changes.
 
@@ -2604,6 +2680,8 @@ def check(args, report, summary):
         start_index = int(fields[2])
         seg = segment_at(int(fields[1]))
         segment = segments[seg]
+        if kind == "stop" and scenario == "lane_stop":
+            check_stop_gap(report, segment, streams, models[seg].delay_log, k, start_index, summary)
         masked = np.nonzero((segment["mask"] >> k) & 1)[0]
         masked = masked[masked >= start_index]
         if not len(masked) or masked[0] - start_index > 300:
@@ -2668,7 +2746,7 @@ def check(args, report, summary):
     losses = [f for f in lane_events if f[4] in ("stop", "skip", "reset")]
     if last_segment is not None and not losses and scenario not in (
             "reset_conv", "drop_stop", "drop_pulse", "drop_reference", "conv_access", "conv_spi", "interrupt",
-            "preamble", "unaligned", "lead_masked"):
+            "preamble", "unaligned", "lead_masked", "mask_fill"):
         locked_from = models[-1].frames[0]["b0"] if models[-1].frames else 0
         if np.any(last_segment["mask"][locked_from:]):
             report.fail("a chain was masked in a run without lane events")

@@ -935,6 +935,9 @@ module tb_top;
         end else if (scenario == "lane_stop") begin
             run_lane_stop;
             end_frames = 1;
+        end else if (scenario == "mask_fill") begin
+            run_mask_fill;
+            end_frames = 1;
         end else if (scenario == "lead_masked") begin
             run_lead_masked;
             end_frames = 1;
