@@ -67,42 +67,42 @@
         end
     endtask
 
-    // Step a FIFO's read pointer back by one sample, which leaves it one
-    // sample fuller, as a read held back. The force is released at once, so
-    // the pointer keeps the value and counts on from it.
-    task fill_by_one(input integer k);
-        reg [4:0] back;
+    // Step a FIFO's read pointer on by two samples, as two reads. The force
+    // is released at once, so the pointer keeps the value and counts on
+    // from it.
+    task skip_two(input integer k);
+        reg [4:0] ahead;
         begin
             @(negedge dut.proc_clk);
             case (k)
                 0: begin
-                    back = dut.g_conv[0].u_conv.samples.read_bin - 5'd1;
-                    force dut.g_conv[0].u_conv.samples.read_bin = back;
-                    force dut.g_conv[0].u_conv.samples.read_gray = back ^ (back >> 1);
+                    ahead = dut.g_conv[0].u_conv.samples.read_bin + 5'd2;
+                    force dut.g_conv[0].u_conv.samples.read_bin = ahead;
+                    force dut.g_conv[0].u_conv.samples.read_gray = ahead ^ (ahead >> 1);
                     #0.1;
                     release dut.g_conv[0].u_conv.samples.read_bin;
                     release dut.g_conv[0].u_conv.samples.read_gray;
                 end
                 1: begin
-                    back = dut.g_conv[1].u_conv.samples.read_bin - 5'd1;
-                    force dut.g_conv[1].u_conv.samples.read_bin = back;
-                    force dut.g_conv[1].u_conv.samples.read_gray = back ^ (back >> 1);
+                    ahead = dut.g_conv[1].u_conv.samples.read_bin + 5'd2;
+                    force dut.g_conv[1].u_conv.samples.read_bin = ahead;
+                    force dut.g_conv[1].u_conv.samples.read_gray = ahead ^ (ahead >> 1);
                     #0.1;
                     release dut.g_conv[1].u_conv.samples.read_bin;
                     release dut.g_conv[1].u_conv.samples.read_gray;
                 end
                 2: begin
-                    back = dut.g_conv[2].u_conv.samples.read_bin - 5'd1;
-                    force dut.g_conv[2].u_conv.samples.read_bin = back;
-                    force dut.g_conv[2].u_conv.samples.read_gray = back ^ (back >> 1);
+                    ahead = dut.g_conv[2].u_conv.samples.read_bin + 5'd2;
+                    force dut.g_conv[2].u_conv.samples.read_bin = ahead;
+                    force dut.g_conv[2].u_conv.samples.read_gray = ahead ^ (ahead >> 1);
                     #0.1;
                     release dut.g_conv[2].u_conv.samples.read_bin;
                     release dut.g_conv[2].u_conv.samples.read_gray;
                 end
                 default: begin
-                    back = dut.g_conv[3].u_conv.samples.read_bin - 5'd1;
-                    force dut.g_conv[3].u_conv.samples.read_bin = back;
-                    force dut.g_conv[3].u_conv.samples.read_gray = back ^ (back >> 1);
+                    ahead = dut.g_conv[3].u_conv.samples.read_bin + 5'd2;
+                    force dut.g_conv[3].u_conv.samples.read_bin = ahead;
+                    force dut.g_conv[3].u_conv.samples.read_gray = ahead ^ (ahead >> 1);
                     #0.1;
                     release dut.g_conv[3].u_conv.samples.read_bin;
                     release dut.g_conv[3].u_conv.samples.read_gray;
@@ -112,13 +112,14 @@
     endtask
 
     // A FIFO that fills by one under a host mask is no stop and must raise
-    // nothing. The bench's converters keep every FIFO at a level that the
-    // mask never holds back, so the fill is made by stepping the read
-    // pointer. The run fails if the level did not move, because the case
-    // was then not exercised.
+    // nothing. The bench's FIFOs run at a level that the mask never holds
+    // back, and a step up would only fill the write side, so the masked
+    // chain's read pointer is stepped on by two samples. The mask then holds
+    // the reads until the FIFO has filled by one. The run fails if the
+    // levels do not show that, because the case was then not exercised.
     task run_mask_fill;
         integer mask_chain, n;
-        reg [4:0] level, low_before, high_before, low_after, high_after;
+        reg [4:0] level, low_before, high_before, low_masked, low_after, high_after;
         begin
             if (!$value$plusargs("mask_chain=%d", mask_chain)) begin
                 fail("mask_fill needs +mask_chain");
@@ -145,8 +146,14 @@
             end
             qspi_write(A_CHAIN_MASK, 32'h1 << chain);
             #3000;
-            fill_by_one(chain);
+            skip_two(chain);
             mark("mask_fill");
+            low_masked = 5'd31;
+            for (n = 0; n < 64; n = n + 1) begin
+                @(negedge dut.proc_clk);
+                level = dut.fifo_level[5 * chain +: 5];
+                if (level < low_masked) low_masked = level;
+            end
             wait_frames(1);
             qspi_write(A_CHAIN_MASK, 32'h0);
             #1000;
@@ -158,11 +165,11 @@
                 if (level < low_after) low_after = level;
                 if (level > high_after) high_after = level;
             end
-            $fdisplay(events, "K %0d %0d %0d %0d %0d %0d", $time, chain, low_before, high_before, low_after,
-                      high_after);
-            if (low_after != low_before + 5'd1 || high_after != high_before + 5'd1) begin
-                $sformat(text, "FIFO %0d ran at %0d to %0d before the host mask and %0d to %0d after it, not one fuller",
-                         chain, low_before, high_before, low_after, high_after);
+            $fdisplay(events, "K %0d %0d %0d %0d %0d %0d %0d", $time, chain, low_before, high_before, low_masked,
+                      low_after, high_after);
+            if (low_after != low_masked + 5'd1 || low_masked + 5'd2 != low_before || high_after + 5'd1 != high_before) begin
+                $sformat(text, "FIFO %0d ran at %0d to %0d, fell to %0d under the host mask and ran at %0d to %0d after it",
+                         chain, low_before, high_before, low_masked, low_after, high_after);
                 fail(text);
             end
 
