@@ -4406,9 +4406,15 @@ relock_window           both   the remote restarts 432 samples earlier, and the 
                                window 1
 relock_sweep            both   the remote restarts 1,131 samples earlier, and the new frame is decided
                                between sweep windows 6 and 7 of the missed frame
-lane_stop               both   a lane clock stopped in the spare samples for 12, 30 or 100 cycles
-                               (hub 30), with STATUS, IRQ_STATUS and DESKEW read after it and two
-                               frames later
+relock_strobe           both   SERVE_BEAM written without lock so that its strobe leaves at b0 + 271 of
+                               the new lock's first frame, or is on the pad at b0 + 287 when the frame
+                               strobe comes (the ``proc`` copy forced), switching the array in window 1
+lane_stop               both   a lane clock stopped in the spare samples for 2 to 100 cycles, or for 6
+                               cycles inside pilot symbol 2 (``+stop_point=644``) or under a host mask,
+                               with STATUS, IRQ_STATUS and DESKEW read after it and two frames later,
+                               and every unmasked sample of the chain after the stop checked against
+                               its own stream sample
+mask_fill               p2p    a host mask set and cleared with the masked FIFO pushed one sample fuller
 lead_masked             both   CHAIN_MASK 0xF applied in the spare samples, SYNC_DETECT of that frame
 sweep_loss              both   four preambles left out during the sweep, so lock is lost and found again
 sweep_gate              both   SWEEP_ENABLE changed between a slot's decision and its window, both ways
