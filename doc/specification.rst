@@ -4752,12 +4752,19 @@ Not yet built or not yet met
 
 The following items are known. Each says what the RTL does today.
 
-* Timing at 208 used subcarriers. ``make release`` at commit 94cf28d
-  meets every clock and hold, passes the crossing check and packs the
-  bitstream on seeds 1, 3 and 4 of the point-to-point image and seeds 1, 2
-  and 4 of the hub. The router did not finish point-to-point seed 2 and hub
-  seed 3 within the 6,000 s limit. ``proc`` has the least margin, 102.4 to
-  115.1 MHz. The committed seed is 4.
+* Timing at 208 used subcarriers. ``make release`` at commit f4aa09b
+  meets every clock and hold and packs the bitstream on seeds 1, 2 and 4 of
+  the point-to-point image and seeds 1, 3 and 4 of the hub, and the crossing
+  check passes on all eight. Point-to-point seed 3 misses ``proc`` at 95.3
+  MHz on the route of ``x_index`` into the sweep unit's frame-strobe
+  arithmetic, and hub seed 2 at 92.4 MHz inside the deskew. ``proc`` has the
+  least margin, 103.7 to 110.9 MHz where it is met. The committed seed is 4.
+* A chain lost while the host masks it, and back from its bring-up before
+  the mask clears, is not restored: ``bte_deskew`` starts a rejoin only in
+  the cycle in which the lost flag clears on a chain that the host does not
+  mask. The chain is unmasked with the host mask and corrected by the
+  kept-latency monitor about 130 samples later, as after a fill by one under
+  a host mask.
 * A chain without a kept latency is measured on the air until a result is
   accepted: a chain that has not run since the ``proc`` reset, every chain
   after a ``proc`` reset during its loss, and a restore that is not sure. The

@@ -60,49 +60,47 @@ every result from committed files on a new machine.
 
 ## Status
 
-Version 2.3, release commit 94cf28d, at 208 used subcarriers (192 stays a parameter value
+Version 2.4, release commit f4aa09b, at 208 used subcarriers (192 stays a parameter value
 that lints, synthesizes and packs, and its full-size runs are made too). Images, full-size
-runs at 208, line coverage and the netlist smoke test are from `make release` on 94cf28d in
+runs at 208, line coverage and the netlist smoke test are from `make release` on f4aa09b in
 a clean clone with an empty `build/` and an empty HOME, and the full-size runs at 192 from
-`make fullsize NUSED=192` in the same clone (`runs/2026-12-24-release-2.3.md`). The
-committed seed is 4. Every clock and hold is met on six of the eight images. The router did
-not finish point-to-point seed 2 and hub seed 3 within its 6,000 s limit, so the release
-summary ends in RELEASE FAIL on those two images alone. No ECO was made: both variants were
-placed and routed anew. Tests: `.ci/run` on a clean clone of 0ff01bc with an empty HOME, 609 tests,
-606 passed and 3 failed (all listed), 15.5 minutes on 12 workers. Commits after 94cf28d
-change documents, the release summary's test inputs and the committed seed only, and the
-commit after 0ff01bc changes the README only.
+`make fullsize NUSED=192` in the same clone (`runs/2026-12-24-release-2.4.md`). The
+committed seed is 4. Every clock and hold is met on six of the eight images, the committed
+seed among them in both variants, and the release summary ends in RELEASE PASS. Point-to-point
+seed 3 and hub seed 2 miss `proc` (95.3 and 92.4 MHz). No ECO was made: both variants were
+placed and routed anew, and no ECO script or patch is kept. Tests: `make test` on f4aa09b
+with the tests of release 2.3, 609 tests, 606 passed and 3 failed (all listed).
 
 | Target | Result | Record |
 |---|---|---|
 | Both variants from one source, every port with its pin, bank, I/O standard and VCCIO | met; the LPF's pin lines and the pin plan are unchanged from release 2.1 | `doc/pin_plan.rst`, `tests/test_pins.py` |
-| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on seeds 1, 3 and 4 (seed 4 proc 105.3, prec 125.2, mem 146.9 MHz, hold 0.039 ns); seed 2 **not routed** within 6,000 s | `runs/2026-12-24-release-2.3.md` |
-| Hub image: the same | met on seeds 1, 2 and 4 (seed 4 proc 115.1, prec 125.3, mem 144.3 MHz, hold 0.039 ns); seed 3 **not routed** within 6,000 s | `runs/2026-12-24-release-2.3.md` |
-| Every crossing bounded in the routed delays | met on every routed image of release 2.3 (118 crossings); not checked on the two unrouted images | `runs/2026-12-24-release-2.3.md`, `runs/2026-12-23-fifo-reset-pair.md` |
-| Hold | checked in OpenSTA from nextpnr's SDF on every image with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on every routed image of release 2.3 (worst 0.020 ns). Synchronizer, Gray and held-data inputs are judged by the crossing check and listed by name, the codebook write FIFO's word register gets the held treatment by name, and the link word has a multicycle hold of one `link` cycle on its 16 endpoints | specification, Hold |
-| One shell in both images | met: `scripts/shell_compare.py` passes between the images of seeds 1 and 4 (seeds 2 and 3 lack one image each), and the LPF's pin lines and the pin plan are those of release 2.2 | `runs/2026-12-24-release-2.3.md` |
+| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on seeds 1, 2 and 4 (seed 4 proc 103.9, prec 128.4, mem 143.9 MHz, hold 0.039 ns); seed 3 **misses** `proc` at 95.3 MHz | `runs/2026-12-24-release-2.4.md` |
+| Hub image: the same | met on seeds 1, 3 and 4 (seed 4 proc 106.7, prec 119.1, mem 143.7 MHz, hold 0.039 ns); seed 2 **misses** `proc` at 92.4 MHz | `runs/2026-12-24-release-2.4.md` |
+| Every crossing bounded in the routed delays | met on all eight images of release 2.4 (118 crossings) | `runs/2026-12-24-release-2.4.md`, `runs/2026-12-23-fifo-reset-pair.md` |
+| Hold | checked in OpenSTA from nextpnr's SDF on every image with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on all eight images of release 2.4 (worst 0.039 ns). Synchronizer, Gray and held-data inputs are judged by the crossing check and listed by name, the codebook write FIFO's word register gets the held treatment by name, and the link word has a multicycle hold of one `link` cycle on its 16 endpoints | specification, Hold |
+| One shell in both images | met: `scripts/shell_compare.py` passes between the images of seeds 1, 2 and 4, and the LPF and the pin plan are those of release 2.3 | `runs/2026-12-24-release-2.4.md` |
 | Receive front alone, a third above 100 MHz | **not met**: 144.4, 128.8, 143.9 and 129.2 MHz against 133 on seeds 1 to 4 with the running deskew on summed evidence, seeds 2 and 4 set in `bte_front_end` (NCO table address) and `bte_sync` (prefix peak into the check products), the deskew's own worst path 7.40 ns | `runs/2026-12-23-deskew-timing.md`, `runs/2026-12-23-deskew-evidence.md` |
-| Sweep sequencer alone, a third above 100 MHz | met: 194.6, 177.1, 174.2 and 186.9 MHz against 133 on seeds 1 to 4 with the mended slot rules, from a copy with plain flops for the strobe cells (164.7 to 183.0 in release 2.2) | `runs/2026-12-24-release-2.3.md` |
+| Sweep sequencer alone, a third above 100 MHz | met: 194.6, 177.1, 174.2 and 186.9 MHz against 133 on seeds 1 to 4 with the slot rules of release 2.3, from a copy with plain flops for the strobe cells (164.7 to 183.0 in release 2.2); not routed alone again with the switch span of release 2.4 | `runs/2026-12-24-release-2.3.md` |
 | Precoder alone, a third above 90 MHz | met: 148.7, 147.2, 146.5 and 150.0 MHz against 120 on seeds 1 to 4 with the control copies (point-to-point at 192, the unit's defaults; not run as the hub or at 208) | `runs/2026-12-23-precoder-fanout.md` |
 | Precoder cycles within 85% of 9,000 at 208 subcarriers | met on all four `frame_go` phases: point-to-point 5,917 to 5,920, hub 6,717 to 6,720 with or without a masked chain, against 7,650; the full-size report judges PREC_CYCLES against these ranges | `tests/test_precoder_phase.py`, `tests/test_fullsize_report.py` |
 | Weights bit for bit against the model | met in the precoder unit testbench at 192 and 208, every passing top-level run and the full-size runs at 208 and 192 (15 frames each image) | `tests/test_precoder.py`, `runs/2026-12-22-release-2.1.md` |
 | Gain loss against SVD, mean within 0.2 dB | met at 208 from each site's first pilot frame on every model channel (largest 0.104 dB); the whole-run mean of the masked hub run, drop 2, is 0.240 dB | `runs/2026-12-22-gain-loss-208.md` |
-| Use at 208 | p2p 60,960 TRELLIS_COMB and 45,961 flip-flops, hub 61,259 and 45,602; 61 and 124 DP16KD and 101 MULT18X18D (2.2: 60,881 and 61,217 TRELLIS_COMB) | `runs/2026-12-24-release-2.3.md` |
+| Use at 208 | p2p 61,012 TRELLIS_COMB and 46,040 flip-flops, hub 61,396 and 45,681; 61 and 124 DP16KD and 101 MULT18X18D (2.3: 60,960 and 61,259 TRELLIS_COMB) | `runs/2026-12-24-release-2.4.md` |
 | Chains lined up at every arrival phase | met in the top-level runs at common arrivals of 0, 7/16, 1/2 and 9/16 of a sample (both images at 9/16), and in the full-size runs of both images at 208 and 192 (every chain confirmed from sample 14,453). On the model bars over 200 frames, 40 channels, 16 phases and 15 to 30 dB at 208: no move of a lined-up chain and no chain off without UNALIGNED; **not met**: 10,231 of 10,240 chains confirmed by the third preamble (10,238 in the hub), 20,338 of 20,480 slips put right on their second preamble (19,172 in the hub) | `runs/2026-12-23-deskew-evidence.md`, `runs/2026-12-23-integration.md` |
 | Every chain not confirmed at its skew reported to the host | met: STATUS [27:24] UNALIGNED and interrupt source 20 after eight confirmed frames without confirmation, predicted by the model; the top-level run with a chain of noise alone raises both in both images, the clean runs neither | `runs/2026-12-23-unaligned-status.md`, `runs/2026-12-23-integration.md` |
-| Lane loss flagged, dropped and back within one frame | a running chain whose sample FIFO runs empty or fills is lost at once, with LANE_ERROR, FIFO_ERROR and their interrupt sources, so a lane clock stopped for 12 to 62 cycles in the spare samples is flagged, masked and restored (`tests/test_top_front.py`, both images); a stop of under about ten cycles ends before the FIFO runs dry and is **not flagged**. Met for a converter that returns with its own latency: delay restored from the kept FIFO latency at most 643 cycles after its clock returns and the chain unmasked at the next cyclic-prefix point (at most 1,139 cycles; 305 in the full-size runs). A converter that returns a sample late is checked on its first preamble and moved at once, with REJOIN_MOVED and interrupt source 19: 2,326 samples after its return in the short lane-dropout run, but 10,046 cycles in the full-size runs and up to 11,247 in the worst case (**not met** for 12.5% of return times). Rows in H come back only with the next frame's H (11,218 cycles, **not met**) and are lined up 21,217 cycles after the late converter's return (**not met**) | `runs/2026-12-22-late-converter.md`, `runs/2026-12-22-release-2.1.md` |
+| Lane loss flagged, dropped and back within one frame | a lane clock that stops on a filling or running chain for two samples or more is caught by the heartbeat 3 to 5 cycles after its last edge, so the chain is lost with LANE_ERROR, FIFO_ERROR and their interrupt sources, masked from its first missing sample, and restored: stops of 2 to 100 cycles in the spare samples and of 6 cycles inside pilot symbol 2 pass in both images, with every unmasked sample of the chain after the stop its own (`tests/test_top_front.py`). Under a host mask a stop sets LANE_ERROR alone, but a chain back from its bring-up before the host mask clears skips its restore (**listed failure**). Met for a converter that returns with its own latency: delay restored from the kept FIFO latency at most 643 cycles after its clock returns and the chain unmasked at the next cyclic-prefix point (at most 1,139 cycles; 305 in the full-size runs). A converter that returns a sample late is checked on its first preamble and moved at once, with REJOIN_MOVED and interrupt source 19: 2,326 samples after its return in the short lane-dropout run, but 10,046 cycles in the full-size runs and up to 11,247 in the worst case (**not met** for 12.5% of return times). Rows in H come back only with the next frame's H (11,218 cycles, **not met**) and are lined up 21,217 cycles after the late converter's return (**not met**) | `runs/2026-12-22-late-converter.md`, `runs/2026-12-22-release-2.1.md` |
 | Frame counters and H across a relock | met: a frame that lost its window 1 to a takeover hands nothing over, so no counter reaches the link twice and no frame mixes two frames' rows (`relock_window`, both images) | `tests/test_top_relock.py` |
-| Strobes only in a prefix, symbols 0 to 4 on the serving beam | met in the top-level runs of a lock lost during the sweep (`sweep_loss`) and a relock between sweep windows (`relock_sweep`), both images: the frame of the lock loss keeps the serving beam, and a new frame strobe drops the strobe of a word timed for the old frame | `tests/test_top_sweep_rules.py`, `tests/test_top_relock.py` |
-| SNR entries only from windows on their own beam | met with SWEEP_ENABLE cleared before a frame and changed between a slot's decision and its window (`sweep_off`, `sweep_gate`, both images) | `tests/test_top_sweep_rules.py` |
+| Strobes only in a prefix, symbols 0 to 4 on the serving beam | met in the top-level runs of a lock lost during the sweep (`sweep_loss`) and a relock between sweep windows (`relock_sweep`), both images: the frame of the lock loss keeps the serving beam, and a new frame strobe drops the strobe of a word timed for the old frame. A strobe that no slot timed (the serving write without lock, a word whose strobe had begun at a new lock's frame strobe) tags every window it can switch, and such a frame hands nothing over: `relock_strobe`, both images, with the strobe at b0 + 271 and on the pad at the frame strobe. The checker judges every strobe of every top-level run by where it switches the array | `tests/test_top_sweep_rules.py`, `tests/test_top_relock.py` |
+| SNR entries only from windows on their own beam | met with SWEEP_ENABLE cleared before a frame and changed between a slot's decision and its window (`sweep_off`, `sweep_gate`, both images); a sweep window that a strobe switched writes no entry, which no top-level run reaches | `tests/test_top_sweep_rules.py` |
 | LEAD with every chain masked | met: SYNC_DETECT reads 0 (`lead_masked`, both images) | `tests/test_top_front.py` |
 | STROBE_LEAD raised during a sweep | no SNR entry of another beam: the lead applies from the next frame strobe, and no slot is skipped | `runs/2026-12-22-sweep-lead.md` |
 | Codebook write and load of the same entry in one cycle | met: the write crosses in a FIFO to a one-clock RAM on `proc` and waits a cycle when the load reads that entry, so no undefined word is sent, and LOADED ends at zero so that the host loads again; the collision bench fails on the 2.0 sequencer (195 collisions, 2 undefined words) and passes now | `runs/2026-12-22-codebook-collision.md` |
 | Reset of each domain alone, mid-traffic, access in the first cycle after | met in both variants for proc, prec, mem, reg and conv; a proc reset cuts the engine's frame (abort word, LINK_ABORTS) | `tests/test_top.py` |
 | Concurrent requests on one register or resource | every case specified with its outcome and a test | `doc/interface.rst`, `tests/test_top_collisions.py` |
 | Interface timing budgets | written for every external interface under assumed figures. The interrupt reaches irq_n within the 0.21 us that the interface states, with 2.04 ns to spare, and misses the 0.2 us stated before by 7.96 ns (`runs/2026-12-23-interrupt-latency.md`). The weight link meets its eye by 0.28 ns before the clock edge and 0.20 ns after it only while the modem tracks it in service (0.39 and 0.43 ns with both window ends in reach); after training alone it misses by 0.16 and 0.12 ns, and at the default taps by 0.32 and 0.70 ns. No published device figure was found for its terms, so every one stays assumed | specification, Interface timing budgets; `runs/2026-12-23-link-tracking.md` |
-| Full-size runs at 208 and 192 subcarriers | every rate, weights (15 frames each image), SNR reads of all 13 blocks, sweep beams, strobe landing (99.8 to 110.2 ns), pin capture, a prec reset, the unmask of a restored chain and the chain alignment (every chain from sample 14,453) pass in both images at 208 and 192; FULLSIZE FAIL on the late converter's three listed checks in each, whose list entries give their whole FAIL lines, so another figure fails the release summary | `runs/2026-12-24-release-2.3.md`, `runs/2026-12-23-fullsize-gate.md` |
-| Line coverage of 90% | met: 96.8% (4,301 of 4,443 lines), top-level runs alone 96.0% | `runs/2026-12-24-release-2.3.md` |
-| Smoke test on the synthesized netlists | met on 94cf28d | `runs/2026-12-24-release-2.3.md` |
+| Full-size runs at 208 and 192 subcarriers | every rate, weights (15 frames each image), SNR reads of all 13 blocks, sweep beams, strobe landing (99.8 to 110.2 ns), pin capture, a prec reset, the unmask of a restored chain and the chain alignment (every chain from sample 14,453) pass in both images at 208 and 192; FULLSIZE FAIL on the late converter's three listed checks in each, whose list entries give their whole FAIL lines, so another figure fails the release summary. The runs at 208 also pass the checker of the final commit, which judges every strobe by its switch | `runs/2026-12-24-release-2.4.md`, `runs/2026-12-23-fullsize-gate.md` |
+| Line coverage of 90% | met: 96.7% (4,336 of 4,484 lines, 68 runs of f4aa09b's tests), top-level runs alone 95.9% | `runs/2026-12-24-release-2.4.md` |
+| Smoke test on the synthesized netlists | met on f4aa09b | `runs/2026-12-24-release-2.4.md` |
 | Four-state run after reset, block RAM model of the netlist simulation | pass (in CI), with the flops that have no reset watched | `tests/test_four_state.py`, `tests/test_netlist.py` |
 | Synthesis without an ABC assertion | met: abc9 without `&mfs`, no assertion in either image | `tests/test_build.py` |
 | Design review checks | every row of `doc/design_review.rst` names its check with its result or says why none can exist, except DR-83 and DR-85 (listed below) | `runs/2026-12-23-review-checks.md`, `runs/2026-12-23-integration.md` |
@@ -113,35 +111,54 @@ commit after 0ff01bc changes the README only.
 Every failing test is listed with its reason in `tests/known_failures.txt`, and every
 failing full-size check in `tests/known_fullsize_failures.txt`.
 
-- `make release` on 94cf28d ends in RELEASE FAIL on two images alone: the router did not
-  finish point-to-point seed 2 (80,381 overused wires) and hub seed 3 (66,820) within the
-  6,000 s limit, so they have no timing, crossing or hold result. Seed 3 was the committed
-  seed, which is now 4. The first layout of the mends (1736d43) missed conv on two
-  point-to-point images (133.2 MHz lowest), proc on two hub images (93.2 MHz) and mem on
-  one (120.0 MHz), and the fixes of 94cf28d cleared every routed image. The SDRAM
-  controller's path to the host's capture read address, which crosses the die and set the
-  120.0 MHz, was left alone (`runs/2026-12-24-release-2.3.md`).
-- `proc` is the clock with the least margin in every image, 102.4 to 115.1 MHz against
-  100 (release 2.3, six routed images), and the `proc` reset flop still sits free at the
-  top edge of the die.
-- A lane clock that stops for under about ten `proc` cycles ends before the chain's sample
-  FIFO runs dry, and the heartbeat needs 64 cycles, so the stop is not flagged. The chain
-  then sits off by the samples it lost until the running deskew moves it or UNALIGNED
-  shows. The lane runs of `tests/test_top.py` mask FIFO_ERROR out of their STATUS reads.
+- Two images of release 2.4 miss `proc`, neither on the committed seed: point-to-point
+  seed 3 at 95.3 MHz, on `x_index` from the deskew across the die into the sweep unit's
+  frame strobe arithmetic (`new_b0` into `cp_index`, 7.90 ns of routing), and hub seed 2
+  at 92.4 MHz, inside the deskew from `pass_done` to `preamble_take` (9.16 ns of routing
+  across the core). Neither path was changed by the mends of 2.4, and neither was mended
+  (`runs/2026-12-24-release-2.4.md`). The SDRAM controller's path to the host's capture
+  read address, which set mem at 120.0 MHz in one trial image of 2.3, meets on every image.
+- `proc` is the clock with the least margin in every image, 103.7 to 110.9 MHz against
+  100 on the six images of release 2.4 that meet, and the `proc` reset flop still sits
+  free at the top edge of the die.
+- A chain that the host masks while its lane clock stops is lost and brought up, but if
+  it is back before the host mask clears it skips its restore, because the deskew starts
+  a rejoin only when the lost flag clears on a chain that the host does not mask. It is
+  unmasked with the mask, a sample off until the kept-latency monitor moves it
+  (`test_host_masked_lane_stop_sets_lane_error_alone`, listed). A FIFO that fills by one
+  under a host mask raises nothing, but the chain is a sample off for about 130 samples
+  after the mask clears, until the same monitor corrects it while the chain is unmasked
+  (`test_host_mask_fill_raises_nothing`, listed, on a fill that the bench forces).
+- A lane clock stop of a single sample is left to the frame clock check, which flags the
+  slipped word. The lane runs of `tests/test_top.py` mask FIFO_ERROR out of their STATUS
+  reads.
 - The frame in which lock is lost measures no sweep beam, so its beams wait for the next
-  sweep. A strobe that has already started, or one issued while unlocked just before a
-  first lock (after a SERVE_BEAM write or the end of a codebook load), can still land in
-  symbols 0 and 1 of the new frame. The model marks a window as on its beam from
-  SWEEP_ENABLE and the lock alone, so the top-level checker's SNR prediction does not
-  follow cancelled strobes or run-time SWEEP_ENABLE changes. The runs of
-  `tests/test_top_sweep_rules.py` judge those cases from the pins instead.
+  sweep. A strobe that no slot timed, such as the serving write after a SERVE_BEAM change
+  or a load while unlocked, costs the new lock's first frame when it switches the array
+  in one of its pilot windows: that frame hands nothing over. The engine places each
+  strobe's switch from STROBE_LEAD, taking the receive latency as the lead plus ten, so
+  with a lead set otherwise it tags the windows where the strobe would switch at that
+  latency. Two spans that overlap are merged, which can tag a window between them. The
+  bench places the strobe that is on the pad at the frame strobe by forcing the `proc`
+  copy of SERVE_BEAM, because the host crossing cannot place a write that closely. No
+  top-level run puts such a strobe in a sweep window, or writes the serving beam after a
+  codebook load, so those cases rest on the unit's own logic.
+- When SERVE_BEAM changes while locked, or a serving strobe is cut at a new lock's frame
+  strobe, the new beam is written in the next slot, so one frame can measure port 0 on the
+  old serving beam and ports 1 to 3 on the new one and still hand its H over. No window
+  sees the switch itself. The model marks a window as on its beam from SWEEP_ENABLE and
+  the lock alone, so the top-level checker's SNR prediction does not follow cancelled
+  strobes or run-time SWEEP_ENABLE changes. The runs of `tests/test_top_sweep_rules.py`
+  judge those cases from the pins instead.
 - The dual-clock FIFO's full flag takes the read pointer a cycle older than a compare
   would, so a FIFO that is read while full takes its next write a cycle late.
-- A frame that lost its window 1 still writes ports 1 to 3 into the buffer half that it
-  does not hand over, and the next whole frame overwrites them.
+- A frame that lost its window 1, or had a pilot window switched by a strobe, still writes
+  its other pilots into the buffer half that it does not hand over, and the next whole
+  frame overwrites them.
 - The precoder alone was routed out of context at its defaults (point-to-point, 192 used
   subcarriers), not as the hub at 208, and neither it nor the receive front was routed
-  alone again on the RTL of release 2.3.
+  alone again on the RTL of release 2.3 or 2.4, and the sweep unit was not routed alone with
+  the switch span of 2.4.
 - The weight link eye is met only while the modem tracks it in service: 0.28 ns before the
   clock edge and 0.20 ns after it with only the early window end in reach (0.39 and 0.43 ns
   with both), limited by the receiver's assumed 0.30 ns setup and hold. After training
@@ -186,13 +203,13 @@ failing full-size check in `tests/known_fullsize_failures.txt`.
   the enables of the check products in `bte_sync` (7.74 ns). No seed is set inside
   `bte_deskew`, whose worst path is 7.40 ns. Release 2.1 missed on seed 2 only (115.6
   MHz, from the registered CORDIC start in `bte_sync` to the CORDIC step's reset). These
-  figures are from release 2.2's RTL, and every routed image of release 2.3 meets `proc`,
-  with 2.4 to 15.1% to spare.
+  figures are from release 2.2's RTL, and six images of release 2.4 meet `proc`,
+  with 3.7 to 10.9% to spare.
 - The sample FIFO's LUT RAM is left free by the floorplan, because holding it in the
   converter's rectangle stalled the legaliser, so its write enable can sit far from the
   write pointer. With the full flag registered, the loop is the flag, the enable and back,
-  and every routed image of release 2.3 meets conv (lowest 160.5 MHz, where the first
-  layout of the mends had 133.2).
+  and every image of release 2.4 meets conv (lowest 175.1 MHz, where the first layout of
+  the mends of 2.3 had 133.2).
 - Hold allowances are assumed, not from a data sheet, and the IDDRX2F edge-clock to
   SCLK transfer and the pad captures are outside the check (specification, Hold). The
   hold check trusts the crossing check's endpoint listing, which classifies cells by
