@@ -68,8 +68,11 @@ a clean clone with an empty `build/` and an empty HOME, and the full-size runs a
 committed seed is 4. Every clock and hold is met on six of the eight images, the committed
 seed among them in both variants, and the release summary ends in RELEASE PASS. Point-to-point
 seed 3 and hub seed 2 miss `proc` (95.3 and 92.4 MHz). No ECO was made: both variants were
-placed and routed anew, and no ECO script or patch is kept. Tests: `make test` on f4aa09b
-with the tests of release 2.3, 609 tests, 606 passed and 3 failed (all listed).
+placed and routed anew, and no ECO script or patch is kept. Tests: `.ci/run` on a clean clone
+of f20b412 with an empty HOME, 636 tests, 631 passed and 5 failed (all listed), 15.4 minutes
+on 12 workers. Commits after f4aa09b change tests, the top-level checker, the model's
+handover of a spoiled frame and documents only, and the commit after f20b412 changes the
+README only.
 
 | Target | Result | Record |
 |---|---|---|
