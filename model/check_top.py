@@ -1368,6 +1368,22 @@ def enable_state(writes, first, last):
     return values.pop() if len(values) == 1 else None
 
 
+def serve_timeline(events):
+    """SERVE_BEAM writes as (committing time in ns, beams), the reset value first."""
+    writes = [(-10 ** 12, serve_beams(0))]
+    for fields in events:
+        if fields[0] == "W" and int(fields[2], 16) == 0x001C:
+            writes.append((int(fields[5]), serve_beams(int(fields[3], 16))))
+    return writes
+
+
+def serve_values(writes, first, last):
+    """Every SERVE_BEAM value that proc may hold at some time from first to last (ns)."""
+    reach = CONTROL_REACH * SPAN_NS
+    before = [beams for commit, beams in writes if commit + reach < first]
+    return {before[-1]} | {beams for commit, beams in writes if first - reach <= commit <= last}
+
+
 def check_sweep_rules(report, events, run, models, commons, registers, params, config, variant, summary):
     """Strobes against the windows of every frame, the serving beam in symbols 0 to 4, and SNR entries only from
     windows measured wholly on their beam."""
@@ -1377,7 +1393,6 @@ def check_sweep_rules(report, events, run, models, commons, registers, params, c
         return
     model, common = models[0], commons[0]
     frame_of = frame_starts_index(params, common)
-    serve = serve_beams(registers.value(0x001C, 10 ** 12))
     lead = registers.value(0x0100, 10 ** 12) if any(c[1] == 0x0100 for c in registers.changes) else STROBE_LEAD
     writes = enable_timeline(events)
     offset = registers.value(0x0024, 10 ** 12) & 7
@@ -1411,18 +1426,38 @@ def check_sweep_rules(report, events, run, models, commons, registers, params, c
                                                               frame["frame_count"], k, LANDING_NS))
     summary["strobes"] = len(strobes)
 
-    # symbols 0 to 4 on the serving beam
+    # Symbols 0 to 4 on one set of beams, the SERVE_BEAM that proc held
+    # when the frame's symbol 0 slot was decided and took its beam. A
+    # frame whose symbol 0 had no slot takes what the hold wrote, up to
+    # 2.5 us late.
+    def time_of(x):
+        near = min(strobes, key=lambda strobe: abs(strobe["x"] - x))
+        return near["time"] + SPAN_NS * (x - near["x"])
+
+    serve_writes = serve_timeline(events)
     checked = 0
-    for frame, start in frames:
+    for position, (frame, start) in enumerate(frames):
+        prefix = frame["b0"] - CP_LEN
+        first, last = time_of(prefix - lead - 106), time_of(prefix - lead - 34)
+        if position == 0 or not frames[position - 1][0]["locked"]:
+            first -= 2500
+        allowed = serve_values(serve_writes, first, last)
+        seen = set()
         for k in range(SERVING_SYMBOLS):
             held, landed = array_over(strobes, landing(start, k), BODY_NS if k == 0 else WINDOW_NS)
             checked += 1
             if landed is not None:
                 report.fail("frame %d symbol %d: strobe at %.1f ns (beams %s) lands while it is measured" %
                             (frame["frame_count"], k, landed["time"], landed["beams"]))
-            elif held is None or held["beams"] != serve:
+            elif held is None or held["beams"] not in allowed:
                 report.fail("frame %d symbol %d measured on beams %s, not the serving beams %s" %
-                            (frame["frame_count"], k, None if held is None else held["beams"], serve))
+                            (frame["frame_count"], k, None if held is None else held["beams"],
+                             " or ".join(str(beams) for beams in sorted(allowed))))
+            else:
+                seen.add(held["beams"])
+        if len(seen) > 1:
+            report.fail("frame %d: symbols 0 to 4 measured on %d sets of beams %s" %
+                        (frame["frame_count"], len(seen), sorted(seen)))
     summary["serving_symbols_checked"] = checked
 
     # What each sweep window may write: a window of a slot decided and
@@ -1996,6 +2031,77 @@ def judge_strobes(report, strobes, models, segment_of, handed, summary):
     return marked
 
 
+# Pilot windows on one set of beams
+
+def strobe_loads(words, strobes):
+    """Every strobe with the beams it loads, from the last whole beam select on each IC before it."""
+    latest = [None] * 4
+    loads = []
+    pending = sorted(words, key=lambda word: word["time"])
+    position = 0
+    for strobe in strobes:
+        while position < len(pending) and pending[position]["time"] < strobe["time"]:
+            word = pending[position]
+            if word["bits"] == 24 and word["word"] >> 16 == BEAM_SELECT:
+                latest[word["subarray"]] = word["word"] & 0x3F
+            position += 1
+        loads.append({"time": strobe["time"], "x": strobe["x"], "beams": tuple(latest)})
+    return loads
+
+
+def window_beams(loads, held, start):
+    """Beams the array holds over the window from start to start + 255: the last ones loaded before it, and
+    those of every strobe that switches the array inside it."""
+    beams = []
+    for load in loads:
+        first = load["x"] + RECEIVE_LATENCY + SWITCH_SAMPLES[0]
+        last = load["x"] + RECEIVE_LATENCY + SWITCH_SAMPLES[1]
+        if last < start:
+            held = load["beams"]
+        elif first <= start + 255:
+            beams.append(load["beams"])
+    return [held] + [b for b in beams if b != held]
+
+
+def check_pilot_beams(report, loads, models, segment_of, handed, summary):
+    """Every frame that hands over measured pilot windows 1 to 4 on one set of beams.
+
+    The array keeps the beams of a segment's last strobe into the next
+    segment, since a proc reset does not reach the beamformers.
+    """
+    judged = []
+    held = None
+    for number, model in enumerate(models):
+        mine = [load for load in loads if segment_of(load["time"]) == number]
+        for frame in model.frames:
+            if (number, frame["frame_count"]) not in handed:
+                continue
+            windows = {w["symbol"]: w for w in frame["windows"] if not w["flush"]}
+            missing = [k for k in range(1, 5) if k not in windows]
+            if missing:
+                report.fail("segment %d frame %d was handed over without pilot window %d" %
+                            (number, frame["frame_count"], missing[0]))
+                continue
+            seen = [window_beams(mine, held, windows[k]["start"]) for k in range(1, 5)]
+            judged.append({"segment": number, "frame": frame["frame_count"], "b0": frame["b0"],
+                           "beams": [[list(b) if b is not None else None for b in window] for window in seen]})
+            sets = {b for window in seen for b in window}
+            if len(sets) > 1:
+                report.fail("segment %d frame %d was handed over with its pilot windows on %d sets of beams: %s" %
+                            (number, frame["frame_count"], len(sets),
+                             ", ".join("window %d on %s" % (k + 1, " then ".join(str(b) for b in window))
+                                       for k, window in enumerate(seen))))
+        if mine:
+            held = mine[-1]["beams"]
+    summary["pilot_beams"] = judged
+    summary["strobe_beams"] = [{"segment": segment_of(load["time"]), "x": load["x"], "beams": list(load["beams"])}
+                               for load in loads]
+    summary["pilot_frames_judged"] = len(judged)
+    report.note("pilot beams: %d handed-over frames judged" % len(judged))
+    if handed and not judged:
+        report.fail("no handed-over frame could be judged for its pilot beams (%d handed over)" % len(handed))
+
+
 # Relock after the remote restarts its frame timing
 
 def own_pilot_frames(model, nused):
@@ -2418,6 +2524,7 @@ def check(args, report, summary):
     if "end" not in marks:
         report.fail("the run did not reach its end mark")
         return
+    summary["serve_reached"] = [index for _, index in marks.get("serve_reached", [])]
     end_time = marks["end"][0][0]
     stats = [fields for fields in events if fields[0] == "S"]
     if not stats:
@@ -2521,9 +2628,11 @@ def check(args, report, summary):
     # Strobes that switched the array inside measured windows, against the
     # frames that the run handed over
     handed = {(d["segment"], d["frame"]) for d in descriptors}
-    strobes = judged_strobes(read_beamformer(os.path.join(args.run, "beamformer.log"))[1], registers)
+    beam_words, beam_strobes, _ = read_beamformer(os.path.join(args.run, "beamformer.log"))
+    strobes = judged_strobes(beam_strobes, registers)
     for number in judge_strobes(report, strobes, models, segment_at, handed, summary):
         models[number]._result()
+    check_pilot_beams(report, strobe_loads(beam_words, strobes), models, segment_at, handed, summary)
 
     expected_frames = {}
     for number, model in enumerate(models):
@@ -2987,7 +3096,7 @@ def check(args, report, summary):
         if scenario != "relock_window":
             check_relock_beams(report, events, args.run, models, segments, commons, registers, params, config,
                                summary)
-    elif scenario in ("sweep_loss", "sweep_gate", "sweep_off"):
+    elif scenario in ("sweep_loss", "sweep_gate", "sweep_off", "serve_change"):
         check_sweep_rules(report, events, args.run, models, commons, registers, params, config, variant, summary)
 
 
