@@ -9,6 +9,7 @@ SAMPLE_AHEAD = 34      # beam taken this many samples before cp - lead
 STROBE_AFTER_CS = 6
 STROBE_WIDTH = 4
 HOLD_LATENCY = 250
+PILOT_SLOTS = (1, 2, 3, 4)   # never written, so the pilots keep the beams of symbol 0
 
 
 class Fail(Exception):
@@ -17,16 +18,12 @@ class Fail(Exception):
 
 def main(path):
     errors = []
-    notes = {}
 
     def error(cycle, text):
         if len(errors) < 40:
             errors.append(f'cycle {cycle}: {text}')
         else:
             errors.append(None)
-
-    def note(key, count=1):
-        notes[key] = notes.get(key, 0) + count
 
     events = []
     with open(path) as f:
@@ -262,12 +259,9 @@ def main(path):
                     sweep = (not slot['next']) and slot['k'] >= 5 and not slot.get('final') and \
                         value_at(enable_history, cycle_here - 300)
                     serve_now = value_at(serve_history, cycle_here - 300)
-                    if not sweep and array != serve_now:
-                        if id(slot) in first_frame_slots:
-                            note('serving slot skipped after first lock')
-                        else:
-                            error(cycle_here, f'serving slot {slot["k"]} not written, array '
-                                  f'{array} against {serve_now:06x}')
+                    if not sweep and array != serve_now and slot['k'] not in PILOT_SLOTS:
+                        error(cycle_here, f'serving slot {slot["k"]} not written, array '
+                              f'{array} against {serve_now:06x}')
 
         if timed and final and kind != 'reset':
             last_slot = [s for s in slots if s['k'] == 0 and s['next']]
@@ -450,6 +444,8 @@ def main(path):
                         break
                     s['done'] = True
                 slot['done'] = True
+                if slot['k'] in PILOT_SLOTS:
+                    error(cycle, f'slot of symbol {slot["k"]} wrote {data} between the pilots')
                 decision = cycle - START_AHEAD
                 sweep = (not slot['next']) and slot['k'] >= 5 and not slot.get('final') and \
                     value_at(enable_history, decision)
@@ -499,7 +495,7 @@ def main(path):
                           or all(e for _, e in load_ends)):
         error(-1, 'too few loads to judge LOADED')
 
-    return errors, counts, notes
+    return errors, counts
 
 
 def coverage(path, counts):
@@ -568,7 +564,7 @@ def coverage(path, counts):
 if __name__ == '__main__':
     path = sys.argv[1] if len(sys.argv) > 1 else 'sweep_events.log'
     try:
-        errors, counts, notes = main(path)
+        errors, counts = main(path)
         missing = coverage(path, counts)
     except Fail as failure:
         print('FAIL', failure)

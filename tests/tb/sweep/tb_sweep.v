@@ -175,6 +175,18 @@ module tb_sweep;
         end
     endtask
 
+    // SERVE_BEAM changed at b0 + offset of the frame after the next frame strobe
+    task serve_in_frame(input [23:0] value, input [15:0] offset);
+        reg [15:0] target;
+        begin
+            @(posedge frame_strobe);
+            @(negedge clk);
+            target = next_b0 + offset;
+            wait (x_index == target);
+            set_serve(value);
+        end
+    endtask
+
     task wait_cycles(input integer count);
         repeat (count) @(posedge clk);
     endtask
@@ -273,6 +285,18 @@ module tb_sweep;
             run_frames(20);
             set_serve(24'h3F_00_2A);
             run_frames(3);
+
+            // SERVE_BEAM changed between the slot decisions of symbols 1 and
+            // 4 (b0 + 118 and b0 + 982), with the sweep on and off
+            serve_in_frame(24'h13_3D_07, 16'd828);
+            serve_in_frame(24'h05_1C_2A, 16'd605);
+            serve_in_frame(24'h23_23_23, 16'd214);
+            run_frames(1);
+            set_enable(1'b0);
+            serve_in_frame(24'h33_07_3D, 16'd828);
+            serve_in_frame(24'h0B_2A_1C, 16'd214);
+            run_frames(1);
+            set_enable(1'b1);
             set_enable(1'b0);
             run_frames(3);
             set_enable(1'b1);

@@ -633,6 +633,9 @@ module tb_sweep_spec;
             end else if (slot_k >= 5 && sweep_enable && !losing) begin
                 slot_kind = SWEEP;
                 sweep_slots = sweep_slots + 1;
+            end else if (slot_k >= 1 && slot_k <= 4) begin
+                // The pilots keep the beams of symbol 0, so these slots never write.
+                slot_kind = 0;
             end else if (load_active || loads_pending > 0) begin
                 // The beams are unknown after a load and not stated during one, so either is accepted.
                 slot_kind = SERVE_EITHER;
@@ -927,6 +930,29 @@ module tb_sweep_spec;
         end
     endtask
 
+    // SERVE_BEAM changed at b0 + offset of the next frame, between the slot
+    // decisions of symbols 1 and 4. The array keeps the old beams up to the
+    // strobe of symbol 5 and has the new ones by the next frame strobe.
+    task serve_in_pilots(input [23:0] value, input integer offset);
+        reg [23:0] earlier;
+        integer b0;
+        begin
+            wait_frames(1);
+            b0 = next_b0;
+            earlier = serve_beam;
+            @(negedge clk);
+            while (n_cur < b0 + offset)
+                @(negedge clk);
+            set_serve(value);
+            while (n_cur < b0 + 288 * 5 - 32 - lead_held - 2)
+                @(negedge clk);
+            check_array(earlier, "over the pilots of a SERVE_BEAM change");
+            while (n_cur < b0 + FRAME_LEN + 288)
+                @(negedge clk);
+            check_array(value, "in the frame after a SERVE_BEAM change");
+        end
+    endtask
+
     // proc reset asserted between edges, released on a reg edge
     task proc_reset(input integer length);
         begin
@@ -1024,7 +1050,7 @@ module tb_sweep_spec;
 
             // lock and sweep
             set_enable(1'b1);
-            front_frames(n_cur + 700, 16);
+            front_frames(n_cur + 700, 26);
             wait_frames(3);
             cycles(1000);
             set_enable(1'b0);
@@ -1049,7 +1075,16 @@ module tb_sweep_spec;
             wait_frames(2);
             cycles(10);
             check_array({6'd63, 6'd0, 6'd21, 6'd42}, "in a frame with SWEEP_ENABLE low");
+
+            // SERVE_BEAM changes between the decisions of symbols 1 and 4
+            // (b0 + 118 and b0 + 982), with the sweep off and then on
+            serve_in_pilots({6'd51, 6'd7, 6'd61, 6'd19}, 828);
+            serve_in_pilots({6'd11, 6'd42, 6'd28, 6'd5}, 214);
             set_enable(1'b1);
+            serve_in_pilots({6'd35, 6'd35, 6'd35, 6'd35}, 828);
+            serve_in_pilots({6'd63, 6'd0, 6'd21, 6'd42}, 605);
+            serve_in_pilots({6'd1, 6'd2, 6'd3, 6'd4}, 214);
+            set_serve({6'd63, 6'd0, 6'd21, 6'd42});
             wait_frames(3);
             set_lead(90);
             wait_untimed(40000);
