@@ -4358,11 +4358,18 @@ Relock link                   in a relock run every frame counter arrives once, 
 Relock strobes                in the relock_sweep run every strobe that lands while a frame
                               is measured lands 0 to 180 ns after one of its prefixes, and
                               symbols 0 to 4 of every frame are measured on SERVE_BEAM
-Sweep rules                   in the sweep_loss, sweep_gate and sweep_off runs no strobe lands
-                              inside a measured symbol except 0 to 180 ns after its prefix,
-                              symbols 0 to 4 of every frame are measured on SERVE_BEAM, and
-                              every SNR entry read holds a window measured on that entry's
-                              beam
+Sweep rules                   in the sweep_loss, sweep_gate, sweep_off and serve_change runs no
+                              strobe lands inside a measured symbol except 0 to 180 ns after its
+                              prefix, symbols 0 to 4 of every frame are measured on one set of
+                              beams, the SERVE_BEAM that ``proc`` held when the frame's symbol 0
+                              slot was decided and took its beam, and every SNR entry read holds
+                              a window measured on that entry's beam
+Pilot beams                   in every run each frame that hands over measured pilot windows 1
+                              to 4 on one set of beams. Over a window the array holds the beams
+                              of the last strobe whose switch (samples ``s + 42.5`` to
+                              ``s + 52.5`` for a strobe at ``s``) ends before it, and takes those
+                              of every strobe that switches inside it. A run that hands frames
+                              over must judge at least one
 Registers                     LINK_FRAMES, LINK_ABORTS, FRAME_COUNT, CFO and PREC_CYCLES
                               against the run
 Stall                         the run with a 16-entry weight FIFO must stall the engine
@@ -4408,7 +4415,10 @@ relock_sweep            both   the remote restarts 1,131 samples earlier, and th
                                between sweep windows 6 and 7 of the missed frame
 relock_strobe           both   SERVE_BEAM written without lock so that its strobe leaves at b0 + 271 of
                                the new lock's first frame, or is on the pad at b0 + 287 when the frame
-                               strobe comes (the ``proc`` copy forced), switching the array in window 1
+                               strobe comes (the ``proc`` copy forced), switching the array in window 1.
+                               With ``+take`` and ``+new`` the value 0x23232323 reaches ``proc`` at
+                               b0 + 189, 202 or 259, the frame strobe drops the strobe of its serving
+                               word, and the new beams wait for the slot of the next symbol 0
 lane_stop               both   a lane clock stopped in the spare samples for 2 to 100 cycles, or for 6
                                cycles inside pilot symbol 2 (``+stop_point=644``) or under a host mask,
                                with STATUS, IRQ_STATUS and DESKEW read after it and two frames later,
@@ -4419,6 +4429,10 @@ lead_masked             both   CHAIN_MASK 0xF applied in the spare samples, SYNC
 sweep_loss              both   four preambles left out during the sweep, so lock is lost and found again
 sweep_gate              both   SWEEP_ENABLE changed between a slot's decision and its window, both ways
 sweep_off               both   SWEEP_ENABLE cleared 200 samples before a frame, the swept entries read
+serve_change            both   SERVE_BEAM changed while the sweep runs, reaching ``proc`` at b0 + 828,
+                               b0 + 605 and b0 + 214 of every other frame, between the slot decisions
+                               of symbols 1 and 4, and the same in p2p with SWEEP_ENABLE low
+                               (``+sweep_off``)
 ======================  =====  ========================================================================
 
 The runs were made on the source of 2026-12-21, with the rejoin deskew and

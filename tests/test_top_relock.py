@@ -8,6 +8,7 @@ from test_top import CASES, ROOT, simulate, stream
 WINDOW = CASES / "relock_window"
 SWEEP = CASES / "relock_sweep"
 SILENT = CASES / "silent"
+SILENT_FRAME = stream(SILENT)["frame_len"]
 
 
 def serve_word(cases):
@@ -64,6 +65,39 @@ def test_relock_serve_strobe_in_window_one(name, case, option, leaves):
     assert not any(s["handed"] for s in summary["strobe_switches"]), summary["strobe_switches"]
     counts = summary["relock_link_counts"]
     assert case_frame not in counts and case_frame + 1 in counts and case_frame + 2 in counts, counts
+
+
+# The host writes SERVE_BEAM = 0x23232323 without lock, so that proc takes it
+# at about b0 + take of the new lock's first frame. The serving word starts at
+# once and the frame strobe drops its strobe. The slots of symbols 2 to 4
+# write nothing, so that frame keeps the old beams over all four pilot
+# windows, and the slot of the next symbol 0 puts the array on beam 35. The
+# frame after it is the first measured and handed over on beam 35.
+@pytest.mark.parametrize("name,take", [("p2p", 202), ("hub", 202), ("p2p", 189), ("hub", 259)])
+def test_relock_serve_before_the_pilots(name, take):
+    old, new = tuple(stream(SILENT)["serving_beams"]), (35,) * 4
+    summary = simulate(name, "relock_strobe", SILENT, [f"+serve={serve_word(SILENT):08x}", f"+take={take}",
+                                                       "+new=23232323"], run=f"{name}_relock_serve_{take}")
+    case = relock(summary)
+    b0 = case["b0"]
+    assert len(summary["serve_reached"]) == 1 and abs(summary["serve_reached"][0] - b0 - take) <= 15, \
+        (summary["serve_reached"], b0)
+
+    frames = {entry["frame"]: entry for entry in summary["pilot_beams"]}
+    first = frames.get(case["frame"])
+    assert first is None or len({tuple(b) for window in first["beams"] for b in window}) == 1, first
+    # Only the sweep slots strobe until symbol 0 of the next frame, at
+    # c_0 - 32 = b0 + FRAME_LEN - 64. That slot writes nothing where the last
+    # sweep beam happens to be the new serving beam.
+    strobes = {s["x"] - b0: tuple(s["beams"]) for s in summary["strobe_beams"]
+               if b0 + 288 <= s["x"] <= b0 + SILENT_FRAME - 64}
+    sweep_slots = [288 * k - 64 for k in range(5, stream(SILENT)["nsym"])]
+    assert set(strobes) - set(sweep_slots) <= {SILENT_FRAME - 64}, strobes
+    assert strobes and strobes[max(strobes)] == new, strobes
+    after = frames.get(case["frame"] + 1)
+    assert after is not None and all(window == [list(new)] for window in after["beams"]), after
+    assert first is None or all(window == [list(old)] for window in first["beams"]), first
+    assert case["frame"] + 1 in summary["relock_link_counts"], summary["relock_link_counts"]
 
 
 # The strobe and beam check on made-up schedules of two frames

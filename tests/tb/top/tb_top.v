@@ -666,6 +666,7 @@ module tb_top;
     `include "tb_top_collisions.vh"
     `include "tb_top_coverage.vh"
     `include "tb_top_unaligned.vh"
+    `include "tb_top_serve.vh"
     `include "tb_top_relock.vh"
     `include "tb_top_lane_stop.vh"
     `include "tb_top_lead_masked.vh"
@@ -708,7 +709,8 @@ module tb_top;
         expect_read(A_STATUS, 32'h00700000, lock_mask);
         expect_read(A_DESKEW, 32'h00008888, 32'hFFFFFFFF);
         if (scenario == "sweep" || scenario == "relock_window" || scenario == "relock_sweep" ||
-            scenario == "relock_strobe" || scenario == "sweep_loss" || scenario == "sweep_gate" || scenario == "sweep_off") begin
+            scenario == "relock_strobe" || scenario == "sweep_loss" || scenario == "sweep_gate" || scenario == "sweep_off" ||
+            scenario == "serve_change") begin
             qspi_write(A_SERVE_BEAM, serve_word);
             expect_read(A_SERVE_BEAM, serve_word, 32'hFFFFFFFF);
         end
@@ -953,6 +955,9 @@ module tb_top;
         end else if (scenario == "sweep_off") begin
             run_sweep_off;
             end_frames = 0;
+        end else if (scenario == "serve_change") begin
+            run_serve_change;
+            end_frames = 1;
         end else begin
             fail("unknown scenario");
         end
