@@ -58,7 +58,8 @@ class ProcChain:
         self.track_holds = lost is not None
         lost = 0 if lost is None else lost
         self.lost = np.broadcast_to(np.asarray(lost, dtype=np.int64), (count,)).copy()
-        self.base = np.broadcast_to(np.asarray(mask, dtype=np.int64), (count,)) | self.lost
+        self.host = np.broadcast_to(np.asarray(mask, dtype=np.int64), (count,)).copy()
+        self.base = self.host | self.lost
         self.mask = self.base.copy()
         self.x_re = np.zeros((4, count), dtype=np.int64)
         self.x_im = np.zeros((4, count), dtype=np.int64)
@@ -113,6 +114,9 @@ class ProcChain:
         self.restore_end = {}
         self.pending_restore = {}
         self.restores = []
+        self.host_restores = []
+        self.host_restore = [False] * 4
+        self.gone = [False] * 4
         self.slips = []
         self.rejoined = [False] * 4
         self.moved_after_rejoin = []
@@ -179,20 +183,31 @@ class ProcChain:
         """
         base = int(self.base[n])
         before = int(self.lost[n - 1]) if n else 0
+        host_before = int(self.host[n - 1]) if n else 0
         when = n + RESTORE_LAG
         for k in range(4):
             if k in self.restore_end and self.restore_end[k][0] == n:
                 sure = self.restore_end.pop(k)[1]
                 self.restoring &= ~(1 << k)
-                self.restored[k] = self.rejoined[k] = sure
-                self.trusted[k] = sure and self.aligned[k]
-                self.checking[k] = self.trusted[k] and self.steady[k]
+                if not self.host_restore[k]:
+                    self.restored[k] = self.rejoined[k] = sure
+                    self.trusted[k] = sure and self.aligned[k]
+                    self.checking[k] = self.trusted[k] and self.steady[k]
+                self.host_restore[k] = False
             watch = self.watches[k]
             if before >> k & 1 and not int(self.lost[n]) >> k & 1:
                 watch.back()
+                self.host_restore[k] = False
                 self.restored[k] = self.trusted[k] = self.checking[k] = False
                 if watch.restoring:
                     self.restoring |= 1 << k
+            elif (host_before >> k & 1 and not (base | before) >> k & 1 and not self.gone[k]
+                  and not self.restoring >> k & 1):
+                # a host unmask restores too, since the FIFO can have filled by one under the mask
+                watch.back()
+                if watch.restoring:
+                    self.restoring |= 1 << k
+                    self.host_restore[k] = True
             take = not (base | before) >> k & 1
             level = STEADY_LEVEL if self.levels is None else int(self.levels[k, n])
             found = watch.step(take, level)
@@ -203,7 +218,11 @@ class ProcChain:
             old = self.pending_delay[max(pending)][k] if pending else self.delays[k]
             record = {"chain": k, "kind": kind, "index": n, "change": change, "sure": sure,
                       "delay_before": old, "delay": old, "apply": when}
-            if kind == "restore":
+            if kind == "restore" and self.host_restore[k]:
+                record["kind"] = "host"
+                self.host_restores.append(record)
+                self.restore_end[k] = (when, sure)
+            elif kind == "restore":
                 self.restores.append(record)
                 self.restore_end[k] = (when, sure)
             else:
@@ -274,7 +293,7 @@ class ProcChain:
                 if span is not None:
                     span["end"] = n
                 self.held[k] = None
-            elif before >> k & 1:
+            elif before >> k & 1 or self.gone[k]:
                 span = {"chain": k, "start": n, "end": None, "next": n, "accepted": False}
                 self.spans.append(span)
                 self.held[k] = span
@@ -287,6 +306,8 @@ class ProcChain:
                 self.held[k] = None
             if self.held[k] is not None:
                 held_bits |= 1 << k
+            # lost since the chain was last unmasked, so a host unmask is its return
+            self.gone[k] = bool(base >> k & 1) and (self.gone[k] or bool(before >> k & 1))
         self.restoring_bits[n] = self.restoring
         self.trusted_bits[n] = sum(1 << k for k in range(4) if self.trusted[k])
         self.checking_bits[n] = sum(1 << k for k in range(4) if self.checking[k])

@@ -342,7 +342,7 @@ class LatencyWatch:
         self.restoring = False
 
     def back(self):
-        """The chain's lost flag has just cleared."""
+        """The chain's lost flag or its host mask has just cleared."""
         self.restoring = self.kept is not None
 
     def step(self, take, level):

@@ -254,7 +254,22 @@ module bte_deskew #(
 
     wire [3:0] open_chains = ~mask_late & ~raw_lost & ~waiting & ~deskewed & ~restoring;
     wire       hold = locked && open_chains != 4'h0;
-    wire [3:0] returning = raw_lost & ~mask_late;
+
+    // A chain lost under the host mask restores from the clearing of its lost
+    // flag, but returns to the hold only when the host mask clears. A host
+    // unmask of any other chain restores it too, since its FIFO can have
+    // filled by one under the mask. That restore leaves the rejoin state alone.
+    reg  [3:0]  gone, host_restore;
+    wire [3:0] back = raw_lost & ~lost_late;
+    wire [3:0] returning = (raw_lost | gone) & ~mask_late;
+    wire [3:0] unmasking = raw_host & ~mask_late & ~raw_lost & ~gone;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            gone <= 4'h0;
+        else
+            gone <= (gone | raw_lost) & mask_late;
+
     wire       unmask_now = started_late && next_index[15:0] == unmask_index;
     wire       release_now;
 
@@ -283,14 +298,22 @@ module bte_deskew #(
                     restoring[k] <= 1'b0;
                     restored[k] <= 1'b0;
                     trusted[k] <= 1'b0;
-                end else if (returning[k]) begin
+                    host_restore[k] <= 1'b0;
+                end else if (back[k]) begin
                     restoring[k] <= kept_valid[k];
                     restored[k] <= 1'b0;
                     trusted[k] <= 1'b0;
+                    host_restore[k] <= 1'b0;
+                end else if (unmasking[k] && !restoring[k]) begin
+                    restoring[k] <= kept_valid[k];
+                    host_restore[k] <= 1'b1;
                 end else if (restore_end[k]) begin
                     restoring[k] <= 1'b0;
-                    restored[k] <= restore_sure[k];
-                    trusted[k] <= restore_sure[k] && alignment[k];
+                    host_restore[k] <= 1'b0;
+                    if (!host_restore[k]) begin
+                        restored[k] <= restore_sure[k];
+                        trusted[k] <= restore_sure[k] && alignment[k];
+                    end
                 end
 
             // A trusted restore of a chain that its last preamble found in
@@ -299,9 +322,9 @@ module bte_deskew #(
             always @(posedge clk or posedge rst)
                 if (rst)
                     checking[k] <= 1'b0;
-                else if (returning[k])
+                else if (back[k])
                     checking[k] <= 1'b0;
-                else if (restore_end[k])
+                else if (restore_end[k] && !host_restore[k])
                     checking[k] <= restore_sure[k] && alignment[k] && steady[k];
                 else if (check_done[k])
                     checking[k] <= 1'b0;
@@ -553,10 +576,9 @@ module bte_deskew #(
             wire [4:0] change_now = (judge_kept_moved && first_now) ? judge_high_change : judge_low_change;
             wire       sure_now = !judge_kept_moved || known_now;
 
-            // A restore ends on the first good window after the return. A
-            // latency change found without a restart comes from a host mask
-            // that let the FIFO fill by one, since the recovery takes any stop
-            // of the lane clock as a loss, and is corrected in the same way.
+            // A restore ends on the first good window after the return or the
+            // host unmask. A sure latency change found on a chain that runs
+            // unmasked is corrected in the same way, as a slip.
             wire       restore_now = judge && judge_good && judge_restoring;
             wire       slip_now = judge && judge_good && !judge_restoring && judge_kept_valid && sure_now &&
                                   change_now != 5'd0;
@@ -2094,7 +2116,7 @@ module bte_deskew #(
             always @(posedge clk or posedge rst)
                 if (rst)
                     rejoined[k] <= 1'b0;
-                else if (restore_end[k])
+                else if (restore_end[k] && !host_restore[k])
                     rejoined[k] <= restore_sure[k];
                 else if (confirm_seen[k] || (decision_valid && decision_moves[k]) || commit_check_move[k])
                     rejoined[k] <= 1'b0;

@@ -2,7 +2,8 @@
 // the frame a slot: a beam-select write to all four beamformers followed by a
 // load strobe STROBE_LEAD samples ahead of the symbol's predicted cyclic
 // prefix, taking the serving beam for symbols 0 to 4 and the front's sweep
-// beam after that. The frame in which lock is lost keeps the serving beam in
+// beam after that. A serving write is made only in symbol 0's slot or a
+// sweep symbol's, never between the pilots. The frame in which lock is lost keeps the serving beam in
 // every slot, and unlocked we only keep the array on the serving beam. A
 // codebook load streams the codebook RAM into the beamformers' beam memory
 // between slots.
@@ -292,7 +293,11 @@ module bte_sweep #(
     // spi_busy rises one cycle after word_start, so both count as busy
     wire spi_free = !spi_busy && !word_start;
     wire load_room = timed ? deciding && !slot_ahead[15] && slot_ahead >= room_needed : !frame_strobe;
-    wire start_slot = slot_now && spi_free && ((sweep_slot && sweep_enable) || serve_stale);
+    // A serving write never goes in the slots of symbols 1 to 4, so the array
+    // holds one set of beams over all four pilot windows of a frame. A change
+    // waits for symbol 0, or for a sweep symbol's slot with the sweep off.
+    wire serve_slot = symbol == 6'd0 || symbol >= 6'd5;
+    wire start_slot = slot_now && spi_free && ((sweep_slot && sweep_enable) || (serve_stale && serve_slot));
     wire start_hold = !timed && !frame_strobe && spi_free && serve_stale;
     wire start_load = load_active && !load_last && spi_free && load_room && !start_hold;
 
