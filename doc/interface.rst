@@ -226,7 +226,9 @@ FIFO_ERROR, LANE_ERROR and the chain's LANE_LOST, LANE_ERROR and FIFO_ERROR
 interrupt sources. The chain shows in ACTIVE_MASK until it has rejoined. A
 chain masked by the host keeps its FIFO filled, so a stop there sets
 LANE_ERROR alone. A FIFO that fills by one sample under a host mask is no
-stop and raises nothing.
+stop and raises nothing. In both cases the chain stays masked after the host
+mask clears until its delay has taken up the change of its FIFO latency,
+134 samples or more (specification, Deskew).
 
 The four status_led pins show levels of the same kind, straight from their
 domains: bit 3 every PLL locked, bit 2 LOCK, bit 1 some chain lost, and bit 0
@@ -950,10 +952,22 @@ samples after each sweep symbol's body start. The beam is taken between the
 advance for the previous sweep symbol and the advance for this one, so the
 beam written always equals the tag that the front gives the same symbol. Any
 other slot selects SERVE_BEAM, and it is written only if the beams last
-strobed into the array differ from SERVE_BEAM or are unknown. During a sweep,
+strobed into the array differ from SERVE_BEAM or are unknown. The slots of
+symbols 1 to 4 never write, so the array holds one set of beams from symbol
+0's strobe through all four pilot windows of every frame. During a sweep,
 therefore, symbol 0 returns the array to the serving beam, symbols 1 to 4 are
 left alone and every sweep symbol is written. With SWEEP_ENABLE low the array
 stays on the serving beam.
+
+A SERVE_BEAM change seen while the slots run is written in the next slot
+that may write it: the slot of symbol 0, or with SWEEP_ENABLE low the slot of
+any sweep symbol, which comes after the frame's pilots. The first frame whose
+symbol 0 follows that write is the first one measured on the new beams and the
+first whose weights come from them. Every frame before it is measured on the old beams in all its pilot windows
+and is handed over as usual. For a value to be written in symbol 0's slot it
+must be seen in ``proc`` by the cycle before the decision, ``n = c_0 - L -
+107``, unless the slot writes anyway (during a sweep), in which case the
+value seen at ``n = c_0 - L - 34`` is taken.
 
 As an example, take ``b0 = 1000`` and the reset value ``L = 32``. Symbol 5
 has its cyclic prefix at ``c_5 = 2408``, so the slot is decided at
@@ -1034,13 +1048,20 @@ all, and its strobe would land inside a symbol of the new one. The word
 still runs to its end, so the next CS_N fall comes 106 cycles after its own
 at the earliest, and the beam select it leaves in the ICs is replaced by the
 next strobed word. A word may still be in progress at the decision of symbol
-2 of the first frame. That slot is then skipped, and the serving beam is
-checked again in symbol 3.
+2 of the first frame, and that slot is then skipped.
+
+The first frame of a new lock is therefore measured on the beams that the
+array holds when lock is found, in all its pilot windows, unless a strobe
+timed by no slot switched it during one of them. If those beams differ from
+SERVE_BEAM or are unknown, the serving write follows in the slot of symbol 0
+of the next frame (or of a sweep symbol with SWEEP_ENABLE low).
 
 While the front is locked, and in the frame in which lock is lost, every
 strobe therefore leaves in a slot and lands 0 to 180 ns after a prefix
-starts (Beam-training engine specification, Strobe window), and symbols 0
-to 4 of every frame that is handed over see the serving beam.
+starts (Beam-training engine specification, Strobe window). The four pilot
+windows of every frame that is handed over see one set of beams, which is
+SERVE_BEAM as it stood at that frame's symbol 0 slot, or the beams held at
+lock for the first frame of a lock.
 
 A codebook load runs without lock as fast as the word timing allows. During a
 sweep a load word starts only when the next slot's decision is at least 112
@@ -1642,7 +1663,7 @@ Beamformers and codebook
      - Every slot keeps its timing. A sweep symbol may see its beam from the old or the new codebook (order free).
      - ``test_sweep_spec.py::test_sweep_spec[load_in_sweep]``, ``test_sweep_spec.py::test_sweep_spec[full_frames]``
    * - SERVE_BEAM written while locked
-     - The new beams are written in the next serving slot decided after the value arrives. During a sweep that is symbol 0 of the next frame at the latest.
+     - The new beams are written in the slot of the next symbol 0, or of a sweep symbol after the pilots with SWEEP_ENABLE low, never in the slots of symbols 1 to 4. The first frame whose symbol 0 follows that write is the first measured and handed over on them, and the frames before it are measured on the old beams in all four pilot windows (see Beamformer interface, Sweep).
      - ``test_sweep_spec.py::test_sweep_spec[short_frames]``
    * - SERVE_BEAM written during a serving write without lock
      - The word in progress carries the old or the new value (order free). If it carries the old one, a second write follows.

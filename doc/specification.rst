@@ -1137,8 +1137,8 @@ second, and between two good windows of one run the level that moved tells
 it too.
 
 When the chain's lost flag clears, it is restoring if it has a kept
-signature. The first good window after the return then gives the change
-``D``:
+signature, whatever the host mask does. The first good window after the
+return then gives the change ``D``:
 
 ==========================================  ===========================  =======
 Windows (kept and new)                      ``D``                        Sure
@@ -1154,11 +1154,28 @@ result of the chain still pending or else ``d_k``, and the restore replaces
 that result. The delay applies from the sample 4 after the window's last
 one, which is 135 samples after the first sample with the lost flag clear,
 and the chain is masked (restoring) until then, whatever the hold and the
-host mask do. The kept signature moves by ``D``. A sure change found in this
-way while the chain runs without a restart comes from a host mask that let
-the FIFO fill by one, because the recovery takes every stop of the lane
-clock as a loss. The delay is then corrected in the same way, and the change
-raises no flag.
+host mask do. The kept signature moves by ``D``.
+
+A host-masked chain is not read every cycle, so the monitor finds no window
+under the host mask, and a restore that begins there ends on the first good
+window after the mask clears. The chain stays masked until then, and its
+delay takes up the change of its latency over the restart and over the mask
+together. A chain lost under the host mask returns, for the hold below, in
+the sample in which the host mask clears, as if its lost flag cleared there.
+
+A chain whose host mask clears without a loss under it is restoring in the
+same way if it has a kept signature, because the mask reads its FIFO only
+above eight samples and can leave it one sample fuller. Its delay applies,
+and the chain is unmasked, 134 samples after the first sample with the host
+mask clear (a cycle sooner than after a loss, since the read resumes at
+once). The restore corrects the delay by any sure change and raises no
+flag. It neither marks the chain rejoined nor starts a check, and leaves it
+trusted or not as it was.
+
+A sure change found while the chain runs unmasked without a restart is
+corrected in the same way as a slip. The recovery takes every stop of the
+lane clock as a loss, and the host mask is covered above, so no such change
+is expected within the assumptions below.
 
 A chain's alignment is confirmed while its alignment bit is set (Alignment
 status). A restored chain with a confirmed alignment
@@ -1318,15 +1335,16 @@ or its restore ends, and is lined up by the running deskew. A chain already held
 once in the same way when either condition ends. The model applies exactly
 this rule.
 
-The host mask (CHAIN_MASK, ``host_mask``) is applied and removed at once and
-has no rejoin measurement. While a chain is masked by the host, its FIFO is
-read only above eight samples and the chain delivers zeros. When the host
-clears the mask, the chain is read again in the same cycle and keeps the
-delay it had. If its FIFO fell to eight during the mask, the level monitor
-finds the latency step in its next good window and corrects the delay. A
-host mask set on a held chain ends the hold, but not a restore.
+The host mask (CHAIN_MASK, ``host_mask``) is applied at once and has no
+rejoin measurement. While a chain is masked by the host, its FIFO is read
+only above eight samples and the chain delivers zeros. When the host clears
+the mask, the chain is read again in the same cycle and restored as above,
+so it is unmasked 134 samples later at a delay that has taken up any fill
+of its FIFO under the mask. A chain without a kept signature is unmasked at
+once. A host mask set on a held chain ends the hold, but not a restore.
 
-The rejoin figures count from the lane clock's return, with the longest
+The rejoin figures count from the lane clock's return, or for a chain
+lost under the host mask from the host unmask, with the longest
 bring-up of 507 cycles (Lane loss and rejoin), after which the first sample
 with the lost flag clear comes one cycle later. A restored chain has its delay
 135 samples after that, at most 643 cycles after the return. For a chain
@@ -3005,7 +3023,9 @@ the stream has started. Each symbol gets a slot tied to its cyclic prefix
 start, decided 106 cycles plus the strobe lead ahead of it. A sweep symbol
 gets a beam-select write of the front's ``sweep_beam``, so the beam written
 always equals the tag the front gives that symbol, and the serving beam is
-rewritten only where the array is not already on it. Symbols 0 and 1 come
+rewritten only where the array is not already on it, in the slot of symbol 0
+or of a sweep symbol. The slots of symbols 1 to 4 never write, so the four
+pilot windows of a frame see one set of beams. Symbols 0 and 1 come
 before their own frame's strobe and are predicted from the previous frame.
 The frame that loses lock writes no sweep beam, and every frame strobe drops
 the strobe of a beam select still in progress (interface specification,
@@ -4759,12 +4779,6 @@ The following items are known. Each says what the RTL does today.
   MHz on the route of ``x_index`` into the sweep unit's frame-strobe
   arithmetic, and hub seed 2 at 92.4 MHz inside the deskew. ``proc`` has the
   least margin, 103.7 to 110.9 MHz where it is met. The committed seed is 4.
-* A chain lost while the host masks it, and back from its bring-up before
-  the mask clears, is not restored: ``bte_deskew`` starts a rejoin only in
-  the cycle in which the lost flag clears on a chain that the host does not
-  mask. The chain is unmasked with the host mask and corrected by the
-  kept-latency monitor about 130 samples later, as after a fill by one under
-  a host mask.
 * A chain without a kept latency is measured on the air until a result is
   accepted: a chain that has not run since the ``proc`` reset, every chain
   after a ``proc`` reset during its loss, and a restore that is not sure. The
