@@ -3,7 +3,7 @@
 PYTHON   ?= python3
 JOBS     ?= 8
 NUSED    ?= 208
-SEED     ?= 4
+SEED     ?= 3
 SEEDS    ?= 1 2 3 4
 VARIANTS := p2p hub
 
