@@ -247,7 +247,7 @@ the die at the top. Orange is the shell units (``u_host``, ``u_sweep``,
 ``u_sdram``, the link and the clock cells) and the recovery in the core,
 grey the converter capture chains (``g_conv``) and the top-level logic
 outside any unit, blue ``proc`` and magenta ``prec``. Both pictures are of
-commit f4aa09b (release 2.4) at 208 used subcarriers, seed 4, the committed seed.
+commit 716562d (release 2.5) at 208 used subcarriers, seed 3, the committed seed.
 
 .. figure:: ../runs/2026-12-24-p2p-208-placement.png
 

@@ -4772,13 +4772,13 @@ Not yet built or not yet met
 
 The following items are known. Each says what the RTL does today.
 
-* Timing at 208 used subcarriers. ``make release`` at commit f4aa09b
-  meets every clock and hold and packs the bitstream on seeds 1, 2 and 4 of
-  the point-to-point image and seeds 1, 3 and 4 of the hub, and the crossing
-  check passes on all eight. Point-to-point seed 3 misses ``proc`` at 95.3
-  MHz on the route of ``x_index`` into the sweep unit's frame-strobe
-  arithmetic, and hub seed 2 at 92.4 MHz inside the deskew. ``proc`` has the
-  least margin, 103.7 to 110.9 MHz where it is met. The committed seed is 4.
+* Timing at 208 used subcarriers. ``make release`` at commit 716562d
+  meets every clock and hold and packs the bitstream on seeds 1 to 3 of the
+  point-to-point image and all four seeds of the hub, and the crossing check
+  passes on all eight. Point-to-point seed 4 misses ``proc`` at 98.1 MHz on
+  the route of ``x_index`` into the sweep unit's frame-strobe arithmetic.
+  ``proc`` has the least margin, 100.1 to 107.6 MHz where it is met. The
+  committed seed is 3.
 * A chain without a kept latency is measured on the air until a result is
   accepted: a chain that has not run since the ``proc`` reset, every chain
   after a ``proc`` reset during its loss, and a restore that is not sure. The
