@@ -77,23 +77,23 @@ README only.
 | Target | Result | Record |
 |---|---|---|
 | Both variants from one source, every port with its pin, bank, I/O standard and VCCIO | met; the LPF's pin lines and the pin plan are unchanged from release 2.1 | `doc/pin_plan.rst`, `tests/test_pins.py` |
-| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on seeds 1, 2 and 4 (seed 4 proc 103.9, prec 128.4, mem 143.9 MHz, hold 0.039 ns); seed 3 **misses** `proc` at 95.3 MHz | `runs/2026-12-24-release-2.4.md` |
-| Hub image: the same | met on seeds 1, 3 and 4 (seed 4 proc 106.7, prec 119.1, mem 143.7 MHz, hold 0.039 ns); seed 2 **misses** `proc` at 92.4 MHz | `runs/2026-12-24-release-2.4.md` |
-| Every crossing bounded in the routed delays | met on all eight images of release 2.4 (118 crossings) | `runs/2026-12-24-release-2.4.md`, `runs/2026-12-23-fifo-reset-pair.md` |
-| Hold | checked in OpenSTA from nextpnr's SDF on every image with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on all eight images of release 2.4 (worst 0.039 ns). Synchronizer, Gray and held-data inputs are judged by the crossing check and listed by name, the codebook write FIFO's word register gets the held treatment by name, and the link word has a multicycle hold of one `link` cycle on its 16 endpoints | specification, Hold |
-| One shell in both images | met: `scripts/shell_compare.py` passes between the images of seeds 1, 2 and 4, and the LPF and the pin plan are those of release 2.3 | `runs/2026-12-24-release-2.4.md` |
+| Point-to-point image: every clock and hold on the committed seed and one other, crossings clean, bitstream | met on seeds 1, 2 and 3 (seed 3 proc 107.6, prec 124.4, mem 146.6 MHz, hold 0.039 ns); seed 4 **misses** `proc` at 98.1 MHz | `runs/2026-12-24-release-2.5.md` |
+| Hub image: the same | met on seeds 1 to 4 (seed 3 proc 105.4, prec 124.8, mem 152.3 MHz, hold 0.039 ns) | `runs/2026-12-24-release-2.5.md` |
+| Every crossing bounded in the routed delays | met on all eight images of release 2.5 (118 crossings) | `runs/2026-12-24-release-2.5.md`, `runs/2026-12-23-fifo-reset-pair.md` |
+| Hold | checked in OpenSTA from nextpnr's SDF on every image with assumed tree (0.30 ns) and PLL-phase (0.20 ns) allowances and a 0.90 derate; pass on all eight images of release 2.5 (worst 0.039 ns). Synchronizer, Gray and held-data inputs are judged by the crossing check and listed by name, the codebook write FIFO's word register gets the held treatment by name, and the link word has a multicycle hold of one `link` cycle on its 16 endpoints | specification, Hold |
+| One shell in both images | met: `scripts/shell_compare.py` passes between the images of each of seeds 1 to 4, and the LPF and the pin plan are those of release 2.3 | `runs/2026-12-24-release-2.5.md` |
 | Receive front alone, a third above 100 MHz | **not met**: 144.4, 128.8, 143.9 and 129.2 MHz against 133 on seeds 1 to 4 with the running deskew on summed evidence, seeds 2 and 4 set in `bte_front_end` (NCO table address) and `bte_sync` (prefix peak into the check products), the deskew's own worst path 7.40 ns | `runs/2026-12-23-deskew-timing.md`, `runs/2026-12-23-deskew-evidence.md` |
 | Sweep sequencer alone, a third above 100 MHz | met: 194.6, 177.1, 174.2 and 186.9 MHz against 133 on seeds 1 to 4 with the slot rules of release 2.3, from a copy with plain flops for the strobe cells (164.7 to 183.0 in release 2.2); not routed alone again with the switch span of release 2.4 | `runs/2026-12-24-release-2.3.md` |
 | Precoder alone, a third above 90 MHz | met: 148.7, 147.2, 146.5 and 150.0 MHz against 120 on seeds 1 to 4 with the control copies (point-to-point at 192, the unit's defaults; not run as the hub or at 208) | `runs/2026-12-23-precoder-fanout.md` |
 | Precoder cycles within 85% of 9,000 at 208 subcarriers | met on all four `frame_go` phases: point-to-point 5,917 to 5,920, hub 6,717 to 6,720 with or without a masked chain, against 7,650; the full-size report judges PREC_CYCLES against these ranges | `tests/test_precoder_phase.py`, `tests/test_fullsize_report.py` |
 | Weights bit for bit against the model | met in the precoder unit testbench at 192 and 208, every passing top-level run and the full-size runs at 208 and 192 (15 frames each image) | `tests/test_precoder.py`, `runs/2026-12-22-release-2.1.md` |
 | Gain loss against SVD, mean within 0.2 dB | met at 208 from each site's first pilot frame on every model channel (largest 0.104 dB); the whole-run mean of the masked hub run, drop 2, is 0.240 dB | `runs/2026-12-22-gain-loss-208.md` |
-| Use at 208 | p2p 61,012 TRELLIS_COMB and 46,040 flip-flops, hub 61,396 and 45,681; 61 and 124 DP16KD and 101 MULT18X18D (2.3: 60,960 and 61,259 TRELLIS_COMB) | `runs/2026-12-24-release-2.4.md` |
+| Use at 208 | p2p 61,017 TRELLIS_COMB and 46,048 flip-flops, hub 61,516 and 45,689; 61 and 124 DP16KD and 101 MULT18X18D (2.4: 61,012 and 61,396 TRELLIS_COMB) | `runs/2026-12-24-release-2.5.md` |
 | Chains lined up at every arrival phase | met in the top-level runs at common arrivals of 0, 7/16, 1/2 and 9/16 of a sample (both images at 9/16), and in the full-size runs of both images at 208 and 192 (every chain confirmed from sample 14,453). On the model bars over 200 frames, 40 channels, 16 phases and 15 to 30 dB at 208: no move of a lined-up chain and no chain off without UNALIGNED; **not met**: 10,231 of 10,240 chains confirmed by the third preamble (10,238 in the hub), 20,338 of 20,480 slips put right on their second preamble (19,172 in the hub) | `runs/2026-12-23-deskew-evidence.md`, `runs/2026-12-23-integration.md` |
 | Every chain not confirmed at its skew reported to the host | met: STATUS [27:24] UNALIGNED and interrupt source 20 after eight confirmed frames without confirmation, predicted by the model; the top-level run with a chain of noise alone raises both in both images, the clean runs neither | `runs/2026-12-23-unaligned-status.md`, `runs/2026-12-23-integration.md` |
-| Lane loss flagged, dropped and back within one frame | a lane clock that stops on a filling or running chain for two samples or more is caught by the heartbeat 3 to 5 cycles after its last edge, so the chain is lost with LANE_ERROR, FIFO_ERROR and their interrupt sources, masked from its first missing sample, and restored: stops of 2 to 100 cycles in the spare samples and of 6 cycles inside pilot symbol 2 pass in both images, with every unmasked sample of the chain after the stop its own (`tests/test_top_front.py`). Under a host mask a stop sets LANE_ERROR alone, but a chain back from its bring-up before the host mask clears skips its restore (**listed failure**). Met for a converter that returns with its own latency: delay restored from the kept FIFO latency at most 643 cycles after its clock returns and the chain unmasked at the next cyclic-prefix point (at most 1,139 cycles; 305 in the full-size runs). A converter that returns a sample late is checked on its first preamble and moved at once, with REJOIN_MOVED and interrupt source 19: 2,326 samples after its return in the short lane-dropout run, but 10,046 cycles in the full-size runs and up to 11,247 in the worst case (**not met** for 12.5% of return times). Rows in H come back only with the next frame's H (11,218 cycles, **not met**) and are lined up 21,217 cycles after the late converter's return (**not met**) | `runs/2026-12-22-late-converter.md`, `runs/2026-12-22-release-2.1.md` |
+| Lane loss flagged, dropped and back within one frame | a lane clock that stops on a filling or running chain for two samples or more is caught by the heartbeat 3 to 5 cycles after its last edge, so the chain is lost with LANE_ERROR, FIFO_ERROR and their interrupt sources, masked from its first missing sample, and restored: stops of 2 to 100 cycles in the spare samples and of 6 cycles inside pilot symbol 2 pass in both images, with every unmasked sample of the chain after the stop its own (`tests/test_top_front.py`). Under a host mask a stop sets LANE_ERROR alone, and the chain is restored after the host mask clears, before any of its samples is unmasked; every host unmask of a running chain keeps it masked for 134 samples while its delay takes up any fill of its FIFO (HOSTMASKRUNS). Met for a converter that returns with its own latency: delay restored from the kept FIFO latency at most 643 cycles after its clock returns and the chain unmasked at the next cyclic-prefix point (at most 1,139 cycles; 305 in the full-size runs). A converter that returns a sample late is checked on its first preamble and moved at once, with REJOIN_MOVED and interrupt source 19: 2,326 samples after its return in the short lane-dropout run, but 10,046 cycles in the full-size runs and up to 11,247 in the worst case (**not met** for 12.5% of return times). Rows in H come back only with the next frame's H (11,218 cycles, **not met**) and are lined up 21,217 cycles after the late converter's return (**not met**) | `runs/2026-12-22-late-converter.md`, `runs/2026-12-22-release-2.1.md` |
 | Frame counters and H across a relock | met: a frame that lost its window 1 to a takeover hands nothing over, so no counter reaches the link twice and no frame mixes two frames' rows (`relock_window`, both images) | `tests/test_top_relock.py` |
-| Strobes only in a prefix, symbols 0 to 4 on the serving beam | met in the top-level runs of a lock lost during the sweep (`sweep_loss`) and a relock between sweep windows (`relock_sweep`), both images: the frame of the lock loss keeps the serving beam, and a new frame strobe drops the strobe of a word timed for the old frame. A strobe that no slot timed (the serving write without lock, a word whose strobe had begun at a new lock's frame strobe) tags every window it can switch, and such a frame hands nothing over: `relock_strobe`, both images, with the strobe at b0 + 271 and on the pad at the frame strobe. The checker judges every strobe of every top-level run by where it switches the array | `tests/test_top_sweep_rules.py`, `tests/test_top_relock.py` |
+| Strobes only in a prefix, symbols 0 to 4 on the serving beam | a serving write goes only in the slot of symbol 0 or of a sweep symbol, so every frame's four pilot windows see one set of beams, and after a SERVE_BEAM change the first frame whose symbol 0 follows the write is the first handed over on the new beams (SERVERUNS). Met in the top-level runs of a lock lost during the sweep (`sweep_loss`) and a relock between sweep windows (`relock_sweep`), both images: the frame of the lock loss keeps the serving beam, and a new frame strobe drops the strobe of a word timed for the old frame. A strobe that no slot timed (the serving write without lock, a word whose strobe had begun at a new lock's frame strobe) tags every window it can switch, and such a frame hands nothing over: `relock_strobe`, both images, with the strobe at b0 + 271 and on the pad at the frame strobe. The checker judges every strobe of every top-level run by where it switches the array | `tests/test_top_sweep_rules.py`, `tests/test_top_relock.py` |
 | SNR entries only from windows on their own beam | met with SWEEP_ENABLE cleared before a frame and changed between a slot's decision and its window (`sweep_off`, `sweep_gate`, both images); a sweep window that a strobe switched writes no entry, which no top-level run reaches | `tests/test_top_sweep_rules.py` |
 | LEAD with every chain masked | met: SYNC_DETECT reads 0 (`lead_masked`, both images) | `tests/test_top_front.py` |
 | STROBE_LEAD raised during a sweep | no SNR entry of another beam: the lead applies from the next frame strobe, and no slot is skipped | `runs/2026-12-22-sweep-lead.md` |
@@ -114,24 +114,21 @@ README only.
 Every failing test is listed with its reason in `tests/known_failures.txt`, and every
 failing full-size check in `tests/known_fullsize_failures.txt`.
 
-- Two images of release 2.4 miss `proc`, neither on the committed seed: point-to-point
-  seed 3 at 95.3 MHz, on `x_index` from the deskew across the die into the sweep unit's
-  frame strobe arithmetic (`new_b0` into `cp_index`, 7.90 ns of routing), and hub seed 2
-  at 92.4 MHz, inside the deskew from `pass_done` to `preamble_take` (9.16 ns of routing
-  across the core). Neither path was changed by the mends of 2.4, and neither was mended
-  (`runs/2026-12-24-release-2.4.md`). The SDRAM controller's path to the host's capture
+- One image of release 2.5 misses `proc`: point-to-point seed 4 at 98.1 MHz, on
+  `x_index` from the deskew across the die into the sweep unit's frame strobe arithmetic
+  (`new_b0` into `cp_index` and `timed`, 3.86 ns on the first net alone). The same path
+  set point-to-point seed 3 of release 2.4 and was not mended. The committed seed moved
+  from 4 to 3, which meets in both variants (`runs/2026-12-24-release-2.5.md`). Hub seed 2
+  of release 2.4 missed inside the deskew (`pass_done` to `preamble_take`), and that path
+  meets on every seed of 2.5 without a change to it. The SDRAM controller's path to the host's capture
   read address, which set mem at 120.0 MHz in one trial image of 2.3, meets on every image.
-- `proc` is the clock with the least margin in every image, 103.7 to 110.9 MHz against
-  100 on the six images of release 2.4 that meet, and the `proc` reset flop still sits
+- `proc` is the clock with the least margin in every image, 100.1 to 107.6 MHz against
+  100 on the seven images of release 2.5 that meet, and the `proc` reset flop still sits
   free at the top edge of the die.
-- A chain that the host masks while its lane clock stops is lost and brought up, but if
-  it is back before the host mask clears it skips its restore, because the deskew starts
-  a rejoin only when the lost flag clears on a chain that the host does not mask. It is
-  unmasked with the mask, a sample off until the kept-latency monitor moves it
-  (`test_host_masked_lane_stop_sets_lane_error_alone`, listed). A FIFO that fills by one
-  under a host mask raises nothing, but the chain is a sample off for about 130 samples
-  after the mask clears, until the same monitor corrects it while the chain is unmasked
-  (`test_host_mask_fill_raises_nothing`, listed, on a fill that the bench forces).
+- A chain lost under the host mask whose restore is not sure is unmasked at the end of
+  its restore with the delay it had, or measured on the air if it is held, as any chain
+  after an unsure restore. A host unmask of a chain whose restore is not sure leaves the
+  chain to the running deskew. No run reaches an unsure restore under a host mask.
 - A lane clock stop of a single sample is left to the frame clock check, which flags the
   slipped word. The lane runs of `tests/test_top.py` mask FIFO_ERROR out of their STATUS
   reads.
@@ -146,10 +143,10 @@ failing full-size check in `tests/known_fullsize_failures.txt`.
   copy of SERVE_BEAM, because the host crossing cannot place a write that closely. No
   top-level run puts such a strobe in a sweep window, or writes the serving beam after a
   codebook load, so those cases rest on the unit's own logic.
-- When SERVE_BEAM changes while locked, or a serving strobe is cut at a new lock's frame
-  strobe, the new beam is written in the next slot, so one frame can measure port 0 on the
-  old serving beam and ports 1 to 3 on the new one and still hand its H over. No window
-  sees the switch itself. The model marks a window as on its beam from SWEEP_ENABLE and
+- A SERVE_BEAM change seen while locked waits for the next symbol 0 slot, up to a frame,
+  and the frames before it hand over weights measured on the old beams. The first frame of
+  a new lock is measured on the beams the array holds at lock, which can differ from
+  SERVE_BEAM after a change without lock whose strobe was dropped. The model marks a window as on its beam from SWEEP_ENABLE and
   the lock alone, so the top-level checker's SNR prediction does not follow cancelled
   strobes or run-time SWEEP_ENABLE changes. The runs of `tests/test_top_sweep_rules.py`
   judge those cases from the pins instead.
