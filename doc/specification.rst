@@ -4349,7 +4349,13 @@ Rejoin                        masked within 300 samples, bring-up within 507 cyc
                               the ``H`` of exactly the frames whose symbol 1 window starts
                               after the unmask. Any other chain is unmasked no earlier than
                               the end of its deskew symbol and no later than symbol 1 of the
-                              frame after it.
+                              frame after it. A chain that comes up while the host masks it
+                              returns when ``proc`` takes the clearing of its host mask, and
+                              its bounds count from there without the bring-up
+Stop gap                      in a lane_stop run every unmasked sample of the stopped chain,
+                              from the stop to the end of the run, is its own stream sample at
+                              the place it held before the stop, and a run that leaves no such
+                              sample to judge fails
 Frame counters                consecutive from zero in each part, every preamble confirmed
                               where the remote sent one
 Relock link                   in a relock run every frame counter arrives once, in the order
@@ -4414,6 +4420,12 @@ lane_stop               both   a lane clock stopped in the spare samples for 2 t
                                with STATUS, IRQ_STATUS and DESKEW read after it and two frames later,
                                and every unmasked sample of the chain after the stop checked against
                                its own stream sample
+lane_stop               both   with ``+unmask_point``, the host mask reaches ``proc`` in the spare
+                               samples, the clock stops 3 us later for 2 to 91 cycles, and the mask
+                               is cleared so that ``proc`` takes it at ``b0`` + 180 or + 272 of the
+                               third frame after, ahead of window 1. DESKEW must read the same
+                               before the stop and just before the unmask, and two frames after the
+                               unmask it must still hold the delay at which the chain was unmasked
 mask_fill               p2p    a host mask set and cleared with the masked FIFO pushed one sample fuller
 lead_masked             both   CHAIN_MASK 0xF applied in the spare samples, SYNC_DETECT of that frame
 sweep_loss              both   four preambles left out during the sweep, so lock is lost and found again

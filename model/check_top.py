@@ -1552,7 +1552,7 @@ def check_release(report, summary, k, kind, first_masked, back, running, rejoin,
                     (k, rejoin - back, min(limit - back, config.frame_len)))
 
 
-def check_measured_rejoin(report, summary, k, kind, first_masked, back, running, rejoin, frames):
+def check_measured_rejoin(report, summary, k, kind, first_masked, back, running, rejoin, frames, bring_up=BRING_UP):
     """Any other chain: deskewed on the first of symbols 0 to 4 whose body starts once it runs,
     and unmasked from the next frame. The latest legal rejoin assumes the longest bring-up."""
     def measured(ready):
@@ -1565,7 +1565,7 @@ def check_measured_rejoin(report, summary, k, kind, first_masked, back, running,
         return None, None
 
     earliest, _ = measured(running)
-    _, following = measured(back + BRING_UP)
+    _, following = measured(back + bring_up)
     if earliest is None or following is None:
         report.fail("chain %d: the run ends before its rejoin frame" % k)
         return
@@ -1815,27 +1815,32 @@ def check_stop_gap(report, segment, streams, delay_log, k, stop_index, summary):
                 bases.append(found - n + delay(n))
     if not bases:
         report.fail("chain %d has no unmasked samples before its stop at %d to place it" % (k, stop_index))
-        return
+        return None, []
     base = max(set(bases), key=bases.count)
     if bases.count(base) != len(bases):
         report.fail("chain %d moved on the stream before its stop at %d (positions %s)" %
                     (k, stop_index, sorted(set(bases))))
 
     wrong = []
-    checked = 0
+    judged = []
     for n in range(stop_index, count):
         if not unmasked[n]:
             continue
         own = n + base - delay(n)
-        checked += 1
+        judged.append(n)
         if not (0 <= own < len(stream) and stream[own, 0] == x_re[n] and stream[own, 1] == x_im[n]):
             wrong.append((n, own))
     masked = np.flatnonzero(~unmasked[stop_index:])
     masked_from = stop_index + int(masked[0]) if len(masked) else None
-    summary.setdefault("stop_gaps", []).append({"chain": k, "stop_index": stop_index, "masked_from": masked_from,
-                                                "checked": checked, "wrong": len(wrong)})
-    report.note("chain %d stopped at %d: masked from %s, %d unmasked samples after the stop checked, %d wrong" %
-                (k, stop_index, masked_from, checked, len(wrong)))
+    gap = {"chain": k, "stop_index": stop_index, "masked_from": masked_from, "checked": len(judged),
+           "first_checked": judged[0] if judged else None, "last_checked": judged[-1] if judged else None,
+           "wrong": len(wrong)}
+    summary.setdefault("stop_gaps", []).append(gap)
+    report.note("chain %d stopped at %d: masked from %s, %d unmasked samples after the stop checked (%s to %s), "
+                "%d wrong" % (k, stop_index, masked_from, len(judged), gap["first_checked"], gap["last_checked"],
+                              len(wrong)))
+    if not judged:
+        report.fail("chain %d: no unmasked sample after its stop at %d, so none could be judged" % (k, stop_index))
     if wrong:
         n, own = wrong[0]
         if x_re[n] == 0 and x_im[n] == 0:
@@ -1847,6 +1852,7 @@ def check_stop_gap(report, segment, streams, delay_log, k, stop_index, summary):
         report.fail("chain %d: %d unmasked samples after its stop at %d are not its own, the first at %d is %s "
                     "where stream sample %d belongs, so samples from across the gap reached the aligned stage" %
                     (k, len(wrong), stop_index, n, what, own))
+    return gap, judged
 
 
 def lost_flags(events, number, proc_releases, mask):
@@ -2799,6 +2805,9 @@ def check(args, report, summary):
     # Lane events: flagged, masked, and back within one frame
     lane_events = [f for f in events if f[0] == "C"]
     last_segment = segments[-1] if segments else None
+    host_changes = [(segment_at(int(f[1])), int(f[2]), int(f[3], 16)) for f in events if f[0] == "B"]
+    if host_masked and lane_events and not host_changes:
+        report.fail("CHAIN_MASK was written, but the run logged no host mask taken by proc")
     for fields in lane_events:
         kind = fields[4]
         if kind not in ("stop", "skip", "reset"):
@@ -2807,8 +2816,9 @@ def check(args, report, summary):
         start_index = int(fields[2])
         seg = segment_at(int(fields[1]))
         segment = segments[seg]
+        gap, judged = None, []
         if kind == "stop" and scenario == "lane_stop":
-            check_stop_gap(report, segment, streams, models[seg].delay_log, k, start_index, summary)
+            gap, judged = check_stop_gap(report, segment, streams, models[seg].delay_log, k, start_index, summary)
         masked = np.nonzero((segment["mask"] >> k) & 1)[0]
         masked = masked[masked >= start_index]
         if not len(masked) or masked[0] - start_index > 300:
@@ -2846,6 +2856,23 @@ def check(args, report, summary):
         if running - back > BRING_UP:
             report.fail("chain %d took %d cycles to bring up, more than %d" % (k, running - back, BRING_UP))
 
+        # A chain that comes up while the host masks it returns when the host
+        # mask clears in proc, with its bring-up already done.
+        bring_up = BRING_UP
+        held = [mask for number, index, mask in host_changes if number == seg and index <= running]
+        if held and held[-1] >> k & 1:
+            clears = [index for number, index, mask in host_changes
+                      if number == seg and index > running and not mask >> k & 1]
+            if not clears:
+                report.fail("chain %d came up under the host mask, which never cleared" % k)
+                continue
+            back = running = clears[0]
+            bring_up = 0
+            kind = "host return"
+            report.note("chain %d came up under the host mask and returns at its clearing at %d" % (k, back))
+        if gap is not None:
+            gap["checked_from_rejoin"] = sum(1 for n in judged if n >= rejoin)
+
         frames = models[seg].frames
 
         # A trusted chain is released at the first release point after its
@@ -2858,10 +2885,10 @@ def check(args, report, summary):
         else:
             trusted = any(r["chain"] == k and r["unmask"] == rejoin for r in models[seg].releases)
         if trusted:
-            limit = back + BRING_UP + 1 + RESTORE_SAMPLES + release_gap(config)
+            limit = back + bring_up + 1 + RESTORE_SAMPLES + release_gap(config)
             check_release(report, summary, k, kind, first_masked, back, running, rejoin, limit, frames, config)
         else:
-            check_measured_rejoin(report, summary, k, kind, first_masked, back, running, rejoin, frames)
+            check_measured_rejoin(report, summary, k, kind, first_masked, back, running, rejoin, frames, bring_up)
         others = 0xF & ~(1 << k)
         window = segment["mask"][first_masked:rejoin] & others
         host = registers.value(0x0014, int(fields[1]))

@@ -3,6 +3,8 @@ import pytest
 
 from test_top import CASES, simulate
 
+FRAME_LEN = 2880
+
 
 # A lane clock stop on a running chain is caught by the heartbeat within a few
 # cycles of its last edge, however short. The chain's FIFO has then delivered
@@ -42,6 +44,30 @@ def test_host_masked_lane_stop_sets_lane_error_alone():
                        run="p2p_lane_stop_masked")
     rejoins = summary.get("rejoins", [])
     assert len(rejoins) == 1 and rejoins[0]["chain"] == 2, rejoins
+
+
+# A stop under a host mask that reaches proc in the spare samples, the mask
+# cleared two frames later so that proc takes it 164 to 283 samples after b0,
+# just ahead of window 1. Wherever the clear falls, the chain must take up the
+# change of its FIFO latency before any of its samples is unmasked, so the
+# stop gap check finds every unmasked sample its own from the rejoin to the
+# end of the run, at least two frames of them. The rejoin bound counts from
+# the host unmask, and the bench holds DESKEW to the delay the chain was
+# unmasked at.
+@pytest.mark.parametrize("name,chain,cycles,unmask", [
+    ("p2p", 0, 21, 180), ("p2p", 1, 63, 272), ("p2p", 2, 91, 180), ("p2p", 3, 2, 272),
+    ("hub", 0, 91, 272), ("hub", 1, 2, 180), ("hub", 2, 63, 180), ("hub", 3, 21, 272),
+])
+def test_lane_stop_under_host_mask_restored_before_unmask(name, chain, cycles, unmask):
+    summary = simulate(name, "lane_stop", extra=[f"+stop_chain={chain}", f"+stop_cycles={cycles}", "+stop_masked",
+                                                 f"+unmask_point={unmask}"],
+                       run=f"{name}_lane_stop_unmask_{chain}_{cycles}_{unmask}")
+    rejoins = summary.get("rejoins", [])
+    assert len(rejoins) == 1 and rejoins[0]["chain"] == chain and rejoins[0]["event"] == "host return", rejoins
+    gaps = summary.get("stop_gaps", [])
+    assert [gap["wrong"] for gap in gaps] == [0], gaps
+    assert gaps[0]["checked_from_rejoin"] >= 2 * FRAME_LEN, gaps
+    assert summary["frames_received"] >= 6 and summary["record_mismatches"] == 0
 
 
 # A host mask set and cleared with the clock running leaves the FIFO one

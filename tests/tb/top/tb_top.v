@@ -342,6 +342,12 @@ module tb_top;
     always @(dut.chain_lost)
         $fdisplay(events, "L %0d %0d %h", $time, dut.u_proc.x_index, dut.chain_lost);
 
+`ifndef NETLIST_BENCH
+    // host mask as proc takes it
+    always @(dut.proc_host_mask)
+        $fdisplay(events, "B %0d %0d %h", $time, dut.u_proc.x_index, dut.proc_host_mask);
+`endif
+
     // first transfer across each crossing after a mid-run release, in cycles
     integer proc_first, prec_first, mem_first, reg_first;
 

@@ -1,6 +1,11 @@
 // Lane stop runs: a lane clock stopped for +stop_cycles proc cycles, and a host mask with the clock running
 
     localparam integer STOP_POINT = 2660;
+    localparam integer MASK_POINT = 2640;
+    localparam integer SPARE_SAMPLES = 288 * NSYM;
+    localparam integer UNMASK_EARLIEST = 164;
+    localparam integer UNMASK_LATEST = 283;
+    localparam integer STOP_AFTER_MASK = 300;
 
     // A running chain is lost within a few cycles of the last edge of a
     // stopped lane clock, however short the stop, and its FIFO delivers fewer
@@ -9,18 +14,28 @@
     // +stop_masked the host masks the chain from the frame before, so the
     // stop sets LANE_ERROR alone, and the mask is cleared once the stop has
     // been read.
+    //
+    // With +unmask_point as well, the host mask reaches proc in the spare
+    // samples, the clock stops 3 us later, and the mask is cleared so that it
+    // reaches proc at b0 + unmask_point of the third frame after, ahead of
+    // window 1 (b0 + 164 to b0 + 283). DESKEW must then read the same before
+    // the stop and just before the unmask, and a few frames after the unmask
+    // it must still hold the delay at which the chain was unmasked.
     task run_lane_stop;
-        reg [31:0] deskew_before, host, lane_bits, sources;
-        integer stop_chain, stop_cycles, stop_point, b0;
+        reg [31:0] deskew_before, deskew_masked, delay_unmasked, host, lane_bits, sources;
+        integer stop_chain, stop_cycles, stop_point, b0, unmask_point, arrival, later_b0, waited;
+        reg timed;
         begin
             if (!$value$plusargs("stop_chain=%d", stop_chain) || !$value$plusargs("stop_cycles=%d", stop_cycles)) begin
                 fail("lane_stop needs +stop_chain and +stop_cycles");
                 finish_run;
             end
-            if (!$value$plusargs("stop_point=%d", stop_point))
-                stop_point = STOP_POINT;
             chain = stop_chain;
             host = $test$plusargs("stop_masked") ? 32'h1 << chain : 32'h0;
+            timed = 1'b0;
+`ifndef NETLIST_BENCH
+            timed = host != 32'h0 && $value$plusargs("unmask_point=%d", unmask_point);
+`endif
             if (host) begin
                 lane_bits = (32'h10 << chain) | (32'h100 << chain);
                 sources = (32'h1 << chain) | (32'h10 << chain);
@@ -31,16 +46,33 @@
 
             // clean sticky state and the delays before the stop
             wait_frames(1);
-            if (host)
+            if (host && !timed)
                 qspi_write(A_CHAIN_MASK, host);
             qspi_write(A_STATUS_CLEAR, 32'h0003FF00);
             qspi_write(A_IRQ_CLEAR, 32'h001FFFFF);
             @(posedge dut.frame_strobe);
             b0 = dut.u_proc.x_index - 288;
             #2000;
-            expect_read(A_STATUS, 32'h00700001 | (host << 4), 32'h0073FFF1);
+            expect_read(A_STATUS, 32'h00700001 | ((timed ? 32'h0 : host) << 4), 32'h0073FFF1);
             expect_read(A_IRQ_STATUS, 32'h00000000, 32'h00080FFF);
             qspi_read(A_DESKEW, deskew_before);
+
+            if (!$value$plusargs("stop_point=%d", stop_point))
+                stop_point = STOP_POINT;
+`ifndef NETLIST_BENCH
+            // host mask into proc in the spare samples, the stop 3 us later
+            if (timed) begin
+                wait (dut.u_proc.x_index >= b0 + MASK_POINT - 125);
+                qspi_write(A_CHAIN_MASK, host);
+                wait (dut.proc_host_mask[chain]);
+                arrival = dut.u_proc.x_index - b0;
+                if (arrival < SPARE_SAMPLES || arrival >= FRAME_LEN) begin
+                    $sformat(text, "CHAIN_MASK reached proc at b0 + %0d, outside the spare samples", arrival);
+                    fail(text);
+                end
+                stop_point = arrival + STOP_AFTER_MASK;
+            end
+`endif
 
             // the default point is clear of the deskew moves at b0 + 2592
             while (dut.u_proc.x_index < b0 + stop_point)
@@ -54,15 +86,73 @@
             // flagged and masked, read before the bring-up can end
             expect_read(A_STATUS, 32'h00700001 | lane_bits, 32'h0073FFF1);
             expect_read(A_IRQ_STATUS, sources, 32'h00080FFF);
-            if (host)
+            if (host && !timed)
                 qspi_write(A_CHAIN_MASK, 32'h0);
 
-            // back at its own latency, so restored to the delay it had
-            wait_frames(2);
-            #2000;
-            expect_read(A_STATUS, 32'h00700001 | (lane_bits & ~(32'h10 << chain)), 32'h0073FFF1);
-            expect_read(A_IRQ_STATUS, sources, 32'h00080FFF);
-            expect_read(A_DESKEW, deskew_before, 32'h0000FFFF);
+`ifndef NETLIST_BENCH
+            if (timed) begin
+                // b0 of the third frame after the masked one, from the strobe of the second
+                wait (dut.u_proc.x_index >= b0 + 2 * FRAME_LEN + 200);
+                @(posedge dut.frame_strobe);
+                later_b0 = dut.u_proc.x_index - 288 + FRAME_LEN;
+
+                // DESKEW just before the unmask, then the unmask into proc ahead of window 1
+                wait (dut.u_proc.x_index >= later_b0 + unmask_point - 290);
+                qspi_read(A_DESKEW, deskew_masked);
+                if (deskew_masked !== deskew_before) begin
+                    $sformat(text, "DESKEW read %08h under the host mask, %08h before the stop", deskew_masked,
+                             deskew_before);
+                    fail(text);
+                end
+                wait (dut.u_proc.x_index >= later_b0 + unmask_point - 125);
+                qspi_write(A_CHAIN_MASK, 32'h0);
+                wait (!dut.proc_host_mask[chain]);
+                arrival = dut.u_proc.x_index;
+                mark("host_unmask");
+
+                // the delay that goes with the chain's first unmasked sample, and b0 of this frame
+                fork
+                    begin
+                        waited = 0;
+                        while (dut.chain_mask[chain] && waited < FRAME_LEN) begin
+                            @(negedge dut.proc_clk);
+                            waited = waited + 1;
+                        end
+                        delay_unmasked = {16'h0, dut.chain_delay};
+                        mark("chain_unmasked");
+                        if (dut.chain_mask[chain])
+                            fail("the chain was still masked a frame after the host unmask");
+                    end
+                    begin
+                        @(posedge dut.frame_strobe);
+                        later_b0 = dut.u_proc.x_index - 288;
+                    end
+                join
+                $display("%0d ns: host unmask at b0 + %0d, chain unmasked %0d samples later with delays %04h",
+                         $time, arrival - later_b0, waited, delay_unmasked[15:0]);
+                if (arrival < later_b0 + UNMASK_EARLIEST || arrival > later_b0 + UNMASK_LATEST) begin
+                    $sformat(text, "the host unmask reached proc at b0 + %0d, outside b0 + %0d to b0 + %0d",
+                             arrival - later_b0, UNMASK_EARLIEST, UNMASK_LATEST);
+                    fail(text);
+                end
+
+                // no later move by the monitor, a check or the running deskew
+                wait_frames(2);
+                #2000;
+                expect_read(A_STATUS, 32'h00700001 | (lane_bits & ~(32'h10 << chain)), 32'h0073FFF1);
+                expect_read(A_IRQ_STATUS, sources, 32'h00080FFF);
+                expect_read(A_DESKEW, delay_unmasked, 32'h0000FFFF);
+            end else begin
+`endif
+                // back at its own latency, so restored to the delay it had
+                wait_frames(2);
+                #2000;
+                expect_read(A_STATUS, 32'h00700001 | (lane_bits & ~(32'h10 << chain)), 32'h0073FFF1);
+                expect_read(A_IRQ_STATUS, sources, 32'h00080FFF);
+                expect_read(A_DESKEW, deskew_before, 32'h0000FFFF);
+`ifndef NETLIST_BENCH
+            end
+`endif
             mark("lane_stop_done");
         end
     endtask
