@@ -313,12 +313,17 @@ def test_deskew_matches_model(name, seed):
     assert moved == [b0_of[m["frame_count"]] + (PREAMBLE_READY if m["check"] else FRAME_READY) + MOVED_PULSE
                      for m in model.moved_after_rejoin]
 
-    # Every return restores the delay by its latency change before it is unmasked.
+    # Every return restores the delay by its latency change before it is
+    # unmasked, and so does every host unmask, which takes up a fill by one
+    # under the mask. No change is left for the monitor to find on a running chain.
     restores = [(r["chain"], r["change"], r["delay_before"] - r["delay"]) for r in model.restores]
     assert restores == [(k, step, step) for k, back, step in sorted(returns, key=lambda r: r[1])]
-    assert all(r["sure"] for r in model.restores)
-    assert [(r["chain"], r["change"]) for r in model.slips] == [(k, step) for k, _, step in fills]
-    for record in model.restores:
+    assert all(r["sure"] for r in model.restores + model.host_restores)
+    host_restores = [(r["chain"], r["change"], r["delay_before"] - r["delay"]) for r in model.host_restores
+                     if r["change"]]
+    assert host_restores == [(k, step, step) for k, _, step in fills]
+    assert not model.slips, model.slips
+    for record in model.restores + model.host_restores:
         assert model.mask[record["apply"] - 1] >> record["chain"] & 1
     taken = [r for r in model.rejoins if r["accepted"]]
     measured = [(r["chain"], r["lag"]) for r in taken if r["measured"]]
@@ -340,6 +345,8 @@ def test_deskew_matches_model(name, seed):
     if name == "rejoin":
         assert [r["chain"] for r in model.releases] == [1, 3]
         assert np.any(host)
+        assert [(r["chain"], r["change"]) for r in model.host_restores] == [(2, 1)]
+        assert model.host_restores[0]["index"] > b0[6] + 1600
     if name == "slip":
         # Chain 2 slips while running and is stepped back on its votes at frame
         # 4, which keeps its alignment, so its later restore is trusted.

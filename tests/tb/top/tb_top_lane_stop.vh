@@ -15,15 +15,19 @@
     // stop sets LANE_ERROR alone, and the mask is cleared once the stop has
     // been read.
     //
+    // A chain brought up under the host mask runs at the FIFO level that the
+    // mask holds, so its restore can move its delay. Two frames after the
+    // unmask DESKEW must then hold the delay that went with the chain's first
+    // unmasked sample, while an unmasked stop keeps the delay it had.
+    //
     // With +unmask_point as well, the host mask reaches proc in the spare
-    // samples, the clock stops 3 us later, and the mask is cleared so that it
+    // samples (about b0 + 2640, or +mask_point), the clock stops 3 us later, and the mask is cleared so that it
     // reaches proc at b0 + unmask_point of the third frame after, ahead of
-    // window 1 (b0 + 164 to b0 + 283). DESKEW must then read the same before
-    // the stop and just before the unmask, and a few frames after the unmask
-    // it must still hold the delay at which the chain was unmasked.
+    // window 1 (b0 + 164 to b0 + 283). DESKEW must also read the same before
+    // the stop and just before the unmask.
     task run_lane_stop;
         reg [31:0] deskew_before, deskew_masked, delay_unmasked, host, lane_bits, sources;
-        integer stop_chain, stop_cycles, stop_point, b0, unmask_point, arrival, later_b0, waited;
+        integer stop_chain, stop_cycles, stop_point, b0, mask_point, unmask_point, arrival, later_b0, waited;
         reg timed;
         begin
             if (!$value$plusargs("stop_chain=%d", stop_chain) || !$value$plusargs("stop_cycles=%d", stop_cycles)) begin
@@ -62,7 +66,9 @@
 `ifndef NETLIST_BENCH
             // host mask into proc in the spare samples, the stop 3 us later
             if (timed) begin
-                wait (dut.u_proc.x_index >= b0 + MASK_POINT - 125);
+                if (!$value$plusargs("mask_point=%d", mask_point))
+                    mask_point = MASK_POINT;
+                wait (dut.u_proc.x_index >= b0 + mask_point - 125);
                 qspi_write(A_CHAIN_MASK, host);
                 wait (dut.proc_host_mask[chain]);
                 arrival = dut.u_proc.x_index - b0;
@@ -86,8 +92,19 @@
             // flagged and masked, read before the bring-up can end
             expect_read(A_STATUS, 32'h00700001 | lane_bits, 32'h0073FFF1);
             expect_read(A_IRQ_STATUS, sources, 32'h00080FFF);
-            if (host && !timed)
+            delay_unmasked = deskew_before;
+            if (host && !timed) begin
                 qspi_write(A_CHAIN_MASK, 32'h0);
+                fork
+`ifndef NETLIST_BENCH
+                    wait_unmasked(delay_unmasked, waited);
+`endif
+                    begin
+                        wait_frames(2);
+                        #2000;
+                    end
+                join
+            end
 
 `ifndef NETLIST_BENCH
             if (timed) begin
@@ -110,19 +127,8 @@
                 arrival = dut.u_proc.x_index;
                 mark("host_unmask");
 
-                // the delay that goes with the chain's first unmasked sample, and b0 of this frame
                 fork
-                    begin
-                        waited = 0;
-                        while (dut.chain_mask[chain] && waited < FRAME_LEN) begin
-                            @(negedge dut.proc_clk);
-                            waited = waited + 1;
-                        end
-                        delay_unmasked = {16'h0, dut.chain_delay};
-                        mark("chain_unmasked");
-                        if (dut.chain_mask[chain])
-                            fail("the chain was still masked a frame after the host unmask");
-                    end
+                    wait_unmasked(delay_unmasked, waited);
                     begin
                         @(posedge dut.frame_strobe);
                         later_b0 = dut.u_proc.x_index - 288;
@@ -135,27 +141,39 @@
                              arrival - later_b0, UNMASK_EARLIEST, UNMASK_LATEST);
                     fail(text);
                 end
-
-                // no later move by the monitor, a check or the running deskew
                 wait_frames(2);
                 #2000;
-                expect_read(A_STATUS, 32'h00700001 | (lane_bits & ~(32'h10 << chain)), 32'h0073FFF1);
-                expect_read(A_IRQ_STATUS, sources, 32'h00080FFF);
-                expect_read(A_DESKEW, delay_unmasked, 32'h0000FFFF);
-            end else begin
-`endif
-                // back at its own latency, so restored to the delay it had
-                wait_frames(2);
-                #2000;
-                expect_read(A_STATUS, 32'h00700001 | (lane_bits & ~(32'h10 << chain)), 32'h0073FFF1);
-                expect_read(A_IRQ_STATUS, sources, 32'h00080FFF);
-                expect_read(A_DESKEW, deskew_before, 32'h0000FFFF);
-`ifndef NETLIST_BENCH
             end
 `endif
+            if (!host) begin
+                wait_frames(2);
+                #2000;
+            end
+
+            // no later move by the monitor, a check or the running deskew
+            expect_read(A_STATUS, 32'h00700001 | (lane_bits & ~(32'h10 << chain)), 32'h0073FFF1);
+            expect_read(A_IRQ_STATUS, sources, 32'h00080FFF);
+            expect_read(A_DESKEW, delay_unmasked, 32'h0000FFFF);
             mark("lane_stop_done");
         end
     endtask
+
+`ifndef NETLIST_BENCH
+    // the delay that goes with the stopped chain's first unmasked sample
+    task wait_unmasked(output [31:0] delay, output integer waited);
+        begin
+            waited = 0;
+            while (dut.chain_mask[chain] && waited < FRAME_LEN) begin
+                @(negedge dut.proc_clk);
+                waited = waited + 1;
+            end
+            delay = {16'h0, dut.chain_delay};
+            mark("chain_unmasked");
+            if (dut.chain_mask[chain])
+                fail("the chain was still masked a frame after the host unmask");
+        end
+    endtask
+`endif
 
     // Step a FIFO's read pointer on by two samples, as two reads. The force
     // is released at once, so the pointer keeps the value and counts on
