@@ -4441,11 +4441,14 @@ lane_stop               both   a lane clock stopped in the spare samples for 2 t
                                and every unmasked sample of the chain after the stop checked against
                                its own stream sample
 lane_stop               both   with ``+unmask_point``, the host mask reaches ``proc`` in the spare
-                               samples, the clock stops 3 us later for 2 to 91 cycles, and the mask
-                               is cleared so that ``proc`` takes it at ``b0`` + 180 or + 272 of the
-                               third frame after, ahead of window 1. DESKEW must read the same
-                               before the stop and just before the unmask, and two frames after the
-                               unmask it must still hold the delay at which the chain was unmasked
+                               samples (``+mask_point``), the clock stops 3 us later for 2 to 91
+                               cycles, and the mask is cleared so that ``proc`` takes it at ``b0`` +
+                               178 or ``b0`` + 274 of the third frame after, ahead of window 1. The
+                               run fails if either write lands outside its range. DESKEW must read
+                               the same before the stop and just before the unmask, and two frames
+                               after the unmask it must hold the delay that went with the chain's
+                               first unmasked sample, which after any stop under a host mask also
+                               holds for the run above
 mask_fill               p2p    a host mask set and cleared with the masked FIFO pushed one sample fuller
 lead_masked             both   CHAIN_MASK 0xF applied in the spare samples, SYNC_DETECT of that frame
 sweep_loss              both   four preambles left out during the sweep, so lock is lost and found again
