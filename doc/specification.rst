@@ -4388,8 +4388,11 @@ Pilot beams                   in every run each frame that hands over measured p
                               to 4 on one set of beams. Over a window the array holds the beams
                               of the last strobe whose switch (samples ``s + 42.5`` to
                               ``s + 52.5`` for a strobe at ``s``) ends before it, and takes those
-                              of every strobe that switches inside it. A run that hands frames
-                              over must judge at least one
+                              of every strobe that switches inside it. From the first write of a
+                              STROBE_LEAD other than 32 on, the strobes and every frame whose
+                              pilots they could switch are left out, as for the strobe window.
+                              A run that hands frames over must judge at least one, unless it
+                              left them all out in this way
 Registers                     LINK_FRAMES, LINK_ABORTS, FRAME_COUNT, CFO and PREC_CYCLES
                               against the run
 Stall                         the run with a 16-entry weight FIFO must stall the engine

@@ -2063,16 +2063,21 @@ def window_beams(loads, held, start):
     return [held] + [b for b in beams if b != held]
 
 
-def check_pilot_beams(report, loads, models, segment_of, handed, summary):
+def check_pilot_beams(report, loads, models, segment_of, handed, summary, stop=math.inf):
     """Every frame that hands over measured pilot windows 1 to 4 on one set of beams.
 
     The array keeps the beams of a segment's last strobe into the next
-    segment, since a proc reset does not reach the beamformers.
+    segment, since a proc reset does not reach the beamformers. Strobes from
+    stop on are left out as by judged_strobes, and so is every frame whose
+    pilots one of them could switch.
     """
     judged = []
+    left = 0
     held = None
     for number, model in enumerate(models):
         mine = [load for load in loads if segment_of(load["time"]) == number]
+        kept = [load for load in mine if load["time"] < stop]
+        cut = min([load["x"] for load in mine if load["time"] >= stop] + [math.inf])
         for frame in model.frames:
             if (number, frame["frame_count"]) not in handed:
                 continue
@@ -2082,7 +2087,10 @@ def check_pilot_beams(report, loads, models, segment_of, handed, summary):
                 report.fail("segment %d frame %d was handed over without pilot window %d" %
                             (number, frame["frame_count"], missing[0]))
                 continue
-            seen = [window_beams(mine, held, windows[k]["start"]) for k in range(1, 5)]
+            if cut + RECEIVE_LATENCY + SWITCH_SAMPLES[0] <= windows[4]["start"] + 255:
+                left += 1
+                continue
+            seen = [window_beams(kept, held, windows[k]["start"]) for k in range(1, 5)]
             judged.append({"segment": number, "frame": frame["frame_count"], "b0": frame["b0"],
                            "beams": [[list(b) if b is not None else None for b in window] for window in seen]})
             sets = {b for window in seen for b in window}
@@ -2095,10 +2103,11 @@ def check_pilot_beams(report, loads, models, segment_of, handed, summary):
             held = mine[-1]["beams"]
     summary["pilot_beams"] = judged
     summary["strobe_beams"] = [{"segment": segment_of(load["time"]), "x": load["x"], "beams": list(load["beams"])}
-                               for load in loads]
+                               for load in loads if load["time"] < stop]
     summary["pilot_frames_judged"] = len(judged)
-    report.note("pilot beams: %d handed-over frames judged" % len(judged))
-    if handed and not judged:
+    summary["pilot_frames_left"] = left
+    report.note("pilot beams: %d handed-over frames judged, %d left after a STROBE_LEAD write" % (len(judged), left))
+    if handed and not judged and not left:
         report.fail("no handed-over frame could be judged for its pilot beams (%d handed over)" % len(handed))
 
 
@@ -2632,7 +2641,8 @@ def check(args, report, summary):
     strobes = judged_strobes(beam_strobes, registers)
     for number in judge_strobes(report, strobes, models, segment_at, handed, summary):
         models[number]._result()
-    check_pilot_beams(report, strobe_loads(beam_words, strobes), models, segment_at, handed, summary)
+    stop = beam_strobes[len(strobes)]["time"] if len(strobes) < len(beam_strobes) else math.inf
+    check_pilot_beams(report, strobe_loads(beam_words, beam_strobes), models, segment_at, handed, summary, stop)
 
     expected_frames = {}
     for number, model in enumerate(models):

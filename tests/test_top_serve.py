@@ -1,4 +1,5 @@
 """SERVE_BEAM changes while locked: the pilots of a frame stay on one set of beams."""
+import math
 import sys
 
 import pytest
@@ -69,14 +70,14 @@ class MadeModel:
         self.frames = frames
 
 
-def judged_pilots(strobes, handed=True, lost=()):
+def judged_pilots(strobes, handed=True, lost=(), stop=math.inf):
     windows = [{"symbol": 0 if k == SHORT.nsym else k, "start": B0 + 288 * k - 4, "flush": k == SHORT.nsym}
                for k in range(1, SHORT.nsym + 1) if k not in lost]
     model = MadeModel([{"frame_count": 3, "b0": B0, "windows": windows}])
     loads = [{"time": 10.0 * x, "x": x, "beams": beams} for x, beams in [(B0 - 2000, OLD)] + strobes]
     report = check_top.Report()
     summary = {}
-    check_top.check_pilot_beams(report, loads, [model], lambda time: 0, {(0, 3)} if handed else set(), summary)
+    check_top.check_pilot_beams(report, loads, [model], lambda time: 0, {(0, 3)} if handed else set(), summary, stop)
     return report.failures, summary
 
 
@@ -111,3 +112,12 @@ def test_pilot_rule_fails_when_nothing_could_be_judged():
     failures, summary = judged_pilots([], lost=(1,))
     assert failures == ["segment 0 frame 3 was handed over without pilot window 1",
                         "no handed-over frame could be judged for its pilot beams (1 handed over)"], failures
+
+
+# After a STROBE_LEAD write the rule stops judging, and a frame whose pilots a
+# later strobe could switch is left out, not failed.
+@pytest.mark.parametrize("symbol,judged", [(4, 0), (5, 1)])
+def test_pilot_rule_stops_at_the_strobe_lead_write(symbol, judged):
+    strobe = B0 + 288 * symbol - 64
+    failures, summary = judged_pilots([(strobe, NEW), (strobe + 288, OLD)], stop=10.0 * strobe)
+    assert failures == [] and summary["pilot_frames_judged"] == judged and summary["pilot_frames_left"] == 1 - judged
