@@ -159,7 +159,9 @@ def front_model(case):
     count = min(conv_re.shape[1], model.frames[-1]["b0"] + SHORT.frame_len - 10)
     conv_re = conv_re[:, :count]
     conv_im = conv_im[:, :count]
-    model = chain.ProcChain(SHORT, **options).run_raw(conv_re, conv_im, count, host_mask(case, count))
+    # with host changes the model tracks the restore that follows a host unmask
+    lost = np.zeros(count, dtype=np.int64) if case.get("host_changes") else None
+    model = chain.ProcChain(SHORT, **options).run_raw(conv_re, conv_im, count, host_mask(case, count), lost)
 
     # The first lock falls on the peak of the sum over the unmasked chains, which lies
     # within their skews.
@@ -234,6 +236,10 @@ def front_case(out, name, case):
                           (pack_chains(own["peak"], 20), 80), (pack_chains(own["offset"], 8), 32)]))
 
     changes = [value for change in case.get("host_changes", ()) for value in change]
+    if changes:
+        # the chain stays masked for its restore after the host clears the mask
+        cleared = changes[-2]
+        changes.append(next(n for n in range(cleared, count) if int(model.mask[n]) == changes[-1]))
     params = [count, len(lines), len(fcws), len(delays), len(model.frames), case["lost"], case["host"],
               case["sweep"], case["sync_min"], model.frames[0]["p0"] + 192] + list(case["starts"]) + [mask]
     params += [len(sync)] + changes

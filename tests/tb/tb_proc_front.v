@@ -21,12 +21,13 @@ module tb_proc_front;
     reg [143:0] windows [0:MAX_LINES-1];
     reg [23:0]  fcw_expected [0:63];
     reg [15:0]  delay_expected [0:63];
-    reg [31:0]  params [0:19];
+    reg [31:0]  params [0:20];
     reg [126:0] sync_expected [0:63];
 
     integer sample_count, line_count, fcw_count, delay_count, frame_total, first_decision, sync_count;
     integer mask_first = -1;
     integer mask_second = -1;
+    integer mask_open = -1;
     reg [3:0]  mask_first_value, mask_second_value;
     reg [3:0]  chain_lost_value, host_mask_value, mask_expected;
     reg [17:0] sync_min_value;
@@ -159,6 +160,7 @@ module tb_proc_front;
             mask_first_value = params[17];
             mask_second = params[18];
             mask_second_value = params[19];
+            mask_open = params[20];
         end
         $sformat(path, "%0s/front_%0s_sync.hex", case_dir, case_name);
         $readmemh(path, sync_expected, 0, sync_count - 1);
@@ -323,8 +325,11 @@ module tb_proc_front;
 
     always @(posedge clk)
         if (!rst && x_valid && mask_first >= 0 && x_index < sample_count
-                && (x_index == mask_first || x_index == mask_second)) begin
-            if (chain_mask !== (x_index == mask_first ? mask_first_value : mask_second_value)) begin
+                && (x_index == mask_first || x_index == mask_second || x_index == mask_open)) begin
+            // a host unmask keeps the chain masked until its restore ends at mask_open
+            if (chain_mask !== (x_index == mask_first ? mask_first_value :
+                                x_index == mask_second && mask_open > mask_second ? mask_first_value | mask_second_value :
+                                mask_second_value)) begin
                 mask_errors = mask_errors + 1;
                 $display("chain_mask %b at sample %0d", chain_mask, x_index);
             end
