@@ -1664,7 +1664,7 @@ Beamformers and codebook
      - ``test_sweep_spec.py::test_sweep_spec[load_in_sweep]``, ``test_sweep_spec.py::test_sweep_spec[full_frames]``
    * - SERVE_BEAM written while locked
      - The new beams are written in the slot of the next symbol 0, or of a sweep symbol after the pilots with SWEEP_ENABLE low, never in the slots of symbols 1 to 4. The first frame whose symbol 0 follows that write is the first measured and handed over on them, and the frames before it are measured on the old beams in all four pilot windows (see Beamformer interface, Sweep).
-     - ``test_sweep_spec.py::test_sweep_spec[short_frames]``
+     - ``test_sweep_spec.py::test_sweep_spec[short_frames]``, ``test_top_serve.py::test_serve_change_between_pilot_decisions``
    * - SERVE_BEAM written during a serving write without lock
      - The word in progress carries the old or the new value (order free). If it carries the old one, a second write follows.
      - ``test_sweep_spec.py::test_sweep_spec[short_frames]``

@@ -60,19 +60,21 @@ every result from committed files on a new machine.
 
 ## Status
 
-Version 2.4, release commit f4aa09b, at 208 used subcarriers (192 stays a parameter value
-that lints, synthesizes and packs, and its full-size runs are made too). Images, full-size
-runs at 208, line coverage and the netlist smoke test are from `make release` on f4aa09b in
-a clean clone with an empty `build/` and an empty HOME, and the full-size runs at 192 from
-`make fullsize NUSED=192` in the same clone (`runs/2026-12-24-release-2.4.md`). The
-committed seed is 4. Every clock and hold is met on six of the eight images, the committed
-seed among them in both variants, and the release summary ends in RELEASE PASS. Point-to-point
-seed 3 and hub seed 2 miss `proc` (95.3 and 92.4 MHz). No ECO was made: both variants were
-placed and routed anew, and no ECO script or patch is kept. Tests: `.ci/run` on a clean clone
-of f20b412 with an empty HOME, 636 tests, 631 passed and 5 failed (all listed), 15.4 minutes
-on 12 workers. Commits after f4aa09b change tests, the top-level checker, the model's
-handover of a spoiled frame and documents only, and the commit after f20b412 changes the
-README only.
+Version 2.5, release commit 1c3b768 (RTL of 716562d), at 208 used subcarriers (192 stays
+a parameter value that lints, synthesizes and packs, and its full-size runs are made too).
+Images, full-size runs at 208 and the netlist smoke test are from `make release` on 716562d
+in a clean clone with an empty `build/` and an empty HOME, and the full-size runs at 192
+from `make fullsize NUSED=192` in the same clone (`runs/2026-12-24-release-2.5.md`). The
+committed seed is 3. Every clock and hold is met on seven of the eight images, seed 3 among
+them in both variants; point-to-point seed 4 misses `proc` at 98.1 MHz. The release summary
+of that run ended in RELEASE FAIL, because the committed seed was still 4 and its line
+coverage ran the tests of 716562d, which did not yet follow the new slot rule. No ECO was
+made: both variants were placed and routed anew, and no ECO script or patch is kept.
+Tests: `.ci/run` on a clean clone of 680d6ac with an empty HOME, exit 0, 659 tests, 656 passed
+and 3 failed (all listed), 21 minutes on 12 workers beside a coverage run. The commit after
+680d6ac changes the README, the run record and a test citation in the interface only.
+Commits after 716562d change tests, the checker, the front-end case generator,
+the committed seed and documents, and no RTL, constraint or flow script.
 
 | Target | Result | Record |
 |---|---|---|
@@ -91,9 +93,9 @@ README only.
 | Use at 208 | p2p 61,017 TRELLIS_COMB and 46,048 flip-flops, hub 61,516 and 45,689; 61 and 124 DP16KD and 101 MULT18X18D (2.4: 61,012 and 61,396 TRELLIS_COMB) | `runs/2026-12-24-release-2.5.md` |
 | Chains lined up at every arrival phase | met in the top-level runs at common arrivals of 0, 7/16, 1/2 and 9/16 of a sample (both images at 9/16), and in the full-size runs of both images at 208 and 192 (every chain confirmed from sample 14,453). On the model bars over 200 frames, 40 channels, 16 phases and 15 to 30 dB at 208: no move of a lined-up chain and no chain off without UNALIGNED; **not met**: 10,231 of 10,240 chains confirmed by the third preamble (10,238 in the hub), 20,338 of 20,480 slips put right on their second preamble (19,172 in the hub) | `runs/2026-12-23-deskew-evidence.md`, `runs/2026-12-23-integration.md` |
 | Every chain not confirmed at its skew reported to the host | met: STATUS [27:24] UNALIGNED and interrupt source 20 after eight confirmed frames without confirmation, predicted by the model; the top-level run with a chain of noise alone raises both in both images, the clean runs neither | `runs/2026-12-23-unaligned-status.md`, `runs/2026-12-23-integration.md` |
-| Lane loss flagged, dropped and back within one frame | a lane clock that stops on a filling or running chain for two samples or more is caught by the heartbeat 3 to 5 cycles after its last edge, so the chain is lost with LANE_ERROR, FIFO_ERROR and their interrupt sources, masked from its first missing sample, and restored: stops of 2 to 100 cycles in the spare samples and of 6 cycles inside pilot symbol 2 pass in both images, with every unmasked sample of the chain after the stop its own (`tests/test_top_front.py`). Under a host mask a stop sets LANE_ERROR alone, and the chain is restored after the host mask clears, before any of its samples is unmasked; every host unmask of a running chain keeps it masked for 134 samples while its delay takes up any fill of its FIFO (HOSTMASKRUNS). Met for a converter that returns with its own latency: delay restored from the kept FIFO latency at most 643 cycles after its clock returns and the chain unmasked at the next cyclic-prefix point (at most 1,139 cycles; 305 in the full-size runs). A converter that returns a sample late is checked on its first preamble and moved at once, with REJOIN_MOVED and interrupt source 19: 2,326 samples after its return in the short lane-dropout run, but 10,046 cycles in the full-size runs and up to 11,247 in the worst case (**not met** for 12.5% of return times). Rows in H come back only with the next frame's H (11,218 cycles, **not met**) and are lined up 21,217 cycles after the late converter's return (**not met**) | `runs/2026-12-22-late-converter.md`, `runs/2026-12-22-release-2.1.md` |
+| Lane loss flagged, dropped and back within one frame | a lane clock that stops on a filling or running chain for two samples or more is caught by the heartbeat 3 to 5 cycles after its last edge, so the chain is lost with LANE_ERROR, FIFO_ERROR and their interrupt sources, masked from its first missing sample, and restored: stops of 2 to 100 cycles in the spare samples and of 6 cycles inside pilot symbol 2 pass in both images, with every unmasked sample of the chain after the stop its own (`tests/test_top_front.py`). Under a host mask a stop sets LANE_ERROR alone, and the chain is restored after the host mask clears, before any of its samples is unmasked; every host unmask of a running chain keeps it masked for 134 samples while its delay takes up any fill of its FIFO (`test_lane_stop_under_host_mask_restored_before_unmask`: stops of 2 to 91 cycles under a host mask cleared at b0 + 178 and b0 + 274, every chain, both images, each chain restored to a delay that takes up its FIFO's new latency and released with every unmasked sample its own; `test_host_mask_fill_raises_nothing`). Met for a converter that returns with its own latency: delay restored from the kept FIFO latency at most 643 cycles after its clock returns and the chain unmasked at the next cyclic-prefix point (at most 1,139 cycles; 305 in the full-size runs). A converter that returns a sample late is checked on its first preamble and moved at once, with REJOIN_MOVED and interrupt source 19: 2,326 samples after its return in the short lane-dropout run, but 10,046 cycles in the full-size runs and up to 11,247 in the worst case (**not met** for 12.5% of return times). Rows in H come back only with the next frame's H (11,218 cycles, **not met**) and are lined up 21,217 cycles after the late converter's return (**not met**) | `runs/2026-12-22-late-converter.md`, `runs/2026-12-22-release-2.1.md` |
 | Frame counters and H across a relock | met: a frame that lost its window 1 to a takeover hands nothing over, so no counter reaches the link twice and no frame mixes two frames' rows (`relock_window`, both images) | `tests/test_top_relock.py` |
-| Strobes only in a prefix, symbols 0 to 4 on the serving beam | a serving write goes only in the slot of symbol 0 or of a sweep symbol, so every frame's four pilot windows see one set of beams, and after a SERVE_BEAM change the first frame whose symbol 0 follows the write is the first handed over on the new beams (SERVERUNS). Met in the top-level runs of a lock lost during the sweep (`sweep_loss`) and a relock between sweep windows (`relock_sweep`), both images: the frame of the lock loss keeps the serving beam, and a new frame strobe drops the strobe of a word timed for the old frame. A strobe that no slot timed (the serving write without lock, a word whose strobe had begun at a new lock's frame strobe) tags every window it can switch, and such a frame hands nothing over: `relock_strobe`, both images, with the strobe at b0 + 271 and on the pad at the frame strobe. The checker judges every strobe of every top-level run by where it switches the array | `tests/test_top_sweep_rules.py`, `tests/test_top_relock.py` |
+| Strobes only in a prefix, symbols 0 to 4 on the serving beam | a serving write goes only in the slot of symbol 0 or of a sweep symbol, so every frame's four pilot windows see one set of beams, and after a SERVE_BEAM change the first frame whose symbol 0 follows the write is the first handed over on the new beams (`tests/test_top_serve.py`: SERVE_BEAM reaching `proc` at b0 + 214, 604 and 824, both images, and with SWEEP_ENABLE low; `test_relock_serve_before_the_pilots`: a change at b0 + 184 to 254 of a new lock's first frame, both images; the checker fails any handed-over frame whose pilot windows saw two sets of beams). Met in the top-level runs of a lock lost during the sweep (`sweep_loss`) and a relock between sweep windows (`relock_sweep`), both images: the frame of the lock loss keeps the serving beam, and a new frame strobe drops the strobe of a word timed for the old frame. A strobe that no slot timed (the serving write without lock, a word whose strobe had begun at a new lock's frame strobe) tags every window it can switch, and such a frame hands nothing over: `relock_strobe`, both images, with the strobe at b0 + 271 and on the pad at the frame strobe. The checker judges every strobe of every top-level run by where it switches the array | `tests/test_top_sweep_rules.py`, `tests/test_top_relock.py` |
 | SNR entries only from windows on their own beam | met with SWEEP_ENABLE cleared before a frame and changed between a slot's decision and its window (`sweep_off`, `sweep_gate`, both images); a sweep window that a strobe switched writes no entry, which no top-level run reaches | `tests/test_top_sweep_rules.py` |
 | LEAD with every chain masked | met: SYNC_DETECT reads 0 (`lead_masked`, both images) | `tests/test_top_front.py` |
 | STROBE_LEAD raised during a sweep | no SNR entry of another beam: the lead applies from the next frame strobe, and no slot is skipped | `runs/2026-12-22-sweep-lead.md` |
@@ -101,9 +103,9 @@ README only.
 | Reset of each domain alone, mid-traffic, access in the first cycle after | met in both variants for proc, prec, mem, reg and conv; a proc reset cuts the engine's frame (abort word, LINK_ABORTS) | `tests/test_top.py` |
 | Concurrent requests on one register or resource | every case specified with its outcome and a test | `doc/interface.rst`, `tests/test_top_collisions.py` |
 | Interface timing budgets | written for every external interface under assumed figures. The interrupt reaches irq_n within the 0.21 us that the interface states, with 2.04 ns to spare, and misses the 0.2 us stated before by 7.96 ns (`runs/2026-12-23-interrupt-latency.md`). The weight link meets its eye by 0.28 ns before the clock edge and 0.20 ns after it only while the modem tracks it in service (0.39 and 0.43 ns with both window ends in reach); after training alone it misses by 0.16 and 0.12 ns, and at the default taps by 0.32 and 0.70 ns. No published device figure was found for its terms, so every one stays assumed | specification, Interface timing budgets; `runs/2026-12-23-link-tracking.md` |
-| Full-size runs at 208 and 192 subcarriers | every rate, weights (15 frames each image), SNR reads of all 13 blocks, sweep beams, strobe landing (99.8 to 110.2 ns), pin capture, a prec reset, the unmask of a restored chain and the chain alignment (every chain from sample 14,453) pass in both images at 208 and 192; FULLSIZE FAIL on the late converter's three listed checks in each, whose list entries give their whole FAIL lines, so another figure fails the release summary. The runs at 208 also pass the checker of the final commit, which judges every strobe by its switch | `runs/2026-12-24-release-2.4.md`, `runs/2026-12-23-fullsize-gate.md` |
-| Line coverage of 90% | met: 96.7% (4,336 of 4,484 lines, 68 runs of f4aa09b's tests), top-level runs alone 95.9% | `runs/2026-12-24-release-2.4.md` |
-| Smoke test on the synthesized netlists | met on f4aa09b | `runs/2026-12-24-release-2.4.md` |
+| Full-size runs at 208 and 192 subcarriers | every rate, weights (15 frames each image), SNR reads of all 13 blocks, sweep beams, strobe landing (99.8 to 110.2 ns), pin capture, a prec reset, the unmask of a restored chain and the chain alignment (every chain from sample 14,453) pass in both images at 208 and 192; FULLSIZE FAIL on the late converter's three listed checks in each, whose list entries give their whole FAIL lines, so another figure fails the release summary. The runs at 208 and 192 also pass the checker of the final commit, which judges every strobe by its switch and every handed-over frame's pilot beams (16 frames each run) | `runs/2026-12-24-release-2.5.md`, `runs/2026-12-23-fullsize-gate.md` |
+| Line coverage of 90% | met: 96.7% (4,347 of 4,495 lines) on 135f0c2, the RTL of 716562d with the serving-slot tests but before the host-mask tests, top-level runs alone 96.0%. That run's gate failed because `test_host_mask_fill_raises_nothing` passed while still listed. Coverage was not taken on the final tests | `runs/2026-12-24-release-2.5.md` |
+| Smoke test on the synthesized netlists | met on 716562d | `runs/2026-12-24-release-2.5.md` |
 | Four-state run after reset, block RAM model of the netlist simulation | pass (in CI), with the flops that have no reset watched | `tests/test_four_state.py`, `tests/test_netlist.py` |
 | Synthesis without an ABC assertion | met: abc9 without `&mfs`, no assertion in either image | `tests/test_build.py` |
 | Design review checks | every row of `doc/design_review.rst` names its check with its result or says why none can exist, except DR-83 and DR-85 (listed below) | `runs/2026-12-23-review-checks.md`, `runs/2026-12-23-integration.md` |
@@ -125,6 +127,12 @@ failing full-size check in `tests/known_fullsize_failures.txt`.
 - `proc` is the clock with the least margin in every image, 100.1 to 107.6 MHz against
   100 on the seven images of release 2.5 that meet, and the `proc` reset flop still sits
   free at the top edge of the die.
+- The host-masked lane stop runs compare the weights with a model fed the RTL's own
+  aligned samples, so a one-sample shift shows only in the checker's stop-gap check, which
+  holds every unmasked sample of the chain to its own stream sample. The eight runs are
+  deterministic and end alike, so they cover two unmask points rather than eight cases,
+  and the netlist bench leaves the unmask placement out. The checker's register model does
+  not return SERVE_BEAM to its reset value on a `reg` reset.
 - A chain lost under the host mask whose restore is not sure is unmasked at the end of
   its restore with the delay it had, or measured on the air if it is held, as any chain
   after an unsure restore. A host unmask of a chain whose restore is not sure leaves the

@@ -19,12 +19,29 @@ Release 2.5 mends two faults that release 2.4 listed under its known issues:
   array holds one set of beams over all four pilot windows. The first frame whose symbol 0
   follows the write is the first measured and handed over on the new beams.
 
-The release commit is 1c3b768 (RTL and model 716562d, documents, the committed seed). The
-layout below is of 716562d, whose RTL, constraints and scripts are those of 1c3b768.
+The release commit is 1c3b768 (RTL and model 716562d, then documents and the committed
+seed). The layout below is of 716562d, whose RTL, constraints and scripts are those of
+every later commit.
 
 ## Tests before and after
 
-TESTS
+The tests were written from the fault report and run on 9d5918d (release 2.4's RTL) and
+then on the mends.
+
+| Test | 9d5918d | Mends |
+|---|---|---|
+| `test_lane_stop_under_host_mask_restored_before_unmask`, 8 runs: p2p and hub, each chain once, stops of 2, 21, 63 and 91 cycles, unmask taken at b0 + 178 or 274 | 8 fail: chain unmasked 0 to 5 samples after the host unmask at its old delay, 134 unmasked samples not its own (the first a zero), DESKEW moved later (to `75a9`, `75b8`, `76a8` or `85a8` from `75a8`) | 8 pass: released 270 to 370 samples after the unmask (bound 712), DESKEW holds the restored delay, 11,488 samples judged from the rejoin, none wrong |
+| `test_host_masked_lane_stop_sets_lane_error_alone` (listed in 2.4) | fail, listed | pass, off the list; DESKEW two frames on is now the delay of the first unmasked sample, since the chain came up at the level the mask holds and its restore takes that up |
+| `test_host_mask_fill_raises_nothing` (listed in 2.4) | fail, listed | pass, off the list |
+| `test_serve_change_between_pilot_decisions`, SERVE_BEAM reaching `proc` at b0 + 214, 604 and 824, p2p and hub, and p2p with SWEEP_ENABLE low | fail: frames 4, 6 and 8 handed over with windows on two sets of beams, for example "frame 4 symbol 4 measured on beams (19, 61, 7, 51), not the serving beams (38, 39, 38, 39)" | pass |
+| `test_relock_serve_before_the_pilots`, a change reaching `proc` at b0 + 184, 204 and 254 of a new lock's first frame, p2p and hub | fail: "frame 8 was handed over with its pilot windows on 2 sets of beams: window 1 on (38, 39, 38, 39), window 2 on (35, 35, 35, 35)" | pass: the first frame is handed over on the old beams, the next is the first on beam 35 |
+| sweep unit benches (`test_sweep.py`, `test_sweep_spec.py`, short frames and a load in a sweep) with the new rule and a change between the decisions of symbols 1 and 4 | fail: writes in slots 2 to 4 | pass |
+| `test_proc_front[e]`, a host mask set and cleared | pass | fail on the unchanged vectors (chain still masked at the unmask); the case generator now tracks the restore and the bench checks the chain masked until it ends, 134 samples after the unmask; pass |
+| `test_deskew_matches_model[rejoin]` | pass | fail on its slip assertion; the fill by one under the host mask is now checked as a host restore that applies with the chain masked; pass |
+
+The checker now fails any handed-over frame whose four pilot windows were not all on one
+set of beams, and judges symbols 0 to 4 against SERVE_BEAM as it stood at the frame's
+symbol 0 slot. Its new rules fail on made-up schedules (`tests/test_top_serve.py`).
 
 ## Layout, 716562d
 
@@ -64,7 +81,21 @@ The LPF and the pin plan are those of release 2.4.
 
 ## Full-size runs, coverage, netlist
 
-FULLSIZE
+Full-size at 208 (in the release) and at 192 (`make fullsize NUSED=192` in the same
+clone): every row passes in both images except the late converter's three, which give the
+listed lines exactly (10046, 11218 and 21217 cycles) at both values. At 208 the strobe lands
+99.8 to 110.2 ns after the prefix start, every chain is confirmed from sample 14,453, and 15
+weight frames of each image match the model bit for bit. All four runs were checked again
+with the checker of the final commit: CHECK PASS, 16 handed-over frames judged for their
+pilot beams in each. Netlist smoke test: NETLIST SMOKE PASS. The four-state run is in the
+test command.
+
+Line coverage (`make coverage` in a clean clone of 135f0c2, which has the RTL of 716562d and
+the serving-slot tests but not yet the host-mask tests): 96.7%, 4,347 of 4,495 lines, top-level
+runs alone 96.0%. Its summary ended in COVERAGE FAIL only because
+`test_host_mask_fill_raises_nothing` passed while it was still listed, which the next merge
+corrected. A coverage run on the final tests was started and stopped unfinished to leave the
+machine to the CI run, so coverage was not taken on the final tests.
 
 ## Not run
 
